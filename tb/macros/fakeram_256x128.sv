@@ -1,0 +1,36 @@
+// ----------------------------------------------------------------------------
+// fakeram_256x128.sv : single-port RAM model with fault injection
+// ----------------------------------------------------------------------------
+module fakeram_256x128 (
+  input  logic         clk,
+  input  logic         ce_in,
+  input  logic         we_in,
+  input  logic [7:0]   addr_in,
+  input  logic [127:0] wd_in,
+  output logic [127:0] rd_out
+);
+
+  logic [127:0] mem [256];
+  string        path;
+
+  initial path = $sformatf("%m");
+
+  // a stuck bit reads at its stuck value
+  function automatic logic [127:0] faulty(input logic [127:0] word, input int addr);
+    logic [127:0] value;
+    value = word;
+    if (lsu_fault_pkg::hit(path, addr)) begin
+      value[lsu_fault_pkg::fault_bit] = lsu_fault_pkg::fault_value;
+    end
+    return value;
+  endfunction
+
+  always @(posedge clk) begin
+    if (ce_in && we_in) begin
+      mem[addr_in] <= wd_in;
+    end else if (ce_in) begin
+      rd_out <= faulty(mem[addr_in], int'(addr_in));
+    end
+  end
+
+endmodule
