@@ -1,0 +1,296 @@
+.. ----------------------------------------------------------------------------
+.. design_review.rst : review findings against the plan and their cover
+.. ----------------------------------------------------------------------------
+
+=============================
+Ontario-LSU Design Review
+=============================
+
+.. sectnum::
+   :suffix: .
+
+Scope
+=====
+
+The plan was reviewed before any design work, on the block's requirements
+and the plan alone, by reviewers who had no part in writing it. They worked
+concrete cases through it step by step: area and pin counts against the
+floorplan, timing budgets across the boundary and the corners, the clock and
+power plans, and the design's own hazards. Only faults that a case could show
+were reported. A second review of the plan, on the same two inputs and without
+running anything, added five cases. Every fault below has been fixed in the
+Ontario-LSU Specification and the Ontario-LSU Interface Specification, and
+each row names the test or run that covers it. Tests are runs of the
+top-level testbench, named by their +test argument, and runs are recorded
+under runs/ with their results. Later work that changes the architecture gets
+the same review, and its findings are added here.
+
+The review also worked the pin counts of both levels against their edge
+lengths and layer pitches, and the longest boundary paths (about 350 um of
+wire, and a derated macro clock-to-output with its wire) against the core
+period at SS with OCV, and found no fault there.
+
+First review
+============
+
+The findings of the first review are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - High
+     - With a component-major walk, an aligned unit-stride 128-bit load at
+       two slots walks the x components of lanes 0 to 7 through sectors s to
+       s+3 and then starts again at s for y. Sector s no longer matches the
+       last sector and is requested again, so a partition makes 16 requests
+       and a wave 64, taking 64 cycles against 16. A 64-bit load takes 16
+       cycles against 8.
+     - Lanes are walked in groups of NUM_SLOTS, every dword of a group
+       before the next group, and each slot unpacks every component of its
+       dword in one cycle. Beat assembly keeps up to four beats open.
+     - +test=workload, figures load_b64_cycles_per_wave and
+       load_b128_cycles_per_wave, and its check that an aligned wave makes
+       exactly 4, 8 and 16 L1 requests.
+   * - R2
+     - High
+     - The ten-cycle load path held only for 32-bit elements. An RGBA8 load
+       has eight lanes of four components in one sector, which is 16 rows in
+       component-major order, so its last beat left at edge 21. The second
+       component of a 64-bit load left at edge 13.
+     - The walk of R1. The bound is defined on the first writeback beat
+       that carries a sector's data, transferred within ten cycles of the
+       sector when that sector is the last one the beat needs, nothing else
+       is being extracted and the port is ready. The sector's other beats
+       follow on consecutive cycles.
+     - +test=latency, 32-bit, 64-bit, 128-bit and RGBA8 loads without
+       contention, the worst case printed as load_latency_cycles, and its
+       check that a sector's beats leave without gaps.
+   * - R3
+     - High
+     - A 2-bit operation tag and a four-entry command queue allowed four
+       operations in flight against a round trip of about 60 cycles. A
+       32-bit operation is four rows, so about 15 must be in flight. With
+       four the wave rate fell to about one per 15 cycles.
+     - An operation-context FIFO of 16 entries per partition and a 4-bit
+       operation tag in every pending-element row, 60 bits at four slots.
+     - +test=workload against an L1 model with a latency of 45 cycles, and
+       its 17 back-to-back loads to distinct registers.
+   * - R4
+     - Medium
+     - A 32-bit load at a stride of 32 bytes puts lane 0 at byte 0 of entry
+       A and lane 1 at byte 0 of entry A+1, both in staging macro 0, which
+       has one read port. Four slots on an aligned 128-bit load conflict on
+       every row.
+     - Extraction finds the conflict from the row's entries and offsets and
+       takes a second cycle for the row. The check stays out of the
+       one-cycle split stage.
+     - +test=gather, strides of 32 and 36 bytes and random gathers, with
+       the data of every lane checked. The assertion on staging read
+       addresses and the build with NUM_SLOTS = 4 are open (Open cover).
+   * - R5
+     - Medium
+     - Load, store and load of one sector on the same lanes. The second
+       load merged into the first load's entry, made no request and returned
+       the data from before the store.
+     - Merging is limited to one operation, and all merge state is cleared
+       at each operation boundary.
+     - +test=stores, load, store and load on one address back to back, with
+       the second load's request and data checked. The partition staging
+       model run by make model.
+   * - R6
+     - Medium
+     - A toggle handshake reset on one side lost or replayed transfers.
+       After two register writes the fabric toggle is back at 0, so
+       rst_fabric_n alone sends nothing and the core keeps the old MODE while
+       the register port reads the reset value. trst_n in mid-BIST flipped
+       the TCK-side toggle and restarted or stopped the run.
+     - Both ends of each handshake are reset by both domains' resets, each
+       synchronized into its own domain. The fabric side sends a snapshot of
+       every core-visible register after a reset of either side, and the
+       core applies it between lookups. BIST control is a level that the core
+       samples, and the run state and results are in the core domain.
+     - +test=resets, the core and the fabric reset each after an odd and an
+       even number of writes, followed by a descriptor miss with its L1
+       address checked and a MODE read. +test=bist, trst_n in the middle of a
+       group 0 run followed by a BIST_STATUS read.
+   * - R7
+     - Medium
+     - Two-flop reset synchronizers dropped the first AHB and TAP access.
+       A write in the first cycle after HRESETn rises reached a slave still
+       in reset for two more cycles, which dropped it with HREADYOUT high.
+       With TCK stopped during trst_n a TAP reset through TCK flip-flops
+       never happened, and with TCK running its first two edges were lost.
+     - The register port inserts wait states for an access that starts
+       before its synchronized reset releases. The TAP's state and
+       instruction register are reset asynchronously by trst_n, in
+       flip-flops with an asynchronous reset and a scan multiplexer, and
+       trst_n is constrained as its own crossing with its reason.
+     - +test=resets, an AHB write and read in the first cycle after
+       rst_fabric_n rises, and trst_n with TCK stopped followed by an IR scan
+       from the first TCK edge and an IDCODE read. +test=regs, the wait
+       states of the first access after a fabric reset.
+   * - R8
+     - High
+     - About 1,290 to 1,450 nets cross the middle of the die, because every
+       operand and return bit reaches both halves and every request and
+       writeback bit has a source in each. A 52 um band with the store
+       buffer macros blocking M1 to M4 gave about 1,114 usable tracks.
+     - The band is sized from its crossing count on M4 and M6 (51 um at
+       three-quarter use) to at least 75 um, and no macro stands in the band
+       beneath the partitions. The store buffer macros moved to the east end
+       of the band.
+     - The top trial floorplan run under runs/ (partitions as blockages,
+       pins in the shader core's order, global routing with overflow per
+       layer), and the floorplan check in CI of band height and macro
+       positions.
+   * - R9
+     - High
+     - With two rows of partitions, P0's north edge and P2's south edge
+       stood 52 um apart across the band, against a limit of 12 um between
+       partitions.
+     - One row of four partitions 12 um apart, each with its ports on its
+       south edge, facing a full-width band along the south edge. The wide
+       pins enter the band directly.
+     - The floorplan check in CI, which measures the facing gap of every
+       pair of partition outlines and fails above 12 um, and the top
+       placement run under runs/.
+   * - R10
+     - Medium
+     - Sign-off takes macro power from the Liberty views, about 3 mW for each
+       toggling clock pin, so a free-running two-port macro counts 6 mW and
+       the descriptor cache 3 mW. A partition's BIST group (five macros) is
+       in no functional workload, so its drop was never computed.
+     - Macro clocks are gated in the wrappers. Each level's power window is
+       the higher of the store stream and a BIST group. A script restates
+       the load with 3 mW per active two-port macro and 6 mW for the
+       descriptor cache, multiplies it by 1.25 and scales the sign-off drop
+       against the 2.0% and 1.0% shares.
+     - The power and IR runs of both windows at both levels under runs/,
+       and the IR scaling script, seen to fail once on a bad input.
+
+Second review
+=============
+
+The cases of the second review are listed in the following table. Each held
+for the plan as it then stood.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - High
+     - Address beats and store data shared one partition link. With the L1
+       stalled, a partition holds store S0 in its request queue and store S1
+       in pack without its data, and the loads behind S1 fill the address
+       beat buffer. The top then presents the next address beat, which must
+       stay on the link while ready is low. When S0 leaves, S1 asks for its
+       data, which has to come on the same link behind the blocked beat, and
+       the loads cannot drain before S1. The partition hangs. Short tests
+       pass.
+     - The top sends an address beat only against a credit for a free entry
+       of the partition's 8-entry address beat buffer, and the partition asks
+       for store data only with room to take it. The link never stalls.
+     - +test=stores, the L1 stalled with two stores in flight and twelve
+       loads queued behind them, more than the address beat buffer holds. A
+       hang ends the run at its watchdog. +test=stall, back-pressure on every
+       link. The assertions on beat_ready and on credits are open (Open
+       cover).
+   * - S2
+     - High
+     - With DESC_BASE set to a nonzero table, rst_core_n alone is pulsed. The
+       core leaves reset and can accept an operation several cycles before
+       the fabric side's snapshot arrives. An operation issued at once
+       fetches its descriptor from the reset value of DESC_BASE, a store
+       writes to a wrong address, and the wrong descriptor stays installed
+       after the snapshot arrives.
+     - After a core reset opi_ready stays low until the first snapshot has
+       been applied, and that snapshot clears every valid bit and advances
+       the epoch.
+     - +test=resets, a core reset with a nonzero DESC_BASE and an operation
+       offered in the first cycle after release, with the fill address
+       checked.
+   * - S3
+     - High
+     - A MODE write, a DESC_BASE write and an invalidate-all, back to back.
+       The DESC_BASE snapshot waits behind the MODE snapshot, and the idle
+       invalidation handshake overtakes it. An operation on descriptor 7
+       then fetches from the old table in the current epoch and installs it,
+       and it keeps hitting after the new DESC_BASE arrives. A fabric reset
+       during traffic likewise leaves entries from the reset base valid after
+       software restores DESC_BASE.
+     - Applying a changed DESC_BASE, or the first snapshot after a reset of
+       either domain, clears every valid bit and advances the epoch in the
+       same cycle. An INVAL write waits until a pending snapshot has been
+       applied, and a MODE or DESC_BASE write waits until a pending
+       invalidation has been performed.
+     - +test=races, a MODE write, a new DESC_BASE and an invalidate-all back
+       to back, with every fill address checked against the programmed
+       table. +test=resets, the restore of DESC_BASE after a fabric reset
+       drops the entries installed from the reset base. The descriptor cache
+       model run by make model.
+   * - S4
+     - High
+     - Merging only with the previous sector. At two slots a 128-bit load at
+       a stride of 32 bytes has lane 0 in sector S0 and lane 1 in S1. Dword 0
+       requests both, dword 1 goes back to S0, which does not match the last
+       sector, and requests both again. A group makes 8 requests instead of
+       2 and a wave 128 instead of 32. At four slots even an aligned
+       unit-stride 128-bit wave makes 64 requests against 16.
+     - Each slot keeps its last sector and entry through its lane group,
+       next to the earlier slots of the row and the previous row's last
+       sector. Entries are freed only when no later row can refer to them,
+       and a straddle whose entries are not adjacent gets a new adjacent
+       pair.
+     - +test=workload, the exact request count of aligned waves at two
+       slots. +test=gather runs 128-bit loads at a stride of 32 bytes, but
+       the count of 32 requests per wave and the build with NUM_SLOTS = 4
+       are open (Open cover).
+   * - S5
+     - High
+     - Descriptor 5 is cached and valid. BIST group 0 overwrites the
+       descriptor macro with march patterns, and the valid bits in
+       flip-flops stay set. The next store through descriptor 5 hits, takes
+       a pattern as its base and stride, and writes to a wrong address.
+       Operations were not stopped during the run either. A core reset does
+       not clear the start level held in the TAP, so a start still at 1
+       reran BIST under live traffic after the reset.
+     - Before a run the core holds opi_ready low, waits until the top and
+       the partitions are idle, clears every valid bit and advances the
+       epoch. Issue stays blocked until the run ends. A run starts only on a
+       rising edge of the synchronized start, and the core's previous-start
+       register resets to 1.
+     - +test=bist, cached descriptors fetched again after a run, a run
+       started under traffic that waits for the drain and then blocks issue,
+       and a start held high across a core reset that runs nothing.
+
+Open cover
+==========
+
+The following checks named above are not yet in the testbench, and each
+stays open until it is:
+
+* An assertion that no staging macro receives two read addresses in one
+  cycle (R4).
+* A build of the testbench with NUM_SLOTS = 4, running aligned 128-bit loads
+  with their conflict cycles and a count of 16 requests per wave (R4, S4).
+* A request count for the 128-bit load at a stride of 32 bytes. The
+  testbench's request check accepts a repeated read of one sector outside the
+  workload streams, so a partition that fetches the same sectors again would
+  pass +test=gather (S4).
+* Assertions that beat_ready stays high while the partition is out of reset
+  and that the top never sends an address beat without a credit (S1).
+* The top trial floorplan run (R8), the top placement run (R9) and the power
+  and IR runs of both windows (R10) are not yet recorded under runs/.

@@ -1,0 +1,842 @@
+.. ----------------------------------------------------------------------------
+.. plan.rst : Ontario-LSU specification, floorplan and clocking
+.. ----------------------------------------------------------------------------
+
+=============================
+Ontario-LSU Specification
+=============================
+
+.. sectnum::
+   :suffix: .
+
+Design
+======
+
+Ontario-LSU is the typed-buffer load-store unit of a shader core compute
+unit. It sits between the operand collector and the L1 data cache, and the
+shader core holds 64 copies of it. It takes 32-lane buffer loads and stores,
+turns each lane's index or byte offset into a byte address through a 128-bit
+buffer descriptor, moves 32-byte sectors over one L1 port and writes formatted
+lane data back to the register file. Stores are converted, packed and written
+to the L1 with a byte mask.
+
+The block is built in ASAP7 for a core clock of 1.12 GHz at the SS corner
+(0.63 V, 100 C). It has two levels. The top level holds the four wide
+interfaces, the descriptor cache, the store beat buffer, the L1 request
+arbiter, the AHB-Lite register port, the TAP, the BIST schedule and the reset
+synchronizers. The partition serves eight lanes. It is hardened once and
+placed four times, and partition p serves lanes 8p to 8p+7. The levels are
+summarized in the following table.
+
+=========  ==========  ===================  ==========  ==========================================  ============
+Level      Module      Instances            Lanes       Macros                                      Cells (plan)
+=========  ==========  ===================  ==========  ==========================================  ============
+Top        lsu_top     1                    0 to 31     1 fakeram_256x128, 4 fakeregfile_128x64     16,000
+Partition  lsu_part    u_part0 to u_part3   8p to 8p+7  5 fakeregfile_64x64                         26,000 each
+=========  ==========  ===================  ==========  ==========================================  ============
+
+Each partition contains address generation with the record bound check, the
+split of elements that straddle two sectors, sector staging and byte
+extraction, unpack of packed and normalized formats with swizzle, byte-masked
+packing for stores, and the BIST engine of its five macros. The block has 25
+macros and about 120,000 placed cells in all.
+
+The ports, registers, encodings and the outcome of every request that can
+meet another are given in the Ontario-LSU Interface Specification. This
+document refers to it as the interface specification.
+
+Operation
+=========
+
+Operations and beats
+--------------------
+
+An operation arrives on the operand issue link as a train of 256-bit beats,
+at most one beat per cycle. The first beat carries the header (descriptor
+index, first destination register, lane mask, immediate offset). Address beat
+k holds the 32-bit index or offset of lanes 8k to 8k+7 and goes to partition
+k. A store then sends one data beat for each component and partition. The
+beat and sector counts of the operations that the throughput targets name
+are given in the following table.
+
+=================================================  =============  ==========  ===============  ==========
+Operation (unit stride, aligned)                   Address beats  Data beats  Writeback beats  L1 sectors
+=================================================  =============  ==========  ===============  ==========
+Load, 32-bit element                               4              0           4                4
+Load, 64-bit element                               4              0           8                8
+Load, 128-bit element                              4              0           16               16
+Load, RGBA8 UNORM to four FP32                     4              0           16               4
+Store, four FP32 to RGBA8 UNORM                    4              16          0                4
+=================================================  =============  ==========  ===============  ==========
+
+The L1 port moves one sector per cycle, so a unit-stride wave of 32-bit,
+64-bit and 128-bit elements issues every 4, 8 and 16 cycles. The operand link
+and the writeback port each move one beat per cycle and keep that rate.
+
+Descriptors
+-----------
+
+The header names its descriptor by an 8-bit index. The descriptor cache keeps
+256 descriptors in one 256x128 single-port macro with a valid bit per entry
+in flip-flops. A miss reads the sector at DESC_BASE + 16 x index through the
+L1 port and installs the descriptor when it returns. Operations pass the
+lookup one at a time and in order, so an operation behind a miss waits for
+the fill and then finds the entry installed. The decoded fields travel with
+the command to the partitions. The descriptor layout and its codes are given
+in the interface specification (section Descriptors).
+
+An invalidation through the register port clears one valid bit or all of
+them. A fill that was requested before an invalidation still serves the
+operation that waits for it, but it is not installed. Each fill carries the
+invalidation epoch for that reason. The core applies the register values
+(MODE, DESC_BASE) from a snapshot that the fabric domain sends. It applies a
+snapshot between two descriptor lookups, so each operation uses the values in
+force at its own lookup, and a miss that is waiting for its fill does not
+hold the snapshot back. Whenever an applied snapshot changes DESC_BASE, and
+for the first snapshot after a reset of either domain, the core clears every
+valid bit and advances the epoch in the same cycle. The epoch counter is
+narrow, so an invalidation is held back while its advance would bring the
+epoch back to that of a fill still outstanding, which would otherwise be
+installed. With MODE.DCACHE_EN at 0 every operation fetches its descriptor and
+nothing is installed.
+
+A fill returned with an L1 error is not installed, and the operation waiting
+for it is treated as having an invalid data format.
+
+Number formats and conversions
+------------------------------
+
+A descriptor gives a data format (element size, component count and
+component width) and a number format. Component c of an element with
+components of W bits occupies bits cW to cW+W-1 of the little-endian element.
+A load converts every component to a 32-bit lane value as the following
+table states. Rounding is to nearest, ties to even, applied to the exact
+result.
+
+==========  ======================================================================  =========
+Format      8-bit and 16-bit components                                             32-bit
+==========  ======================================================================  =========
+UNORM       u / (2^W - 1) as FP32                                                   unchanged
+SNORM       max(s / (2^(W-1) - 1), -1.0) as FP32, s in two's complement             unchanged
+UINT        zero-extended                                                           unchanged
+SINT        sign-extended                                                           unchanged
+FLOAT       FP16 to FP32 for 16-bit, exact, and as UINT for 8-bit                   unchanged
+5 to 7      as UINT                                                                 unchanged
+==========  ======================================================================  =========
+
+The FP16 to FP32 conversion keeps denormals and infinities. A NaN keeps its
+sign and its payload shifted left by 13 bits, and its quiet bit (bit 22) is
+set.
+
+A load writes back one beat for each component of the format. Output
+component j goes to register opi_dst + j (modulo 256) and takes the value
+that its destination select (dst_sel) names. The selects X, Y, Z and W take
+source component 0 to 3, and a source component that the format does not
+have reads as zero. ZERO gives 0. ONE gives 3F800000h (1.0) for UNORM, SNORM
+and FLOAT, and 1 for UINT, SINT and the codes treated as UINT.
+
+A store ignores the destination selects. Data component c of each lane
+becomes component c of the stored element, converted as the following table
+states.
+
+==========  =================================================================================  =========
+Format      8-bit and 16-bit fields                                                            32-bit
+==========  =================================================================================  =========
+UNORM       NaN to 0, clamp to [0, 1], times 2^W - 1, rounded                                  unchanged
+SNORM       NaN to 0, clamp to [-1, 1], times 2^(W-1) - 1, rounded, two's complement           unchanged
+UINT        low W bits of the integer                                                          unchanged
+SINT        low W bits of the integer                                                          unchanged
+FLOAT       FP32 to FP16 for 16-bit, rounded, overflow to infinity, every NaN to 7E00h.        unchanged
+            As UINT for 8-bit
+5 to 7      as UINT                                                                            unchanged
+==========  =================================================================================  =========
+
+Infinities clamp like any other value beyond the range. FP32 denormals are
+converted like other finite values.
+
+Addressing and bounds
+---------------------
+
+Each active lane forms one element address from its 32-bit lane value v,
+the descriptor's base, stride and record count and the header's immediate
+offset, modulo 2^48:
+
+* with opi_idxen = 1 the lane value is a record index, and the address is
+  base + v x stride + offset,
+* with opi_idxen = 0 the lane value is a byte offset, and the address is
+  base + v + offset.
+
+An element is cut into dwords. Dword d covers element bytes 4d to
+min(4d+4, size)-1, so a 1-byte or 2-byte element is one short dword and a
+12-byte element is three dwords. The bound check is made per dword when
+MODE.BOUND_EN is 1, on sums that do not wrap:
+
+* with opi_idxen = 1, every dword of the element is out of bounds when
+  v >= num_records,
+* with opi_idxen = 0, dword d is out of bounds when
+  v + offset + min(4d+4, size) > num_records.
+
+With BOUND_EN at 0 no dword is out of bounds. An invalid data format counts
+as one dword for each active lane, out of bounds whatever BOUND_EN says.
+
+An out-of-bounds dword sends no request. A load returns zero for every
+component that it carries. When dword 0 of a lane is out of bounds, every
+output component of that lane is zero, ONE included. Otherwise the selects
+work as usual on the zeroed components. A store drops the dword. Every
+out-of-bounds dword of an active lane is counted in ERR_OOB. A load with an
+invalid data format writes back no beat.
+
+A lane that is not in the execution mask makes no request and is never
+counted. A load writes zero in every component of that lane, and a store
+writes nothing for it.
+
+Partition pipeline
+------------------
+
+A partition moves its lanes through NUM_SLOTS address slots. NUM_SLOTS is a
+parameter with a default of 2 and a range of 1 to 4. The stages are listed in
+the following table.
+
+=====  ==================  ============================================================================
+Stage  Unit                Work
+=====  ==================  ============================================================================
+1      Input               Port registers, command queue, address beat buffer
+2      Address generation  Element address in NUM_SLOTS multiplier pipelines, record bound check,
+                           sector numbers s and s+1 and the 5-bit offset of every dword registered
+3      Split               Straddle decision, merge, staging entry allocation, pending-element row write
+4      Request             Request queue to the top, reads tagged with their staging entry,
+                           writes with data and byte mask
+5      Staging write       Returned sector written to its entry, present bit set
+6      Extract             Pending-element rows read in order, entry A or A+1 read from each macro,
+                           merge and byte rotate
+7      Unpack              Field extraction and conversion to 32 bits, component select
+8      Beat assembly       Up to four open beats, each one output component of eight lanes
+6s     Pack                Conversion to the stored format, byte placement, byte mask, one write per
+                           sector
+=====  ==================  ============================================================================
+
+The split decision is the critical path. Back-to-back slots depend on it,
+because the entry that slot k allocates depends on slots 0 to k-1 and on the
+merge state of the previous row. Address generation therefore registers each
+dword's sector numbers s and s+1 together with its byte offset. The split
+stage needs only the 5-bit straddle sum, equality compares against the
+earlier slots and the merge state, and a small prefix count, so it closes in
+one cycle from registered values. The macro conflict of extraction is
+detected in the extract stage and never in the split stage.
+
+Walk order
+----------
+
+A partition walks its eight lanes in lane groups of NUM_SLOTS lanes, and the
+last group holds whatever lanes remain. Within a group it moves the element's
+dwords in address order, one dword of every slot per cycle, and it finishes
+every dword of a group before it starts the next group. Each slot unpacks
+every component that its dword carries in the same cycle (one component of a
+32-bit format, two of 16_16, four of 8_8_8_8). A lane outside the execution
+mask keeps its slot with the valid bit clear. A partition therefore takes
+ceil(8 / NUM_SLOTS) x ceil(size / 4) rows for each operation.
+
+Merge rule
+----------
+
+A dword merges into an entry that was requested earlier in the same
+operation, and never into an entry of another operation. It may merge into:
+
+* an entry allocated by an earlier slot of the same row,
+* the last sector of the same slot within the current lane group,
+* the last sector of the previous row.
+
+All merge state is cleared at each operation boundary, so a load after a
+store to the same address always makes its own request. A straddling dword
+needs two adjacent entries A and A+1, and its row stores only A. When the
+entry that holds the first sector is not directly followed by the entry of
+the second sector, a new adjacent pair is allocated and the first sector is
+requested again. Entries are allocated in request order and freed in the same
+order, once no later row can refer to them. The split stage stalls while
+fewer entries are free than its row needs.
+
+With this rule a unit-stride aligned wave makes exactly one request per
+sector (4, 8 and 16 requests for 32-bit, 64-bit and 128-bit elements), and a
+128-bit load at a stride of 32 bytes makes 32 requests per wave.
+
+Staging buffer and pending-element table
+----------------------------------------
+
+The staging buffer holds 64 entries of one sector in four 64x64 two-port
+macros side by side. Macro m holds bytes 8m to 8m+7 of every entry. A present
+bit per entry, in flip-flops, is set by the staging write and cleared when the
+entry is freed. A dword is at most four bytes and a straddle splits it at the
+sector boundary, so its bytes in entry A (bytes 28 to 31 at most) and in
+entry A+1 (bytes 0 to 2 at most) lie in different macros, and one cycle
+reads both.
+
+The pending-element table is a fifth 64x64 two-port macro. Each row holds one
+split-stage cycle in the fields of the following table. Lane and dword
+numbers are not stored, because both ends walk them in the same order.
+
+==================  ============  ==========================================================
+Field               Bits          Content
+==================  ============  ==========================================================
+Entry               6 per slot    Staging entry A of the dword's first byte
+Offset              5 per slot    Byte offset of the dword in entry A
+Straddle            1 per slot    The dword continues at byte 0 of entry A+1
+Valid               1 per slot    The slot holds an active lane's dword
+Out of bounds       1 per slot    The dword is out of bounds and reads as zero
+Operation tag       4             Entry of the operation-context FIFO
+==================  ============  ==========================================================
+
+A row is 14 x NUM_SLOTS + 4 bits, which is 32 bits at the default and 60 bits
+at NUM_SLOTS = 4, within the macro's 64 bits. An operation-context FIFO of 16
+entries in flip-flops holds each operation's format, destination selects and
+destination register from the split stage to beat assembly.
+
+Extraction reads the rows in order. A row waits until every entry that it
+names is present. The first row that waits for a returning sector is served
+from the partition's return register by bypass, in the same cycle as the
+staging write.
+
+Extract conflict
+----------------
+
+Two slots of one row can need two different entries of one staging macro,
+for example lanes at a stride of 32 bytes, or NUM_SLOTS = 4 on 128-bit
+elements. A macro has one read port, so extraction takes a second cycle for
+such a row. The conflict is found from the row's entries and offsets in the
+extract stage. No staging macro ever receives two read addresses in one
+cycle.
+
+Load path
+---------
+
+A sector that enters the south edge leaves as lane data within ten core
+cycles when nothing contends. The bound is defined as follows. The first
+writeback beat that carries a sector's data is transferred on the writeback
+port at most ten cycles after the sector is transferred on the L1 return
+port. This holds when that sector is the last one the beat needs, no other
+sector's rows are in the partition's extract stage and wb_ready is high. A
+sector that feeds several beats (RGBA8, or two components of a 64-bit
+element) sends the rest on the following cycles without gaps, because the
+port carries one beat per cycle. The budget for NUM_SLOTS = 2 is given in the
+following table, where edge 0 is the clock edge at which the sector is
+transferred on the L1 return port.
+
+======  ======================================================================================
+Edge    Event
+======  ======================================================================================
+0       Sector captured at the top's L1 return register
+1       Captured at the partition's return register (the top routes its register straight on)
+2       Staging write, first waiting row extracted from the return register by bypass
+3 to 5  Remaining rows of the lane groups extracted from the staging buffer
+6 to 7  Unpack, results written into the open beats, which are the partition's output registers
+8       Top writeback merge register
+9       Writeback output register at the south edge, wb_valid high
+======  ======================================================================================
+
+The beat is transferred at edge 10, when the shader core samples wb_valid and
+wb_ready. The top-level testbench reports that count as load_latency_cycles.
+
+Stores
+------
+
+The top writes store data beats into the store beat buffer, four 128x64
+two-port macros that hold 128 beats. A store's data beats take consecutive
+buffer entries from its base entry (cmd_sbase), and the partitions fetch
+their beats by operation and component. The pack stage of partition p asks
+for component c on its store data request port, and the top answers with
+buffer entry (sbase + 4c + p) modulo 128 on the partition's beat link.
+Address beats and store data share that link. The partition requests a data
+beat only when it has room to take the answer, and the top sends an address
+beat only against a credit for a free entry of the partition's address beat
+buffer. The link therefore never stalls, and an address beat can never block
+store data. The credit rule is stated in the interface specification.
+
+Pack converts each component, places its bytes by address offset and
+gathers every component that falls in one sector into a single write with
+its byte mask. A straddling element gives two writes. The FP32-to-RGBA8
+stream therefore issues one write for each sector that eight lanes cover.
+Writes are posted, and the L1 sends no return for them.
+
+Order
+-----
+
+A lane is always served by the same partition, each partition issues its
+requests in program order, no operation merges into the request of another,
+and the top's arbiter keeps each partition's order. Every lane therefore
+sees its own accesses in program order on the L1 port, given that the L1
+performs the requests to one sector in the order it accepts them. Between
+partitions the order is free. Writeback beats of different partitions may
+interleave, since each beat carries its register and lane group. Each
+partition sends its beats in operation order, and the order of the beats
+within one operation is free.
+
+Protocol models
+---------------
+
+Two Murphi models check the protocols before their RTL, at the smallest size
+at which requests collide. make model runs them outside CI, and their results
+are recorded under runs/. They are summarized in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 28 24
+
+   * - Model
+     - Content and size
+     - Left out
+     - Checks
+   * - Descriptor cache
+     - Lookup, miss fill over the L1 port, invalidation of one entry and of
+       all with the epoch, the snapshot and invalidation handshakes, and a
+       reset of either domain. Two indices, two table bases, two epochs.
+     - MODE and its effects, the ERR_OOB and ERR_L1 read handshake, AHB
+       responses and wait-state timing, the TAP domain and the partitions.
+     - No operation uses a descriptor from another table or older than its
+       invalidation, no handshake sees an unexpected message, the core's
+       DESC_BASE converges, every state can drain.
+   * - Partition staging
+     - Split allocation with the merge rule, staging entries with present
+       bits, pending-element rows, the operation-context FIFO, in-order
+       extraction with the bypass and the macro-conflict cycle, cycle by
+       cycle. Two slots, four entries, four rows, two contexts.
+     - Address generation, bounds and masked lanes, stores and pack, unpack
+       and writeback back-pressure, the request queue and L1 back-pressure,
+       L1 errors and reset. A sector has four dword positions in two macros.
+     - Every row reads the sector of its own operation, no entry is freed
+       while a later row needs it or before its sector returns, the FIFO
+       stays in order, every state can drain.
+
+Clocks, resets and modes
+========================
+
+Clocks
+------
+
+The following table gives the clocks. The three functional clocks are
+asynchronous to each other. Setup uncertainty is 3% of the period and hold
+uncertainty 8 ps. No clock is divided inside the block.
+
+============  ===============================  ==========  =================  ================
+Clock         Port                             Period      Setup uncertainty  Hold uncertainty
+============  ===============================  ==========  =================  ================
+Core          clk_core                         0.892 ns    27 ps              8 ps
+Fabric        clk_fabric                       1.666 ns    50 ps              8 ps
+TAP           tck                              20 ns       600 ps             8 ps
+Shift         all three clock pins, in phase   10 ns       300 ps             8 ps
+============  ===============================  ==========  =================  ================
+
+The input and output delays of the top's ports are given in the following
+table. Each is measured from the mean clock arrival at the port registers.
+
+=================  ============  ===============================
+Interface          Ports         Input and output delay
+=================  ============  ===============================
+Operand issue      opi\_         360 ps
+L1 return          l1r\_         450 ps
+L1 request         l1q\_         400 ps
+Writeback          wb\_          360 ps
+Register port      ahb\_         800 ps of the fabric clock
+TAP                tms tdi tdo   40% of the TCK period (8 ns)
+Scan               scan\_        40% of the shift period (4 ns)
+=================  ============  ===============================
+
+Clock domain crossings
+----------------------
+
+Each crossing carries either a level through a wrapped two-flop synchronizer
+or data that is held stable while the other side samples it. The crossings
+are listed in the following table.
+
+=======  =======  ===============================  =========================================================
+From     To       Content                          Method
+=======  =======  ===============================  =========================================================
+Fabric   Core     MODE and DESC_BASE snapshot      Request and acknowledge, data held
+Fabric   Core     Invalidation (INVAL)             Request and acknowledge, data held
+Fabric   Core     ERR_OOB and ERR_L1 read          Request and acknowledge, count held by the core
+Core     Fabric   Core domain in reset             Level through a two-flop synchronizer (STATUS.CORE_RESET)
+TCK      Core     BIST_CTRL start                  Level through a two-flop synchronizer
+TCK      Core     BIST_CTRL mask and select        Sampled at the rising edge of the synchronized start
+Core     TCK      BIST_STATUS                      Registered in the core, sampled at Capture-DR
+Pin      Core     rst_core_n                       Two-flop reset synchronizer
+Pin      Fabric   rst_fabric_n                     Two-flop reset synchronizer
+Pin      TCK      trst_n                           Asynchronous reset, released while tms is high
+=======  =======  ===============================  =========================================================
+
+The fabric domain sends the core a snapshot of every core-visible register
+after each write and again after a reset of either side. Both ends of each
+handshake are reset by both domains' resets, each synchronized into its own
+domain, so a reset of one side neither loses nor replays a transfer. An
+invalidation write waits until any pending snapshot has been acknowledged,
+and a MODE or DESC_BASE write waits until any pending invalidation has been
+acknowledged, so the core applies them in the order software wrote them.
+The held data paths are bounded in the constraints to one period of the
+faster clock rather than cut, because the data must settle before the other
+side samples it.
+
+BIST control from the TAP is a set of levels that the core samples. A run
+starts on a rising edge of the synchronized start bit. The mask and the
+status select are written by the same update as start and are sampled only
+at that rising edge, when they have long settled. The run state and results
+live in the core domain.
+
+Resets
+------
+
+rst_core_n and rst_fabric_n are asynchronous active-low pins. Each is sampled
+by a two-flop synchronizer in its own domain, and the flip-flops behind it
+reset synchronously, because ASAP7 has no scan flip-flop with an asynchronous
+reset. The partitions receive the top's synchronized core reset on their
+rst_core_n. The TAP follows IEEE 1149.1, so trst_n resets its state machine,
+instruction register and BIST control register asynchronously, with or
+without TCK, in flip-flops that have an asynchronous reset and a scan
+multiplexer. In shift and capture modes test_mode selects the reset pins
+directly in place of the synchronizer outputs.
+
+The effect of a reset of one domain alone, and the first access after it, are
+given in the interface specification (section Resets). No port accepts a
+transfer while the logic behind it is in reset.
+
+Modes
+-----
+
+Both levels close timing in the four modes of the following table.
+
+=========  ===========================  ======================================================
+Mode       Clocks                       Case analysis
+=========  ===========================  ======================================================
+func       core, fabric, TCK            test_mode = 0, scan_en = 0
+shift      all three at 10 ns           test_mode = 1, scan_en timed as an input
+capture    core, fabric, TCK at speed   test_mode = 1, scan_en = 0
+bist       core, fabric, TCK            test_mode = 0, scan_en = 0, BIST active
+=========  ===========================  ======================================================
+
+Test
+====
+
+Scan chains
+-----------
+
+Every flip-flop is a scan flip-flop. There are 32 chains. Chain i runs from
+scan_in[i] through a top segment that holds one 32nd of the top's flip-flops,
+then through chain i mod 8 of partition i div 8, to scan_out[i]. Each
+partition therefore has eight chains of equal length, and every chain must
+lie within 5% of the mean length. Chains are stitched by placement and
+ordered by clock domain. A lockup latch (DLLx1) is placed wherever a chain
+changes clock and wherever it crosses the partition boundary. The TAP's
+falling-edge flip-flops are placed at the head of their chain segment. trst_n
+must be held high while chains shift, because it resets the TAP's
+flip-flops asynchronously.
+
+Clock gates are ICG cells behind a wrapper, with the test enable on scan_en,
+so every gated flip-flop shifts.
+
+Memory BIST
+-----------
+
+Memory BIST is the block's own RTL. Every macro sits in a collar that holds
+the functional and BIST multiplexers, a comparator and its status (pass,
+done and first failing address). The engine of each level broadcasts one
+march to every collar of the running group, at speed on the core clock. The
+march is the one of "Insertion and Improvement of Testability Mechanisms on a
+Specialized Multimedia IP Core", section 3.2, preceded by an initial write of
+55h. The pattern byte is replicated over the word. The march elements are
+listed in the following table, in the order in which they run.
+
+=======  ==========  ================
+Element  Order       Operations
+=======  ==========  ================
+0        ascending   w55
+1        ascending   r55, wAA
+2        ascending   rAA, w55
+3        descending  r55, wAA
+4        descending  rAA, w55
+5        ascending   r55
+6        ascending   w00
+7        ascending   r00, wFF
+8        descending  rFF, w00
+9        ascending   r00
+=======  ==========  ================
+
+That is 16 operations for each address. Every read is compared. At the first
+mismatch the collar keeps the address and clears pass, and the march goes on
+without a host action, so every macro finishes. A macro shallower than the
+engine's address range (the store beat buffer macros under the top's
+256-address march) ignores the addresses beyond its depth.
+
+Before a run the core holds opi_ready low, waits until the top and all four
+partitions are idle, clears every descriptor valid bit and advances the
+epoch. Issue stays blocked until the run ends. The march overwrites the
+descriptor cache, so no descriptor survives a run.
+
+BIST groups
+-----------
+
+The groups run one after another, in ascending order, for every group set in
+the mask. Each group stays within the limit of nine macros at a time. The
+groups are listed in the following table.
+
+=====  ====================================================================  ======
+Group  Macros (m0 to m4)                                                     Count
+=====  ====================================================================  ======
+0      Descriptor cache, store beat buffer macros 0 to 3                     5
+1      Partition 0, staging macros 0 to 3, pending-element table             5
+2      Partition 1, staging macros 0 to 3, pending-element table             5
+3      Partition 2, staging macros 0 to 3, pending-element table             5
+4      Partition 3, staging macros 0 to 3, pending-element table             5
+=====  ====================================================================  ======
+
+At one operation per cycle group 0 takes 256 x 16 = 4,096 cycles and each
+partition group 64 x 16 = 1,024 cycles, about 7.3 us for a full run of
+8,192 cycles. These are estimates from the march length, and the engine's
+pipeline adds a few cycles per element.
+
+TAP
+---
+
+An IEEE 1149.1 TAP with a 4-bit instruction register carries IDCODE, BYPASS
+and two user instructions. BIST_CTRL loads the group mask, the start bit and
+the status group select. BIST_STATUS reads the status of the selected group.
+The chip's master TAP reaches this one, so there is no boundary register.
+The instructions, data registers and the sequence of a run are given in the
+interface specification (section TAP).
+
+Floorplan
+=========
+
+Arrangement
+-----------
+
+The die is a 2:1 rectangle with its long side south. The partitions stand in
+one row along the north side, P0 to P3 from west to east, 12 um apart, all in
+the same orientation with their ports on their south edges. A band of top
+logic runs along the whole south edge beneath them, so the wide pins enter the
+band directly. The descriptor cache stands in a column east of P3. The store
+beat buffer macros, the register port, the TAP, the BIST schedule and the
+reset synchronizers sit at the east end of the band, with the AHB, TAP, scan,
+reset and test pins and the fabric and TAP clocks on the east edge. No macro
+stands in the band beneath the partitions.
+
+::
+
+    north  +----------+----------+----------+----------+------+
+           |    P0    |    P1    |    P2    |    P3    |  DC  |
+           |          |          |          |          |      |
+           | 81 x 118 |          |          |          |      |
+           |  ports   |  ports   |  ports   |  ports   |      |
+           +----------+----------+----------+----------+------+
+           |  band, 80 um high, with port registers,   |  SB  |
+           |  trunks, steering, arbiter, writeback     | AHB  |
+           |  merge and the clock root                 | TAP  |
+    south  +-------------------------------------------+------+
+             byte lanes 0 to 15, clk_core, byte lanes 16 to 31, control
+
+Inside each partition the four staging macros stand near the north edge in
+byte order from west to east, which matches the port order, with the
+pending-element macro beside them. The macros have their pins on the west
+edge on M4, and each keeps a routing channel on that side.
+
+Die and partition outlines
+--------------------------
+
+The outlines are a first estimate, to be corrected from trial synthesis. A
+partition of 26,000 cells at an average of 0.17 um2 per cell holds about
+4,400 um2 of cells. The figure assumes about a quarter scan flip-flops
+(SDFHx1 is 0.36 um2) and small gates for the rest. At 53% utilization the
+cells need 8,340 um2, and the five macros (8.36 x 28.0 um each) add 1,170
+um2, so a partition needs about 9,510 um2. The macro halos bring it to about
+9,550 um2.
+
+The die is 2:1, so its width W and height H satisfy W = 2H, and with a
+partition of width w and height h:
+
+* W = 4w + 3 x 12 um (channels) + 12 um (channel to the descriptor column)
+  + 30 um (descriptor column, macro 16.72 um wide with its halo and logic)
+  + 4 um of margin, which is 4w + 82 um,
+* H = h + 80 um (band) + 5 um of margin, which is h + 85 um.
+
+W = 2H gives h = 2w - 44 um, and w x h = 9,550 um2 then gives w = 81 um and
+h = 118 um. The die is 406 x 203 um. The outlines are summarized in the
+following table.
+
+=======================  ===============  ============  =======================================
+Item                     Size             Area          Basis
+=======================  ===============  ============  =======================================
+Die                      406 x 203 um     82,400 um2    2:1, from the partition row and band
+Partition                81 x 118 um      9,560 um2     26,000 cells at 53%, five macros
+Band                     402 x 80 um      32,200 um2    Crossing count (Band)
+Channel                  12 x 118 um      1,420 um2     Specification's maximum width
+Descriptor column        30 x 118 um      3,540 um2     Macro 16.72 x 84.0 um with its logic
+=======================  ===============  ============  =======================================
+
+The top's cell density is low, because the band is sized by the wires that
+cross it and not by its 16,000 cells.
+
+Band
+----
+
+Every operand and return bit reaches all four partitions, and every request
+and writeback bit has a source in each. The four wide interfaces have 1,210
+signal pins, and the decoded command broadcast to the partitions adds about
+150 bits more, so about 1,400 nets cross any vertical cut through the band.
+They run east to west on the horizontal layers M4 (48 nm pitch, 20.8 tracks
+per um) and M6 (64 nm pitch, 15.6 tracks per um), 36.4 tracks per um in all.
+At three quarters use that is 27.3 tracks per um, and the crossing alone
+needs 1,400 / 27.3 = 51 um.
+
+The band also carries the power via stacks, its own register-to-register
+wiring and the fan-in to 1,371 ports on each partition. It is therefore at
+least 75 um high, where the crossing takes 51% of the M4 and M6 tracks. The
+first estimate uses 80 um.
+
+Pins
+----
+
+The top has 1,211 pins on its south edge, the signal pins of the four wide
+interfaces and clk_core, in the shader core's pin order, which the interface
+specification gives. Spread over the 406 um edge that is one pin every 335
+nm, or seven M5 tracks. The byte lanes take the west 355 um and the control
+pins lie beneath the east end of the band, near the descriptor cache. clk_core
+lies between byte lanes 15 and 16, about 177 um from the west edge, which is
+near the middle of the partition row where the clock root stands. The
+remaining 160 pins are on the east edge.
+
+A partition has 1,371 ports, every one on its 81 um south edge. On one
+layer at every second track they would need 1,371 x 72 nm = 99 um, more than
+the edge, so they alternate between M3 (36 nm pitch) and M5 (48 nm pitch).
+That gives about 686 pins per layer at a spacing of 118 nm, which is 3.3 M3
+tracks or 2.5 M5 tracks per pin, and leaves free tracks between the pins for
+the routes to escape. The partition's pin order follows the same pattern.
+Byte lane b = 0 to 31, from west to east, holds bits 8b to 8b+7 of
+beat_data, ret_data, req_wdata and wb_data and then req_wmask[b]. clk_core
+sits between lanes 15 and 16, and the narrow ports follow lane 31, grouped by
+interface.
+
+Layers and power grid
+---------------------
+
+The partitions route on M2 to M6 and the top on M2 to M7. The power grid uses
+M1 to M6 inside the partitions, and M7 straps with an M8 and M9 mesh at the
+top, fed from bumps at a 50 um pitch. The die therefore lies beneath about
+8 x 4 bump sites.
+
+Budgets
+=======
+
+Throughput
+----------
+
+The rate of each operation is set by its busiest resource. For NUM_SLOTS = 2
+the partition rows, the L1 sectors and the beats of the operand and
+writeback links per wave are given in the following table.
+
+=================================  ==================  ==========  ==========  =========  ===============
+Operation (unit stride, aligned)   Rows per partition  L1 sectors  Link beats  Writeback  Cycles per wave
+=================================  ==================  ==========  ==========  =========  ===============
+Load, 32-bit                       4                   4           4           4          4
+Load, 64-bit                       8                   8           4           8          8
+Load, 128-bit                      16                  16          4           16         16
+Load, RGBA8 to four FP32           4                   4           4           16         16
+Store, four FP32 to RGBA8          4                   4           20          0          20
+=================================  ==================  ==========  ==========  =========  ===============
+
+Two slots therefore match the L1 port's rate for 32-bit, 64-bit and 128-bit
+elements exactly. One slot doubles the partition rows and halves the load
+rate, so NUM_SLOTS is 2 to 4 in practice. The workload run of the top-level
+testbench reports load_b32_cycles_per_wave, load_b64_cycles_per_wave and
+load_b128_cycles_per_wave, against targets of 4, 8 and 16.
+
+Round trip
+----------
+
+A partition keeps one pending-element row per split cycle. A row lives from
+its split to its extraction. That is about 15 cycles of fixed stages and
+queueing (request queue, partition and top port registers, arbiter, L1
+request register, return registers, staging write) plus the L1 latency.
+At an L1 latency of about 45 cycles the round trip is about 60 cycles, so 64
+rows keep one row per cycle going. The shortest operation is four rows (a
+32-bit load at two slots), so 60 cycles hold 15 operations, within the 16
+entries of the operation-context FIFO. Above an L1 latency of about 49 cycles
+the table fills and the 32-bit rate falls below one wave per four cycles.
+
+Port timing
+-----------
+
+Every partition port is registered on both sides. The partition takes 35% of
+the core period between its pin and its register and the top takes 65%,
+because the top's side carries the wires across the band. The split is given
+in the following table.
+
+=============  =========  =========================================================
+Side           Budget     Path
+=============  =========  =========================================================
+Partition      312 ps     Partition pin to its port register, or register to pin
+Top            580 ps     Top register across the band to the partition pin, or back
+=============  =========  =========================================================
+
+The longest top-side path runs from a port of P0 to a south-edge register at
+the east end of the byte lanes, about 350 um of wire. The partition's clock
+insertion delay is fixed after its first clock tree, and the top's tree
+delivers the partition clock pins that much earlier than its own registers,
+so that both ends of a boundary path see the same clock edge.
+
+Cells and address slots
+-----------------------
+
+The cell estimates and the first synthesis counts are given in the following
+table. The operation-context FIFO and the four open beats add about 1,800
+flip-flops to each partition. At the first synthesis NUM_SLOTS is set within
+2 to 4 to the value that comes nearest 26,000 cells per partition. Until
+then it stays at 2.
+
+===================  ==================  ==========================================
+Level                Estimate            First synthesis
+===================  ==================  ==========================================
+Partition            26,000 cells        To be filled from the first synthesis
+Top                  16,000 cells        To be filled from the first synthesis
+NUM_SLOTS            2                   To be filled from the first synthesis
+===================  ==================  ==========================================
+
+IR drop
+-------
+
+Static drop must stay within 3% of each rail at 1.25 times the higher of the
+FP32-to-RGBA8 store stream and the BIST schedule. The drops of the two levels
+add, so the budget is shared. Sign-off computes drop at its workload's own
+power, so its limits are the shares divided by 1.25. The shares are given in
+the following table.
+
+===========  ===========  ===============================
+Level        Share        Sign-off limit (share / 1.25)
+===========  ===========  ===============================
+Top          2.0%         1.6%
+Partition    1.0%         0.8%
+===========  ===========  ===============================
+
+The load counts 3 mW for each active two-port macro and 6 mW for the
+descriptor cache. Each level's power window is whichever of the store stream
+and a BIST group gives the higher power there. The macro power of each
+window is given in the following table.
+
+===========  =================================  ==================================  =========
+Level        Window                             Active macros                       Macro power
+===========  =================================  ==================================  =========
+Top          Store stream                       Descriptor cache, 4 store buffer    18 mW
+Top          BIST group 0                       Descriptor cache, 4 store buffer    18 mW
+Partition    Store stream                       At most the pending-element table   3 mW
+Partition    Own BIST group                     4 staging, pending-element table    15 mW
+===========  =================================  ==================================  =========
+
+In a partition the BIST group is the window that matters, because a store
+stream leaves its staging macros idle. Sign-off takes macro power from the
+macros' Liberty views, about 3 mW for each clock pin that toggles at 1.12 GHz,
+so the macro clock gates decide it. The project's power script restates the
+load with the figures above, multiplies it by 1.25 and scales the sign-off
+drop to that load at each level. The macros' Liberty views are typical-only
+abstract models, so every drop figure that rests on their power is an
+estimate.
+
+Threshold voltage
+-----------------
+
+At most 25% of the standard cells of each level are SLVT, for the chip's
+leakage budget. The share is counted over the placed standard cells without
+fillers and tap cells, after each stage that can change it.
