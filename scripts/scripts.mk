@@ -1,0 +1,111 @@
+# ----------------------------------------------------------------------------
+# scripts.mk : targets for the project's own check scripts
+# ----------------------------------------------------------------------------
+# Include from the top Makefile. Every target runs from the repository's root.
+
+SCRIPTS_WORK   ?= build/scripts
+SCRIPTS_PYTHON ?= python3
+FLOW_WORK      ?= build/flow
+FLOW_HOME      ?= /opt/orfs/flow
+
+# the cell models of the simulations are read from the platform
+export FLOW_HOME
+
+level_results = $(FLOW_WORK)/results/asap7/$(1)/base
+level_reports = $(FLOW_WORK)/reports/asap7/$(1)/base
+
+# flow outputs read by the checks
+NETLIST_lsu_part        ?= $(call level_results,lsu_part)/6_final.v
+NETLIST_lsu_top         ?= $(call level_results,lsu_top)/6_final.v
+SCAN_CHAINS_lsu_part    ?= $(call level_reports,lsu_part)/scan_chains.txt
+SCAN_CHAINS_lsu_top     ?= $(call level_reports,lsu_top)/scan_chains.txt
+SHIFT_NETLISTS_lsu_part  = $(NETLIST_lsu_part)
+SHIFT_NETLISTS_lsu_top   = $(NETLIST_lsu_top) $(NETLIST_lsu_part)
+MACRO_MODELS             = tb/macros/fakeram_256x128.sv tb/macros/fakeregfile_128x64.sv tb/macros/fakeregfile_64x64.sv
+
+LEVELS = lsu_part lsu_top
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+.PHONY: scripts-check ir-budget xcheck xcheck-elaborated scan-balance slvt-share scan-shift
+
+scripts-check: ir-budget xcheck scan-balance slvt-share scan-shift
+
+ir-budget:
+	$(SCRIPTS_PYTHON) scripts/ir_budget.py scripts/ir_windows.toml
+
+xcheck:
+	$(SCRIPTS_PYTHON) scripts/xcheck.py --work $(SCRIPTS_WORK)/xcheck
+
+# the same bench on the RTL as Yosys elaborates it, for RTL that Icarus rejects
+xcheck-elaborated:
+	$(SCRIPTS_PYTHON) scripts/xcheck.py --elaborate --work $(SCRIPTS_WORK)/xcheck_elaborated
+
+scan-balance: $(addprefix scan-balance-,$(LEVELS))
+slvt-share:   $(addprefix slvt-share-,$(LEVELS))
+scan-shift:   $(addprefix scan-shift-,$(LEVELS))
+
+scan-balance-%:
+	$(SCRIPTS_PYTHON) scripts/scan_balance.py $* $(SCAN_CHAINS_$*)
+
+slvt-share-%:
+	$(SCRIPTS_PYTHON) scripts/slvt_share.py $(NETLIST_$*)
+
+scan-shift-%:
+	SCAN_SHIFT_WORK=$(SCRIPTS_WORK)/scan_shift/$* \
+	  bash scripts/scan_shift_sim.sh $* $(SCAN_CHAINS_$*) $(SHIFT_NETLISTS_$*) $(addprefix --stub ,$(MACRO_MODELS))
+
+# ============================================================================
+# Self-test on good and bad cases
+# ============================================================================
+# A bad case must fail with the message named here, so that a crash of the
+# script does not count as a caught input.
+
+SELFTEST  = $(SCRIPTS_WORK)/selftest
+CASES     = tests/cases
+IR_CASES  = $(CASES)/ir_budget
+comma    := ,
+
+expect_pass = if $(2) > $(SELFTEST)/$(1).log 2>&1; then echo "selftest $(1): passed"; \
+              else cat $(SELFTEST)/$(1).log; echo "selftest $(1): FAILED on a good input"; exit 1; fi
+expect_fail = if $(2) > $(SELFTEST)/$(1).log 2>&1; then cat $(SELFTEST)/$(1).log; \
+              echo "selftest $(1): PASSED a bad input"; exit 1; \
+              elif grep -qF '$(3)' $(SELFTEST)/$(1).log; then echo "selftest $(1): failed as expected"; \
+              else cat $(SELFTEST)/$(1).log; echo "selftest $(1): failed without '$(3)'"; exit 1; fi
+
+.PHONY: scripts-selftest
+scripts-selftest:
+	@mkdir -p $(SELFTEST)
+	@$(call expect_pass,ir_budget_good,$(SCRIPTS_PYTHON) scripts/ir_budget.py scripts/ir_windows.toml \
+	  --report lsu_part=$(IR_CASES)/part_good.json --report lsu_top=$(IR_CASES)/top_good.json)
+	@$(call expect_fail,ir_budget_high_drop,$(SCRIPTS_PYTHON) scripts/ir_budget.py scripts/ir_windows.toml \
+	  --report lsu_part=$(IR_CASES)/part_high_drop.json --report lsu_top=$(IR_CASES)/top_good.json,IR BUDGET FAIL: lsu_part.bist)
+	@$(call expect_fail,ir_budget_no_figure,$(SCRIPTS_PYTHON) scripts/ir_budget.py scripts/ir_windows.toml \
+	  --report lsu_part=$(IR_CASES)/part_no_macro_power.json --report lsu_top=$(IR_CASES)/top_good.json,lacks macro_power_mw)
+	@$(call expect_fail,ir_budget_blocks_uncounted,$(SCRIPTS_PYTHON) scripts/ir_budget.py scripts/ir_windows.toml \
+	  --report lsu_part=$(IR_CASES)/part_good.json --report lsu_top=$(IR_CASES)/top_blocks_uncounted.json,does not count the blocks)
+	@$(call expect_pass,xcheck_good,$(SCRIPTS_PYTHON) scripts/xcheck.py --work $(SELFTEST)/xcheck_good \
+	  --sources $(CASES)/xcheck/good_top.sv)
+	@$(call expect_fail,xcheck_bad,$(SCRIPTS_PYTHON) scripts/xcheck.py --work $(SELFTEST)/xcheck_bad \
+	  --sources $(CASES)/xcheck/bad_top.sv,XCHECK opi_ready[0] is x)
+	@$(call expect_pass,xcheck_elaborated_good,$(SCRIPTS_PYTHON) scripts/xcheck.py --elaborate \
+	  --work $(SELFTEST)/xcheck_elaborated_good --sources $(CASES)/xcheck/good_top.sv)
+	@$(call expect_fail,xcheck_elaborated_bad,$(SCRIPTS_PYTHON) scripts/xcheck.py --elaborate \
+	  --work $(SELFTEST)/xcheck_elaborated_bad --sources $(CASES)/xcheck/bad_top.sv,XCHECK opi_ready[0] is x)
+	@$(call expect_pass,scan_balance_top,$(SCRIPTS_PYTHON) scripts/scan_balance.py lsu_top $(CASES)/scan_balance/top_good.txt)
+	@$(call expect_pass,scan_balance_part,$(SCRIPTS_PYTHON) scripts/scan_balance.py lsu_part $(CASES)/scan_balance/part_good.txt)
+	@$(call expect_fail,scan_balance_long,$(SCRIPTS_PYTHON) scripts/scan_balance.py lsu_top \
+	  $(CASES)/scan_balance/top_long_chain.txt,SCAN BALANCE FAIL: chain 17)
+	@$(call expect_fail,scan_balance_missing,$(SCRIPTS_PYTHON) scripts/scan_balance.py lsu_part \
+	  $(CASES)/scan_balance/part_missing_chain.txt,missing chains 5)
+	@$(call expect_pass,slvt_share_good,$(SCRIPTS_PYTHON) scripts/slvt_share.py $(CASES)/slvt_share/good_netlist.v)
+	@$(call expect_fail,slvt_share_list,$(SCRIPTS_PYTHON) scripts/slvt_share.py $(CASES)/slvt_share/bad_list.txt,SLVT SHARE FAIL: 30.00%)
+	@$(call expect_fail,slvt_share_usage,$(SCRIPTS_PYTHON) scripts/slvt_share.py $(CASES)/slvt_share/bad_cell_usage.rpt,SLVT SHARE FAIL: 33.33%)
+	@$(call expect_fail,slvt_share_unread,$(SCRIPTS_PYTHON) scripts/slvt_share.py $(CASES)/slvt_share/bad_unread.txt,line not understood)
+	@$(call expect_pass,scan_shift_good,SCAN_SHIFT_WORK=$(SELFTEST)/scan_shift_good bash scripts/scan_shift_sim.sh scan_case \
+	  $(CASES)/scan_shift/chains.txt $(CASES)/scan_shift/good_netlist.v)
+	@$(call expect_fail,scan_shift_broken,SCAN_SHIFT_WORK=$(SELFTEST)/scan_shift_broken bash scripts/scan_shift_sim.sh scan_case \
+	  $(CASES)/scan_shift/chains.txt $(CASES)/scan_shift/broken_netlist.v,SCAN chain 0: length 3$(comma) inversion 1$(comma) 96 of 96 bits wrong)
+	@echo "SCRIPTS SELFTEST PASS"
