@@ -38,7 +38,7 @@ module lsu_bist_collar #(
   logic [ADDR_W-1:0] addr_q;
   logic              mismatch;
 
-  assign in_range  = bist_addr < DEPTH;
+  assign in_range  = {1'b0, bist_addr} < 9'(DEPTH);
   assign mem_rd    = bist_active & bist_rd & in_range;
   assign mem_wr    = bist_active & bist_wr & in_range;
   assign mem_addr  = bist_addr[ADDR_W-1:0];

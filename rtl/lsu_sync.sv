@@ -1,7 +1,9 @@
 // ----------------------------------------------------------------------------
 // lsu_sync.sv : two-flop level synchronizer
 // ----------------------------------------------------------------------------
-module lsu_sync (
+module lsu_sync #(
+  parameter logic RESET_VALUE = 1'b0
+) (
   input  logic clk,
   input  logic rst_n,
   input  logic d,
@@ -13,8 +15,8 @@ module lsu_sync (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      stage1 <= 1'b0;
-      stage2 <= 1'b0;
+      stage1 <= RESET_VALUE;
+      stage2 <= RESET_VALUE;
     end else begin
       stage1 <= d;
       stage2 <= stage1;

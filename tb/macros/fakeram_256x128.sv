@@ -16,11 +16,24 @@ module fakeram_256x128 (
   initial path = $sformatf("%m");
 
   // a stuck bit reads at its stuck value
-  function automatic logic [127:0] faulty(input logic [127:0] word, input int addr);
+  function automatic logic [127:0] faulty(input logic [127:0] word, input int address);
     logic [127:0] value;
     value = word;
-    if (lsu_fault_pkg::hit(path, addr)) begin
-      value[lsu_fault_pkg::fault_bit] = lsu_fault_pkg::fault_value;
+    if (lsu_fault_pkg::hit(path, address)) begin
+      for (int i = 0; i < 128; i++) begin
+        if (i == lsu_fault_pkg::fault_bit) begin
+          value[i] = lsu_fault_pkg::fault_value;
+        end
+      end
+    end
+    for (int k = 0; k < lsu_fault_pkg::EXTRA_FAULTS; k++) begin
+      if (lsu_fault_pkg::extra_enable[k] && (lsu_fault_pkg::extra_path[k] == path) && (lsu_fault_pkg::extra_addr[k] == address)) begin
+        for (int i = 0; i < 128; i++) begin
+          if (i == lsu_fault_pkg::extra_bit[k]) begin
+            value[i] = lsu_fault_pkg::extra_value[k];
+          end
+        end
+      end
     end
     return value;
   endfunction

@@ -1,0 +1,22 @@
+// ----------------------------------------------------------------------------
+// ICGx1_ASAP7_75t_R.sv : behavioural clock gate for RTL simulation
+// ----------------------------------------------------------------------------
+module ICGx1_ASAP7_75t_R (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic enable_latch;
+
+  // transparent while the clock is low
+  always_latch begin
+    if (!CLK) begin
+      enable_latch = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
