@@ -58,6 +58,7 @@ module lsu_top_intake (
   localparam int HDR_FIELDS  = 1 + 8 + 8 + 32 + 1 + 12 + 7;
 
   logic                   gate;
+  logic                   port_in_op;
   logic [BEAT_FIELDS-1:0] port_beat;
   logic [BEAT_FIELDS-1:0] main_beat;
   logic [BEAT_FIELDS-1:0] skid_beat;
@@ -121,8 +122,18 @@ module lsu_top_intake (
     end
   end
 
-  assign opi_ready = gate & ~block & ~skid_valid;
+  // The BIST block holds off only the next operation. An operation whose
+  // first beat is in must finish its train, or the intake never drains.
+  assign opi_ready = gate & ~(block & ~port_in_op) & ~skid_valid;
   assign accept    = opi_valid & opi_ready;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      port_in_op <= 1'b0;
+    end else if (accept) begin
+      port_in_op <= ~opi_last;
+    end
+  end
 
   assign port_beat = {opi_first, opi_last, opi_store, opi_desc, opi_dst, opi_mask,
                       opi_idxen, opi_offset, opi_data};
@@ -335,7 +346,7 @@ module lsu_top_intake (
   assign hdr_valid = hdr_count != 2'd0;
   assign {hdr_store, hdr_desc, hdr_dst, hdr_mask, hdr_idxen, hdr_offset, hdr_sbase} = hdr_head;
 
-  assign idle = ~main_valid & ~skid_valid & ~in_data & (addr_index == 2'd0)
+  assign idle = ~main_valid & ~skid_valid & ~port_in_op & ~in_data & (addr_index == 2'd0)
               & (hdr_count == 2'd0) & (beat_valid == 4'd0);
 
 endmodule
