@@ -1,0 +1,535 @@
+// ----------------------------------------------------------------------------
+// lsu_part_pack.sv : store data fetch, conversion and write gathering
+// ----------------------------------------------------------------------------
+module lsu_part_pack #(
+  parameter int NUM_SLOTS = 2
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  // store operations in issue order
+  input  logic         store_push,
+  input  logic [3:0]   store_dfmt,
+  input  logic [2:0]   store_nfmt,
+  input  logic [6:0]   store_sbase,
+  output logic         store_ready,
+
+  // store data beat requests
+  output logic         sdq_valid,
+  input  logic         sdq_ready,
+  output logic [6:0]   sdq_sbase,
+  output logic [1:0]   sdq_comp,
+
+  // store data beats
+  input  logic         beat_valid,
+  input  logic [255:0] beat_data,
+
+  // store rows from split
+  input  logic         row_push,
+  input  logic [2:0]   row_group,
+  input  logic [1:0]   row_dword,
+  input  logic [2:0]   row_size,
+  input  logic         row_last_op,
+  input  logic         row_active   [NUM_SLOTS],
+  input  logic         row_oob      [NUM_SLOTS],
+  input  logic [42:0]  row_sector   [NUM_SLOTS],
+  input  logic [42:0]  row_sector1  [NUM_SLOTS],
+  input  logic [4:0]   row_offset   [NUM_SLOTS],
+  input  logic         row_straddle [NUM_SLOTS],
+  output logic         row_space,
+  output logic         busy,
+
+  // sector writes
+  output logic         write_valid,
+  output logic [42:0]  write_sector,
+  output logic [255:0] write_data,
+  output logic [31:0]  write_mask,
+  input  logic         write_take,
+
+  output logic         idle
+);
+
+  localparam int NS    = NUM_SLOTS;
+  localparam int PARTS = 2 * NS;
+
+  // ==========================================================================
+  // Store queue and data requests
+  // ==========================================================================
+  logic [13:0] store_queue [2];
+  logic        queue_wr_ptr;
+  logic        queue_rd_ptr;
+  logic [1:0]  queue_count;
+  logic        queue_pop;
+
+  logic        cur_valid;
+  logic [3:0]  cur_dfmt;
+  logic [2:0]  cur_nfmt;
+  logic [6:0]  cur_sbase;
+  logic [2:0]  cur_ncomp;
+  logic [2:0]  issued;
+  logic [2:0]  arrived;
+  logic        cur_release;
+  logic        data_ready;
+  logic        sdq_load;
+
+  assign store_ready = queue_count != 2'd2;
+  assign queue_pop   = (queue_count != 2'd0) & ~cur_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_wr_ptr <= 1'b0;
+      queue_rd_ptr <= 1'b0;
+      queue_count  <= '0;
+    end else begin
+      if (store_push) begin
+        queue_wr_ptr <= ~queue_wr_ptr;
+      end
+      if (queue_pop) begin
+        queue_rd_ptr <= ~queue_rd_ptr;
+      end
+      queue_count <= queue_count + {1'b0, store_push} - {1'b0, queue_pop};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (store_push) begin
+      store_queue[queue_wr_ptr] <= {store_dfmt, store_nfmt, store_sbase};
+    end
+  end
+
+  // The data beats of the next store are asked for only after the buffer
+  // has been released, so every answer has room.
+  assign sdq_load   = ~sdq_valid | sdq_ready;
+  assign data_ready = cur_valid & (arrived == cur_ncomp);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cur_valid <= 1'b0;
+      issued    <= '0;
+      arrived   <= '0;
+      sdq_valid <= 1'b0;
+    end else begin
+      if (queue_pop) begin
+        cur_valid <= 1'b1;
+        issued    <= '0;
+        arrived   <= '0;
+      end else if (cur_release) begin
+        cur_valid <= 1'b0;
+      end
+      if (sdq_load) begin
+        sdq_valid <= cur_valid & (issued != cur_ncomp);
+        if (cur_valid && (issued != cur_ncomp)) begin
+          issued <= issued + 3'd1;
+        end
+      end
+      if (beat_valid) begin
+        arrived <= arrived + 3'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (queue_pop) begin
+      {cur_dfmt, cur_nfmt, cur_sbase} <= store_queue[queue_rd_ptr];
+    end
+    if (sdq_load) begin
+      sdq_sbase <= cur_sbase;
+      sdq_comp  <= issued[1:0];
+    end
+  end
+
+  assign cur_ncomp = lsu_pkg::dfmt_ncomp(cur_dfmt);
+
+  logic [255:0] store_data [4];
+
+  for (genvar i = 0; i < 4; i++) begin : g_data_entry
+    logic entry_clk;
+
+    lsu_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (beat_valid & (arrived[1:0] == 2'(i))),
+      .scan_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    logic [255:0] beat;
+
+    always_ff @(posedge entry_clk) begin
+      beat <= beat_data;
+    end
+
+    assign store_data[i] = beat;
+  end
+
+  // ==========================================================================
+  // Row queue
+  // ==========================================================================
+  localparam int ROW_W = 3 + 2 + 3 + 1 + NS * (1 + 43 + 43 + 5 + 1);
+
+  logic [ROW_W-1:0] row_queue [2];
+  logic [ROW_W-1:0] row_word;
+  logic [ROW_W-1:0] head_word;
+  logic             row_wr_ptr;
+  logic             row_rd_ptr;
+  logic [1:0]       row_count;
+  logic             row_pop;
+
+  always_comb begin
+    row_word = '0;
+    row_word[ROW_W-1 -: 9] = {row_group, row_dword, row_size, row_last_op};
+    for (int k = 0; k < NS; k++) begin
+      row_word[93*k +: 93] = {row_active[k] & ~row_oob[k], row_sector[k], row_sector1[k],
+                              row_offset[k], row_straddle[k]};
+    end
+  end
+
+  assign row_space = row_count != 2'd2;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      row_wr_ptr <= 1'b0;
+      row_rd_ptr <= 1'b0;
+      row_count  <= '0;
+    end else begin
+      if (row_push) begin
+        row_wr_ptr <= ~row_wr_ptr;
+      end
+      if (row_pop) begin
+        row_rd_ptr <= ~row_rd_ptr;
+      end
+      row_count <= row_count + {1'b0, row_push} - {1'b0, row_pop};
+    end
+  end
+
+  for (genvar i = 0; i < 2; i++) begin : g_row_entry
+    logic entry_clk;
+
+    lsu_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (row_push & (row_wr_ptr == 1'(i))),
+      .scan_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    logic [ROW_W-1:0] word;
+
+    always_ff @(posedge entry_clk) begin
+      word <= row_word;
+    end
+
+    assign row_queue[i] = word;
+  end
+
+  assign head_word = row_queue[row_rd_ptr];
+
+  // ==========================================================================
+  // Conversion
+  // ==========================================================================
+  // One converter per slot takes one component per cycle, so a row of 8-bit
+  // or 16-bit components takes one cycle for each component in its dword.
+  // The component is registered ahead of the converter.
+  logic [2:0]  head_group;
+  logic [1:0]  head_dword;
+  logic        head_last_op;
+  logic [1:0]  cwidth;
+  logic [1:0]  first_component;
+  logic [2:0]  step_count;
+  logic [1:0]  step;
+  logic        last_step;
+  logic        select_go;
+  logic        p1_valid;
+  logic        p1_advance;
+
+  assign {head_group, head_dword} = head_word[ROW_W-1 -: 5];
+  assign head_last_op = head_word[ROW_W-9];
+  assign cwidth = lsu_pkg::dfmt_cwidth(cur_dfmt);
+
+  always_comb begin
+    case (cwidth)
+      2'd2: begin
+        first_component = head_dword;
+        step_count      = 3'd1;
+      end
+      2'd1: begin
+        first_component = {head_dword[0], 1'b0};
+        step_count      = (cur_ncomp > {1'b0, head_dword[0], 1'b1}) ? 3'd2 : 3'd1;
+      end
+      default: begin
+        first_component = 2'd0;
+        step_count      = cur_ncomp;
+      end
+    endcase
+  end
+
+  assign last_step = ({1'b0, step} + 3'd1) >= step_count;
+
+  // select register
+  logic              sel_valid;
+  logic              sel_move;
+  logic              sel_last;
+  logic [1:0]        sel_part;
+  logic [1:0]        sel_cwidth;
+  logic [2:0]        sel_nfmt;
+  logic [ROW_W-1:0]  sel_row;
+  logic [31:0]       sel_value [NS];
+  logic [NS-1:0]     sel_lane_ok;
+
+  assign sel_move    = sel_valid & (~p1_valid | p1_advance);
+  assign select_go   = (row_count != 2'd0) & data_ready & (~sel_valid | sel_move);
+  assign row_pop     = select_go & last_step;
+  assign cur_release = row_pop & head_last_op;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      step      <= '0;
+      sel_valid <= 1'b0;
+    end else begin
+      if (select_go) begin
+        step <= last_step ? 2'd0 : step + 2'd1;
+      end
+      if (select_go) begin
+        sel_valid <= 1'b1;
+      end else if (sel_move) begin
+        sel_valid <= 1'b0;
+      end
+    end
+  end
+
+  logic select_clk;
+
+  lsu_clock_gate u_select_gate (
+    .clk     (clk),
+    .enable  (select_go),
+    .scan_en (scan_en),
+    .gclk    (select_clk)
+  );
+
+  always_ff @(posedge select_clk) begin
+    sel_last   <= last_step;
+    sel_part   <= step;
+    sel_cwidth <= cwidth;
+    sel_nfmt   <= cur_nfmt;
+    sel_row    <= head_word;
+  end
+
+  for (genvar k = 0; k < NS; k++) begin : g_select
+    logic [3:0] lane;
+    logic [1:0] component;
+
+    assign lane      = {1'b0, head_group} * 4'(NS) + 4'(k);
+    assign component = first_component + step;
+
+    always_ff @(posedge select_clk) begin
+      sel_value[k]   <= store_data[component][32*lane[2:0] +: 32];
+      sel_lane_ok[k] <= lane < 4'd8;
+    end
+  end
+
+  // conversion into the dword
+  logic        p1_last_op;
+  logic [2:0]  p1_size;
+  logic        p1_slot_valid [NS];
+  logic [42:0] p1_sector     [NS];
+  logic [42:0] p1_sector1    [NS];
+  logic [4:0]  p1_offset     [NS];
+  logic        p1_straddle   [NS];
+  logic [31:0] p1_dword      [NS];
+
+  for (genvar k = 0; k < NS; k++) begin : g_convert
+    logic [92:0] field;
+    logic [31:0] converted;
+
+    assign field = sel_row[93*k +: 93];
+
+    lsu_pack_convert u_convert (
+      .value  (sel_value[k]),
+      .cwidth (sel_cwidth),
+      .nfmt   (sel_nfmt),
+      .field  (converted)
+    );
+
+    always_ff @(posedge clk) begin
+      if (sel_move) begin
+        case (sel_cwidth)
+          2'd2:    p1_dword[k]                   <= converted;
+          2'd1:    p1_dword[k][16*sel_part[0] +: 16] <= converted[15:0];
+          default: p1_dword[k][8*sel_part +: 8]     <= converted[7:0];
+        endcase
+      end
+      if (sel_move && sel_last) begin
+        p1_slot_valid[k] <= field[92] & sel_lane_ok[k];
+        p1_sector[k]     <= field[91:49];
+        p1_sector1[k]    <= field[48:6];
+        p1_offset[k]     <= field[5:1];
+        p1_straddle[k]   <= field[0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      p1_valid <= 1'b0;
+    end else if (sel_move) begin
+      p1_valid <= sel_last;
+    end else if (p1_advance) begin
+      p1_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sel_move && sel_last) begin
+      p1_last_op <= sel_row[ROW_W-9];
+      p1_size    <= sel_row[ROW_W-6 -: 3];
+    end
+  end
+
+  // ==========================================================================
+  // Byte placement
+  // ==========================================================================
+  // Part 2k is the first sector of slot k and part 2k+1 the rest of a
+  // straddling dword in the next sector.
+  logic [255:0] part_data   [PARTS];
+  logic [31:0]  part_mask   [PARTS];
+  logic [42:0]  part_sector [PARTS];
+  logic [PARTS-1:0] part_valid;
+
+  for (genvar p = 0; p < PARTS; p++) begin : g_place
+    localparam int SLOT = p / 2;
+    localparam int HALF = p % 2;
+
+    assign part_sector[p] = (HALF == 1) ? p1_sector1[SLOT] : p1_sector[SLOT];
+    assign part_valid[p]  = p1_slot_valid[SLOT] & ((HALF == 0) | p1_straddle[SLOT]);
+
+    always_comb begin
+      logic [5:0] index;
+      for (int b = 0; b < 32; b++) begin
+        index = {1'(HALF), 5'(b)} - {1'b0, p1_offset[SLOT]};
+        part_mask[p][b]          = index < {3'd0, p1_size};
+        part_data[p][8*b +: 8]   = p1_dword[SLOT][8*index[1:0] +: 8];
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Gather
+  // ==========================================================================
+  logic [PARTS-1:0] done;
+  logic [PARTS-1:0] pending;
+  logic [PARTS-1:0] pick;
+  logic [PARTS-1:0] take;
+  logic             single_sector;
+  logic [42:0]      take_sector;
+  logic [255:0]     take_data;
+  logic [31:0]      take_mask;
+  logic             gather_valid;
+  logic [42:0]      gather_sector;
+  logic [255:0]     gather_data;
+  logic [31:0]      gather_mask;
+  logic             flush_pending;
+  logic             conflict;
+  logic             out_free;
+  logic             gather_step;
+  logic             emit;
+
+  assign pending = part_valid & ~done;
+  assign pick    = pending & (~pending + PARTS'(1));
+
+  // A row whose parts all fall in one sector is taken in one cycle.
+  always_comb begin
+    single_sector = (done == '0);
+    take_sector   = '0;
+    for (int p = PARTS - 1; p >= 0; p--) begin
+      if (pick[p]) begin
+        take_sector = part_sector[p];
+      end
+    end
+    for (int p = 0; p < PARTS; p++) begin
+      if (pending[p] && (part_sector[p] != take_sector)) begin
+        single_sector = 1'b0;
+      end
+    end
+    take = single_sector ? pending : pick;
+
+    take_data = '0;
+    take_mask = '0;
+    for (int p = 0; p < PARTS; p++) begin
+      if (take[p]) begin
+        for (int b = 0; b < 32; b++) begin
+          if (part_mask[p][b]) begin
+            take_data[8*b +: 8] = part_data[p][8*b +: 8];
+          end
+        end
+        take_mask = take_mask | part_mask[p];
+      end
+    end
+  end
+
+  assign conflict    = gather_valid & (gather_sector != take_sector);
+  assign out_free    = ~write_valid | write_take;
+  assign gather_step = p1_valid & ~flush_pending & ((pending == '0) | ~conflict | out_free);
+  assign p1_advance  = gather_step & ((pending & ~take) == '0);
+  assign emit        = flush_pending ? (gather_valid & out_free)
+                                     : (gather_step & (pending != '0) & conflict);
+
+  // write register towards the request queue
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_valid <= 1'b0;
+    end else if (emit) begin
+      write_valid <= 1'b1;
+    end else if (write_take) begin
+      write_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (emit) begin
+      write_sector <= gather_sector;
+      write_data   <= gather_data;
+      write_mask   <= gather_mask;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      done          <= '0;
+      gather_valid  <= 1'b0;
+      flush_pending <= 1'b0;
+    end else begin
+      if (flush_pending) begin
+        if (!gather_valid || out_free) begin
+          gather_valid  <= 1'b0;
+          flush_pending <= 1'b0;
+        end
+      end else if (gather_step) begin
+        done <= p1_advance ? '0 : (done | take);
+        if (pending != '0) begin
+          gather_valid <= 1'b1;
+        end
+        if (p1_advance && p1_last_op) begin
+          flush_pending <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!flush_pending && gather_step && (pending != '0)) begin
+      gather_sector <= take_sector;
+      for (int b = 0; b < 32; b++) begin
+        if (take_mask[b]) begin
+          gather_data[8*b +: 8] <= take_data[8*b +: 8];
+        end else if (conflict || !gather_valid) begin
+          gather_data[8*b +: 8] <= 8'd0;
+        end
+      end
+      gather_mask <= (conflict || !gather_valid) ? take_mask : (gather_mask | take_mask);
+    end
+  end
+
+  assign busy = (row_count != 2'd0) | sel_valid | p1_valid | gather_valid | flush_pending |
+                write_valid;
+  assign idle = ~busy & (queue_count == 2'd0) & ~cur_valid & ~sdq_valid;
+
+endmodule

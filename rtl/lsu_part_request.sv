@@ -1,0 +1,270 @@
+// ----------------------------------------------------------------------------
+// lsu_part_request.sv : in-order sector request queue
+// ----------------------------------------------------------------------------
+module lsu_part_request #(
+  parameter int NUM_SLOTS = 2
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  // read rows from split
+  input  logic         read_push,
+  input  logic [42:0]  read_sector [NUM_SLOTS],
+  input  logic [5:0]   read_entry  [NUM_SLOTS],
+  input  logic         read_first  [NUM_SLOTS],
+  input  logic         read_second [NUM_SLOTS],
+  output logic         read_space,
+
+  // writes from pack
+  input  logic         write_valid,
+  input  logic [42:0]  write_sector,
+  input  logic [255:0] write_data,
+  input  logic [31:0]  write_mask,
+  output logic         write_take,
+
+  // request port
+  output logic         req_valid,
+  input  logic         req_ready,
+  output logic         req_write,
+  output logic [42:0]  req_addr,
+  output logic [5:0]   req_entry,
+  output logic [255:0] req_wdata,
+  output logic [31:0]  req_wmask,
+
+  output logic         idle
+);
+
+  localparam int NS    = NUM_SLOTS;
+  localparam int DEPTH = 4;
+  localparam int PARTS = 2 * NS;
+
+  // ==========================================================================
+  // Read row register
+  // ==========================================================================
+  logic              in_valid;
+  logic [42:0]       in_sector [NS];
+  logic [5:0]        in_entry  [NS];
+  logic [PARTS-1:0]  in_parts;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_valid <= 1'b0;
+    end else begin
+      in_valid <= read_push;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_push) begin
+      for (int k = 0; k < NS; k++) begin
+        in_sector[k]     <= read_sector[k];
+        in_entry[k]      <= read_entry[k];
+        in_parts[2*k]   <= read_first[k];
+        in_parts[2*k+1] <= read_second[k];
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Row queue
+  // ==========================================================================
+  // Split and pack never push in the same cycle, because split holds a load
+  // row until pack has handed over every write of the store before it.
+  logic              row_write  [DEPTH];
+  logic [42:0]       row_sector [DEPTH][NS];
+  logic [5:0]        row_entry  [DEPTH][NS];
+  logic [PARTS-1:0]  row_parts  [DEPTH];
+  logic [1:0]        row_wr_ptr;
+  logic [1:0]        row_rd_ptr;
+  logic [2:0]        row_count;
+  logic              room;
+  logic              push;
+  logic              pop;
+
+  assign room       = (row_count + {2'd0, in_valid}) < 3'(DEPTH);
+  assign read_space = room;
+  assign push       = in_valid | write_take;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      row_wr_ptr <= '0;
+      row_rd_ptr <= '0;
+      row_count  <= '0;
+    end else begin
+      if (push) begin
+        row_wr_ptr <= row_wr_ptr + 2'd1;
+      end
+      if (pop) begin
+        row_rd_ptr <= row_rd_ptr + 2'd1;
+      end
+      row_count <= row_count + {2'd0, push} - {2'd0, pop};
+    end
+  end
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_row_entry
+    logic entry_clk;
+
+    lsu_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (push & (row_wr_ptr == 2'(i))),
+      .scan_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    logic             is_write;
+    logic [42:0]      sector [NS];
+    logic [5:0]       entry  [NS];
+    logic [PARTS-1:0] parts;
+
+    always_ff @(posedge entry_clk) begin
+      is_write <= write_take;
+      for (int k = 0; k < NS; k++) begin
+        sector[k]     <= write_take ? write_sector : in_sector[k];
+        entry[k]      <= in_entry[k];
+        parts[2*k]   <= write_take ? (k == 0) : in_parts[2*k];
+        parts[2*k+1] <= write_take ? 1'b0     : in_parts[2*k+1];
+      end
+    end
+
+    assign row_write[i]  = is_write;
+    assign row_sector[i] = sector;
+    assign row_entry[i]  = entry;
+    assign row_parts[i]  = parts;
+  end
+
+  // ==========================================================================
+  // Write data queue
+  // ==========================================================================
+  logic [255:0] data_queue [2];
+  logic [31:0]  mask_queue [2];
+  logic         data_wr_ptr;
+  logic         data_rd_ptr;
+  logic [1:0]   data_count;
+  logic         data_pop;
+
+  assign write_take = write_valid & room & (data_count != 2'd2);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      data_wr_ptr <= 1'b0;
+      data_rd_ptr <= 1'b0;
+      data_count  <= '0;
+    end else begin
+      if (write_take) begin
+        data_wr_ptr <= ~data_wr_ptr;
+      end
+      if (data_pop) begin
+        data_rd_ptr <= ~data_rd_ptr;
+      end
+      data_count <= data_count + {1'b0, write_take} - {1'b0, data_pop};
+    end
+  end
+
+  for (genvar i = 0; i < 2; i++) begin : g_data
+    logic data_clk;
+
+    lsu_clock_gate u_data_gate (
+      .clk     (clk),
+      .enable  (write_take & (data_wr_ptr == 1'(i))),
+      .scan_en (scan_en),
+      .gclk    (data_clk)
+    );
+
+    logic [255:0] data;
+    logic [31:0]  mask;
+
+    always_ff @(posedge data_clk) begin
+      data <= write_data;
+      mask <= write_mask;
+    end
+
+    assign data_queue[i] = data;
+    assign mask_queue[i] = mask;
+  end
+
+  // ==========================================================================
+  // Serializer
+  // ==========================================================================
+  // Parts leave in slot order, first sector before second, which is the
+  // order in which split allocated their entries. The pick is registered
+  // ahead of the output so that the sector increment has its own cycle.
+  logic [PARTS-1:0] done;
+  logic [PARTS-1:0] pending;
+  logic [PARTS-1:0] pick;
+  logic [PARTS-1:0] pending_after;
+  logic             head_valid;
+  logic             out_load;
+  logic             pick_valid;
+  logic             pick_load;
+  logic [42:0]      pick_sector;
+  logic [5:0]       pick_entry;
+  logic             pick_second;
+  logic             pick_write;
+
+  assign head_valid    = row_count != 3'd0;
+  assign pending       = row_parts[row_rd_ptr] & ~done;
+  assign pick          = pending & (~pending + PARTS'(1));
+  assign pending_after = pending & ~pick;
+
+  assign out_load  = ~req_valid | req_ready;
+  assign pick_load = head_valid & (~pick_valid | out_load);
+  assign pop       = pick_load & (pending_after == '0);
+  assign data_pop  = pick_valid & out_load & pick_write;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      done       <= '0;
+      pick_valid <= 1'b0;
+      req_valid  <= 1'b0;
+    end else begin
+      if (pick_load) begin
+        done <= pop ? '0 : (done | pick);
+      end
+      if (pick_load) begin
+        pick_valid <= 1'b1;
+      end else if (out_load) begin
+        pick_valid <= 1'b0;
+      end
+      if (out_load) begin
+        req_valid <= pick_valid;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pick_load) begin
+      pick_write  <= row_write[row_rd_ptr];
+      pick_sector <= '0;
+      pick_entry  <= '0;
+      pick_second <= 1'b0;
+      for (int k = 0; k < NS; k++) begin
+        if (pick[2*k] | pick[2*k+1]) begin
+          pick_sector <= row_sector[row_rd_ptr][k];
+          pick_entry  <= row_entry[row_rd_ptr][k];
+          pick_second <= pick[2*k+1];
+        end
+      end
+    end
+  end
+
+  logic out_clk;
+
+  lsu_clock_gate u_out_gate (
+    .clk     (clk),
+    .enable  (pick_valid & out_load),
+    .scan_en (scan_en),
+    .gclk    (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    req_write <= pick_write;
+    req_addr  <= pick_sector + 43'(pick_second);
+    req_entry <= pick_write ? 6'd0 : pick_entry + 6'(pick_second);
+    req_wdata <= data_queue[data_rd_ptr];
+    req_wmask <= pick_write ? mask_queue[data_rd_ptr] : 32'd0;
+  end
+
+  assign idle = (row_count == 3'd0) & ~in_valid & ~pick_valid & ~req_valid;
+
+endmodule
