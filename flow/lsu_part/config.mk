@@ -1,0 +1,103 @@
+# ----------------------------------------------------------------------------
+# config.mk : lsu_part flow settings
+# ----------------------------------------------------------------------------
+# DONT_USE_CELLS must come from make's command line (see flow.mk), because
+# the platform overwrites the variable when it is set here.
+
+LSU_CONFIG_DIR                := $(dir $(lastword $(MAKEFILE_LIST)))
+export LSU_ROOT               ?= $(realpath $(LSU_CONFIG_DIR)/../..)
+export LSU_FLOW                = $(LSU_ROOT)/flow
+
+export DESIGN_NAME             = lsu_part
+export DESIGN_NICKNAME         = lsu_part
+export PLATFORM                = asap7
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+LSU_RTL                       := $(sort $(wildcard $(LSU_ROOT)/rtl/*.sv))
+export VERILOG_FILES          ?= $(LSU_ROOT)/rtl/lsu_pkg.sv \
+                                 $(foreach file,$(LSU_RTL),$(if $(filter lsu_pkg.sv lsu_top%.sv,$(notdir $(file))),,$(file)))
+export SYNTH_HDL_FRONTEND      = slang
+export SDC_FILE                = $(LSU_FLOW)/sdc/lsu_part.sdc
+export LSU_SDC                 = $(SDC_FILE)
+export SIGNOFF_MODE           ?= flow
+
+export CORNER                  = WC
+export ASAP7_USE_VT            = LVT RVT SLVT
+export ADDER_MAP_FILE          =
+export SYNTH_ARGS              = -noabc
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# Timing repair ahead of placement works from wire-load estimates and ran
+# for many minutes at 90,000 cells. Synthesis buffers are dropped instead,
+# and placement repairs with wires.
+export REMOVE_ABC_BUFFERS      = 1
+
+export MACRO_LIB_DIR           = $(PLATFORM_DIR)/lib/NLDM
+export ADDITIONAL_LEFS         = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+export ADDITIONAL_LIBS         = $(MACRO_LIB_DIR)/fakeregfile_64x64.lib
+
+# ============================================================================
+# Corners
+# ============================================================================
+
+export CORNERS                 = slow fast
+export SLOW_LIB_FILES          = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES          = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export HOLD_SLACK_MARGIN       = 20
+export SETUP_SLACK_MARGIN      = 0
+
+# typical timing view only
+export TYPICAL_LIB_FILES       = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# Flops become scan flops ahead of the floorplan, so the outline is sized
+# from the scanned netlist. The aspect ratio is the plan's 118 by 81 um,
+# which gives the top its 2:1 die with four partitions in a row.
+export PRE_FLOORPLAN_TCL       = $(LSU_FLOW)/scripts/scan_swap.tcl
+export CORE_UTILIZATION        = 53
+export CORE_ASPECT_RATIO       = 1.457
+export CORE_MARGIN             = 2.16
+
+export FOOTPRINT_TCL           = $(LSU_FLOW)/scripts/part_pins.tcl
+export MACRO_PLACEMENT_TCL     = $(LSU_FLOW)/scripts/part_macros.tcl
+export STAGE_MACRO_PATTERN     = *stag*
+export PENDING_MACRO_PATTERN   = *pend*
+export MACRO_PLACE_HALO        = 2 2
+export MACRO_ROWS_HALO_X       = 2
+export MACRO_ROWS_HALO_Y       = 2
+
+# Keep-outs go in after the stock macro placer, which would count them as
+# occupied area and refuse the floorplan (MPL-0065).
+export POST_MACRO_PLACE_TCL    = $(LSU_FLOW)/scripts/macro_keepouts.tcl
+
+export PDN_TCL                 = $(LSU_FLOW)/scripts/pdn_part.tcl
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+export PLACE_DENSITY           = 0.62
+export GPL_TIMING_DRIVEN       = 1
+export GPL_ROUTABILITY_DRIVEN  = 1
+export TNS_END_PERCENT         = 100
+
+# Chains are stitched in placement order once global placement has run.
+# Cells that placement and repair add get their supply pins joined at once.
+export SCAN_CHAINS             = 8
+export POST_GLOBAL_PLACE_TCL   = $(LSU_FLOW)/scripts/part_post_gp.tcl
+export POST_RESIZE_TCL         = $(LSU_FLOW)/scripts/supply_connect.tcl
+export POST_DETAIL_PLACE_TCL   = $(LSU_FLOW)/scripts/supply_connect.tcl
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+export MIN_ROUTING_LAYER       = M2
+export MAX_ROUTING_LAYER       = M6

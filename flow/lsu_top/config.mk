@@ -1,0 +1,116 @@
+# ----------------------------------------------------------------------------
+# config.mk : lsu_top flow settings
+# ----------------------------------------------------------------------------
+# DONT_USE_CELLS must come from make's command line (see flow.mk), because
+# the platform overwrites the variable when it is set here.
+
+LSU_CONFIG_DIR                := $(dir $(lastword $(MAKEFILE_LIST)))
+export LSU_ROOT               ?= $(realpath $(LSU_CONFIG_DIR)/../..)
+export LSU_FLOW                = $(LSU_ROOT)/flow
+
+export DESIGN_NAME             = lsu_top
+export DESIGN_NICKNAME         = lsu_top
+export PLATFORM                = asap7
+
+# The partition is hardened once and placed four times from its own views.
+export PART_VIEWS             ?= $(WORK_HOME)/results/asap7/lsu_part/base
+export PART_LEF                = $(PART_VIEWS)/lsu_part.lef
+export PART_SLOW_LIB           = $(PART_VIEWS)/lsu_part_slow.lib
+export PART_FAST_LIB           = $(PART_VIEWS)/lsu_part_fast.lib
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+# The partition enters as its Liberty view, so its own sources stay out.
+LSU_RTL                       := $(sort $(wildcard $(LSU_ROOT)/rtl/*.sv))
+export VERILOG_FILES          ?= $(LSU_ROOT)/rtl/lsu_pkg.sv \
+                                 $(foreach file,$(LSU_RTL),$(if $(filter lsu_pkg.sv lsu_part%.sv lsu_pack%.sv,$(notdir $(file))),,$(file)))
+export SYNTH_HDL_FRONTEND      = slang
+export SDC_FILE                = $(LSU_FLOW)/sdc/lsu_top.sdc
+export LSU_SDC                 = $(SDC_FILE)
+export SIGNOFF_MODE           ?= flow
+
+export CORNER                  = WC
+export ASAP7_USE_VT            = LVT RVT SLVT
+export ADDER_MAP_FILE          =
+export SYNTH_ARGS              = -noabc
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# Timing repair ahead of placement works from wire-load estimates, and on
+# the partition it ran for many minutes. Synthesis buffers are dropped
+# instead, and placement repairs with wires.
+export REMOVE_ABC_BUFFERS      = 1
+
+export MACRO_LIB_DIR           = $(PLATFORM_DIR)/lib/NLDM
+export MACRO_LIBS              = $(MACRO_LIB_DIR)/fakeram_256x128.lib \
+                                 $(MACRO_LIB_DIR)/fakeregfile_128x64.lib
+export ADDITIONAL_LEFS         = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                                 $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+                                 $(PART_LEF)
+export ADDITIONAL_LIBS         = $(MACRO_LIBS) $(PART_SLOW_LIB)
+
+# ============================================================================
+# Corners
+# ============================================================================
+
+export CORNERS                 = slow fast
+export SLOW_LIB_FILES          = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS) $(PART_SLOW_LIB)
+export FAST_LIB_FILES          = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS) $(PART_FAST_LIB)
+export HOLD_SLACK_MARGIN       = 20
+export SETUP_SLACK_MARGIN      = 0
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# The pre-floorplan hook sets the die from the partition outline: a row of
+# four partitions 12 um apart, the macro column east of them and a band of
+# at least 75 um beneath, on a 2:1 die.
+export PRE_FLOORPLAN_TCL       = $(LSU_FLOW)/scripts/top_prefloorplan.tcl
+export CORE_MARGIN             = 2.16
+export PARTITION_GAP           = 12
+export BAND_MIN_HEIGHT         = 75
+export MACRO_CHANNEL           = 6
+
+export FOOTPRINT_TCL           = $(LSU_FLOW)/scripts/top_pins.tcl
+export MACRO_PLACEMENT_TCL     = $(LSU_FLOW)/scripts/top_macros.tcl
+export MACRO_PLACE_HALO        = 2 2
+export MACRO_ROWS_HALO_X       = 2
+export MACRO_ROWS_HALO_Y       = 2
+
+# Keep-outs go in after the stock macro placer, which would count them as
+# occupied area and refuse the floorplan (MPL-0065).
+export POST_MACRO_PLACE_TCL    = $(LSU_FLOW)/scripts/macro_keepouts.tcl
+
+export PDN_TCL                 = $(LSU_FLOW)/scripts/pdn_top.tcl
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+export PLACE_DENSITY           = 0.55
+export TNS_END_PERCENT         = 100
+
+# Timing-driven placement stopped in its rebuffering of a port buffer
+# (RSZ-2008, wire step options empty), so the top is placed by wirelength
+# until that is understood.
+export GPL_TIMING_DRIVEN       = 0
+
+# The placer's congestion estimate spreads each net over its bounding box,
+# so nets between the band and the macro column load the partitions, which
+# leave no layer below M7 to the top. It read 39% of the tiles as
+# overflowed and never settled, so the band is judged by global routing.
+export GPL_ROUTABILITY_DRIVEN  = 0
+
+export POST_GLOBAL_PLACE_TCL   = $(LSU_FLOW)/scripts/supply_connect.tcl
+export POST_RESIZE_TCL         = $(LSU_FLOW)/scripts/supply_connect.tcl
+export POST_DETAIL_PLACE_TCL   = $(LSU_FLOW)/scripts/supply_connect.tcl
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+export MIN_ROUTING_LAYER       = M2
+export MAX_ROUTING_LAYER       = M7

@@ -1,0 +1,220 @@
+# ----------------------------------------------------------------------------
+# lsu_top.sdc : top-level constraints for every sign-off mode
+# ----------------------------------------------------------------------------
+# Times in ps, capacitances in fF.
+
+set mode func
+if {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) ne ""} {
+  set mode $::env(SIGNOFF_MODE)
+}
+# The flow runs in its own mode, functional clocks with scan_en and
+# test_mode left free, so that their nets are buffered and shift paths get
+# hold repair. Sign-off holds them by case analysis in its four modes.
+if {$mode ni {func shift capture bist flow}} {
+  error "lsu_top.sdc: unknown mode '$mode'"
+}
+
+proc port_list {direction patterns} {
+  set found {}
+  foreach port [get_ports $patterns] {
+    if {[get_property $port direction] eq $direction} {
+      lappend found $port
+    }
+  }
+  return $found
+}
+
+# ============================================================================
+# Clocks
+# ============================================================================
+
+set hold_margin 8
+
+# The tester drives all three clock pins with one 10 ns shift clock.
+if {$mode eq "shift"} {
+  create_clock -name clk_core   -period 10000 [get_ports clk_core]
+  create_clock -name clk_fabric -period 10000 [get_ports clk_fabric]
+  create_clock -name tck        -period 10000 [get_ports tck]
+  set_clock_uncertainty -setup 300 [get_clocks {clk_core clk_fabric tck}]
+} else {
+  create_clock -name clk_core   -period 892   [get_ports clk_core]
+  create_clock -name clk_fabric -period 1666  [get_ports clk_fabric]
+  create_clock -name tck        -period 20000 [get_ports tck]
+  set_clock_uncertainty -setup 27  [get_clocks clk_core]
+  set_clock_uncertainty -setup 50  [get_clocks clk_fabric]
+  set_clock_uncertainty -setup 600 [get_clocks tck]
+}
+set_clock_uncertainty -hold $hold_margin [get_clocks {clk_core clk_fabric tck}]
+
+# ============================================================================
+# Test control
+# ============================================================================
+
+switch $mode {
+  func -
+  bist {
+    # Test logic is off in functional and BIST operation.
+    set_case_analysis 0 [get_ports test_mode]
+    # Scan enable is low in every mode but shift.
+    set_case_analysis 0 [get_ports scan_en]
+  }
+  capture {
+    # Capture runs the functional paths at speed with test_mode set.
+    set_case_analysis 1 [get_ports test_mode]
+    # Scan enable is low in every mode but shift.
+    set_case_analysis 0 [get_ports scan_en]
+  }
+  shift {
+    # Shift keeps test_mode set and times scan_en as an input.
+    set_case_analysis 1 [get_ports test_mode]
+  }
+  flow {
+    # Nothing is held, so the flow buffers both nets and repairs shift paths.
+  }
+}
+
+# ============================================================================
+# Derates
+# ============================================================================
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The descriptor cache and store buffer macros have typical views only, so
+# they carry 10% each way.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeregfile_128x64}]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeregfile_128x64}]
+
+# ============================================================================
+# Port environment
+# ============================================================================
+
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# ============================================================================
+# Shift mode: every port on the shift clock
+# ============================================================================
+
+if {$mode eq "shift"} {
+  set shift_outside [at_mean_arrival clk_core]
+  set shift_budget  [expr {0.40 * 10000}]
+  set shift_inputs  {}
+  foreach port [all_inputs] {
+    if {[get_full_name $port] ni {clk_core clk_fabric tck test_mode}} {
+      lappend shift_inputs $port
+    }
+  }
+  set_input_delay  {*}$shift_outside -max $shift_budget $shift_inputs
+  set_input_delay  {*}$shift_outside -min 0             $shift_inputs
+  set_output_delay {*}$shift_outside -max $shift_budget [all_outputs]
+  set_output_delay {*}$shift_outside -min 0             [all_outputs]
+}
+
+# ============================================================================
+# At-speed modes
+# ============================================================================
+
+# Every remaining section applies to the functional clocks only.
+if {$mode ne "shift"} {
+
+  # ============================================================================
+  # Core clock interfaces
+  # ============================================================================
+
+  set core_outside [at_mean_arrival clk_core]
+
+  foreach {prefix budget} {opi_ 360 l1r_ 450 l1q_ 400 wb_ 360} {
+    set inputs  [port_list input  ${prefix}*]
+    set outputs [port_list output ${prefix}*]
+    set_input_delay  {*}$core_outside -max $budget $inputs
+    set_input_delay  {*}$core_outside -min 0       $inputs
+    set_output_delay {*}$core_outside -max $budget $outputs
+    set_output_delay {*}$core_outside -min 0       $outputs
+  }
+
+  # Scan ports are timed on the core clock at 40% of its period. The scan
+  # inputs only reach scan inputs of flops, which scan_en holds off here.
+  # In the flow's mode scan_en and test_mode are core-clock inputs too.
+  set scan_budget [expr {0.40 * 892}]
+  set_input_delay  {*}$core_outside -max $scan_budget [get_ports scan_in*]
+  set_input_delay  {*}$core_outside -min 0            [get_ports scan_in*]
+  set_output_delay {*}$core_outside -max $scan_budget [get_ports scan_out*]
+  set_output_delay {*}$core_outside -min 0            [get_ports scan_out*]
+  if {$mode eq "flow"} {
+    set_input_delay {*}$core_outside -max $scan_budget [get_ports {scan_en test_mode}]
+    set_input_delay {*}$core_outside -min 0            [get_ports {scan_en test_mode}]
+  }
+
+  # ============================================================================
+  # Fabric clock interface
+  # ============================================================================
+
+  set fabric_outside [at_mean_arrival clk_fabric]
+
+  set_input_delay  {*}$fabric_outside -max 800 [port_list input  ahb_*]
+  set_input_delay  {*}$fabric_outside -min 0   [port_list input  ahb_*]
+  set_output_delay {*}$fabric_outside -max 800 [port_list output ahb_*]
+  set_output_delay {*}$fabric_outside -min 0   [port_list output ahb_*]
+
+  # ============================================================================
+  # TAP interface
+  # ============================================================================
+
+  set tap_outside [at_mean_arrival tck]
+  set tap_budget  [expr {0.40 * 20000}]
+
+  set_input_delay  {*}$tap_outside -max $tap_budget [get_ports {tms tdi}]
+  set_input_delay  {*}$tap_outside -min 0           [get_ports {tms tdi}]
+  set_output_delay {*}$tap_outside -max $tap_budget [get_ports tdo]
+  set_output_delay {*}$tap_outside -min 0           [get_ports tdo]
+
+  # ============================================================================
+  # Resets
+  # ============================================================================
+
+  # The reset pins are asynchronous. rst_core_n and rst_fabric_n enter
+  # two-flop synchronizers, which test_mode bypasses in capture, and trst_n
+  # clears the TAP directly, so each is bounded to one core period.
+  set_max_delay 892 -ignore_clock_latency -from [get_ports {rst_core_n rst_fabric_n trst_n}]
+  # An asynchronous reset pin has no hold relation to any clock.
+  set_false_path -hold -from [get_ports {rst_core_n rst_fabric_n trst_n}]
+
+  # ============================================================================
+  # Clock domain crossings
+  # ============================================================================
+
+  # The three clocks are asynchronous. Every crossing goes through a two-flop
+  # synchronizer or a handshake whose data is held until acknowledged. Each
+  # direction is bounded to one core period, which keeps the skew across a
+  # held bus under one sample of the receiver, and has no hold check. Clock
+  # groups are not used, because they would drop the bound. The fabric clock
+  # and TCK share no path.
+
+  # Fabric to core: the register snapshot, invalidation and counter read
+  # requests, each held until acknowledged.
+  set_max_delay 892 -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_clocks clk_core]
+  # Fabric to core: asynchronous, so no hold check.
+  set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_core]
+
+  # Core to fabric: acknowledges and counter values, held until the register
+  # port has sampled them.
+  set_max_delay 892 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fabric]
+  # Core to fabric: asynchronous, so no hold check.
+  set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fabric]
+
+  # TAP to core: the BIST control level, which the core synchronizes.
+  set_max_delay 892 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk_core]
+  # TAP to core: asynchronous, so no hold check.
+  set_false_path -hold -from [get_clocks tck] -to [get_clocks clk_core]
+
+  # Core to TAP: BIST status, held in the core domain while the TAP captures it.
+  set_max_delay 892 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks tck]
+  # Core to TAP: asynchronous, so no hold check.
+  set_false_path -hold -from [get_clocks clk_core] -to [get_clocks tck]
+
+}
