@@ -64,6 +64,84 @@ bench:
 	done
 
 # ============================================================================
+# Early sign-off of constraints and taps
+# ============================================================================
+
+PART_GP_ODB    = build/flow/results/asap7/lsu_part/base/3_3_place_gp.odb
+TOP_SYNTH_NET  = build/flow/results/asap7/lsu_top/base/1_2_yosys.v
+
+.PHONY: early early-part early-top top-synth-early
+
+early: early-part early-top
+
+early-part:
+	signoff run signoff/lsu_part.toml --early $(PART_GP_ODB) --out build/ci/lsu_part-early
+
+# The top is synthesized against views of the globally placed partition.
+top-synth-early:
+	$(MAKE) part-abstract PART_ABSTRACT_ODB=$(CURDIR)/$(PART_GP_ODB)
+	$(MAKE) top-synth
+
+early-top: top-synth-early
+	signoff run signoff/lsu_top.toml --early $(TOP_SYNTH_NET) --out build/ci/lsu_top-early
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+# Each step runs even when an earlier one failed; the last line counts them.
+CI_FUNCTION = ci-lock ci-model ci-vectors ci-selftest ci-part-function ci-top-function
+CI_FLOW     = ci-flow ci-early-part ci-early-top
+
+.PHONY: ci ci-function ci-flow-steps $(CI_FUNCTION) $(CI_FLOW)
+
+ci:
+	@rm -rf build/ci; mkdir -p build/ci
+	@$(MAKE) --no-print-directory -k -j2 ci-function ci-flow-steps || true
+	@passed=$$(ls build/ci/*.pass 2>/dev/null | wc -l); \
+	 failed=$$(ls build/ci/*.fail 2>/dev/null | wc -l); \
+	 for f in build/ci/*.fail; do [ -e "$$f" ] && echo "ci: failed $$(basename $$f .fail)"; done; \
+	 echo "$$passed passed, $$failed failed"; \
+	 test $$failed -eq 0 -a $$passed -eq $(words $(CI_FUNCTION) $(CI_FLOW))
+
+ci-function:
+	@for step in $(CI_FUNCTION); do $(MAKE) --no-print-directory $$step; done
+
+ci-flow-steps:
+	@for step in $(CI_FLOW); do $(MAKE) --no-print-directory $$step; done
+
+# one step: its log in build/ci, and a pass or fail mark
+ci_step = echo "ci: $@"; if ( $(1) ) > build/ci/$@.log 2>&1; then touch build/ci/$@.pass; \
+          echo "ci: $@ passed"; else touch build/ci/$@.fail; echo "ci: $@ FAILED"; tail -20 build/ci/$@.log; fi
+
+ci-lock:
+	@$(call ci_step,signoff lock)
+
+ci-model:
+	@$(call ci_step,$(MAKE) model-test)
+
+ci-vectors:
+	@$(call ci_step,$(MAKE) vectors-check)
+
+ci-selftest:
+	@$(call ci_step,$(MAKE) scripts-selftest)
+
+ci-part-function:
+	@$(call ci_step,signoff run signoff/lsu_part.toml --only lock,design,bench,mutants --out build/ci/lsu_part-function)
+
+ci-top-function:
+	@$(call ci_step,signoff run signoff/lsu_top.toml --only lock,design,bench,mutants --out build/ci/lsu_top-function)
+
+ci-flow:
+	@$(call ci_step,$(MAKE) flow-ci)
+
+ci-early-part:
+	@$(call ci_step,$(MAKE) early-part)
+
+ci-early-top:
+	@$(call ci_step,$(MAKE) early-top)
+
+# ============================================================================
 # Flow and project scripts
 # ============================================================================
 

@@ -1,0 +1,118 @@
+{
+ "top": "lsu_top",
+ "files": [
+  "rtl/lsu_pkg.sv",
+  "rtl/lsu_bist_collar.sv",
+  "rtl/lsu_bist_engine.sv",
+  "rtl/lsu_clock_gate.sv",
+  "rtl/lsu_mem_rf64x64.sv",
+  "rtl/lsu_pack_convert.sv",
+  "rtl/lsu_unpack.sv",
+  "rtl/lsu_part_addrgen.sv",
+  "rtl/lsu_part_beats.sv",
+  "rtl/lsu_part_context.sv",
+  "rtl/lsu_part_extract.sv",
+  "rtl/lsu_part_intake.sv",
+  "rtl/lsu_part_pack.sv",
+  "rtl/lsu_part_request.sv",
+  "rtl/lsu_part_split.sv",
+  "rtl/lsu_part_unpack.sv",
+  "rtl/lsu_part.sv",
+  "rtl/lsu_sync.sv",
+  "rtl/lsu_reset_sync.sv",
+  "rtl/lsu_mem_ram256x128.sv",
+  "rtl/lsu_mem_rf128x64.sv",
+  "rtl/lsu_tap.sv",
+  "rtl/lsu_bist_sched.sv",
+  "rtl/lsu_top_arb.sv",
+  "rtl/lsu_top_desc.sv",
+  "rtl/lsu_top_intake.sv",
+  "rtl/lsu_top_regs.sv",
+  "rtl/lsu_top_regs_core.sv",
+  "rtl/lsu_top_ret.sv",
+  "rtl/lsu_top_sbuf.sv",
+  "rtl/lsu_top_wbm.sv",
+  "rtl/lsu_top.sv"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "clk_core",
+   "period_ns": 0.892,
+   "target_ns": 0.892
+  },
+  {
+   "port": "clk_fabric",
+   "period_ns": 1.666,
+   "target_ns": 1.666
+  },
+  {
+   "port": "tck",
+   "period_ns": 20.0,
+   "target_ns": 20.0
+  }
+ ],
+ "reset": {
+  "port": "rst_core_n",
+  "active": "low",
+  "sync": false
+ },
+ "more_resets": [
+  {
+   "port": "rst_fabric_n",
+   "active": "low",
+   "sync": false
+  },
+  {
+   "port": "trst_n",
+   "active": "low",
+   "sync": false
+  }
+ ],
+ "bench": {
+  "top": "lsu_tb",
+  "files": [
+   "tb/lsu_fault_pkg.sv",
+   "tb/macros/fakeram_256x128.sv",
+   "tb/macros/fakeregfile_128x64.sv",
+   "tb/macros/fakeregfile_64x64.sv",
+   "tb/lsu_tb_pkg.sv",
+   "tb/lsu_tb.sv"
+  ],
+  "inc": [],
+  "data": [
+   "tests/cases/load_convert.txt",
+   "tests/cases/store_convert.txt",
+   "tests/cases/address.txt"
+  ],
+  "seconds": 40,
+  "plusargs": [
+   "+test=workload",
+   "+test=latency",
+   "+test=regs"
+  ]
+ },
+ "spec": "doc/plan.rst",
+ "model": "model/lsu_model.py",
+ "macros": [
+  "fakeram_256x128",
+  "fakeregfile_128x64",
+  "fakeregfile_64x64",
+  "lsu_part"
+ ],
+ "platform": "asap7",
+ "flow": {
+  "config": "flow/lsu_top/config.mk",
+  "sdc": [
+   "flow/sdc/lsu_top.sdc"
+  ]
+ },
+ "goal": {
+  "figure": "all_levels_cells",
+  "claimed": null
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}

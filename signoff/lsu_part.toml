@@ -1,0 +1,66 @@
+# ----------------------------------------------------------------------------
+# lsu_part.toml : partition sign-off configuration
+# ----------------------------------------------------------------------------
+
+include = "signoff/lsu_part.limits.toml"
+design  = "designs/lsu_part.json"
+
+[files]
+synth = "build/flow/results/asap7/lsu_part/base/1_2_yosys.v"
+odb   = "build/flow/results/asap7/lsu_part/base/6_final.odb"
+gds   = "build/flow/results/asap7/lsu_part/base/6_final.gds"
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["flow/sdc/lsu_part.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/sdc/lsu_part.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["flow/sdc/lsu_part.sdc"]
+
+[[mode]]
+name = "bist"
+sdc  = ["flow/sdc/lsu_part.sdc"]
+
+# ============================================================================
+# Port budgets
+# ============================================================================
+
+# scan ports in shift: 40% of the shift period
+[[timing.port]]
+name       = ["scan_in*", "scan_out*"]
+modes      = ["shift"]
+input_pct  = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver     = "BUFx2_ASAP7_75t_R"
+load_ff    = 10
+
+# the top keeps 65% of the period outside every partition port
+[[timing.port]]
+name       = "*"
+input_pct  = [0.0, 65.0]
+output_pct = [0.0, 65.0]
+driver     = "BUFx2_ASAP7_75t_R"
+load_ff    = 10
+
+# ============================================================================
+# Macros and inserted test logic
+# ============================================================================
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["tb/lsu_fault_pkg.sv", "tb/macros/fakeregfile_64x64.sv"]
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in before the floorplan and the chains are stitched after global placement; the RTL ties scan_out low"

@@ -1,0 +1,74 @@
+# ----------------------------------------------------------------------------
+# lsu_top.toml : top-level sign-off configuration
+# ----------------------------------------------------------------------------
+
+include = "signoff/lsu_top.limits.toml"
+design  = "designs/lsu_top.json"
+
+[files]
+synth = "build/flow/results/asap7/lsu_top/base/1_2_yosys.v"
+odb   = "build/flow/results/asap7/lsu_top/base/6_final.odb"
+gds   = "build/flow/results/asap7/lsu_top/base/6_final.gds"
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["flow/sdc/lsu_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/sdc/lsu_top.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["flow/sdc/lsu_top.sdc"]
+
+[[mode]]
+name = "bist"
+sdc  = ["flow/sdc/lsu_top.sdc"]
+
+# ============================================================================
+# Port drivers
+# ============================================================================
+
+# clocks and resets at speed
+[[timing.port]]
+name    = ["clk_core", "clk_fabric", "tck", "rst_core_n", "rst_fabric_n", "trst_n"]
+modes   = ["func", "capture", "bist"]
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# ============================================================================
+# Macros and hardened partition
+# ============================================================================
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/lsu_fault_pkg.sv", "tb/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["tb/lsu_fault_pkg.sv", "tb/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["tb/lsu_fault_pkg.sv", "tb/macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "lsu_part"
+lef  = "build/flow/results/asap7/lsu_part/base/lsu_part.lef"
+gds  = "build/flow/results/asap7/lsu_part/base/6_final.gds"
+lib  = { slow = "build/flow/results/asap7/lsu_part/base/lsu_part_slow.lib", fast = "build/flow/results/asap7/lsu_part/base/lsu_part_fast.lib", typical = "build/flow/results/asap7/lsu_part/base/lsu_part_typical.lib" }
+
+# ============================================================================
+# Inserted test logic
+# ============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in before the floorplan and the chains are stitched after global placement; the RTL ties scan_out low"

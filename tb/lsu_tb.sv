@@ -1,0 +1,2464 @@
+// ----------------------------------------------------------------------------
+// lsu_tb.sv : self-checking testbench of lsu_top
+// ----------------------------------------------------------------------------
+`timescale 1ns/1ps
+
+module lsu_tb;
+  import lsu_tb_pkg::*;
+
+  // ==========================================================================
+  // Run settings
+  // ==========================================================================
+
+  localparam real FABRIC_PERIOD = 1.666;
+  localparam real TCK_PERIOD    = 20.0;
+
+  // L1 model latency from request acceptance to the first cycle of the return
+  localparam int  L1_LATENCY    = 45;
+
+  string test_name;
+  string cases_dir;
+  int    seed;
+  real   core_period;
+  real   watchdog_us;
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("cases=%s", cases_dir)) cases_dir = "tests/cases";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    void'($urandom(seed));
+  end
+
+  // ==========================================================================
+  // Design ports
+  // ==========================================================================
+
+  logic         clk_core;
+  logic         clk_fabric;
+  logic         tck;
+  logic         rst_core_n;
+  logic         rst_fabric_n;
+  logic         trst_n;
+
+  logic         opi_valid;
+  logic         opi_ready;
+  logic         opi_first;
+  logic         opi_last;
+  logic         opi_store;
+  logic [7:0]   opi_desc;
+  logic [7:0]   opi_dst;
+  logic [31:0]  opi_mask;
+  logic         opi_idxen;
+  logic [11:0]  opi_offset;
+  logic [255:0] opi_data;
+
+  logic         l1q_valid;
+  logic         l1q_ready;
+  logic         l1q_write;
+  logic [42:0]  l1q_addr;
+  logic [8:0]   l1q_tag;
+  logic [255:0] l1q_wdata;
+  logic [31:0]  l1q_wmask;
+
+  logic         l1r_valid;
+  logic         l1r_ready;
+  logic [8:0]   l1r_tag;
+  logic         l1r_error;
+  logic [255:0] l1r_data;
+
+  logic         wb_valid;
+  logic         wb_ready;
+  logic [7:0]   wb_reg;
+  logic [1:0]   wb_group;
+  logic [7:0]   wb_mask;
+  logic         wb_error;
+  logic [255:0] wb_data;
+
+  logic         ahb_hsel;
+  logic [11:0]  ahb_haddr;
+  logic [1:0]   ahb_htrans;
+  logic         ahb_hwrite;
+  logic [2:0]   ahb_hsize;
+  logic [31:0]  ahb_hwdata;
+  logic         ahb_hready;
+  logic         ahb_hreadyout;
+  logic         ahb_hresp;
+  logic [31:0]  ahb_hrdata;
+
+  logic         tms;
+  logic         tdi;
+  logic         tdo;
+
+  logic [31:0]  scan_in;
+  logic [31:0]  scan_out;
+  logic         scan_en;
+  logic         test_mode;
+
+  // single slave, so HREADY is the slave's own HREADYOUT
+  assign ahb_hready = ahb_hreadyout;
+
+  lsu_top dut (
+    .clk_core      (clk_core),
+    .clk_fabric    (clk_fabric),
+    .tck           (tck),
+    .rst_core_n    (rst_core_n),
+    .rst_fabric_n  (rst_fabric_n),
+    .trst_n        (trst_n),
+    .opi_valid     (opi_valid),
+    .opi_ready     (opi_ready),
+    .opi_first     (opi_first),
+    .opi_last      (opi_last),
+    .opi_store     (opi_store),
+    .opi_desc      (opi_desc),
+    .opi_dst       (opi_dst),
+    .opi_mask      (opi_mask),
+    .opi_idxen     (opi_idxen),
+    .opi_offset    (opi_offset),
+    .opi_data      (opi_data),
+    .l1q_valid     (l1q_valid),
+    .l1q_ready     (l1q_ready),
+    .l1q_write     (l1q_write),
+    .l1q_addr      (l1q_addr),
+    .l1q_tag       (l1q_tag),
+    .l1q_wdata     (l1q_wdata),
+    .l1q_wmask     (l1q_wmask),
+    .l1r_valid     (l1r_valid),
+    .l1r_ready     (l1r_ready),
+    .l1r_tag       (l1r_tag),
+    .l1r_error     (l1r_error),
+    .l1r_data      (l1r_data),
+    .wb_valid      (wb_valid),
+    .wb_ready      (wb_ready),
+    .wb_reg        (wb_reg),
+    .wb_group      (wb_group),
+    .wb_mask       (wb_mask),
+    .wb_error      (wb_error),
+    .wb_data       (wb_data),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .ahb_hrdata    (ahb_hrdata),
+    .tms           (tms),
+    .tdi           (tdi),
+    .tdo           (tdo),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode)
+  );
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  bit tck_run = 1'b1;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 0.892;
+    clk_core = 1'b0;
+    forever #(core_period / 2.0) clk_core = ~clk_core;
+  end
+
+  initial begin
+    clk_fabric = 1'b0;
+    #0.3;
+    forever #(FABRIC_PERIOD / 2.0) clk_fabric = ~clk_fabric;
+  end
+
+  // a stopped TCK always rests low
+  initial begin
+    tck = 1'b0;
+    forever begin
+      #(TCK_PERIOD / 2.0);
+      if (tck_run || tck) tck = ~tck;
+    end
+  end
+
+  // core edge count, read by every process at the same edge before it moves
+  longint cycle = 0;
+  always @(posedge clk_core) cycle <= cycle + 1;
+
+  // ==========================================================================
+  // Result reporting
+  // ==========================================================================
+
+  int error_count = 0;
+
+  function automatic void fail(input string message);
+    /* verilator no_inline_task */
+    error_count++;
+    if (error_count <= 40) $display("BENCH FAIL %s (cycle %0d, %0t)", message, cycle, $realtime);
+  endfunction
+
+  task automatic finish_run();
+    /* verilator no_inline_task */
+    $display("FIGURE cycles %0d", cycle);
+    if (error_count == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d errors", error_count);
+    $finish;
+  endtask
+
+  initial begin
+    if (!$value$plusargs("watchdog_us=%f", watchdog_us)) watchdog_us = 400.0;
+    #(watchdog_us * 1000.0);
+    fail($sformatf("watchdog expired after %0.1f us in test %s", watchdog_us, test_name));
+    dump_state();
+    finish_run();
+  end
+
+  // ==========================================================================
+  // Memory images
+  // ==========================================================================
+
+  // The L1 model keeps the image the design reads and writes. The bench
+  // image holds every byte in program order and predicts loads from it.
+  logic [7:0] l1_image    [logic [47:0]];
+  logic [7:0] bench_image [logic [47:0]];
+  bit         ambiguous   [logic [47:0]];
+
+  function automatic logic [7:0] fill_byte(input logic [47:0] address);
+    /* verilator no_inline_task */
+    logic [63:0] mixed;
+    mixed = {16'd0, address} * 64'h9e37_79b9_7f4a_7c15;
+    return mixed[63:56] ^ mixed[36:29];
+  endfunction
+
+  function automatic logic [7:0] l1_byte(input logic [47:0] address);
+    /* verilator no_inline_task */
+    if (l1_image.exists(address)) return l1_image[address];
+    return fill_byte(address);
+  endfunction
+
+  function automatic logic [7:0] bench_byte(input logic [47:0] address);
+    /* verilator no_inline_task */
+    if (bench_image.exists(address)) return bench_image[address];
+    return fill_byte(address);
+  endfunction
+
+  function automatic void preload_byte(input logic [47:0] address, input logic [7:0] value);
+    /* verilator no_inline_task */
+    l1_image[address]    = value;
+    bench_image[address] = value;
+    ambiguous.delete(address);
+  endfunction
+
+  function automatic void preload_bytes(input logic [47:0] address, input logic [127:0] value,
+                                        input int count);
+    /* verilator no_inline_task */
+    for (int b = 0; b < count; b++) preload_byte(address + 48'(b), value[8*b +: 8]);
+  endfunction
+
+  function automatic logic [255:0] l1_sector(input logic [42:0] sector);
+    /* verilator no_inline_task */
+    logic [255:0] data;
+    for (int b = 0; b < 32; b++) data[8*b +: 8] = l1_byte({sector, 5'd0} + 48'(b));
+    return data;
+  endfunction
+
+  // ==========================================================================
+  // Descriptor tables and core-visible register state
+  // ==========================================================================
+
+  localparam logic [47:0] TABLE_A    = 48'h0012_3456_7800;
+  localparam logic [47:0] TABLE_B    = 48'h0000_8765_4320;
+  localparam logic [47:0] TABLE_ZERO = 48'h0000_0000_0000;
+
+  logic [47:0] desc_base_bench = TABLE_ZERO;
+  logic [47:0] fill_bases [$];
+  bit          bound_en_bench  = 1'b1;
+
+  function automatic void put_desc(input logic [47:0] table_base, input int index, input desc_t desc);
+    /* verilator no_inline_task */
+    preload_bytes(table_base + 48'(16 * index), desc, 16);
+  endfunction
+
+  function automatic desc_t table_desc(input logic [47:0] table_base, input int index);
+    /* verilator no_inline_task */
+    logic [127:0] bits;
+    for (int b = 0; b < 16; b++) bits[8*b +: 8] = bench_byte(table_base + 48'(16 * index + b));
+    return desc_t'(bits);
+  endfunction
+
+  // ==========================================================================
+  // Operations and scoreboard
+  // ==========================================================================
+
+  class lsu_op;
+    int          id;
+    bit          store;
+    logic [7:0]  desc_index;
+    logic [7:0]  dst;
+    logic [31:0] mask;
+    bit          idxen;
+    logic [11:0] offset;
+    logic [31:0] value [32];
+    logic [31:0] data  [4][32];
+    bit          use_desc;
+    desc_t       desc;
+    bit          invalid_desc;
+  endclass
+
+  // expected writeback beats of one load in one partition
+  class wb_item;
+    int          id;
+    int          count;
+    int          taken_count;
+    logic [7:0]  regs   [4];
+    logic [7:0]  mask;
+    bit          error  [4];
+    logic [31:0] data   [4][8];
+    bit          loose  [4][8];
+    bit          taken  [4];
+    longint      last_cycle;
+  endclass
+
+  // expected L1 traffic of one operation in one partition
+  class req_item;
+    int          id;
+    bit          store;
+    int          unseen;
+    int          sectors [logic [42:0]];
+    logic [255:0] allowed [logic [47:0]];
+    bit          written [logic [47:0]];
+    int          unwritten;
+
+    function bit complete();
+      return store ? (unwritten == 0) : (unseen == 0);
+    endfunction
+  endclass
+
+  wb_item  wb_queue  [4][$];
+  req_item req_queue [4][$];
+
+  int      next_op_id = 0;
+  int      op_items_left   [int];
+  longint  op_done_cycle   [int];
+  longint  op_accept_cycle [int];
+  longint  expected_oob = 0;
+  bit      oob_count_exact = 1'b1;
+
+  // sectors and descriptor fills that the L1 model answers with l1r_error
+  bit      error_sectors [logic [42:0]];
+  bit      error_fills   [int];
+
+  function automatic lsu_op new_op(input bit store, input int desc_index);
+    /* verilator no_inline_task */
+    lsu_op op;
+    op            = new();
+    op.id         = next_op_id++;
+    op.store      = store;
+    op.desc_index = 8'(desc_index);
+    op.dst        = 8'($urandom);
+    op.mask       = '1;
+    op.idxen      = 1'b1;
+    op.offset     = '0;
+    for (int l = 0; l < 32; l++) begin
+      op.value[l] = 32'(l);
+      for (int c = 0; c < 4; c++) op.data[c][l] = $urandom;
+    end
+    return op;
+  endfunction
+
+  function automatic desc_t op_desc(input lsu_op op);
+    /* verilator no_inline_task */
+    return op.use_desc ? op.desc : table_desc(desc_base_bench, op.desc_index);
+  endfunction
+
+  // expected beats, requests and writes of one operation, in program order
+  function automatic void predict(input lsu_op op);
+    /* verilator no_inline_task */
+    desc_t        desc;
+    wb_item       beat;
+    req_item      item;
+    int           count;
+    int           size;
+    int           lane;
+    int           dword_bytes;
+    bit           invalid;
+    bit           lane_error;
+    bit           lane_loose;
+    bit           full_oob;
+    logic [47:0]  address;
+    logic [47:0]  byte_address;
+    logic [3:0]   oob;
+    logic [127:0] element;
+    logic [127:0] components;
+    logic [2:0]   select;
+
+    desc    = op_desc(op);
+    count   = component_count(desc.dfmt);
+    size    = element_bytes(desc.dfmt);
+    invalid = (size == 0) || op.invalid_desc;
+    op_items_left[op.id] = 0;
+
+    for (int p = 0; p < 4; p++) begin
+      item       = new();
+      item.id    = op.id;
+      item.store = op.store;
+      beat       = null;
+      if (!op.store && !invalid) begin
+        beat       = new();
+        beat.id    = op.id;
+        beat.count = count;
+        beat.mask  = op.mask[8*p +: 8];
+        for (int j = 0; j < 4; j++) begin
+          beat.regs[j]  = op.dst + 8'(j);
+          beat.error[j] = 1'b0;
+          for (int i = 0; i < 8; i++) begin
+            beat.data[j][i]  = '0;
+            beat.loose[j][i] = 1'b0;
+          end
+        end
+      end
+
+      for (int i = 0; i < 8; i++) begin
+        lane = 8 * p + i;
+        if (!op.mask[lane]) continue;
+        if (invalid) begin
+          expected_oob++;
+          continue;
+        end
+        lane_address(desc, op.idxen, op.offset, op.value[lane], bound_en_bench, address, oob);
+        for (int d = 0; d < dword_count(desc.dfmt); d++) if (oob[d]) expected_oob++;
+        full_oob = oob[0];
+
+        if (!op.store) begin
+          element    = '0;
+          lane_error = 1'b0;
+          lane_loose = 1'b0;
+          for (int d = 0; d < dword_count(desc.dfmt); d++) begin
+            if (oob[d]) continue;
+            dword_bytes = (size - 4 * d > 4) ? 4 : size - 4 * d;
+            for (int b = 4 * d; b < 4 * d + dword_bytes; b++) begin
+              byte_address       = address + 48'(b);
+              element[8*b +: 8]  = bench_byte(byte_address);
+              if (!item.sectors.exists(byte_address[47:5])) begin
+                item.sectors[byte_address[47:5]] = 0;
+                item.unseen++;
+              end
+              if (error_sectors.exists(byte_address[47:5])) lane_error = 1'b1;
+              if (ambiguous.exists(byte_address)) lane_loose = 1'b1;
+            end
+          end
+          for (int j = 0; j < count; j++) begin
+            select = desc.dst_sel[3*j +: 3];
+            if (full_oob) beat.data[j][i] = '0;
+            else beat.data[j][i] = select_component(element, desc.dfmt, desc.nfmt, select);
+            beat.loose[j][i] = lane_error || lane_loose;
+            if (lane_error) beat.error[j] = 1'b1;
+          end
+        end else begin
+          for (int c = 0; c < 4; c++) components[32*c +: 32] = op.data[c][lane];
+          element = pack_element(components, desc.dfmt, desc.nfmt);
+          for (int d = 0; d < dword_count(desc.dfmt); d++) begin
+            if (oob[d]) continue;
+            dword_bytes = (size - 4 * d > 4) ? 4 : size - 4 * d;
+            for (int b = 4 * d; b < 4 * d + dword_bytes; b++) begin
+              byte_address = address + 48'(b);
+              if (!item.allowed.exists(byte_address)) begin
+                item.allowed[byte_address] = '0;
+                item.unwritten++;
+              end
+              item.allowed[byte_address][element[8*b +: 8]] = 1'b1;
+            end
+          end
+        end
+      end
+
+      // two lanes that leave different bytes make the byte's value either one
+      if (op.store) begin
+        foreach (item.allowed[a]) begin
+          for (int v = 0; v < 256; v++) begin
+            if (item.allowed[a][v]) bench_image[a] = 8'(v);
+          end
+          if ($countones(item.allowed[a]) > 1) ambiguous[a] = 1'b1;
+          else ambiguous.delete(a);
+          // one lane of another partition may hit the same byte too
+          for (int q = 0; q < p; q++) begin
+            if (req_queue[q].size() > 0 && req_queue[q][$].id == op.id &&
+                req_queue[q][$].allowed.exists(a)) ambiguous[a] = 1'b1;
+          end
+        end
+      end
+
+      if (!invalid) begin
+        req_queue[p].push_back(item);
+        if (beat != null) begin
+          wb_queue[p].push_back(beat);
+          op_items_left[op.id]++;
+        end
+      end
+    end
+  endfunction
+
+  // ==========================================================================
+  // Operand issue driver
+  // ==========================================================================
+
+  lsu_op        issue_queue [$];
+  lsu_op        current_op;
+  logic [255:0] beat_data   [$];
+  int           beat_index  = 0;
+  bit           issuing     = 1'b0;
+  int           opi_bubble_pct = 0;
+  longint       opi_wait_run   = 0;
+  longint       opi_wait_max   = 0;
+
+  function automatic void build_beats(input lsu_op op);
+    /* verilator no_inline_task */
+    desc_t desc;
+    logic [255:0] beat;
+    beat_data.delete();
+    for (int k = 0; k < 4; k++) begin
+      for (int j = 0; j < 8; j++) beat[32*j +: 32] = op.value[8*k + j];
+      beat_data.push_back(beat);
+    end
+    if (op.store) begin
+      desc = op_desc(op);
+      for (int c = 0; c < component_count(desc.dfmt); c++) begin
+        for (int p = 0; p < 4; p++) begin
+          for (int j = 0; j < 8; j++) beat[32*j +: 32] = op.data[c][8*p + j];
+          beat_data.push_back(beat);
+        end
+      end
+    end
+  endfunction
+
+  // header fields carry noise outside the first beat
+  task automatic drive_beat();
+    /* verilator no_inline_task */
+    opi_valid = 1'b1;
+    opi_first = (beat_index == 0);
+    opi_last  = (beat_index == beat_data.size() - 1);
+    opi_data  = beat_data[beat_index];
+    if (beat_index == 0) begin
+      opi_store  = current_op.store;
+      opi_desc   = current_op.desc_index;
+      opi_dst    = current_op.dst;
+      opi_mask   = current_op.mask;
+      opi_idxen  = current_op.idxen;
+      opi_offset = current_op.offset;
+    end else begin
+      opi_store  = 1'($urandom);
+      opi_desc   = 8'($urandom);
+      opi_dst    = 8'($urandom);
+      opi_mask   = $urandom;
+      opi_idxen  = 1'($urandom);
+      opi_offset = 12'($urandom);
+    end
+  endtask
+
+  initial begin
+    bit accepted;
+    opi_valid  = 1'b0;
+    opi_first  = 1'b0;
+    opi_last   = 1'b0;
+    opi_store  = 1'b0;
+    opi_desc   = '0;
+    opi_dst    = '0;
+    opi_mask   = '0;
+    opi_idxen  = 1'b0;
+    opi_offset = '0;
+    opi_data   = '0;
+    forever begin
+      @(posedge clk_core);
+      if (opi_valid && !opi_ready) opi_wait_run++;
+      else opi_wait_run = 0;
+      if (opi_wait_run > opi_wait_max) opi_wait_max = opi_wait_run;
+      accepted = opi_valid && opi_ready;
+      if (issuing && accepted) begin
+        beat_index++;
+        if (beat_index == beat_data.size()) begin
+          op_accept_cycle[current_op.id] = cycle;
+          issuing = 1'b0;
+        end
+      end
+      #0.02;
+      if (!rst_core_n) begin
+        issue_queue.delete();
+        issuing   = 1'b0;
+        opi_valid = 1'b0;
+        continue;
+      end
+      if (!issuing && issue_queue.size() > 0) begin
+        if (opi_bubble_pct == 0 || $urandom_range(99) >= opi_bubble_pct) begin
+          current_op = issue_queue.pop_front();
+          predict(current_op);
+          build_beats(current_op);
+          beat_index = 0;
+          issuing    = 1'b1;
+        end
+      end
+      // a beat may pause only once the previous one has been taken
+      if (issuing && (!opi_valid || accepted) && beat_index != 0 && opi_bubble_pct != 0 &&
+          $urandom_range(99) < opi_bubble_pct) begin
+        opi_valid = 1'b0;
+      end else if (issuing) begin
+        drive_beat();
+      end else begin
+        opi_valid = 1'b0;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Writeback monitor
+  // ==========================================================================
+
+  int     wb_ready_pct = 100;
+  bit     wb_block     = 1'b0;
+  bit     latency_mode = 1'b0;
+  longint last_capture [4];
+  int     latency_worst = -1;
+  int     latency_count = 0;
+  longint wb_beat_count = 0;
+
+  task automatic check_beat();
+    /* verilator no_inline_task */
+    wb_item head;
+    int     group;
+    int     slot;
+    int     latency;
+    group = int'(wb_group);
+    wb_beat_count++;
+    if (wb_queue[group].size() == 0) begin
+      fail($sformatf("unexpected writeback beat: group %0d register %0d mask %h", group, wb_reg, wb_mask));
+      return;
+    end
+    head = wb_queue[group][0];
+    slot = -1;
+    for (int j = 0; j < head.count; j++) begin
+      if (!head.taken[j] && head.regs[j] == wb_reg && slot < 0) slot = j;
+    end
+    if (slot < 0) begin
+      fail($sformatf("writeback group %0d register %0d out of program order, operation %0d expects register %0d",
+                     group, wb_reg, head.id, head.regs[0]));
+      return;
+    end
+    if (wb_mask != head.mask)
+      fail($sformatf("writeback group %0d register %0d mask %h, expected %h", group, wb_reg, wb_mask, head.mask));
+    if (wb_error != head.error[slot])
+      fail($sformatf("writeback group %0d register %0d error %0d, expected %0d", group, wb_reg, wb_error,
+                     head.error[slot]));
+    for (int i = 0; i < 8; i++) begin
+      if (head.loose[slot][i]) continue;
+      if (wb_data[32*i +: 32] !== head.data[slot][i])
+        fail($sformatf("operation %0d lane %0d component %0d: data %h, expected %h", head.id, 8 * group + i,
+                       slot, wb_data[32*i +: 32], head.data[slot][i]));
+    end
+
+    // latency and gap checks of the contention-free run
+    if (latency_mode) begin
+      if (head.taken_count == 0) begin
+        latency = int'(cycle - 1 - last_capture[group]);
+        latency_count++;
+        if (latency > latency_worst) latency_worst = latency;
+      end else if (cycle != head.last_cycle + 1) begin
+        fail($sformatf("operation %0d group %0d: beat %0d left %0d cycles after the previous one", head.id,
+                       group, head.taken_count, cycle - head.last_cycle));
+      end
+    end
+
+    head.taken[slot] = 1'b1;
+    head.taken_count++;
+    head.last_cycle = cycle;
+    if (head.taken_count == head.count) begin
+      void'(wb_queue[group].pop_front());
+      op_items_left[head.id]--;
+      if (op_items_left[head.id] == 0) op_done_cycle[head.id] = cycle;
+    end
+  endtask
+
+  initial begin
+    wb_ready = 1'b0;
+    forever begin
+      @(posedge clk_core);
+      if (wb_valid && wb_ready) check_beat();
+      #0.02;
+      wb_ready = !wb_block && ($urandom_range(99) < wb_ready_pct);
+    end
+  end
+
+  // ==========================================================================
+  // L1 model
+  // ==========================================================================
+
+  typedef struct {
+    logic [8:0]   tag;
+    logic [42:0]  sector;
+    logic [255:0] data;
+    bit           error;
+    longint       due;
+  } l1_return_t;
+
+  l1_return_t l1_pending [$];
+  int     l1q_ready_pct   = 100;
+  bit     l1q_block       = 1'b0;
+  int     l1_jitter       = 0;
+  int     l1_return_gap   = 0;
+  bit     hold_fills [int];
+  longint l1_read_count   = 0;
+  longint l1_write_count  = 0;
+  longint l1_fill_count   = 0;
+  longint l1_error_count  = 0;
+  int     fill_count [256];
+  bit     return_busy     = 1'b0;
+  longint last_return     = 0;
+
+  function automatic string missing_sectors(input req_item item);
+    /* verilator no_inline_task */
+    string text;
+    int    shown;
+    text  = "";
+    shown = 0;
+    foreach (item.sectors[sector]) begin
+      if (item.sectors[sector] != 0 || shown == 4) continue;
+      text = {text, $sformatf(" %h", sector)};
+      shown++;
+    end
+    return text;
+  endfunction
+
+  // reads of every partition in program order against the expected sectors
+  task automatic check_read(input int part, input logic [42:0] sector);
+    /* verilator no_inline_task */
+    req_item head;
+    req_item next;
+    forever begin
+      if (req_queue[part].size() == 0) begin
+        fail($sformatf("partition %0d reads sector %h with no load outstanding", part, sector));
+        return;
+      end
+      head = req_queue[part][0];
+      next = (req_queue[part].size() > 1) ? req_queue[part][1] : null;
+      if (!head.store && head.sectors.exists(sector)) begin
+        if (head.complete() && next != null && !next.store && next.sectors.exists(sector)) begin
+          void'(req_queue[part].pop_front());
+          continue;
+        end
+        if (head.sectors[sector] == 0) head.unseen--;
+        head.sectors[sector]++;
+        return;
+      end
+      if (head.complete()) begin
+        void'(req_queue[part].pop_front());
+        continue;
+      end
+      fail($sformatf("partition %0d reads sector %h out of program order (operation %0d waits for %s)", part,
+                     sector, head.id, missing_sectors(head)));
+      return;
+    end
+  endtask
+
+  task automatic check_write(input int part, input logic [42:0] sector, input logic [255:0] data,
+                             input logic [31:0] mask);
+    /* verilator no_inline_task */
+    req_item head;
+    req_item next;
+    bit      fits_head;
+    bit      fits_next;
+    logic [47:0] address;
+    if (mask == 0) fail($sformatf("partition %0d writes sector %h with an empty byte mask", part, sector));
+    forever begin
+      if (req_queue[part].size() == 0) begin
+        fail($sformatf("partition %0d writes sector %h with no store outstanding", part, sector));
+        return;
+      end
+      head = req_queue[part][0];
+      next = (req_queue[part].size() > 1) ? req_queue[part][1] : null;
+      fits_head = head.store;
+      fits_next = next != null && next.store;
+      for (int b = 0; b < 32; b++) begin
+        if (!mask[b]) continue;
+        address = {sector, 5'd0} + 48'(b);
+        if (fits_head && !head.allowed.exists(address)) fits_head = 1'b0;
+        if (fits_next && !next.allowed.exists(address)) fits_next = 1'b0;
+      end
+      if (fits_head && !(head.complete() && fits_next)) begin
+        for (int b = 0; b < 32; b++) begin
+          if (!mask[b]) continue;
+          address = {sector, 5'd0} + 48'(b);
+          if (!head.allowed[address][data[8*b +: 8]])
+            fail($sformatf("operation %0d byte %h written %h, not a value of the store", head.id, address,
+                           data[8*b +: 8]));
+          if (!head.written.exists(address)) begin
+            head.written[address] = 1'b1;
+            head.unwritten--;
+          end
+        end
+        return;
+      end
+      if (head.complete()) begin
+        void'(req_queue[part].pop_front());
+        continue;
+      end
+      fail($sformatf("partition %0d writes sector %h mask %h out of program order or outside its store (operation %0d waits)",
+                     part, sector, mask, head.id));
+      return;
+    end
+  endtask
+
+  task automatic accept_request();
+    /* verilator no_inline_task */
+    l1_return_t entry;
+    int         part;
+    int         index;
+    bit         base_ok;
+    if (l1q_write) begin
+      l1_write_count++;
+      part = int'(l1q_tag[7:6]);
+      if (l1q_tag[8] || l1q_tag[5:0] != 0) fail($sformatf("write with tag %h", l1q_tag));
+      for (int b = 0; b < 32; b++)
+        if (l1q_wmask[b]) l1_image[{l1q_addr, 5'd0} + 48'(b)] = l1q_wdata[8*b +: 8];
+      check_write(part, l1q_addr, l1q_wdata, l1q_wmask);
+      return;
+    end
+    entry.tag    = l1q_tag;
+    entry.sector = l1q_addr;
+    entry.data   = l1_sector(l1q_addr);
+    entry.due    = cycle + L1_LATENCY + ((l1_jitter > 0) ? $urandom_range(l1_jitter) : 0);
+    if (l1q_tag[8]) begin
+      l1_fill_count++;
+      index = int'(l1q_tag[7:0]);
+      fill_count[index]++;
+      base_ok = (fill_bases.size() == 0);
+      foreach (fill_bases[k]) if (l1q_addr == fill_bases[k][47:5] + 43'(index / 2)) base_ok = 1'b1;
+      if (!base_ok)
+        fail($sformatf("descriptor %0d fetched from sector %h, not from the programmed table", index, l1q_addr));
+      entry.error = error_fills.exists(index);
+    end else begin
+      l1_read_count++;
+      check_read(int'(l1q_tag[7:6]), l1q_addr);
+      entry.error = error_sectors.exists(l1q_addr);
+    end
+    if (entry.error) entry.data = {8{32'hdead_beef}};
+    l1_pending.push_back(entry);
+  endtask
+
+  // request side, with the valid/ready hold rule
+  logic         hold_l1q_valid = 1'b0;
+  logic [42:0]  hold_l1q_addr;
+  logic [8:0]   hold_l1q_tag;
+  logic         hold_l1q_write;
+
+  initial begin
+    l1q_ready = 1'b0;
+    forever begin
+      @(posedge clk_core);
+      if (hold_l1q_valid && rst_core_n &&
+          (!l1q_valid || l1q_addr != hold_l1q_addr || l1q_tag != hold_l1q_tag || l1q_write != hold_l1q_write))
+        fail("l1q request changed before it was accepted");
+      hold_l1q_valid = l1q_valid && !l1q_ready;
+      hold_l1q_addr  = l1q_addr;
+      hold_l1q_tag   = l1q_tag;
+      hold_l1q_write = l1q_write;
+      if (l1q_valid && l1q_ready) accept_request();
+      #0.02;
+      l1q_ready = !l1q_block && ($urandom_range(99) < l1q_ready_pct);
+    end
+  end
+
+  // return side, one sector per cycle at most
+  initial begin
+    int pick;
+    l1r_valid = 1'b0;
+    l1r_tag   = '0;
+    l1r_error = 1'b0;
+    l1r_data  = '0;
+    forever begin
+      @(posedge clk_core);
+      if (l1r_valid && l1r_ready) begin
+        if (l1r_error) l1_error_count++;
+        if (!l1r_tag[8]) last_capture[l1r_tag[7:6]] = cycle;
+        last_return = cycle;
+        return_busy = 1'b0;
+      end
+      #0.02;
+      if (!rst_core_n) begin
+        l1_pending.delete();
+        return_busy = 1'b0;
+        l1r_valid   = 1'b0;
+        continue;
+      end
+      if (!return_busy) l1r_valid = 1'b0;
+      if (!return_busy && (cycle - last_return >= longint'(l1_return_gap))) begin
+        pick = -1;
+        foreach (l1_pending[k]) begin
+          if (l1_pending[k].due > cycle) continue;
+          if (l1_pending[k].tag[8] && hold_fills.exists(int'(l1_pending[k].tag[7:0]))) continue;
+          if (pick < 0 || (l1_jitter == 0 && l1_pending[k].due < l1_pending[pick].due)) pick = k;
+        end
+        if (pick >= 0) begin
+          l1r_valid   = 1'b1;
+          l1r_tag     = l1_pending[pick].tag;
+          l1r_error   = l1_pending[pick].error;
+          l1r_data    = l1_pending[pick].data;
+          return_busy = 1'b1;
+          l1_pending.delete(pick);
+        end else begin
+          l1r_valid = 1'b0;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Reset windows
+  // ==========================================================================
+
+  int core_reset_edges = 0;
+
+  // Every transfer in flight at a core reset is dropped. Bytes of a store
+  // that was cut short hold whatever reached the L1, so the bench image
+  // takes them from the L1 image.
+  function automatic void flush_core();
+    /* verilator no_inline_task */
+    foreach (req_queue[p]) begin
+      foreach (req_queue[p][k]) begin
+        if (req_queue[p][k].store) begin
+          foreach (req_queue[p][k].allowed[a]) begin
+            bench_image[a] = l1_byte(a);
+            ambiguous.delete(a);
+          end
+        end
+      end
+      req_queue[p].delete();
+      wb_queue[p].delete();
+    end
+    op_items_left.delete();
+    expected_oob    = 0;
+    oob_count_exact = 1'b1;
+    l1_error_count  = 0;
+  endfunction
+
+  // no port takes a transfer while the logic behind it is in reset; the
+  // first edges after the pin falls belong to the reset synchronizer
+  initial begin
+    forever begin
+      @(posedge clk_core);
+      if (rst_core_n) core_reset_edges = 0;
+      else core_reset_edges++;
+      if (core_reset_edges == 5) flush_core();
+      if (core_reset_edges > 5) begin
+        if (opi_ready) fail("opi_ready high during core reset");
+        if (l1r_ready) fail("l1r_ready high during core reset");
+        if (l1q_valid) fail("l1q_valid high during core reset");
+        if (wb_valid)  fail("wb_valid high during core reset");
+      end
+    end
+  end
+
+  // TDO moves on the falling edge of TCK only
+  always @(tdo) begin
+    if (tck && trst_n) fail("tdo changed while tck was high");
+  end
+
+  // ==========================================================================
+  // Idle and state dump
+  // ==========================================================================
+
+  function automatic bit traffic_idle();
+    /* verilator no_inline_task */
+    if (issuing || issue_queue.size() != 0) return 1'b0;
+    if (l1_pending.size() != 0 || l1r_valid || l1q_valid || wb_valid) return 1'b0;
+    for (int p = 0; p < 4; p++) begin
+      if (wb_queue[p].size() != 0) return 1'b0;
+      foreach (req_queue[p][k]) if (!req_queue[p][k].complete()) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic void dump_state();
+    /* verilator no_inline_task */
+    $display("state: issue queue %0d, issuing %0d beat %0d, L1 pending %0d, opi_valid %0d opi_ready %0d",
+             issue_queue.size(), issuing, beat_index, l1_pending.size(), opi_valid, opi_ready);
+    for (int p = 0; p < 4; p++) begin
+      $display("state: partition %0d: %0d writeback items, %0d request items", p, wb_queue[p].size(),
+               req_queue[p].size());
+      if (wb_queue[p].size() != 0)
+        $display("state:   writeback head operation %0d, %0d of %0d beats", wb_queue[p][0].id,
+                 wb_queue[p][0].taken_count, wb_queue[p][0].count);
+      foreach (req_queue[p][k]) begin
+        if (req_queue[p][k].complete()) continue;
+        $display("state:   request item of operation %0d (%s): %0d sectors or bytes missing", req_queue[p][k].id,
+                 req_queue[p][k].store ? "store" : "load",
+                 req_queue[p][k].store ? req_queue[p][k].unwritten : req_queue[p][k].unseen);
+        break;
+      end
+    end
+  endfunction
+
+  task automatic wait_idle(input int limit = 20000);
+    /* verilator no_inline_task */
+    int     quiet;
+    longint start;
+    quiet = 0;
+    start = cycle;
+    while (quiet < 8) begin
+      @(posedge clk_core);
+      if (traffic_idle()) quiet++;
+      else quiet = 0;
+      if (cycle - start > longint'(limit)) begin
+        fail($sformatf("traffic did not drain within %0d cycles", limit));
+        dump_state();
+        finish_run();
+      end
+    end
+    for (int p = 0; p < 4; p++) begin
+      while (req_queue[p].size() != 0 && req_queue[p][0].complete()) void'(req_queue[p].pop_front());
+    end
+  endtask
+
+  task automatic core_cycles(input int count);
+    /* verilator no_inline_task */
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  task automatic push_op(input lsu_op op);
+    /* verilator no_inline_task */
+    issue_queue.push_back(op);
+  endtask
+
+  // ==========================================================================
+  // AHB-Lite master
+  // ==========================================================================
+
+  localparam logic [11:0] REG_ID           = 12'h000;
+  localparam logic [11:0] REG_MODE         = 12'h004;
+  localparam logic [11:0] REG_DESC_BASE_LO = 12'h008;
+  localparam logic [11:0] REG_DESC_BASE_HI = 12'h00c;
+  localparam logic [11:0] REG_INVAL        = 12'h010;
+  localparam logic [11:0] REG_STATUS       = 12'h014;
+  localparam logic [11:0] REG_ERR_OOB      = 12'h020;
+  localparam logic [11:0] REG_ERR_L1       = 12'h024;
+
+  initial begin
+    ahb_hsel   = 1'b0;
+    ahb_haddr  = '0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'b0;
+    ahb_hsize  = 3'd2;
+    ahb_hwdata = '0;
+  end
+
+  // one transfer; when aligned is 0 the address phase starts at once
+  task automatic ahb_transfer(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                              input logic [2:0] size, input bit aligned, output logic [31:0] rdata,
+                              output bit error, output int waits);
+    /* verilator no_inline_task */
+    bit first_error_cycle;
+    if (aligned) begin
+      @(posedge clk_fabric);
+      #0.02;
+    end
+    ahb_hsel   = 1'b1;
+    ahb_haddr  = address;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = write;
+    ahb_hsize  = size;
+    waits      = 0;
+    do begin
+      @(posedge clk_fabric);
+      if (!ahb_hreadyout) waits++;
+    end while (!ahb_hreadyout);
+    #0.02;
+    ahb_hsel   = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwdata = wdata;
+    first_error_cycle = 1'b0;
+    forever begin
+      @(posedge clk_fabric);
+      if (ahb_hreadyout) break;
+      waits++;
+      first_error_cycle = ahb_hresp;
+    end
+    rdata = ahb_hrdata;
+    error = ahb_hresp;
+    if (error && !first_error_cycle) fail($sformatf("AHB ERROR at %h without its first cycle", address));
+  endtask
+
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] value);
+    /* verilator no_inline_task */
+    logic [31:0] rdata;
+    bit          error;
+    int          waits;
+    ahb_transfer(1'b1, address, value, 3'd2, 1'b1, rdata, error, waits);
+    if (error) fail($sformatf("AHB write of %h to %h got ERROR", value, address));
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] value);
+    /* verilator no_inline_task */
+    bit error;
+    int waits;
+    ahb_transfer(1'b0, address, 32'd0, 3'd2, 1'b1, value, error, waits);
+    if (error) fail($sformatf("AHB read of %h got ERROR", address));
+  endtask
+
+  task automatic reg_expect(input logic [11:0] address, input logic [31:0] expected, input string name);
+    /* verilator no_inline_task */
+    logic [31:0] value;
+    reg_read(address, value);
+    if (value !== expected) fail($sformatf("%s reads %h, expected %h", name, value, expected));
+  endtask
+
+  // the core side has taken every register write and invalidation
+  task automatic wait_handshakes();
+    /* verilator no_inline_task */
+    logic [31:0] status;
+    int          polls;
+    polls = 0;
+    do begin
+      reg_read(REG_STATUS, status);
+      polls++;
+      if (polls > 200) begin
+        fail($sformatf("STATUS busy bits stay set: %h", status));
+        return;
+      end
+    end while (status[2:1] != 2'b00);
+    core_cycles(16);
+  endtask
+
+  task automatic set_desc_base(input logic [47:0] base);
+    /* verilator no_inline_task */
+    reg_write(REG_DESC_BASE_LO, base[31:0]);
+    reg_write(REG_DESC_BASE_HI, {16'd0, base[47:32]});
+    wait_handshakes();
+    desc_base_bench = base;
+    fill_bases      = {base};
+  endtask
+
+  task automatic set_mode(input bit bound_en, input bit cache_en);
+    /* verilator no_inline_task */
+    reg_write(REG_MODE, {30'd0, cache_en, bound_en});
+    wait_handshakes();
+    bound_en_bench = bound_en;
+  endtask
+
+  task automatic invalidate(input bit all, input int index);
+    /* verilator no_inline_task */
+    reg_write(REG_INVAL, {all, 23'd0, 8'(index)});
+    wait_handshakes();
+  endtask
+
+  // error counters against the bench's own counts
+  task automatic check_counters();
+    /* verilator no_inline_task */
+    logic [31:0] value;
+    wait_idle();
+    reg_read(REG_ERR_OOB, value);
+    if (oob_count_exact && value != 32'(expected_oob))
+      fail($sformatf("ERR_OOB reads %0d, expected %0d", value, expected_oob));
+    if (!oob_count_exact && value < 32'(expected_oob))
+      fail($sformatf("ERR_OOB reads %0d, expected at least %0d", value, expected_oob));
+    reg_read(REG_ERR_L1, value);
+    if (value != 32'(l1_error_count))
+      fail($sformatf("ERR_L1 reads %0d, expected %0d", value, l1_error_count));
+  endtask
+
+  // ==========================================================================
+  // TAP driver
+  // ==========================================================================
+
+  localparam logic [3:0]  IR_IDCODE      = 4'h1;
+  localparam logic [3:0]  IR_BIST_CTRL   = 4'h8;
+  localparam logic [3:0]  IR_BIST_STATUS = 4'h9;
+  localparam logic [3:0]  IR_BYPASS      = 4'hf;
+  localparam logic [31:0] IDCODE_VALUE   = 32'h14c5_31e3;
+
+  initial begin
+    tms = 1'b1;
+    tdi = 1'b0;
+  end
+
+  task automatic tap_step(input bit tms_value, input bit tdi_value, output bit tdo_value);
+    /* verilator no_inline_task */
+    @(negedge tck);
+    #1;
+    tms = tms_value;
+    tdi = tdi_value;
+    @(posedge tck);
+    tdo_value = tdo;
+  endtask
+
+  task automatic tap_idle(input int count);
+    /* verilator no_inline_task */
+    bit unused;
+    repeat (count) tap_step(1'b0, 1'b0, unused);
+  endtask
+
+  task automatic tap_reset();
+    /* verilator no_inline_task */
+    bit unused;
+    repeat (6) tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+  endtask
+
+  // from Run-Test/Idle to Run-Test/Idle
+  task automatic tap_ir_scan(input logic [3:0] ir, output logic [3:0] captured);
+    /* verilator no_inline_task */
+    bit out;
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    for (int b = 0; b < 4; b++) begin
+      tap_step(b == 3, ir[b], out);
+      captured[b] = out;
+    end
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+  endtask
+
+  task automatic tap_dr_scan(input int length, input logic [63:0] data_in, output logic [63:0] data_out);
+    /* verilator no_inline_task */
+    bit out;
+    data_out = '0;
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    for (int b = 0; b < length; b++) begin
+      tap_step(b == length - 1, data_in[b], out);
+      data_out[b] = out;
+    end
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+  endtask
+
+  task automatic tap_instruction(input logic [3:0] ir);
+    /* verilator no_inline_task */
+    logic [3:0] captured;
+    tap_ir_scan(ir, captured);
+    if (captured !== 4'b0001) fail($sformatf("Capture-IR shifted out %b, expected 0001", captured));
+  endtask
+
+  task automatic tap_expect_idcode(input string when);
+    /* verilator no_inline_task */
+    logic [63:0] out;
+    tap_dr_scan(32, 64'd0, out);
+    if (out[31:0] !== IDCODE_VALUE) fail($sformatf("IDCODE %s reads %h", when, out[31:0]));
+  endtask
+
+  task automatic tap_expect_bypass(input string when);
+    /* verilator no_inline_task */
+    logic [63:0] pattern;
+    logic [63:0] out;
+    pattern = {$urandom, $urandom};
+    tap_dr_scan(33, {31'd0, pattern[32:0]}, out);
+    if (out[0] !== 1'b0 || out[32:1] !== pattern[31:0])
+      fail($sformatf("BYPASS %s shifted %h for %h", when, out[32:0], pattern[31:0]));
+  endtask
+
+  // ==========================================================================
+  // BIST access
+  // ==========================================================================
+
+  // Macro instances in BIST_STATUS order. This table is the one place that
+  // names the design's hierarchy; it only aims the macro models' fault.
+  function automatic string macro_instance(input int group, input int macro);
+    /* verilator no_inline_task */
+    if (group == 0) begin
+      if (macro == 0) return "lsu_tb.dut.u_desc.u_ram.u_macro";
+      return $sformatf("lsu_tb.dut.u_sbuf.g_macro[%0d].u_mem.u_macro", macro - 1);
+    end
+    if (macro == 4) return $sformatf("lsu_tb.dut.u_part%0d.u_pending.u_macro", group - 1);
+    return $sformatf("lsu_tb.dut.u_part%0d.g_staging[%0d].u_staging.u_macro", group - 1, macro);
+  endfunction
+
+  function automatic void inject_fault(input int group, input int macro, input int address,
+                                       input int bit_index, input bit value);
+    /* verilator no_inline_task */
+    lsu_fault_pkg::fault_path   = macro_instance(group, macro);
+    lsu_fault_pkg::fault_addr   = address;
+    lsu_fault_pkg::fault_bit    = bit_index;
+    lsu_fault_pkg::fault_value  = value;
+    lsu_fault_pkg::fault_enable = 1'b1;
+  endfunction
+
+  function automatic void clear_fault();
+    /* verilator no_inline_task */
+    lsu_fault_pkg::fault_enable = 1'b0;
+  endfunction
+
+  task automatic bist_control(input logic [4:0] mask, input bit start, input int group_select);
+    /* verilator no_inline_task */
+    logic [63:0] out;
+    tap_instruction(IR_BIST_CTRL);
+    tap_dr_scan(9, {55'd0, 3'(group_select), start, mask}, out);
+  endtask
+
+  task automatic bist_status(input int group, input bit start, input logic [4:0] mask,
+                             output logic [51:0] status);
+    /* verilator no_inline_task */
+    logic [63:0] out;
+    bist_control(mask, start, group);
+    tap_instruction(IR_BIST_STATUS);
+    tap_dr_scan(52, 64'd0, out);
+    status = out[51:0];
+  endtask
+
+  // every macro of the group done; the faulty one, if any, failed at its address
+  function automatic void check_group(input int group, input logic [51:0] status, input int bad_macro,
+                                      input int bad_address, input string when);
+    /* verilator no_inline_task */
+    for (int m = 0; m < 5; m++) begin
+      if (!status[10*m+9]) fail($sformatf("BIST %s: group %0d macro %0d not done", when, group, m));
+      if (m == bad_macro) begin
+        if (status[10*m+8]) fail($sformatf("BIST %s: group %0d macro %0d passed over its fault", when, group, m));
+        if (int'(status[10*m +: 8]) != bad_address)
+          fail($sformatf("BIST %s: group %0d macro %0d reports address %0d, expected %0d", when, group, m,
+                         status[10*m +: 8], bad_address));
+      end else if (!status[10*m+8]) begin
+        fail($sformatf("BIST %s: group %0d macro %0d failed at %0d", when, group, m, status[10*m +: 8]));
+      end
+    end
+    if (!status[50]) fail($sformatf("BIST %s: group %0d not marked done", when, group));
+    if (status[51]) fail($sformatf("BIST %s: still running", when));
+  endfunction
+
+  task automatic bist_wait(input int last_group, input logic [4:0] mask, input bit start, input int limit_us);
+    /* verilator no_inline_task */
+    logic [51:0] status;
+    realtime     stop;
+    stop = $realtime + real'(limit_us) * 1000.0;
+    do begin
+      bist_status(last_group, start, mask, status);
+      if ($realtime > stop) begin
+        fail($sformatf("BIST still running after %0d us", limit_us));
+        return;
+      end
+    end while (status[51] || !status[50]);
+  endtask
+
+  // ==========================================================================
+  // Run start
+  // ==========================================================================
+
+  task automatic start_run();
+    /* verilator no_inline_task */
+    rst_core_n   = 1'b0;
+    rst_fabric_n = 1'b0;
+    trst_n       = 1'b0;
+    scan_in      = '0;
+    scan_en      = 1'b0;
+    test_mode    = 1'b0;
+    tck_run      = 1'b1;
+    for (int p = 0; p < 4; p++) last_capture[p] = 0;
+    for (int i = 0; i < 256; i++) fill_count[i] = 0;
+    core_cycles(40);
+    #0.02;
+    rst_core_n   = 1'b1;
+    rst_fabric_n = 1'b1;
+    trst_n       = 1'b1;
+    wait_opi_ready(2000);
+    set_desc_base(TABLE_A);
+    tap_reset();
+  endtask
+
+  task automatic wait_opi_ready(input int limit);
+    /* verilator no_inline_task */
+    int waited;
+    waited = 0;
+    while (!opi_ready) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("opi_ready stays low for %0d cycles", limit));
+        finish_run();
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Stimulus helpers
+  // ==========================================================================
+
+  localparam logic [47:0] BUFFER_LOAD  = 48'h0000_4000_0000;
+  localparam logic [47:0] BUFFER_STORE = 48'h0000_5000_0000;
+  localparam logic [47:0] BUFFER_MIXED = 48'h0000_6000_0000;
+  localparam logic [47:0] BUFFER_CASES = 48'h0000_7000_0000;
+  localparam int          REGION       = 8192;
+
+  function automatic logic [31:0] random_float();
+    /* verilator no_inline_task */
+    case ($urandom_range(11))
+      0:       return 32'h0000_0000;
+      1:       return 32'h8000_0000;
+      2:       return 32'h3f80_0000;
+      3:       return 32'h3f00_0000;
+      4:       return 32'hbf80_0000;
+      5:       return 32'h7fc0_0001;
+      6:       return 32'h7f80_0000;
+      7:       return 32'hff80_0000;
+      8:       return 32'(23'($urandom));
+      9:       return $urandom;
+      default: return {1'($urandom_range(3) == 0), 8'($urandom_range(130, 110)), 23'($urandom)};
+    endcase
+  endfunction
+
+  function automatic int valid_dfmt();
+    /* verilator no_inline_task */
+    return $urandom_range(10, 1);
+  endfunction
+
+  function automatic logic [11:0] random_select();
+    /* verilator no_inline_task */
+    logic [11:0] select;
+    for (int j = 0; j < 4; j++) select[3*j +: 3] = 3'($urandom);
+    return select;
+  endfunction
+
+  // Lane value that keeps an element of partition part inside bytes
+  // part x REGION to (part + 1) x REGION - 16 of its buffer, so that no two
+  // partitions ever touch one byte.
+  function automatic logic [31:0] region_value(input int part, input int stride, input bit idxen);
+    /* verilator no_inline_task */
+    int first;
+    int span;
+    if (!idxen) return 32'(part * REGION + $urandom_range(REGION - 64));
+    first = (part * REGION + stride - 1) / stride;
+    span  = (REGION - 64) / stride;
+    return 32'(first + $urandom_range(span - 1));
+  endfunction
+
+  function automatic lsu_op region_op(input bit store, input int desc_index, input logic [47:0] buffer,
+                                      input int dfmt);
+    /* verilator no_inline_task */
+    lsu_op op;
+    int    stride;
+    op = new_op(store, desc_index);
+    case ($urandom_range(3))
+      0:       stride = element_bytes(4'(dfmt));
+      1:       stride = 32;
+      2:       stride = 36;
+      default: stride = $urandom_range(64, 1);
+    endcase
+    op.use_desc = 1'b1;
+    op.desc     = make_desc(buffer, stride, 32'(3 * REGION / stride + $urandom_range(REGION / stride)), dfmt,
+                            $urandom_range(7), random_select());
+    op.idxen    = 1'($urandom);
+    op.offset   = 12'($urandom_range(31));
+    op.mask     = ($urandom_range(3) == 0) ? $urandom : 32'hffff_ffff;
+    if (!op.idxen) op.desc.num_records = 32'(3 * REGION + $urandom_range(REGION));
+    for (int l = 0; l < 32; l++) begin
+      op.value[l] = region_value(l / 8, stride, op.idxen);
+      for (int c = 0; c < 4; c++) op.data[c][l] = random_float();
+    end
+    return op;
+  endfunction
+
+  // the table entry that a region operation names, written before it issues
+  function automatic void install_op_desc(input lsu_op op);
+    /* verilator no_inline_task */
+    put_desc(desc_base_bench, op.desc_index, op.desc);
+  endfunction
+
+  function automatic lsu_op unit_load(input int desc_index, input int wave, input int dst);
+    /* verilator no_inline_task */
+    lsu_op op;
+    op     = new_op(1'b0, desc_index);
+    op.dst = 8'(dst);
+    for (int l = 0; l < 32; l++) op.value[l] = 32'(32 * wave + l);
+    return op;
+  endfunction
+
+  // ==========================================================================
+  // Test: workload
+  // ==========================================================================
+
+  task automatic load_stream(input int desc_index, input int waves, input int beats, input string figure);
+    /* verilator no_inline_task */
+    longint reads_before;
+    longint first_done;
+    longint last_done;
+    int     first_id;
+    int     warm;
+    real    rate;
+    lsu_op  op;
+    reads_before = l1_read_count;
+    first_id     = next_op_id;
+    for (int w = 0; w < waves; w++) begin
+      op = unit_load(desc_index, w, (w * beats) % 256);
+      push_op(op);
+    end
+    wait_idle();
+    warm       = waves / 4;
+    first_done = op_done_cycle[first_id + warm];
+    last_done  = op_done_cycle[first_id + waves - 1];
+    rate       = real'(last_done - first_done) / real'(waves - 1 - warm);
+    $display("FIGURE %s %0.2f", figure, rate);
+    if (l1_read_count - reads_before != longint'(waves * beats))
+      fail($sformatf("%s: %0d L1 reads for %0d waves, expected %0d", figure, l1_read_count - reads_before,
+                     waves, waves * beats));
+  endtask
+
+  task automatic test_workload();
+    /* verilator no_inline_task */
+    lsu_op  op;
+    longint writes_before;
+    int     first_id;
+    longint start_cycle;
+
+    put_desc(TABLE_A, 1, make_desc(BUFFER_LOAD, 4, 32'h0010_0000, 4, 2, SEL_XYZW));
+    put_desc(TABLE_A, 2, make_desc(BUFFER_LOAD, 8, 32'h0010_0000, 7, 2, SEL_XYZW));
+    put_desc(TABLE_A, 3, make_desc(BUFFER_LOAD, 16, 32'h0010_0000, 10, 4, SEL_XYZW));
+    put_desc(TABLE_A, 4, make_desc(BUFFER_STORE, 4, 32'h0010_0000, 6, 0, SEL_XYZW));
+
+    // warm the descriptor cache
+    for (int d = 1; d <= 4; d++) push_op(unit_load(d, 4000, 0));
+    wait_idle();
+
+    // sustained unit-stride loads; every aligned wave reads each sector once
+    load_stream(1, 64, 4, "load_b32_cycles_per_wave");
+    load_stream(2, 48, 8, "load_b64_cycles_per_wave");
+    load_stream(3, 32, 16, "load_b128_cycles_per_wave");
+
+    // 17 loads to distinct registers issue back to back without a stall
+    first_id = next_op_id;
+    for (int k = 0; k < 17; k++) push_op(unit_load(1, 200 + k, 15 * k));
+    wait_idle();
+    if (op_accept_cycle[first_id + 16] - op_accept_cycle[first_id] > 16 * 4 + 4)
+      fail($sformatf("17 back-to-back loads took %0d cycles to issue",
+                     op_accept_cycle[first_id + 16] - op_accept_cycle[first_id]));
+
+    // FP32 to RGBA8 store stream, the power window
+    writes_before = l1_write_count;
+    start_cycle   = cycle;
+    $display("FIGURE store_window_start_ns %0.1f", $realtime);
+    for (int w = 0; w < 48; w++) begin
+      op = new_op(1'b1, 4);
+      for (int l = 0; l < 32; l++) begin
+        op.value[l] = 32'(32 * w + l);
+        for (int c = 0; c < 4; c++) op.data[c][l] = {2'b00, 6'($urandom_range(62, 56)), 24'($urandom)};
+      end
+      push_op(op);
+    end
+    wait_idle();
+    $display("FIGURE store_window_end_ns %0.1f", $realtime);
+    $display("FIGURE store_cycles_per_wave %0.2f", real'(cycle - start_cycle) / 48.0);
+    if (l1_write_count - writes_before != 48 * 4)
+      fail($sformatf("store stream made %0d writes for 48 waves, expected 192", l1_write_count - writes_before));
+  endtask
+
+  // ==========================================================================
+  // Test: latency
+  // ==========================================================================
+
+  task automatic test_latency();
+    /* verilator no_inline_task */
+    int latency_descs [4] = '{1, 2, 3, 5};
+    put_desc(TABLE_A, 1, make_desc(BUFFER_LOAD, 4, 32'h0010_0000, 4, 2, SEL_XYZW));
+    put_desc(TABLE_A, 2, make_desc(BUFFER_LOAD, 8, 32'h0010_0000, 7, 2, SEL_XYZW));
+    put_desc(TABLE_A, 3, make_desc(BUFFER_LOAD, 16, 32'h0010_0000, 10, 4, SEL_XYZW));
+    put_desc(TABLE_A, 5, make_desc(BUFFER_LOAD, 4, 32'h0010_0000, 6, 0, {3'd7, 3'd6, 3'd5, 3'd4}));
+    for (int d = 1; d <= 5; d++) push_op(unit_load(d, 100, 0));
+    wait_idle();
+
+    // returns spaced so that no two sectors meet in a partition
+    l1_return_gap = 30;
+    latency_mode  = 1'b1;
+    for (int r = 0; r < 2; r++) begin
+      foreach (latency_descs[k]) begin
+        push_op(unit_load(latency_descs[k], 10 + r, 40 + 4 * k));
+        wait_idle();
+      end
+    end
+    latency_mode  = 1'b0;
+    l1_return_gap = 0;
+    if (latency_count == 0) fail("no latency measured");
+    $display("FIGURE load_latency_cycles %0d", latency_worst);
+  endtask
+
+  // ==========================================================================
+  // Test: formats (reference vectors)
+  // ==========================================================================
+
+  function automatic string next_case_line(input int file, output bit done);
+    /* verilator no_inline_task */
+    string line;
+    done = 1'b0;
+    forever begin
+      if ($feof(file)) begin
+        done = 1'b1;
+        return "";
+      end
+      line = "";
+      void'($fgets(line, file));
+      while (line.len() > 0 && (line[line.len()-1] == "\n" || line[line.len()-1] == "\r" ||
+                                line[line.len()-1] == " "))
+        line = line.substr(0, line.len() - 2);
+      if (line.len() == 0 || line[0] == "#") continue;
+      return line;
+    end
+  endfunction
+
+  task automatic test_formats();
+    /* verilator no_inline_task */
+    int           file;
+    int           fields;
+    int           lines;
+    int           slot;
+    bit           done;
+    string        line;
+    logic [3:0]   dfmt;
+    logic [2:0]   nfmt;
+    logic [11:0]  select;
+    logic [127:0] element;
+    logic [31:0]  out [4];
+    logic [31:0]  in  [4];
+    logic [31:0]  value;
+    logic [127:0] components;
+    logic [127:0] packed_element;
+    logic [19:0]  key;
+    logic [127:0] elements [logic [19:0]][$];
+    logic [127:0] store_in [logic [19:0]][$];
+    lsu_op        op;
+    int           fills_before;
+    int           ops_before;
+
+    // every operation fetches its descriptor, so tables can change freely
+    set_mode(1'b1, 1'b0);
+
+    // load vectors
+    file = $fopen({cases_dir, "/load_convert.txt"}, "r");
+    if (file == 0) begin
+      fail({"cannot open ", cases_dir, "/load_convert.txt"});
+      return;
+    end
+    lines = 0;
+    forever begin
+      line = next_case_line(file, done);
+      if (done) break;
+      fields = $sscanf(line, "%h %h %h %h %h %h %h %h", dfmt, nfmt, select, element, out[0], out[1], out[2],
+                       out[3]);
+      if (fields != 8) begin
+        fail({"unparsed line in load_convert.txt: ", line});
+        continue;
+      end
+      lines++;
+      for (int j = 0; j < 4; j++) begin
+        value = (j < component_count(dfmt)) ? select_component(element, dfmt, nfmt, select[3*j +: 3]) : 32'd0;
+        if (value !== out[j])
+          fail($sformatf("bench and model disagree on load case %s: component %0d %h", line, j, value));
+      end
+      key = {dfmt, 1'b0, nfmt, select};
+      elements[key].push_back(element);
+    end
+    $fclose(file);
+    if (lines == 0) fail("load_convert.txt holds no case");
+    $display("formats: %0d load cases", lines);
+
+    fills_before = l1_fill_count;
+    ops_before   = next_op_id;
+    slot = 0;
+    foreach (elements[k]) begin
+      while (elements[k].size() > 0) begin
+        dfmt = k[19:16];
+        op   = new_op(1'b0, 16 + slot);
+        op.mask = '0;
+        for (int l = 0; l < 32 && elements[k].size() > 0; l++) begin
+          element = elements[k].pop_front();
+          preload_bytes(BUFFER_CASES + 48'(512 * slot + 16 * l), element, element_bytes(dfmt));
+          op.mask[l] = 1'b1;
+        end
+        put_desc(TABLE_A, 16 + slot, make_desc(BUFFER_CASES + 48'(512 * slot), 16, 32, dfmt, k[14:12], k[11:0]));
+        push_op(op);
+        slot++;
+        if (slot == 200) begin
+          wait_idle();
+          slot = 0;
+        end
+      end
+    end
+    wait_idle();
+    if (l1_fill_count - fills_before != next_op_id - ops_before)
+      fail($sformatf("%0d descriptor fetches for %0d operations with the cache off", l1_fill_count - fills_before,
+                     next_op_id - ops_before));
+
+    // store vectors
+    file = $fopen({cases_dir, "/store_convert.txt"}, "r");
+    if (file == 0) begin
+      fail({"cannot open ", cases_dir, "/store_convert.txt"});
+      return;
+    end
+    lines = 0;
+    forever begin
+      line = next_case_line(file, done);
+      if (done) break;
+      fields = $sscanf(line, "%h %h %h %h %h %h %h", dfmt, nfmt, in[0], in[1], in[2], in[3], element);
+      if (fields != 7) begin
+        fail({"unparsed line in store_convert.txt: ", line});
+        continue;
+      end
+      lines++;
+      components = {in[3], in[2], in[1], in[0]};
+      packed_element = pack_element(components, dfmt, nfmt);
+      for (int b = 0; b < element_bytes(dfmt); b++) begin
+        if (packed_element[8*b +: 8] !== element[8*b +: 8]) begin
+          fail($sformatf("bench and model disagree on store case %s: element %h", line, packed_element));
+          break;
+        end
+      end
+      key = {dfmt, 1'b0, nfmt, 12'd0};
+      store_in[key].push_back(components);
+    end
+    $fclose(file);
+    if (lines == 0) fail("store_convert.txt holds no case");
+    $display("formats: %0d store cases", lines);
+
+    slot = 0;
+    foreach (store_in[k]) begin
+      while (store_in[k].size() > 0) begin
+        dfmt = k[19:16];
+        op   = new_op(1'b1, 16 + slot);
+        op.mask = '0;
+        for (int l = 0; l < 32 && store_in[k].size() > 0; l++) begin
+          components = store_in[k].pop_front();
+          for (int c = 0; c < 4; c++) op.data[c][l] = components[32*c +: 32];
+          op.mask[l] = 1'b1;
+        end
+        put_desc(TABLE_A, 16 + slot, make_desc(BUFFER_CASES + 48'(512 * slot), 16, 32, dfmt, k[14:12], SEL_XYZW));
+        push_op(op);
+        slot++;
+        if (slot == 200) begin
+          wait_idle();
+          slot = 0;
+        end
+      end
+    end
+    wait_idle();
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Test: gather (addressing, bounds, straddles, strides)
+  // ==========================================================================
+
+  task automatic test_gather();
+    /* verilator no_inline_task */
+    int           file;
+    int           fields;
+    int           lines;
+    int           slot;
+    bit           done;
+    string        line;
+    logic [47:0]  base;
+    logic [13:0]  stride;
+    logic [31:0]  records;
+    logic         idxen;
+    logic [11:0]  offset;
+    logic         bound_en;
+    logic [3:0]   dfmt;
+    logic [31:0]  value;
+    logic [47:0]  address;
+    logic [3:0]   oob;
+    logic [47:0]  got_address;
+    logic [3:0]   got_oob;
+    desc_t        desc;
+    lsu_op        op;
+    lsu_op        cases [2][$];
+    int           dfmts [6] = '{2, 4, 5, 7, 9, 10};
+    int           strides [2] = '{32, 36};
+
+    // address vectors, one lane each, bound checking off and on
+    file = $fopen({cases_dir, "/address.txt"}, "r");
+    if (file == 0) fail({"cannot open ", cases_dir, "/address.txt"});
+    lines = 0;
+    while (file != 0) begin
+      line = next_case_line(file, done);
+      if (done) break;
+      fields = $sscanf(line, "%h %h %h %h %h %h %h %h %h %h", base, stride, records, idxen, offset, bound_en, dfmt,
+                       value, address, oob);
+      if (fields != 10) begin
+        fail({"unparsed line in address.txt: ", line});
+        continue;
+      end
+      desc = make_desc(base, int'(stride), records, int'(dfmt), 2, SEL_XYZW);
+      lane_address(desc, idxen, offset, value, bound_en, got_address, got_oob);
+      if (got_address !== address || got_oob !== oob)
+        fail($sformatf("bench and model disagree on address case %s: %h %h", line, got_address, got_oob));
+      op = new_op(1'b0, 0);
+      op.mask     = 32'd1 << (lines % 32);
+      op.idxen    = idxen;
+      op.offset   = offset;
+      op.value[lines % 32] = value;
+      op.use_desc = 1'b1;
+      op.desc     = desc;
+      cases[bound_en].push_back(op);
+      lines++;
+    end
+    if (file != 0) $fclose(file);
+    $display("gather: %0d address cases", lines);
+
+    set_mode(1'b0, 1'b0);
+    for (int b = 0; b < 2; b++) begin
+      if (b == 1) set_mode(1'b1, 1'b0);
+      slot = 0;
+      foreach (cases[b][k]) begin
+        cases[b][k].desc_index = 8'(16 + slot);
+        install_op_desc(cases[b][k]);
+        push_op(cases[b][k]);
+        slot++;
+        if (slot == 200) begin
+          wait_idle();
+          slot = 0;
+        end
+      end
+      wait_idle();
+    end
+
+    // elements that straddle at sector offsets 28 to 31
+    set_mode(1'b1, 1'b1);
+    foreach (dfmts[f]) begin
+      op = new_op(1'b0, 32 + f);
+      op.idxen = 1'b0;
+      for (int l = 0; l < 32; l++) op.value[l] = 32'(64 * l + 28 + (l % 4));
+      put_desc(TABLE_A, 32 + f, make_desc(BUFFER_LOAD, 4, 32'h0001_0000, dfmts[f], $urandom_range(4),
+                                          random_select()));
+      push_op(op);
+    end
+    wait_idle();
+
+    // strides of 32 and 36 bytes, 32-bit and 128-bit elements
+    foreach (strides[s]) begin
+      put_desc(TABLE_A, 40 + s, make_desc(BUFFER_LOAD, strides[s], 32'h0001_0000, 4, 2, SEL_XYZW));
+      put_desc(TABLE_A, 42 + s, make_desc(BUFFER_LOAD, strides[s], 32'h0001_0000, 10, 2, SEL_XYZW));
+      for (int w = 0; w < 4; w++) begin
+        push_op(unit_load(40 + s, w, 8 * w));
+        push_op(unit_load(42 + s, w, 8 * w + 4));
+      end
+    end
+    wait_idle();
+
+    // random gathers with out-of-bounds and masked lanes, both index modes
+    for (int b = 0; b < 2; b++) begin
+      set_mode(b == 0, 1'b0);
+      for (int k = 0; k < 120; k++) begin
+        op = region_op(1'b0, 64 + (k % 64), BUFFER_MIXED, valid_dfmt());
+        if (k % 16 == 0) op.mask = '0;
+        op.offset = 12'($urandom);
+        if (k % 64 == 0) wait_idle();
+        install_op_desc(op);
+        push_op(op);
+      end
+      wait_idle();
+    end
+    set_mode(1'b1, 1'b1);
+
+    // invalid data formats make every dword out of bounds and write nothing back
+    put_desc(TABLE_A, 50, make_desc(BUFFER_LOAD, 4, 32'h0001_0000, 0, 2, SEL_XYZW));
+    put_desc(TABLE_A, 51, make_desc(BUFFER_LOAD, 4, 32'h0001_0000, 13, 2, SEL_XYZW));
+    push_op(unit_load(50, 0, 0));
+    push_op(unit_load(51, 0, 0));
+    push_op(unit_load(40, 0, 0));
+    wait_idle();
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Test: stores
+  // ==========================================================================
+
+  task automatic test_stores();
+    /* verilator no_inline_task */
+    lsu_op op;
+    int    first_id;
+
+    put_desc(TABLE_A, 1, make_desc(BUFFER_STORE, 4, 32'h0010_0000, 4, 2, SEL_XYZW));
+    put_desc(TABLE_A, 2, make_desc(BUFFER_STORE, 16, 32'h0010_0000, 10, 4, SEL_XYZW));
+    put_desc(TABLE_A, 3, make_desc(BUFFER_STORE + 48'h10_0000, 4, 32'h0010_0000, 6, 0, SEL_XYZW));
+
+    // load, store, load on one address, back to back
+    for (int r = 0; r < 4; r++) begin
+      push_op(unit_load(1 + r % 3, r, 8 * r));
+      op = new_op(1'b1, 1 + r % 3);
+      for (int l = 0; l < 32; l++) op.value[l] = 32'(32 * r + l);
+      push_op(op);
+      push_op(unit_load(1 + r % 3, r, 8 * r + 4));
+    end
+    wait_idle();
+
+    // two lanes of one store on one byte, within and across partitions
+    op = new_op(1'b1, 1);
+    op.value[1]  = op.value[0];
+    op.value[20] = op.value[3];
+    push_op(op);
+    wait_idle();
+
+    // every format, straddles, strides, out-of-bounds and masked lanes
+    for (int b = 0; b < 2; b++) begin
+      set_mode(b == 0, 1'b1);
+      for (int k = 0; k < 100; k++) begin
+        if (k % 50 == 0) wait_idle();
+        op = region_op(1'b1, 64 + (k % 50), BUFFER_MIXED, valid_dfmt());
+        install_op_desc(op);
+        invalidate(1'b0, op.desc_index);
+        push_op(op);
+      end
+      wait_idle();
+      // read the buffer back through the cache-off path
+      for (int k = 0; k < 16; k++) begin
+        op = new_op(1'b0, 120);
+        op.idxen = 1'b0;
+        for (int l = 0; l < 32; l++) op.value[l] = 32'((l / 8) * REGION + 16 * $urandom_range(REGION / 16 - 4));
+        op.use_desc = 1'b1;
+        op.desc = make_desc(BUFFER_MIXED, 4, 32'h0100_0000, 10, 2, SEL_XYZW);
+        install_op_desc(op);
+        invalidate(1'b0, 120);
+        push_op(op);
+        wait_idle();
+      end
+    end
+
+    // the L1 stalls with stores in flight and loads queued behind them
+    set_mode(1'b1, 1'b1);
+    l1q_block = 1'b1;
+    first_id  = next_op_id;
+    for (int s = 0; s < 2; s++) begin
+      op = new_op(1'b1, 2);
+      for (int l = 0; l < 32; l++) op.value[l] = 32'(64 * s + l);
+      push_op(op);
+    end
+    for (int k = 0; k < 12; k++) push_op(unit_load(2, k, 4 * k));
+    for (int s = 0; s < 2; s++) begin
+      op = new_op(1'b1, 3);
+      for (int l = 0; l < 32; l++) op.value[l] = 32'(128 + 32 * s + l);
+      push_op(op);
+    end
+    core_cycles(400);
+    l1q_block = 1'b0;
+    wait_idle(4000);
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Test: races (returns out of order, L1 errors, descriptor races)
+  // ==========================================================================
+
+  task automatic test_races();
+    /* verilator no_inline_task */
+    lsu_op op;
+    desc_t old_desc;
+    desc_t new_desc;
+    int    fills;
+
+    put_desc(TABLE_A, 1, make_desc(BUFFER_LOAD, 4, 32'h0010_0000, 4, 2, SEL_XYZW));
+    put_desc(TABLE_A, 2, make_desc(BUFFER_LOAD, 16, 32'h0010_0000, 10, 3, SEL_XYZW));
+
+    // returns in any order
+    l1_jitter = 60;
+    for (int k = 0; k < 60; k++) begin
+      op = region_op(1'b0, 64 + (k % 32), BUFFER_MIXED, valid_dfmt());
+      if (k % 32 == 0) wait_idle();
+      install_op_desc(op);
+      invalidate(1'b0, op.desc_index);
+      push_op(op);
+    end
+    for (int k = 0; k < 20; k++) push_op(unit_load(2, k, 4 * k));
+    wait_idle();
+
+    // L1 errors on data sectors: wb_error and ERR_L1
+    for (int s = 0; s < 8; s++) error_sectors[(BUFFER_LOAD >> 5) + 43'(4 * 300 + 5 * s)] = 1'b1;
+    for (int w = 296; w < 304; w++) push_op(unit_load(1, w, w % 256));
+    wait_idle();
+    error_sectors.delete();
+    l1_jitter = 0;
+    check_counters();
+
+    // an errored descriptor fill is not installed and its operation writes nothing
+    invalidate(1'b0, 1);
+    error_fills[1] = 1'b1;
+    op = unit_load(1, 20, 0);
+    op.invalid_desc = 1'b1;
+    push_op(op);
+    wait_idle();
+    error_fills.delete();
+    fills = fill_count[1];
+    push_op(unit_load(1, 21, 0));
+    wait_idle();
+    if (fill_count[1] != fills + 1) fail("descriptor with an errored fill was installed");
+    check_counters();
+
+    // a fill requested before an invalidation serves its operation but is not installed
+    for (int all = 0; all < 2; all++) begin
+      old_desc = make_desc(BUFFER_LOAD, 4, 32'h0010_0000, 4, 2, SEL_XYZW);
+      new_desc = make_desc(BUFFER_LOAD + 48'h1_0000, 8, 32'h0010_0000, 7, 2, SEL_XYZW);
+      put_desc(TABLE_A, 9, old_desc);
+      invalidate(1'b1, 0);
+      hold_fills[9] = 1'b1;
+      fills = fill_count[9];
+      op = unit_load(9, 7, 0);
+      op.use_desc = 1'b1;
+      op.desc     = old_desc;
+      push_op(op);
+      core_cycles(100);
+      put_desc(TABLE_A, 9, new_desc);
+      invalidate(all == 1, 9);
+      push_op(unit_load(9, 8, 16));
+      core_cycles(20);
+      hold_fills.delete();
+      wait_idle();
+      if (fill_count[9] != fills + 2)
+        fail($sformatf("descriptor 9: %0d fetches around an invalidation, expected 2", fill_count[9] - fills));
+    end
+
+    // a mode write, a new DESC_BASE and invalidate-all back to back
+    put_desc(TABLE_A, 7, make_desc(BUFFER_LOAD, 4, 32'h0010_0000, 4, 2, SEL_XYZW));
+    put_desc(TABLE_B, 7, make_desc(BUFFER_LOAD + 48'h2_0000, 4, 32'h0010_0000, 5, 0, SEL_XYZW));
+    push_op(unit_load(7, 1, 0));
+    wait_idle();
+    reg_write(REG_MODE, 32'd3);
+    reg_write(REG_DESC_BASE_LO, TABLE_B[31:0]);
+    reg_write(REG_DESC_BASE_HI, {16'd0, TABLE_B[47:32]});
+    reg_write(REG_INVAL, 32'h8000_0000);
+    wait_handshakes();
+    desc_base_bench = TABLE_B;
+    fill_bases      = {TABLE_B};
+    fills = fill_count[7];
+    push_op(unit_load(7, 2, 0));
+    wait_idle();
+    if (fill_count[7] != fills + 1) fail("descriptor 7 hit an entry from the old table");
+
+    // a new DESC_BASE alone clears every valid bit
+    set_desc_base(TABLE_A);
+    fills = fill_count[7];
+    push_op(unit_load(7, 3, 0));
+    wait_idle();
+    if (fill_count[7] != fills + 1) fail("descriptor 7 hit across a DESC_BASE change");
+
+    // with the cache on, a valid descriptor is fetched once
+    fills = fill_count[7];
+    push_op(unit_load(7, 4, 0));
+    push_op(unit_load(7, 5, 0));
+    wait_idle();
+    if (fill_count[7] != fills) fail("descriptor 7 fetched again while valid");
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Test: stall (back-pressure on every link)
+  // ==========================================================================
+
+  task automatic test_stall();
+    /* verilator no_inline_task */
+    lsu_op op;
+    opi_bubble_pct = 30;
+    wb_ready_pct   = 60;
+    l1q_ready_pct  = 70;
+    l1_jitter      = 20;
+    for (int k = 0; k < 160; k++) begin
+      if (k % 40 == 0) begin
+        wait_idle();
+        for (int d = 0; d < 40; d++) begin
+          op = region_op(1'b0, 64 + d, BUFFER_MIXED, valid_dfmt());
+          install_op_desc(op);
+        end
+        invalidate(1'b1, 0);
+      end
+      op = region_op($urandom_range(2) == 0, 64 + $urandom_range(39), BUFFER_MIXED, 4);
+      op.use_desc = 1'b1;
+      op.desc     = table_desc(desc_base_bench, op.desc_index);
+      // region lanes depend on the table's stride, so recompute them
+      for (int l = 0; l < 32; l++) op.value[l] = region_value(l / 8, int'(op.desc.stride), op.idxen);
+      push_op(op);
+      if (k % 25 == 10) begin
+        fork
+          begin
+            core_cycles(20);
+            wb_block = 1'b1;
+            core_cycles(60);
+            wb_block = 1'b0;
+            l1q_block = 1'b1;
+            core_cycles(60);
+            l1q_block = 1'b0;
+          end
+        join_none
+      end
+    end
+    wait_idle(40000);
+    opi_bubble_pct = 0;
+    wb_ready_pct   = 100;
+    l1q_ready_pct  = 100;
+    l1_jitter      = 0;
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Test: resets
+  // ==========================================================================
+
+  task automatic background_loads(input int count);
+    /* verilator no_inline_task */
+    for (int k = 0; k < count; k++) push_op(unit_load(1 + k % 3, k, 4 * k));
+  endtask
+
+  // a core reset pulse in mid-traffic, then a load in the first cycle after it
+  task automatic core_reset_pulse(input string when);
+    /* verilator no_inline_task */
+    lsu_op       op;
+    logic [31:0] status;
+    bit          error;
+    int          waits;
+    int          fills;
+    background_loads(40);
+    core_cycles(60);
+    #0.02;
+    rst_core_n = 1'b0;
+    core_cycles(12);
+
+    // core-domain registers answer ERROR while the core is in reset
+    reg_read(REG_STATUS, status);
+    if (!status[0]) fail($sformatf("STATUS.CORE_RESET clear during a core reset (%s)", when));
+    ahb_transfer(1'b0, REG_ERR_OOB, 32'd0, 3'd2, 1'b1, status, error, waits);
+    if (!error) fail($sformatf("ERR_OOB read during a core reset got OKAY (%s)", when));
+    core_cycles(8);
+
+    // release just ahead of the issue driver, which presents the load at once
+    @(posedge clk_core);
+    #0.01;
+    rst_core_n = 1'b1;
+    fills = fill_count[5];
+    op = unit_load(5, 0, 0);
+    issue_queue.push_back(op);
+    wait_idle();
+    if (fill_count[5] != fills + 1) fail($sformatf("descriptor 5 not fetched after a core reset (%s)", when));
+  endtask
+
+  // a fabric reset pulse in mid-traffic, then a write and a read in its first cycle
+  task automatic fabric_reset_pulse(input string when);
+    /* verilator no_inline_task */
+    logic [31:0] value;
+    bit          error;
+    int          waits;
+    fill_bases = {TABLE_A, TABLE_ZERO};
+    background_loads(60);
+    core_cycles(50);
+    @(posedge clk_fabric);
+    #0.02;
+    rst_fabric_n = 1'b0;
+    repeat (6) @(posedge clk_fabric);
+    #0.02;
+    rst_fabric_n = 1'b1;
+    ahb_transfer(1'b1, REG_MODE, 32'd1, 3'd2, 1'b0, value, error, waits);
+    if (error) fail($sformatf("MODE write in the first cycle after a fabric reset got ERROR (%s)", when));
+    ahb_transfer(1'b0, REG_MODE, 32'd0, 3'd2, 1'b1, value, error, waits);
+    if (error || value != 32'd1)
+      fail($sformatf("MODE after a first-cycle write reads %h (%s)", value, when));
+    reg_expect(REG_DESC_BASE_LO, 32'd0, "DESC_BASE_LO after a fabric reset");
+    wait_handshakes();
+    wait_idle();
+    bound_en_bench  = 1'b1;
+    desc_base_bench = TABLE_ZERO;
+    fill_bases      = {TABLE_ZERO};
+  endtask
+
+  task automatic test_resets();
+    /* verilator no_inline_task */
+    int          fills;
+    logic [63:0] out;
+    logic [3:0]  captured;
+    bit          unused;
+
+    // identical descriptors in both tables keep traffic exact across a base change
+    for (int t = 0; t < 2; t++) begin
+      put_desc(t == 0 ? TABLE_A : TABLE_ZERO, 1, make_desc(BUFFER_LOAD, 4, 32'h0010_0000, 4, 2, SEL_XYZW));
+      put_desc(t == 0 ? TABLE_A : TABLE_ZERO, 2, make_desc(BUFFER_LOAD, 8, 32'h0010_0000, 7, 2, SEL_XYZW));
+      put_desc(t == 0 ? TABLE_A : TABLE_ZERO, 3, make_desc(BUFFER_LOAD, 16, 32'h0010_0000, 10, 3, SEL_XYZW));
+    end
+    put_desc(TABLE_A, 5, make_desc(BUFFER_LOAD + 48'h1000, 4, 32'h0010_0000, 4, 2, SEL_XYZW));
+    put_desc(TABLE_ZERO, 5, make_desc(BUFFER_LOAD + 48'h3000, 8, 32'h0010_0000, 7, 2, SEL_XYZW));
+
+    // core reset after an odd and an even number of register writes
+    reg_write(REG_MODE, 32'd3);
+    core_reset_pulse("odd");
+    reg_expect(REG_MODE, 32'd3, "MODE after a core reset");
+    reg_write(REG_MODE, 32'd1);
+    reg_write(REG_MODE, 32'd3);
+    core_reset_pulse("even");
+    reg_expect(REG_MODE, 32'd3, "MODE after a core reset");
+    check_counters();
+
+    // fabric reset after an odd and an even number of register writes
+    set_desc_base(TABLE_A);
+    fabric_reset_pulse("odd");
+    fills = fill_count[5];
+    push_op(unit_load(5, 1, 0));
+    wait_idle();
+    if (fill_count[5] != fills + 1) fail("descriptor 5 not fetched from the reset table base");
+    set_desc_base(TABLE_A);
+    reg_write(REG_MODE, 32'd3);
+    fabric_reset_pulse("even");
+    fills = fill_count[5];
+    push_op(unit_load(5, 2, 0));
+    wait_idle();
+    if (fill_count[5] != fills + 1) fail("descriptor 5 not fetched from the reset table base");
+
+    // restoring DESC_BASE drops entries installed from the reset base
+    set_mode(1'b1, 1'b1);
+    push_op(unit_load(5, 4, 0));
+    wait_idle();
+    set_desc_base(TABLE_A);
+    fills = fill_count[5];
+    push_op(unit_load(5, 3, 0));
+    wait_idle();
+    if (fill_count[5] != fills + 1) fail("descriptor 5 from the reset base stayed valid");
+
+    // TAP reset in mid-traffic leaves traffic alone
+    background_loads(40);
+    core_cycles(30);
+    #0.02;
+    trst_n = 1'b0;
+    core_cycles(50);
+    trst_n = 1'b1;
+    wait_idle();
+    tap_idle(2);
+    tap_expect_idcode("after trst_n with traffic");
+
+    // trst_n with TCK stopped, then an IR scan from the first TCK edge
+    tap_idle(1);
+    @(negedge tck);
+    tck_run = 1'b0;
+    #(TCK_PERIOD * 2);
+    trst_n = 1'b0;
+    #(TCK_PERIOD * 2);
+    trst_n = 1'b1;
+    #(TCK_PERIOD);
+    tms = 1'b0;
+    tdi = 1'b0;
+    tck_run = 1'b1;
+    @(posedge tck);
+    tap_ir_scan(IR_BYPASS, captured);
+    if (captured !== 4'b0001) fail($sformatf("first IR scan after trst_n captured %b", captured));
+    tap_expect_bypass("from the first TCK edge after trst_n");
+    tap_instruction(IR_IDCODE);
+    tap_expect_idcode("after trst_n with TCK stopped");
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Test: regs (AHB registers and TAP)
+  // ==========================================================================
+
+  task automatic test_regs();
+    /* verilator no_inline_task */
+    logic [11:0] unmapped [5] = '{12'h018, 12'h01c, 12'h028, 12'h100, 12'hffc};
+    logic [2:0]  sizes [3] = '{3'd0, 3'd1, 3'd3};
+    logic [31:0] value;
+    bit          error;
+    int          waits;
+    logic [3:0]  captured;
+
+    // reset values
+    reg_expect(REG_ID, 32'h4c53_5501, "ID");
+    reg_expect(REG_MODE, 32'h0000_0003, "MODE");
+    reg_expect(REG_DESC_BASE_LO, TABLE_A[31:0], "DESC_BASE_LO");
+    reg_expect(REG_DESC_BASE_HI, {16'd0, TABLE_A[47:32]}, "DESC_BASE_HI");
+    reg_expect(REG_INVAL, 32'd0, "INVAL");
+    reg_expect(REG_ERR_OOB, 32'd0, "ERR_OOB");
+    reg_expect(REG_ERR_L1, 32'd0, "ERR_L1");
+    reg_expect(REG_STATUS, 32'd0, "STATUS");
+
+    // read-write fields
+    reg_write(REG_MODE, 32'hffff_ffff);
+    reg_expect(REG_MODE, 32'h0000_0003, "MODE after all ones");
+    reg_write(REG_MODE, 32'h0000_0000);
+    reg_expect(REG_MODE, 32'h0000_0000, "MODE after zero");
+    reg_write(REG_MODE, 32'h0000_0002);
+    reg_expect(REG_MODE, 32'h0000_0002, "MODE after 2");
+    reg_write(REG_DESC_BASE_LO, 32'hffff_ffff);
+    reg_expect(REG_DESC_BASE_LO, 32'hffff_ffe0, "DESC_BASE_LO after all ones");
+    reg_write(REG_DESC_BASE_HI, 32'hffff_ffff);
+    reg_expect(REG_DESC_BASE_HI, 32'h0000_ffff, "DESC_BASE_HI after all ones");
+    reg_write(REG_DESC_BASE_LO, 32'h5555_5540);
+    reg_expect(REG_DESC_BASE_LO, 32'h5555_5540, "DESC_BASE_LO after 55555540");
+    reg_write(REG_DESC_BASE_HI, 32'h0000_aaaa);
+    reg_expect(REG_DESC_BASE_HI, 32'h0000_aaaa, "DESC_BASE_HI after aaaa");
+
+    // read-only, write-only and unmapped words
+    reg_write(REG_ID, 32'h1234_5678);
+    reg_expect(REG_ID, 32'h4c53_5501, "ID after a write");
+    reg_write(REG_INVAL, 32'h8000_0000);
+    reg_expect(REG_INVAL, 32'd0, "INVAL");
+    reg_write(REG_ERR_OOB, 32'h1234_5678);
+    reg_expect(REG_ERR_OOB, 32'd0, "ERR_OOB after a write");
+    foreach (unmapped[k]) begin
+      reg_write(unmapped[k], 32'hffff_ffff);
+      reg_expect(unmapped[k], 32'd0, $sformatf("unmapped word %h", unmapped[k]));
+    end
+
+    // sizes other than a word get ERROR
+    foreach (sizes[k]) begin
+      ahb_transfer(1'b0, REG_ID, 32'd0, sizes[k], 1'b1, value, error, waits);
+      if (!error) fail($sformatf("read of size code %0d got OKAY", sizes[k]));
+      ahb_transfer(1'b1, REG_MODE, 32'd1, sizes[k], 1'b1, value, error, waits);
+      if (!error) fail($sformatf("write of size code %0d got OKAY", sizes[k]));
+    end
+    reg_expect(REG_MODE, 32'h0000_0002, "MODE after refused writes");
+
+    // counter reads wait for the core
+    ahb_transfer(1'b0, REG_ERR_L1, 32'd0, 3'd2, 1'b1, value, error, waits);
+    if (error || waits == 0) fail($sformatf("ERR_L1 read with %0d wait states, error %0d", waits, error));
+
+    // an IDLE transfer needs no wait state
+    @(posedge clk_fabric);
+    #0.02;
+    ahb_hsel   = 1'b1;
+    ahb_htrans = 2'b00;
+    @(posedge clk_fabric);
+    #0.02;
+    ahb_hsel = 1'b0;
+    @(posedge clk_fabric);
+    if (!ahb_hreadyout || ahb_hresp) fail("IDLE transfer not answered OKAY at once");
+
+    // the first access after a fabric reset waits for the synchronized reset
+    @(posedge clk_fabric);
+    #0.02;
+    rst_fabric_n = 1'b0;
+    repeat (4) @(posedge clk_fabric);
+    #0.02;
+    rst_fabric_n = 1'b1;
+    ahb_transfer(1'b1, REG_DESC_BASE_LO, 32'h0000_1240, 3'd2, 1'b0, value, error, waits);
+    if (error) fail("first-cycle write after a fabric reset got ERROR");
+    if (waits == 0) fail("first-cycle write after a fabric reset had no wait state");
+    reg_expect(REG_DESC_BASE_LO, 32'h0000_1240, "DESC_BASE_LO written in the first cycle after reset");
+    reg_expect(REG_MODE, 32'h0000_0003, "MODE after a fabric reset");
+    reg_expect(REG_DESC_BASE_HI, 32'd0, "DESC_BASE_HI after a fabric reset");
+
+    // TAP: IDCODE after reset, capture value, BYPASS and unused codes
+    tap_reset();
+    tap_expect_idcode("in Test-Logic-Reset");
+    tap_instruction(IR_BYPASS);
+    tap_expect_bypass("with BYPASS");
+    tap_instruction(4'h5);
+    tap_expect_bypass("with an unused code");
+    tap_instruction(IR_IDCODE);
+    tap_expect_idcode("selected by IR");
+    trst_n = 1'b0;
+    #(TCK_PERIOD * 1.5);
+    trst_n = 1'b1;
+    tap_idle(1);
+    tap_expect_idcode("after trst_n with TCK running");
+  endtask
+
+  // ==========================================================================
+  // Test: bist
+  // ==========================================================================
+
+  task automatic test_bist();
+    /* verilator no_inline_task */
+    logic [51:0] status;
+    int          fills;
+    longint      wait_before;
+
+    put_desc(TABLE_A, 1, make_desc(BUFFER_LOAD, 4, 32'h0010_0000, 4, 2, SEL_XYZW));
+    put_desc(TABLE_A, 5, make_desc(BUFFER_LOAD, 16, 32'h0010_0000, 10, 3, SEL_XYZW));
+    put_desc(TABLE_A, 6, make_desc(BUFFER_STORE, 4, 32'h0010_0000, 4, 4, SEL_XYZW));
+    push_op(unit_load(5, 0, 0));
+    push_op(unit_load(1, 0, 8));
+    wait_idle();
+
+    // every group with a stuck bit in partition 1's staging macro 1
+    inject_fault(2, 1, 37, 3, 1'b0);
+    bist_control(5'b11111, 1'b1, 4);
+    bist_wait(4, 5'b11111, 1'b1, 200);
+    bist_control(5'b11111, 1'b0, 4);
+    for (int g = 0; g < 5; g++) begin
+      bist_status(g, 1'b0, 5'b11111, status);
+      check_group(g, status, g == 2 ? 1 : -1, 37, "all groups");
+    end
+    clear_fault();
+
+    // cached descriptors are fetched again after the march
+    fills = fill_count[5];
+    push_op(unit_load(5, 1, 0));
+    wait_idle();
+    if (fill_count[5] != fills + 1) fail("descriptor 5 survived a BIST run of the descriptor cache");
+
+    // group 0 with a fault in the descriptor cache and trst_n in mid-run
+    inject_fault(0, 0, 200, 100, 1'b1);
+    bist_control(5'b00001, 1'b1, 0);
+    bist_status(0, 1'b1, 5'b00001, status);
+    if (!status[51]) fail("BIST_STATUS does not show the run");
+    trst_n = 1'b0;
+    #(TCK_PERIOD * 2);
+    trst_n = 1'b1;
+    tap_reset();
+    #5000;
+    bist_wait(0, 5'b00001, 1'b0, 100);
+    bist_status(0, 1'b0, 5'b00001, status);
+    check_group(0, status, 0, 200, "after trst_n in mid-run");
+    clear_fault();
+
+    // a run started under traffic waits for it to drain, then blocks issue
+    opi_wait_max = 0;
+    fork
+      for (int k = 0; k < 40; k++) begin
+        background_loads(10);
+        core_cycles(300);
+      end
+    join_none
+    core_cycles(100);
+    bist_control(5'b00011, 1'b1, 1);
+    bist_wait(1, 5'b00011, 1'b1, 200);
+    wait_idle(60000);
+    bist_status(0, 1'b1, 5'b00011, status);
+    check_group(0, status, -1, 0, "under traffic");
+    bist_status(1, 1'b1, 5'b00011, status);
+    check_group(1, status, -1, 0, "under traffic");
+    if (opi_wait_max < 2000) fail($sformatf("issue blocked for only %0d cycles during a BIST run", opi_wait_max));
+
+    // a start held high across a core reset does not run again
+    @(posedge clk_core);
+    #0.02;
+    rst_core_n = 1'b0;
+    core_cycles(20);
+    rst_core_n = 1'b1;
+    wait_opi_ready(2000);
+    wait_before = opi_wait_max;
+    opi_wait_max = 0;
+    background_loads(30);
+    wait_idle();
+    if (opi_wait_max > 200) fail($sformatf("issue blocked %0d cycles after a core reset with start held", opi_wait_max));
+    bist_status(1, 1'b1, 5'b00011, status);
+    if (status[51]) fail("BIST reran after a core reset with start held high");
+    if (status[50] || status[9]) fail("BIST results survived a core reset");
+    bist_control(5'b00000, 1'b0, 0);
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  initial begin
+    #0.01;
+    start_run();
+    case (test_name)
+      "workload": test_workload();
+      "latency":  test_latency();
+      "formats":  test_formats();
+      "gather":   test_gather();
+      "stores":   test_stores();
+      "races":    test_races();
+      "stall":    test_stall();
+      "resets":   test_resets();
+      "regs":     test_regs();
+      "bist":     test_bist();
+      default:    fail({"unknown test ", test_name});
+    endcase
+    wait_idle();
+    for (int p = 0; p < 4; p++) begin
+      if (wb_queue[p].size() != 0) fail($sformatf("partition %0d owes writeback beats", p));
+      foreach (req_queue[p][k])
+        if (!req_queue[p][k].complete()) fail($sformatf("partition %0d owes L1 traffic of operation %0d", p,
+                                                        req_queue[p][k].id));
+    end
+    finish_run();
+  end
+
+endmodule
