@@ -117,30 +117,66 @@ module lsu_top (
   assign core_link_rst_n   = core_rst_n & fabric_rst_core_n;
   assign fabric_link_rst_n = fabric_rst_n & core_rst_fabric_n;
 
+  // Core reset distribution
+  // The synchronized core reset is registered once more for every unit and
+  // every partition, so that no single flip-flop drives the synchronous
+  // reset of the whole die. Every copy releases in the same cycle. The
+  // copies must not be merged.
+  logic       intake_rst_n;
+  logic       desc_rst_n;
+  logic       sbuf_rst_n;
+  logic       arb_rst_n;
+  logic       ret_rst_n;
+  logic       wbm_rst_n;
+  logic       count_rst_n;
+  logic       bist_rst_n;
+  logic       misc_rst_n;
+  logic [3:0] part_rst_n;
+
+  (* keep *)
+  always_ff @(posedge clk_core) begin
+    intake_rst_n <= core_rst_n;
+    desc_rst_n   <= core_rst_n;
+    sbuf_rst_n   <= core_rst_n;
+    arb_rst_n    <= core_rst_n;
+    ret_rst_n    <= core_rst_n;
+    wbm_rst_n    <= core_rst_n;
+    count_rst_n  <= core_rst_n;
+    bist_rst_n   <= core_rst_n;
+    misc_rst_n   <= core_rst_n;
+  end
+
+  for (genvar p = 0; p < 4; p++) begin : g_part_rst
+    (* keep *)
+    always_ff @(posedge clk_core) begin
+      part_rst_n[p] <= core_rst_n;
+    end
+  end
+
   // ==========================================================================
   // Partition buses
   // ==========================================================================
 
   logic [3:0]        part_cmd_valid;
   logic [3:0]        part_cmd_ready;
-  logic              cmd_store;
-  logic [3:0]        cmd_dfmt;
-  logic [2:0]        cmd_nfmt;
-  logic [11:0]       cmd_dst_sel;
-  logic [47:0]       cmd_base;
-  logic [13:0]       cmd_stride;
-  logic [31:0]       cmd_num_records;
-  logic              cmd_idxen;
-  logic [11:0]       cmd_offset;
-  logic [7:0]        cmd_dst;
-  logic [31:0]       cmd_mask;
-  logic              cmd_bound_en;
-  logic [6:0]        cmd_sbase;
+  logic [3:0]        cmd_store;
+  logic [3:0][3:0]   cmd_dfmt;
+  logic [3:0][2:0]   cmd_nfmt;
+  logic [3:0][11:0]  cmd_dst_sel;
+  logic [3:0][47:0]  cmd_base;
+  logic [3:0][13:0]  cmd_stride;
+  logic [3:0][31:0]  cmd_num_records;
+  logic [3:0]        cmd_idxen;
+  logic [3:0][11:0]  cmd_offset;
+  logic [3:0][7:0]   cmd_dst;
+  logic [3:0][7:0]   cmd_mask;
+  logic [3:0]        cmd_bound_en;
+  logic [3:0][6:0]   cmd_sbase;
 
   logic [3:0]        part_beat_valid;
   logic [3:0]        part_beat_ready;
   logic              beat_store;
-  logic [255:0]      beat_data;
+  logic [3:0][255:0] part_beat_data;
   logic [3:0]        part_beat_credit;
 
   logic [3:0]        part_sdq_valid;
@@ -158,9 +194,9 @@ module lsu_top (
 
   logic [3:0]        part_ret_valid;
   logic [3:0]        part_ret_ready;
-  logic [5:0]        ret_entry;
-  logic              ret_error;
-  logic [255:0]      ret_data;
+  logic [3:0][5:0]   part_ret_entry;
+  logic [3:0]        part_ret_error;
+  logic [3:0][255:0] part_ret_data;
 
   logic [3:0]        part_wb_valid;
   logic [3:0]        part_wb_ready;
@@ -171,6 +207,8 @@ module lsu_top (
 
   logic [3:0][2:0]   part_err_oob;
   logic [3:0]        part_err_l1;
+  logic [3:0][2:0]   err_oob;
+  logic [3:0]        err_l1;
 
   logic [3:0]        part_bist_run;
   logic [3:0]        part_bist_idle;
@@ -189,6 +227,7 @@ module lsu_top (
   logic              hdr_ready;
   logic              hdr_store;
   logic [7:0]        hdr_desc;
+  logic [3:0][7:0]   hdr_lookup;
   logic [7:0]        hdr_dst;
   logic [31:0]       hdr_mask;
   logic              hdr_idxen;
@@ -203,6 +242,7 @@ module lsu_top (
   logic              sb_wr_full;
   logic [6:0]        sb_sbase;
   logic              sb_rd_land;
+  logic [15:0]       sb_rd_steer;
   logic [1:0]        sb_rd_part;
   logic [255:0]      sb_rd_data;
 
@@ -212,6 +252,8 @@ module lsu_top (
   logic [7:0]        fill_index;
   logic              fill_ret_valid;
   logic [7:0]        fill_ret_index;
+  logic              fill_ret_error;
+  logic [255:0]      fill_ret_data;
   logic              fill_error;
 
   logic              snap_req;
@@ -238,7 +280,8 @@ module lsu_top (
   logic              ret_idle;
   logic              wbm_idle;
   logic              all_idle;
-  logic [1:0]        idle_cycles;
+  logic [3:0]        part_idle;
+  logic [2:0]        idle_cycles;
   logic              func_idle;
 
   logic [8:0]        bist_ctrl;
@@ -266,7 +309,7 @@ module lsu_top (
 
   lsu_top_intake u_intake (
     .clk_core      (clk_core),
-    .rst_n         (core_rst_n),
+    .rst_n         (intake_rst_n),
     .scan_en       (scan_en),
     .allow         (allow),
     .block         (block_issue),
@@ -285,6 +328,7 @@ module lsu_top (
     .hdr_ready     (hdr_ready),
     .hdr_store     (hdr_store),
     .hdr_desc      (hdr_desc),
+    .hdr_lookup    (hdr_lookup),
     .hdr_dst       (hdr_dst),
     .hdr_mask      (hdr_mask),
     .hdr_idxen     (hdr_idxen),
@@ -297,11 +341,12 @@ module lsu_top (
     .sb_wr_full    (sb_wr_full),
     .sb_sbase      (sb_sbase),
     .sb_rd_land    (sb_rd_land),
+    .sb_rd_steer   (sb_rd_steer),
     .sb_rd_part    (sb_rd_part),
     .sb_rd_data    (sb_rd_data),
     .beat_valid    (part_beat_valid),
     .beat_store    (beat_store),
-    .beat_data     (beat_data),
+    .beat_data     (part_beat_data),
     .beat_credit   (part_beat_credit),
     .idle          (intake_idle)
   );
@@ -312,12 +357,13 @@ module lsu_top (
 
   lsu_top_desc u_desc (
     .clk_core        (clk_core),
-    .rst_n           (core_rst_n),
+    .rst_n           (desc_rst_n),
     .scan_en         (scan_en),
     .hdr_valid       (hdr_valid),
     .hdr_ready       (hdr_ready),
     .hdr_store       (hdr_store),
     .hdr_desc        (hdr_desc),
+    .hdr_lookup      (hdr_lookup),
     .hdr_dst         (hdr_dst),
     .hdr_mask        (hdr_mask),
     .hdr_idxen       (hdr_idxen),
@@ -339,8 +385,8 @@ module lsu_top (
     .fill_index      (fill_index),
     .fill_ret_valid  (fill_ret_valid),
     .fill_ret_index  (fill_ret_index),
-    .fill_ret_error  (ret_error),
-    .fill_ret_data   (ret_data),
+    .fill_ret_error  (fill_ret_error),
+    .fill_ret_data   (fill_ret_data),
     .fill_error      (fill_error),
     .verdict_valid   (verdict_valid),
     .verdict_dead    (verdict_dead),
@@ -379,7 +425,7 @@ module lsu_top (
 
   lsu_top_sbuf u_sbuf (
     .clk_core       (clk_core),
-    .rst_n          (core_rst_n),
+    .rst_n          (sbuf_rst_n),
     .scan_en        (scan_en),
     .wr_en          (sb_wr_en),
     .wr_data        (sb_wr_data),
@@ -390,6 +436,7 @@ module lsu_top (
     .sdq_sbase      (part_sdq_sbase),
     .sdq_comp       (part_sdq_comp),
     .rd_land        (sb_rd_land),
+    .rd_steer       (sb_rd_steer),
     .rd_part        (sb_rd_part),
     .rd_data        (sb_rd_data),
     .idle           (sbuf_idle),
@@ -412,7 +459,7 @@ module lsu_top (
 
   lsu_top_arb u_arb (
     .clk_core   (clk_core),
-    .rst_n      (core_rst_n),
+    .rst_n      (arb_rst_n),
     .scan_en    (scan_en),
     .req_valid  (part_req_valid),
     .req_ready  (part_req_ready),
@@ -441,7 +488,7 @@ module lsu_top (
 
   lsu_top_ret u_ret (
     .clk_core   (clk_core),
-    .rst_n      (core_rst_n),
+    .rst_n      (ret_rst_n),
     .scan_en    (scan_en),
     .l1r_valid  (l1r_valid),
     .l1r_ready  (l1r_ready),
@@ -450,11 +497,13 @@ module lsu_top (
     .l1r_data   (l1r_data),
     .part_ready (part_ret_ready),
     .ret_valid  (part_ret_valid),
-    .ret_entry  (ret_entry),
-    .ret_error  (ret_error),
-    .ret_data   (ret_data),
+    .ret_entry  (part_ret_entry),
+    .ret_error  (part_ret_error),
+    .ret_data   (part_ret_data),
     .fill_valid (fill_ret_valid),
     .fill_index (fill_ret_index),
+    .fill_error (fill_ret_error),
+    .fill_data  (fill_ret_data),
     .idle       (ret_idle)
   );
 
@@ -464,7 +513,7 @@ module lsu_top (
 
   lsu_top_wbm u_wbm (
     .clk_core   (clk_core),
-    .rst_n      (core_rst_n),
+    .rst_n      (wbm_rst_n),
     .scan_en    (scan_en),
     .part_valid (part_wb_valid),
     .part_ready (part_wb_ready),
@@ -517,7 +566,7 @@ module lsu_top (
 
   lsu_top_regs_core u_regs_core (
     .clk_core     (clk_core),
-    .rst_n        (core_rst_n),
+    .rst_n        (count_rst_n),
     .link_rst_n   (core_link_rst_n),
     .snap_req     (snap_req),
     .snap_ack     (snap_ack),
@@ -530,8 +579,8 @@ module lsu_top (
     .count_sel    (count_sel),
     .count_ack    (count_ack),
     .count_data   (count_data),
-    .part_err_oob (part_err_oob),
-    .part_err_l1  (part_err_l1),
+    .part_err_oob (err_oob),
+    .part_err_l1  (err_l1),
     .fill_error   (fill_error)
   );
 
@@ -539,19 +588,36 @@ module lsu_top (
   // TAP and BIST schedule
   // ==========================================================================
 
-  // Partition idle flags come through boundary registers and lag the top's
-  // own state by a cycle or two, so idle must hold for four cycles in a row
-  // with issue closed before it is reported.
+  // Partition flags that cross the band
+  // Idle flags and error events of the partitions are registered where they
+  // arrive, so that no partition output has to reach the east end in one
+  // cycle. The error counters only see their events a cycle later.
+  always_ff @(posedge clk_core) begin
+    if (!misc_rst_n) begin
+      part_idle <= 4'd0;
+      err_oob   <= '0;
+      err_l1    <= 4'd0;
+    end else begin
+      part_idle <= part_bist_idle;
+      err_oob   <= part_err_oob;
+      err_l1    <= part_err_l1;
+    end
+  end
+
+  // Partition idle flags come through boundary registers and one more
+  // register here, and lag the top's own state by up to three cycles, so
+  // idle must hold for eight cycles in a row with issue closed before it is
+  // reported.
   assign all_idle = ~opi_ready & intake_idle & desc_idle & sbuf_idle & arb_idle & ret_idle
-                  & wbm_idle & (&part_bist_idle);
+                  & wbm_idle & (&part_idle);
 
   always_ff @(posedge clk_core) begin
-    if (!core_rst_n) begin
-      idle_cycles <= 2'd0;
+    if (!misc_rst_n) begin
+      idle_cycles <= 3'd0;
       func_idle   <= 1'b0;
     end else begin
-      idle_cycles <= all_idle ? idle_cycles + 2'(idle_cycles != 2'd3) : 2'd0;
-      func_idle   <= all_idle & (idle_cycles == 2'd3);
+      idle_cycles <= all_idle ? idle_cycles + 3'(idle_cycles != 3'd7) : 3'd0;
+      func_idle   <= all_idle & (idle_cycles == 3'd7);
     end
   end
 
@@ -567,7 +633,7 @@ module lsu_top (
 
   lsu_bist_sched u_bist_sched (
     .clk           (clk_core),
-    .rst_n         (core_rst_n),
+    .rst_n         (bist_rst_n),
     .bist_ctrl     (bist_ctrl),
     .bist_status   (bist_status),
     .block_issue   (block_issue),
@@ -595,28 +661,31 @@ module lsu_top (
   // Partitions
   // ==========================================================================
 
+  // Stitching ends each chain in a top segment, so partition scan_out stays open.
+  assign scan_out = '0;
+
   lsu_part u_part0 (
     .clk_core        (clk_core),
-    .rst_core_n      (core_rst_n),
+    .rst_core_n      (part_rst_n[0]),
     .cmd_valid       (part_cmd_valid[0]),
     .cmd_ready       (part_cmd_ready[0]),
-    .cmd_store       (cmd_store),
-    .cmd_dfmt        (cmd_dfmt),
-    .cmd_nfmt        (cmd_nfmt),
-    .cmd_dst_sel     (cmd_dst_sel),
-    .cmd_base        (cmd_base),
-    .cmd_stride      (cmd_stride),
-    .cmd_num_records (cmd_num_records),
-    .cmd_idxen       (cmd_idxen),
-    .cmd_offset      (cmd_offset),
-    .cmd_dst         (cmd_dst),
-    .cmd_mask        (cmd_mask[7:0]),
-    .cmd_bound_en    (cmd_bound_en),
-    .cmd_sbase       (cmd_sbase),
+    .cmd_store       (cmd_store[0]),
+    .cmd_dfmt        (cmd_dfmt[0]),
+    .cmd_nfmt        (cmd_nfmt[0]),
+    .cmd_dst_sel     (cmd_dst_sel[0]),
+    .cmd_base        (cmd_base[0]),
+    .cmd_stride      (cmd_stride[0]),
+    .cmd_num_records (cmd_num_records[0]),
+    .cmd_idxen       (cmd_idxen[0]),
+    .cmd_offset      (cmd_offset[0]),
+    .cmd_dst         (cmd_dst[0]),
+    .cmd_mask        (cmd_mask[0]),
+    .cmd_bound_en    (cmd_bound_en[0]),
+    .cmd_sbase       (cmd_sbase[0]),
     .beat_valid      (part_beat_valid[0]),
     .beat_ready      (part_beat_ready[0]),
     .beat_store      (beat_store),
-    .beat_data       (beat_data),
+    .beat_data       (part_beat_data[0]),
     .beat_credit     (part_beat_credit[0]),
     .sdq_valid       (part_sdq_valid[0]),
     .sdq_ready       (part_sdq_ready[0]),
@@ -631,9 +700,9 @@ module lsu_top (
     .req_wmask       (part_req_wmask[0]),
     .ret_valid       (part_ret_valid[0]),
     .ret_ready       (part_ret_ready[0]),
-    .ret_entry       (ret_entry),
-    .ret_error       (ret_error),
-    .ret_data        (ret_data),
+    .ret_entry       (part_ret_entry[0]),
+    .ret_error       (part_ret_error[0]),
+    .ret_data        (part_ret_data[0]),
     .wb_valid        (part_wb_valid[0]),
     .wb_ready        (part_wb_ready[0]),
     .wb_reg          (part_wb_reg[0]),
@@ -647,33 +716,33 @@ module lsu_top (
     .bist_done       (part_bist_done[0]),
     .bist_status     (part_bist_status[0]),
     .scan_in         (scan_in[7:0]),
-    .scan_out        (scan_out[7:0]),
+    .scan_out        (),
     .scan_en         (scan_en),
     .test_mode       (test_mode)
   );
 
   lsu_part u_part1 (
     .clk_core        (clk_core),
-    .rst_core_n      (core_rst_n),
+    .rst_core_n      (part_rst_n[1]),
     .cmd_valid       (part_cmd_valid[1]),
     .cmd_ready       (part_cmd_ready[1]),
-    .cmd_store       (cmd_store),
-    .cmd_dfmt        (cmd_dfmt),
-    .cmd_nfmt        (cmd_nfmt),
-    .cmd_dst_sel     (cmd_dst_sel),
-    .cmd_base        (cmd_base),
-    .cmd_stride      (cmd_stride),
-    .cmd_num_records (cmd_num_records),
-    .cmd_idxen       (cmd_idxen),
-    .cmd_offset      (cmd_offset),
-    .cmd_dst         (cmd_dst),
-    .cmd_mask        (cmd_mask[15:8]),
-    .cmd_bound_en    (cmd_bound_en),
-    .cmd_sbase       (cmd_sbase),
+    .cmd_store       (cmd_store[1]),
+    .cmd_dfmt        (cmd_dfmt[1]),
+    .cmd_nfmt        (cmd_nfmt[1]),
+    .cmd_dst_sel     (cmd_dst_sel[1]),
+    .cmd_base        (cmd_base[1]),
+    .cmd_stride      (cmd_stride[1]),
+    .cmd_num_records (cmd_num_records[1]),
+    .cmd_idxen       (cmd_idxen[1]),
+    .cmd_offset      (cmd_offset[1]),
+    .cmd_dst         (cmd_dst[1]),
+    .cmd_mask        (cmd_mask[1]),
+    .cmd_bound_en    (cmd_bound_en[1]),
+    .cmd_sbase       (cmd_sbase[1]),
     .beat_valid      (part_beat_valid[1]),
     .beat_ready      (part_beat_ready[1]),
     .beat_store      (beat_store),
-    .beat_data       (beat_data),
+    .beat_data       (part_beat_data[1]),
     .beat_credit     (part_beat_credit[1]),
     .sdq_valid       (part_sdq_valid[1]),
     .sdq_ready       (part_sdq_ready[1]),
@@ -688,9 +757,9 @@ module lsu_top (
     .req_wmask       (part_req_wmask[1]),
     .ret_valid       (part_ret_valid[1]),
     .ret_ready       (part_ret_ready[1]),
-    .ret_entry       (ret_entry),
-    .ret_error       (ret_error),
-    .ret_data        (ret_data),
+    .ret_entry       (part_ret_entry[1]),
+    .ret_error       (part_ret_error[1]),
+    .ret_data        (part_ret_data[1]),
     .wb_valid        (part_wb_valid[1]),
     .wb_ready        (part_wb_ready[1]),
     .wb_reg          (part_wb_reg[1]),
@@ -704,33 +773,33 @@ module lsu_top (
     .bist_done       (part_bist_done[1]),
     .bist_status     (part_bist_status[1]),
     .scan_in         (scan_in[15:8]),
-    .scan_out        (scan_out[15:8]),
+    .scan_out        (),
     .scan_en         (scan_en),
     .test_mode       (test_mode)
   );
 
   lsu_part u_part2 (
     .clk_core        (clk_core),
-    .rst_core_n      (core_rst_n),
+    .rst_core_n      (part_rst_n[2]),
     .cmd_valid       (part_cmd_valid[2]),
     .cmd_ready       (part_cmd_ready[2]),
-    .cmd_store       (cmd_store),
-    .cmd_dfmt        (cmd_dfmt),
-    .cmd_nfmt        (cmd_nfmt),
-    .cmd_dst_sel     (cmd_dst_sel),
-    .cmd_base        (cmd_base),
-    .cmd_stride      (cmd_stride),
-    .cmd_num_records (cmd_num_records),
-    .cmd_idxen       (cmd_idxen),
-    .cmd_offset      (cmd_offset),
-    .cmd_dst         (cmd_dst),
-    .cmd_mask        (cmd_mask[23:16]),
-    .cmd_bound_en    (cmd_bound_en),
-    .cmd_sbase       (cmd_sbase),
+    .cmd_store       (cmd_store[2]),
+    .cmd_dfmt        (cmd_dfmt[2]),
+    .cmd_nfmt        (cmd_nfmt[2]),
+    .cmd_dst_sel     (cmd_dst_sel[2]),
+    .cmd_base        (cmd_base[2]),
+    .cmd_stride      (cmd_stride[2]),
+    .cmd_num_records (cmd_num_records[2]),
+    .cmd_idxen       (cmd_idxen[2]),
+    .cmd_offset      (cmd_offset[2]),
+    .cmd_dst         (cmd_dst[2]),
+    .cmd_mask        (cmd_mask[2]),
+    .cmd_bound_en    (cmd_bound_en[2]),
+    .cmd_sbase       (cmd_sbase[2]),
     .beat_valid      (part_beat_valid[2]),
     .beat_ready      (part_beat_ready[2]),
     .beat_store      (beat_store),
-    .beat_data       (beat_data),
+    .beat_data       (part_beat_data[2]),
     .beat_credit     (part_beat_credit[2]),
     .sdq_valid       (part_sdq_valid[2]),
     .sdq_ready       (part_sdq_ready[2]),
@@ -745,9 +814,9 @@ module lsu_top (
     .req_wmask       (part_req_wmask[2]),
     .ret_valid       (part_ret_valid[2]),
     .ret_ready       (part_ret_ready[2]),
-    .ret_entry       (ret_entry),
-    .ret_error       (ret_error),
-    .ret_data        (ret_data),
+    .ret_entry       (part_ret_entry[2]),
+    .ret_error       (part_ret_error[2]),
+    .ret_data        (part_ret_data[2]),
     .wb_valid        (part_wb_valid[2]),
     .wb_ready        (part_wb_ready[2]),
     .wb_reg          (part_wb_reg[2]),
@@ -761,33 +830,33 @@ module lsu_top (
     .bist_done       (part_bist_done[2]),
     .bist_status     (part_bist_status[2]),
     .scan_in         (scan_in[23:16]),
-    .scan_out        (scan_out[23:16]),
+    .scan_out        (),
     .scan_en         (scan_en),
     .test_mode       (test_mode)
   );
 
   lsu_part u_part3 (
     .clk_core        (clk_core),
-    .rst_core_n      (core_rst_n),
+    .rst_core_n      (part_rst_n[3]),
     .cmd_valid       (part_cmd_valid[3]),
     .cmd_ready       (part_cmd_ready[3]),
-    .cmd_store       (cmd_store),
-    .cmd_dfmt        (cmd_dfmt),
-    .cmd_nfmt        (cmd_nfmt),
-    .cmd_dst_sel     (cmd_dst_sel),
-    .cmd_base        (cmd_base),
-    .cmd_stride      (cmd_stride),
-    .cmd_num_records (cmd_num_records),
-    .cmd_idxen       (cmd_idxen),
-    .cmd_offset      (cmd_offset),
-    .cmd_dst         (cmd_dst),
-    .cmd_mask        (cmd_mask[31:24]),
-    .cmd_bound_en    (cmd_bound_en),
-    .cmd_sbase       (cmd_sbase),
+    .cmd_store       (cmd_store[3]),
+    .cmd_dfmt        (cmd_dfmt[3]),
+    .cmd_nfmt        (cmd_nfmt[3]),
+    .cmd_dst_sel     (cmd_dst_sel[3]),
+    .cmd_base        (cmd_base[3]),
+    .cmd_stride      (cmd_stride[3]),
+    .cmd_num_records (cmd_num_records[3]),
+    .cmd_idxen       (cmd_idxen[3]),
+    .cmd_offset      (cmd_offset[3]),
+    .cmd_dst         (cmd_dst[3]),
+    .cmd_mask        (cmd_mask[3]),
+    .cmd_bound_en    (cmd_bound_en[3]),
+    .cmd_sbase       (cmd_sbase[3]),
     .beat_valid      (part_beat_valid[3]),
     .beat_ready      (part_beat_ready[3]),
     .beat_store      (beat_store),
-    .beat_data       (beat_data),
+    .beat_data       (part_beat_data[3]),
     .beat_credit     (part_beat_credit[3]),
     .sdq_valid       (part_sdq_valid[3]),
     .sdq_ready       (part_sdq_ready[3]),
@@ -802,9 +871,9 @@ module lsu_top (
     .req_wmask       (part_req_wmask[3]),
     .ret_valid       (part_ret_valid[3]),
     .ret_ready       (part_ret_ready[3]),
-    .ret_entry       (ret_entry),
-    .ret_error       (ret_error),
-    .ret_data        (ret_data),
+    .ret_entry       (part_ret_entry[3]),
+    .ret_error       (part_ret_error[3]),
+    .ret_data        (part_ret_data[3]),
     .wb_valid        (part_wb_valid[3]),
     .wb_ready        (part_wb_ready[3]),
     .wb_reg          (part_wb_reg[3]),
@@ -818,7 +887,7 @@ module lsu_top (
     .bist_done       (part_bist_done[3]),
     .bist_status     (part_bist_status[3]),
     .scan_in         (scan_in[31:24]),
-    .scan_out        (scan_out[31:24]),
+    .scan_out        (),
     .scan_en         (scan_en),
     .test_mode       (test_mode)
   );

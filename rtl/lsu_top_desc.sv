@@ -13,6 +13,7 @@ module lsu_top_desc
   output logic         hdr_ready,
   input  logic         hdr_store,
   input  logic [7:0]   hdr_desc,
+  input  logic [3:0][7:0] hdr_lookup,
   input  logic [7:0]   hdr_dst,
   input  logic [31:0]  hdr_mask,
   input  logic         hdr_idxen,
@@ -48,22 +49,22 @@ module lsu_top_desc
   output logic         verdict_valid,
   output logic         verdict_dead,
 
-  // command broadcast
-  output logic [3:0]   cmd_valid,
-  input  logic [3:0]   cmd_ready,
-  output logic         cmd_store,
-  output logic [3:0]   cmd_dfmt,
-  output logic [2:0]   cmd_nfmt,
-  output logic [11:0]  cmd_dst_sel,
-  output logic [47:0]  cmd_base,
-  output logic [13:0]  cmd_stride,
-  output logic [31:0]  cmd_num_records,
-  output logic         cmd_idxen,
-  output logic [11:0]  cmd_offset,
-  output logic [7:0]   cmd_dst,
-  output logic [31:0]  cmd_mask,
-  output logic         cmd_bound_en,
-  output logic [6:0]   cmd_sbase,
+  // command broadcast, one copy per partition
+  output logic [3:0]        cmd_valid,
+  input  logic [3:0]        cmd_ready,
+  output logic [3:0]        cmd_store,
+  output logic [3:0][3:0]   cmd_dfmt,
+  output logic [3:0][2:0]   cmd_nfmt,
+  output logic [3:0][11:0]  cmd_dst_sel,
+  output logic [3:0][47:0]  cmd_base,
+  output logic [3:0][13:0]  cmd_stride,
+  output logic [3:0][31:0]  cmd_num_records,
+  output logic [3:0]        cmd_idxen,
+  output logic [3:0][11:0]  cmd_offset,
+  output logic [3:0][7:0]   cmd_dst,
+  output logic [3:0][7:0]   cmd_mask,
+  output logic [3:0]        cmd_bound_en,
+  output logic [3:0][6:0]   cmd_sbase,
 
   output logic         idle,
 
@@ -100,6 +101,7 @@ module lsu_top_desc
   logic         apply_clear;
 
   logic [255:0] valid;
+  logic [3:0]   quarter_hit;
   logic         hit;
   logic         fill_stale;
   logic         clear_all;
@@ -110,12 +112,15 @@ module lsu_top_desc
   logic         decode;
 
   logic [127:0] ram_rdata;
+  logic [3:0]   read_select;
+  logic [3:0]   half_select;
   logic [127:0] fill_half;
   logic [127:0] descriptor;
   logic         bad_descriptor;
   logic [3:0]   dfmt;
   logic [3:0]   pending;
   logic         header_clk;
+  logic         op_store;
   logic         decode_clk;
 
   // ==========================================================================
@@ -244,11 +249,20 @@ module lsu_top_desc
     end
   end
 
+  // The valid bits are looked up in quarters, each from its own copy of the
+  // index, to keep the fanout of the index bits low.
+  for (genvar q = 0; q < 4; q++) begin : g_quarter
+    logic [63:0] quarter;
+
+    assign quarter        = valid[64*q+:64];
+    assign quarter_hit[q] = quarter[hdr_lookup[q][5:0]] & (hdr_lookup[q][7:6] == 2'(q));
+  end
+
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       hit <= 1'b0;
     end else if (pop) begin
-      hit <= valid[hdr_desc] & mode[1];
+      hit <= (quarter_hit != 4'd0) & mode[1];
     end
   end
 
@@ -261,13 +275,37 @@ module lsu_top_desc
   );
 
   always_ff @(posedge header_clk) begin
-    cmd_store  <= hdr_store;
+    op_store   <= hdr_store;
     fill_index <= hdr_desc;
-    cmd_dst    <= hdr_dst;
-    cmd_mask   <= hdr_mask;
-    cmd_idxen  <= hdr_idxen;
-    cmd_offset <= hdr_offset;
-    cmd_sbase  <= hdr_store ? hdr_sbase : 7'd0;
+  end
+
+  // copies of fill_index[0], one per 32 bits of the half-sector mux
+  for (genvar g = 0; g < 4; g++) begin : g_half_select
+    (* keep *)
+    always_ff @(posedge header_clk) begin
+      half_select[g] <= hdr_desc[0];
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 128; i++) begin
+      fill_half[i] = half_select[i / 32] ? fill_ret_data[128 + i] : fill_ret_data[i];
+    end
+  end
+
+  // Every partition gets its own copy of the command next to its ports,
+  // because one register cannot reach all four in a cycle. The copies must
+  // not be merged.
+  for (genvar p = 0; p < 4; p++) begin : g_header
+    (* keep *)
+    always_ff @(posedge header_clk) begin
+      cmd_store[p]  <= hdr_store;
+      cmd_dst[p]    <= hdr_dst;
+      cmd_mask[p]   <= hdr_mask[8*p+:8];
+      cmd_idxen[p]  <= hdr_idxen;
+      cmd_offset[p] <= hdr_offset;
+      cmd_sbase[p]  <= hdr_store ? hdr_sbase : 7'd0;
+    end
   end
 
   // descriptor i is in sector (DESC_BASE >> 5) + (i >> 1)
@@ -281,7 +319,6 @@ module lsu_top_desc
 
   assign fill_valid = state == STATE_FILL;
 
-  assign fill_half = fill_index[0] ? fill_ret_data[255:128] : fill_ret_data[127:0];
 
   // ==========================================================================
   // Descriptor memory
@@ -313,8 +350,26 @@ module lsu_top_desc
   // Decode
   // ==========================================================================
 
+  // STATE_READ always follows a pop, so registered copies of pop steer the
+  // descriptor mux, one per 32 bits.
+  for (genvar g = 0; g < 4; g++) begin : g_read_select
+    (* keep *)
+    always_ff @(posedge clk_core) begin
+      if (!rst_n) begin
+        read_select[g] <= 1'b0;
+      end else begin
+        read_select[g] <= pop;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 128; i++) begin
+      descriptor[i] = read_select[i / 32] ? ram_rdata[i] : fill_half[i];
+    end
+  end
+
   assign decode         = ((state == STATE_READ) & hit) | fill_match;
-  assign descriptor     = (state == STATE_READ) ? ram_rdata : fill_half;
   assign bad_descriptor = ((state != STATE_READ) & fill_ret_error) | (dfmt_ncomp(descriptor[99:96]) == 3'd0);
   assign dfmt           = bad_descriptor ? DFMT_INVALID : descriptor[99:96];
 
@@ -325,14 +380,17 @@ module lsu_top_desc
     .gclk    (decode_clk)
   );
 
-  always_ff @(posedge decode_clk) begin
-    cmd_base        <= descriptor[47:0];
-    cmd_stride      <= descriptor[61:48];
-    cmd_num_records <= descriptor[95:64];
-    cmd_dfmt        <= dfmt;
-    cmd_nfmt        <= descriptor[102:100];
-    cmd_dst_sel     <= descriptor[115:104];
-    cmd_bound_en    <= mode[0];
+  for (genvar p = 0; p < 4; p++) begin : g_decode
+    (* keep *)
+    always_ff @(posedge decode_clk) begin
+      cmd_base[p]        <= descriptor[47:0];
+      cmd_stride[p]      <= descriptor[61:48];
+      cmd_num_records[p] <= descriptor[95:64];
+      cmd_dfmt[p]        <= dfmt;
+      cmd_nfmt[p]        <= descriptor[102:100];
+      cmd_dst_sel[p]     <= descriptor[115:104];
+      cmd_bound_en[p]    <= mode[0];
+    end
   end
 
   always_ff @(posedge clk_core) begin
@@ -341,7 +399,7 @@ module lsu_top_desc
       verdict_dead  <= 1'b0;
       fill_error    <= 1'b0;
     end else begin
-      verdict_valid <= decode & cmd_store;
+      verdict_valid <= decode & op_store;
       verdict_dead  <= bad_descriptor;
       fill_error    <= fill_match & fill_ret_error;
     end

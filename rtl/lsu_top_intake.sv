@@ -26,6 +26,7 @@ module lsu_top_intake (
   input  logic         hdr_ready,
   output logic         hdr_store,
   output logic [7:0]   hdr_desc,
+  output logic [3:0][7:0] hdr_lookup,
   output logic [7:0]   hdr_dst,
   output logic [31:0]  hdr_mask,
   output logic         hdr_idxen,
@@ -42,20 +43,23 @@ module lsu_top_intake (
   input  logic         sb_wr_full,
   input  logic [6:0]   sb_sbase,
   input  logic         sb_rd_land,
+  input  logic [15:0]  sb_rd_steer,
   input  logic [1:0]   sb_rd_part,
   input  logic [255:0] sb_rd_data,
 
-  // partition beat bus
-  output logic [3:0]   beat_valid,
-  output logic         beat_store,
-  output logic [255:0] beat_data,
-  input  logic [3:0]   beat_credit,
+  // partition beat links
+  output logic [3:0]        beat_valid,
+  output logic              beat_store,
+  output logic [3:0][255:0] beat_data,
+  input  logic [3:0]        beat_credit,
 
   output logic         idle
 );
 
   localparam int BEAT_FIELDS = 1 + 1 + 1 + 8 + 8 + 32 + 1 + 12 + 256;
   localparam int HDR_FIELDS  = 1 + 8 + 8 + 32 + 1 + 12 + 7;
+  localparam int GROUP       = 24;
+  localparam int GROUPS      = (BEAT_FIELDS + GROUP - 1) / GROUP;
 
   logic                   gate;
   logic                   port_in_op;
@@ -64,6 +68,9 @@ module lsu_top_intake (
   logic [BEAT_FIELDS-1:0] skid_beat;
   logic                   main_valid;
   logic                   skid_valid;
+  logic                   main_next;
+  logic                   skid_next;
+  logic [GROUPS-1:0]      skid_select;
   logic                   accept;
   logic                   take;
   logic                   main_load;
@@ -92,12 +99,15 @@ module lsu_top_intake (
   logic                   verdict_is_dead;
 
   logic [3:0][3:0]        credit;
+  logic [3:0]             credit_return;
   logic [3:0]             credit_ok;
   logic [3:0]             sent;
   logic                   send_address;
   logic                   take_data;
 
   logic [1:0]             hdr_count;
+  logic [1:0]             hdr_count_next;
+  logic [2:0]             hdr_full;
   logic [HDR_FIELDS-1:0]  hdr_new;
   logic [HDR_FIELDS-1:0]  hdr_head;
   logic [HDR_FIELDS-1:0]  hdr_next;
@@ -107,8 +117,7 @@ module lsu_top_intake (
   logic                   next_load;
   logic                   head_clk;
   logic                   next_clk;
-  logic                   bus_load;
-  logic                   bus_clk;
+  logic [3:0]             bus_load;
 
   // ==========================================================================
   // Port register with skid entry
@@ -138,19 +147,42 @@ module lsu_top_intake (
   assign port_beat = {opi_first, opi_last, opi_store, opi_desc, opi_dst, opi_mask,
                       opi_idxen, opi_offset, opi_data};
 
+  always_comb begin
+    main_next = main_valid;
+    skid_next = skid_valid;
+    if (skid_valid) begin
+      if (take) begin
+        skid_next = 1'b0;
+      end
+    end else if (accept) begin
+      main_next = 1'b1;
+      skid_next = main_valid & ~take;
+    end else if (take) begin
+      main_next = 1'b0;
+    end
+  end
+
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       main_valid <= 1'b0;
       skid_valid <= 1'b0;
-    end else if (skid_valid) begin
-      if (take) begin
-        skid_valid <= 1'b0;
+    end else begin
+      main_valid <= main_next;
+      skid_valid <= skid_next;
+    end
+  end
+
+  // The skid flag is kept once more for every field group, and each copy
+  // steers only its own group of the port register. The copies must not be
+  // merged, or one flip-flop drives the whole 322-bit mux again.
+  for (genvar g = 0; g < GROUPS; g++) begin : g_skid_select
+    (* keep *)
+    always_ff @(posedge clk_core) begin
+      if (!rst_n) begin
+        skid_select[g] <= 1'b0;
+      end else begin
+        skid_select[g] <= skid_next;
       end
-    end else if (accept) begin
-      main_valid <= 1'b1;
-      skid_valid <= main_valid & ~take;
-    end else if (take) begin
-      main_valid <= 1'b0;
     end
   end
 
@@ -172,7 +204,9 @@ module lsu_top_intake (
   );
 
   always_ff @(posedge main_clk) begin
-    main_beat <= skid_valid ? skid_beat : port_beat;
+    for (int i = 0; i < BEAT_FIELDS; i++) begin
+      main_beat[i] <= skid_select[i / GROUP] ? skid_beat[i] : port_beat[i];
+    end
   end
 
   always_ff @(posedge skid_clk) begin
@@ -246,12 +280,22 @@ module lsu_top_intake (
     end
   end
 
+  // Returned credits are registered where they arrive from the partitions
+  // and counted a cycle later, which only delays the return.
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      credit_return <= 4'd0;
+    end else begin
+      credit_return <= beat_credit;
+    end
+  end
+
   always_ff @(posedge clk_core) begin
     for (int p = 0; p < 4; p++) begin
       if (!rst_n) begin
         credit[p] <= 4'd8;
       end else begin
-        credit[p] <= credit[p] + 4'(beat_credit[p]) - 4'(sent[p]);
+        credit[p] <= credit[p] + 4'(credit_return[p]) - 4'(sent[p]);
       end
     end
   end
@@ -287,17 +331,28 @@ module lsu_top_intake (
     end
   end
 
-  assign bus_load = sb_rd_land | send_address;
+  // Each partition has its own copy of the beat register next to its
+  // ports, loaded only for its own beats.
+  for (genvar p = 0; p < 4; p++) begin : g_bus
+    logic         bus_clk;
+    logic [255:0] data_q;
 
-  lsu_clock_gate u_bus_gate (
-    .clk     (clk_core),
-    .enable  (bus_load),
-    .scan_en (scan_en),
-    .gclk    (bus_clk)
-  );
+    assign bus_load[p] = sb_rd_land ? (sb_rd_part == 2'(p)) : (send_address & (target == 2'(p)));
 
-  always_ff @(posedge bus_clk) begin
-    beat_data <= sb_rd_land ? sb_rd_data : beat_lanes;
+    lsu_clock_gate u_bus_gate (
+      .clk     (clk_core),
+      .enable  (bus_load[p]),
+      .scan_en (scan_en),
+      .gclk    (bus_clk)
+    );
+
+    always_ff @(posedge bus_clk) begin
+      for (int i = 0; i < 256; i++) begin
+        data_q[i] <= sb_rd_steer[i / 16] ? sb_rd_data[i] : beat_lanes[i];
+      end
+    end
+
+    assign beat_data[p] = data_q;
   end
 
   // ==========================================================================
@@ -310,11 +365,26 @@ module lsu_top_intake (
   assign hdr_pop  = hdr_ready & hdr_valid;
   assign hdr_new  = {beat_op_store, beat_desc, beat_dst, beat_mask, beat_idxen, beat_offset, sb_sbase};
 
+  assign hdr_count_next = hdr_count + 2'(hdr_push) - 2'(hdr_pop);
+
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       hdr_count <= 2'd0;
     end else begin
-      hdr_count <= hdr_count + 2'(hdr_push) - 2'(hdr_pop);
+      hdr_count <= hdr_count_next;
+    end
+  end
+
+  // The head takes the next entry only when both are full, so its mux is
+  // steered by registered copies of that flag, one per field group.
+  for (genvar g = 0; g < 3; g++) begin : g_hdr_full
+    (* keep *)
+    always_ff @(posedge clk_core) begin
+      if (!rst_n) begin
+        hdr_full[g] <= 1'b0;
+      end else begin
+        hdr_full[g] <= hdr_count_next == 2'd2;
+      end
     end
   end
 
@@ -336,11 +406,25 @@ module lsu_top_intake (
   );
 
   always_ff @(posedge head_clk) begin
-    hdr_head <= (hdr_pop & (hdr_count == 2'd2)) ? hdr_next : hdr_new;
+    for (int i = 0; i < HDR_FIELDS; i++) begin
+      hdr_head[i] <= hdr_full[i / 24] ? hdr_next[i] : hdr_new[i];
+    end
   end
 
   always_ff @(posedge next_clk) begin
     hdr_next <= hdr_new;
+  end
+
+  // Copies of the descriptor index, one per quarter of the valid bits
+  for (genvar q = 0; q < 4; q++) begin : g_lookup
+    logic [7:0] lookup_q;
+
+    (* keep *)
+    always_ff @(posedge head_clk) begin
+      lookup_q <= hdr_full[2] ? hdr_next[HDR_FIELDS-2-:8] : beat_desc;
+    end
+
+    assign hdr_lookup[q] = lookup_q;
   end
 
   assign hdr_valid = hdr_count != 2'd0;

@@ -20,6 +20,7 @@ module lsu_top_sbuf (
 
   // read data for the beat bus
   output logic            rd_land,
+  output logic [15:0]     rd_steer,
   output logic [1:0]      rd_part,
   output logic [255:0]    rd_data,
 
@@ -172,6 +173,19 @@ module lsu_top_sbuf (
       end
       rd_land <= grant != 4'd0;
       rd_part <= grant_part;
+    end
+  end
+
+  // Copies of rd_land steer the beat bus mux, 16 bits each. They must not
+  // be merged with rd_land.
+  for (genvar g = 0; g < 16; g++) begin : g_steer
+    (* keep *)
+    always_ff @(posedge clk_core) begin
+      if (!rst_n) begin
+        rd_steer[g] <= 1'b0;
+      end else begin
+        rd_steer[g] <= grant != 4'd0;
+      end
     end
   end
 

@@ -26,85 +26,213 @@ module lsu_top_wbm (
   output logic              idle
 );
 
-  localparam int WIDTH = 2 + 8 + 8 + 1 + 256;
+  localparam int WIDTH  = 8 + 8 + 1 + 256;
+  localparam int GROUP  = 32;
+  localparam int GROUPS = (WIDTH + GROUP - 1) / GROUP;
 
-  logic [3:0]       pick;
-  logic [1:0]       last_part;
-  logic             merge_open;
-  logic             merge_valid;
-  logic [WIDTH-1:0] merge_beat;
-  logic [WIDTH-1:0] merge_next;
-  logic             merge_move;
-  logic             skid_valid;
-  logic [WIDTH-1:0] skid_beat;
-  logic             out_load;
-  logic             merge_load;
-  logic             skid_load;
-  logic             port_load;
-  logic             merge_clk;
-  logic             skid_clk;
-  logic             port_clk;
-
-  // ==========================================================================
-  // Merge
-  // ==========================================================================
-
-  // The merge register can take a beat whenever the skid entry behind it is
-  // empty, so the grant never waits on the port's ready.
-  always_comb begin
+  function automatic logic [3:0] round_robin(input logic [3:0] valid, input logic [1:0] last);
+    logic [3:0] pick;
     pick = 4'd0;
     for (int i = 4; i >= 1; i--) begin
-      if (part_valid[2'(last_part + 2'(i))]) begin
-        pick = 4'd1 << (last_part + 2'(i));
+      if (valid[2'(last + 2'(i))]) begin
+        pick = 4'd1 << (last + 2'(i));
       end
     end
-  end
+    return pick;
+  endfunction
 
-  assign merge_open = ~merge_valid | ~skid_valid;
-  assign part_ready = merge_open ? pick : 4'd0;
+  logic [3:0][WIDTH-1:0]  in_beat;
+  logic [3:0][WIDTH-1:0]  head_beat;
+  logic [3:0]             head_valid;
+  logic [3:0]             spare_valid;
+  logic [3:0]             head_next;
+  logic [3:0]             spare_next;
+  logic [3:0]             in_take;
+  logic [3:0]             head_load;
+  logic [3:0]             spare_load;
 
-  // one-hot AND-OR select
+  logic [3:0]             pick;
+  logic [3:0]             grant;
+  logic [1:0]             pick_part;
+  logic [1:0]             last_part;
+  logic [1:0]             last_next;
+  logic                   move;
+
+  logic [GROUPS-1:0][3:0] group_head;
+  logic [GROUPS-1:0][1:0] group_last;
+  logic [GROUPS-1:0]      group_skid;
+  logic [GROUPS-1:0][3:0] group_pick;
+  logic [3:0][WIDTH-1:0]  select_mask;
+
+  logic [WIDTH-1:0]       merge_beat;
+  logic [WIDTH-1:0]       port_beat;
+  logic [WIDTH+1:0]       skid_beat;
+  logic                   skid_valid;
+  logic                   out_load;
+  logic                   port_load;
+  logic                   skid_load;
+  logic                   port_clk;
+  logic                   skid_clk;
+
+  // ==========================================================================
+  // Partition input entries
+  // ==========================================================================
+
+  // Each partition feeds a head entry and a spare entry. Ready is a
+  // flip-flop that is high while the spare is empty, so a beat that the
+  // merge does not take lands in the spare and the ready round trip stays
+  // inside the top. The head is written straight from the partition, which
+  // keeps the writeback path at one top register before the port register.
   always_comb begin
-    merge_next = '0;
     for (int p = 0; p < 4; p++) begin
-      merge_next = merge_next
-                 | ({2'(p), part_reg[p], part_mask[p], part_error[p], part_data[p]} & {WIDTH{pick[p]}});
+      in_beat[p] = {part_reg[p], part_mask[p], part_error[p], part_data[p]};
+      in_take[p] = part_valid[p] & part_ready[p];
+
+      head_next[p]  = head_valid[p];
+      spare_next[p] = spare_valid[p];
+      if (spare_valid[p]) begin
+        if (grant[p]) begin
+          spare_next[p] = 1'b0;
+        end
+      end else if (in_take[p]) begin
+        head_next[p]  = 1'b1;
+        spare_next[p] = head_valid[p] & ~grant[p];
+      end else if (grant[p]) begin
+        head_next[p] = 1'b0;
+      end
+
+      head_load[p]  = spare_valid[p] ? grant[p] : (in_take[p] & (~head_valid[p] | grant[p]));
+      spare_load[p] = ~spare_valid[p] & in_take[p] & head_valid[p] & ~grant[p];
     end
   end
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
-      last_part   <= 2'd3;
-      merge_valid <= 1'b0;
-    end else if (merge_open) begin
-      merge_valid <= pick != 4'd0;
-      for (int p = 0; p < 4; p++) begin
-        if (pick[p]) begin
-          last_part <= 2'(p);
-        end
-      end
+      head_valid  <= 4'd0;
+      spare_valid <= 4'd0;
+      part_ready  <= 4'd0;
+    end else begin
+      head_valid  <= head_next;
+      spare_valid <= spare_next;
+      part_ready  <= ~spare_next;
     end
   end
 
-  assign merge_load = merge_open & (pick != 4'd0);
+  for (genvar p = 0; p < 4; p++) begin : g_entry
+    logic              head_clk;
+    logic              spare_clk;
+    logic [GROUPS-1:0] spare_select;
+    logic [WIDTH-1:0]  head_q;
+    logic [WIDTH-1:0]  spare_q;
 
-  lsu_clock_gate u_merge_gate (
-    .clk     (clk_core),
-    .enable  (merge_load),
-    .scan_en (scan_en),
-    .gclk    (merge_clk)
-  );
+    lsu_clock_gate u_head_gate (
+      .clk     (clk_core),
+      .enable  (head_load[p]),
+      .scan_en (scan_en),
+      .gclk    (head_clk)
+    );
 
-  always_ff @(posedge merge_clk) begin
-    merge_beat <= merge_next;
+    lsu_clock_gate u_spare_gate (
+      .clk     (clk_core),
+      .enable  (spare_load[p]),
+      .scan_en (scan_en),
+      .gclk    (spare_clk)
+    );
+
+    // copies of spare_valid, one per field group of the head mux
+    for (genvar g = 0; g < GROUPS; g++) begin : g_select
+      (* keep *)
+      always_ff @(posedge clk_core) begin
+        if (!rst_n) begin
+          spare_select[g] <= 1'b0;
+        end else begin
+          spare_select[g] <= spare_next[p];
+        end
+      end
+    end
+
+    always_ff @(posedge head_clk) begin
+      for (int i = 0; i < WIDTH; i++) begin
+        head_q[i] <= spare_select[i / GROUP] ? spare_q[i] : in_beat[p][i];
+      end
+    end
+
+    always_ff @(posedge spare_clk) begin
+      spare_q <= in_beat[p];
+    end
+
+    assign head_beat[p] = head_q;
   end
+
+  // ==========================================================================
+  // Merge
+  // ==========================================================================
+
+  // A head is granted whenever the skid entry of the port is empty, so the
+  // grant never waits on wb_ready. Partitions are served round robin.
+  assign pick  = round_robin(head_valid, last_part);
+  assign move  = ~skid_valid & (pick != 4'd0);
+  assign grant = skid_valid ? 4'd0 : pick;
+
+  always_comb begin
+    pick_part = 2'd0;
+    last_next = last_part;
+    for (int p = 0; p < 4; p++) begin
+      if (pick[p]) begin
+        pick_part = 2'(p);
+      end
+    end
+    if (move) begin
+      last_next = pick_part;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      last_part <= 2'd3;
+    end else begin
+      last_part <= last_next;
+    end
+  end
+
+  // The merge mux takes its select from per-group copies of the head flags,
+  // the round-robin pointer and the skid flag, so no flip-flop drives all
+  // 275 bits.
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    (* keep *)
+    always_ff @(posedge clk_core) begin
+      if (!rst_n) begin
+        group_head[g] <= 4'd0;
+        group_last[g] <= 2'd3;
+        group_skid[g] <= 1'b0;
+      end else begin
+        group_head[g] <= head_next;
+        group_last[g] <= last_next;
+        group_skid[g] <= skid_valid ? ~out_load : (move & ~out_load);
+      end
+    end
+
+    assign group_pick[g] = round_robin(group_head[g], group_last[g]);
+
+    for (genvar p = 0; p < 4; p++) begin : g_mask
+      localparam int LOW  = g * GROUP;
+      localparam int SIZE = (WIDTH - LOW < GROUP) ? WIDTH - LOW : GROUP;
+
+      assign select_mask[p][LOW+:SIZE] = {SIZE{group_pick[g][p]}};
+    end
+  end
+
+  // one-hot AND-OR select
+  assign merge_beat = (head_beat[0] & select_mask[0])
+                    | (head_beat[1] & select_mask[1])
+                    | (head_beat[2] & select_mask[2])
+                    | (head_beat[3] & select_mask[3]);
 
   // ==========================================================================
   // Port register with skid entry
   // ==========================================================================
 
-  assign merge_move = merge_valid & ~skid_valid;
-  assign out_load   = ~wb_valid | wb_ready;
+  assign out_load = ~wb_valid | wb_ready;
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
@@ -112,18 +240,18 @@ module lsu_top_wbm (
       skid_valid <= 1'b0;
     end else begin
       if (out_load) begin
-        wb_valid <= skid_valid | merge_move;
+        wb_valid <= skid_valid | move;
       end
       if (skid_valid) begin
         skid_valid <= ~out_load;
       end else begin
-        skid_valid <= merge_move & ~out_load;
+        skid_valid <= move & ~out_load;
       end
     end
   end
 
-  assign port_load = out_load & (skid_valid | merge_move);
-  assign skid_load = merge_move & ~out_load;
+  assign port_load = out_load & (skid_valid | move);
+  assign skid_load = move & ~out_load;
 
   lsu_clock_gate u_port_gate (
     .clk     (clk_core),
@@ -140,13 +268,18 @@ module lsu_top_wbm (
   );
 
   always_ff @(posedge port_clk) begin
-    {wb_group, wb_reg, wb_mask, wb_error, wb_data} <= skid_valid ? skid_beat : merge_beat;
+    wb_group <= skid_valid ? skid_beat[WIDTH+1:WIDTH] : pick_part;
+    for (int i = 0; i < WIDTH; i++) begin
+      port_beat[i] <= group_skid[i / GROUP] ? skid_beat[i] : merge_beat[i];
+    end
   end
+
+  assign {wb_reg, wb_mask, wb_error, wb_data} = port_beat;
 
   always_ff @(posedge skid_clk) begin
-    skid_beat <= merge_beat;
+    skid_beat <= {pick_part, merge_beat};
   end
 
-  assign idle = ~merge_valid & ~skid_valid & ~wb_valid;
+  assign idle = (head_valid == 4'd0) & (spare_valid == 4'd0) & ~skid_valid & ~wb_valid;
 
 endmodule
