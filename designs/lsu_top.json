@@ -89,7 +89,14 @@
   "plusargs": [
    "+test=workload",
    "+test=latency",
-   "+test=regs"
+   "+test=formats",
+   "+test=gather",
+   "+test=stores",
+   "+test=races",
+   "+test=stall",
+   "+test=resets",
+   "+test=regs",
+   "+test=bist"
   ]
  },
  "spec": "doc/plan.rst",

@@ -191,13 +191,11 @@ module lsu_tb;
   int error_count = 0;
 
   function automatic void fail(input string message);
-    /* verilator no_inline_task */
     error_count++;
     if (error_count <= 40) $display("BENCH FAIL %s (cycle %0d, %0t)", message, cycle, $realtime);
   endfunction
 
   task automatic finish_run();
-    /* verilator no_inline_task */
     $display("FIGURE cycles %0d", cycle);
     if (error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", error_count);
@@ -230,19 +228,16 @@ module lsu_tb;
   endfunction
 
   function automatic logic [7:0] l1_byte(input logic [47:0] address);
-    /* verilator no_inline_task */
     if (l1_image.exists(address)) return l1_image[address];
     return fill_byte(address);
   endfunction
 
   function automatic logic [7:0] bench_byte(input logic [47:0] address);
-    /* verilator no_inline_task */
     if (bench_image.exists(address)) return bench_image[address];
     return fill_byte(address);
   endfunction
 
   function automatic void preload_byte(input logic [47:0] address, input logic [7:0] value);
-    /* verilator no_inline_task */
     l1_image[address]    = value;
     bench_image[address] = value;
     ambiguous.delete(address);
@@ -250,12 +245,10 @@ module lsu_tb;
 
   function automatic void preload_bytes(input logic [47:0] address, input logic [127:0] value,
                                         input int count);
-    /* verilator no_inline_task */
     for (int b = 0; b < count; b++) preload_byte(address + 48'(b), value[8*b +: 8]);
   endfunction
 
   function automatic logic [255:0] l1_sector(input logic [42:0] sector);
-    /* verilator no_inline_task */
     logic [255:0] data;
     for (int b = 0; b < 32; b++) data[8*b +: 8] = l1_byte({sector, 5'd0} + 48'(b));
     return data;
@@ -274,12 +267,10 @@ module lsu_tb;
   bit          bound_en_bench  = 1'b1;
 
   function automatic void put_desc(input logic [47:0] table_base, input int index, input desc_t desc);
-    /* verilator no_inline_task */
     preload_bytes(table_base + 48'(16 * index), desc, 16);
   endfunction
 
   function automatic desc_t table_desc(input logic [47:0] table_base, input int index);
-    /* verilator no_inline_task */
     logic [127:0] bits;
     for (int b = 0; b < 16; b++) bits[8*b +: 8] = bench_byte(table_base + 48'(16 * index + b));
     return desc_t'(bits);
@@ -347,11 +338,11 @@ module lsu_tb;
   bit      error_sectors [logic [42:0]];
   bit      error_fills   [int];
 
-  function automatic lsu_op new_op(input bit store, input int desc_index);
+  function automatic lsu_op op_defaults(input int id, input bit store, input int desc_index);
     /* verilator no_inline_task */
     lsu_op op;
     op            = new();
-    op.id         = next_op_id++;
+    op.id         = id;
     op.store      = store;
     op.desc_index = 8'(desc_index);
     op.dst        = 8'($urandom);
@@ -365,14 +356,16 @@ module lsu_tb;
     return op;
   endfunction
 
+  function automatic lsu_op new_op(input bit store, input int desc_index);
+    return op_defaults(next_op_id++, store, desc_index);
+  endfunction
+
   function automatic desc_t op_desc(input lsu_op op);
-    /* verilator no_inline_task */
     return op.use_desc ? op.desc : table_desc(desc_base_bench, op.desc_index);
   endfunction
 
   // expected beats, requests and writes of one operation, in program order
   function automatic void predict(input lsu_op op);
-    /* verilator no_inline_task */
     desc_t        desc;
     wb_item       beat;
     req_item      item;
@@ -511,7 +504,6 @@ module lsu_tb;
   longint       opi_wait_max   = 0;
 
   function automatic void build_beats(input lsu_op op);
-    /* verilator no_inline_task */
     desc_t desc;
     logic [255:0] beat;
     beat_data.delete();
@@ -532,7 +524,6 @@ module lsu_tb;
 
   // header fields carry noise outside the first beat
   task automatic drive_beat();
-    /* verilator no_inline_task */
     opi_valid = 1'b1;
     opi_first = (beat_index == 0);
     opi_last  = (beat_index == beat_data.size() - 1);
@@ -620,7 +611,6 @@ module lsu_tb;
   longint wb_beat_count = 0;
 
   task automatic check_beat();
-    /* verilator no_inline_task */
     wb_item head;
     int     group;
     int     slot;
@@ -725,23 +715,73 @@ module lsu_tb;
     return text;
   endfunction
 
+  function automatic bit write_fits(input req_item item, input logic [42:0] sector, input logic [31:0] mask);
+    /* verilator no_inline_task */
+    if (!item.store) return 1'b0;
+    for (int b = 0; b < 32; b++) begin
+      if (mask[b] && !item.allowed.exists({sector, 5'd0} + 48'(b))) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic bit values_fit(input req_item item, input logic [42:0] sector, input logic [255:0] data,
+                                   input logic [31:0] mask);
+    /* verilator no_inline_task */
+    if (!write_fits(item, sector, mask)) return 1'b0;
+    for (int b = 0; b < 32; b++) begin
+      if (mask[b] && !item.allowed[{sector, 5'd0} + 48'(b)][data[8*b +: 8]]) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic void record_write(input req_item item, input logic [42:0] sector, input logic [31:0] mask);
+    /* verilator no_inline_task */
+    logic [47:0] address;
+    for (int b = 0; b < 32; b++) begin
+      if (!mask[b]) continue;
+      address = {sector, 5'd0} + 48'(b);
+      if (!item.written.exists(address)) begin
+        item.written[address] = 1'b1;
+        item.unwritten--;
+      end
+    end
+  endfunction
+
+  // A finished head may repeat a request, so an access that it could take
+  // goes to it unless a later operation still needs that access. Finished
+  // operations in between, such as one with every lane masked, are skipped.
+  function automatic int later_taker(input int part, input logic [42:0] sector, input bit write,
+                                     input logic [31:0] mask);
+    req_item item;
+    for (int k = 1; k < req_queue[part].size(); k++) begin
+      item = req_queue[part][k];
+      if (!item.complete()) begin
+        if (write && write_fits(item, sector, mask)) return k;
+        if (!write && !item.store && item.sectors.exists(sector)) return k;
+        return 0;
+      end
+    end
+    return 0;
+  endfunction
+
   // reads of every partition in program order against the expected sectors
   task automatic check_read(input int part, input logic [42:0] sector);
-    /* verilator no_inline_task */
     req_item head;
-    req_item next;
+    int      taker;
     forever begin
       if (req_queue[part].size() == 0) begin
         fail($sformatf("partition %0d reads sector %h with no load outstanding", part, sector));
         return;
       end
       head = req_queue[part][0];
-      next = (req_queue[part].size() > 1) ? req_queue[part][1] : null;
-      if (!head.store && head.sectors.exists(sector)) begin
-        if (head.complete() && next != null && !next.store && next.sectors.exists(sector)) begin
-          void'(req_queue[part].pop_front());
+      if (head.complete()) begin
+        taker = later_taker(part, sector, 1'b0, '0);
+        if (taker > 0) begin
+          repeat (taker) void'(req_queue[part].pop_front());
           continue;
         end
+      end
+      if (!head.store && head.sectors.exists(sector)) begin
         if (head.sectors[sector] == 0) head.unseen--;
         head.sectors[sector]++;
         return;
@@ -758,11 +798,8 @@ module lsu_tb;
 
   task automatic check_write(input int part, input logic [42:0] sector, input logic [255:0] data,
                              input logic [31:0] mask);
-    /* verilator no_inline_task */
-    req_item head;
-    req_item next;
-    bit      fits_head;
-    bit      fits_next;
+    req_item     head;
+    int          taker;
     logic [47:0] address;
     if (mask == 0) fail($sformatf("partition %0d writes sector %h with an empty byte mask", part, sector));
     forever begin
@@ -771,27 +808,31 @@ module lsu_tb;
         return;
       end
       head = req_queue[part][0];
-      next = (req_queue[part].size() > 1) ? req_queue[part][1] : null;
-      fits_head = head.store;
-      fits_next = next != null && next.store;
-      for (int b = 0; b < 32; b++) begin
-        if (!mask[b]) continue;
-        address = {sector, 5'd0} + 48'(b);
-        if (fits_head && !head.allowed.exists(address)) fits_head = 1'b0;
-        if (fits_next && !next.allowed.exists(address)) fits_next = 1'b0;
+      if (head.complete()) begin
+        taker = later_taker(part, sector, 1'b1, mask);
+
+        // Two stores that may leave the same bytes cannot be told apart, so
+        // the write counts for both. A write that the later store skips can
+        // then go unseen.
+        if (taker > 0 && values_fit(head, sector, data, mask)) begin
+          if (values_fit(req_queue[part][taker], sector, data, mask))
+            record_write(req_queue[part][taker], sector, mask);
+          return;
+        end
+        if (taker > 0) begin
+          repeat (taker) void'(req_queue[part].pop_front());
+          continue;
+        end
       end
-      if (fits_head && !(head.complete() && fits_next)) begin
+      if (write_fits(head, sector, mask)) begin
         for (int b = 0; b < 32; b++) begin
           if (!mask[b]) continue;
           address = {sector, 5'd0} + 48'(b);
           if (!head.allowed[address][data[8*b +: 8]])
             fail($sformatf("operation %0d byte %h written %h, not a value of the store", head.id, address,
                            data[8*b +: 8]));
-          if (!head.written.exists(address)) begin
-            head.written[address] = 1'b1;
-            head.unwritten--;
-          end
         end
+        record_write(head, sector, mask);
         return;
       end
       if (head.complete()) begin
@@ -805,7 +846,6 @@ module lsu_tb;
   endtask
 
   task automatic accept_request();
-    /* verilator no_inline_task */
     l1_return_t entry;
     int         part;
     int         index;
@@ -918,7 +958,6 @@ module lsu_tb;
   // that was cut short hold whatever reached the L1, so the bench image
   // takes them from the L1 image.
   function automatic void flush_core();
-    /* verilator no_inline_task */
     foreach (req_queue[p]) begin
       foreach (req_queue[p][k]) begin
         if (req_queue[p][k].store) begin
@@ -964,7 +1003,6 @@ module lsu_tb;
   // ==========================================================================
 
   function automatic bit traffic_idle();
-    /* verilator no_inline_task */
     if (issuing || issue_queue.size() != 0) return 1'b0;
     if (l1_pending.size() != 0 || l1r_valid || l1q_valid || wb_valid) return 1'b0;
     for (int p = 0; p < 4; p++) begin
@@ -975,7 +1013,6 @@ module lsu_tb;
   endfunction
 
   function automatic void dump_state();
-    /* verilator no_inline_task */
     $display("state: issue queue %0d, issuing %0d beat %0d, L1 pending %0d, opi_valid %0d opi_ready %0d",
              issue_queue.size(), issuing, beat_index, l1_pending.size(), opi_valid, opi_ready);
     for (int p = 0; p < 4; p++) begin
@@ -994,34 +1031,46 @@ module lsu_tb;
     end
   endfunction
 
+  // drain wait, one server process
+  int idle_call_limit;
+  int idle_asked    = 0;
+  int idle_answered = 0;
+
   task automatic wait_idle(input int limit = 20000);
-    /* verilator no_inline_task */
-    int     quiet;
-    longint start;
-    quiet = 0;
-    start = cycle;
-    while (quiet < 8) begin
-      @(posedge clk_core);
-      if (traffic_idle()) quiet++;
-      else quiet = 0;
-      if (cycle - start > longint'(limit)) begin
-        fail($sformatf("traffic did not drain within %0d cycles", limit));
-        dump_state();
-        finish_run();
-      end
-    end
-    for (int p = 0; p < 4; p++) begin
-      while (req_queue[p].size() != 0 && req_queue[p][0].complete()) void'(req_queue[p].pop_front());
-    end
+    idle_call_limit = limit;
+    idle_asked++;
+    wait (idle_answered == idle_asked);
   endtask
 
+  initial begin
+    int     quiet;
+    longint start;
+    forever begin
+      wait (idle_answered != idle_asked);
+      quiet = 0;
+      start = cycle;
+      while (quiet < 8) begin
+        @(posedge clk_core);
+        if (traffic_idle()) quiet++;
+        else quiet = 0;
+        if (cycle - start > longint'(idle_call_limit)) begin
+          fail($sformatf("traffic did not drain within %0d cycles", idle_call_limit));
+          dump_state();
+          finish_run();
+        end
+      end
+      for (int p = 0; p < 4; p++) begin
+        while (req_queue[p].size() != 0 && req_queue[p][0].complete()) void'(req_queue[p].pop_front());
+      end
+      idle_answered++;
+    end
+  end
+
   task automatic core_cycles(input int count);
-    /* verilator no_inline_task */
     repeat (count) @(posedge clk_core);
   endtask
 
   task automatic push_op(input lsu_op op);
-    /* verilator no_inline_task */
     issue_queue.push_back(op);
   endtask
 
@@ -1047,44 +1096,73 @@ module lsu_tb;
     ahb_hwdata = '0;
   end
 
-  // one transfer; when aligned is 0 the address phase starts at once
+  // One transfer, run by a single server process so that its timed body
+  // is compiled once rather than at every call site.
+  bit          ahb_call_write;
+  logic [11:0] ahb_call_address;
+  logic [31:0] ahb_call_wdata;
+  logic [2:0]  ahb_call_size;
+  bit          ahb_call_aligned;
+  logic [31:0] ahb_call_rdata;
+  bit          ahb_call_error;
+  int          ahb_call_waits;
+  int          ahb_asked    = 0;
+  int          ahb_answered = 0;
+
+  // when aligned is 0 the address phase starts at once
   task automatic ahb_transfer(input bit write, input logic [11:0] address, input logic [31:0] wdata,
                               input logic [2:0] size, input bit aligned, output logic [31:0] rdata,
                               output bit error, output int waits);
-    /* verilator no_inline_task */
-    bit first_error_cycle;
-    if (aligned) begin
-      @(posedge clk_fabric);
-      #0.02;
-    end
-    ahb_hsel   = 1'b1;
-    ahb_haddr  = address;
-    ahb_htrans = 2'b10;
-    ahb_hwrite = write;
-    ahb_hsize  = size;
-    waits      = 0;
-    do begin
-      @(posedge clk_fabric);
-      if (!ahb_hreadyout) waits++;
-    end while (!ahb_hreadyout);
-    #0.02;
-    ahb_hsel   = 1'b0;
-    ahb_htrans = 2'b00;
-    ahb_hwdata = wdata;
-    first_error_cycle = 1'b0;
-    forever begin
-      @(posedge clk_fabric);
-      if (ahb_hreadyout) break;
-      waits++;
-      first_error_cycle = ahb_hresp;
-    end
-    rdata = ahb_hrdata;
-    error = ahb_hresp;
-    if (error && !first_error_cycle) fail($sformatf("AHB ERROR at %h without its first cycle", address));
+    ahb_call_write   = write;
+    ahb_call_address = address;
+    ahb_call_wdata   = wdata;
+    ahb_call_size    = size;
+    ahb_call_aligned = aligned;
+    ahb_asked++;
+    wait (ahb_answered == ahb_asked);
+    rdata = ahb_call_rdata;
+    error = ahb_call_error;
+    waits = ahb_call_waits;
   endtask
 
+  initial begin
+    bit first_error_cycle;
+    forever begin
+      wait (ahb_answered != ahb_asked);
+      if (ahb_call_aligned) begin
+        @(posedge clk_fabric);
+        #0.02;
+      end
+      ahb_hsel       = 1'b1;
+      ahb_haddr      = ahb_call_address;
+      ahb_htrans     = 2'b10;
+      ahb_hwrite     = ahb_call_write;
+      ahb_hsize      = ahb_call_size;
+      ahb_call_waits = 0;
+      do begin
+        @(posedge clk_fabric);
+        if (!ahb_hreadyout) ahb_call_waits++;
+      end while (!ahb_hreadyout);
+      #0.02;
+      ahb_hsel   = 1'b0;
+      ahb_htrans = 2'b00;
+      ahb_hwdata = ahb_call_wdata;
+      first_error_cycle = 1'b0;
+      forever begin
+        @(posedge clk_fabric);
+        if (ahb_hreadyout) break;
+        ahb_call_waits++;
+        first_error_cycle = ahb_hresp;
+      end
+      ahb_call_rdata = ahb_hrdata;
+      ahb_call_error = ahb_hresp;
+      if (ahb_call_error && !first_error_cycle)
+        fail($sformatf("AHB ERROR at %h without its first cycle", ahb_call_address));
+      ahb_answered++;
+    end
+  end
+
   task automatic reg_write(input logic [11:0] address, input logic [31:0] value);
-    /* verilator no_inline_task */
     logic [31:0] rdata;
     bit          error;
     int          waits;
@@ -1093,7 +1171,6 @@ module lsu_tb;
   endtask
 
   task automatic reg_read(input logic [11:0] address, output logic [31:0] value);
-    /* verilator no_inline_task */
     bit error;
     int waits;
     ahb_transfer(1'b0, address, 32'd0, 3'd2, 1'b1, value, error, waits);
@@ -1101,7 +1178,6 @@ module lsu_tb;
   endtask
 
   task automatic reg_expect(input logic [11:0] address, input logic [31:0] expected, input string name);
-    /* verilator no_inline_task */
     logic [31:0] value;
     reg_read(address, value);
     if (value !== expected) fail($sformatf("%s reads %h, expected %h", name, value, expected));
@@ -1109,7 +1185,6 @@ module lsu_tb;
 
   // the core side has taken every register write and invalidation
   task automatic wait_handshakes();
-    /* verilator no_inline_task */
     logic [31:0] status;
     int          polls;
     polls = 0;
@@ -1125,7 +1200,6 @@ module lsu_tb;
   endtask
 
   task automatic set_desc_base(input logic [47:0] base);
-    /* verilator no_inline_task */
     reg_write(REG_DESC_BASE_LO, base[31:0]);
     reg_write(REG_DESC_BASE_HI, {16'd0, base[47:32]});
     wait_handshakes();
@@ -1134,21 +1208,18 @@ module lsu_tb;
   endtask
 
   task automatic set_mode(input bit bound_en, input bit cache_en);
-    /* verilator no_inline_task */
     reg_write(REG_MODE, {30'd0, cache_en, bound_en});
     wait_handshakes();
     bound_en_bench = bound_en;
   endtask
 
   task automatic invalidate(input bit all, input int index);
-    /* verilator no_inline_task */
     reg_write(REG_INVAL, {all, 23'd0, 8'(index)});
     wait_handshakes();
   endtask
 
   // error counters against the bench's own counts
   task automatic check_counters();
-    /* verilator no_inline_task */
     logic [31:0] value;
     wait_idle();
     reg_read(REG_ERR_OOB, value);
@@ -1176,76 +1247,105 @@ module lsu_tb;
     tdi = 1'b0;
   end
 
+  // one TCK cycle, one server process
+  bit tap_call_tms;
+  bit tap_call_tdi;
+  bit tap_call_tdo;
+  int tap_asked    = 0;
+  int tap_answered = 0;
+
   task automatic tap_step(input bit tms_value, input bit tdi_value, output bit tdo_value);
-    /* verilator no_inline_task */
-    @(negedge tck);
-    #1;
-    tms = tms_value;
-    tdi = tdi_value;
-    @(posedge tck);
-    tdo_value = tdo;
+    tap_call_tms = tms_value;
+    tap_call_tdi = tdi_value;
+    tap_asked++;
+    wait (tap_answered == tap_asked);
+    tdo_value = tap_call_tdo;
   endtask
 
+  initial begin
+    forever begin
+      wait (tap_answered != tap_asked);
+      @(negedge tck);
+      #1;
+      tms = tap_call_tms;
+      tdi = tap_call_tdi;
+      @(posedge tck);
+      tap_call_tdo = tdo;
+      tap_answered++;
+    end
+  end
+
   task automatic tap_idle(input int count);
-    /* verilator no_inline_task */
     bit unused;
     repeat (count) tap_step(1'b0, 1'b0, unused);
   endtask
 
   task automatic tap_reset();
-    /* verilator no_inline_task */
     bit unused;
     repeat (6) tap_step(1'b1, 1'b0, unused);
     tap_step(1'b0, 1'b0, unused);
   endtask
 
-  // from Run-Test/Idle to Run-Test/Idle
-  task automatic tap_ir_scan(input logic [3:0] ir, output logic [3:0] captured);
-    /* verilator no_inline_task */
+  // IR and DR scans from Run-Test/Idle to Run-Test/Idle, served by one process
+  bit          scan_call_ir;
+  int          scan_call_length;
+  logic [63:0] scan_call_in;
+  logic [63:0] scan_call_out;
+  int          scan_asked    = 0;
+  int          scan_answered = 0;
+
+  task automatic tap_scan(input bit ir, input int length, input logic [63:0] data_in,
+                          output logic [63:0] data_out);
+    scan_call_ir     = ir;
+    scan_call_length = length;
+    scan_call_in     = data_in;
+    scan_asked++;
+    wait (scan_answered == scan_asked);
+    data_out = scan_call_out;
+  endtask
+
+  initial begin
     bit out;
-    tap_step(1'b1, 1'b0, out);
-    tap_step(1'b1, 1'b0, out);
-    tap_step(1'b0, 1'b0, out);
-    tap_step(1'b0, 1'b0, out);
-    for (int b = 0; b < 4; b++) begin
-      tap_step(b == 3, ir[b], out);
-      captured[b] = out;
+    forever begin
+      wait (scan_answered != scan_asked);
+      scan_call_out = '0;
+      tap_step(1'b1, 1'b0, out);
+      if (scan_call_ir) tap_step(1'b1, 1'b0, out);
+      tap_step(1'b0, 1'b0, out);
+      tap_step(1'b0, 1'b0, out);
+      for (int b = 0; b < scan_call_length; b++) begin
+        tap_step(b == scan_call_length - 1, scan_call_in[b], out);
+        scan_call_out[b] = out;
+      end
+      tap_step(1'b1, 1'b0, out);
+      tap_step(1'b0, 1'b0, out);
+      scan_answered++;
     end
-    tap_step(1'b1, 1'b0, out);
-    tap_step(1'b0, 1'b0, out);
+  end
+
+  task automatic tap_ir_scan(input logic [3:0] ir, output logic [3:0] captured);
+    logic [63:0] out;
+    tap_scan(1'b1, 4, {60'd0, ir}, out);
+    captured = out[3:0];
   endtask
 
   task automatic tap_dr_scan(input int length, input logic [63:0] data_in, output logic [63:0] data_out);
-    /* verilator no_inline_task */
-    bit out;
-    data_out = '0;
-    tap_step(1'b1, 1'b0, out);
-    tap_step(1'b0, 1'b0, out);
-    tap_step(1'b0, 1'b0, out);
-    for (int b = 0; b < length; b++) begin
-      tap_step(b == length - 1, data_in[b], out);
-      data_out[b] = out;
-    end
-    tap_step(1'b1, 1'b0, out);
-    tap_step(1'b0, 1'b0, out);
+    tap_scan(1'b0, length, data_in, data_out);
   endtask
 
   task automatic tap_instruction(input logic [3:0] ir);
-    /* verilator no_inline_task */
     logic [3:0] captured;
     tap_ir_scan(ir, captured);
     if (captured !== 4'b0001) fail($sformatf("Capture-IR shifted out %b, expected 0001", captured));
   endtask
 
   task automatic tap_expect_idcode(input string when);
-    /* verilator no_inline_task */
     logic [63:0] out;
     tap_dr_scan(32, 64'd0, out);
     if (out[31:0] !== IDCODE_VALUE) fail($sformatf("IDCODE %s reads %h", when, out[31:0]));
   endtask
 
   task automatic tap_expect_bypass(input string when);
-    /* verilator no_inline_task */
     logic [63:0] pattern;
     logic [63:0] out;
     pattern = {$urandom, $urandom};
@@ -1261,7 +1361,6 @@ module lsu_tb;
   // Macro instances in BIST_STATUS order. This table is the one place that
   // names the design's hierarchy; it only aims the macro models' fault.
   function automatic string macro_instance(input int group, input int macro);
-    /* verilator no_inline_task */
     if (group == 0) begin
       if (macro == 0) return "lsu_tb.dut.u_desc.u_ram.u_macro";
       return $sformatf("lsu_tb.dut.u_sbuf.g_macro[%0d].u_mem.u_macro", macro - 1);
@@ -1272,7 +1371,6 @@ module lsu_tb;
 
   function automatic void inject_fault(input int group, input int macro, input int address,
                                        input int bit_index, input bit value);
-    /* verilator no_inline_task */
     lsu_fault_pkg::fault_path   = macro_instance(group, macro);
     lsu_fault_pkg::fault_addr   = address;
     lsu_fault_pkg::fault_bit    = bit_index;
@@ -1281,58 +1379,74 @@ module lsu_tb;
   endfunction
 
   function automatic void clear_fault();
-    /* verilator no_inline_task */
     lsu_fault_pkg::fault_enable = 1'b0;
   endfunction
 
   task automatic bist_control(input logic [4:0] mask, input bit start, input int group_select);
-    /* verilator no_inline_task */
     logic [63:0] out;
     tap_instruction(IR_BIST_CTRL);
     tap_dr_scan(9, {55'd0, 3'(group_select), start, mask}, out);
   endtask
 
-  task automatic bist_status(input int group, input bit start, input logic [4:0] mask,
-                             output logic [51:0] status);
-    /* verilator no_inline_task */
+  task automatic bist_poll(output logic [51:0] status);
     logic [63:0] out;
-    bist_control(mask, start, group);
     tap_instruction(IR_BIST_STATUS);
     tap_dr_scan(52, 64'd0, out);
     status = out[51:0];
   endtask
 
+  // The core takes mask and select only at a rising start, so a run and a
+  // status read each shift start 0 and then start 1.
+  task automatic bist_start(input logic [4:0] mask, input int first_group);
+    bist_control(mask, 1'b0, first_group);
+    bist_control(mask, 1'b1, first_group);
+  endtask
+
+  task automatic bist_read(input int group, output logic [51:0] status);
+    bist_start(5'b00000, group);
+    bist_poll(status);
+  endtask
+
   // every macro of the group done; the faulty one, if any, failed at its address
-  function automatic void check_group(input int group, input logic [51:0] status, input int bad_macro,
-                                      input int bad_address, input string when);
+  function automatic void group_findings(input int group, input logic [51:0] status, input int bad_macro,
+                                         input int bad_address, input string when, output string findings[$]);
     /* verilator no_inline_task */
+    findings.delete();
     for (int m = 0; m < 5; m++) begin
-      if (!status[10*m+9]) fail($sformatf("BIST %s: group %0d macro %0d not done", when, group, m));
+      if (!status[10*m+9]) findings.push_back($sformatf("BIST %s: group %0d macro %0d not done", when, group, m));
       if (m == bad_macro) begin
-        if (status[10*m+8]) fail($sformatf("BIST %s: group %0d macro %0d passed over its fault", when, group, m));
+        if (status[10*m+8])
+          findings.push_back($sformatf("BIST %s: group %0d macro %0d passed over its fault", when, group, m));
         if (int'(status[10*m +: 8]) != bad_address)
-          fail($sformatf("BIST %s: group %0d macro %0d reports address %0d, expected %0d", when, group, m,
-                         status[10*m +: 8], bad_address));
+          findings.push_back($sformatf("BIST %s: group %0d macro %0d reports address %0d, expected %0d", when,
+                                       group, m, status[10*m +: 8], bad_address));
       end else if (!status[10*m+8]) begin
-        fail($sformatf("BIST %s: group %0d macro %0d failed at %0d", when, group, m, status[10*m +: 8]));
+        findings.push_back($sformatf("BIST %s: group %0d macro %0d failed at %0d", when, group, m,
+                                     status[10*m +: 8]));
       end
     end
-    if (!status[50]) fail($sformatf("BIST %s: group %0d not marked done", when, group));
-    if (status[51]) fail($sformatf("BIST %s: still running", when));
+    if (!status[50]) findings.push_back($sformatf("BIST %s: group %0d not marked done", when, group));
+    if (status[51]) findings.push_back($sformatf("BIST %s: still running", when));
   endfunction
 
-  task automatic bist_wait(input int last_group, input logic [4:0] mask, input bit start, input int limit_us);
-    /* verilator no_inline_task */
+  function automatic void check_group(input int group, input logic [51:0] status, input int bad_macro,
+                                      input int bad_address, input string when);
+    string findings[$];
+    group_findings(group, status, bad_macro, bad_address, when, findings);
+    foreach (findings[k]) fail(findings[k]);
+  endfunction
+
+  task automatic bist_wait(input int limit_us);
     logic [51:0] status;
     realtime     stop;
     stop = $realtime + real'(limit_us) * 1000.0;
     do begin
-      bist_status(last_group, start, mask, status);
+      bist_poll(status);
       if ($realtime > stop) begin
         fail($sformatf("BIST still running after %0d us", limit_us));
         return;
       end
-    end while (status[51] || !status[50]);
+    end while (status[51]);
   endtask
 
   // ==========================================================================
@@ -1340,7 +1454,6 @@ module lsu_tb;
   // ==========================================================================
 
   task automatic start_run();
-    /* verilator no_inline_task */
     rst_core_n   = 1'b0;
     rst_fabric_n = 1'b0;
     trst_n       = 1'b0;
@@ -1361,7 +1474,6 @@ module lsu_tb;
   endtask
 
   task automatic wait_opi_ready(input int limit);
-    /* verilator no_inline_task */
     int waited;
     waited = 0;
     while (!opi_ready) begin
@@ -1428,10 +1540,15 @@ module lsu_tb;
 
   function automatic lsu_op region_op(input bit store, input int desc_index, input logic [47:0] buffer,
                                       input int dfmt);
-    /* verilator no_inline_task */
     lsu_op op;
-    int    stride;
     op = new_op(store, desc_index);
+    region_shape(op, buffer, dfmt);
+    return op;
+  endfunction
+
+  function automatic void region_shape(input lsu_op op, input logic [47:0] buffer, input int dfmt);
+    /* verilator no_inline_task */
+    int    stride;
     case ($urandom_range(3))
       0:       stride = element_bytes(4'(dfmt));
       1:       stride = 32;
@@ -1449,22 +1566,24 @@ module lsu_tb;
       op.value[l] = region_value(l / 8, stride, op.idxen);
       for (int c = 0; c < 4; c++) op.data[c][l] = random_float();
     end
-    return op;
   endfunction
 
   // the table entry that a region operation names, written before it issues
   function automatic void install_op_desc(input lsu_op op);
-    /* verilator no_inline_task */
     put_desc(desc_base_bench, op.desc_index, op.desc);
   endfunction
 
   function automatic lsu_op unit_load(input int desc_index, input int wave, input int dst);
-    /* verilator no_inline_task */
     lsu_op op;
-    op     = new_op(1'b0, desc_index);
+    op = new_op(1'b0, desc_index);
+    unit_shape(op, wave, dst);
+    return op;
+  endfunction
+
+  function automatic void unit_shape(input lsu_op op, input int wave, input int dst);
+    /* verilator no_inline_task */
     op.dst = 8'(dst);
     for (int l = 0; l < 32; l++) op.value[l] = 32'(32 * wave + l);
-    return op;
   endfunction
 
   // ==========================================================================
@@ -1472,7 +1591,6 @@ module lsu_tb;
   // ==========================================================================
 
   task automatic load_stream(input int desc_index, input int waves, input int beats, input string figure);
-    /* verilator no_inline_task */
     longint reads_before;
     longint first_done;
     longint last_done;
@@ -1498,7 +1616,6 @@ module lsu_tb;
   endtask
 
   task automatic test_workload();
-    /* verilator no_inline_task */
     lsu_op  op;
     longint writes_before;
     int     first_id;
@@ -1550,7 +1667,6 @@ module lsu_tb;
   // ==========================================================================
 
   task automatic test_latency();
-    /* verilator no_inline_task */
     int latency_descs [4] = '{1, 2, 3, 5};
     put_desc(TABLE_A, 1, make_desc(BUFFER_LOAD, 4, 32'h0010_0000, 4, 2, SEL_XYZW));
     put_desc(TABLE_A, 2, make_desc(BUFFER_LOAD, 8, 32'h0010_0000, 7, 2, SEL_XYZW));
@@ -1598,7 +1714,6 @@ module lsu_tb;
   endfunction
 
   task automatic test_formats();
-    /* verilator no_inline_task */
     int           file;
     int           fields;
     int           lines;
@@ -1740,7 +1855,6 @@ module lsu_tb;
   // ==========================================================================
 
   task automatic test_gather();
-    /* verilator no_inline_task */
     int           file;
     int           fields;
     int           lines;
@@ -1824,6 +1938,14 @@ module lsu_tb;
     end
     wait_idle();
 
+    // elements that cross the record end after dword 0
+    put_desc(TABLE_A, 38, make_desc(BUFFER_LOAD, 8, 32'd4096, 8, 2, {3'd7, 3'd1, 3'd1, 3'd4}));
+    op = new_op(1'b0, 38);
+    op.idxen = 1'b0;
+    for (int l = 0; l < 32; l++) op.value[l] = 32'(4088 + l % 8);
+    push_op(op);
+    wait_idle();
+
     // strides of 32 and 36 bytes, 32-bit and 128-bit elements
     foreach (strides[s]) begin
       put_desc(TABLE_A, 40 + s, make_desc(BUFFER_LOAD, strides[s], 32'h0001_0000, 4, 2, SEL_XYZW));
@@ -1865,7 +1987,6 @@ module lsu_tb;
   // ==========================================================================
 
   task automatic test_stores();
-    /* verilator no_inline_task */
     lsu_op op;
     int    first_id;
 
@@ -1941,7 +2062,6 @@ module lsu_tb;
   // ==========================================================================
 
   task automatic test_races();
-    /* verilator no_inline_task */
     lsu_op op;
     desc_t old_desc;
     desc_t new_desc;
@@ -2045,7 +2165,6 @@ module lsu_tb;
   // ==========================================================================
 
   task automatic test_stall();
-    /* verilator no_inline_task */
     lsu_op op;
     opi_bubble_pct = 30;
     wb_ready_pct   = 60;
@@ -2093,13 +2212,11 @@ module lsu_tb;
   // ==========================================================================
 
   task automatic background_loads(input int count);
-    /* verilator no_inline_task */
     for (int k = 0; k < count; k++) push_op(unit_load(1 + k % 3, k, 4 * k));
   endtask
 
   // a core reset pulse in mid-traffic, then a load in the first cycle after it
   task automatic core_reset_pulse(input string when);
-    /* verilator no_inline_task */
     lsu_op       op;
     logic [31:0] status;
     bit          error;
@@ -2131,7 +2248,6 @@ module lsu_tb;
 
   // a fabric reset pulse in mid-traffic, then a write and a read in its first cycle
   task automatic fabric_reset_pulse(input string when);
-    /* verilator no_inline_task */
     logic [31:0] value;
     bit          error;
     int          waits;
@@ -2158,7 +2274,6 @@ module lsu_tb;
   endtask
 
   task automatic test_resets();
-    /* verilator no_inline_task */
     int          fills;
     logic [63:0] out;
     logic [3:0]  captured;
@@ -2245,7 +2360,6 @@ module lsu_tb;
   // ==========================================================================
 
   task automatic test_regs();
-    /* verilator no_inline_task */
     logic [11:0] unmapped [5] = '{12'h018, 12'h01c, 12'h028, 12'h100, 12'hffc};
     logic [2:0]  sizes [3] = '{3'd0, 3'd1, 3'd3};
     logic [31:0] value;
@@ -2350,10 +2464,8 @@ module lsu_tb;
   // ==========================================================================
 
   task automatic test_bist();
-    /* verilator no_inline_task */
     logic [51:0] status;
     int          fills;
-    longint      wait_before;
 
     put_desc(TABLE_A, 1, make_desc(BUFFER_LOAD, 4, 32'h0010_0000, 4, 2, SEL_XYZW));
     put_desc(TABLE_A, 5, make_desc(BUFFER_LOAD, 16, 32'h0010_0000, 10, 3, SEL_XYZW));
@@ -2364,11 +2476,10 @@ module lsu_tb;
 
     // every group with a stuck bit in partition 1's staging macro 1
     inject_fault(2, 1, 37, 3, 1'b0);
-    bist_control(5'b11111, 1'b1, 4);
-    bist_wait(4, 5'b11111, 1'b1, 200);
-    bist_control(5'b11111, 1'b0, 4);
+    bist_start(5'b11111, 0);
+    bist_wait(200);
     for (int g = 0; g < 5; g++) begin
-      bist_status(g, 1'b0, 5'b11111, status);
+      bist_read(g, status);
       check_group(g, status, g == 2 ? 1 : -1, 37, "all groups");
     end
     clear_fault();
@@ -2381,16 +2492,16 @@ module lsu_tb;
 
     // group 0 with a fault in the descriptor cache and trst_n in mid-run
     inject_fault(0, 0, 200, 100, 1'b1);
-    bist_control(5'b00001, 1'b1, 0);
-    bist_status(0, 1'b1, 5'b00001, status);
+    bist_start(5'b00001, 0);
+    bist_poll(status);
     if (!status[51]) fail("BIST_STATUS does not show the run");
     trst_n = 1'b0;
     #(TCK_PERIOD * 2);
     trst_n = 1'b1;
     tap_reset();
     #5000;
-    bist_wait(0, 5'b00001, 1'b0, 100);
-    bist_status(0, 1'b0, 5'b00001, status);
+    bist_wait(100);
+    bist_read(0, status);
     check_group(0, status, 0, 200, "after trst_n in mid-run");
     clear_fault();
 
@@ -2403,28 +2514,28 @@ module lsu_tb;
       end
     join_none
     core_cycles(100);
-    bist_control(5'b00011, 1'b1, 1);
-    bist_wait(1, 5'b00011, 1'b1, 200);
+    bist_start(5'b00011, 0);
+    bist_wait(200);
     wait_idle(60000);
-    bist_status(0, 1'b1, 5'b00011, status);
+    bist_read(0, status);
     check_group(0, status, -1, 0, "under traffic");
-    bist_status(1, 1'b1, 5'b00011, status);
+    bist_read(1, status);
     check_group(1, status, -1, 0, "under traffic");
     if (opi_wait_max < 2000) fail($sformatf("issue blocked for only %0d cycles during a BIST run", opi_wait_max));
 
     // a start held high across a core reset does not run again
+    bist_control(5'b00011, 1'b1, 1);
     @(posedge clk_core);
     #0.02;
     rst_core_n = 1'b0;
     core_cycles(20);
     rst_core_n = 1'b1;
     wait_opi_ready(2000);
-    wait_before = opi_wait_max;
     opi_wait_max = 0;
     background_loads(30);
     wait_idle();
     if (opi_wait_max > 200) fail($sformatf("issue blocked %0d cycles after a core reset with start held", opi_wait_max));
-    bist_status(1, 1'b1, 5'b00011, status);
+    bist_poll(status);
     if (status[51]) fail("BIST reran after a core reset with start held high");
     if (status[50] || status[9]) fail("BIST results survived a core reset");
     bist_control(5'b00000, 1'b0, 0);
@@ -2435,22 +2546,104 @@ module lsu_tb;
   // Main
   // ==========================================================================
 
+  // Each run's body is its own process, so that no single coroutine holds
+  // every test. The run named by +test starts once the design is out of reset.
+  bit run_ready = 1'b0;
+
   initial begin
     #0.01;
     start_run();
     case (test_name)
-      "workload": test_workload();
-      "latency":  test_latency();
-      "formats":  test_formats();
-      "gather":   test_gather();
-      "stores":   test_stores();
-      "races":    test_races();
-      "stall":    test_stall();
-      "resets":   test_resets();
-      "regs":     test_regs();
-      "bist":     test_bist();
-      default:    fail({"unknown test ", test_name});
+      "workload", "latency", "formats", "gather", "stores",
+      "races", "stall", "resets", "regs", "bist": run_ready = 1'b1;
+      default: begin
+        fail({"unknown test ", test_name});
+        end_run();
+      end
     endcase
+  end
+
+  initial begin
+    wait (run_ready);
+    if (test_name == "workload") begin
+      test_workload();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (run_ready);
+    if (test_name == "latency") begin
+      test_latency();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (run_ready);
+    if (test_name == "formats") begin
+      test_formats();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (run_ready);
+    if (test_name == "gather") begin
+      test_gather();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (run_ready);
+    if (test_name == "stores") begin
+      test_stores();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (run_ready);
+    if (test_name == "races") begin
+      test_races();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (run_ready);
+    if (test_name == "stall") begin
+      test_stall();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (run_ready);
+    if (test_name == "resets") begin
+      test_resets();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (run_ready);
+    if (test_name == "regs") begin
+      test_regs();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (run_ready);
+    if (test_name == "bist") begin
+      test_bist();
+      end_run();
+    end
+  end
+
+  task automatic end_run();
     wait_idle();
     for (int p = 0; p < 4; p++) begin
       if (wb_queue[p].size() != 0) fail($sformatf("partition %0d owes writeback beats", p));
@@ -2459,6 +2652,6 @@ module lsu_tb;
                                                         req_queue[p][k].id));
     end
     finish_run();
-  end
+  endtask
 
 endmodule
