@@ -126,11 +126,14 @@ ci-vectors:
 ci-selftest:
 	@$(call ci_step,$(MAKE) scripts-selftest)
 
+# make splits call arguments at commas, so the check list is a variable
+CI_CHECKS = lock,design,bench,mutants
+
 ci-part-function:
-	@$(call ci_step,signoff run signoff/lsu_part.toml --only lock,design,bench,mutants --out build/ci/lsu_part-function)
+	@$(call ci_step,signoff run signoff/lsu_part.toml --only $(CI_CHECKS) --out build/ci/lsu_part-function)
 
 ci-top-function:
-	@$(call ci_step,signoff run signoff/lsu_top.toml --only lock,design,bench,mutants --out build/ci/lsu_top-function)
+	@$(call ci_step,signoff run signoff/lsu_top.toml --only $(CI_CHECKS) --out build/ci/lsu_top-function)
 
 ci-flow:
 	@$(call ci_step,$(MAKE) flow-ci)
