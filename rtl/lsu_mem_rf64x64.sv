@@ -42,6 +42,42 @@ module lsu_mem_rf64x64 (
   logic        rclk;
   logic        wclk;
 
+  // BIST bundle
+  // The engine's bundle is registered once more at the macro, so the wide
+  // broadcast gets a cycle of its own and the access multiplexers below are
+  // selected by a local flip-flop. Every bundle signal is delayed alike, so
+  // the collar sees the same sequence one cycle later.
+  logic        test_active;
+  logic        test_rd;
+  logic        test_wr;
+  logic [7:0]  test_addr;
+  logic [7:0]  test_wpat;
+  logic [7:0]  test_rpat;
+  logic        test_clear;
+  logic        test_end;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      test_active <= 1'b0;
+      test_rd     <= 1'b0;
+      test_wr     <= 1'b0;
+      test_clear  <= 1'b0;
+      test_end    <= 1'b0;
+    end else begin
+      test_active <= bist_active;
+      test_rd     <= bist_rd;
+      test_wr     <= bist_wr;
+      test_clear  <= bist_clear;
+      test_end    <= bist_end;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    test_addr <= bist_addr;
+    test_wpat <= bist_wpat;
+    test_rpat <= bist_rpat;
+  end
+
   // collar
   lsu_bist_collar #(
     .DEPTH  (64),
@@ -50,14 +86,14 @@ module lsu_mem_rf64x64 (
   ) u_collar (
     .clk            (clk),
     .rst_n          (rst_n),
-    .bist_active    (bist_active),
-    .bist_rd        (bist_rd),
-    .bist_wr        (bist_wr),
-    .bist_addr      (bist_addr),
-    .bist_wpat      (bist_wpat),
-    .bist_rpat      (bist_rpat),
-    .bist_clear     (bist_clear),
-    .bist_end       (bist_end),
+    .bist_active    (test_active),
+    .bist_rd        (test_rd),
+    .bist_wr        (test_wr),
+    .bist_addr      (test_addr),
+    .bist_wpat      (test_wpat),
+    .bist_rpat      (test_rpat),
+    .bist_clear     (test_clear),
+    .bist_end       (test_end),
     .mem_rd         (mem_rd),
     .mem_wr         (mem_wr),
     .mem_addr       (mem_addr),
@@ -69,11 +105,11 @@ module lsu_mem_rf64x64 (
   );
 
   // functional or BIST access
-  assign ren   = bist_active ? mem_rd    : rd_en;
-  assign wen   = bist_active ? mem_wr    : wr_en;
-  assign raddr = bist_active ? mem_addr  : rd_addr;
-  assign waddr = bist_active ? mem_addr  : wr_addr;
-  assign wdata = bist_active ? mem_wdata : wr_data;
+  assign ren   = test_active ? mem_rd    : rd_en;
+  assign wen   = test_active ? mem_wr    : wr_en;
+  assign raddr = test_active ? mem_addr  : rd_addr;
+  assign waddr = test_active ? mem_addr  : wr_addr;
+  assign wdata = test_active ? mem_wdata : wr_data;
 
   // macro clocks run only for an access
   lsu_clock_gate u_rclk_gate (

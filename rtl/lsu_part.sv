@@ -81,6 +81,19 @@ module lsu_part #(
 
   localparam int NS = NUM_SLOTS;
 
+  // ==========================================================================
+  // Reset register
+  // ==========================================================================
+  // The top's synchronized reset is registered once more, so its tree to
+  // every flip-flop of the partition has a whole cycle and not the port's
+  // share of it. The partition therefore leaves reset one cycle after the
+  // top, and its ready outputs stay low until then.
+  logic rst_n;
+
+  always_ff @(posedge clk_core) begin
+    rst_n <= rst_core_n;
+  end
+
   // Every port is registered here except the three ready inputs. req_ready,
   // wb_ready and sdq_ready advance their output register in the cycle they
   // arrive, because a transfer is valid and ready in one cycle at the port.
@@ -112,7 +125,7 @@ module lsu_part #(
 
   lsu_part_intake u_intake (
     .clk              (clk_core),
-    .rst_n            (rst_core_n),
+    .rst_n            (rst_n),
     .scan_en          (scan_en),
     .cmd_valid        (cmd_valid),
     .cmd_ready        (cmd_ready),
@@ -187,7 +200,7 @@ module lsu_part #(
     .NUM_SLOTS (NS)
   ) u_addrgen (
     .clk              (clk_core),
-    .rst_n            (rst_core_n),
+    .rst_n            (rst_n),
     .scan_en          (scan_en),
     .head_valid       (head_valid),
     .head_pop         (head_pop),
@@ -243,7 +256,7 @@ module lsu_part #(
 
   lsu_part_context u_context (
     .clk          (clk_core),
-    .rst_n        (rst_core_n),
+    .rst_n        (rst_n),
     .scan_en      (scan_en),
     .push         (context_push),
     .push_dfmt    (head_dfmt),
@@ -277,6 +290,7 @@ module lsu_part #(
   logic [6:0]   free_ptr;
   logic         read_push;
   logic [42:0]  read_sector [NS];
+  logic [42:0]  read_sector1 [NS];
   logic [5:0]   read_entry  [NS];
   logic         read_first  [NS];
   logic         read_second [NS];
@@ -290,7 +304,7 @@ module lsu_part #(
     .NUM_SLOTS (NS)
   ) u_split (
     .clk             (clk_core),
-    .rst_n           (rst_core_n),
+    .rst_n           (rst_n),
     .row_valid       (row_valid),
     .row_store       (row_store),
     .row_tag         (row_tag),
@@ -312,6 +326,7 @@ module lsu_part #(
     .free_ptr        (free_ptr),
     .read_push       (read_push),
     .read_sector     (read_sector),
+    .read_sector1    (read_sector1),
     .read_entry      (read_entry),
     .read_first      (read_first),
     .read_second     (read_second),
@@ -337,7 +352,7 @@ module lsu_part #(
     .NUM_SLOTS (NS)
   ) u_pack (
     .clk          (clk_core),
-    .rst_n        (rst_core_n),
+    .rst_n        (rst_n),
     .scan_en      (scan_en),
     .store_push   (store_push),
     .store_dfmt   (head_dfmt),
@@ -380,10 +395,11 @@ module lsu_part #(
     .NUM_SLOTS (NS)
   ) u_request (
     .clk          (clk_core),
-    .rst_n        (rst_core_n),
+    .rst_n        (rst_n),
     .scan_en      (scan_en),
     .read_push    (read_push),
     .read_sector  (read_sector),
+    .read_sector1 (read_sector1),
     .read_entry   (read_entry),
     .read_first   (read_first),
     .read_second  (read_second),
@@ -438,7 +454,7 @@ module lsu_part #(
     .NUM_SLOTS (NS)
   ) u_extract (
     .clk           (clk_core),
-    .rst_n         (rst_core_n),
+    .rst_n         (rst_n),
     .ret_valid     (ret_valid),
     .ret_ready     (ret_ready),
     .ret_entry     (ret_entry),
@@ -510,7 +526,7 @@ module lsu_part #(
     .NUM_SLOTS (NS)
   ) u_unpack_stage (
     .clk             (clk_core),
-    .rst_n           (rst_core_n),
+    .rst_n           (rst_n),
     .scan_en         (scan_en),
     .x_valid         (x_valid),
     .x_ready         (x_ready),
@@ -551,7 +567,8 @@ module lsu_part #(
     .NUM_SLOTS (NS)
   ) u_beats (
     .clk          (clk_core),
-    .rst_n        (rst_core_n),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .u_valid      (u_valid),
     .u_accept     (u_accept),
     .u_group      (u_group),
@@ -592,7 +609,7 @@ module lsu_part #(
   logic [7:0] bist_rpat;
   logic       bist_clear;
   logic       bist_end;
-  logic       bist_end_q;
+  logic [1:0] bist_end_q;
   logic [4:0] macro_done;
   logic [4:0] macro_pass;
   logic [5:0] macro_fail [5];
@@ -600,7 +617,7 @@ module lsu_part #(
   // The previous level resets high, so a run level held across a reset
   // does not start a second march.
   always_ff @(posedge clk_core) begin
-    if (!rst_core_n) begin
+    if (!rst_n) begin
       run_q    <= 1'b0;
       run_last <= 1'b1;
     end else begin
@@ -615,7 +632,7 @@ module lsu_part #(
     .LAST_ADDR (63)
   ) u_bist_engine (
     .clk         (clk_core),
-    .rst_n       (rst_core_n),
+    .rst_n       (rst_n),
     .start       (bist_start),
     .busy        (bist_busy),
     .bist_active (bist_active),
@@ -628,17 +645,19 @@ module lsu_part #(
     .bist_end    (bist_end)
   );
 
-  // done rises with the first status sample that holds every collar's result
+  // Done rises with the first status sample that holds every collar's
+  // result. The wrappers register the bundle, so the collars see the end of
+  // the march one cycle after the engine.
   always_ff @(posedge clk_core) begin
-    if (!rst_core_n) begin
-      bist_end_q  <= 1'b0;
+    if (!rst_n) begin
+      bist_end_q  <= '0;
       bist_done   <= 1'b0;
       bist_status <= '0;
     end else begin
-      bist_end_q <= bist_end;
+      bist_end_q <= {bist_end_q[0], bist_end};
       if (bist_start) begin
         bist_done <= 1'b0;
-      end else if (bist_end_q) begin
+      end else if (bist_end_q[1]) begin
         bist_done <= 1'b1;
       end
       for (int m = 0; m < 5; m++) begin
@@ -653,7 +672,7 @@ module lsu_part #(
   for (genvar m = 0; m < 4; m++) begin : g_staging
     lsu_mem_rf64x64 u_staging (
       .clk            (clk_core),
-      .rst_n          (rst_core_n),
+      .rst_n          (rst_n),
       .scan_en        (scan_en),
       .rd_en          (stage_rd_en[m]),
       .rd_addr        (stage_rd_addr[m]),
@@ -677,7 +696,7 @@ module lsu_part #(
 
   lsu_mem_rf64x64 u_pending (
     .clk            (clk_core),
-    .rst_n          (rst_core_n),
+    .rst_n          (rst_n),
     .scan_en        (scan_en),
     .rd_en          (pend_rd_en),
     .rd_addr        (pend_rd_addr),
@@ -702,7 +721,7 @@ module lsu_part #(
   // Idle and scan
   // ==========================================================================
   always_ff @(posedge clk_core) begin
-    if (!rst_core_n) begin
+    if (!rst_n) begin
       bist_idle <= 1'b0;
     end else begin
       bist_idle <= intake_idle & addrgen_idle & split_idle & context_idle & pack_idle &

@@ -196,7 +196,7 @@ module lsu_part_addrgen #(
   always_ff @(posedge stage_clk) begin
     s1_info         <= walk_info;
     s1_base         <= op_base;
-    s1_stride       <= op_stride;
+    s1_stride       <= op_idxen ? op_stride : 14'd1;
     s1_records      <= op_records;
     s1_idxen        <= op_idxen;
     s1_bound_en     <= op_bound_en;
@@ -217,12 +217,26 @@ module lsu_part_addrgen #(
   end
 
   // ==========================================================================
-  // Stage 2: partial products and bound terms
+  // Stage 2: product in carry-save form and bound terms
   // ==========================================================================
+  // The lane value times the stride is reduced from 14 partial products to a
+  // sum and a carry row, and stage 3 adds them with the base and offset in
+  // one carry-propagate adder. An offset-mode lane multiplies by one. The
+  // rows are 48 bits wide, because the address wraps modulo 2^48 and a
+  // narrower carry-save form could leave a stray carry at bit 46.
+  function automatic logic [2*48-1:0] reduce(input logic [47:0] a, input logic [47:0] b,
+                                             input logic [47:0] c);
+    logic [47:0] sum;
+    logic [47:0] carry;
+    sum   = a ^ b ^ c;
+    carry = ((a & b) | (a & c) | (b & c)) << 1;
+    return {sum, carry};
+  endfunction
+
   logic               s2_valid;
   logic [INFO_W-1:0]  s2_info;
-  logic [38:0]        s2_product_low  [NUM_SLOTS];
-  logic [38:0]        s2_product_high [NUM_SLOTS];
+  logic [47:0]        s2_sum          [NUM_SLOTS];
+  logic [47:0]        s2_carry        [NUM_SLOTS];
   logic               s2_index_oob    [NUM_SLOTS];
   logic [32:0]        s2_extent       [NUM_SLOTS];
   logic               s2_active       [NUM_SLOTS];
@@ -251,17 +265,55 @@ module lsu_part_addrgen #(
     s2_dword_offset <= s1_dword_offset;
   end
 
-  // The stride product is split at bit 7 into two 32 x 7 products, which
-  // are summed with the base in the next stage.
   for (genvar k = 0; k < NUM_SLOTS; k++) begin : g_stage2
+    logic [47:0] partial [14];
+    logic [47:0] level1  [10];
+    logic [47:0] level2  [7];
+    logic [47:0] level3  [5];
+    logic [47:0] level4  [4];
+    logic [47:0] level5  [3];
+    logic [47:0] sum;
+    logic [47:0] carry;
+
+    always_comb begin
+      for (int i = 0; i < 14; i++) begin
+        partial[i] = s1_stride[i] ? (48'(s1_value[k]) << i) : 48'd0;
+      end
+
+      // 14 rows to 10
+      for (int g = 0; g < 4; g++) begin
+        {level1[2*g], level1[2*g+1]} = reduce(partial[3*g], partial[3*g+1], partial[3*g+2]);
+      end
+      level1[8] = partial[12];
+      level1[9] = partial[13];
+
+      // 10 rows to 7
+      for (int g = 0; g < 3; g++) begin
+        {level2[2*g], level2[2*g+1]} = reduce(level1[3*g], level1[3*g+1], level1[3*g+2]);
+      end
+      level2[6] = level1[9];
+
+      // 7 rows to 5
+      for (int g = 0; g < 2; g++) begin
+        {level3[2*g], level3[2*g+1]} = reduce(level2[3*g], level2[3*g+1], level2[3*g+2]);
+      end
+      level3[4] = level2[6];
+
+      // 5 rows to 4, to 3, to 2
+      {level4[0], level4[1]} = reduce(level3[0], level3[1], level3[2]);
+      level4[2] = level3[3];
+      level4[3] = level3[4];
+      {level5[0], level5[1]} = reduce(level4[0], level4[1], level4[2]);
+      level5[2] = level4[3];
+      {sum, carry} = reduce(level5[0], level5[1], level5[2]);
+    end
+
     always_ff @(posedge stage_clk) begin
-      s2_product_low[k]  <= s1_idxen ? (39'(s1_value[k]) * 39'(s1_stride[6:0]))
-                                     : 39'(s1_value[k]);
-      s2_product_high[k] <= s1_idxen ? (39'(s1_value[k]) * 39'(s1_stride[13:7]))
-                                     : 39'd0;
-      s2_index_oob[k]    <= s1_value[k] >= s1_records;
-      s2_extent[k]       <= 33'(s1_value[k]) + 33'(s1_bound_offset);
-      s2_active[k]       <= s1_active[k];
+      s2_sum[k]       <= sum;
+      s2_carry[k]     <= carry;
+      s2_index_oob[k] <= s1_value[k] >= s1_records;
+      s2_extent[k]    <= 33'(s1_value[k]) + 33'(s1_bound_offset);
+      s2_active[k]    <= s1_active[k];
     end
   end
 
@@ -287,13 +339,24 @@ module lsu_part_addrgen #(
   end
 
   for (genvar k = 0; k < NUM_SLOTS; k++) begin : g_stage3
-    logic beyond;
+    logic        beyond;
+    logic [47:0] first_sum;
+    logic [47:0] first_carry;
+    logic [47:0] last_sum;
+    logic [47:0] last_carry;
 
     assign beyond = s2_idxen ? s2_index_oob[k] : (s2_extent[k] > {1'b0, s2_records});
 
+    // base, offset and the product rows meet in two carry-save levels
+    assign first_sum   = s2_base ^ s2_sum[k] ^ s2_carry[k];
+    assign first_carry = ((s2_base & s2_sum[k]) | (s2_base & s2_carry[k]) |
+                          (s2_sum[k] & s2_carry[k])) << 1;
+    assign last_sum    = first_sum ^ first_carry ^ 48'(s2_dword_offset);
+    assign last_carry  = ((first_sum & first_carry) | (first_sum & 48'(s2_dword_offset)) |
+                          (first_carry & 48'(s2_dword_offset))) << 1;
+
     always_ff @(posedge stage_clk) begin
-      s3_address[k] <= s2_base + 48'(s2_product_low[k]) + {2'b00, s2_product_high[k], 7'd0}
-                       + 48'(s2_dword_offset);
+      s3_address[k] <= last_sum + last_carry;
       s3_oob[k]     <= ~s2_format_ok | (s2_bound_en & beyond);
       s3_active[k]  <= s2_active[k];
     end

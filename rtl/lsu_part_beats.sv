@@ -6,6 +6,7 @@ module lsu_part_beats #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // unpacked rows
   input  logic         u_valid,
@@ -43,22 +44,31 @@ module lsu_part_beats #(
   // ==========================================================================
   // Beat positions
   // ==========================================================================
-  // Beats form a queue whose head is the output register. An operation's
-  // beat j sits at position base + j, and a row waits while a beat it
-  // writes lies beyond the last position. Positions count before this
-  // cycle's shift, so the wait never depends on wb_ready.
-  logic [255:0] beat_data  [4];
-  logic         beat_done  [4];
-  logic         beat_error [4];
-  logic [7:0]   beat_reg   [4];
-  logic [7:0]   beat_mask  [4];
+  // Beats form a queue of four positions. Position 0 is the output register
+  // and positions 1 to 3 live in a ring of three slots, so a transfer moves
+  // one beat into the output register and frees one slot without moving the
+  // others. wb_ready therefore reaches the output register's clock gate and
+  // a few flags only. An operation's beat j sits at position base + j, and
+  // a row waits while a beat it writes lies beyond the last position.
+  // Positions count before this cycle's transfer, so the wait never depends
+  // on wb_ready.
+  logic [255:0] out_data;
+  logic         out_done;
+  logic         out_error;
+  logic [7:0]   out_reg;
+  logic [7:0]   out_mask;
+  logic [255:0] ring_data  [3];
+  logic         ring_done  [3];
+  logic         ring_error [3];
+  logic [7:0]   ring_reg   [3];
+  logic [7:0]   ring_mask  [3];
+  logic [1:0]   ring_head;
 
   logic signed [4:0] base;
   logic signed [4:0] next_base;
   logic signed [4:0] row_base;
   logic              opening;
   logic              fits;
-  logic              shift;
 
   assign opening  = u_first_op & u_first_pass;
   assign row_base = opening ? next_base : base;
@@ -76,31 +86,48 @@ module lsu_part_beats #(
 
   assign u_accept    = u_valid & fits;
   assign context_pop = u_accept & u_last_op & u_row_done;
-  assign shift       = beat_done[0] & wb_ready;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      base      <= '0;
-      next_base <= '0;
+  // both outcomes are formed ahead of the transfer, which waits on wb_ready
+  logic signed [4:0] base_kept;
+  logic signed [4:0] base_moved;
+  logic signed [4:0] next_kept;
+  logic signed [4:0] next_moved;
+
+  always_comb begin
+    if (u_accept && opening) begin
+      base_kept = next_base;
+      next_kept = next_base + 5'(u_ncomp);
     end else begin
-      if (u_accept && opening) begin
-        base      <= next_base - 5'(shift);
-        next_base <= next_base + 5'(u_ncomp) - 5'(shift);
-      end else begin
-        base      <= base - 5'(shift);
-        next_base <= next_base - ((next_base != 5'sd0) ? 5'(shift) : 5'sd0);
-      end
+      base_kept = base;
+      next_kept = next_base;
     end
+    base_moved = base_kept - 5'sd1;
+    next_moved = (next_kept != 5'sd0) ? next_kept - 5'sd1 : next_kept;
   end
 
   // ==========================================================================
   // Lane writes
   // ==========================================================================
-  logic [255:0] write_data  [5];
-  logic         write_done  [5];
-  logic         write_error [5];
-  logic [7:0]   write_reg   [5];
-  logic [7:0]   write_mask  [5];
+  // Target 0 is the output register and target 1 + s is ring slot s. The
+  // first write of a beat clears it, because a freed slot keeps its old data.
+  logic signed [4:0] target_position [4];
+  logic [255:0]      write_data      [4];
+  logic              write_done      [4];
+  logic              write_error     [4];
+  logic [7:0]        write_reg       [4];
+  logic [7:0]        write_mask      [4];
+
+  always_comb begin
+    logic signed [4:0] slot_position;
+    target_position[0] = 5'sd0;
+    for (int s = 0; s < 3; s++) begin
+      slot_position = 5'(s) - 5'(ring_head);
+      if (slot_position < 5'sd0) begin
+        slot_position = slot_position + 5'sd3;
+      end
+      target_position[s + 1] = slot_position + 5'sd1;
+    end
+  end
 
   always_comb begin
     logic signed [4:0] offset;
@@ -108,74 +135,127 @@ module lsu_part_beats #(
     logic [3:0]        lane;
     logic              first_write;
 
-    for (int i = 0; i < 5; i++) begin
-      if (i < 4) begin
-        write_data[i]  = beat_data[i];
-        write_done[i]  = beat_done[i];
-        write_error[i] = beat_error[i];
-        write_reg[i]   = beat_reg[i];
-        write_mask[i]  = beat_mask[i];
-      end else begin
-        write_data[i]  = '0;
-        write_done[i]  = 1'b0;
-        write_error[i] = 1'b0;
-        write_reg[i]   = '0;
-        write_mask[i]  = '0;
-      end
+    write_data[0]  = out_data;
+    write_done[0]  = out_done;
+    write_error[0] = out_error;
+    write_reg[0]   = out_reg;
+    write_mask[0]  = out_mask;
+    for (int s = 0; s < 3; s++) begin
+      write_data[s + 1]  = ring_data[s];
+      write_done[s + 1]  = ring_done[s];
+      write_error[s + 1] = ring_error[s];
+      write_reg[s + 1]   = ring_reg[s];
+      write_mask[s + 1]  = ring_mask[s];
     end
 
     lane        = '0;
     first_write = (u_group == 3'd0) & u_first_pass;
-    for (int i = 0; i < 4; i++) begin
-      offset    = 5'(i) - row_base;
+    for (int t = 0; t < 4; t++) begin
+      offset    = target_position[t] - row_base;
       component = offset[1:0];
       if (u_accept && (offset >= 5'sd0) && (offset <= 5'sd3) && u_beat_write[component]) begin
         if (first_write) begin
-          write_error[i] = 1'b0;
-          write_reg[i]   = u_dst + 8'(component);
-          write_mask[i]  = u_mask;
+          write_data[t]  = '0;
+          write_error[t] = 1'b0;
+          write_reg[t]   = u_dst + 8'(component);
+          write_mask[t]  = u_mask;
         end
         for (int k = 0; k < NS; k++) begin
           lane = {1'b0, u_group} * 4'(NS) + 4'(k);
           if (u_write[k] && (lane < 4'd8)) begin
-            write_data[i][32*lane[2:0] +: 32] = u_value[k][32*component +: 32];
-            write_error[i] = write_error[i] | u_error[k];
+            write_data[t][32*lane[2:0] +: 32] = u_value[k][32*component +: 32];
+            write_error[t] = write_error[t] | u_error[k];
           end
         end
-        write_done[i] = u_beat_done[component];
+        write_done[t] = u_beat_done[component];
       end
     end
   end
 
   // ==========================================================================
-  // Beat registers, head is the output port
+  // Output register and ring
   // ==========================================================================
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int i = 0; i < 4; i++) begin
-        beat_done[i] <= 1'b0;
-      end
+  // A complete beat only changes on a transfer, and a beat still being
+  // written never leaves, so the output register takes position 1 exactly
+  // when it holds a complete beat and loads only when that beat leaves or
+  // while it is incomplete.
+  logic out_clk;
+
+  lsu_clock_gate u_out_gate (
+    .clk     (clk),
+    .enable  (~out_done | wb_ready),
+    .scan_en (scan_en),
+    .gclk    (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    if (out_done) begin
+      out_data  <= write_data[1 + ring_head];
+      out_error <= write_error[1 + ring_head];
+      out_reg   <= write_reg[1 + ring_head];
+      out_mask  <= write_mask[1 + ring_head];
     end else begin
-      for (int i = 0; i < 4; i++) begin
-        beat_done[i] <= shift ? write_done[i + 1] : write_done[i];
-      end
+      out_data  <= write_data[0];
+      out_error <= write_error[0];
+      out_reg   <= write_reg[0];
+      out_mask  <= write_mask[0];
     end
   end
+
+  // Positions, flags and the ring head are formed for both values of
+  // wb_ready, which picks one at the flip-flops.
+  logic [1:0]  head_moved;
+  logic [2:0]  done_kept;
+  logic [2:0]  done_moved;
+  logic [15:0] state_if_ready;
+  logic [15:0] state_if_stalled;
+  logic [15:0] state;
+
+  assign head_moved = (ring_head == 2'd2) ? 2'd0 : ring_head + 2'd1;
+
+  always_comb begin
+    for (int s = 0; s < 3; s++) begin
+      done_kept[s]  = write_done[s + 1];
+      done_moved[s] = write_done[s + 1] & (ring_head != 2'(s));
+    end
+    if (out_done) begin
+      state_if_ready = {base_moved, next_moved, write_done[1 + ring_head], head_moved, done_moved};
+    end else begin
+      state_if_ready = {base_kept, next_kept, write_done[0], ring_head, done_kept};
+    end
+    state_if_stalled = {base_kept, next_kept, out_done | write_done[0], ring_head, done_kept};
+    if (!rst_n) begin
+      state_if_ready   = '0;
+      state_if_stalled = '0;
+    end
+  end
+
+  lsu_part_ready_reg #(
+    .WIDTH (16)
+  ) u_ready_state (
+    .clk          (clk),
+    .ready        (wb_ready),
+    .next_ready   (state_if_ready),
+    .next_stalled (state_if_stalled),
+    .q            (state)
+  );
+
+  assign {base, next_base, out_done, ring_head, ring_done[2], ring_done[1], ring_done[0]} = state;
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 4; i++) begin
-      beat_data[i]  <= shift ? write_data[i + 1]  : write_data[i];
-      beat_error[i] <= shift ? write_error[i + 1] : write_error[i];
-      beat_reg[i]   <= shift ? write_reg[i + 1]   : write_reg[i];
-      beat_mask[i]  <= shift ? write_mask[i + 1]  : write_mask[i];
+    for (int s = 0; s < 3; s++) begin
+      ring_data[s]  <= write_data[s + 1];
+      ring_error[s] <= write_error[s + 1];
+      ring_reg[s]   <= write_reg[s + 1];
+      ring_mask[s]  <= write_mask[s + 1];
     end
   end
 
-  assign wb_valid = beat_done[0];
-  assign wb_data  = beat_data[0];
-  assign wb_reg   = beat_reg[0];
-  assign wb_mask  = beat_mask[0];
-  assign wb_error = beat_error[0];
+  assign wb_valid = out_done;
+  assign wb_data  = out_data;
+  assign wb_reg   = out_reg;
+  assign wb_mask  = out_mask;
+  assign wb_error = out_error;
 
   assign idle = ~u_valid & (next_base == 5'sd0);
 

@@ -160,7 +160,11 @@ module lsu_part_extract #(
   // Row decode and walk position
   // ==========================================================================
   // Lane group and dword are not stored in the table. They are walked here
-  // in the same order as address generation walked them.
+  // in the same order as address generation walked them. The operation is
+  // counted here too, because the table holds load rows in operation order
+  // and the context FIFO takes one entry per load. That keeps the context
+  // lookup off the table's read data.
+  logic [3:0] walk_tag;
   logic [2:0] walk_group;
   logic [1:0] walk_dword;
   logic [4:0] elem_bytes;
@@ -170,7 +174,7 @@ module lsu_part_extract #(
   logic [4:0] remain_bytes;
   logic [2:0] dword_size;
 
-  assign context_tag   = pend_rd_data[14*NS +: 4];
+  assign context_tag   = walk_tag;
   assign elem_bytes    = lsu_pkg::dfmt_bytes(context_dfmt);
   assign last_dword    = (elem_bytes == 5'd0) ? 2'd0 : 2'(({1'b0, elem_bytes} - 6'd1) >> 2);
   assign at_last_dword = walk_dword == last_dword;
@@ -181,6 +185,7 @@ module lsu_part_extract #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      walk_tag   <= '0;
       walk_group <= '0;
       walk_dword <= '0;
     end else if (rd_load) begin
@@ -189,6 +194,9 @@ module lsu_part_extract #(
       end else begin
         walk_dword <= '0;
         walk_group <= at_last_group ? 3'd0 : walk_group + 3'd1;
+      end
+      if (at_last_dword && at_last_group) begin
+        walk_tag <= walk_tag + 4'd1;
       end
     end
   end
@@ -375,9 +383,15 @@ module lsu_part_extract #(
   end
 
   // macro reads for whatever the merge stage holds after this edge
+  // A row that enters the merge stage reads its entries whether or not they
+  // are present yet, so the present lookup stays off the macro enable and
+  // only decides the hit flag. A waiting row reads again once its entry is
+  // present, and that lookup uses the registered entry.
   logic [5:0] read_entry [4];
   logic [3:0] read_used;
   logic [3:0] read_keep;
+  logic [3:0] read_ready;
+  logic [3:0] read_hit;
 
   always_comb begin
     for (int m = 0; m < 4; m++) begin
@@ -385,21 +399,26 @@ module lsu_part_extract #(
         read_entry[m] = next_chosen[m];
         read_used[m]  = next_used[m];
         read_keep[m]  = 1'b0;
+        read_ready[m] = 1'b1;
       end else if (rd_advance) begin
         read_entry[m] = rd_chosen[m];
         read_used[m]  = rd_used[m];
         read_keep[m]  = 1'b0;
+        read_ready[m] = 1'b1;
       end else if (mg_valid && !mg_complete) begin
         read_entry[m] = mg_chosen[m];
         read_used[m]  = mg_used[m];
         read_keep[m]  = mg_read_hit[m];
+        read_ready[m] = present[mg_chosen[m]];
       end else begin
         read_entry[m] = mg_chosen[m];
         read_used[m]  = 1'b0;
         read_keep[m]  = 1'b0;
+        read_ready[m] = 1'b0;
       end
-      stage_rd_en[m]   = read_used[m] & ~read_keep[m] & present[read_entry[m]];
+      stage_rd_en[m]   = read_used[m] & ~read_keep[m] & read_ready[m];
       stage_rd_addr[m] = read_entry[m];
+      read_hit[m]      = read_keep[m] | (read_used[m] & present[read_entry[m]]);
     end
   end
 
@@ -409,7 +428,7 @@ module lsu_part_extract #(
       mg_read_hit <= '0;
     end else begin
       for (int m = 0; m < 4; m++) begin
-        mg_read_hit[m] <= read_keep[m] | stage_rd_en[m];
+        mg_read_hit[m] <= read_hit[m];
       end
       if (mg_next_pass) begin
         mg_valid <= 1'b1;

@@ -92,8 +92,10 @@ module lsu_part_pack #(
     end
   end
 
+  // The free entry follows the command queue head until the push moves the
+  // pointer on, which keeps the late push off the entry enables.
   always_ff @(posedge clk) begin
-    if (store_push) begin
+    if (store_ready) begin
       store_queue[queue_wr_ptr] <= {store_dfmt, store_nfmt, store_sbase};
     end
   end
@@ -270,12 +272,15 @@ module lsu_part_pack #(
   logic              sel_last;
   logic [1:0]        sel_part;
   logic [1:0]        sel_cwidth;
-  logic [2:0]        sel_nfmt;
   logic [ROW_W-1:0]  sel_row;
-  logic [31:0]       sel_value [NS];
+  logic [31:0]       sel_value  [NS];
+  logic [1:0]        sel_width  [NS];
+  logic [2:0]        sel_format [NS];
   logic [NS-1:0]     sel_lane_ok;
+  logic              cv_valid;
+  logic              cv_move;
 
-  assign sel_move    = sel_valid & (~p1_valid | p1_advance);
+  assign sel_move    = sel_valid & (~cv_valid | cv_move);
   assign select_go   = (row_count != 2'd0) & data_ready & (~sel_valid | sel_move);
   assign row_pop     = select_go & last_step;
   assign cur_release = row_pop & head_last_op;
@@ -309,10 +314,11 @@ module lsu_part_pack #(
     sel_last   <= last_step;
     sel_part   <= step;
     sel_cwidth <= cwidth;
-    sel_nfmt   <= cur_nfmt;
     sel_row    <= head_word;
   end
 
+  // Each slot's converter gets its own copy of the format, which keeps the
+  // select fanout local to the converter.
   for (genvar k = 0; k < NS; k++) begin : g_select
     logic [3:0] lane;
     logic [1:0] component;
@@ -322,11 +328,44 @@ module lsu_part_pack #(
 
     always_ff @(posedge select_clk) begin
       sel_value[k]   <= store_data[component][32*lane[2:0] +: 32];
+      sel_width[k]   <= cwidth;
+      sel_format[k]  <= cur_nfmt;
       sel_lane_ok[k] <= lane < 4'd8;
     end
   end
 
-  // conversion into the dword
+  // conversion stage
+  logic              cv_last;
+  logic [1:0]        cv_part;
+  logic [1:0]        cv_cwidth;
+  logic [ROW_W-1:0]  cv_row;
+  logic [NS-1:0]     cv_lane_ok;
+
+  assign cv_move = cv_valid & (~p1_valid | p1_advance);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cv_valid <= 1'b0;
+    end else if (sel_move) begin
+      cv_valid <= 1'b1;
+    end else if (cv_move) begin
+      cv_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sel_move) begin
+      cv_last   <= sel_last;
+      cv_part   <= sel_part;
+      cv_cwidth <= sel_cwidth;
+    end
+    if (sel_move && sel_last) begin
+      cv_row     <= sel_row;
+      cv_lane_ok <= sel_lane_ok;
+    end
+  end
+
+  // dword assembly
   logic        p1_last_op;
   logic [2:0]  p1_size;
   logic        p1_slot_valid [NS];
@@ -340,25 +379,27 @@ module lsu_part_pack #(
     logic [92:0] field;
     logic [31:0] converted;
 
-    assign field = sel_row[93*k +: 93];
+    assign field = cv_row[93*k +: 93];
 
     lsu_pack_convert u_convert (
-      .value  (sel_value[k]),
-      .cwidth (sel_cwidth),
-      .nfmt   (sel_nfmt),
-      .field  (converted)
+      .clk     (clk),
+      .advance (sel_move),
+      .value   (sel_value[k]),
+      .cwidth  (sel_width[k]),
+      .nfmt    (sel_format[k]),
+      .field   (converted)
     );
 
     always_ff @(posedge clk) begin
-      if (sel_move) begin
-        case (sel_cwidth)
-          2'd2:    p1_dword[k]                   <= converted;
-          2'd1:    p1_dword[k][16*sel_part[0] +: 16] <= converted[15:0];
-          default: p1_dword[k][8*sel_part +: 8]     <= converted[7:0];
+      if (cv_move) begin
+        case (cv_cwidth)
+          2'd2:    p1_dword[k]                      <= converted;
+          2'd1:    p1_dword[k][16*cv_part[0] +: 16] <= converted[15:0];
+          default: p1_dword[k][8*cv_part +: 8]      <= converted[7:0];
         endcase
       end
-      if (sel_move && sel_last) begin
-        p1_slot_valid[k] <= field[92] & sel_lane_ok[k];
+      if (cv_move && cv_last) begin
+        p1_slot_valid[k] <= field[92] & cv_lane_ok[k];
         p1_sector[k]     <= field[91:49];
         p1_sector1[k]    <= field[48:6];
         p1_offset[k]     <= field[5:1];
@@ -370,17 +411,17 @@ module lsu_part_pack #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       p1_valid <= 1'b0;
-    end else if (sel_move) begin
-      p1_valid <= sel_last;
+    end else if (cv_move) begin
+      p1_valid <= cv_last;
     end else if (p1_advance) begin
       p1_valid <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (sel_move && sel_last) begin
-      p1_last_op <= sel_row[ROW_W-9];
-      p1_size    <= sel_row[ROW_W-6 -: 3];
+    if (cv_move && cv_last) begin
+      p1_last_op <= cv_row[ROW_W-9];
+      p1_size    <= cv_row[ROW_W-6 -: 3];
     end
   end
 
@@ -528,8 +569,22 @@ module lsu_part_pack #(
     end
   end
 
-  assign busy = (row_count != 2'd0) | sel_valid | p1_valid | gather_valid | flush_pending |
-                write_valid;
-  assign idle = ~busy & (queue_count == 2'd0) & ~cur_valid & ~sdq_valid;
+  // Split holds load rows while busy. The flag is registered and covers the
+  // row pushed in the same cycle, so it is never low while pack holds work,
+  // and it stays high for one cycle after pack drains.
+  logic working;
+
+  assign working = (row_count != 2'd0) | sel_valid | cv_valid | p1_valid | gather_valid | flush_pending |
+                   write_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+    end else begin
+      busy <= working | row_push;
+    end
+  end
+
+  assign idle = ~working & (queue_count == 2'd0) & ~cur_valid & ~sdq_valid;
 
 endmodule

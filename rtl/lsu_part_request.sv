@@ -11,6 +11,7 @@ module lsu_part_request #(
   // read rows from split
   input  logic         read_push,
   input  logic [42:0]  read_sector [NUM_SLOTS],
+  input  logic [42:0]  read_sector1 [NUM_SLOTS],
   input  logic [5:0]   read_entry  [NUM_SLOTS],
   input  logic         read_first  [NUM_SLOTS],
   input  logic         read_second [NUM_SLOTS],
@@ -44,6 +45,7 @@ module lsu_part_request #(
   // ==========================================================================
   logic              in_valid;
   logic [42:0]       in_sector [NS];
+  logic [42:0]       in_sector1 [NS];
   logic [5:0]        in_entry  [NS];
   logic [PARTS-1:0]  in_parts;
 
@@ -59,6 +61,7 @@ module lsu_part_request #(
     if (read_push) begin
       for (int k = 0; k < NS; k++) begin
         in_sector[k]     <= read_sector[k];
+        in_sector1[k]    <= read_sector1[k];
         in_entry[k]      <= read_entry[k];
         in_parts[2*k]   <= read_first[k];
         in_parts[2*k+1] <= read_second[k];
@@ -73,6 +76,7 @@ module lsu_part_request #(
   // row until pack has handed over every write of the store before it.
   logic              row_write  [DEPTH];
   logic [42:0]       row_sector [DEPTH][NS];
+  logic [42:0]       row_sector1 [DEPTH][NS];
   logic [5:0]        row_entry  [DEPTH][NS];
   logic [PARTS-1:0]  row_parts  [DEPTH];
   logic [1:0]        row_wr_ptr;
@@ -80,7 +84,13 @@ module lsu_part_request #(
   logic [2:0]        row_count;
   logic              room;
   logic              push;
-  logic              pop;
+
+  logic [2:0]        row_count_kept;
+  logic [2:0]        row_count_popped;
+
+  // both counts are formed ahead of req_ready
+  assign row_count_kept   = row_count + {2'd0, push};
+  assign row_count_popped = row_count_kept - 3'd1;
 
   assign room       = (row_count + {2'd0, in_valid}) < 3'(DEPTH);
   assign read_space = room;
@@ -89,16 +99,8 @@ module lsu_part_request #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       row_wr_ptr <= '0;
-      row_rd_ptr <= '0;
-      row_count  <= '0;
-    end else begin
-      if (push) begin
-        row_wr_ptr <= row_wr_ptr + 2'd1;
-      end
-      if (pop) begin
-        row_rd_ptr <= row_rd_ptr + 2'd1;
-      end
-      row_count <= row_count + {2'd0, push} - {2'd0, pop};
+    end else if (push) begin
+      row_wr_ptr <= row_wr_ptr + 2'd1;
     end
   end
 
@@ -114,6 +116,7 @@ module lsu_part_request #(
 
     logic             is_write;
     logic [42:0]      sector [NS];
+    logic [42:0]      sector1 [NS];
     logic [5:0]       entry  [NS];
     logic [PARTS-1:0] parts;
 
@@ -121,6 +124,7 @@ module lsu_part_request #(
       is_write <= write_take;
       for (int k = 0; k < NS; k++) begin
         sector[k]     <= write_take ? write_sector : in_sector[k];
+        sector1[k]    <= in_sector1[k];
         entry[k]      <= in_entry[k];
         parts[2*k]   <= write_take ? (k == 0) : in_parts[2*k];
         parts[2*k+1] <= write_take ? 1'b0     : in_parts[2*k+1];
@@ -129,6 +133,7 @@ module lsu_part_request #(
 
     assign row_write[i]  = is_write;
     assign row_sector[i] = sector;
+    assign row_sector1[i] = sector1;
     assign row_entry[i]  = entry;
     assign row_parts[i]  = parts;
   end
@@ -141,23 +146,20 @@ module lsu_part_request #(
   logic         data_wr_ptr;
   logic         data_rd_ptr;
   logic [1:0]   data_count;
-  logic         data_pop;
+
+  logic [1:0]   data_count_kept;
+  logic [1:0]   data_count_popped;
+
+  assign data_count_kept   = data_count + {1'b0, write_take};
+  assign data_count_popped = data_count_kept - 2'd1;
 
   assign write_take = write_valid & room & (data_count != 2'd2);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       data_wr_ptr <= 1'b0;
-      data_rd_ptr <= 1'b0;
-      data_count  <= '0;
-    end else begin
-      if (write_take) begin
-        data_wr_ptr <= ~data_wr_ptr;
-      end
-      if (data_pop) begin
-        data_rd_ptr <= ~data_rd_ptr;
-      end
-      data_count <= data_count + {1'b0, write_take} - {1'b0, data_pop};
+    end else if (write_take) begin
+      data_wr_ptr <= ~data_wr_ptr;
     end
   end
 
@@ -187,12 +189,16 @@ module lsu_part_request #(
   // Serializer
   // ==========================================================================
   // Parts leave in slot order, first sector before second, which is the
-  // order in which split allocated their entries. The pick is registered
-  // ahead of the output so that the sector increment has its own cycle.
+  // order in which split allocated their entries. The second sector of a
+  // straddling dword comes from address generation with the first, so the
+  // output register takes the picked sector without an increment. req_ready
+  // only steers the clock gates and a few flags. Every other update is
+  // formed ahead of it.
   logic [PARTS-1:0] done;
   logic [PARTS-1:0] pending;
   logic [PARTS-1:0] pick;
   logic [PARTS-1:0] pending_after;
+  logic             last_part;
   logic             head_valid;
   logic             out_load;
   logic             pick_valid;
@@ -206,44 +212,93 @@ module lsu_part_request #(
   assign pending       = row_parts[row_rd_ptr] & ~done;
   assign pick          = pending & (~pending + PARTS'(1));
   assign pending_after = pending & ~pick;
+  assign last_part     = pending_after == '0;
 
   assign out_load  = ~req_valid | req_ready;
   assign pick_load = head_valid & (~pick_valid | out_load);
-  assign pop       = pick_load & (pending_after == '0);
-  assign data_pop  = pick_valid & out_load & pick_write;
 
-  always_ff @(posedge clk) begin
+  // The flags take both outcomes, formed with req_ready low and high, and
+  // req_ready only picks one, because it arrives late in the cycle.
+  logic             load_if_stalled;
+  logic             load_if_ready;
+  logic [PARTS-1:0] done_loaded;
+  logic [PARTS-1:0] done_if_stalled;
+  logic [PARTS-1:0] done_if_ready;
+
+  assign load_if_stalled = head_valid & (~pick_valid | ~req_valid);
+  assign load_if_ready   = head_valid;
+  assign done_loaded     = last_part ? '0 : (done | pick);
+  assign done_if_stalled = load_if_stalled ? done_loaded : done;
+  assign done_if_ready   = load_if_ready ? done_loaded : done;
+
+  localparam int STATE_W = PARTS + 10;
+
+  logic               pop_if_ready;
+  logic               pop_if_stalled;
+  logic               data_pop_if_ready;
+  logic               data_pop_if_stalled;
+  logic [STATE_W-1:0] state_if_ready;
+  logic [STATE_W-1:0] state_if_stalled;
+  logic [STATE_W-1:0] state;
+
+  assign pop_if_ready        = load_if_ready & last_part;
+  assign pop_if_stalled      = load_if_stalled & last_part;
+  assign data_pop_if_ready   = pick_valid & pick_write;
+  assign data_pop_if_stalled = pick_valid & ~req_valid & pick_write;
+
+  always_comb begin
+    state_if_ready   = {done_if_ready, load_if_ready, pick_valid,
+                        row_rd_ptr + 2'(pop_if_ready),
+                        pop_if_ready ? row_count_popped : row_count_kept,
+                        data_rd_ptr ^ data_pop_if_ready,
+                        data_pop_if_ready ? data_count_popped : data_count_kept};
+    state_if_stalled = {done_if_stalled, load_if_stalled | (pick_valid & req_valid), req_valid | pick_valid,
+                        row_rd_ptr + 2'(pop_if_stalled),
+                        pop_if_stalled ? row_count_popped : row_count_kept,
+                        data_rd_ptr ^ data_pop_if_stalled,
+                        data_pop_if_stalled ? data_count_popped : data_count_kept};
     if (!rst_n) begin
-      done       <= '0;
-      pick_valid <= 1'b0;
-      req_valid  <= 1'b0;
-    end else begin
-      if (pick_load) begin
-        done <= pop ? '0 : (done | pick);
-      end
-      if (pick_load) begin
-        pick_valid <= 1'b1;
-      end else if (out_load) begin
-        pick_valid <= 1'b0;
-      end
-      if (out_load) begin
-        req_valid <= pick_valid;
-      end
+      state_if_ready   = '0;
+      state_if_stalled = '0;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pick_load) begin
-      pick_write  <= row_write[row_rd_ptr];
-      pick_sector <= '0;
-      pick_entry  <= '0;
-      pick_second <= 1'b0;
-      for (int k = 0; k < NS; k++) begin
-        if (pick[2*k] | pick[2*k+1]) begin
-          pick_sector <= row_sector[row_rd_ptr][k];
-          pick_entry  <= row_entry[row_rd_ptr][k];
-          pick_second <= pick[2*k+1];
-        end
+  lsu_part_ready_reg #(
+    .WIDTH (STATE_W)
+  ) u_ready_state (
+    .clk          (clk),
+    .ready        (req_ready),
+    .next_ready   (state_if_ready),
+    .next_stalled (state_if_stalled),
+    .q            (state)
+  );
+
+  assign {done, pick_valid, req_valid, row_rd_ptr, row_count, data_rd_ptr, data_count} = state;
+
+  logic pick_clk;
+
+  lsu_clock_gate u_pick_gate (
+    .clk     (clk),
+    .enable  (pick_load),
+    .scan_en (scan_en),
+    .gclk    (pick_clk)
+  );
+
+  always_ff @(posedge pick_clk) begin
+    pick_write  <= row_write[row_rd_ptr];
+    pick_sector <= '0;
+    pick_entry  <= '0;
+    pick_second <= 1'b0;
+    for (int k = 0; k < NS; k++) begin
+      if (pick[2*k]) begin
+        pick_sector <= row_sector[row_rd_ptr][k];
+      end
+      if (pick[2*k+1]) begin
+        pick_sector <= row_sector1[row_rd_ptr][k];
+      end
+      if (pick[2*k] | pick[2*k+1]) begin
+        pick_entry  <= row_entry[row_rd_ptr][k];
+        pick_second <= pick[2*k+1];
       end
     end
   end
@@ -259,7 +314,7 @@ module lsu_part_request #(
 
   always_ff @(posedge out_clk) begin
     req_write <= pick_write;
-    req_addr  <= pick_sector + 43'(pick_second);
+    req_addr  <= pick_sector;
     req_entry <= pick_write ? 6'd0 : pick_entry + 6'(pick_second);
     req_wdata <= data_queue[data_rd_ptr];
     req_wmask <= pick_write ? mask_queue[data_rd_ptr] : 32'd0;

@@ -35,6 +35,7 @@ module lsu_part_split #(
   // read requests
   output logic         read_push,
   output logic [42:0]  read_sector [NUM_SLOTS],
+  output logic [42:0]  read_sector1 [NUM_SLOTS],
   output logic [5:0]   read_entry  [NUM_SLOTS],
   output logic         read_first  [NUM_SLOTS],
   output logic         read_second [NUM_SLOTS],
@@ -309,6 +310,7 @@ module lsu_part_split #(
   assign read_push = load_row & any_alloc;
   for (genvar k = 0; k < NS; k++) begin : g_read
     assign read_sector[k] = row_sector[k];
+    assign read_sector1[k] = row_sector1[k];
     assign read_entry[k]  = entry[k];
     assign read_first[k]  = new_first[k];
     assign read_second[k] = new_next[k];

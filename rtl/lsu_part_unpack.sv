@@ -97,6 +97,21 @@ module lsu_part_unpack #(
   // Unpack per slot
   // ==========================================================================
   logic [127:0] lane_value [NS];
+  logic         first_valid [NS];
+  logic         constant_valid [NS];
+
+  // A constant select stays ONE while the lane's dword 0 is in bounds, even
+  // when the later dword that owns the beat is out of bounds, so dword 0's
+  // verdict is kept through the lane group.
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < NS; k++) begin
+      if (!rst_n) begin
+        first_valid[k] <= 1'b0;
+      end else if (x_valid && x_ready && (x_dword == 2'd0) && x_write[k]) begin
+        first_valid[k] <= x_data_valid[k];
+      end
+    end
+  end
 
   for (genvar k = 0; k < NS; k++) begin : g_slot
     logic [127:0] components;
@@ -110,14 +125,14 @@ module lsu_part_unpack #(
       .comp_valid  ()
     );
 
+    assign constant_valid[k] = (x_dword == 2'd0) ? x_data_valid[k] : first_valid[k];
+
     always_comb begin
       for (int j = 0; j < 4; j++) begin
-        if (!x_data_valid[k]) begin
-          lane_value[k][32*j +: 32] = 32'd0;
-        end else if (from_source[j]) begin
-          lane_value[k][32*j +: 32] = components[32*source[j] +: 32];
+        if (from_source[j]) begin
+          lane_value[k][32*j +: 32] = x_data_valid[k] ? components[32*source[j] +: 32] : 32'd0;
         end else begin
-          lane_value[k][32*j +: 32] = constant[j];
+          lane_value[k][32*j +: 32] = constant_valid[k] ? constant[j] : 32'd0;
         end
       end
     end
