@@ -97,7 +97,10 @@ CI_FLOW     = ci-flow ci-early-part ci-early-top
 
 ci:
 	@rm -rf build/ci; mkdir -p build/ci
-	@$(MAKE) --no-print-directory -k -j2 ci-function ci-flow-steps || true
+	@# two groups side by side, as shell jobs so that no -j reaches the flow's make
+	@$(MAKE) --no-print-directory ci-function & \
+	 $(MAKE) --no-print-directory ci-flow-steps; \
+	 wait
 	@passed=$$(ls build/ci/*.pass 2>/dev/null | wc -l); \
 	 failed=$$(ls build/ci/*.fail 2>/dev/null | wc -l); \
 	 for f in build/ci/*.fail; do [ -e "$$f" ] && echo "ci: failed $$(basename $$f .fail)"; done; \

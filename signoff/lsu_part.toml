@@ -43,6 +43,16 @@ output_pct = [0.0, 40.0]
 driver     = "BUFx2_ASAP7_75t_R"
 load_ff    = 10
 
+# at speed a scan output feeds only the top segment's scan input, which
+# samples it in shift alone
+[[timing.port]]
+name       = "scan_out*"
+modes      = ["func", "capture", "bist"]
+input_pct  = [0.0, 0.0]
+output_pct = [0.0, 10.0]
+driver     = "BUFx2_ASAP7_75t_R"
+load_ff    = 10
+
 # the top keeps 65% of the period outside every partition port
 [[timing.port]]
 name       = "*"

@@ -109,7 +109,7 @@ source /opt/signoff/sdc.tcl
 set outside     [at_mean_arrival clk_core]
 set port_budget [expr {0.65 * $core_period}]
 
-set scan_ports {}
+set scan_ports [get_ports scan_out*]
 if {$mode eq "shift"} {
   set scan_ports [get_ports {scan_in* scan_out*}]
 }
@@ -131,9 +131,16 @@ set_input_delay  {*}$outside -min 0            $boundary_inputs
 set_output_delay {*}$outside -max $port_budget $boundary_outputs
 set_output_delay {*}$outside -min 0            $boundary_outputs
 
-# In shift each chain leaves through a lockup latch that launches on the
-# falling edge, so the scan pins take the top's scan budget of 40% of the
-# period instead.
+# Each chain leaves through a lockup latch that launches on the falling
+# edge. At speed a scan output only feeds the scan input of the top
+# segment's first flip-flop, which samples it in shift alone, so it keeps
+# 10% of the period outside the partition.
+if {$mode ne "shift"} {
+  set_output_delay {*}$outside -max [expr {0.10 * $core_period}] [get_ports scan_out*]
+  set_output_delay {*}$outside -min 0                             [get_ports scan_out*]
+}
+
+# In shift the scan pins take the top's scan budget of 40% of the period.
 if {$mode eq "shift"} {
   set scan_budget [expr {0.40 * $core_period}]
   set_input_delay  {*}$outside -max $scan_budget [get_ports scan_in*]
