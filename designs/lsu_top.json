@@ -8,6 +8,7 @@
   "rtl/lsu_mem_rf64x64.sv",
   "rtl/lsu_pack_convert.sv",
   "rtl/lsu_unpack.sv",
+  "rtl/lsu_part_ready_reg.sv",
   "rtl/lsu_part_addrgen.sv",
   "rtl/lsu_part_beats.sv",
   "rtl/lsu_part_context.sv",
