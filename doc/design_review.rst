@@ -276,6 +276,53 @@ for the plan as it then stood.
        started under traffic that waits for the drain and then blocks issue,
        and a start held high across a core reset that runs nothing.
 
+Later changes
+=============
+
+Implementation changed the plan in the places listed in the following
+table. Each change was worked through the same way, with its failing case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - L1
+     - High
+     - Chains ran from the top segment into the partition and left from the
+       partition's falling-edge lockup latch straight to scan_out on the east
+       edge. At speed that output launched at the falling edge and crossed
+       up to 600 um of die, missing the 40% port budget by about 890 ps in
+       the first top placement.
+     - The top segment comes last in each chain, so a top flip-flop near the
+       east edge drives every scan output. The RTL ties the top's scan_out
+       low until the chains are stitched.
+     - Top placement run 1 and the top placement after the fix (run table).
+   * - L2
+     - Medium
+     - The partition's scan outputs carried the 65% boundary budget in the
+       at-speed modes. A lockup latch that launches on the falling edge
+       cannot meet it (-356.9 ps), although at speed the output only feeds the
+       scan input of the top segment's first flip-flop, which samples it in
+       shift alone.
+     - At speed the partition's scan outputs keep 10% of the period outside
+       the partition, and in shift the scan pins keep the 40% budget.
+     - Partition placement run 2 (run table).
+   * - L3
+     - Medium
+     - Trial synthesis gave 69,727 cells a partition at two slots against
+       the estimate of 26,000, so the outline of 81 x 118 um could not hold
+       it at 53%.
+     - NUM_SLOTS stays at 2, the count nearest the estimate. The outlines are
+       sized from the scanned netlist: partition 124.0 x 178.7 um, die
+       612.9 x 306.7 um, which keeps the 2:1 die, the 12 um channels and a
+       band above 75 um.
+     - Partition sizing record and the CI floorplan check.
+
 Open cover
 ==========
 
@@ -292,5 +339,6 @@ stays open until it is:
   pass +test=gather (S4).
 * Assertions that beat_ready stays high while the partition is out of reset
   and that the top never sends an address beat without a credit (S1).
-* The top trial floorplan run (R8), the top placement run (R9) and the power
-  and IR runs of both windows (R10) are not yet recorded under runs/.
+* The power and IR runs of both windows (R10) are not yet recorded under
+  runs/. The top trial floorplan (R8) and the top placement (R9) are
+  recorded in the first top placement record.

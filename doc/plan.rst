@@ -516,8 +516,11 @@ Scan chains
 -----------
 
 Every flip-flop is a scan flip-flop. There are 32 chains. Chain i runs from
-scan_in[i] through a top segment that holds one 32nd of the top's flip-flops,
-then through chain i mod 8 of partition i div 8, to scan_out[i]. Each
+scan_in[i] through chain i mod 8 of partition i div 8, then through a top
+segment that holds one 32nd of the top's flip-flops, to scan_out[i]. The top
+segment comes last, so that a top flip-flop near the east edge drives every
+scan output and the partition's falling-edge lockup latch drives only the
+segment's first scan input, which samples it in shift alone. Each
 partition therefore has eight chains of equal length, and every chain must
 lie within 5% of the mean length. Chains are stitched by placement and
 ordered by clock domain. A lockup latch (DLLx1) is placed wherever a chain
@@ -669,6 +672,16 @@ Descriptor column        30 x 118 um      3,540 um2     Macro 16.72 x 84.0 um wi
 
 The top's cell density is low, because the band is sized by the wires that
 cross it and not by its 16,000 cells.
+
+Trial synthesis corrected the outlines. At NUM_SLOTS = 2 the partition
+synthesized to 69,727 cells in the flow (ORFS without ABC, hierarchy kept)
+and to 71,562 after the timing fixes, about 2.7 times the estimate, with
+11,811 scan flip-flops. Sized at 53% of the scanned netlist with the plan's
+aspect ratio, the partition is 124.0 x 178.7 um. Four of them in a row with
+their channels and the descriptor column give a die of 612.9 x 306.7 um
+(2:1), with partitions 11.97 um apart and a band of 110.4 um. The counts for
+every slot count tried and the causes of the excess are in the run record
+of the partition sizing. Nothing was padded or cut to move the count.
 
 Band
 ----
