@@ -163,7 +163,13 @@ module lsu_part_beats #(
         for (int k = 0; k < NS; k++) begin
           lane = {1'b0, u_group} * 4'(NS) + 4'(k);
           if (u_write[k] && (lane < 4'd8)) begin
-            write_data[t][32*lane[2:0] +: 32] = u_value[k][32*component +: 32];
+            // Lanes are selected by constant part-selects, because Yosys writes a
+            // variable one as a negative part-select that Verilator reads as zero.
+            for (int l = 0; l < 8; l++) begin
+              if (lane[2:0] == 3'(l)) begin
+                write_data[t][32*l +: 32] = u_value[k][32*component +: 32];
+              end
+            end
             write_error[t] = write_error[t] | u_error[k];
           end
         end

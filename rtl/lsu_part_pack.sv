@@ -394,8 +394,23 @@ module lsu_part_pack #(
       if (cv_move) begin
         case (cv_cwidth)
           2'd2:    p1_dword[k]                      <= converted;
-          2'd1:    p1_dword[k][16*cv_part[0] +: 16] <= converted[15:0];
-          default: p1_dword[k][8*cv_part +: 8]      <= converted[7:0];
+          // Halves and bytes are selected by constant part-selects, because Yosys
+          // writes a variable one as a negative part-select that Verilator reads
+          // as zero.
+          2'd1: begin
+            for (int h = 0; h < 2; h++) begin
+              if (cv_part[0] == 1'(h)) begin
+                p1_dword[k][16*h +: 16] <= converted[15:0];
+              end
+            end
+          end
+          default: begin
+            for (int b = 0; b < 4; b++) begin
+              if (cv_part == 2'(b)) begin
+                p1_dword[k][8*b +: 8] <= converted[7:0];
+              end
+            end
+          end
         endcase
       end
       if (cv_move && cv_last) begin
