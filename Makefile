@@ -79,8 +79,7 @@ early-part:
 
 # The top is synthesized against views of the globally placed partition.
 top-synth-early:
-	$(MAKE) part-abstract PART_ABSTRACT_ODB=$(CURDIR)/$(PART_GP_ODB)
-	$(MAKE) top-synth
+	$(MAKE) top-synth PART_ABSTRACT_ODB=$(CURDIR)/$(PART_GP_ODB)
 
 early-top: top-synth-early
 	signoff run signoff/lsu_top.toml --early $(TOP_SYNTH_NET) --out build/ci/lsu_top-early
@@ -153,3 +152,17 @@ ci-early-top:
 
 include flow/flow.mk
 include scripts/scripts.mk
+
+# ============================================================================
+# Layout pictures
+# ============================================================================
+
+# Cells are drawn only when they span a few pixels, so the picture is
+# rendered at 1,000 pixels and reduced for the repository.
+.PHONY: part-picture
+part-picture:
+	mkdir -p build/pictures
+	cd build/pictures && QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(PART_RESULTS)/3_place.odb \
+	  IMAGE_FILE=$(CURDIR)/build/pictures/lsu_part_place.png IMAGE_WIDTH=1000 \
+	  openroad -gui -no_splash $(CURDIR)/flow/scripts/layout_image.tcl
+	convert build/pictures/lsu_part_place.png -resize 420x -colors 64 runs/pictures/lsu_part_place2.png

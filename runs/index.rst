@@ -1,0 +1,25 @@
+.. ----------------------------------------------------------------------------
+.. index.rst : table of implementation runs
+.. ----------------------------------------------------------------------------
+
+======================
+Ontario-LSU Run Table
+======================
+
+Every run that decided something is listed in the following table, with a
+record of its own. WNS and TNS are setup slack at SS with OCV and the clock
+uncertainty of the mode named, hold is the worst hold slack, and overflow is
+the global router's total. A dash marks a figure that the run's stage does
+not give.
+
+===  ====================  ==========  ==============  ==========  ============  ==========  ========  =====  ============  ================================
+No.  Run                   Level       Stage reached   WNS (ps)    TNS (ns)      Hold (ps)   Overflow  DRC    Area (um2)    Record
+===  ====================  ==========  ==============  ==========  ============  ==========  ========  =====  ============  ================================
+1    part-place-1          lsu_part    detailed place  -444.7      -458.6        -5.9        --        --     25,509 die    part_place1.rst
+2    part-ci-flow-1        lsu_part    global place    --          --            --          --        --     22,159 die    part_place1.rst
+3    top-place-1           lsu_top     detailed place  -908.5      -252.9        +0.4        --        --     187,989 die   top_place1.rst
+4    top-trial-route-1     lsu_top     global route    --          --            --          0         --     187,989 die   top_place1.rst
+5    sizing-1              lsu_part    synthesis       --          --            --          --        --     7,712 cells   sizing.rst
+6    top-place-2           lsu_top     detailed place  -635.6      -88.6         +1.3        --        --     187,989 die   top_place2.rst
+7    part-place-2          lsu_part    detailed place  -9.3        -0.009        -5.8        --        --     22,774 die    part_place2.rst
+===  ====================  ==========  ==============  ==========  ============  ==========  ========  =====  ============  ================================
