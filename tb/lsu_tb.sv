@@ -1878,6 +1878,9 @@ module lsu_tb;
     lsu_op        cases [2][$];
     int           dfmts [6] = '{2, 4, 5, 7, 9, 10};
     int           strides [2] = '{32, 36};
+    longint       reads_before;
+    int           first_id;
+    real          rate;
 
     // address vectors, one lane each, bound checking off and on
     file = $fopen({cases_dir, "/address.txt"}, "r");
@@ -1956,6 +1959,38 @@ module lsu_tb;
       end
     end
     wait_idle();
+
+    // dword 1 in the second sector of its slot's straddle: two reads per lane
+    put_desc(TABLE_A, 39, make_desc(BUFFER_LOAD, 4, 32'h0001_0000, 7, 2, SEL_XYZW));
+    push_op(unit_load(39, 0, 0));
+    wait_idle();
+    reads_before = l1_read_count;
+    for (int w = 0; w < 2; w++) begin
+      op = new_op(1'b0, 39);
+      op.idxen = 1'b0;
+      for (int l = 0; l < 32; l++) op.value[l] = 32'(2048 * w + 64 * l + 30);
+      push_op(op);
+    end
+    wait_idle();
+    if (l1_read_count - reads_before != 128)
+      fail($sformatf("straddling 64-bit lanes made %0d L1 reads, expected 128", l1_read_count - reads_before));
+
+    // 128-bit at a stride of 32 bytes: every row has a macro conflict and takes
+    // two extraction cycles, so 16 rows and 32 returns make 32 cycles per wave;
+    // offsets 0 and 16 put the conflicts in macros 0 and 1, then 2 and 3
+    reads_before = l1_read_count;
+    first_id     = next_op_id;
+    for (int w = 0; w < 24; w++) begin
+      op = unit_load(42, 8 + w, (8 * w) % 256);
+      op.offset = 12'(16 * (w % 2));
+      push_op(op);
+    end
+    wait_idle();
+    rate = real'(op_done_cycle[first_id + 23] - op_done_cycle[first_id + 7]) / 16.0;
+    $display("gather: conflict stream %0.2f cycles per wave", rate);
+    if (l1_read_count - reads_before != 24 * 32)
+      fail($sformatf("conflict stream made %0d L1 reads, expected %0d", l1_read_count - reads_before, 24 * 32));
+    if (rate > 33.0) fail($sformatf("conflict stream took %0.2f cycles per wave, expected 32", rate));
 
     // random gathers with out-of-bounds and masked lanes, both index modes
     for (int b = 0; b < 2; b++) begin
@@ -2466,6 +2501,7 @@ module lsu_tb;
   task automatic test_bist();
     logic [51:0] status;
     int          fills;
+    lsu_op       op;
 
     put_desc(TABLE_A, 1, make_desc(BUFFER_LOAD, 4, 32'h0010_0000, 4, 2, SEL_XYZW));
     put_desc(TABLE_A, 5, make_desc(BUFFER_LOAD, 16, 32'h0010_0000, 10, 3, SEL_XYZW));
@@ -2522,6 +2558,22 @@ module lsu_tb;
     bist_read(1, status);
     check_group(1, status, -1, 0, "under traffic");
     if (opi_wait_max < 2000) fail($sformatf("issue blocked for only %0d cycles during a BIST run", opi_wait_max));
+
+    // partition 0 alone waits for spaced returns while the rest of the unit is idle
+    put_desc(TABLE_A, 7, make_desc(BUFFER_LOAD, 64, 32'h0010_0000, 4, 2, SEL_XYZW));
+    push_op(unit_load(7, 0, 0));
+    wait_idle();
+    l1_return_gap = 600;
+    op = unit_load(7, 1, 16);
+    op.mask = 32'h0000_00ff;
+    push_op(op);
+    core_cycles(200);
+    bist_start(5'b00010, 1);
+    bist_wait(200);
+    wait_idle(60000);
+    l1_return_gap = 0;
+    bist_read(1, status);
+    check_group(1, status, -1, 0, "behind a partition waiting for returns");
 
     // a start held high across a core reset does not run again
     bist_control(5'b00011, 1'b1, 1);
