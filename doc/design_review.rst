@@ -255,9 +255,9 @@ for the plan as it then stood.
        and a straddle whose entries are not adjacent gets a new adjacent
        pair.
      - +test=workload, the exact request count of aligned waves at two
-       slots. +test=gather runs 128-bit loads at a stride of 32 bytes, but
-       the count of 32 requests per wave and the build with NUM_SLOTS = 4
-       are open (Open cover).
+       slots, and +test=gather, 128-bit loads at a stride of 32 bytes with
+       exactly 32 requests and 32 cycles a wave. The build with
+       NUM_SLOTS = 4 is open (Open cover).
    * - S5
      - High
      - Descriptor 5 is cached and valid. BIST group 0 overwrites the
@@ -333,10 +333,6 @@ stays open until it is:
   cycle (R4).
 * A build of the testbench with NUM_SLOTS = 4, running aligned 128-bit loads
   with their conflict cycles and a count of 16 requests per wave (R4, S4).
-* A request count for the 128-bit load at a stride of 32 bytes. The
-  testbench's request check accepts a repeated read of one sector outside the
-  workload streams, so a partition that fetches the same sectors again would
-  pass +test=gather (S4).
 * Assertions that beat_ready stays high while the partition is out of reset
   and that the top never sends an address beat without a credit (S1).
 * The power and IR runs of both windows (R10) are not yet recorded under

@@ -22,4 +22,5 @@ No.  Run                   Level       Stage reached   WNS (ps)    TNS (ns)     
 5    sizing-1              lsu_part    synthesis       --          --            --          --        --     7,712 cells   sizing.rst
 6    top-place-2           lsu_top     detailed place  -635.6      -88.6         +1.3        --        --     187,989 die   top_place2.rst
 7    part-place-2          lsu_part    detailed place  -9.3        -0.009        -5.8        --        --     22,774 die    part_place2.rst
+8    mutants-1 to 3        both        mutants         --          --            --          --        --     --            mutants.rst
 ===  ====================  ==========  ==============  ==========  ============  ==========  ========  =====  ============  ================================

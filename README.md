@@ -29,7 +29,7 @@ runs/index.rst.
 | Load issue rate, 128-bit wave | 16 cycles | **17.00 (missed)** | c7aac47, bench +test=workload |
 | Sector to lane data | 10 edges | 9 | c7aac47, bench +test=latency |
 | Bench runs | 10 of 10 pass | 10 of 10 | c7aac47, signoff bench at both levels |
-| Mutants caught | 26 of 30, 14 of 20 in control | bars met at both levels (survivors listed) | 0d16aaf, signoff mutants |
+| Mutants caught | 26 of 30, 14 of 20 in control | partition 30 of 30 and 17 of 20; top bars met | 808af8c and 0d16aaf, runs/mutants.rst |
 | Partition setup WNS, placed, func / capture / bist | -45 ps or better | -9.3 ps (one endpoint) | c7aac47, part-place-2 |
 | Partition setup WNS, placed, shift | -45 ps or better | +500.3 ps | c7aac47, part-place-2 |
 | Top setup WNS, placed, func / capture / bist | -45 ps or better | **-635.6 ps (missed)** | e315af9, top-place-2 |
@@ -85,13 +85,17 @@ packages.
 
 ## Open items
 
+Every known miss stands in signoff/pending with its figure.
+
 - The top level misses timing at placement (-635.6 ps). The L1 request
   arbiter's 345-bit multiplexer, the descriptor decode to the four command
   copies, and the scan_en tree in shift are the worst groups.
 - The 128-bit load wave takes 17 cycles against 16, one idle writeback cycle
   a wave, because each partition holds four open beats and the writeback
   merge drains the four partitions one beat at a time.
-- The mutant check meets its bars at both levels, with survivors that still need better tests (six in the partition, three at the top).
+- The mutant check meets its bars at both levels. Three partition survivors
+  cannot change an output (runs/mutants.rst); the top's survivors have no
+  better tests yet.
 - The top's 32 scan chains, the clock trees, routing, GDS, the hand-off views,
   power and IR, and the final-netlist BIST and scan simulations are not
   built yet.
