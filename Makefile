@@ -21,7 +21,6 @@ help:
 	@echo "make early              signoff --early on both levels"
 	@echo "make floorplan-check    placed design against the floorplan targets"
 	@echo "make model              protocol models (outside CI)"
-	@echo "make signoff            every level to GDS and the full sign-off"
 
 # ============================================================================
 # Reference model and vectors
@@ -55,7 +54,7 @@ model:
 
 SIGNOFF_OUT ?= build/signoff-only
 
-.PHONY: bench early signoff-part signoff-top signoff
+.PHONY: bench
 
 bench:
 	signoff lock

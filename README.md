@@ -58,9 +58,9 @@ placement with the placement and floorplan checks, and `signoff run --early`
 on both levels. It ends with a line of passed and failed steps.
 
 Other targets are listed by `make help`. `make part-place` and
-`make top-place` take the levels through detailed placement, `make model`
-runs the protocol models, and `make signoff` is the target of the full run
-to GDS and sign-off (not yet complete).
+`make top-place` take the levels through detailed placement and `make model`
+runs the protocol models. The flow stops at placement today, so there is no
+target yet for the full run to GDS and sign-off.
 
 The project needs these installed tools: the sign-off command `signoff`
 (the project's sign-off: only its SIGNOFF PASS counts as signed off),
