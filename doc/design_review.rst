@@ -322,6 +322,19 @@ table. Each change was worked through the same way, with its failing case.
        612.9 x 306.7 um, which keeps the 2:1 die, the 12 um channels and a
        band above 75 um.
      - Partition sizing record and the CI floorplan check.
+   * - L4
+     - Medium
+     - Unit-stride 128-bit loads in a stream. Each partition completes its
+       four beats in the last four rows of a wave, and the next wave's
+       fourth row needs the previous wave's fourth beat out of the
+       partition. With two writeback merge entries for each partition that
+       beat waited for a grant, every partition lost one row a wave and the
+       writeback port idled one cycle (17 cycles a wave against 16).
+     - The writeback merge keeps three entries for each partition, with
+       ready still registered and the head still written straight from the
+       partition, so the load path keeps its ten cycles.
+     - +test=workload (load_b128_cycles_per_wave) and +test=latency
+       (load_latency_cycles).
 
 Open cover
 ==========

@@ -757,6 +757,17 @@ rate, so NUM_SLOTS is 2 to 4 in practice. The workload run of the top-level
 testbench reports load_b32_cycles_per_wave, load_b64_cycles_per_wave and
 load_b128_cycles_per_wave, against targets of 4, 8 and 16.
 
+The 128-bit load leaves no spare cycle at the partition rows, the L1 port or
+the writeback port, and it also sets the writeback merge's depth. Every
+partition completes its four beats in the last four rows of a wave, all four
+partitions at once, and the merge then takes 16 cycles to send the 16 beats.
+A partition holds four open beats, and row j of the next wave can open its
+beat j only after beat j of the previous wave has left the partition. The
+writeback merge therefore keeps a queue of three beats for each partition.
+With two entries a partition held its fourth beat until the merge had
+granted it once, each partition lost one row a wave and the rate was 17
+cycles.
+
 Round trip
 ----------
 

@@ -45,11 +45,14 @@ module lsu_top_wbm (
   logic [3:0][WIDTH-1:0]  head_beat;
   logic [3:0]             head_valid;
   logic [3:0]             spare_valid;
+  logic [3:0]             tail_valid;
   logic [3:0]             head_next;
   logic [3:0]             spare_next;
+  logic [3:0]             tail_next;
   logic [3:0]             in_take;
   logic [3:0]             head_load;
   logic [3:0]             spare_load;
+  logic [3:0]             tail_load;
 
   logic [3:0]             pick;
   logic [3:0]             grant;
@@ -78,31 +81,33 @@ module lsu_top_wbm (
   // Partition input entries
   // ==========================================================================
 
-  // Each partition feeds a head entry and a spare entry. Ready is a
-  // flip-flop that is high while the spare is empty, so a beat that the
-  // merge does not take lands in the spare and the ready round trip stays
-  // inside the top. The head is written straight from the partition, which
-  // keeps the writeback path at one top register before the port register.
+  // Each partition feeds a queue of three entries (head, spare and tail).
+  // Ready is a flip-flop that is high while the tail entry is empty, so the
+  // ready round trip stays inside the top. The head is written straight from
+  // the partition, which keeps the writeback path at one top register before
+  // the port register. The third entry lets a partition hand over the last
+  // beat of one operation while the merge still drains the other partitions,
+  // which the 128-bit load needs to keep the writeback port busy every cycle.
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       in_beat[p] = {part_reg[p], part_mask[p], part_error[p], part_data[p]};
       in_take[p] = part_valid[p] & part_ready[p];
 
-      head_next[p]  = head_valid[p];
-      spare_next[p] = spare_valid[p];
-      if (spare_valid[p]) begin
-        if (grant[p]) begin
-          spare_next[p] = 1'b0;
-        end
-      end else if (in_take[p]) begin
-        head_next[p]  = 1'b1;
-        spare_next[p] = head_valid[p] & ~grant[p];
-      end else if (grant[p]) begin
-        head_next[p] = 1'b0;
+      if (grant[p]) begin
+        head_next[p]  = spare_valid[p] | in_take[p];
+        spare_next[p] = tail_valid[p] | (spare_valid[p] & in_take[p]);
+        tail_next[p]  = tail_valid[p] & in_take[p];
+        head_load[p]  = spare_valid[p] | in_take[p];
+        spare_load[p] = tail_valid[p] | (spare_valid[p] & in_take[p]);
+        tail_load[p]  = tail_valid[p] & in_take[p];
+      end else begin
+        head_next[p]  = head_valid[p] | in_take[p];
+        spare_next[p] = spare_valid[p] | (head_valid[p] & in_take[p]);
+        tail_next[p]  = tail_valid[p] | (spare_valid[p] & in_take[p]);
+        head_load[p]  = ~head_valid[p] & in_take[p];
+        spare_load[p] = head_valid[p] & ~spare_valid[p] & in_take[p];
+        tail_load[p]  = spare_valid[p] & ~tail_valid[p] & in_take[p];
       end
-
-      head_load[p]  = spare_valid[p] ? grant[p] : (in_take[p] & (~head_valid[p] | grant[p]));
-      spare_load[p] = ~spare_valid[p] & in_take[p] & head_valid[p] & ~grant[p];
     end
   end
 
@@ -110,20 +115,25 @@ module lsu_top_wbm (
     if (!rst_n) begin
       head_valid  <= 4'd0;
       spare_valid <= 4'd0;
+      tail_valid  <= 4'd0;
       part_ready  <= 4'd0;
     end else begin
       head_valid  <= head_next;
       spare_valid <= spare_next;
-      part_ready  <= ~spare_next;
+      tail_valid  <= tail_next;
+      part_ready  <= ~tail_next;
     end
   end
 
   for (genvar p = 0; p < 4; p++) begin : g_entry
     logic              head_clk;
     logic              spare_clk;
+    logic              tail_clk;
     logic [GROUPS-1:0] spare_select;
+    logic [GROUPS-1:0] tail_select;
     logic [WIDTH-1:0]  head_q;
     logic [WIDTH-1:0]  spare_q;
+    logic [WIDTH-1:0]  tail_q;
 
     lsu_clock_gate u_head_gate (
       .clk     (clk_core),
@@ -139,14 +149,23 @@ module lsu_top_wbm (
       .gclk    (spare_clk)
     );
 
-    // copies of spare_valid, one per field group of the head mux
+    lsu_clock_gate u_tail_gate (
+      .clk     (clk_core),
+      .enable  (tail_load[p]),
+      .scan_en (scan_en),
+      .gclk    (tail_clk)
+    );
+
+    // copies of the spare and tail flags, one per field group of the entry muxes
     for (genvar g = 0; g < GROUPS; g++) begin : g_select
       (* keep *)
       always_ff @(posedge clk_core) begin
         if (!rst_n) begin
           spare_select[g] <= 1'b0;
+          tail_select[g]  <= 1'b0;
         end else begin
           spare_select[g] <= spare_next[p];
+          tail_select[g]  <= tail_next[p];
         end
       end
     end
@@ -158,7 +177,13 @@ module lsu_top_wbm (
     end
 
     always_ff @(posedge spare_clk) begin
-      spare_q <= in_beat[p];
+      for (int i = 0; i < WIDTH; i++) begin
+        spare_q[i] <= tail_select[i / GROUP] ? tail_q[i] : in_beat[p][i];
+      end
+    end
+
+    always_ff @(posedge tail_clk) begin
+      tail_q <= in_beat[p];
     end
 
     assign head_beat[p] = head_q;
@@ -280,6 +305,6 @@ module lsu_top_wbm (
     skid_beat <= {pick_part, merge_beat};
   end
 
-  assign idle = (head_valid == 4'd0) & (spare_valid == 4'd0) & ~skid_valid & ~wb_valid;
+  assign idle = (head_valid == 4'd0) & (spare_valid == 4'd0) & (tail_valid == 4'd0) & ~skid_valid & ~wb_valid;
 
 endmodule
