@@ -537,7 +537,7 @@ issued before a core reset arrives after it.
        core's register snapshot. A pending invalidation is dropped, which
        loses nothing because every valid bit is clear. A BIST start left high
        does not start another run.
-     - opi_ready and l1r_ready low, l1q_valid and wb_valid low.
+     - opi_ready and l1r_ready low, l1q_valid, wb_valid and wb_error low.
        STATUS.CORE_RESET reads 1. ERR_OOB and ERR_L1 reads get ERROR. Other register accesses
        complete normally.
      - l1r_ready rises once the core logic is out of reset. opi_ready stays

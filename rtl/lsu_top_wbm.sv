@@ -26,9 +26,10 @@ module lsu_top_wbm (
   output logic              idle
 );
 
-  localparam int WIDTH  = 8 + 8 + 1 + 256;
-  localparam int GROUP  = 32;
-  localparam int GROUPS = (WIDTH + GROUP - 1) / GROUP;
+  localparam int WIDTH     = 8 + 8 + 1 + 256;
+  localparam int GROUP     = 32;
+  localparam int GROUPS    = (WIDTH + GROUP - 1) / GROUP;
+  localparam int ERROR_BIT = 256;
 
   function automatic logic [3:0] round_robin(input logic [3:0] valid, input logic [1:0] last);
     logic [3:0] pick;
@@ -278,9 +279,10 @@ module lsu_top_wbm (
   assign port_load = out_load & (skid_valid | move);
   assign skid_load = move & ~out_load;
 
+  // The port register is clocked during reset, so wb_error resets with it.
   lsu_clock_gate u_port_gate (
     .clk     (clk_core),
-    .enable  (port_load),
+    .enable  (port_load | ~rst_n),
     .scan_en (scan_en),
     .gclk    (port_clk)
   );
@@ -296,6 +298,9 @@ module lsu_top_wbm (
     wb_group <= skid_valid ? skid_beat[WIDTH+1:WIDTH] : pick_part;
     for (int i = 0; i < WIDTH; i++) begin
       port_beat[i] <= group_skid[i / GROUP] ? skid_beat[i] : merge_beat[i];
+    end
+    if (!rst_n) begin
+      port_beat[ERROR_BIT] <= 1'b0;
     end
   end
 
