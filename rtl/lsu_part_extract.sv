@@ -202,20 +202,20 @@ module lsu_part_extract #(
   end
 
   // row register ahead of the macro reads
-  logic [3:0]  rd_tag;
-  logic [2:0]  rd_group;
-  logic [1:0]  rd_dword;
-  logic [2:0]  rd_size;
-  logic        rd_first_op;
-  logic        rd_last_group;
-  logic        rd_last_op;
-  logic        rd_slot_valid [NS];
-  logic [4:0]  rd_offset     [NS];
-  logic [5:0]  rd_entry      [NS];
-  logic [5:0]  rd_entry1     [NS];
-  logic        rd_straddle   [NS];
-  logic [3:0]  rd_use        [NS];
-  logic [3:0]  rd_high       [NS];
+  logic [3:0]         rd_tag;
+  logic [2:0]         rd_group;
+  logic [1:0]         rd_dword;
+  logic [2:0]         rd_size;
+  logic               rd_first_op;
+  logic               rd_last_group;
+  logic               rd_last_op;
+  logic [NS-1:0]      rd_slot_valid;
+  logic [NS-1:0][4:0] rd_offset;
+  logic [NS-1:0][5:0] rd_entry;
+  logic [NS-1:0][5:0] rd_entry1;
+  logic [NS-1:0]      rd_straddle;
+  logic [NS-1:0][3:0] rd_use;
+  logic [NS-1:0][3:0] rd_high;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -284,73 +284,87 @@ module lsu_part_extract #(
   // ==========================================================================
   // Each pass gives every macro the entry of the lowest waiting slot that
   // uses it and serves every waiting slot that agrees. Two slots that need
-  // two entries of one macro therefore take two passes.
-  function automatic void plan_pass(
-    input  logic [NS-1:0] waiting,
-    input  logic [3:0]    use_mask  [NS],
-    input  logic [3:0]    high_mask [NS],
-    input  logic [5:0]    entry     [NS],
-    input  logic [5:0]    entry1    [NS],
-    output logic [5:0]    chosen    [4],
-    output logic [3:0]    used,
-    output logic [NS-1:0] served
+  // two entries of one macro therefore take two passes. The plan is returned
+  // as {served, used, chosen} from packed arguments, because Icarus takes
+  // neither unpacked nor output arguments of a function.
+  localparam int PLAN_W = NS + 4 + 4 * 6;
+
+  function automatic logic [PLAN_W-1:0] plan_pass(
+    input logic [NS-1:0]      waiting,
+    input logic [NS-1:0][3:0] use_mask,
+    input logic [NS-1:0][3:0] high_mask,
+    input logic [NS-1:0][5:0] entry,
+    input logic [NS-1:0][5:0] entry1
   );
+    logic [3:0][5:0] chosen;
+    logic [3:0]      used;
+    logic [NS-1:0]   served;
+    logic [3:0]      slot_use;
+    logic [3:0]      slot_high;
+
     for (int m = 0; m < 4; m++) begin
       chosen[m] = '0;
       used[m]   = 1'b0;
       for (int k = NS - 1; k >= 0; k--) begin
-        if (waiting[k] && use_mask[k][m]) begin
-          chosen[m] = high_mask[k][m] ? entry1[k] : entry[k];
+        slot_use  = use_mask[k];
+        slot_high = high_mask[k];
+        if (waiting[k] && slot_use[m]) begin
+          chosen[m] = slot_high[m] ? entry1[k] : entry[k];
           used[m]   = 1'b1;
         end
       end
     end
+
     for (int k = 0; k < NS; k++) begin
+      slot_use  = use_mask[k];
+      slot_high = high_mask[k];
       served[k] = waiting[k];
       for (int m = 0; m < 4; m++) begin
-        if (use_mask[k][m] && (chosen[m] != (high_mask[k][m] ? entry1[k] : entry[k]))) begin
+        if (slot_use[m] && (chosen[m] != (slot_high[m] ? entry1[k] : entry[k]))) begin
           served[k] = 1'b0;
         end
       end
     end
+
+    return {served, used, chosen};
   endfunction
 
-  logic [NS-1:0] rd_waiting;
-  logic [5:0]    rd_chosen [4];
-  logic [3:0]    rd_used;
-  logic [NS-1:0] rd_served;
+  logic [NS-1:0]   rd_waiting;
+  logic [3:0][5:0] rd_chosen;
+  logic [3:0]      rd_used;
+  logic [NS-1:0]   rd_served;
 
   always_comb begin
     for (int k = 0; k < NS; k++) begin
       rd_waiting[k] = rd_slot_valid[k];
     end
-    plan_pass(rd_waiting, rd_use, rd_high, rd_entry, rd_entry1, rd_chosen, rd_used, rd_served);
+    {rd_served, rd_used, rd_chosen} = plan_pass(rd_waiting, rd_use, rd_high, rd_entry, rd_entry1);
   end
 
   // ==========================================================================
   // Merge stage
   // ==========================================================================
-  logic          mg_valid;
-  logic [3:0]    mg_tag;
-  logic [2:0]    mg_group;
-  logic [1:0]    mg_dword;
-  logic [2:0]    mg_size;
-  logic          mg_first_op;
-  logic          mg_last_group;
-  logic          mg_last_op;
-  logic          mg_first_pass;
-  logic          mg_slot_valid [NS];
-  logic [4:0]    mg_offset     [NS];
-  logic [5:0]    mg_entry      [NS];
-  logic [5:0]    mg_entry1     [NS];
-  logic          mg_straddle   [NS];
-  logic [3:0]    mg_use        [NS];
-  logic [3:0]    mg_high       [NS];
-  logic [NS-1:0] mg_waiting;
-  logic [NS-1:0] mg_served;
-  logic [5:0]    mg_chosen [4];
-  logic [3:0]    mg_used;
-  logic [3:0]    mg_read_hit;
+  logic               mg_valid;
+  logic [3:0]         mg_tag;
+  logic [2:0]         mg_group;
+  logic [1:0]         mg_dword;
+  logic [2:0]         mg_size;
+  logic               mg_first_op;
+  logic               mg_last_group;
+  logic               mg_last_op;
+  logic               mg_first_pass;
+  logic [NS-1:0]      mg_slot_valid;
+  logic [NS-1:0][4:0] mg_offset;
+  logic [NS-1:0][5:0] mg_entry;
+  logic [NS-1:0][5:0] mg_entry1;
+  logic [NS-1:0]      mg_straddle;
+  logic [NS-1:0][3:0] mg_use;
+  logic [NS-1:0][3:0] mg_high;
+  logic [NS-1:0]      mg_waiting;
+  logic [NS-1:0]      mg_served;
+  logic [3:0][5:0]    mg_chosen;
+  logic [3:0]         mg_used;
+  logic [3:0]         mg_read_hit;
 
   logic          skid_valid;
   logic [3:0]    bypass_now;
@@ -374,12 +388,12 @@ module lsu_part_extract #(
   assign rd_advance   = rd_valid & (~mg_valid | mg_row_done);
 
   // next pass of the row in the merge stage
-  logic [5:0]    next_chosen [4];
-  logic [3:0]    next_used;
-  logic [NS-1:0] next_served;
+  logic [3:0][5:0] next_chosen;
+  logic [3:0]      next_used;
+  logic [NS-1:0]   next_served;
 
   always_comb begin
-    plan_pass(left_after, mg_use, mg_high, mg_entry, mg_entry1, next_chosen, next_used, next_served);
+    {next_served, next_used, next_chosen} = plan_pass(left_after, mg_use, mg_high, mg_entry, mg_entry1);
   end
 
   // macro reads for whatever the merge stage holds after this edge

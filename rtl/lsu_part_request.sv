@@ -131,11 +131,14 @@ module lsu_part_request #(
       end
     end
 
-    assign row_write[i]  = is_write;
-    assign row_sector[i] = sector;
-    assign row_sector1[i] = sector1;
-    assign row_entry[i]  = entry;
-    assign row_parts[i]  = parts;
+    assign row_write[i] = is_write;
+    assign row_parts[i] = parts;
+
+    for (genvar k = 0; k < NS; k++) begin : g_slot
+      assign row_sector[i][k]  = sector[k];
+      assign row_sector1[i][k] = sector1[k];
+      assign row_entry[i][k]   = entry[k];
+    end
   end
 
   // ==========================================================================
