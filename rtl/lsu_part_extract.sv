@@ -95,6 +95,20 @@ module lsu_part_extract #(
     end
   end
 
+  // A copy of the return valid drives the bypass selects alone, so the
+  // merge stage's data path does not wait on the staging write enable's
+  // fanout to the present bits and the macros.
+  logic bypass_valid;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bypass_valid <= 1'b0;
+    end else begin
+      bypass_valid <= ret_valid & ret_ready;
+    end
+  end
+
   always_ff @(posedge clk) begin
     ret_q_entry <= ret_entry;
     ret_q_error <= ret_error;
@@ -376,7 +390,7 @@ module lsu_part_extract #(
   logic          mg_next_pass;
 
   for (genvar m = 0; m < 4; m++) begin : g_ready
-    assign bypass_now[m]  = ret_q_valid & (ret_q_entry == mg_chosen[m]);
+    assign bypass_now[m]  = bypass_valid & (ret_q_entry == mg_chosen[m]);
     assign bypass_last[m] = ret2_valid & (ret2_entry == mg_chosen[m]);
     assign ready_macro[m] = ~mg_used[m] | mg_read_hit[m] | bypass_now[m] | bypass_last[m];
   end
