@@ -26,7 +26,7 @@ runs/index.rst.
 |---|---|---|---|
 | Load issue rate, 32-bit wave | 4 cycles | 4.00 | c7aac47, bench +test=workload |
 | Load issue rate, 64-bit wave | 8 cycles | 8.00 | c7aac47, bench +test=workload |
-| Load issue rate, 128-bit wave | 16 cycles | **17.00 (missed)** | c7aac47, bench +test=workload |
+| Load issue rate, 128-bit wave | 16 cycles | 16.00 | d6e4e4e, bench +test=workload |
 | Sector to lane data | 10 edges | 9 | c7aac47, bench +test=latency |
 | Bench runs | 10 of 10 pass | 10 of 10 | c7aac47, signoff bench at both levels |
 | Mutants caught | 26 of 30, 14 of 20 in control | partition 30 of 30 and 17 of 20; top bars met | 808af8c and 0d16aaf, runs/mutants.rst |
@@ -90,9 +90,6 @@ Every known miss stands in signoff/pending with its figure.
 - The top level misses timing at placement (-635.6 ps). The L1 request
   arbiter's 345-bit multiplexer, the descriptor decode to the four command
   copies, and the scan_en tree in shift are the worst groups.
-- The 128-bit load wave takes 17 cycles against 16, one idle writeback cycle
-  a wave, because each partition holds four open beats and the writeback
-  merge drains the four partitions one beat at a time.
 - The mutant check meets its bars at both levels. Three partition survivors
   cannot change an output (runs/mutants.rst); the top's survivors have no
   better tests yet.
