@@ -27,7 +27,7 @@ TOP_REPORTS  = $(FLOW_WORK)/reports/asap7/lsu_top/base
 # Partition
 # ============================================================================
 
-.PHONY: part-synth part-floorplan part-gp part-place part-check part-modes part-abstract
+.PHONY: part-synth part-floorplan part-gp part-place part-cts part-grt part-route part-final part-check part-modes part-abstract
 
 part-synth:
 	$(ORFS_PART) synth
@@ -41,6 +41,19 @@ part-gp:
 
 part-place:
 	$(ORFS_PART) place
+
+part-cts:
+	$(ORFS_PART) cts
+
+part-grt:
+	$(ORFS_PART) grt
+
+part-route:
+	$(ORFS_PART) route
+
+# fill, extraction, final report and GDS
+part-final:
+	$(ORFS_PART) finish
 
 FLOW_MODES ?= func shift capture bist
 
@@ -56,6 +69,20 @@ part-modes: part-place
 	for mode in $(FLOW_MODES); do \
 	  $(ORFS_PART) run RUN_SCRIPT=$(LSU_ROOT)/flow/scripts/report_modes.tcl RUN_LOG_NAME_STEM=modes_$$mode \
 	    CHECK_ODB=$(PART_RESULTS)/3_place.odb SIGNOFF_MODE=$$mode || exit 1; \
+	done
+
+# the same after the tree, and on the routed database with its extraction
+part-modes-cts: part-cts
+	for mode in $(FLOW_MODES); do \
+	  $(ORFS_PART) run RUN_SCRIPT=$(LSU_ROOT)/flow/scripts/report_modes.tcl RUN_LOG_NAME_STEM=modes_cts_$$mode \
+	    CHECK_ODB=$(PART_RESULTS)/4_cts.odb CHECK_TREE=1 SIGNOFF_MODE=$$mode || exit 1; \
+	done
+
+part-modes-final: part-final
+	for mode in $(FLOW_MODES); do \
+	  $(ORFS_PART) run RUN_SCRIPT=$(LSU_ROOT)/flow/scripts/report_modes.tcl RUN_LOG_NAME_STEM=modes_final_$$mode \
+	    CHECK_ODB=$(PART_RESULTS)/6_final.odb CHECK_TREE=1 CHECK_SPEF=$(PART_RESULTS)/6_final.spef \
+	    SIGNOFF_MODE=$$mode || exit 1; \
 	done
 
 # one session a corner, so each view keeps its own clock-to-output

@@ -96,8 +96,35 @@ export POST_RESIZE_TCL         = $(LSU_FLOW)/scripts/supply_connect.tcl
 export POST_DETAIL_PLACE_TCL   = $(LSU_FLOW)/scripts/supply_connect.tcl
 
 # ============================================================================
+# Clock tree
+# ============================================================================
+
+# LVT, the first flavour named, gives the tree's buffers. Trunks are judged
+# with M5's resistance (pre_cts.tcl).
+export CTS_BUF_LIST            = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL             = $(LSU_FLOW)/scripts/pre_cts.tcl
+
+# Wide clock gates are copied so that each copy drives one leaf's worth of
+# flops and sits at the leaves (icg_clone.tcl).
+export ICG_CLONE_SINKS         = 24
+export ICG_CLONE_CELL          = ICGx2_ASAP7_75t_L
+
+# Port budgets follow the tree's mean arrival, so repair waits for the SDC
+# to be read again once the tree exists.
+export SKIP_CTS_REPAIR_TIMING  = 1
+export POST_CTS_TCL            = $(LSU_FLOW)/scripts/post_cts.tcl
+
+# ============================================================================
 # Routing
 # ============================================================================
 
 export MIN_ROUTING_LAYER       = M2
 export MAX_ROUTING_LAYER       = M6
+
+# ============================================================================
+# Finishing
+# ============================================================================
+
+# The register file's abstract has no layout to merge.
+export GDS_ALLOW_EMPTY         = fake.*
+export SKIP_REPORT_METRICS     = 1

@@ -4,7 +4,10 @@
 # Run through the flow's 'run' target. CHECK_ODB names the database, LSU_SDC
 # the constraints and SIGNOFF_MODE the mode. Both corners are loaded, so the
 # worst setup slack is the slow corner's and the worst hold slack normally the
-# fast one's. Parasitics are estimated from placement and clocks are ideal.
+# fast one's. Before the tree, parasitics are estimated from placement and
+# clocks are ideal. With CHECK_TREE=1 the clocks are propagated and the port
+# budgets count from the tree's mean arrival, and CHECK_SPEF replaces the
+# estimate with extracted parasitics.
 
 foreach name {CHECK_ODB LSU_SDC SIGNOFF_MODE SLOW_LIB_FILES FAST_LIB_FILES} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -18,12 +21,22 @@ define_corners slow fast
 foreach lib $::env(SLOW_LIB_FILES) { read_liberty -corner slow $lib }
 foreach lib $::env(FAST_LIB_FILES) { read_liberty -corner fast $lib }
 read_db $::env(CHECK_ODB)
-read_sdc $::env(LSU_SDC)
+
+# parasitics ahead of the SDC, whose port budgets read the clock arrival
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
+  read_spef -corner slow $::env(CHECK_SPEF)
+  read_spef -corner fast $::env(CHECK_SPEF)
+} else {
+  estimate_parasitics -placement
+}
+if {[info exists ::env(CHECK_TREE)] && $::env(CHECK_TREE)} {
+  set ::clock_tree_built 1
+}
+read_sdc $::env(LSU_SDC)
 
 set mode $::env(SIGNOFF_MODE)
-set report [file join $::env(REPORTS_DIR) "mode_${mode}.rpt"]
+set report [file join $::env(REPORTS_DIR) "$::env(RUN_LOG_NAME_STEM).rpt"]
 
 sta::redirect_file_begin $report
 puts "database $::env(CHECK_ODB)"

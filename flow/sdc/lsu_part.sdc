@@ -140,6 +140,13 @@ if {$mode ne "shift"} {
   set_output_delay {*}$outside -min 0                             [get_ports scan_out*]
 }
 
+# In the flow's own mode the test pins are timed only to get their trees
+# built and hold repaired. Shift gives scan_en 40% of a 10 ns period and the
+# other modes hold both pins, so here they take no budget outside.
+if {$mode eq "flow"} {
+  set_input_delay {*}$outside -max 0 [get_ports {scan_en test_mode}]
+}
+
 # In shift the scan pins take the top's scan budget of 40% of the period.
 if {$mode eq "shift"} {
   set scan_budget [expr {0.40 * $core_period}]
