@@ -1345,6 +1345,41 @@ module lsu_tb;
     if (out[31:0] !== IDCODE_VALUE) fail($sformatf("IDCODE %s reads %h", when, out[31:0]));
   endtask
 
+  // A scan that leaves Shift through Pause after pause_at bits and comes
+  // back through Exit2. With pause_at = 0 it goes from Capture straight to
+  // Exit1 and shifts nothing. With end_paused it pauses again after the last
+  // bit and reaches Update from Exit2.
+  task automatic tap_paused_scan(input bit ir, input int length, input logic [63:0] data_in, input int pause_at,
+                                 input bit end_paused, output logic [63:0] data_out);
+    bit out;
+    data_out = '0;
+    tap_step(1'b1, 1'b0, out);
+    if (ir) tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    if (pause_at == 0) begin
+      tap_step(1'b1, 1'b0, out);
+      tap_step(1'b1, 1'b0, out);
+      tap_step(1'b0, 1'b0, out);
+      return;
+    end
+    tap_step(1'b0, 1'b0, out);
+    for (int b = 0; b < length; b++) begin
+      tap_step(b == pause_at - 1 || b == length - 1, data_in[b], out);
+      data_out[b] = out;
+      if (b == pause_at - 1 && b != length - 1) begin
+        repeat (3) tap_step(1'b0, 1'b1, out);
+        tap_step(1'b1, 1'b1, out);
+        tap_step(1'b0, 1'b1, out);
+      end
+    end
+    if (end_paused) begin
+      repeat (2) tap_step(1'b0, 1'b1, out);
+      tap_step(1'b1, 1'b1, out);
+    end
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+  endtask
+
   task automatic tap_expect_bypass(input string when);
     logic [63:0] pattern;
     logic [63:0] out;
@@ -2401,6 +2436,7 @@ module lsu_tb;
     bit          error;
     int          waits;
     logic [3:0]  captured;
+    logic [63:0] out;
 
     // reset values
     reg_expect(REG_ID, 32'h4c53_5501, "ID");
@@ -2492,6 +2528,23 @@ module lsu_tb;
     trst_n = 1'b1;
     tap_idle(1);
     tap_expect_idcode("after trst_n with TCK running");
+
+    // Pause states; an empty IR scan updates the captured 0001b, which is IDCODE
+    tap_instruction(IR_BYPASS);
+    tap_paused_scan(1'b1, 4, 64'd0, 0, 1'b0, out);
+    tap_expect_idcode("after an IR scan with no shift");
+    tap_paused_scan(1'b1, 4, {60'd0, IR_BIST_CTRL}, 2, 1'b0, out);
+    if (out[3:0] !== 4'b0001) fail($sformatf("IR scan through Pause-IR captured %b", out[3:0]));
+    tap_paused_scan(1'b0, 9, {55'd0, 3'd3, 1'b0, 5'b10101}, 5, 1'b1, out);
+    if (out[8:0] !== 9'd0) fail($sformatf("BIST_CTRL after trst_n captured %h", out[8:0]));
+    tap_paused_scan(1'b0, 9, 64'd0, 0, 1'b0, out);
+    tap_dr_scan(9, {55'd0, 3'd3, 1'b0, 5'b10101}, out);
+    if (out[8:0] !== {3'd3, 1'b0, 5'b10101})
+      fail($sformatf("BIST_CTRL written through Pause-DR reads %h", out[8:0]));
+    tap_paused_scan(1'b1, 4, {60'd0, IR_IDCODE}, 3, 1'b1, out);
+    if (out[3:0] !== 4'b0001) fail($sformatf("IR scan ending in Pause-IR captured %b", out[3:0]));
+    tap_paused_scan(1'b0, 32, 64'd0, 16, 1'b0, out);
+    if (out[31:0] !== IDCODE_VALUE) fail($sformatf("IDCODE through Pause-DR reads %h", out[31:0]));
   endtask
 
   // ==========================================================================
