@@ -665,13 +665,19 @@ module lsu_tb;
     end
   endtask
 
+  // while wb_block is set, wb_allow beats may still be taken
+  int wb_allow = 0;
+
   initial begin
     wb_ready = 1'b0;
     forever begin
       @(posedge clk_core);
-      if (wb_valid && wb_ready) check_beat();
+      if (wb_valid && wb_ready) begin
+        check_beat();
+        if (wb_allow > 0) wb_allow--;
+      end
       #0.02;
-      wb_ready = !wb_block && ($urandom_range(99) < wb_ready_pct);
+      wb_ready = (!wb_block || wb_allow > 0) && ($urandom_range(99) < wb_ready_pct);
     end
   end
 
@@ -854,8 +860,12 @@ module lsu_tb;
       l1_write_count++;
       part = int'(l1q_tag[7:6]);
       if (l1q_tag[8] || l1q_tag[5:0] != 0) fail($sformatf("write with tag %h", l1q_tag));
-      for (int b = 0; b < 32; b++)
+      for (int b = 0; b < 32; b++) begin
         if (l1q_wmask[b]) l1_image[{l1q_addr, 5'd0} + 48'(b)] = l1q_wdata[8*b +: 8];
+        else if (l1q_wdata[8*b +: 8] !== 8'd0)
+          fail($sformatf("write to sector %h carries %h in byte %0d outside its mask", l1q_addr,
+                         l1q_wdata[8*b +: 8], b));
+      end
       check_write(part, l1q_addr, l1q_wdata, l1q_wmask);
       return;
     end
@@ -2554,6 +2564,7 @@ module lsu_tb;
   task automatic test_bist();
     logic [51:0] status;
     int          fills;
+    longint      beats;
     lsu_op       op;
 
     put_desc(TABLE_A, 1, make_desc(BUFFER_LOAD, 4, 32'h0010_0000, 4, 2, SEL_XYZW));
@@ -2627,6 +2638,40 @@ module lsu_tb;
     l1_return_gap = 0;
     bist_read(1, status);
     check_group(1, status, -1, 0, "behind a partition waiting for returns");
+
+    // one writeback beat held at the port keeps the march from starting
+    wb_block = 1'b1;
+    beats    = wb_beat_count;
+    push_op(unit_load(1, 2, 24));
+    core_cycles(300);
+    wb_allow = 3;
+    for (int k = 0; k < 200 && wb_beat_count != beats + 3; k++) @(posedge clk_core);
+    if (wb_beat_count != beats + 3 || !wb_valid)
+      fail($sformatf("%0d writeback beats taken and wb_valid %0d before the held-beat run", wb_beat_count - beats,
+                     wb_valid));
+    bist_start(5'b00010, 1);
+    core_cycles(3000);
+    bist_poll(status);
+    if (!status[51] || status[50]) fail("BIST group 1 ran while a writeback beat waited at the port");
+    wb_block = 1'b0;
+    bist_wait(200);
+    wait_idle();
+    bist_read(1, status);
+    check_group(1, status, -1, 0, "behind a held writeback beat");
+
+    // a start that rises during a run leaves the results of another group
+    bist_start(5'b10000, 4);
+    bist_wait(200);
+    bist_start(5'b00001, 0);
+    bist_control(5'b10000, 1'b0, 4);
+    bist_control(5'b10000, 1'b1, 4);
+    bist_poll(status);
+    if (!status[51]) fail("second BIST start came after the run had ended");
+    bist_wait(200);
+    bist_read(4, status);
+    check_group(4, status, -1, 0, "after a start inside the run of group 0");
+    bist_read(0, status);
+    check_group(0, status, -1, 0, "with a second start inside its run");
 
     // a start held high across a core reset does not run again
     bist_control(5'b00011, 1'b1, 1);
