@@ -2646,6 +2646,7 @@ module lsu_tb;
     core_cycles(300);
     wb_allow = 3;
     for (int k = 0; k < 200 && wb_beat_count != beats + 3; k++) @(posedge clk_core);
+    core_cycles(8);
     if (wb_beat_count != beats + 3 || !wb_valid)
       fail($sformatf("%0d writeback beats taken and wb_valid %0d before the held-beat run", wb_beat_count - beats,
                      wb_valid));
