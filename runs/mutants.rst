@@ -3,7 +3,7 @@
 .. ----------------------------------------------------------------------------
 
 =========================
-Mutant Checks, Runs 1-3
+Mutant Checks, Runs 1-5
 =========================
 
 .. sectnum::
@@ -34,6 +34,9 @@ Level      Commit       All modules   Control       Survivors
 lsu_part   0d16aaf      28 of 30      16 of 20      7, 14, 92, 94, 102, 107
 lsu_top    0d16aaf      bar met       bar met       3, 92, 93
 lsu_part   808af8c      30 of 30      17 of 20      92, 94, 102
+lsu_top    cf281b2      29 of 30      18 of 20      3, 92, 93
+lsu_top    84e378f      30 of 30      20 of 20      none
+lsu_part   84e378f      30 of 30      17 of 20      92, 94, 102
 =========  ===========  ============  ============  =========================
 
 The survivors of the partition got better tests in commit 808af8c: a
@@ -61,7 +64,35 @@ that hold the reason.
   slot that needs a request in a later row needed one in the first row,
   which set slot_valid.
 
-The top's survivors of commit 0d16aaf (3 in the BIST schedule's start match,
-92 in the writeback merge's idle term, 93 in the store gather's clear) have
-not been given tests yet. The CI run of the final commit gives their current
-list.
+Run 4 (commit cf281b2) still had the top's three survivors of commit
+0d16aaf. They got tests of their own in commit c719240, and run 5 (commit
+84e378f) catches all three:
+
+* 3, the schedule's state match stuck at 1 in the update of the finished
+  group flags, so that a start rising in the middle of a run cleared them.
+  The bist run now raises start with the mask of group 4 while group 0
+  runs. Once bit 51 has fallen, group 4, which finished in the run before,
+  must still read 1 in bit 50.
+* 92, wb_valid dropped from the writeback merge's idle term. The bist run
+  holds one writeback beat at the port with wb_ready low and starts a run
+  of group 1, which must still be going 3,000 cycles later, because the
+  march begins only after every beat has been written back.
+* 93, the clear of the gathered bytes outside the write mask in pack. Every
+  L1 write must now carry zero in the bytes outside l1q_wmask.
+
+The third check holds the design to a value that the interface
+specification does not state. It gives l1q_wdata of a write only as the
+write data, and says only of a read that its data carries no defined value.
+
+Run 5 left the three partition survivors above, with these descriptions:
+
+.. code-block:: text
+
+   survivor 92 (control): rtl/lsu_mem_rf64x64.sv:60: the value after 'if (!rst_n) begin' stuck at 1, in the logic of g_staging[0].u_staging.test_wr
+   survivor 94 (control): rtl/lsu_part_split.sv:276: u_split.need[0] inverted in 'if (load_row) begin', in the logic of u_split.slot_sector1
+   survivor 102 (control): rtl/lsu_part_split.sv:109: 'slot_valid[k]' stuck at 1 in 'slot_valid[k] & ~row_first_group', in the logic of u_split.hit_slot
+
+The description of 94 names need[0], but the fault must sit in the last
+slot, as stated above. The same fault in slot 0 would give a third read to
+the slot 0 lanes of the straddling 64-bit case in the gather run, whose read
+count is exact, and that run passes with the mutant on.
