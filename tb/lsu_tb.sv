@@ -2539,7 +2539,7 @@ module lsu_tb;
     tap_idle(1);
     tap_expect_idcode("after trst_n with TCK running");
 
-    // Pause states; an empty IR scan updates the captured 0001b, which is IDCODE
+    // Pause states, and an empty IR scan, which updates the captured 0001b (IDCODE)
     tap_instruction(IR_BYPASS);
     tap_paused_scan(1'b1, 4, 64'd0, 0, 1'b0, out);
     tap_expect_idcode("after an IR scan with no shift");
