@@ -7,15 +7,16 @@ of the mean length.
 
 usage: scan_balance.py LEVEL CHAINS.txt
 
-LEVEL is lsu_top or lsu_part. CHAINS.txt is the chain report that the scan
-stitching step writes, one line per chain:
+LEVEL is lsu_top or lsu_part. CHAINS.txt is the chain description that
+flow/scripts/scan_trace.tcl writes, one line per chain:
 
     chain <index> <length> [<inversions>]
 
 index counts from 0 and names scan_in[index] and scan_out[index], length is
-the number of scan flip-flops between them (lockup latches not counted, the
-partition segment included at the top), and the optional inversions field,
-read by scripts/scan_shift_sim.sh, is ignored here. Blank lines and lines
+the number of shift cycles between them (the partition chain included at the
+top), and the optional inversions field, read by scripts/scan_shift_sim.sh,
+is ignored here. Lockup latches add no cycle, and neither does a
+falling-edge flip-flop right behind a rising-edge one of its own clock. Blank lines and lines
 starting with # are skipped. Any other line fails the check.
 
 Prints FIGURE scan_chain_max_dev_pct, then SCAN BALANCE PASS, or SCAN BALANCE

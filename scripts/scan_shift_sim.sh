@@ -11,16 +11,21 @@ usage: scan_shift_sim.sh TOP CHAINS.txt NETLIST.v [NETLIST.v ...] [--stub MODEL.
 Shifts a known pattern through every scan chain of a level's final netlist in
 Icarus, with test_mode and scan_en at 1 and every clock pin on one 10 ns shift
 clock, and compares each scan_out with it once the chain's length has passed.
+scan_in changes at the falling edge, and scan_out is compared a quarter period
+later, so that chains ending in a lockup latch or in a flip-flop both read.
 
 Inputs from the flow:
   TOP          the netlist's top module (lsu_top or lsu_part)
-  CHAINS.txt   the chain description, one line per chain:
+  CHAINS.txt   the chain description that flow/scripts/scan_trace.tcl
+               writes, one line per chain:
                  chain <index> <length> <inversions>
                index names scan_in[index] and scan_out[index], length is the
-               number of scan flip-flops on the chain (lockup latches are not
-               counted, since they add no cycle), and inversions is the number
-               of inverting elements on it: one for every SDFH flip-flop,
-               whose only output is QN, and one for every inverter
+               number of shift cycles from scan_in to scan_out, and
+               inversions is the number of inverting elements on the chain:
+               one for every scan flip-flop, whose only output is QN, and one
+               for every inverter. Lockup latches add no cycle, and neither
+               does a falling-edge flip-flop right behind a rising-edge one
+               of its own clock, because it holds the same bit
   NETLIST.v    the final netlists; lsu_top needs its own and lsu_part's
   --stub FILE  a model of a macro, reduced to its module header, because
                macros hold no scan cell

@@ -106,6 +106,8 @@ scripts-selftest:
 	@$(call expect_fail,slvt_share_unread,$(SCRIPTS_PYTHON) scripts/slvt_share.py $(CASES)/slvt_share/bad_unread.txt,line not understood)
 	@$(call expect_pass,scan_shift_good,SCAN_SHIFT_WORK=$(SELFTEST)/scan_shift_good bash scripts/scan_shift_sim.sh scan_case \
 	  $(CASES)/scan_shift/chains.txt $(CASES)/scan_shift/good_netlist.v)
+	@$(call expect_pass,scan_shift_edges,SCAN_SHIFT_WORK=$(SELFTEST)/scan_shift_edges bash scripts/scan_shift_sim.sh scan_edges \
+	  $(CASES)/scan_shift/edges_chains.txt $(CASES)/scan_shift/edges_netlist.v)
 	@$(call expect_fail,scan_shift_broken,SCAN_SHIFT_WORK=$(SELFTEST)/scan_shift_broken bash scripts/scan_shift_sim.sh scan_case \
 	  $(CASES)/scan_shift/chains.txt $(CASES)/scan_shift/broken_netlist.v,SCAN chain 0: length 3$(comma) inversion 1$(comma) 96 of 96 bits wrong)
 	@echo "SCRIPTS SELFTEST PASS"

@@ -43,8 +43,9 @@ module scan_shift_tb;
   // --------------------------------------------------------------------------
   // Shift and compare
   // --------------------------------------------------------------------------
-  // Inputs change and outputs are compared at the falling edge, half a
-  // period away from the capturing edge.
+  // Inputs change at the falling edge. Outputs are compared a quarter period
+  // later, because a chain that ends in a lockup latch changes its output at
+  // the falling edge and one that ends in a flip-flop at the rising edge.
   int longest = 0;
   int checked [CHAINS];
   int wrong   [CHAINS];
@@ -62,6 +63,10 @@ module scan_shift_tb;
     for (int k = 0; k < longest + PATTERN_BITS; k++) begin
       @(negedge shift_clock);
       for (int i = 0; i < CHAINS; i++) begin
+        scan_in[i] = pattern(i, k + 1);
+      end
+      #(HALF_PERIOD / 2);
+      for (int i = 0; i < CHAINS; i++) begin
         if (k >= chain_length[i] - 1 && k < chain_length[i] - 1 + PATTERN_BITS) begin
           checked[i]++;
           if (scan_out[i] !== (pattern(i, k - chain_length[i] + 1) ^ chain_invert[i])) begin
@@ -72,7 +77,6 @@ module scan_shift_tb;
             wrong[i]++;
           end
         end
-        scan_in[i] = pattern(i, k + 1);
       end
     end
 
