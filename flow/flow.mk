@@ -112,3 +112,70 @@ part-floorplan-check:
 top-floorplan-check:
 	$(ORFS_TOP) run RUN_SCRIPT=$(LSU_ROOT)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
 	  CHECK_ODB=$(TOP_CHECK_ODB)
+
+# ============================================================================
+# Scan chain descriptions
+# ============================================================================
+
+.PHONY: part-scan-trace top-scan-trace part-scan-trace-broken scan-trace-cases
+
+# Each level's scan_chains.txt, read by the shift test and the balance check
+SCAN_TRACE          = $(LSU_ROOT)/flow/scripts/scan_trace.tcl
+PART_TRACE_ODB     ?= $(PART_RESULTS)/6_final.odb
+TOP_TRACE_ODB      ?= $(TOP_RESULTS)/6_final.odb
+PART_CHAINS        ?= $(PART_REPORTS)/scan_chains.txt
+PART_TRACE_VERILOG ?=
+TOP_TRACE_VERILOG  ?=
+
+# Tcl files sourced on the top database ahead of the trace, such as
+# flow/scripts/top_scan_stitch.tcl on a database placed without that hook
+TOP_TRACE_EDIT     ?=
+
+part-scan-trace:
+	$(ORFS_PART) run RUN_SCRIPT=$(SCAN_TRACE) RUN_LOG_NAME_STEM=scan_trace \
+	  SCAN_TRACE_ODB=$(PART_TRACE_ODB) SCAN_TRACE_VERILOG=$(PART_TRACE_VERILOG)
+
+top-scan-trace:
+	$(ORFS_TOP) run RUN_SCRIPT=$(SCAN_TRACE) RUN_LOG_NAME_STEM=scan_trace \
+	  SCAN_TRACE_ODB=$(TOP_TRACE_ODB) SCAN_TRACE_PART_CHAINS=$(PART_CHAINS) \
+	  SCAN_TRACE_EDIT="$(TOP_TRACE_EDIT)" SCAN_TRACE_VERILOG=$(TOP_TRACE_VERILOG)
+
+# The partition database with one scan input opened in memory must fail.
+part-scan-trace-broken:
+	mkdir -p $(FLOW_WORK)/scan_cases
+	if $(ORFS_PART) run RUN_SCRIPT=$(SCAN_TRACE) RUN_LOG_NAME_STEM=scan_trace_broken \
+	    SCAN_TRACE_ODB=$(PART_TRACE_ODB) SCAN_TRACE_EDIT=$(LSU_ROOT)/tests/cases/scan_trace/unhook_si.tcl \
+	    SCAN_TRACE_REPORT=$(FLOW_WORK)/scan_cases/broken_chains.txt > $(FLOW_WORK)/scan_cases/broken.log 2>&1; then \
+	  echo "part-scan-trace-broken: the trace passed a broken chain"; exit 1; \
+	fi
+	grep -E 'scan_trace: chain [0-9]+ is broken: .*/SI is unconnected' $(FLOW_WORK)/scan_cases/broken.log
+	@echo "part-scan-trace-broken: failed as expected"
+
+# Case netlists: two must give the chain descriptions that the shift test
+# passes with, and two must fail with the reason named here.
+SCAN_CASES_WORK = $(FLOW_WORK)/scan_cases
+SCAN_CASE_RUN   = $(MAKE) -C $(FLOW_HOME) WORK_HOME=$(SCAN_CASES_WORK) NUM_CORES=1 \
+                  DESIGN_CONFIG=$(LSU_ROOT)/flow/lsu_part/config.mk run RUN_SCRIPT=$(SCAN_TRACE)
+
+scan-trace-cases:
+	mkdir -p $(SCAN_CASES_WORK)
+	for case in good:scan_case:scan_shift/good_netlist.v:scan_shift/chains.txt \
+	            edges:scan_edges:scan_shift/edges_netlist.v:scan_shift/edges_chains.txt; do \
+	  IFS=: read name top netlist chains <<< "$$case"; \
+	  $(SCAN_CASE_RUN) RUN_LOG_NAME_STEM=case_$$name SCAN_TRACE_TOP=$$top \
+	    SCAN_TRACE_ODB=$(LSU_ROOT)/tests/cases/$$netlist SCAN_TRACE_REPORT=$(SCAN_CASES_WORK)/$$name.txt \
+	    > $(SCAN_CASES_WORK)/$$name.log 2>&1 || { cat $(SCAN_CASES_WORK)/$$name.log; exit 1; }; \
+	  diff <(grep -v '^#' tests/cases/$$chains) <(grep -v '^#' $(SCAN_CASES_WORK)/$$name.txt) || exit 1; \
+	  echo "scan-trace-cases $$name: passed"; \
+	done
+	for case in broken:scan_case:scan_shift/broken_netlist.v:'chain 0 is broken: f2/SI is unconnected' \
+	            race:scan_edges:scan_trace/falling_after_lockup.v:'tdo (tck) captures at the edge at which clk_core changes'; do \
+	  IFS=: read name top netlist reason <<< "$$case"; \
+	  if $(SCAN_CASE_RUN) RUN_LOG_NAME_STEM=case_$$name SCAN_TRACE_TOP=$$top \
+	      SCAN_TRACE_ODB=$(LSU_ROOT)/tests/cases/$$netlist SCAN_TRACE_REPORT=$(SCAN_CASES_WORK)/$$name.txt \
+	      > $(SCAN_CASES_WORK)/$$name.log 2>&1; then \
+	    cat $(SCAN_CASES_WORK)/$$name.log; echo "scan-trace-cases $$name: PASSED a bad input"; exit 1; \
+	  fi; \
+	  grep -qF "$$reason" $(SCAN_CASES_WORK)/$$name.log || { cat $(SCAN_CASES_WORK)/$$name.log; exit 1; }; \
+	  echo "scan-trace-cases $$name: failed as expected"; \
+	done
