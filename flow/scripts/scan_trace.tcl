@@ -34,9 +34,13 @@ if {![file exists $source_file]} {
   trace_fail "no database $source_file"
 }
 
-# The slow views are read as in the flow's own steps, so that an edit script
-# runs with timing views loaded, as it would in its hook.
-if {[info exists ::env(SLOW_LIB_FILES)]} {
+# The trace needs connectivity alone. An edit script gets the slow views
+# loaded, as it would in its hook.
+set edits {}
+if {[info exists ::env(SCAN_TRACE_EDIT)]} {
+  set edits $::env(SCAN_TRACE_EDIT)
+}
+if {[llength $edits] > 0} {
   source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
   foreach lib $::env(SLOW_LIB_FILES) {
     if {![file exists $lib]} { trace_fail "no Liberty view $lib" }
@@ -55,13 +59,11 @@ if {[file extension $source_file] eq ".v"} {
 }
 set block [ord::get_db_block]
 
-if {[info exists ::env(SCAN_TRACE_EDIT)]} {
-  foreach script $::env(SCAN_TRACE_EDIT) {
-    if {![file exists $script]} { trace_fail "no edit script $script" }
-    puts "scan_trace: sourcing $script"
-    if {[catch {source $script} message]} {
-      trace_fail "$script stopped: $message"
-    }
+foreach script $edits {
+  if {![file exists $script]} { trace_fail "no edit script $script" }
+  puts "scan_trace: sourcing $script"
+  if {[catch {source $script} message]} {
+    trace_fail "$script stopped: $message"
   }
 }
 
