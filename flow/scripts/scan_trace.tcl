@@ -340,7 +340,11 @@ for {set index 0} {$index < $chains} {incr index} {
     lassign $element kind name parity root size inverts
     dict incr counts $kind
     incr inversions $inverts
-    if {$kind eq "flop"} { dict set on_chain $name 1 }
+    if {$kind ne "flop"} continue
+    if {[dict exists $on_chain $name]} {
+      lappend errors "chain $index shares $name with chain [dict get $on_chain $name]"
+    }
+    dict set on_chain $name $index
   }
   lappend lines "chain $index $length $inversions"
   puts [format "scan_trace: chain %2d  length %5d  inversions %5d  flops %5d  latches %2d  buffers %2d  inverters %2d  partitions %d" \

@@ -104,7 +104,7 @@ proc scan_cell {flop scan_pin} {
   }
   set falling [expr {([string match SDFL* [[$flop getMaster] getName]] + $inversions) % 2}]
   lassign [$flop getLocation] x y
-  set first [string match *sync*stage1* [$flop getName]]
+  set first [regexp {sync[^/.]*[/.]stage1(\M|_)} [$flop getName]]
   return [dict create inst $flop pin $scan_pin qn [[$flop findITerm QN] getNet] clock [[$flop findITerm CLK] getNet] \
             root $root falling $falling first $first x $x y $y]
 }
