@@ -158,19 +158,19 @@ set rising [lsort -real -index 0 [lmap cell $rising {list [dict get $cell x] $ce
 set rising [lmap item $rising {lindex $item 1}]
 set starts [lsort -real -index 2 $starts]
 
-proc distance {cell x y} {
+proc scan_distance {cell x y} {
   expr {abs([dict get $cell x] - $x) + abs([dict get $cell y] - $y)}
 }
 
 # Inside its strip a segment runs clock by clock, each clock's cells in a
 # nearest-neighbour walk from where the segment stands.
-proc walk {cells x y} {
+proc scan_walk {cells x y} {
   set path {}
   while {[llength $cells] > 0} {
     set best 0
-    set best_distance [distance [lindex $cells 0] $x $y]
+    set best_distance [scan_distance [lindex $cells 0] $x $y]
     for {set i 1} {$i < [llength $cells]} {incr i} {
-      set d [distance [lindex $cells $i] $x $y]
+      set d [scan_distance [lindex $cells $i] $x $y]
       if {$d < $best_distance} {
         set best $i
         set best_distance $d
@@ -200,7 +200,7 @@ foreach start $starts {
     foreach cell $strip {
       if {[dict get $cell root] eq $root} { lappend cells $cell }
     }
-    set part [walk $cells $x $y]
+    set part [scan_walk $cells $x $y]
     if {[llength $part] > 0} {
       set x [dict get [lindex $part end] x]
       set y [dict get [lindex $part end] y]
@@ -273,7 +273,7 @@ foreach cell $falling {
 # Stitch
 # ============================================================================
 
-proc lockup_latch {db block name launch data_net} {
+proc scan_lockup_latch {db block name launch data_net} {
   regexp {_ASAP7_75t_(\w+)$} [[[dict get $launch inst] getMaster] getName] -> vt
   set master [$db findMaster DLLx1_ASAP7_75t_$vt]
   if {$master eq "NULL"} {
@@ -285,7 +285,7 @@ proc lockup_latch {db block name launch data_net} {
   return $latch
 }
 
-proc remove_unloaded {net} {
+proc scan_remove_unloaded {net} {
   while {$net ne "NULL"} {
     if {[llength [$net getBTerms]] > 0} return
     set driver "NULL"
@@ -328,7 +328,7 @@ dict for {chain segment} $segments {
   set previous ""
   foreach cell $path {
     if {$previous ne "" && [dict get $cell root] ne [dict get $previous root]} {
-      set latch [lockup_latch $db $block "scan_lockup_${chain}_$count" $previous $net]
+      set latch [scan_lockup_latch $db $block "scan_lockup_${chain}_$count" $previous $net]
       set net [odb::dbNet_create $block "scan_lockup_${chain}_${count}_q"]
       [$latch findITerm Q] connect $net
       $latch setLocation [dict get $previous x] [dict get $previous y]
@@ -352,11 +352,11 @@ dict for {chain segment} $segments {
   set tie_net [$out_port getNet]
   if {$tie_net ne "NULL"} {
     $out_port disconnect
-    remove_unloaded $tie_net
+    scan_remove_unloaded $tie_net
   }
   set out_net [odb::dbNet_create $block "scan_chain_${chain}_out"]
   $out_port connect $out_net
-  set latch [lockup_latch $db $block "scan_lockup_${chain}_$count" $previous $net]
+  set latch [scan_lockup_latch $db $block "scan_lockup_${chain}_$count" $previous $net]
   [$latch findITerm Q] connect $out_net
   incr latches
 
@@ -368,7 +368,7 @@ dict for {chain segment} $segments {
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
   set nearest [lindex $rising 0]
   foreach cell $rising {
-    if {[distance $cell $pin_x $pin_y] < [distance $nearest $pin_x $pin_y]} { set nearest $cell }
+    if {[scan_distance $cell $pin_x $pin_y] < [scan_distance $nearest $pin_x $pin_y]} { set nearest $cell }
   }
   $latch setLocation [dict get $nearest x] [dict get $nearest y]
   $latch setPlacementStatus PLACED
