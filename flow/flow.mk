@@ -152,7 +152,7 @@ part-scan-trace-broken:
 	@echo "part-scan-trace-broken: failed as expected"
 
 # Case netlists: two must give the chain descriptions that the shift test
-# passes with, and two must fail with the reason named here.
+# passes with, and the others must fail with the reason named here.
 SCAN_CASES_WORK = $(FLOW_WORK)/scan_cases
 SCAN_CASE_RUN   = $(MAKE) -C $(FLOW_HOME) WORK_HOME=$(SCAN_CASES_WORK) NUM_CORES=1 \
                   DESIGN_CONFIG=$(LSU_ROOT)/flow/lsu_part/config.mk run RUN_SCRIPT=$(SCAN_TRACE)
@@ -169,6 +169,8 @@ scan-trace-cases:
 	  echo "scan-trace-cases $$name: passed"; \
 	done
 	for case in broken:scan_case:scan_shift/broken_netlist.v:'chain 0 is broken: f2/SI is unconnected' \
+	            loop:scan_case:scan_trace/loop_netlist.v:'chain 0 loops through f1' \
+	            tied:scan_case:scan_trace/loop_netlist.v:'chain 1 does not reach scan_out[1], which u_out1 (TIELOx1_ASAP7_75t_R) drives' \
 	            race:scan_edges:scan_trace/falling_after_lockup.v:'tdo (tck) captures at the edge at which clk_core changes'; do \
 	  IFS=: read name top netlist reason <<< "$$case"; \
 	  if $(SCAN_CASE_RUN) RUN_LOG_NAME_STEM=case_$$name SCAN_TRACE_TOP=$$top \

@@ -244,6 +244,9 @@ proc trace_chain {block index} {
         set net  [[$inst findITerm A] getNet]
       }
       default {
+        if {[llength $elements] == 0} {
+          return [list error "does not reach scan_out\[$index\], which $name ([$master getName]) drives"]
+        }
         return [list error "is broken: $from is driven by $name ([$master getName]), not by a scan cell"]
       }
     }
