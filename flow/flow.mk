@@ -130,6 +130,7 @@ TOP_TRACE_VERILOG  ?=
 # Tcl files sourced on the top database ahead of the trace, such as
 # flow/scripts/top_scan_stitch.tcl on a database placed without that hook
 TOP_TRACE_EDIT     ?=
+SCAN_CASES_WORK     = $(FLOW_WORK)/scan_cases
 
 part-scan-trace:
 	$(ORFS_PART) run RUN_SCRIPT=$(SCAN_TRACE) RUN_LOG_NAME_STEM=scan_trace \
@@ -142,18 +143,17 @@ top-scan-trace:
 
 # The partition database with one scan input opened in memory must fail.
 part-scan-trace-broken:
-	mkdir -p $(FLOW_WORK)/scan_cases
+	mkdir -p $(SCAN_CASES_WORK)
 	if $(ORFS_PART) run RUN_SCRIPT=$(SCAN_TRACE) RUN_LOG_NAME_STEM=scan_trace_broken \
 	    SCAN_TRACE_ODB=$(PART_TRACE_ODB) SCAN_TRACE_EDIT=$(LSU_ROOT)/tests/cases/scan_trace/unhook_si.tcl \
-	    SCAN_TRACE_REPORT=$(FLOW_WORK)/scan_cases/broken_chains.txt > $(FLOW_WORK)/scan_cases/broken.log 2>&1; then \
+	    SCAN_TRACE_REPORT=$(SCAN_CASES_WORK)/broken_chains.txt > $(SCAN_CASES_WORK)/broken.log 2>&1; then \
 	  echo "part-scan-trace-broken: the trace passed a broken chain"; exit 1; \
 	fi
-	grep -E 'scan_trace: chain [0-9]+ is broken: .*/SI is unconnected' $(FLOW_WORK)/scan_cases/broken.log
+	grep -E 'scan_trace: chain [0-9]+ is broken: .*/SI is unconnected' $(SCAN_CASES_WORK)/broken.log
 	@echo "part-scan-trace-broken: failed as expected"
 
 # Case netlists: two must give the chain descriptions that the shift test
 # passes with, and the others must fail with the reason named here.
-SCAN_CASES_WORK = $(FLOW_WORK)/scan_cases
 SCAN_CASE_RUN   = $(MAKE) -C $(FLOW_HOME) WORK_HOME=$(SCAN_CASES_WORK) NUM_CORES=1 \
                   DESIGN_CONFIG=$(LSU_ROOT)/flow/lsu_part/config.mk run RUN_SCRIPT=$(SCAN_TRACE)
 
