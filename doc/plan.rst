@@ -524,8 +524,12 @@ segment's first scan input, which samples it in shift alone. Each
 partition therefore has eight chains of equal length, and every chain must
 lie within 5% of the mean length. Chains are stitched by placement and
 ordered by clock domain. A lockup latch (DLLx1) is placed wherever a chain
-changes clock and wherever it crosses the partition boundary. The TAP's
-falling-edge flip-flops are placed at the head of their chain segment. trst_n
+changes clock and wherever it leaves a partition, where the partition's
+own chain ends in one. The TAP's falling-edge TDO flip-flop is placed
+between two rising-edge TCK flip-flops of one segment. It takes its
+predecessor's bit half a period later and holds it, so it adds an inversion
+but no shift cycle. Next to a lockup latch it would race with the latch, so
+it never stands there. trst_n
 must be held high while chains shift, because it resets the TAP's
 flip-flops asynchronously.
 

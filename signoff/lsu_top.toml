@@ -72,3 +72,8 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in before the floorplan and the chains are stitched after global placement; the RTL ties scan_out low"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches where a scan chain leaves the partition or changes clock"

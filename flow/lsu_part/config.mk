@@ -102,17 +102,27 @@ export POST_DETAIL_PLACE_TCL   = $(LSU_FLOW)/scripts/supply_connect.tcl
 # LVT, the first flavour named, gives the tree's buffers. Trunks are judged
 # with M5's resistance (pre_cts.tcl).
 export CTS_BUF_LIST            = BUFx12_ASAP7_75t_L
+
+# The builder otherwise puts the clock gates on a tree of their own and
+# delays the register tree to match, by 200 ps of delay buffers. With the
+# gates copied down to the leaves they are ordinary sinks of one tree.
+export CTS_ARGS                = -sink_clustering_enable -repair_clock_nets \
+                                 -buf_list $(CTS_BUF_LIST) -no_insertion_delay
 export PRE_CTS_TCL             = $(LSU_FLOW)/scripts/pre_cts.tcl
 
 # Wide clock gates are copied so that each copy drives one leaf's worth of
 # flops and sits at the leaves (icg_clone.tcl).
-export ICG_CLONE_SINKS         = 24
+export ICG_CLONE_SINKS         = 12
 export ICG_CLONE_CELL          = ICGx2_ASAP7_75t_L
 
 # Port budgets follow the tree's mean arrival, so repair waits for the SDC
 # to be read again once the tree exists.
 export SKIP_CTS_REPAIR_TIMING  = 1
 export POST_CTS_TCL            = $(LSU_FLOW)/scripts/post_cts.tcl
+
+# Chains are stitched again leaf by leaf once the tree exists, so that
+# neighbours in a chain share a clock net and need no hold buffers.
+export POST_CTS_SCAN_TCL       = $(LSU_FLOW)/scripts/scan_restitch.tcl
 
 # ============================================================================
 # Routing

@@ -76,6 +76,9 @@ foreach gate $gates {
     }
   }
   set count [llength $sinks]
+
+  # every gate takes the copy's drive, the macros' single-sink gates too
+  $gate swapMaster $copy_master
   if {$count <= $max_sinks} {
     continue
   }
@@ -88,7 +91,6 @@ foreach gate $gates {
   set test_net   [[$gate findITerm SE]  getNet]
 
   # the original keeps the first group
-  $gate swapMaster $copy_master
   lassign [icg_clone_centre [lindex $groups 0]] x y
   $gate setLocation $x $y
 

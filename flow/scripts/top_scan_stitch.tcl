@@ -356,22 +356,19 @@ dict for {chain segment} $segments {
   }
   set out_net [odb::dbNet_create $block "scan_chain_${chain}_out"]
   $out_port connect $out_net
-  set latch [scan_lockup_latch $db $block "scan_lockup_${chain}_$count" $previous $net]
-  [$latch findITerm Q] connect $out_net
-  incr latches
 
-  # The last latch stands at the scan cell nearest the pin, so the wire to
-  # the east edge is driven from the launching flop, a full period ahead,
-  # and not from the latch, which launches at the falling edge.
-  set box [$out_port getBBox]
-  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set nearest [lindex $rising 0]
-  foreach cell $rising {
-    if {[scan_distance $cell $pin_x $pin_y] < [scan_distance $nearest $pin_x $pin_y]} { set nearest $cell }
-  }
-  $latch setLocation [dict get $nearest x] [dict get $nearest y]
-  $latch setPlacementStatus PLACED
+  # A flip-flop drives every scan output, through a port buffer at the pin.
+  # A lockup latch here would launch at the falling edge and leave the
+  # output too little of the at-speed period for its 40% budget outside.
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer_$chain"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $out_net
+  set box  [$out_port getBBox]
+  set core [$block getCoreArea]
+  set pin_x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 2000)}]
+  set pin_y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 2000)}]
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
 
   set length 0
   foreach cell $path {
@@ -380,7 +377,7 @@ dict for {chain segment} $segments {
   lappend lengths $length
 }
 
-utl::info FLW 992 [format "top_scan_stitch: %d rising- and %d falling-edge scan cells in %d segments of %d to %d, %d lockup latches" \
+utl::info FLW 992 [format "top_scan_stitch: %d rising- and %d falling-edge scan cells in %d segments of %d to %d, %d lockup latches at clock changes" \
   $total [llength $falling] $chains [tcl::mathfunc::min {*}$lengths] [tcl::mathfunc::max {*}$lengths] $latches]
 
 # supplies of the new latches
