@@ -27,7 +27,7 @@ TOP_REPORTS  = $(FLOW_WORK)/reports/asap7/lsu_top/base
 # Partition
 # ============================================================================
 
-.PHONY: part-synth part-floorplan part-gp part-place part-cts part-grt part-route part-final part-check part-modes part-abstract
+.PHONY: part-synth part-floorplan part-gp part-place part-cts part-grt part-route part-final part-check part-modes part-abstract part-abstract-final
 
 part-synth:
 	$(ORFS_PART) synth
@@ -85,14 +85,19 @@ part-modes-final: part-final
 	    SIGNOFF_MODE=$$mode || exit 1; \
 	done
 
-# one session a corner, so each view keeps its own clock-to-output
-PART_ABSTRACT_ODB ?= $(PART_RESULTS)/3_place.odb
+# one session a corner, so each view keeps its own clock-to-output; the
+# views of the routed partition carry its extraction and its tree
+PART_ABSTRACT_ODB  ?= $(PART_RESULTS)/3_place.odb
+PART_ABSTRACT_SPEF ?=
 
 part-abstract:
 	for corner in slow fast typical; do \
 	  $(ORFS_PART) run RUN_SCRIPT=$(LSU_ROOT)/flow/scripts/part_abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
-	    ABSTRACT_ODB=$(PART_ABSTRACT_ODB) ABSTRACT_CORNER=$$corner || exit 1; \
+	    ABSTRACT_ODB=$(PART_ABSTRACT_ODB) ABSTRACT_SPEF=$(PART_ABSTRACT_SPEF) ABSTRACT_CORNER=$$corner || exit 1; \
 	done
+
+part-abstract-final: part-final
+	$(MAKE) part-abstract PART_ABSTRACT_ODB=$(PART_RESULTS)/6_final.odb PART_ABSTRACT_SPEF=$(PART_RESULTS)/6_final.spef
 
 # ============================================================================
 # Top

@@ -21,12 +21,21 @@ foreach lib $libs {
 }
 read_db $::env(ABSTRACT_ODB)
 
+# Parasitics come first, since the SDC's port budgets read the clock
+# arrival. A routed database brings its extraction (ABSTRACT_SPEF) and its
+# built tree, whose latency enters the view.
+source $::env(PLATFORM_DIR)/setRC.tcl
+if {[info exists ::env(ABSTRACT_SPEF)] && $::env(ABSTRACT_SPEF) ne ""} {
+  read_spef $::env(ABSTRACT_SPEF)
+  set ::clock_tree_built 1
+} else {
+  estimate_parasitics -placement
+}
+
 # The views take no driving cell on the clock, which would otherwise enter
 # every arc of the model.
 set ::env(LSU_VIEW_SDC) 1
 read_sdc $::env(LSU_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
 
 write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/lsu_part.lef
 write_timing_model -library_name lsu_part_$corner $::env(RESULTS_DIR)/lsu_part_$corner.lib
