@@ -114,6 +114,7 @@ export PRE_CTS_TCL             = $(LSU_FLOW)/scripts/pre_cts.tcl
 # flops and sits at the leaves (icg_clone.tcl).
 export ICG_CLONE_SINKS         = 12
 export ICG_CLONE_CELL          = ICGx2_ASAP7_75t_L
+export ICG_MACRO_CELL          = ICGx5_ASAP7_75t_L
 
 # Port budgets follow the tree's mean arrival, so repair waits for the SDC
 # to be read again once the tree exists.

@@ -12,9 +12,10 @@ set db        [ord::get_db]
 set max_sinks $::env(ICG_CLONE_SINKS)
 set copy_cell $::env(ICG_CLONE_CELL)
 
-set copy_master [$db findMaster $copy_cell]
-if {$copy_master eq "NULL"} {
-  utl::error FLW 981 "icg_clone: no master $copy_cell"
+set copy_master  [$db findMaster $copy_cell]
+set macro_master [$db findMaster $::env(ICG_MACRO_CELL)]
+if {$copy_master eq "NULL" || $macro_master eq "NULL"} {
+  utl::error FLW 981 "icg_clone: no master $copy_cell or $::env(ICG_MACRO_CELL)"
 }
 
 # ============================================================================
@@ -69,15 +70,31 @@ foreach gate $gates {
     continue
   }
   set sinks {}
+  set macro_sinks 0
   foreach iterm [$gclk_net getITerms] {
     if {[$iterm isInputSignal] || [$iterm getIoType] eq "INPUT"} {
-      lassign [[$iterm getInst] getLocation] x y
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+      }
       lappend sinks [list $iterm $x $y]
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        incr macro_sinks
+      }
     }
   }
   set count [llength $sinks]
 
-  # every gate takes the copy's drive, the macros' single-sink gates too
+  # A macro's clock pin (25 fF on the register files) gets a strong gate
+  # beside the pin, which keeps its clock slew and delay near a leaf's.
+  if {$macro_sinks > 0} {
+    $gate swapMaster $macro_master
+    lassign [icg_clone_centre $sinks] x y
+    $gate setLocation $x $y
+    continue
+  }
+
+  # every other gate takes the copy's drive
   $gate swapMaster $copy_master
   if {$count <= $max_sinks} {
     continue
