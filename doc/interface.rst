@@ -342,7 +342,9 @@ its lookup. When several writes come while a snapshot is in flight, the core
 applies the last values and may skip the ones between. An operation accepted
 after software has read SNAPSHOT_BUSY at 0 uses the new values.
 
-The register port answers as follows:
+The register port answers as follows. ahb_hreadyout, ahb_hresp and ahb_hrdata
+are driven from flip-flops, which are loaded in the cycle before each
+data-phase cycle.
 
 * Accesses complete without wait states, except in the cases below.
 * Wait states are inserted for an INVAL write while a snapshot is pending,

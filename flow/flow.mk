@@ -71,7 +71,7 @@ part-abstract:
 # Top
 # ============================================================================
 
-.PHONY: top-synth top-floorplan top-gp top-place top-trial
+.PHONY: top-synth top-floorplan top-gp top-place top-trial top-modes
 
 # the top reads the partition through its abstract and timing views
 top-synth: part-abstract
@@ -82,6 +82,13 @@ top-floorplan:
 
 top-place:
 	$(ORFS_TOP) place
+
+# slack in every mode on the detailed placement, without placing again
+top-modes:
+	for mode in $(FLOW_MODES); do \
+	  $(ORFS_TOP) run RUN_SCRIPT=$(LSU_ROOT)/flow/scripts/report_modes.tcl RUN_LOG_NAME_STEM=modes_$$mode \
+	    CHECK_ODB=$(TOP_RESULTS)/3_place.odb SIGNOFF_MODE=$$mode || exit 1; \
+	done
 
 # band trial: the partitions stand as blocks, the placed top is routed globally
 top-gp:

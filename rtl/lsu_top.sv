@@ -246,7 +246,7 @@ module lsu_top (
   logic [1:0]        sb_rd_part;
   logic [255:0]      sb_rd_data;
 
-  logic              fill_valid;
+  logic              fill_start;
   logic              fill_ready;
   logic [42:0]       fill_addr;
   logic [7:0]        fill_index;
@@ -379,7 +379,7 @@ module lsu_top (
     .inval_all       (inval_all),
     .inval_index     (inval_index),
     .clear_desc      (clear_desc),
-    .fill_valid      (fill_valid),
+    .fill_start      (fill_start),
     .fill_ready      (fill_ready),
     .fill_addr       (fill_addr),
     .fill_index      (fill_index),
@@ -468,7 +468,7 @@ module lsu_top (
     .req_entry  (part_req_entry),
     .req_wdata  (part_req_wdata),
     .req_wmask  (part_req_wmask),
-    .fill_valid (fill_valid),
+    .fill_start (fill_start),
     .fill_ready (fill_ready),
     .fill_addr  (fill_addr),
     .fill_index (fill_index),

@@ -16,7 +16,7 @@ module lsu_top_arb (
   input  logic [3:0][31:0]  req_wmask,
 
   // descriptor fill
-  input  logic              fill_valid,
+  input  logic              fill_start,
   output logic              fill_ready,
   input  logic [42:0]       fill_addr,
   input  logic [7:0]        fill_index,
@@ -33,60 +33,157 @@ module lsu_top_arb (
   output logic              idle
 );
 
-  logic [3:0]        held;
-  logic [3:0]        held_write;
-  logic [3:0][42:0]  held_addr;
-  logic [3:0][5:0]   held_entry;
-  logic [3:0][255:0] held_wdata;
-  logic [3:0][31:0]  held_wmask;
-  logic [3:0]        held_next;
-  logic [3:0]        capture;
+  // Source 4 is the descriptor fill.
+  localparam int FILL = 4;
 
-  logic              load;
-  logic              port_load;
-  logic              port_clk;
-  logic [3:0]        pick;
-  logic [1:0]        pick_part;
-  logic [1:0]        last_part;
-  logic [3:0]        grant;
-  logic [3:0]        select;
+  // The port word is split into select groups by pin position: two byte
+  // lanes of write data with their two mask bits each, and the control
+  // fields (write, tag, address) in two groups.
+  localparam int LANE_GROUPS = 16;
+  localparam int CTRL_WIDTH  = 1 + 9 + 43;
+  localparam int CTRL_SPLIT  = 27;
+  localparam int GROUPS      = LANE_GROUPS + 2;
 
-  logic              next_write;
-  logic [42:0]       next_addr;
-  logic [8:0]        next_tag;
-  logic [255:0]      next_wdata;
-  logic [31:0]       next_wmask;
+  // Arbiter state: held flags, round-robin pointer, fill flag, skid flag and
+  // port valid, in one vector so that every copy has the same next state.
+  // The fill flag follows the descriptor logic's fill state exactly: it is
+  // set as that state is entered and cleared by the grant that leaves it.
+  localparam int HELD  = 0;
+  localparam int LAST  = 4;
+  localparam int FLAG  = 6;
+  localparam int SKID  = 7;
+  localparam int VALID = 8;
+  localparam int STATE = 9;
+
+  localparam logic [STATE-1:0] STATE_RESET = 9'b0_0_0_11_0000;
+
+  // The fill goes first, because every later operation waits for it.
+  // Partitions are served round robin.
+  function automatic logic [4:0] pick(input logic [STATE-1:0] state);
+    logic [4:0] found;
+    logic [1:0] last;
+    found = 5'd0;
+    last  = state[LAST+:2];
+    for (int i = 4; i >= 1; i--) begin
+      if (state[HELD + 32'(2'(last + 2'(i)))]) begin
+        found = 5'd1 << (last + 2'(i));
+      end
+    end
+    if (state[FLAG]) begin
+      found = 5'd1 << FILL;
+    end
+    return found;
+  endfunction
+
+  // A source moves whenever the skid entry is empty, so no grant waits on
+  // l1q_ready. A move that the port cannot take lands in the skid entry.
+  function automatic logic [STATE-1:0] advance(input logic [STATE-1:0] state, input logic [3:0] capture,
+                                               input logic fill_start, input logic l1q_ready);
+    logic [STATE-1:0] next;
+    logic [4:0]       grant;
+    logic             move;
+    logic             out_load;
+    grant    = state[SKID] ? 5'd0 : pick(state);
+    move     = grant != 5'd0;
+    out_load = ~state[VALID] | l1q_ready;
+    next     = state;
+    next[HELD+:4] = (state[HELD+:4] & ~grant[3:0]) | capture;
+    for (int p = 0; p < 4; p++) begin
+      if (grant[p]) begin
+        next[LAST+:2] = 2'(p);
+      end
+    end
+    next[FLAG] = fill_start | (state[FLAG] & ~grant[FILL]);
+    next[SKID] = ~out_load & (state[SKID] | move);
+    if (out_load) begin
+      next[VALID] = state[SKID] | move;
+    end
+    return next;
+  endfunction
+
+  logic [3:0]                  capture;
+  logic [3:0][CTRL_WIDTH-1:0]  held_ctrl;
+  logic [3:0][255:0]           held_wdata;
+  logic [3:0][31:0]            held_wmask;
+
+  logic [STATE-1:0]            state;
+  logic [STATE-1:0]            state_next;
+  logic [4:0]                  grant;
+  logic                        move;
+  logic                        out_load;
+  logic                        port_load;
+  logic                        skid_load;
+  logic                        port_clk;
+  logic                        skid_clk;
+
+  logic [GROUPS-1:0][4:0]      group_select;
+  logic [GROUPS-1:0]           group_skid;
+
+  logic [CTRL_WIDTH-1:0]       fill_ctrl;
+  logic [CTRL_WIDTH-1:0]       merge_ctrl;
+  logic [255:0]                merge_wdata;
+  logic [31:0]                 merge_wmask;
+  logic [CTRL_WIDTH-1:0]       skid_ctrl;
+  logic [255:0]                skid_wdata;
+  logic [31:0]                 skid_wmask;
+  logic [CTRL_WIDTH-2:0]       port_ctrl;
+
+  // ==========================================================================
+  // Arbiter state
+  // ==========================================================================
+
+  assign state_next = advance(state, capture, fill_start, l1q_ready);
+  assign grant      = state[SKID] ? 5'd0 : pick(state);
+  assign move       = grant != 5'd0;
+  assign out_load   = ~state[VALID] | l1q_ready;
+  assign port_load  = out_load & (state[SKID] | move);
+  assign skid_load  = move & ~out_load;
+  assign fill_ready = grant[FILL];
+  assign l1q_valid  = state[VALID];
+
+  // Each partition has a registered ready, which keeps its order.
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      state     <= STATE_RESET;
+      req_ready <= 4'd0;
+    end else begin
+      state     <= state_next;
+      req_ready <= ~state_next[HELD+:4];
+    end
+  end
+
+  // Every select group keeps its own copy of the arbiter state and picks
+  // from it, so the wide multiplexer is steered by nearby flip-flops and a
+  // request is still taken the cycle after it is held. Each copy gets the
+  // same inputs and the same next-state function as the central one, so
+  // all copies are equal in every cycle. The copies must not be merged.
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    logic [STATE-1:0] group_state;
+
+    (* keep *)
+    always_ff @(posedge clk_core) begin
+      if (!rst_n) begin
+        group_state <= STATE_RESET;
+      end else begin
+        group_state <= advance(group_state, capture, fill_start, l1q_ready);
+      end
+    end
+
+    assign group_select[g] = group_state[SKID] ? 5'd0 : pick(group_state);
+    assign group_skid[g]   = group_state[SKID];
+  end
 
   // ==========================================================================
   // Partition request registers
   // ==========================================================================
 
-  // One register per partition with a registered ready, which keeps each
-  // partition's order and allows one request every second cycle from each.
-  always_comb begin
-    for (int p = 0; p < 4; p++) begin
-      held_next[p] = (held[p] & ~grant[p]) | capture[p];
-    end
-  end
-
-  always_ff @(posedge clk_core) begin
-    if (!rst_n) begin
-      held      <= 4'd0;
-      req_ready <= 4'd0;
-    end else begin
-      held      <= held_next;
-      req_ready <= ~held_next;
-    end
-  end
-
-  // request registers, gated per partition
+  // One register per partition by the partition's ports, held until the
+  // arbiter moves it on. A write carries entry 0 in its tag.
   for (genvar p = 0; p < 4; p++) begin : g_held
-    logic          held_clk;
-    logic          write_q;
-    logic [42:0]   addr_q;
-    logic [5:0]    entry_q;
-    logic [255:0]  wdata_q;
-    logic [31:0]   wmask_q;
+    logic                  held_clk;
+    logic [CTRL_WIDTH-1:0] ctrl_q;
+    logic [255:0]          wdata_q;
+    logic [31:0]           wmask_q;
 
     assign capture[p] = req_valid[p] & req_ready[p];
 
@@ -98,80 +195,43 @@ module lsu_top_arb (
     );
 
     always_ff @(posedge held_clk) begin
-      write_q <= req_write[p];
-      addr_q  <= req_addr[p];
-      entry_q <= req_entry[p];
+      ctrl_q  <= {req_write[p], 1'b0, 2'(p), req_write[p] ? 6'd0 : req_entry[p], req_addr[p]};
       wdata_q <= req_wdata[p];
       wmask_q <= req_wmask[p];
     end
 
-    assign held_write[p] = write_q;
-    assign held_addr[p]  = addr_q;
-    assign held_entry[p] = entry_q;
+    assign held_ctrl[p]  = ctrl_q;
     assign held_wdata[p] = wdata_q;
     assign held_wmask[p] = wmask_q;
   end
 
   // ==========================================================================
-  // Arbitration
+  // Port register with skid entry
   // ==========================================================================
 
-  // The descriptor fill goes first: there is at most one, and every later
-  // operation waits for it. Partitions are served round robin.
+  // one-hot AND-OR select, each group from its own copy
+  assign fill_ctrl = {1'b0, 1'b1, fill_index, fill_addr};
+
   always_comb begin
-    pick      = 4'd0;
-    pick_part = 2'd0;
-    for (int i = 4; i >= 1; i--) begin
-      if (held[2'(last_part + 2'(i))]) begin
-        pick      = 4'd1 << (last_part + 2'(i));
-        pick_part = last_part + 2'(i);
+    for (int i = 0; i < CTRL_WIDTH; i++) begin
+      merge_ctrl[i] = fill_ctrl[i] & group_select[LANE_GROUPS + i / CTRL_SPLIT][FILL];
+      for (int p = 0; p < 4; p++) begin
+        merge_ctrl[i] = merge_ctrl[i] | (held_ctrl[p][i] & group_select[LANE_GROUPS + i / CTRL_SPLIT][p]);
+      end
+    end
+    for (int i = 0; i < 256; i++) begin
+      merge_wdata[i] = 1'b0;
+      for (int p = 0; p < 4; p++) begin
+        merge_wdata[i] = merge_wdata[i] | (held_wdata[p][i] & group_select[i / 16][p]);
+      end
+    end
+    for (int i = 0; i < 32; i++) begin
+      merge_wmask[i] = 1'b0;
+      for (int p = 0; p < 4; p++) begin
+        merge_wmask[i] = merge_wmask[i] | (held_wmask[p][i] & group_select[i / 2][p]);
       end
     end
   end
-
-  assign load       = ~l1q_valid | l1q_ready;
-  assign fill_ready = load & fill_valid;
-  assign grant      = (load & ~fill_valid) ? pick : 4'd0;
-
-  always_ff @(posedge clk_core) begin
-    if (!rst_n) begin
-      last_part <= 2'd3;
-    end else if (grant != 4'd0) begin
-      last_part <= pick_part;
-    end
-  end
-
-  // one-hot AND-OR select; a write carries entry 0 in its tag
-  assign select = fill_valid ? 4'd0 : pick;
-
-  always_comb begin
-    next_write = 1'b0;
-    next_addr  = fill_valid ? fill_addr : '0;
-    next_tag   = fill_valid ? {1'b1, fill_index} : '0;
-    next_wdata = '0;
-    next_wmask = '0;
-    for (int p = 0; p < 4; p++) begin
-      next_write = next_write | (held_write[p] & select[p]);
-      next_addr  = next_addr | (held_addr[p] & {43{select[p]}});
-      next_tag   = next_tag | ({1'b0, 2'(p), held_write[p] ? 6'd0 : held_entry[p]} & {9{select[p]}});
-      next_wdata = next_wdata | (held_wdata[p] & {256{select[p]}});
-      next_wmask = next_wmask | (held_wmask[p] & {32{select[p]}});
-    end
-  end
-
-  // ==========================================================================
-  // Request port register
-  // ==========================================================================
-
-  always_ff @(posedge clk_core) begin
-    if (!rst_n) begin
-      l1q_valid <= 1'b0;
-    end else if (load) begin
-      l1q_valid <= fill_valid | (pick != 4'd0);
-    end
-  end
-
-  assign port_load = load & (fill_valid | (pick != 4'd0));
 
   lsu_clock_gate u_port_gate (
     .clk     (clk_core),
@@ -180,14 +240,42 @@ module lsu_top_arb (
     .gclk    (port_clk)
   );
 
+  lsu_clock_gate u_skid_gate (
+    .clk     (clk_core),
+    .enable  (skid_load),
+    .scan_en (scan_en),
+    .gclk    (skid_clk)
+  );
+
   always_ff @(posedge port_clk) begin
-    l1q_write <= next_write;
-    l1q_addr  <= next_addr;
-    l1q_tag   <= next_tag;
-    l1q_wdata <= next_wdata;
-    l1q_wmask <= next_wmask;
+    for (int i = 0; i < CTRL_WIDTH - 1; i++) begin
+      port_ctrl[i] <= group_skid[LANE_GROUPS + i / CTRL_SPLIT] ? skid_ctrl[i] : merge_ctrl[i];
+    end
+    for (int i = 0; i < 256; i++) begin
+      l1q_wdata[i] <= group_skid[i / 16] ? skid_wdata[i] : merge_wdata[i];
+    end
+    for (int i = 0; i < 32; i++) begin
+      l1q_wmask[i] <= group_skid[i / 2] ? skid_wmask[i] : merge_wmask[i];
+    end
   end
 
-  assign idle = (held == 4'd0) & ~l1q_valid;
+  assign {l1q_tag, l1q_addr} = port_ctrl;
+
+  // The write flag is a control output, so it has a reset and no clock gate.
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      l1q_write <= 1'b0;
+    end else if (port_load) begin
+      l1q_write <= group_skid[GROUPS-1] ? skid_ctrl[CTRL_WIDTH-1] : merge_ctrl[CTRL_WIDTH-1];
+    end
+  end
+
+  always_ff @(posedge skid_clk) begin
+    skid_ctrl  <= merge_ctrl;
+    skid_wdata <= merge_wdata;
+    skid_wmask <= merge_wmask;
+  end
+
+  assign idle = (state[HELD+:4] == 4'd0) & ~state[VALID] & ~state[SKID];
 
 endmodule

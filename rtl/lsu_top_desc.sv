@@ -35,7 +35,7 @@ module lsu_top_desc
   input  logic         clear_desc,
 
   // descriptor fill over the L1 port
-  output logic         fill_valid,
+  output logic         fill_start,
   input  logic         fill_ready,
   output logic [42:0]  fill_addr,
   output logic [7:0]   fill_index,
@@ -317,7 +317,9 @@ module lsu_top_desc
     end
   end
 
-  assign fill_valid = state == STATE_FILL;
+  // The arbiter keeps its own copies of the fill state, so it gets the
+  // cycle that enters STATE_FILL and answers with fill_ready.
+  assign fill_start = (state == STATE_READ) & ~hit;
 
 
   // ==========================================================================

@@ -60,6 +60,10 @@ module lsu_top_regs (
   logic        data_write;
   logic [9:0]  data_offset;
   logic        data_size_ok;
+  logic        valid_next;
+  logic        write_next;
+  logic [9:0]  offset_next;
+  logic        size_ok_next;
 
   logic        sel_mode;
   logic        sel_base_lo;
@@ -67,21 +71,31 @@ module lsu_top_regs (
   logic        sel_inval;
   logic        sel_count;
   logic        sel_snapshot;
+  logic        next_snapshot;
+  logic        next_inval;
+  logic        next_count;
 
   logic        snap_pending;
-  logic        snap_busy;
-  logic        inval_busy;
   logic        count_done;
   logic [31:0] count_value;
 
-  logic        error_now;
-  logic        error_second;
-  logic        ready_now;
-  logic        go;
-  logic        done;
+  logic        complete;
+  logic        first_error;
   logic        write_go;
   logic        snapshot_write;
   logic        count_issue;
+  logic        count_take;
+
+  logic [1:0]  snap_mode_next;
+  logic [42:0] snap_base_next;
+  logic        snap_pending_next;
+  logic        snap_req_next;
+  logic        inval_req_next;
+  logic        count_done_next;
+  logic [31:0] count_value_next;
+  logic        links_idle_next;
+  logic        ready_next;
+  logic        error_next;
   logic [31:0] read_value;
 
   // ==========================================================================
@@ -113,29 +127,37 @@ module lsu_top_regs (
   // Address phase
   // ==========================================================================
 
-  assign start = hsel & htrans[1] & hready;
+  // hreadyout, hresp and hrdata are flip-flops, so every decision about the
+  // next data-phase cycle is made one cycle ahead from the next state.
+  assign start       = hsel & htrans[1] & hready;
+  assign complete    = data_valid & hreadyout;
+  assign first_error = data_valid & hresp & ~hreadyout;
 
   // An access captured while the synchronized reset is still low is marked
   // fresh and kept, because the master may start in the first cycle after
   // HRESETn rises. A held access that was not fresh is dropped by the reset.
-  always_ff @(posedge clk_fabric) begin
-    data_fresh <= start & ~rst_n;
+  always_comb begin
+    valid_next = data_valid;
     if (start) begin
-      data_valid <= 1'b1;
-    end else if (done | (~rst_n & ~data_fresh)) begin
-      data_valid <= 1'b0;
+      valid_next = 1'b1;
+    end else if (complete | (~rst_n & ~data_fresh)) begin
+      valid_next = 1'b0;
     end
   end
 
+  assign write_next   = start ? hwrite : data_write;
+  assign offset_next  = start ? haddr[11:2] : data_offset;
+  assign size_ok_next = start ? (hsize == 3'd2) : data_size_ok;
+
   always_ff @(posedge clk_fabric) begin
-    if (start) begin
-      data_write   <= hwrite;
-      data_offset  <= haddr[11:2];
-      data_size_ok <= hsize == 3'd2;
-    end
+    data_fresh   <= start & ~rst_n;
+    data_valid   <= valid_next;
+    data_write   <= write_next;
+    data_offset  <= offset_next;
+    data_size_ok <= size_ok_next;
   end
 
-  // register select
+  // register select of the current data phase
   assign sel_mode     = data_offset == OFFSET_MODE;
   assign sel_base_lo  = data_offset == OFFSET_BASE_LO;
   assign sel_base_hi  = data_offset == OFFSET_BASE_HI;
@@ -143,66 +165,41 @@ module lsu_top_regs (
   assign sel_count    = (data_offset == OFFSET_ERR_OOB) | (data_offset == OFFSET_ERR_L1);
   assign sel_snapshot = sel_mode | sel_base_lo | sel_base_hi;
 
-  // ==========================================================================
-  // Data phase
-  // ==========================================================================
-
-  assign snap_busy  = snap_pending | snap_req | snap_ack_sync;
-  assign inval_busy = inval_req | inval_ack_sync;
-
-  assign error_now = data_valid & rst_n & (~data_size_ok | (~data_write & sel_count & core_in_reset));
-
-  // wait conditions
-  always_comb begin
-    ready_now = 1'b1;
-    if (data_write & sel_snapshot) begin
-      ready_now = ~snap_req & ~snap_ack_sync & ~inval_busy;
-    end
-    if (data_write & sel_inval) begin
-      ready_now = ~snap_busy & ~inval_busy;
-    end
-    if (~data_write & sel_count) begin
-      ready_now = count_done;
-    end
-  end
-
-  assign go   = data_valid & rst_n & (error_second | (~error_now & ready_now));
-  assign done = go;
-
-  assign hreadyout = ~data_valid | go;
-  assign hresp     = data_valid & rst_n & (error_now | error_second);
-
-  // two-cycle ERROR response
-  always_ff @(posedge clk_fabric) begin
-    if (!rst_n) begin
-      error_second <= 1'b0;
-    end else begin
-      error_second <= error_now & ~error_second;
-    end
-  end
-
-  assign write_go       = go & ~error_second & data_write;
-  assign snapshot_write = write_go & sel_snapshot;
+  // register select of the next cycle's data phase
+  assign next_snapshot = (offset_next == OFFSET_MODE) | (offset_next == OFFSET_BASE_LO)
+                       | (offset_next == OFFSET_BASE_HI);
+  assign next_inval    = offset_next == OFFSET_INVAL;
+  assign next_count    = (offset_next == OFFSET_ERR_OOB) | (offset_next == OFFSET_ERR_L1);
 
   // ==========================================================================
   // Registers
   // ==========================================================================
 
-  always_ff @(posedge clk_fabric) begin
-    if (!rst_n) begin
-      snap_mode <= 2'b11;
-      snap_base <= '0;
-    end else if (write_go) begin
-      if (sel_mode) begin
-        snap_mode <= hwdata[1:0];
-      end
-      if (sel_base_lo) begin
-        snap_base[26:0] <= hwdata[31:5];
-      end
-      if (sel_base_hi) begin
-        snap_base[42:27] <= hwdata[15:0];
-      end
+  // A write takes effect at the edge that completes it, when hwdata is valid.
+  assign write_go       = complete & data_write & ~hresp;
+  assign snapshot_write = write_go & sel_snapshot;
+
+  always_comb begin
+    snap_mode_next = snap_mode;
+    snap_base_next = snap_base;
+    if (write_go & sel_mode) begin
+      snap_mode_next = hwdata[1:0];
     end
+    if (write_go & sel_base_lo) begin
+      snap_base_next[26:0] = hwdata[31:5];
+    end
+    if (write_go & sel_base_hi) begin
+      snap_base_next[42:27] = hwdata[15:0];
+    end
+    if (!rst_n) begin
+      snap_mode_next = 2'b11;
+      snap_base_next = '0;
+    end
+  end
+
+  always_ff @(posedge clk_fabric) begin
+    snap_mode <= snap_mode_next;
+    snap_base <= snap_base_next;
   end
 
   // ==========================================================================
@@ -211,35 +208,47 @@ module lsu_top_regs (
 
   // MODE and DESC_BASE are the held data, so a write to them waits while a
   // request is up. A snapshot is pending after every reset of either side.
-  always_ff @(posedge clk_fabric) begin
-    if (!link_rst_n) begin
-      snap_pending <= 1'b1;
-      snap_req     <= 1'b0;
-    end else begin
-      if (snapshot_write) begin
-        snap_pending <= 1'b1;
-      end else if (snap_pending & ~snap_req & ~snap_ack_sync) begin
-        snap_pending <= 1'b0;
-        snap_req     <= 1'b1;
-      end
-      if (snap_req & snap_ack_sync) begin
-        snap_req <= 1'b0;
-      end
+  always_comb begin
+    snap_pending_next = snap_pending;
+    snap_req_next     = snap_req;
+    if (snapshot_write) begin
+      snap_pending_next = 1'b1;
+    end else if (snap_pending & ~snap_req & ~snap_ack_sync) begin
+      snap_pending_next = 1'b0;
+      snap_req_next     = 1'b1;
     end
+    if (snap_req & snap_ack_sync) begin
+      snap_req_next = 1'b0;
+    end
+    if (!link_rst_n) begin
+      snap_pending_next = 1'b1;
+      snap_req_next     = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk_fabric) begin
+    snap_pending <= snap_pending_next;
+    snap_req     <= snap_req_next;
   end
 
   // ==========================================================================
   // Invalidation handshake, fabric end
   // ==========================================================================
 
-  always_ff @(posedge clk_fabric) begin
-    if (!link_rst_n) begin
-      inval_req <= 1'b0;
-    end else if (write_go & sel_inval) begin
-      inval_req <= 1'b1;
+  always_comb begin
+    inval_req_next = inval_req;
+    if (write_go & sel_inval) begin
+      inval_req_next = 1'b1;
     end else if (inval_ack_sync) begin
-      inval_req <= 1'b0;
+      inval_req_next = 1'b0;
     end
+    if (!link_rst_n) begin
+      inval_req_next = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk_fabric) begin
+    inval_req <= inval_req_next;
   end
 
   always_ff @(posedge clk_fabric) begin
@@ -253,8 +262,9 @@ module lsu_top_regs (
   // Counter read handshake, fabric end
   // ==========================================================================
 
-  assign count_issue = data_valid & rst_n & ~data_write & data_size_ok & sel_count & ~core_in_reset
+  assign count_issue = data_valid & rst_n & ~data_write & data_size_ok & sel_count & ~core_in_reset & ~hresp
                      & ~count_req & ~count_ack_sync & ~count_done;
+  assign count_take  = count_req & count_ack_sync;
 
   always_ff @(posedge clk_fabric) begin
     if (!link_rst_n) begin
@@ -272,40 +282,74 @@ module lsu_top_regs (
     end
   end
 
-  always_ff @(posedge clk_fabric) begin
-    if (!rst_n) begin
-      count_done <= 1'b0;
-    end else if (done) begin
-      count_done <= 1'b0;
-    end else if (count_req & count_ack_sync) begin
-      count_done <= 1'b1;
+  always_comb begin
+    count_done_next = count_done;
+    if (!rst_n | complete) begin
+      count_done_next = 1'b0;
+    end else if (count_take) begin
+      count_done_next = 1'b1;
     end
   end
 
+  assign count_value_next = count_take ? count_data : count_value;
+
   always_ff @(posedge clk_fabric) begin
-    if (count_req & count_ack_sync) begin
-      count_value <= count_data;
-    end
+    count_done  <= count_done_next;
+    count_value <= count_value_next;
   end
 
   // ==========================================================================
-  // Read data
+  // Response
   // ==========================================================================
 
+  // The acknowledges are taken as they are now. Each can rise only while
+  // its request is up and falls only after the request has dropped, so
+  // with both request and acknowledge low now, the acknowledge stays low in
+  // the next cycle, and a write decided now is still allowed then.
+  assign links_idle_next = ~snap_req_next & ~snap_ack_sync & ~inval_req_next & ~inval_ack_sync;
+
+  // ERROR takes two cycles, the first with hreadyout low.
+  always_comb begin
+    ready_next = 1'b1;
+    error_next = 1'b0;
+    if (valid_next) begin
+      if (!start && first_error) begin
+        error_next = 1'b1;
+      end else if (rst_n && (!size_ok_next || (!write_next && next_count && core_in_reset))) begin
+        ready_next = 1'b0;
+        error_next = 1'b1;
+      end else if (!rst_n) begin
+        ready_next = 1'b0;
+      end else if (write_next && next_snapshot) begin
+        ready_next = links_idle_next;
+      end else if (write_next && next_inval) begin
+        ready_next = links_idle_next & ~snap_pending_next;
+      end else if (!write_next && next_count) begin
+        ready_next = count_done_next;
+      end
+    end
+  end
+
+  // read data of the next cycle, from the registers' next values
   always_comb begin
     read_value = '0;
-    case (data_offset)
+    case (offset_next)
       OFFSET_ID:      read_value = ID_VALUE;
-      OFFSET_MODE:    read_value = {30'd0, snap_mode};
-      OFFSET_BASE_LO: read_value = {snap_base[26:0], 5'd0};
-      OFFSET_BASE_HI: read_value = {16'd0, snap_base[42:27]};
-      OFFSET_STATUS:  read_value = {29'd0, inval_busy, snap_busy, core_in_reset};
-      OFFSET_ERR_OOB: read_value = count_value;
-      OFFSET_ERR_L1:  read_value = count_value;
+      OFFSET_MODE:    read_value = {30'd0, snap_mode_next};
+      OFFSET_BASE_LO: read_value = {snap_base_next[26:0], 5'd0};
+      OFFSET_BASE_HI: read_value = {16'd0, snap_base_next[42:27]};
+      OFFSET_STATUS:  read_value = {29'd0, inval_req_next | inval_ack_sync,
+                                    snap_pending_next | snap_req_next | snap_ack_sync, core_in_reset};
+      OFFSET_ERR_OOB: read_value = count_value_next;
+      OFFSET_ERR_L1:  read_value = count_value_next;
       default:        read_value = '0;
     endcase
   end
 
-  assign hrdata = (data_valid & ~data_write) ? read_value : '0;
+  always_ff @(posedge clk_fabric) begin
+    hreadyout <= ready_next;
+    hresp     <= error_next;
+    hrdata    <= (valid_next & ~write_next) ? read_value : '0;
+  end
 
 endmodule

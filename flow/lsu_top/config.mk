@@ -93,10 +93,10 @@ export PDN_TCL                 = $(LSU_FLOW)/scripts/pdn_top.tcl
 export PLACE_DENSITY           = 0.55
 export TNS_END_PERCENT         = 100
 
-# Timing-driven placement stopped in its rebuffering of a port buffer
-# (RSZ-2008, wire step options empty), so the top is placed by wirelength
-# until that is understood.
-export GPL_TIMING_DRIVEN       = 0
+# Placed by timing, so that port registers and the replicated selects sit
+# near the pins they serve. Timing-driven placement had stopped in its
+# rebuffering of a port buffer (RSZ-2008, wire step options empty).
+export GPL_TIMING_DRIVEN       = 1
 
 # The placer's congestion estimate spreads each net over its bounding box,
 # so nets between the band and the macro column load the partitions, which

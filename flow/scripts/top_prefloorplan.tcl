@@ -5,6 +5,47 @@
 source $::env(LSU_FLOW)/scripts/scan_swap.tcl
 
 # ============================================================================
+# Scan enable branches
+# ============================================================================
+
+# The TAP's flip-flops with an asynchronous reset took a scan multiplexer in
+# the swap, and one of them is the falling-edge TDO flip-flop. In shift its
+# scan_en path has half a shift period less the 40% input budget, about
+# 0.7 ns, where every other scan_en load has a full period. Repair buffers
+# the net of about 10,000 loads as a deep tree, so these loads get a branch
+# of their own: the pin drives exactly two buffers, one for the TAP's
+# multiplexers and one for the rest of the tree, and neither buffer, the
+# pin's net nor the TAP branch is changed by repair.
+set db           [ord::get_db]
+set block        [ord::get_db_block]
+set enable_net   [[$block findBTerm scan_en] getNet]
+set tree_net     [odb::dbNet_create $block scan_en_tree]
+set tap_net      [odb::dbNet_create $block scan_en_tap]
+set tree_buffer  [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_R] scan_en_tree_buffer]
+set tap_buffer   [odb::dbInst_create $block [$db findMaster BUFx4f_ASAP7_75t_R] scan_en_tap_buffer]
+
+set tap_loads 0
+foreach iterm [$enable_net getITerms] {
+  set inst [$iterm getInst]
+  set pin  [[$iterm getMTerm] getName]
+  $iterm disconnect
+  if {([string match *_scan_mux [$inst getName]] && $pin eq "B2") || [$inst getName] eq "scan_en_inverter"} {
+    $iterm connect $tap_net
+    incr tap_loads
+  } else {
+    $iterm connect $tree_net
+  }
+}
+[$tree_buffer findITerm A] connect $enable_net
+[$tree_buffer findITerm Y] connect $tree_net
+[$tap_buffer findITerm A]  connect $enable_net
+[$tap_buffer findITerm Y]  connect $tap_net
+foreach object [list $tree_buffer $tap_buffer $enable_net $tap_net] {
+  $object setDoNotTouch 1
+}
+utl::info FLW 933 "top_prefloorplan: scan_en drives $tap_loads TAP loads on a branch of their own"
+
+# ============================================================================
 # Die from the partition outline
 # ============================================================================
 
