@@ -121,7 +121,21 @@ module lsu_top_desc
   logic [3:0]   pending;
   logic         header_clk;
   logic         op_store;
+  logic [7:0]   op_dst;
+  logic [31:0]  op_mask;
+  logic         op_idxen;
+  logic [11:0]  op_offset;
+  logic [6:0]   op_sbase;
   logic         decode_clk;
+  logic [47:0]  dec_base;
+  logic [13:0]  dec_stride;
+  logic [31:0]  dec_num_records;
+  logic [3:0]   dec_dfmt;
+  logic [2:0]   dec_nfmt;
+  logic [11:0]  dec_dst_sel;
+  logic         dec_bound_en;
+  logic         issue;
+  logic         issue_clk;
 
   // ==========================================================================
   // Register snapshot
@@ -238,7 +252,7 @@ module lsu_top_desc
           end
         end
         STATE_ISSUE: begin
-          if ((pending & ~cmd_ready) == 4'd0) begin
+          if (issue) begin
             state <= STATE_IDLE;
           end
         end
@@ -266,7 +280,7 @@ module lsu_top_desc
     end
   end
 
-  // operation header, held until the command is taken
+  // operation header, held until the command copies are loaded
   lsu_clock_gate u_header_gate (
     .clk     (clk_core),
     .enable  (pop),
@@ -276,6 +290,11 @@ module lsu_top_desc
 
   always_ff @(posedge header_clk) begin
     op_store   <= hdr_store;
+    op_dst     <= hdr_dst;
+    op_mask    <= hdr_mask;
+    op_idxen   <= hdr_idxen;
+    op_offset  <= hdr_offset;
+    op_sbase   <= hdr_sbase;
     fill_index <= hdr_desc;
   end
 
@@ -290,21 +309,6 @@ module lsu_top_desc
   always_comb begin
     for (int i = 0; i < 128; i++) begin
       fill_half[i] = half_select[i / 32] ? fill_ret_data[128 + i] : fill_ret_data[i];
-    end
-  end
-
-  // Every partition gets its own copy of the command next to its ports,
-  // because one register cannot reach all four in a cycle. The copies must
-  // not be merged.
-  for (genvar p = 0; p < 4; p++) begin : g_header
-    (* keep *)
-    always_ff @(posedge header_clk) begin
-      cmd_store[p]  <= hdr_store;
-      cmd_dst[p]    <= hdr_dst;
-      cmd_mask[p]   <= hdr_mask[8*p+:8];
-      cmd_idxen[p]  <= hdr_idxen;
-      cmd_offset[p] <= hdr_offset;
-      cmd_sbase[p]  <= hdr_store ? hdr_sbase : 7'd0;
     end
   end
 
@@ -382,17 +386,17 @@ module lsu_top_desc
     .gclk    (decode_clk)
   );
 
-  for (genvar p = 0; p < 4; p++) begin : g_decode
-    (* keep *)
-    always_ff @(posedge decode_clk) begin
-      cmd_base[p]        <= descriptor[47:0];
-      cmd_stride[p]      <= descriptor[61:48];
-      cmd_num_records[p] <= descriptor[95:64];
-      cmd_dfmt[p]        <= dfmt;
-      cmd_nfmt[p]        <= descriptor[102:100];
-      cmd_dst_sel[p]     <= descriptor[115:104];
-      cmd_bound_en[p]    <= mode[0];
-    end
+  // One decode register by the descriptor memory. The four command copies
+  // are loaded from it in STATE_ISSUE, so the memory's output never has to
+  // cross the die in the cycle it is read.
+  always_ff @(posedge decode_clk) begin
+    dec_base        <= descriptor[47:0];
+    dec_stride      <= descriptor[61:48];
+    dec_num_records <= descriptor[95:64];
+    dec_dfmt        <= dfmt;
+    dec_nfmt        <= descriptor[102:100];
+    dec_dst_sel     <= descriptor[115:104];
+    dec_bound_en    <= mode[0];
   end
 
   always_ff @(posedge clk_core) begin
@@ -411,18 +415,51 @@ module lsu_top_desc
   // Command broadcast
   // ==========================================================================
 
+  // The copies take the decoded command once every partition has taken the
+  // previous one. The next lookup goes ahead while the partitions take it.
+  assign issue = (state == STATE_ISSUE) & (pending == 4'd0);
+
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       pending <= 4'd0;
-    end else if (decode) begin
+    end else if (issue) begin
       pending <= 4'hF;
     end else begin
       pending <= pending & ~cmd_ready;
     end
   end
 
+  lsu_clock_gate u_issue_gate (
+    .clk     (clk_core),
+    .enable  (issue),
+    .scan_en (scan_en),
+    .gclk    (issue_clk)
+  );
+
+  // Every partition gets its own copy of the command next to its ports,
+  // because one register cannot reach all four in a cycle. The copies must
+  // not be merged.
+  for (genvar p = 0; p < 4; p++) begin : g_command
+    (* keep *)
+    always_ff @(posedge issue_clk) begin
+      cmd_store[p]       <= op_store;
+      cmd_dst[p]         <= op_dst;
+      cmd_mask[p]        <= op_mask[8*p+:8];
+      cmd_idxen[p]       <= op_idxen;
+      cmd_offset[p]      <= op_offset;
+      cmd_sbase[p]       <= op_store ? op_sbase : 7'd0;
+      cmd_base[p]        <= dec_base;
+      cmd_stride[p]      <= dec_stride;
+      cmd_num_records[p] <= dec_num_records;
+      cmd_dfmt[p]        <= dec_dfmt;
+      cmd_nfmt[p]        <= dec_nfmt;
+      cmd_dst_sel[p]     <= dec_dst_sel;
+      cmd_bound_en[p]    <= dec_bound_en;
+    end
+  end
+
   assign cmd_valid = pending;
 
-  assign idle = (state == STATE_IDLE) & ~hdr_valid;
+  assign idle = (state == STATE_IDLE) & ~hdr_valid & (pending == 4'd0);
 
 endmodule
