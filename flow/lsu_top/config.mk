@@ -105,7 +105,7 @@ export GPL_TIMING_DRIVEN       = 1
 export GPL_ROUTABILITY_DRIVEN  = 0
 
 export POST_GLOBAL_PLACE_TCL   = $(LSU_FLOW)/scripts/supply_connect.tcl
-export POST_RESIZE_TCL         = $(LSU_FLOW)/scripts/supply_connect.tcl
+export POST_RESIZE_TCL         = $(LSU_FLOW)/scripts/top_post_resize.tcl
 export POST_DETAIL_PLACE_TCL   = $(LSU_FLOW)/scripts/supply_connect.tcl
 
 # ============================================================================

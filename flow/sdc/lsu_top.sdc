@@ -148,6 +148,15 @@ if {$mode ne "shift"} {
   if {$mode eq "flow"} {
     set_input_delay {*}$core_outside -max $scan_budget [get_ports {scan_en test_mode}]
     set_input_delay {*}$core_outside -min 0            [get_ports {scan_en test_mode}]
+    # scan_en changes only in shift, where a rising-edge load has 10 ns less
+    # the 4 ns input budget and the uncertainty, 5.7 ns. Seven core periods
+    # give it that budget here too. At one core period no tree of 10,000
+    # loads across the die would meet it, and its misses took the placer's
+    # timing weights from the functional paths. The TAP's flip-flops keep
+    # the core-to-TCK bound below, which covers the falling-edge TDO
+    # flip-flop's 0.7 ns in shift.
+    set_multicycle_path -setup 7 -from [get_ports scan_en]
+    set_multicycle_path -hold  6 -from [get_ports scan_en]
   }
 
   # ============================================================================
