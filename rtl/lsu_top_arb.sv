@@ -44,18 +44,17 @@ module lsu_top_arb (
   localparam int CTRL_SPLIT  = 27;
   localparam int GROUPS      = LANE_GROUPS + 2;
 
-  // Arbiter state: held flags, round-robin pointer, fill flag, skid flag and
-  // port valid, in one vector so that every copy has the same next state.
+  // Arbiter state: held flags, round-robin pointer, fill flag and port
+  // valid, in one vector so that every copy has the same next state.
   // The fill flag follows the descriptor logic's fill state exactly: it is
   // set as that state is entered and cleared by the grant that leaves it.
   localparam int HELD  = 0;
   localparam int LAST  = 4;
   localparam int FLAG  = 6;
-  localparam int SKID  = 7;
-  localparam int VALID = 8;
-  localparam int STATE = 9;
+  localparam int VALID = 7;
+  localparam int STATE = 8;
 
-  localparam logic [STATE-1:0] STATE_RESET = 9'b0_0_0_11_0000;
+  localparam logic [STATE-1:0] STATE_RESET = 8'b0_0_11_0000;
 
   // The fill goes first, because every later operation waits for it.
   // Partitions are served round robin.
@@ -75,17 +74,14 @@ module lsu_top_arb (
     return found;
   endfunction
 
-  // A source moves whenever the skid entry is empty, so no grant waits on
-  // l1q_ready. A move that the port cannot take lands in the skid entry.
+  // The picked source moves whenever the port register is free or taken.
   function automatic logic [STATE-1:0] advance(input logic [STATE-1:0] state, input logic [3:0] capture,
                                                input logic fill_start, input logic l1q_ready);
     logic [STATE-1:0] next;
     logic [4:0]       grant;
-    logic             move;
     logic             out_load;
-    grant    = state[SKID] ? 5'd0 : pick(state);
-    move     = grant != 5'd0;
     out_load = ~state[VALID] | l1q_ready;
+    grant    = out_load ? pick(state) : 5'd0;
     next     = state;
     next[HELD+:4] = (state[HELD+:4] & ~grant[3:0]) | capture;
     for (int p = 0; p < 4; p++) begin
@@ -94,9 +90,8 @@ module lsu_top_arb (
       end
     end
     next[FLAG] = fill_start | (state[FLAG] & ~grant[FILL]);
-    next[SKID] = ~out_load & (state[SKID] | move);
     if (out_load) begin
-      next[VALID] = state[SKID] | move;
+      next[VALID] = grant != 5'd0;
     end
     return next;
   endfunction
@@ -109,35 +104,25 @@ module lsu_top_arb (
   logic [STATE-1:0]            state;
   logic [STATE-1:0]            state_next;
   logic [4:0]                  grant;
-  logic                        move;
   logic                        out_load;
   logic                        port_load;
-  logic                        skid_load;
   logic                        port_clk;
-  logic                        skid_clk;
 
   logic [GROUPS-1:0][4:0]      group_select;
-  logic [GROUPS-1:0]           group_skid;
 
   logic [CTRL_WIDTH-1:0]       fill_ctrl;
   logic [CTRL_WIDTH-1:0]       merge_ctrl;
   logic [255:0]                merge_wdata;
   logic [31:0]                 merge_wmask;
-  logic [CTRL_WIDTH-1:0]       skid_ctrl;
-  logic [255:0]                skid_wdata;
-  logic [31:0]                 skid_wmask;
-  logic [CTRL_WIDTH-2:0]       port_ctrl;
 
   // ==========================================================================
   // Arbiter state
   // ==========================================================================
 
   assign state_next = advance(state, capture, fill_start, l1q_ready);
-  assign grant      = state[SKID] ? 5'd0 : pick(state);
-  assign move       = grant != 5'd0;
   assign out_load   = ~state[VALID] | l1q_ready;
-  assign port_load  = out_load & (state[SKID] | move);
-  assign skid_load  = move & ~out_load;
+  assign grant      = out_load ? pick(state) : 5'd0;
+  assign port_load  = grant != 5'd0;
   assign fill_ready = grant[FILL];
   assign l1q_valid  = state[VALID];
 
@@ -153,7 +138,8 @@ module lsu_top_arb (
   end
 
   // Every select group keeps its own copy of the arbiter state and picks
-  // from it, so the wide multiplexer is steered by nearby flip-flops and a
+  // from it, so the wide multiplexer is steered by nearby flip-flops, and
+  // l1q_ready reaches only the copies' next state and the port's gate. A
   // request is still taken the cycle after it is held. Each copy gets the
   // same inputs and the same next-state function as the central one, so
   // all copies are equal in every cycle. The copies must not be merged.
@@ -169,8 +155,7 @@ module lsu_top_arb (
       end
     end
 
-    assign group_select[g] = group_state[SKID] ? 5'd0 : pick(group_state);
-    assign group_skid[g]   = group_state[SKID];
+    assign group_select[g] = pick(group_state);
   end
 
   // ==========================================================================
@@ -206,7 +191,7 @@ module lsu_top_arb (
   end
 
   // ==========================================================================
-  // Port register with skid entry
+  // Port register
   // ==========================================================================
 
   // one-hot AND-OR select, each group from its own copy
@@ -240,42 +225,21 @@ module lsu_top_arb (
     .gclk    (port_clk)
   );
 
-  lsu_clock_gate u_skid_gate (
-    .clk     (clk_core),
-    .enable  (skid_load),
-    .scan_en (scan_en),
-    .gclk    (skid_clk)
-  );
-
   always_ff @(posedge port_clk) begin
-    for (int i = 0; i < CTRL_WIDTH - 1; i++) begin
-      port_ctrl[i] <= group_skid[LANE_GROUPS + i / CTRL_SPLIT] ? skid_ctrl[i] : merge_ctrl[i];
-    end
-    for (int i = 0; i < 256; i++) begin
-      l1q_wdata[i] <= group_skid[i / 16] ? skid_wdata[i] : merge_wdata[i];
-    end
-    for (int i = 0; i < 32; i++) begin
-      l1q_wmask[i] <= group_skid[i / 2] ? skid_wmask[i] : merge_wmask[i];
-    end
+    {l1q_tag, l1q_addr} <= merge_ctrl[CTRL_WIDTH-2:0];
+    l1q_wdata           <= merge_wdata;
+    l1q_wmask           <= merge_wmask;
   end
-
-  assign {l1q_tag, l1q_addr} = port_ctrl;
 
   // The write flag is a control output, so it has a reset and no clock gate.
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       l1q_write <= 1'b0;
     end else if (port_load) begin
-      l1q_write <= group_skid[GROUPS-1] ? skid_ctrl[CTRL_WIDTH-1] : merge_ctrl[CTRL_WIDTH-1];
+      l1q_write <= merge_ctrl[CTRL_WIDTH-1];
     end
   end
 
-  always_ff @(posedge skid_clk) begin
-    skid_ctrl  <= merge_ctrl;
-    skid_wdata <= merge_wdata;
-    skid_wmask <= merge_wmask;
-  end
-
-  assign idle = (state[HELD+:4] == 4'd0) & ~state[VALID] & ~state[SKID];
+  assign idle = (state[HELD+:4] == 4'd0) & ~state[VALID];
 
 endmodule
