@@ -159,6 +159,15 @@ if {$mode ne "shift"} {
     set_multicycle_path -hold  6 -from [get_ports scan_en]
   }
 
+  # The partitions sample scan_in only in shift. In every at-speed sign-off
+  # mode scan_en is held at 0, so each partition flip-flop takes its
+  # functional input, which the partition's timing view cannot show. The
+  # pins stand on the east edge, about 0.5 mm from partition 0, so these
+  # paths get two core periods, and shift times them at 10 ns. The flow's
+  # own mode takes the same bound.
+  set_multicycle_path -setup 2 -from [get_ports scan_in*] -to [get_pins u_part*/scan_in*]
+  set_multicycle_path -hold  1 -from [get_ports scan_in*] -to [get_pins u_part*/scan_in*]
+
   # ============================================================================
   # Fabric clock interface
   # ============================================================================
