@@ -8,28 +8,28 @@ source $::env(LSU_FLOW)/scripts/scan_swap.tcl
 # Scan enable branches
 # ============================================================================
 
-# The TAP's falling-edge TDO flip-flop has a scan multiplexer from the
-# swap. In shift its scan_en path has half a shift period less the 40% input
-# budget, about 0.7 ns, where every other scan_en load has a full period.
-# In the flow's own mode every TAP flip-flop is bound by the core-to-TCK
-# bound of one core period. Repair buffers the net of about 10,000 loads as
-# a deep tree, so the TAP's loads get a branch of their own: the pin drives
-# exactly two buffers, one for the TAP and one for the rest of the tree,
-# and neither buffer, the pin's net nor the TAP branch is changed by repair.
+# The TAP's flip-flops with an asynchronous reset took a scan multiplexer in
+# the swap, and one of them is the falling-edge TDO flip-flop. In shift its
+# scan_en path has half a shift period less the 40% input budget, about
+# 0.7 ns, where every other scan_en load has a full period. Repair buffers
+# the net of about 10,000 loads as a deep tree, so these multiplexers get a
+# branch of their own: the pin drives exactly two buffers, one for them and
+# one for the rest of the tree. Neither buffer nor the pin's net is changed
+# by repair, which buffers each branch as a net of its own.
 set db           [ord::get_db]
 set block        [ord::get_db_block]
 set enable_net   [[$block findBTerm scan_en] getNet]
 set tree_net     [odb::dbNet_create $block scan_en_tree]
 set tap_net      [odb::dbNet_create $block scan_en_tap]
 set tree_buffer  [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_R] scan_en_tree_buffer]
-set tap_buffer   [odb::dbInst_create $block [$db findMaster BUFx16f_ASAP7_75t_R] scan_en_tap_buffer]
+set tap_buffer   [odb::dbInst_create $block [$db findMaster BUFx4f_ASAP7_75t_R] scan_en_tap_buffer]
 
 set tap_loads 0
 foreach iterm [$enable_net getITerms] {
   set inst [$iterm getInst]
   set pin  [[$iterm getMTerm] getName]
   $iterm disconnect
-  if {[string match u_tap/* [$inst getName]] || [$inst getName] eq "scan_en_inverter"} {
+  if {([string match *_scan_mux [$inst getName]] && $pin eq "B2") || [$inst getName] eq "scan_en_inverter"} {
     $iterm connect $tap_net
     incr tap_loads
   } else {
@@ -40,7 +40,7 @@ foreach iterm [$enable_net getITerms] {
 [$tree_buffer findITerm Y] connect $tree_net
 [$tap_buffer findITerm A]  connect $enable_net
 [$tap_buffer findITerm Y]  connect $tap_net
-foreach object [list $tree_buffer $tap_buffer $enable_net $tap_net] {
+foreach object [list $tree_buffer $tap_buffer $enable_net] {
   $object setDoNotTouch 1
 }
 utl::info FLW 933 "top_prefloorplan: scan_en drives $tap_loads TAP loads on a branch of their own"

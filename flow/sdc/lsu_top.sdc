@@ -152,11 +152,14 @@ if {$mode ne "shift"} {
     # the 4 ns input budget and the uncertainty, 5.7 ns. Seven core periods
     # give it that budget here too. At one core period no tree of 10,000
     # loads across the die would meet it, and its misses took the placer's
-    # timing weights from the functional paths. The TAP's flip-flops keep
-    # the core-to-TCK bound below, which covers the falling-edge TDO
-    # flip-flop's 0.7 ns in shift.
+    # timing weights from the functional paths. The TAP's falling-edge TDO
+    # flip-flop, with 0.7 ns in shift, is served by a scan_en branch of its
+    # own that the flow builds.
     set_multicycle_path -setup 7 -from [get_ports scan_en]
     set_multicycle_path -hold  6 -from [get_ports scan_en]
+    # The core-to-fabric and core-to-TCK bounds below would otherwise bind
+    # scan_en to one core period at the register port and the TAP.
+    set_max_delay [expr {7 * 892}] -from [get_ports scan_en] -to [get_clocks {clk_fabric tck}]
   }
 
   # The partitions sample scan_in only in shift. In every at-speed sign-off
