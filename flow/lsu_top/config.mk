@@ -95,7 +95,8 @@ export TNS_END_PERCENT         = 100
 
 # Placed by timing, so that port registers and the replicated selects sit
 # near the pins they serve. Timing-driven placement had stopped in its
-# rebuffering of a port buffer (RSZ-2008, wire step options empty).
+# rebuffering of a port buffer (RSZ-2008, wire step options empty). It has
+# run through since the scan_en pin drives two buffers held from repair.
 export GPL_TIMING_DRIVEN       = 1
 
 # The placer's congestion estimate spreads each net over its bounding box,
@@ -104,6 +105,9 @@ export GPL_TIMING_DRIVEN       = 1
 # overflowed and never settled, so the band is judged by global routing.
 export GPL_ROUTABILITY_DRIVEN  = 0
 
+# Setup is repaired after resize, ahead of legalization. Repair stops
+# (ODB-0372) if it tries to rebuffer a net held from repair, such as the
+# scan_en pin's, so no path through that net may fail in the flow's mode.
 export POST_GLOBAL_PLACE_TCL   = $(LSU_FLOW)/scripts/supply_connect.tcl
 export POST_RESIZE_TCL         = $(LSU_FLOW)/scripts/top_post_resize.tcl
 export POST_DETAIL_PLACE_TCL   = $(LSU_FLOW)/scripts/supply_connect.tcl
