@@ -24,12 +24,12 @@ are listed in the following table.
 Run  Commit   Change
 ===  =======  ==============================================================================
 3    2401781  Arbiter, registered AHB outputs, descriptor decode register, TAP scan_en
-             branch, timing-driven global placement
+              branch, timing-driven global placement
 4    6364e5e  scan_en gets the shift budget in the flow's mode, setup repair after resize
 5    3e0c154  No arbiter skid entry, every TAP scan_en load on the branch, scan inputs of
-             the partitions at two core periods. Stopped in repair (ODB-0372)
+              the partitions at two core periods. Stopped in repair (ODB-0372)
 6    bbdc678  scan_en bound at the register port and TAP as at the core, TAP branch of
-             31 loads open to repair
+              31 loads open to repair
 ===  =======  ==============================================================================
 
 Results
