@@ -148,7 +148,28 @@ if {$mode ne "shift"} {
   if {$mode eq "flow"} {
     set_input_delay {*}$core_outside -max $scan_budget [get_ports {scan_en test_mode}]
     set_input_delay {*}$core_outside -min 0            [get_ports {scan_en test_mode}]
+    # scan_en changes only in shift, where a rising-edge load has 10 ns less
+    # the 4 ns input budget and the uncertainty, 5.7 ns. Seven core periods
+    # give it that budget here too. At one core period no tree of 10,000
+    # loads across the die would meet it, and its misses took the placer's
+    # timing weights from the functional paths. The TAP's falling-edge TDO
+    # flip-flop, with 0.7 ns in shift, is served by a scan_en branch of its
+    # own that the flow builds.
+    set_multicycle_path -setup 7 -from [get_ports scan_en]
+    set_multicycle_path -hold  6 -from [get_ports scan_en]
+    # The core-to-fabric and core-to-TCK bounds below would otherwise bind
+    # scan_en to one core period at the register port and the TAP.
+    set_max_delay [expr {7 * 892}] -from [get_ports scan_en] -to [get_clocks {clk_fabric tck}]
   }
+
+  # The partitions sample scan_in only in shift. In every at-speed sign-off
+  # mode scan_en is held at 0, so each partition flip-flop takes its
+  # functional input, which the partition's timing view cannot show. The
+  # pins stand on the east edge, about 0.5 mm from partition 0, so these
+  # paths get two core periods, and shift times them at 10 ns. The flow's
+  # own mode takes the same bound.
+  set_multicycle_path -setup 2 -from [get_ports scan_in*] -to [get_pins u_part*/scan_in*]
+  set_multicycle_path -hold  1 -from [get_ports scan_in*] -to [get_pins u_part*/scan_in*]
 
   # ============================================================================
   # Fabric clock interface
