@@ -27,7 +27,7 @@ TOP_REPORTS  = $(FLOW_WORK)/reports/asap7/lsu_top/base
 # Partition
 # ============================================================================
 
-.PHONY: part-synth part-floorplan part-gp part-place part-cts part-grt part-route part-final part-check part-modes part-abstract part-abstract-final
+.PHONY: part-synth part-floorplan part-gp part-place part-cts part-grt part-route part-final part-check part-modes part-abstract part-abstract-cts part-abstract-final
 
 part-synth:
 	$(ORFS_PART) synth
@@ -89,21 +89,29 @@ part-modes-final: part-final
 # views of the routed partition carry its extraction and its tree
 PART_ABSTRACT_ODB  ?= $(PART_RESULTS)/3_place.odb
 PART_ABSTRACT_SPEF ?=
+PART_ABSTRACT_TREE ?= 0
 
 part-abstract:
 	for corner in slow fast typical; do \
 	  $(ORFS_PART) run RUN_SCRIPT=$(LSU_ROOT)/flow/scripts/part_abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
-	    ABSTRACT_ODB=$(PART_ABSTRACT_ODB) ABSTRACT_SPEF=$(PART_ABSTRACT_SPEF) ABSTRACT_CORNER=$$corner || exit 1; \
+	    ABSTRACT_ODB=$(PART_ABSTRACT_ODB) ABSTRACT_SPEF=$(PART_ABSTRACT_SPEF) ABSTRACT_TREE=$(PART_ABSTRACT_TREE) \
+	    ABSTRACT_CORNER=$$corner || exit 1; \
 	done
 
+# views with the built tree, early from the tree stage and finally from the
+# routed database with its extraction
+part-abstract-cts: part-cts
+	$(MAKE) part-abstract PART_ABSTRACT_ODB=$(PART_RESULTS)/4_cts.odb PART_ABSTRACT_TREE=1
+
 part-abstract-final: part-final
-	$(MAKE) part-abstract PART_ABSTRACT_ODB=$(PART_RESULTS)/6_final.odb PART_ABSTRACT_SPEF=$(PART_RESULTS)/6_final.spef
+	$(MAKE) part-abstract PART_ABSTRACT_ODB=$(PART_RESULTS)/6_final.odb PART_ABSTRACT_SPEF=$(PART_RESULTS)/6_final.spef \
+	  PART_ABSTRACT_TREE=1
 
 # ============================================================================
 # Top
 # ============================================================================
 
-.PHONY: top-synth top-floorplan top-gp top-place top-trial top-modes
+.PHONY: top-synth top-floorplan top-gp top-place top-cts top-route top-final top-trial top-modes top-modes-cts top-modes-final
 
 # the top reads the partition through its abstract and timing views
 top-synth: part-abstract
@@ -115,11 +123,33 @@ top-floorplan:
 top-place:
 	$(ORFS_TOP) place
 
+top-cts:
+	$(ORFS_TOP) cts
+
+top-route:
+	$(ORFS_TOP) route
+
+top-final:
+	$(ORFS_TOP) finish
+
 # slack in every mode on the detailed placement, without placing again
 top-modes:
 	for mode in $(FLOW_MODES); do \
 	  $(ORFS_TOP) run RUN_SCRIPT=$(LSU_ROOT)/flow/scripts/report_modes.tcl RUN_LOG_NAME_STEM=modes_$$mode \
 	    CHECK_ODB=$(TOP_RESULTS)/3_place.odb SIGNOFF_MODE=$$mode || exit 1; \
+	done
+
+top-modes-cts: top-cts
+	for mode in $(FLOW_MODES); do \
+	  $(ORFS_TOP) run RUN_SCRIPT=$(LSU_ROOT)/flow/scripts/report_modes.tcl RUN_LOG_NAME_STEM=modes_cts_$$mode \
+	    CHECK_ODB=$(TOP_RESULTS)/4_cts.odb CHECK_TREE=1 SIGNOFF_MODE=$$mode || exit 1; \
+	done
+
+top-modes-final: top-final
+	for mode in $(FLOW_MODES); do \
+	  $(ORFS_TOP) run RUN_SCRIPT=$(LSU_ROOT)/flow/scripts/report_modes.tcl RUN_LOG_NAME_STEM=modes_final_$$mode \
+	    CHECK_ODB=$(TOP_RESULTS)/6_final.odb CHECK_TREE=1 CHECK_SPEF=$(TOP_RESULTS)/6_final.spef \
+	    SIGNOFF_MODE=$$mode || exit 1; \
 	done
 
 # band trial: the partitions stand as blocks, the placed top is routed globally

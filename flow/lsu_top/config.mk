@@ -108,9 +108,29 @@ export GPL_ROUTABILITY_DRIVEN  = 0
 # Setup is repaired after resize, ahead of legalization. Repair stops
 # (ODB-0372) if it tries to rebuffer a net held from repair, such as the
 # scan_en pin's, so no path through that net may fail in the flow's mode.
-export POST_GLOBAL_PLACE_TCL   = $(LSU_FLOW)/scripts/supply_connect.tcl
 export POST_RESIZE_TCL         = $(LSU_FLOW)/scripts/top_post_resize.tcl
 export POST_DETAIL_PLACE_TCL   = $(LSU_FLOW)/scripts/supply_connect.tcl
+
+# The 32 chains run through the partitions and end in top segments,
+# stitched by placement once global placement has run.
+export POST_GLOBAL_PLACE_TCL   = $(LSU_FLOW)/scripts/top_scan_stitch.tcl
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# The builder's own mode is kept at the top: it reads each partition's
+# insertion delay from its timing view and clocks the partition's pin that
+# much ahead of the top's flip-flops. Clock gates are copied to the leaves as
+# in the partition.
+export CTS_BUF_LIST            = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL             = $(LSU_FLOW)/scripts/pre_cts.tcl
+export ICG_CLONE_SINKS         = 12
+export ICG_CLONE_CELL          = ICGx2_ASAP7_75t_L
+export ICG_MACRO_CELL          = ICGx5_ASAP7_75t_L
+
+export SKIP_CTS_REPAIR_TIMING  = 1
+export POST_CTS_TCL            = $(LSU_FLOW)/scripts/post_cts.tcl
 
 # ============================================================================
 # Routing
@@ -118,3 +138,13 @@ export POST_DETAIL_PLACE_TCL   = $(LSU_FLOW)/scripts/supply_connect.tcl
 
 export MIN_ROUTING_LAYER       = M2
 export MAX_ROUTING_LAYER       = M7
+
+# ============================================================================
+# Finishing
+# ============================================================================
+
+# The partition's layout is merged from its own GDS. The memory macros'
+# abstracts have no layout.
+export ADDITIONAL_GDS          = $(PART_VIEWS)/6_final.gds
+export GDS_ALLOW_EMPTY         = fake.*
+export SKIP_REPORT_METRICS     = 1

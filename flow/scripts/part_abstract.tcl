@@ -27,9 +27,11 @@ read_db $::env(ABSTRACT_ODB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {[info exists ::env(ABSTRACT_SPEF)] && $::env(ABSTRACT_SPEF) ne ""} {
   read_spef $::env(ABSTRACT_SPEF)
-  set ::clock_tree_built 1
 } else {
   estimate_parasitics -placement
+}
+if {[info exists ::env(ABSTRACT_TREE)] && $::env(ABSTRACT_TREE)} {
+  set ::clock_tree_built 1
 }
 
 # The views take no driving cell on the clock, which would otherwise enter
