@@ -22,5 +22,11 @@ No.  Run                   Level       Stage reached   WNS (ps)    TNS (ns)     
 5    sizing-1              lsu_part    synthesis       --          --            --          --        --     7,712 cells   sizing.rst
 6    top-place-2           lsu_top     detailed place  -635.6      -88.6         +1.3        --        --     187,989 die   top_place2.rst
 7    part-place-2          lsu_part    detailed place  -9.3        -0.009        -5.8        --        --     22,774 die    part_place2.rst
-8    mutants-1 to 3        both        mutants         --          --            --          --        --     --            mutants.rst
+8    mutants-1 to 5        both        mutants         --          --            --          --        --     --            mutants.rst
+9    top-place-3           lsu_top     detailed place  -90.8       -2.865        +4.8        --        --     187,989 die   top_place3.rst
+10   top-place-4           lsu_top     detailed place  -68.3       -0.123        +4.5        --        --     187,989 die   top_place3.rst
+11   top-place-5           lsu_top     repair (fail)   --          --            --          --        --     187,989 die   top_place3.rst
+12   top-place-6           lsu_top     detailed place  -3.0        -0.006        +4.6        --        --     187,989 die   top_place3.rst
+13   part-cts-probes       lsu_part    clock tree      --          --            --          --        --     --            part_cts1.rst
+14   part-cts-1            lsu_part    clock tree      -86.4       -5.236        -73.2       --        --     22,774 die    part_cts1.rst
 ===  ====================  ==========  ==============  ==========  ============  ==========  ========  =====  ============  ================================
