@@ -19,6 +19,7 @@ help:
 	@echo "make part-place         partition through detailed placement"
 	@echo "make top-place          top level through detailed placement"
 	@echo "make early              signoff --early on both levels"
+	@echo "make signoff            both levels to GDS, sign-off and project scripts"
 	@echo "make floorplan-check    placed design against the floorplan targets"
 	@echo "make model              protocol models (outside CI)"
 
@@ -61,6 +62,36 @@ bench:
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml --only lock,design,bench --out $(SIGNOFF_OUT)/$$level-bench || exit 1; \
 	done
+
+# ============================================================================
+# Full build and sign-off
+# ============================================================================
+
+# Both levels from a clean checkout to GDS, the sign-off command on each in
+# every mode, then the project's own scripts. The partition goes first, since
+# the top reads its routed views and its sign-off verdict. Every step runs
+# even when an earlier one fails; the last line counts them.
+SIGNOFF_STEPS = signoff-part signoff-top scripts-check
+
+.PHONY: signoff signoff-build $(SIGNOFF_STEPS)
+
+signoff: signoff-build
+	@status=0; \
+	 for step in $(SIGNOFF_STEPS); do \
+	   if $(MAKE) --no-print-directory $$step; then echo "signoff step $$step: passed"; \
+	   else echo "signoff step $$step: FAILED"; status=1; fi; \
+	 done; exit $$status
+
+signoff-build:
+	$(MAKE) part-abstract-final
+	$(MAKE) top-final
+	$(MAKE) top-bumps TOP_BUMPS_ODB=$(CURDIR)/build/flow/results/asap7/lsu_top/base/6_final.odb
+
+signoff-part:
+	signoff run signoff/lsu_part.toml
+
+signoff-top:
+	signoff run signoff/lsu_top.toml
 
 # ============================================================================
 # Early sign-off of constraints and taps

@@ -111,7 +111,7 @@ part-abstract-final: part-final
 # Top
 # ============================================================================
 
-.PHONY: top-synth top-floorplan top-gp top-place top-cts top-route top-final top-trial top-modes top-modes-cts top-modes-final
+.PHONY: top-bumps top-synth top-floorplan top-gp top-place top-cts top-route top-final top-trial top-modes top-modes-cts top-modes-final
 
 # the top reads the partition through its abstract and timing views
 top-synth: part-abstract
@@ -151,6 +151,13 @@ top-modes-final: top-final
 	    CHECK_ODB=$(TOP_RESULTS)/6_final.odb CHECK_TREE=1 CHECK_SPEF=$(TOP_RESULTS)/6_final.spef \
 	    SIGNOFF_MODE=$$mode || exit 1; \
 	done
+
+# bump feed points for the sign-off IR check, from the top's grid
+TOP_BUMPS_ODB ?= $(TOP_RESULTS)/2_floorplan.odb
+
+top-bumps:
+	$(ORFS_TOP) run RUN_SCRIPT=$(LSU_ROOT)/flow/scripts/top_bumps.tcl RUN_LOG_NAME_STEM=bumps \
+	  BUMPS_ODB=$(TOP_BUMPS_ODB) BUMPS_TOML=$(LSU_ROOT)/signoff/lsu_top_bumps.toml
 
 # band trial: the partitions stand as blocks, the placed top is routed globally
 top-gp:

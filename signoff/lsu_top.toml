@@ -2,7 +2,7 @@
 # lsu_top.toml : top-level sign-off configuration
 # ----------------------------------------------------------------------------
 
-include = "signoff/lsu_top.limits.toml"
+include = ["signoff/lsu_top.limits.toml", "signoff/lsu_top_bumps.toml"]
 design  = "designs/lsu_top.json"
 
 [files]
