@@ -51,6 +51,11 @@ part-grt:
 part-route:
 	$(ORFS_PART) route
 
+# tie merge on a partition routed globally before tie_merge.tcl joined the
+# placement hook
+part-eco-ties:
+	$(ORFS_PART) run RUN_SCRIPT=$(LSU_ROOT)/flow/scripts/eco_ties.tcl RUN_LOG_NAME_STEM=5_1_eco_ties
+
 # fill, extraction, final report and GDS
 part-final:
 	$(ORFS_PART) finish

@@ -88,7 +88,8 @@ export GPL_TIMING_DRIVEN       = 1
 export GPL_ROUTABILITY_DRIVEN  = 1
 export TNS_END_PERCENT         = 100
 
-# Chains are stitched in placement order once global placement has run.
+# Chains are stitched in placement order once global placement has run,
+# and each register file's tied pins share one tie cell (tie_merge.tcl).
 # Cells that placement and repair add get their supply pins joined at once.
 export SCAN_CHAINS             = 8
 export POST_GLOBAL_PLACE_TCL   = $(LSU_FLOW)/scripts/part_post_gp.tcl

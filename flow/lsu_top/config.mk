@@ -112,25 +112,34 @@ export POST_RESIZE_TCL         = $(LSU_FLOW)/scripts/top_post_resize.tcl
 export POST_DETAIL_PLACE_TCL   = $(LSU_FLOW)/scripts/supply_connect.tcl
 
 # The 32 chains run through the partitions and end in top segments,
-# stitched by placement once global placement has run.
-export POST_GLOBAL_PLACE_TCL   = $(LSU_FLOW)/scripts/top_scan_stitch.tcl
+# stitched by placement once global placement has run. Each macro's tied
+# pins share one tie cell.
+export POST_GLOBAL_PLACE_TCL   = $(LSU_FLOW)/scripts/top_post_gp.tcl
 
 # ============================================================================
 # Clock tree
 # ============================================================================
 
-# The builder's own mode is kept at the top: it reads each partition's
-# insertion delay from its timing view and clocks the partition's pin that
-# much ahead of the top's flip-flops. Clock gates are copied to the leaves as
-# in the partition.
+# As in the partition, clock gates are copied to the leaves and the tree is
+# built with every copy as an ordinary sink. The partitions' clock pins are
+# taken off for the build and hung on the clock port's net after it
+# (top_part_clock.tcl), because the builder's own mode delayed the top's
+# flip-flops by 914 ps to match the partitions' insertion delay.
 export CTS_BUF_LIST            = BUFx12_ASAP7_75t_L
+export CTS_ARGS                = -sink_clustering_enable -repair_clock_nets \
+                                 -buf_list $(CTS_BUF_LIST) -no_insertion_delay
 export PRE_CTS_TCL             = $(LSU_FLOW)/scripts/pre_cts.tcl
+export CTS_LEVEL_TCL           = $(LSU_FLOW)/scripts/top_part_clock.tcl
 export ICG_CLONE_SINKS         = 12
 export ICG_CLONE_CELL          = ICGx2_ASAP7_75t_L
 export ICG_MACRO_CELL          = ICGx5_ASAP7_75t_L
 
 export SKIP_CTS_REPAIR_TIMING  = 1
 export POST_CTS_TCL            = $(LSU_FLOW)/scripts/post_cts.tcl
+
+# Hold repair ran out of buffers (RSZ-0060, 11,587) on scan steps between
+# leaves, so the segments are stitched again leaf by leaf after the tree.
+export POST_CTS_SCAN_TCL       = $(LSU_FLOW)/scripts/top_scan_restitch.tcl
 
 # ============================================================================
 # Routing

@@ -5,6 +5,13 @@
 # The port budgets count from the registers' mean clock arrival, which
 # exists only once the tree is built, so the SDC is read again here and the
 # stock repair inside the tree step is skipped (SKIP_CTS_REPAIR_TIMING).
+
+# the level's own step after the tree, where it has one
+if {[info exists ::env(CTS_LEVEL_TCL)] && $::env(CTS_LEVEL_TCL) ne ""} {
+  set ::env(CTS_LEVEL_STEP) attach
+  source $::env(CTS_LEVEL_TCL)
+}
+
 # the level's own scan reorder, where it has one
 if {[info exists ::env(POST_CTS_SCAN_TCL)] && $::env(POST_CTS_SCAN_TCL) ne ""} {
   source $::env(POST_CTS_SCAN_TCL)

@@ -7,3 +7,9 @@
 set_wire_rc -clock -layer M5
 
 source $::env(LSU_FLOW)/scripts/icg_clone.tcl
+
+# the level's own step ahead of the tree, where it has one
+if {[info exists ::env(CTS_LEVEL_TCL)] && $::env(CTS_LEVEL_TCL) ne ""} {
+  set ::env(CTS_LEVEL_STEP) detach
+  source $::env(CTS_LEVEL_TCL)
+}

@@ -185,6 +185,37 @@ proc scan_walk {cells x y} {
   return $path
 }
 
+# Each segment ends on a core flip-flop beside its scan_out pin, so that the
+# output keeps its 40% budget at speed. These flip-flops are taken out
+# before the strips are cut, and each segment steps to its own at the end.
+set ends [dict create]
+foreach start $starts {
+  set chain [lindex $start 0]
+  set out_port [$block findBTerm "scan_out\[$chain\]"]
+  if {$out_port eq "NULL"} {
+    utl::error FLW 993 "top_scan_stitch: no scan_out\[$chain\]"
+  }
+  set box [$out_port getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best -1
+  for {set i 0} {$i < [llength $rising]} {incr i} {
+    set cell [lindex $rising $i]
+    if {[dict get $cell root] ne "clk_core" || [dict get $cell first]} continue
+    set distance [scan_distance $cell $pin_x $pin_y]
+    if {$best < 0 || $distance < $best_distance} {
+      set best $i
+      set best_distance $distance
+    }
+  }
+  if {$best < 0} {
+    utl::error FLW 994 "top_scan_stitch: no core flip-flop left to end segment $chain"
+  }
+  dict set ends $chain [lindex $rising $best]
+  set rising [lreplace $rising $best $best]
+}
+set total [llength $rising]
+
 set segments [dict create]
 set slot 0
 foreach start $starts {
@@ -227,6 +258,7 @@ foreach start $starts {
       utl::error FLW 987 "top_scan_stitch: segment $chain can only end on a synchronizer's first stage"
     }
   }
+  lappend path [dict get $ends $chain]
   dict set segments $chain [list $exit_pin $path]
 }
 

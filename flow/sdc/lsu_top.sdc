@@ -160,6 +160,11 @@ if {$mode ne "shift"} {
     # The core-to-fabric and core-to-TCK bounds below would otherwise bind
     # scan_en to one core period at the register port and the TAP.
     set_max_delay [expr {7 * 892}] -from [get_ports scan_en] -to [get_clocks {clk_fabric tck}]
+    # test_mode is held at one value in every sign-off mode, so none of its
+    # paths is timed there. Its tree to the reset bypass of every domain
+    # failed the core-to-fabric bound by 427 ps after the clock tree and
+    # drew repair from the functional paths, so the flow's mode cuts it.
+    set_false_path -from [get_ports test_mode]
   }
 
   # The partitions sample scan_in only in shift. In every at-speed sign-off
