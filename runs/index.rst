@@ -28,5 +28,6 @@ No.  Run                   Level       Stage reached   WNS (ps)    TNS (ns)     
 11   top-place-5           lsu_top     repair (fail)   --          --            --          --        --     187,989 die   top_place3.rst
 12   top-place-6           lsu_top     detailed place  -3.0        -0.006        +4.6        --        --     187,989 die   top_place3.rst
 13   part-cts-probes       lsu_part    clock tree      --          --            --          --        --     --            part_cts1.rst
-14   part-cts-1            lsu_part    clock tree      -86.4       -5.236        -73.2       --        --     22,774 die    part_cts1.rst
+14   part-place-3          lsu_part    detailed place  -8.8        -0.020        -5.7        --        --     22,774 die    part_place3.rst
+15   part-cts-1            lsu_part    clock tree      -86.4       -5.236        -73.2       --        --     22,774 die    part_cts1.rst
 ===  ====================  ==========  ==============  ==========  ============  ==========  ========  =====  ============  ================================
