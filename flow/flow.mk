@@ -51,10 +51,12 @@ part-grt:
 part-route:
 	$(ORFS_PART) route
 
-# tie merge on a partition routed globally before tie_merge.tcl joined the
-# placement hook
-part-eco-ties:
-	$(ORFS_PART) run RUN_SCRIPT=$(LSU_ROOT)/flow/scripts/eco_ties.tcl RUN_LOG_NAME_STEM=5_1_eco_ties
+# edits on a partition routed globally before they joined the flow's hooks
+PART_ECO_EDITS ?= $(LSU_ROOT)/flow/scripts/tie_merge.tcl $(LSU_ROOT)/flow/scripts/pin_strap_cut.tcl
+
+part-eco-grt:
+	$(ORFS_PART) run RUN_SCRIPT=$(LSU_ROOT)/flow/scripts/eco_grt.tcl RUN_LOG_NAME_STEM=5_1_eco_grt \
+	  ECO_EDITS="$(PART_ECO_EDITS)"
 
 # fill, extraction, final report and GDS
 part-final:

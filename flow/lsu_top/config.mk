@@ -148,6 +148,10 @@ export POST_CTS_SCAN_TCL       = $(LSU_FLOW)/scripts/top_scan_restitch.tcl
 export MIN_ROUTING_LAYER       = M2
 export MAX_ROUTING_LAYER       = M7
 
+# M5 straps are cut where they run over a macro's pin column, which the
+# router could not leave (DRT-0255).
+export PRE_GLOBAL_ROUTE_TCL    = $(LSU_FLOW)/scripts/pin_strap_cut.tcl
+
 # ============================================================================
 # Finishing
 # ============================================================================
