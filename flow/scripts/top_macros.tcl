@@ -11,6 +11,13 @@ set row_h    [expr {round(0.270 * $dbu)}]
 set gap      [expr {round($::env(PARTITION_GAP) * $dbu)}]
 set channel  [expr {round($::env(MACRO_CHANNEL) * $dbu)}]
 
+# A partition's pins stand on its own M3 and M5 tracks (pitches 0.036 and
+# 0.048 um from its origin). Its origin goes on a multiple of 0.432 um from
+# the die's, which is also a multiple of the site width, so that those pins
+# fall on the top's tracks: at 139.914 um the router found no access point
+# on u_part1's M3 pins (DRT-0073).
+set track_step [expr {round(0.432 * $dbu)}]
+
 proc snap_down {value origin step} {
   return [expr {$origin + (($value - $origin) / $step) * $step}]
 }
@@ -60,14 +67,14 @@ set buffers    [lsort -integer -index 0 $buffers]
 
 # P0 to P3 stand west to east along the north edge of the core, all in R0
 # so that their ports face the band in the south.
-set x [$core xMin]
+set x [snap_down [$core xMin] 0 $track_step]
 foreach item $partitions {
   set inst   [lindex $item 1]
   set master [$inst getMaster]
   set y [snap_down [expr {[$core yMax] - [$master getHeight]}] [$core yMin] $row_h]
   place_fixed $block $inst $x $y
   set row_bottom $y
-  set x [snap_down [expr {$x + [$master getWidth] + $gap}] [$core xMin] $site_w]
+  set x [snap_down [expr {$x + [$master getWidth] + $gap}] 0 $track_step]
 }
 set column_x $x
 
