@@ -17,6 +17,8 @@ level_reports = $(FLOW_WORK)/reports/asap7/$(1)/base
 # flow outputs read by the checks
 NETLIST_lsu_part        ?= $(call level_results,lsu_part)/6_final.v
 NETLIST_lsu_top         ?= $(call level_results,lsu_top)/6_final.v
+SPEF_lsu_part           ?= $(call level_results,lsu_part)/6_final.spef
+SPEF_lsu_top            ?= $(call level_results,lsu_top)/6_final.spef
 SCAN_CHAINS_lsu_part    ?= $(call level_reports,lsu_part)/scan_chains.txt
 SCAN_CHAINS_lsu_top     ?= $(call level_reports,lsu_top)/scan_chains.txt
 SHIFT_NETLISTS_lsu_part  = $(NETLIST_lsu_part)
@@ -29,9 +31,9 @@ LEVELS = lsu_part lsu_top
 # Checks
 # ============================================================================
 
-.PHONY: scripts-check ir-budget xcheck xcheck-elaborated scan-balance slvt-share scan-shift
+.PHONY: scripts-check ir-budget xcheck xcheck-elaborated scan-balance slvt-share scan-shift flat-timing flat-timing-part
 
-scripts-check: ir-budget xcheck scan-balance slvt-share scan-shift
+scripts-check: ir-budget xcheck scan-balance slvt-share scan-shift flat-timing
 
 ir-budget:
 	$(SCRIPTS_PYTHON) scripts/ir_budget.py scripts/ir_windows.toml
@@ -57,6 +59,23 @@ scan-shift-%:
 	SCAN_SHIFT_WORK=$(SCRIPTS_WORK)/scan_shift/$* \
 	  bash scripts/scan_shift_sim.sh $* $(SCAN_CHAINS_$*) $(SHIFT_NETLISTS_$*) $(addprefix --stub ,$(MACRO_MODELS))
 
+# Flat timing: the top with every partition instance read from the
+# partition's netlist and extraction, one OpenSTA session per mode and corner
+FLAT_WORK ?= $(SCRIPTS_WORK)/flat_timing
+FLAT_JOBS ?= 4
+
+flat-timing:
+	FLAT_WORK=$(FLAT_WORK)/lsu_top FLAT_JOBS=$(FLAT_JOBS) \
+	  FLAT_NETLIST=$(NETLIST_lsu_top) FLAT_SPEF=$(SPEF_lsu_top) FLAT_SDC=flow/sdc/lsu_top.sdc \
+	  FLAT_PART_NETLIST=$(NETLIST_lsu_part) FLAT_PART_SPEF=$(SPEF_lsu_part) \
+	  bash scripts/flat_timing.sh
+
+# the partition timed alone by the same script, for comparison with flat
+flat-timing-part:
+	FLAT_WORK=$(FLAT_WORK)/lsu_part FLAT_JOBS=$(FLAT_JOBS) FLAT_DESIGN=lsu_part FLAT_INSTANCES= \
+	  FLAT_NETLIST=$(NETLIST_lsu_part) FLAT_SPEF=$(SPEF_lsu_part) FLAT_SDC=flow/sdc/lsu_part.sdc \
+	  bash scripts/flat_timing.sh
+
 # ============================================================================
 # Self-test on good and bad cases
 # ============================================================================
@@ -66,7 +85,16 @@ scan-shift-%:
 SELFTEST  = $(SCRIPTS_WORK)/selftest
 CASES     = tests/cases
 IR_CASES  = $(CASES)/ir_budget
+FLAT_CASES = $(CASES)/flat_timing
 comma    := ,
+
+# two case partitions under a case top, func mode at the slow corner; the
+# second argument overrides one input
+flat_case = FLAT_WORK=$(SELFTEST)/$(1) FLAT_MODES=func FLAT_CORNERS=slow FLAT_JOBS=1 \
+            FLAT_DESIGN=case_top FLAT_PART=case_part FLAT_INSTANCES="u_part0 u_part1" \
+            FLAT_NETLIST=$(FLAT_CASES)/case_top.v FLAT_SPEF=$(FLAT_CASES)/case_top.spef \
+            FLAT_SDC=$(FLAT_CASES)/case_top.sdc FLAT_PART_NETLIST=$(FLAT_CASES)/case_part.v \
+            FLAT_PART_SPEF=$(FLAT_CASES)/case_part.spef $(2) bash scripts/flat_timing.sh
 
 expect_pass = if $(2) > $(SELFTEST)/$(1).log 2>&1; then echo "selftest $(1): passed"; \
               else cat $(SELFTEST)/$(1).log; echo "selftest $(1): FAILED on a good input"; exit 1; fi
@@ -110,4 +138,13 @@ scripts-selftest:
 	  $(CASES)/scan_shift/edges_chains.txt $(CASES)/scan_shift/edges_netlist.v)
 	@$(call expect_fail,scan_shift_broken,SCAN_SHIFT_WORK=$(SELFTEST)/scan_shift_broken bash scripts/scan_shift_sim.sh scan_case \
 	  $(CASES)/scan_shift/chains.txt $(CASES)/scan_shift/broken_netlist.v,SCAN chain 0: length 3$(comma) inversion 1$(comma) 96 of 96 bits wrong)
+	@$(call expect_pass,flat_timing_good,$(call flat_case,flat_timing_good))
+	@$(call expect_fail,flat_timing_missing_spef,$(call flat_case,flat_timing_missing_spef,\
+	  FLAT_PART_SPEF=$(FLAT_CASES)/absent.spef),FLAT func slow FAIL: missing file $(FLAT_CASES)/absent.spef)
+	@$(call expect_fail,flat_timing_unlinked,$(call flat_case,flat_timing_unlinked,\
+	  FLAT_NETLIST=$(FLAT_CASES)/unlinked_top.v),u_part1 (case_part_old) has no Liberty view or module)
+	@$(call expect_fail,flat_timing_unannotated,$(call flat_case,flat_timing_unannotated,\
+	  FLAT_PART_SPEF=$(FLAT_CASES)/unannotated_part.spef),FLAT func slow FAIL: 2 unannotated and 0 partially annotated drivers)
+	@$(call expect_fail,flat_timing_bad_sdc,$(call flat_case,flat_timing_bad_sdc,\
+	  FLAT_SDC=$(FLAT_CASES)/bad_port.sdc),bad_port.sdc line 18$(comma) port)
 	@echo "SCRIPTS SELFTEST PASS"
