@@ -26,6 +26,10 @@ proc stop {reason} {
   exit 1
 }
 
+proc elapsed {} {
+  return [expr {[clock seconds] - $::started}]
+}
+
 proc captured {script} {
   sta::redirect_string_begin
   set failed [catch {uplevel 1 $script} message]
@@ -37,6 +41,7 @@ proc captured {script} {
   return $text
 }
 
+set started [clock seconds]
 sta::set_thread_count 1
 file mkdir $reports
 set report [file join $reports ${mode}_${corner}.rpt]
@@ -124,6 +129,7 @@ set link_text [captured {
   link_design $design
 }]
 puts -nonewline $link_text
+puts "$tag: $design linked ([elapsed] s)"
 
 # ============================================================================
 # Linked hierarchy
@@ -181,6 +187,8 @@ if {[file readable $part_spef]} {
   }
 }
 
+puts "$tag: extraction read ([elapsed] s)"
+
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) $mode
 set sdc_text [captured {
@@ -229,6 +237,7 @@ foreach value [list $setup_wns $setup_tns $hold_wns $hold_tns] {
   }
 }
 
+puts "$tag: slack computed ([elapsed] s)"
 puts [format "%s setup WNS %.2f TNS %.2f failing %d hold WNS %.2f TNS %.2f failing %d (ps)" \
   $tag $setup_wns $setup_tns $setup_count $hold_wns $hold_tns $hold_count]
 
@@ -238,6 +247,27 @@ if {$setup_wns < 0} {
 if {$hold_wns < 0} {
   lappend problems [format "hold WNS %.2f ps at %d endpoints" $hold_wns $hold_count]
 }
+
+# ============================================================================
+# Path reports
+# ============================================================================
+
+set channel [open $report w]
+puts $channel "$tag: $design from $netlist"
+foreach instance $instances {
+  puts $channel "$tag: $instance from $part_netlist with $part_spef"
+}
+foreach name [lsort [array names ::clock_arrival::chosen]] {
+  puts $channel "$tag: port budgets referenced to [lindex [split $name ,] 1]"
+}
+close $channel
+
+set paths [setting FLAT_PATHS 5]
+foreach delay {max min} {
+  report_checks -path_delay $delay -group_path_count $paths -sort_by_slack -format full_clock_expanded \
+    -fields {slew capacitance} -digits 2 >> $report
+}
+puts "$tag: worst paths reported ([elapsed] s)"
 
 # ============================================================================
 # Boundary crossings
@@ -261,47 +291,24 @@ if {[llength $instances]} {
   set crossing_out [all_outputs]
 }
 
-proc worst_through {pins delay} {
-  set ends [find_timing_paths -through $pins -path_delay $delay]
-  if {![llength $ends]} {
-    return "none"
-  }
-  return [format %.2f [get_property [lindex $ends 0] slack]]
-}
-
-foreach {direction pins} [list into $crossing_in out_of $crossing_out] {
-  puts "$tag boundary $direction setup [worst_through $pins max] hold [worst_through $pins min] (ps)"
-}
-
-# ============================================================================
-# Path reports
-# ============================================================================
-
-set channel [open $report w]
-puts $channel "$tag: $design from $netlist"
-foreach instance $instances {
-  puts $channel "$tag: $instance from $part_netlist with $part_spef"
-}
-foreach name [lsort [array names ::clock_arrival::chosen]] {
-  puts $channel "$tag: port budgets referenced to [lindex [split $name ,] 1]"
-}
-close $channel
-
-set paths [setting FLAT_PATHS 5]
-foreach delay {max min} {
-  report_checks -path_delay $delay -group_path_count $paths -format full_clock_expanded \
-    -fields {slew capacitance} -digits 2 >> $report
-}
+# The paths are written in the format that the report above set.
 foreach {direction pins} [list into $crossing_in out_of $crossing_out] {
   foreach delay {max min} {
+    set ends [find_timing_paths -through $pins -path_delay $delay -group_path_count 3 -sort_by_slack]
+    set worst($delay) none
+    if {[llength $ends]} {
+      set worst($delay) [format %.2f [get_property [lindex $ends 0] slack]]
+    }
     set channel [open $report a]
     puts $channel "\nBoundary crossing $direction, $delay delay\n"
     close $channel
-    report_checks -through $pins -path_delay $delay -group_path_count 3 -format full_clock_expanded \
-      -digits 2 >> $report
+    sta::redirect_file_append_begin $report
+    sta::report_path_ends $ends
+    sta::redirect_file_end
   }
+  puts "$tag boundary $direction setup $worst(max) hold $worst(min) (ps)"
 }
-puts "$tag: paths in $report"
+puts "$tag: paths in $report ([elapsed] s)"
 
 # ============================================================================
 # Verdict
