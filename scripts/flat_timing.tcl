@@ -108,9 +108,9 @@ if {[llength [get_lib_cells -quiet */$part]]} {
 # partition's netlist is read last. A stub of the partition in the top's
 # netlist, where it is a macro, is named here because it would otherwise
 # have shadowed the real module.
-captured {
+set netlist_text [captured {
   read_verilog $netlist
-}
+}]
 if {$part_netlist ne ""} {
   set channel [open $netlist]
   set text [read $channel]
@@ -120,15 +120,15 @@ if {$part_netlist ne ""} {
   if {$stubs} {
     puts "$tag: $netlist declares module $part $stubs time(s); the partition netlist replaces it"
   }
-  captured {
+  append netlist_text [captured {
     read_verilog $part_netlist
-  }
+  }]
 }
 
 set link_text [captured {
   link_design $design
 }]
-puts -nonewline $link_text
+puts -nonewline $netlist_text$link_text
 puts "$tag: $design linked ([elapsed] s)"
 
 # ============================================================================
@@ -137,7 +137,12 @@ puts "$tag: $design linked ([elapsed] s)"
 
 # Physical-only cells (taps, fill) have no Liberty view and link as black
 # boxes with no pins. A black box with connections is a cell that did not
-# link.
+# link. Any other message, such as a port that the partition lacks, fails.
+foreach line [split $netlist_text$link_text \n] {
+  if {[regexp {^(Warning|Error)} $line] && ![regexp {module \S+ not found\. Creating black box} $line]} {
+    stop "netlist: $line"
+  }
+}
 set physical 0
 foreach module [lsort -unique [regexp -all -inline -line {module (\S+) not found} $link_text]] {
   if {[string match "module *" $module]} {

@@ -143,6 +143,8 @@ scripts-selftest:
 	  FLAT_PART_SPEF=$(FLAT_CASES)/absent.spef),FLAT func slow FAIL: missing file $(FLAT_CASES)/absent.spef)
 	@$(call expect_fail,flat_timing_unlinked,$(call flat_case,flat_timing_unlinked,\
 	  FLAT_NETLIST=$(FLAT_CASES)/unlinked_top.v),u_part1 (case_part_old) has no Liberty view or module)
+	@$(call expect_fail,flat_timing_port_mismatch,$(call flat_case,flat_timing_port_mismatch,\
+	  FLAT_NETLIST=$(FLAT_CASES)/port_mismatch_top.v),instance u_part1 port scan_in not found)
 	@$(call expect_fail,flat_timing_unannotated,$(call flat_case,flat_timing_unannotated,\
 	  FLAT_PART_SPEF=$(FLAT_CASES)/unannotated_part.spef),FLAT func slow FAIL: 2 unannotated and 0 partially annotated drivers)
 	@$(call expect_fail,flat_timing_bad_sdc,$(call flat_case,flat_timing_bad_sdc,\

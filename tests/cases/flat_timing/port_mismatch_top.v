@@ -1,0 +1,34 @@
+// ----------------------------------------------------------------------------
+// port_mismatch_top.v : a partition pin that the partition lacks
+// ----------------------------------------------------------------------------
+module case_top (clk_core,
+    data_in,
+    data_out);
+  input clk_core;
+  input data_in;
+  output data_out;
+
+  wire launch_qn;
+  wire launch;
+  wire middle;
+  wire back;
+  wire capture_qn;
+
+  DFFHQNx1_ASAP7_75t_R u_launch (.CLK(clk_core),
+    .D(data_in),
+    .QN(launch_qn));
+  INVx1_ASAP7_75t_R u_launch_inv (.A(launch_qn),
+    .Y(launch));
+  case_part u_part0 (.clk_core(clk_core),
+    .data_in(launch),
+    .data_out(middle));
+  case_part u_part1 (.clk_core(clk_core),
+    .scan_in(data_in),
+    .data_in(middle),
+    .data_out(back));
+  DFFHQNx1_ASAP7_75t_R u_capture (.CLK(clk_core),
+    .D(back),
+    .QN(capture_qn));
+  INVx1_ASAP7_75t_R u_capture_inv (.A(capture_qn),
+    .Y(data_out));
+endmodule
