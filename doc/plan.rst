@@ -806,6 +806,20 @@ insertion delay is fixed after its first clock tree, and the top's tree
 delivers the partition clock pins that much earlier than its own registers,
 so that both ends of a boundary path see the same clock edge.
 
+Sign-off times the top with the partition's Liberty view, which leaves out
+the paths inside the partition and the alignment of the two trees. Flat
+timing (make flat-timing) covers both. OpenSTA links the top's final netlist
+with the partition's final netlist under each of the four instances, reads
+the top's extraction and the partition's once for each instance, and reads
+the top's constraints with propagated clocks, one session for each mode at
+the slow and the fast corner. A run fails on negative setup or hold slack,
+an instance that does not link, a net without parasitics or a constraint
+that matches nothing. The partition's register files keep their 10% derate,
+which the top's constraints do not name. Note that the mean clock arrival
+that sets the top's port budgets then counts the partition registers too,
+so the top's port paths can be referenced to another register than in
+sign-off.
+
 Cells and address slots
 -----------------------
 

@@ -264,6 +264,7 @@ foreach instance $instances {
 }
 foreach name [lsort [array names ::clock_arrival::chosen]] {
   puts $channel "$tag: port budgets referenced to [lindex [split $name ,] 1]"
+  puts "$tag: port budgets referenced to [lindex [split $name ,] 1]"
 }
 close $channel
 
