@@ -208,7 +208,7 @@ foreach line [split $sdc_text \n] {
 set_propagated_clock [all_clocks]
 
 # The top's SDC derates only its own macros. The partition's register file
-# has a typical view as well, so it keeps the 10% that its own SDC gives it.
+# has a typical view only, so it keeps the 10% that its own SDC gives it.
 foreach macro $macros {
   set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$macro]
   set_timing_derate -late  1.10 -cell_delay [get_lib_cells */$macro]
