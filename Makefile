@@ -156,10 +156,10 @@ ci-vectors:
 	@$(call ci_step,$(MAKE) vectors-check)
 
 ci-selftest:
-	@$(call ci_step,$(MAKE) scripts-selftest)
+	@$(call ci_step,$(MAKE) scripts-selftest && $(MAKE) scan-trace-cases)
 
 # make splits call arguments at commas, so the check list is a variable
-CI_CHECKS = lock,design,bench,mutants
+CI_CHECKS = lock,design,bench,mutants,coverage
 
 ci-part-function:
 	@$(call ci_step,signoff run signoff/lsu_part.toml --only $(CI_CHECKS) --out build/ci/lsu_part-function)
