@@ -47,7 +47,7 @@ module lsu_part_beats #(
   // Beats form a queue of four positions. Position 0 is the output register
   // and positions 1 to 3 live in a ring of three slots, so a transfer moves
   // one beat into the output register and frees one slot without moving the
-  // others. wb_ready therefore reaches the output register's clock gate and
+  // others. wb_ready therefore reaches the output register's load select and
   // a few flags only. An operation's beat j sits at position base + j, and
   // a row waits while a beat it writes lies beyond the last position.
   // Positions count before this cycle's transfer, so the wait never depends
@@ -184,27 +184,29 @@ module lsu_part_beats #(
   // A complete beat only changes on a transfer, and a beat still being
   // written never leaves, so the output register takes position 1 exactly
   // when it holds a complete beat and loads only when that beat leaves or
-  // while it is incomplete.
+  // while it is incomplete. wb_ready arrives late in the cycle, so it
+  // selects the load at the flip-flops, and the clock gate opens on a row
+  // or a complete beat, both registered.
   logic out_clk;
 
   lsu_clock_gate u_out_gate (
     .clk     (clk),
-    .enable  (~out_done | wb_ready),
+    .enable  (u_valid | out_done),
     .scan_en (scan_en),
     .gclk    (out_clk)
   );
 
   always_ff @(posedge out_clk) begin
-    if (out_done) begin
-      out_data  <= write_data[1 + ring_head];
-      out_error <= write_error[1 + ring_head];
-      out_reg   <= write_reg[1 + ring_head];
-      out_mask  <= write_mask[1 + ring_head];
-    end else begin
+    if (!out_done) begin
       out_data  <= write_data[0];
       out_error <= write_error[0];
       out_reg   <= write_reg[0];
       out_mask  <= write_mask[0];
+    end else if (wb_ready) begin
+      out_data  <= write_data[1 + ring_head];
+      out_error <= write_error[1 + ring_head];
+      out_reg   <= write_reg[1 + ring_head];
+      out_mask  <= write_mask[1 + ring_head];
     end
   end
 

@@ -195,8 +195,8 @@ module lsu_part_request #(
   // order in which split allocated their entries. The second sector of a
   // straddling dword comes from address generation with the first, so the
   // output register takes the picked sector without an increment. req_ready
-  // only steers the clock gates and a few flags. Every other update is
-  // formed ahead of it.
+  // only selects the loads of the pick and output registers and a few flags.
+  // Every other update is formed ahead of it.
   logic [PARTS-1:0] done;
   logic [PARTS-1:0] pending;
   logic [PARTS-1:0] pick;
@@ -278,30 +278,34 @@ module lsu_part_request #(
 
   assign {done, pick_valid, req_valid, row_rd_ptr, row_count, data_rd_ptr, data_count} = state;
 
+  // req_ready arrives late in the cycle, so it selects at the flip-flops and
+  // the clock gates of the pick and output registers take registered state.
   logic pick_clk;
 
   lsu_clock_gate u_pick_gate (
     .clk     (clk),
-    .enable  (pick_load),
+    .enable  (head_valid),
     .scan_en (scan_en),
     .gclk    (pick_clk)
   );
 
   always_ff @(posedge pick_clk) begin
-    pick_write  <= row_write[row_rd_ptr];
-    pick_sector <= '0;
-    pick_entry  <= '0;
-    pick_second <= 1'b0;
-    for (int k = 0; k < NS; k++) begin
-      if (pick[2*k]) begin
-        pick_sector <= row_sector[row_rd_ptr][k];
-      end
-      if (pick[2*k+1]) begin
-        pick_sector <= row_sector1[row_rd_ptr][k];
-      end
-      if (pick[2*k] | pick[2*k+1]) begin
-        pick_entry  <= row_entry[row_rd_ptr][k];
-        pick_second <= pick[2*k+1];
+    if (pick_load) begin
+      pick_write  <= row_write[row_rd_ptr];
+      pick_sector <= '0;
+      pick_entry  <= '0;
+      pick_second <= 1'b0;
+      for (int k = 0; k < NS; k++) begin
+        if (pick[2*k]) begin
+          pick_sector <= row_sector[row_rd_ptr][k];
+        end
+        if (pick[2*k+1]) begin
+          pick_sector <= row_sector1[row_rd_ptr][k];
+        end
+        if (pick[2*k] | pick[2*k+1]) begin
+          pick_entry  <= row_entry[row_rd_ptr][k];
+          pick_second <= pick[2*k+1];
+        end
       end
     end
   end
@@ -310,17 +314,19 @@ module lsu_part_request #(
 
   lsu_clock_gate u_out_gate (
     .clk     (clk),
-    .enable  (pick_valid & out_load),
+    .enable  (pick_valid),
     .scan_en (scan_en),
     .gclk    (out_clk)
   );
 
   always_ff @(posedge out_clk) begin
-    req_write <= pick_write;
-    req_addr  <= pick_sector;
-    req_entry <= pick_write ? 6'd0 : pick_entry + 6'(pick_second);
-    req_wdata <= data_queue[data_rd_ptr];
-    req_wmask <= pick_write ? mask_queue[data_rd_ptr] : 32'd0;
+    if (out_load) begin
+      req_write <= pick_write;
+      req_addr  <= pick_sector;
+      req_entry <= pick_write ? 6'd0 : pick_entry + 6'(pick_second);
+      req_wdata <= data_queue[data_rd_ptr];
+      req_wmask <= pick_write ? mask_queue[data_rd_ptr] : 32'd0;
+    end
   end
 
   assign idle = (row_count == 3'd0) & ~in_valid & ~pick_valid & ~req_valid;

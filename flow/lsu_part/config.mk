@@ -47,7 +47,11 @@ export ADDITIONAL_LIBS         = $(MACRO_LIB_DIR)/fakeregfile_64x64.lib
 export CORNERS                 = slow fast
 export SLOW_LIB_FILES          = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES          = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export HOLD_SLACK_MARGIN       = 20
+# Hold margin on top of the SDC's 8 ps hold uncertainty. At 20 ps every
+# direct scan step fell short and took a buffer (14,400 in the first tree
+# run); 10 ps keeps the 4 to 6 ps by which flat timing reads a block's hold
+# worse than the block alone.
+export HOLD_SLACK_MARGIN       = 10
 export SETUP_SLACK_MARGIN      = 0
 
 # typical timing view only
