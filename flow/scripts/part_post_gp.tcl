@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# part_post_gp.tcl : scan chains, macro ties and supplies after placement
+# part_post_gp.tcl : port buffers, scan chains, macro ties, supplies
 # ----------------------------------------------------------------------------
 
 source $::env(LSU_FLOW)/scripts/port_buffer_place.tcl

@@ -1,7 +1,8 @@
 # ----------------------------------------------------------------------------
-# top_post_gp.tcl : scan segments and macro ties after placement
+# top_post_gp.tcl : port buffers, scan segments and macro ties
 # ----------------------------------------------------------------------------
 
+source $::env(LSU_FLOW)/scripts/port_buffer_place.tcl
 source $::env(LSU_FLOW)/scripts/top_scan_stitch.tcl
 source $::env(LSU_FLOW)/scripts/tie_merge.tcl
 global_connect
