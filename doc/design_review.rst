@@ -335,6 +335,18 @@ table. Each change was worked through the same way, with its failing case.
        partition, so the load path keeps its ten cycles.
      - +test=workload (load_b128_cycles_per_wave) and +test=latency
        (load_latency_cycles).
+   * - L5
+     - Medium
+     - The partition's ready inputs reached clock gate enables. After the
+       first partition clock tree, wb_ready missed the writeback output
+       register's gate copies by 95.6 ps and req_ready the request output
+       register's by 81.0 ps, because the ICG's setup and its early clock
+       take about 90 ps of the 312 ps that the port budget leaves.
+     - Those gates open on registered state (a row or a complete beat
+       waiting, a picked request), and the ready inputs select the load at
+       the flip-flops. Cycle behaviour is unchanged.
+     - The bench's ten runs with unchanged figures, and the partition clock
+       tree run that follows the change.
 
 Open cover
 ==========

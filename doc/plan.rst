@@ -534,7 +534,13 @@ must be held high while chains shift, because it resets the TAP's
 flip-flops asynchronously.
 
 Clock gates are ICG cells behind a wrapper, with the test enable on scan_en,
-so every gated flip-flop shifts.
+so every gated flip-flop shifts. A gate's enable comes from registered state
+only. The ready inputs of the partition (req_ready, wb_ready, sdq_ready)
+arrive with 35% of the period left, and an ICG's setup and its place one
+level above the flip-flops take about 90 ps of that, so those inputs select
+the load at the flip-flops instead. The first partition clock tree showed
+the miss (wb_ready to the writeback output register's gate copies, -95.6 ps
+after repair).
 
 Memory BIST
 -----------
