@@ -185,8 +185,8 @@ module lsu_part_beats #(
   // written never leaves, so the output register takes position 1 exactly
   // when it holds a complete beat and loads only when that beat leaves or
   // while it is incomplete. wb_ready arrives late in the cycle, so it
-  // selects the load at the flip-flops, and the clock gate opens on a row
-  // or a complete beat, both registered.
+  // selects between both outcomes at the flip-flops, and the clock gate
+  // opens on a row or a complete beat, both registered.
   logic out_clk;
 
   lsu_clock_gate u_out_gate (
@@ -196,19 +196,31 @@ module lsu_part_beats #(
     .gclk    (out_clk)
   );
 
-  always_ff @(posedge out_clk) begin
-    if (!out_done) begin
-      out_data  <= write_data[0];
-      out_error <= write_error[0];
-      out_reg   <= write_reg[0];
-      out_mask  <= write_mask[0];
-    end else if (wb_ready) begin
-      out_data  <= write_data[1 + ring_head];
-      out_error <= write_error[1 + ring_head];
-      out_reg   <= write_reg[1 + ring_head];
-      out_mask  <= write_mask[1 + ring_head];
-    end
-  end
+  localparam int OUT_W = 256 + 1 + 8 + 8;
+
+  logic [OUT_W-1:0] out_written;
+  logic [OUT_W-1:0] out_moved;
+  logic [OUT_W-1:0] out_if_ready;
+  logic [OUT_W-1:0] out_if_stalled;
+  logic [OUT_W-1:0] out_state;
+
+  assign out_written    = {write_data[0], write_error[0], write_reg[0], write_mask[0]};
+  assign out_moved      = {write_data[1 + ring_head], write_error[1 + ring_head],
+                           write_reg[1 + ring_head], write_mask[1 + ring_head]};
+  assign out_if_ready   = out_done ? out_moved : out_written;
+  assign out_if_stalled = out_done ? out_state : out_written;
+
+  lsu_part_ready_reg #(
+    .WIDTH (OUT_W)
+  ) u_out_state (
+    .clk          (out_clk),
+    .ready        (wb_ready),
+    .next_ready   (out_if_ready),
+    .next_stalled (out_if_stalled),
+    .q            (out_state)
+  );
+
+  assign {out_data, out_error, out_reg, out_mask} = out_state;
 
   // Positions, flags and the ring head are formed for both values of
   // wb_ready, which picks one at the flip-flops.

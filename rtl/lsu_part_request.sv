@@ -203,9 +203,7 @@ module lsu_part_request #(
   logic [PARTS-1:0] pending_after;
   logic             last_part;
   logic             head_valid;
-  logic             out_load;
   logic             pick_valid;
-  logic             pick_load;
   logic [42:0]      pick_sector;
   logic [5:0]       pick_entry;
   logic             pick_second;
@@ -216,9 +214,6 @@ module lsu_part_request #(
   assign pick          = pending & (~pending + PARTS'(1));
   assign pending_after = pending & ~pick;
   assign last_part     = pending_after == '0;
-
-  assign out_load  = ~req_valid | req_ready;
-  assign pick_load = head_valid & (~pick_valid | out_load);
 
   // The flags take both outcomes, formed with req_ready low and high, and
   // req_ready only picks one, because it arrives late in the cycle.
@@ -278,8 +273,9 @@ module lsu_part_request #(
 
   assign {done, pick_valid, req_valid, row_rd_ptr, row_count, data_rd_ptr, data_count} = state;
 
-  // req_ready arrives late in the cycle, so it selects at the flip-flops and
-  // the clock gates of the pick and output registers take registered state.
+  // req_ready arrives late in the cycle, so it selects between both outcomes
+  // at the flip-flops, and the clock gates of the pick and output registers
+  // take registered state.
   logic pick_clk;
 
   lsu_clock_gate u_pick_gate (
@@ -289,26 +285,48 @@ module lsu_part_request #(
     .gclk    (pick_clk)
   );
 
-  always_ff @(posedge pick_clk) begin
-    if (pick_load) begin
-      pick_write  <= row_write[row_rd_ptr];
-      pick_sector <= '0;
-      pick_entry  <= '0;
-      pick_second <= 1'b0;
-      for (int k = 0; k < NS; k++) begin
-        if (pick[2*k]) begin
-          pick_sector <= row_sector[row_rd_ptr][k];
-        end
-        if (pick[2*k+1]) begin
-          pick_sector <= row_sector1[row_rd_ptr][k];
-        end
-        if (pick[2*k] | pick[2*k+1]) begin
-          pick_entry  <= row_entry[row_rd_ptr][k];
-          pick_second <= pick[2*k+1];
-        end
+  localparam int PICK_W = 1 + 43 + 6 + 1;
+
+  logic [PICK_W-1:0] pick_next;
+  logic [PICK_W-1:0] pick_if_stalled;
+  logic [PICK_W-1:0] pick_state;
+
+  always_comb begin
+    logic [42:0] sector;
+    logic [5:0]  entry;
+    logic        second;
+
+    sector = '0;
+    entry  = '0;
+    second = 1'b0;
+    for (int k = 0; k < NS; k++) begin
+      if (pick[2*k]) begin
+        sector = row_sector[row_rd_ptr][k];
+      end
+      if (pick[2*k+1]) begin
+        sector = row_sector1[row_rd_ptr][k];
+      end
+      if (pick[2*k] | pick[2*k+1]) begin
+        entry  = row_entry[row_rd_ptr][k];
+        second = pick[2*k+1];
       end
     end
+    pick_next = {row_write[row_rd_ptr], sector, entry, second};
   end
+
+  assign pick_if_stalled = (pick_valid & req_valid) ? pick_state : pick_next;
+
+  lsu_part_ready_reg #(
+    .WIDTH (PICK_W)
+  ) u_pick_state (
+    .clk          (pick_clk),
+    .ready        (req_ready),
+    .next_ready   (pick_next),
+    .next_stalled (pick_if_stalled),
+    .q            (pick_state)
+  );
+
+  assign {pick_write, pick_sector, pick_entry, pick_second} = pick_state;
 
   logic out_clk;
 
@@ -319,15 +337,29 @@ module lsu_part_request #(
     .gclk    (out_clk)
   );
 
-  always_ff @(posedge out_clk) begin
-    if (out_load) begin
-      req_write <= pick_write;
-      req_addr  <= pick_sector;
-      req_entry <= pick_write ? 6'd0 : pick_entry + 6'(pick_second);
-      req_wdata <= data_queue[data_rd_ptr];
-      req_wmask <= pick_write ? mask_queue[data_rd_ptr] : 32'd0;
-    end
-  end
+  localparam int OUT_W = 1 + 43 + 6 + 256 + 32;
+
+  logic [OUT_W-1:0] out_next;
+  logic [OUT_W-1:0] out_if_stalled;
+  logic [OUT_W-1:0] out_state;
+
+  assign out_next = {pick_write, pick_sector,
+                     pick_write ? 6'd0 : pick_entry + 6'(pick_second),
+                     data_queue[data_rd_ptr],
+                     pick_write ? mask_queue[data_rd_ptr] : 32'd0};
+  assign out_if_stalled = req_valid ? out_state : out_next;
+
+  lsu_part_ready_reg #(
+    .WIDTH (OUT_W)
+  ) u_out_state (
+    .clk          (out_clk),
+    .ready        (req_ready),
+    .next_ready   (out_next),
+    .next_stalled (out_if_stalled),
+    .q            (out_state)
+  );
+
+  assign {req_write, req_addr, req_entry, req_wdata, req_wmask} = out_state;
 
   assign idle = (row_count == 3'd0) & ~in_valid & ~pick_valid & ~req_valid;
 
