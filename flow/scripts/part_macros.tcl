@@ -73,7 +73,10 @@ lappend targets [list [lindex $pending 0] [pin_mean_x $block cmd_*]]
 # north edge. Each keeps a channel of at least pin_channel to its west
 # neighbour for the pin escape.
 set pin_channel [expr {round(6.0 * $dbu)}]
-set site_width  [expr {round(0.054 * $dbu)}]
+# Each macro's west edge goes on a multiple of 0.432 um, where an M3 and
+# an M5 track both cross its M4 pins. Staging macro 2 at 56.106 um had no
+# M3 track there, and the router found no way into its pins (DRT-0255).
+set track_step  [expr {round(0.432 * $dbu)}]
 set west_limit  [$core xMin]
 foreach item $targets {
   lassign $item inst center
@@ -82,7 +85,7 @@ foreach item $targets {
   set x [expr {round($center - $width / 2.0)}]
   set x [expr {max($x, $west_limit + $pin_channel)}]
   set x [expr {min($x, [$core xMax] - $width)}]
-  set x [expr {[$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width}]
+  set x [expr {(($x + $track_step - 1) / $track_step) * $track_step}]
   set y [expr {[$core yMax] - [$master getHeight]}]
   $inst setOrient R0
   $inst setLocation $x $y
