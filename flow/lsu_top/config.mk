@@ -58,7 +58,9 @@ export ADDITIONAL_LIBS         = $(MACRO_LIBS) $(PART_SLOW_LIB)
 export CORNERS                 = slow fast
 export SLOW_LIB_FILES          = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS) $(PART_SLOW_LIB)
 export FAST_LIB_FILES          = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS) $(PART_FAST_LIB)
-export HOLD_SLACK_MARGIN       = 20
+# Hold margin on top of the SDC's 8 ps hold uncertainty, as in the partition
+# (8,899 hold buffers at 20 ps in the first top tree of this flow).
+export HOLD_SLACK_MARGIN       = 10
 export SETUP_SLACK_MARGIN      = 0
 
 # ============================================================================
