@@ -2561,11 +2561,42 @@ module lsu_tb;
   // Test: bist
   // ==========================================================================
 
+  // One group alone on an idle unit. Issue stays blocked while a run lasts,
+  // so the FIGURE lines bound a power window that holds the march and
+  // little else. The start is taken when the block is first seen, which can
+  // be a few cycles into the run.
+  task automatic bist_power_window(input int group);
+    logic [51:0] status;
+    realtime     start_ns;
+    int          waited;
+
+    bist_start(5'(1 << group), group);
+    waited = 0;
+    while (opi_ready) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > 200) begin
+        fail($sformatf("BIST group %0d alone did not block issue", group));
+        return;
+      end
+    end
+    start_ns = $realtime;
+    wait_opi_ready(20000);
+    $display("FIGURE bist_group%0d_start_ns %0.1f", group, start_ns);
+    $display("FIGURE bist_group%0d_end_ns %0.1f", group, $realtime);
+    bist_read(group, status);
+    check_group(group, status, -1, 0, "alone on an idle unit");
+  endtask
+
   task automatic test_bist();
     logic [51:0] status;
     int          fills;
     longint      beats;
     lsu_op       op;
+
+    // power windows of the top's group and of partition 0's group
+    bist_power_window(0);
+    bist_power_window(1);
 
     put_desc(TABLE_A, 1, make_desc(BUFFER_LOAD, 4, 32'h0010_0000, 4, 2, SEL_XYZW));
     put_desc(TABLE_A, 5, make_desc(BUFFER_LOAD, 16, 32'h0010_0000, 10, 3, SEL_XYZW));
