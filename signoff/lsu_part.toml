@@ -5,6 +5,14 @@
 include = "signoff/lsu_part.limits.toml"
 design  = "designs/lsu_part.json"
 
+# The power window is the store stream unless -D names another, such as
+# partition 0's BIST group (make power-part POWER_WINDOW=bist).
+[vars]
+power_mode     = "func"
+power_workload = "test=workload"
+power_from     = "store_window_start_ns"
+power_to       = "store_window_end_ns"
+
 [files]
 synth = "build/flow/results/asap7/lsu_part/base/1_2_yosys.v"
 odb   = "build/flow/results/asap7/lsu_part/base/6_final.odb"
@@ -29,6 +37,19 @@ sdc  = ["flow/sdc/lsu_part.sdc"]
 [[mode]]
 name = "bist"
 sdc  = ["flow/sdc/lsu_part.sdc"]
+
+# ============================================================================
+# Power and IR
+# ============================================================================
+
+# Power is that of u_part0 in the top's bench. The pending-element and
+# staging macros take their power from their Liberty clock pins, and the
+# partition is fed at its M6 supply pins.
+[power]
+mode     = "$power_mode"
+workload = "$power_workload"
+from_ns  = "$power_from"
+to_ns    = "$power_to"
 
 # ============================================================================
 # Port budgets

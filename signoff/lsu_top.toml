@@ -5,6 +5,16 @@
 include = ["signoff/lsu_top.limits.toml", "signoff/lsu_top_bumps.toml"]
 design  = "designs/lsu_top.json"
 
+# The power window is the store stream unless -D names another, such as
+# BIST group 0 (make power-top POWER_WINDOW=bist). Each partition copy counts
+# with the power of the partition run that part_report names.
+[vars]
+power_mode     = "func"
+power_workload = "test=workload"
+power_from     = "store_window_start_ns"
+power_to       = "store_window_end_ns"
+part_report    = "build/signoff/lsu_part/report.json"
+
 [files]
 synth = "build/flow/results/asap7/lsu_top/base/1_2_yosys.v"
 odb   = "build/flow/results/asap7/lsu_top/base/6_final.odb"
@@ -29,6 +39,17 @@ sdc  = ["flow/sdc/lsu_top.sdc"]
 [[mode]]
 name = "bist"
 sdc  = ["flow/sdc/lsu_top.sdc"]
+
+# ============================================================================
+# Power and IR
+# ============================================================================
+
+# The bump feed points stand in the included lsu_top_bumps.toml.
+[power]
+mode     = "$power_mode"
+workload = "$power_workload"
+from_ns  = "$power_from"
+to_ns    = "$power_to"
 
 # ============================================================================
 # Port drivers
@@ -62,6 +83,7 @@ name = "lsu_part"
 lef  = "build/flow/results/asap7/lsu_part/base/lsu_part.lef"
 gds  = "build/flow/results/asap7/lsu_part/base/6_final.gds"
 lib  = { slow = "build/flow/results/asap7/lsu_part/base/lsu_part_slow.lib", fast = "build/flow/results/asap7/lsu_part/base/lsu_part_fast.lib", typical = "build/flow/results/asap7/lsu_part/base/lsu_part_typical.lib" }
+report = "$part_report"
 
 # ============================================================================
 # Inserted test logic
