@@ -20,6 +20,7 @@ help:
 	@echo "make top-place          top level through detailed placement"
 	@echo "make early              signoff --early on both levels"
 	@echo "make signoff            both levels to GDS, sign-off and project scripts"
+	@echo "make power-runs         power and IR of the store stream and a BIST group, both levels"
 	@echo "make floorplan-check    placed design against the floorplan targets"
 	@echo "make model              protocol models (outside CI)"
 
@@ -68,10 +69,11 @@ bench:
 # ============================================================================
 
 # Both levels from a clean checkout to GDS, the sign-off command on each in
-# every mode, then the project's own scripts. The partition goes first, since
-# the top reads its routed views and its sign-off verdict. Every step runs
-# even when an earlier one fails; the last line counts them.
-SIGNOFF_STEPS = signoff-part signoff-top scripts-check
+# every mode, the power runs of each window, then the project's own scripts.
+# The partition goes first, since the top reads its routed views and its
+# sign-off verdict. Every step runs even when an earlier one fails; the last
+# line counts them.
+SIGNOFF_STEPS = signoff-part signoff-top power-runs scripts-check
 
 .PHONY: signoff signoff-build $(SIGNOFF_STEPS)
 

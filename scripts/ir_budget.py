@@ -2,41 +2,6 @@
 # ------------------------------------------------------------------------------
 # ir_budget.py : static IR drop restated at the specified load
 # ------------------------------------------------------------------------------
-"""Restate each level's static IR drop at the load of the specification and
-check it against the level's share of the 3% budget.
-
-usage: ir_budget.py WINDOWS.toml [--report LEVEL=REPORT.json ...]
-
-The sign-off report of a level (build/signoff/LEVEL/report.json unless
---report names another) must hold the figures power_mw, macro_power_mw and
-ir_drop_pct. The windows file gives, for every level and power window, the
-macros that are active in it:
-
-    [lsu_part.store]
-    two_port         = 1      # active two-port macros
-    descriptor_cache = 0      # 1 when the descriptor cache is active
-
-    [lsu_top.bist_partition]
-    two_port = 5
-    blocks   = 4              # lsu_part copies that the top grid feeds
-
-For each window the load is
-
-    load = 1.25 * (logic + blocks * block_logic + 3 mW * two_port + 6 mW * descriptor_cache)
-
-where logic is power_mw - macro_power_mw of the level's report, and
-block_logic the same of the lsu_part report. Macro power from the macros'
-Liberty is replaced, not added. The drop scales linearly from the sign-off
-power to that load and must lie within 2.0% (lsu_top) or 1.0% (lsu_part).
-Prints one line and a FIGURE ir_restated_pct_LEVEL_WINDOW line per window,
-then IR BUDGET PASS, or IR BUDGET FAIL with exit 1. A missing report, figure
-or window entry fails.
-
-The logic power of every window is that of the sign-off workload, which is
-high for a BIST window. The linear scaling keeps the workload's current map,
-so a window that concentrates its current in one partition can drop more
-locally than the scaled figure shows.
-"""
 
 import argparse
 import json
@@ -50,118 +15,175 @@ TWO_PORT_MW = 3.0
 DESCRIPTOR_CACHE_MW = 6.0
 SHARE_PCT = {"lsu_top": 2.0, "lsu_part": 1.0}
 BLOCK = "lsu_part"
-FIGURES = ("power_mw", "macro_power_mw", "ir_drop_pct")
-WINDOW_KEYS = {"two_port", "descriptor_cache", "blocks"}
+FIGURES = ("power_mw", "macro_power_mw", "ir_drop_pct", "workload_ns")
+CHECKS = ("power", "ir")
+WINDOW_KEYS = {"run", "two_port", "descriptor_cache", "blocks"}
 
 
 class Unmet(Exception):
     pass
 
 
-def read_figures(level, path):
+# ==============================================================================
+# Sign-off reports
+# ==============================================================================
+
+def read_run(path, level):
     if not path.is_file():
-        raise Unmet(f"{level}: no sign-off report {path}")
+        raise Unmet(f"no sign-off report {path}")
     try:
-        figures = json.loads(path.read_text()).get("figures")
-    except (json.JSONDecodeError, AttributeError) as error:
-        raise Unmet(f"{level}: {path} is not a sign-off report ({error})")
+        report = json.loads(path.read_text())
+    except (OSError, UnicodeDecodeError, json.JSONDecodeError) as error:
+        raise Unmet(f"{path} is not a sign-off report ({error})")
+    if not isinstance(report, dict) or report.get("top") != level:
+        raise Unmet(f"{path} is not a report of {level}")
+
+    # A failed check still measured its figures, while an error or N/A did not.
+    checks = report.get("checks")
+    if not isinstance(checks, dict):
+        raise Unmet(f"{path} has no checks")
+    for name in CHECKS:
+        check = checks.get(name)
+        status = check.get("status") if isinstance(check, dict) else None
+        if status not in ("pass", "fail"):
+            raise Unmet(f"{path}: check {name} did not run (status {status})")
+
+    figures = report.get("figures")
     if not isinstance(figures, dict):
-        raise Unmet(f"{level}: {path} has no figures")
-    missing = [name for name in FIGURES if not isinstance(figures.get(name), (int, float)) or not math.isfinite(figures[name])]
+        raise Unmet(f"{path} has no figures")
+    missing = [name for name in FIGURES
+               if isinstance(figures.get(name), bool) or not isinstance(figures.get(name), (int, float))
+               or not math.isfinite(figures[name])]
     if missing:
-        raise Unmet(f"{level}: {path} lacks {', '.join(missing)}")
-    if figures["power_mw"] <= 0 or figures["macro_power_mw"] < 0 or figures["ir_drop_pct"] < 0:
-        raise Unmet(f"{level}: {path} has a power or drop below zero")
+        raise Unmet(f"{path} lacks {', '.join(missing)}")
+    if figures["power_mw"] <= 0 or figures["workload_ns"] <= 0:
+        raise Unmet(f"{path} has no power or no window")
+    if figures["macro_power_mw"] < 0 or figures["ir_drop_pct"] < 0:
+        raise Unmet(f"{path} has a macro power or drop below zero")
     if figures["macro_power_mw"] > figures["power_mw"]:
-        raise Unmet(f"{level}: macro power {figures['macro_power_mw']:.3f} mW exceeds the total {figures['power_mw']:.3f} mW")
+        raise Unmet(f"{path}: macro power {figures['macro_power_mw']:.3f} mW exceeds the total "
+                    f"{figures['power_mw']:.3f} mW")
     return figures
 
 
-def count(level, window, entry, key):
-    value = entry.get(key, 0)
+def count(name, value):
     if not isinstance(value, int) or isinstance(value, bool) or value < 0:
-        raise Unmet(f"{level}.{window}: {key} must be a count, not {value!r}")
+        raise Unmet(f"{name} must be a count, not {value!r}")
     return value
 
+
+# ==============================================================================
+# Restated load and drop
+# ==============================================================================
+
+def restate(level, window, entry, figures_of):
+    if not isinstance(entry, dict) or set(entry) - WINDOW_KEYS or "run" not in entry:
+        raise Unmet(f"needs run, and other keys among {', '.join(sorted(WINDOW_KEYS - {'run'}))}")
+    figures = figures_of(level, entry["run"])
+    two_port = count("two_port", entry.get("two_port", 0))
+    descriptor_cache = count("descriptor_cache", entry.get("descriptor_cache", 0))
+    if descriptor_cache > 1:
+        raise Unmet("there is one descriptor cache")
+
+    # partition copies at the top, each with the logic of one partition run
+    blocks = entry.get("blocks", {})
+    if not isinstance(blocks, dict):
+        raise Unmet("blocks must map partition runs to copies")
+    if blocks and level == BLOCK:
+        raise Unmet("a partition holds no blocks")
+    block_logic = 0.0
+    copies = 0
+    lowest_block = math.inf
+    for run, number in blocks.items():
+        number = count(f"blocks.{run}", number)
+        block = figures_of(BLOCK, run)
+        block_logic += number * (block["power_mw"] - block["macro_power_mw"])
+        copies += number
+        lowest_block = min(lowest_block, block["power_mw"])
+
+    # The top counts every copy as a macro, at the power of some partition
+    # run, so its macro power can't be below that of the weakest run. 1%
+    # covers the rounding of the reported figures.
+    if copies and figures["macro_power_mw"] < copies * lowest_block * 0.99:
+        raise Unmet(f"macro power {figures['macro_power_mw']:.3f} mW is below {copies} x "
+                    f"{lowest_block:.3f} mW of {BLOCK}, so the report does not count the blocks as macros")
+
+    # Macro power from Liberty and the blocks' totals are replaced, not
+    # added. The drop scales with the load over the run's own current map, so
+    # a window that draws its current in one corner can drop more locally.
+    logic = figures["power_mw"] - figures["macro_power_mw"]
+    load = MARGIN * (logic + block_logic + TWO_PORT_MW * two_port + DESCRIPTOR_CACHE_MW * descriptor_cache)
+    restated = figures["ir_drop_pct"] * load / figures["power_mw"]
+    return figures, load, restated
+
+
+# ==============================================================================
+# Main
+# ==============================================================================
 
 def main():
     parser = argparse.ArgumentParser(description="IR drop restated at the specified load")
     parser.add_argument("windows", type=Path)
-    parser.add_argument("--report", action="append", default=[], metavar="LEVEL=PATH")
+    parser.add_argument("--runs", type=Path, default=Path("build/power"),
+                        help="folder of the power runs, one LEVEL-RUN folder each")
+    parser.add_argument("--report", action="append", default=[], metavar="LEVEL-RUN=PATH",
+                        help="another report for one run")
+    parser.add_argument("--level", action="append", choices=sorted(SHARE_PCT), help="restate only this level")
     args = parser.parse_args()
 
-    reports = {}
+    paths = {}
     for item in args.report:
-        level, _, path = item.partition("=")
-        if not path:
-            parser.error(f"--report {item}: expected LEVEL=PATH")
-        reports[level] = Path(path)
+        run, _, path = item.partition("=")
+        if not path or "-" not in run:
+            parser.error(f"--report {item}: expected LEVEL-RUN=PATH")
+        paths[run] = Path(path)
 
-    failed = []
     try:
         windows = tomllib.loads(args.windows.read_text())
-    except (OSError, tomllib.TOMLDecodeError) as error:
+    except (OSError, UnicodeDecodeError, tomllib.TOMLDecodeError) as error:
         print(f"ir_budget: cannot read {args.windows}: {error}")
         print("IR BUDGET FAIL")
         return 1
-
     unknown = sorted(set(windows) - set(SHARE_PCT))
-    if unknown or not windows:
-        print(f"ir_budget: {args.windows} names no level or unknown levels: {', '.join(unknown)}")
+    levels = args.level or sorted(SHARE_PCT)
+    absent = [level for level in levels if not isinstance(windows.get(level), dict) or not windows[level]]
+    if unknown or absent:
+        print(f"ir_budget: {args.windows}: unknown levels {unknown}, levels without windows {absent}")
         print("IR BUDGET FAIL")
         return 1
 
-    print(f"{'level':<9} {'window':<15} {'signoff mW':>10} {'drop %':>7} {'load mW':>8} {'restated %':>10} {'share %':>7}")
     cache = {}
-    for level, level_windows in windows.items():
-        try:
-            if level not in cache:
-                cache[level] = read_figures(level, reports.get(level, Path(f"build/signoff/{level}/report.json")))
-            figures = cache[level]
-            if not isinstance(level_windows, dict) or not level_windows:
-                raise Unmet(f"{level}: no windows")
 
-            for window, entry in level_windows.items():
-                if not isinstance(entry, dict) or set(entry) - WINDOW_KEYS:
-                    raise Unmet(f"{level}.{window}: keys must be among {', '.join(sorted(WINDOW_KEYS))}")
-                two_port = count(level, window, entry, "two_port")
-                descriptor_cache = count(level, window, entry, "descriptor_cache")
-                blocks = count(level, window, entry, "blocks")
-                if descriptor_cache > 1:
-                    raise Unmet(f"{level}.{window}: there is one descriptor cache")
+    def figures_of(level, run):
+        name = f"{level}-{run}"
+        if name not in cache:
+            try:
+                cache[name] = read_run(paths.get(name, args.runs / name / "report.json"), level)
+            except Unmet as error:
+                cache[name] = error
+        if isinstance(cache[name], Unmet):
+            raise cache[name]
+        return cache[name]
 
-                # block logic
-                block_logic = 0.0
-                if blocks:
-                    if level == BLOCK:
-                        raise Unmet(f"{level}.{window}: a partition holds no blocks")
-                    if BLOCK not in cache:
-                        try:
-                            cache[BLOCK] = read_figures(BLOCK, reports.get(BLOCK, Path(f"build/signoff/{BLOCK}/report.json")))
-                        except Unmet as error:
-                            raise Unmet(f"{level} needs the figures of {error}")
-                    block = cache[BLOCK]
-
-                    # 1% covers the rounding of the reported figures
-                    if figures["macro_power_mw"] < blocks * block["power_mw"] * 0.99:
-                        raise Unmet(f"{level}: macro power {figures['macro_power_mw']:.3f} mW is below {blocks} x "
-                                    f"{block['power_mw']:.3f} mW of {BLOCK}, so the report does not count the blocks as macros")
-                    block_logic = block["power_mw"] - block["macro_power_mw"]
-
-                # restated load and drop
-                logic = figures["power_mw"] - figures["macro_power_mw"]
-                load = MARGIN * (logic + blocks * block_logic + TWO_PORT_MW * two_port + DESCRIPTOR_CACHE_MW * descriptor_cache)
-                restated = figures["ir_drop_pct"] * load / figures["power_mw"]
-                share = SHARE_PCT[level]
-                verdict = "pass" if restated <= share else "FAIL"
-                print(f"{level:<9} {window:<15} {figures['power_mw']:>10.3f} {figures['ir_drop_pct']:>7.3f} "
-                      f"{load:>8.3f} {restated:>10.3f} {share:>7.2f}  {verdict}")
-                print(f"FIGURE ir_restated_pct_{level}_{window} {restated:.4f}")
-                if verdict != "pass":
-                    failed.append(f"{level}.{window}")
-        except Unmet as error:
-            print(f"ir_budget: {error}")
-            failed.append(level)
+    print(f"{'level':<9} {'window':<15} {'run':<6} {'window ns':>9} {'signoff mW':>10} {'drop %':>7} "
+          f"{'load mW':>8} {'restated %':>10} {'share %':>7}")
+    failed = []
+    for level in levels:
+        for window, entry in windows[level].items():
+            try:
+                figures, load, restated = restate(level, window, entry, figures_of)
+            except Unmet as error:
+                print(f"ir_budget: {level}.{window}: {error}")
+                failed.append(f"{level}.{window}")
+                continue
+            share = SHARE_PCT[level]
+            verdict = "pass" if restated <= share else "FAIL"
+            print(f"{level:<9} {window:<15} {entry['run']:<6} {figures['workload_ns']:>9.1f} "
+                  f"{figures['power_mw']:>10.3f} {figures['ir_drop_pct']:>7.3f} {load:>8.3f} "
+                  f"{restated:>10.3f} {share:>7.2f}  {verdict}")
+            print(f"FIGURE ir_restated_pct_{level}_{window} {restated:.4f}")
+            if verdict != "pass":
+                failed.append(f"{level}.{window}")
 
     if failed:
         print(f"IR BUDGET FAIL: {', '.join(failed)}")

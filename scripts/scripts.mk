@@ -31,12 +31,15 @@ LEVELS = lsu_part lsu_top
 # Checks
 # ============================================================================
 
-.PHONY: scripts-check ir-budget xcheck xcheck-elaborated scan-balance slvt-share scan-shift flat-timing flat-timing-part
+.PHONY: scripts-check ir-budget ir-budget-part xcheck xcheck-elaborated scan-balance slvt-share scan-shift flat-timing flat-timing-part
 
 scripts-check: ir-budget xcheck scan-balance slvt-share scan-shift flat-timing
 
 ir-budget:
-	$(SCRIPTS_PYTHON) scripts/ir_budget.py scripts/ir_windows.toml
+	$(SCRIPTS_PYTHON) scripts/ir_budget.py scripts/ir_windows.toml --runs $(POWER_WORK)
+
+ir-budget-part:
+	$(SCRIPTS_PYTHON) scripts/ir_budget.py scripts/ir_windows.toml --runs $(POWER_WORK) --level lsu_part
 
 xcheck:
 	$(SCRIPTS_PYTHON) scripts/xcheck.py --work $(SCRIPTS_WORK)/xcheck
@@ -77,6 +80,49 @@ flat-timing-part:
 	  bash scripts/flat_timing.sh
 
 # ============================================================================
+# Power and IR runs
+# ============================================================================
+# A window is a bench run and the two FIGURE lines that bound it. Each run
+# has its own folder, LEVEL-WINDOW, which ir-budget reads. The top counts
+# every partition copy at the power of the partition's store-stream run.
+
+POWER_WORK        ?= build/power
+POWER_WINDOW      ?= store
+POWER_JOBS        ?= 3
+POWER_PART_REPORT ?= $(POWER_WORK)/lsu_part-store/report.json
+
+POWER_VARS_store         = -D power_mode=func -D power_workload=test=workload \
+                           -D power_from=store_window_start_ns -D power_to=store_window_end_ns
+POWER_VARS_lsu_part_store = $(POWER_VARS_store)
+POWER_VARS_lsu_top_store  = $(POWER_VARS_store)
+POWER_VARS_lsu_part_bist  = -D power_mode=bist -D power_workload=test=bist \
+                            -D power_from=bist_group1_start_ns -D power_to=bist_group1_end_ns
+POWER_VARS_lsu_top_bist   = -D power_mode=bist -D power_workload=test=bist \
+                            -D power_from=bist_group0_start_ns -D power_to=bist_group0_end_ns
+
+power_vars = $(or $(POWER_VARS_$(1)_$(POWER_WINDOW)),$(error no power window $(POWER_WINDOW) for $(1)))
+
+.PHONY: power-part power-top power-runs
+
+power-part:
+	signoff run signoff/lsu_part.toml --only power,ir -j $(POWER_JOBS) $(call power_vars,lsu_part) \
+	  --out $(POWER_WORK)/lsu_part-$(POWER_WINDOW)
+
+power-top:
+	signoff run signoff/lsu_top.toml --only power,ir -j $(POWER_JOBS) $(call power_vars,lsu_top) \
+	  -D part_report=$(POWER_PART_REPORT) --out $(POWER_WORK)/lsu_top-$(POWER_WINDOW)
+
+# every level and window, the partition first; each run goes on after a failure
+POWER_RUNS = power-part.store power-part.bist power-top.store power-top.bist
+
+power-runs:
+	@status=0; \
+	 for run in $(POWER_RUNS); do \
+	   if $(MAKE) --no-print-directory $${run%.*} POWER_WINDOW=$${run#*.}; then echo "power run $$run: passed"; \
+	   else echo "power run $$run: FAILED"; status=1; fi; \
+	 done; exit $$status
+
+# ============================================================================
 # Self-test on good and bad cases
 # ============================================================================
 # A bad case must fail with the message named here, so that a crash of the
@@ -85,6 +131,7 @@ flat-timing-part:
 SELFTEST  = $(SCRIPTS_WORK)/selftest
 CASES     = tests/cases
 IR_CASES  = $(CASES)/ir_budget
+ir_case   = $(SCRIPTS_PYTHON) scripts/ir_budget.py scripts/ir_windows.toml --runs $(IR_CASES)/runs
 FLAT_CASES = $(CASES)/flat_timing
 comma    := ,
 
@@ -106,14 +153,19 @@ expect_fail = if $(2) > $(SELFTEST)/$(1).log 2>&1; then cat $(SELFTEST)/$(1).log
 .PHONY: scripts-selftest
 scripts-selftest:
 	@mkdir -p $(SELFTEST)
-	@$(call expect_pass,ir_budget_good,$(SCRIPTS_PYTHON) scripts/ir_budget.py scripts/ir_windows.toml \
-	  --report lsu_part=$(IR_CASES)/part_good.json --report lsu_top=$(IR_CASES)/top_good.json)
-	@$(call expect_fail,ir_budget_high_drop,$(SCRIPTS_PYTHON) scripts/ir_budget.py scripts/ir_windows.toml \
-	  --report lsu_part=$(IR_CASES)/part_high_drop.json --report lsu_top=$(IR_CASES)/top_good.json,IR BUDGET FAIL: lsu_part.bist)
-	@$(call expect_fail,ir_budget_no_figure,$(SCRIPTS_PYTHON) scripts/ir_budget.py scripts/ir_windows.toml \
-	  --report lsu_part=$(IR_CASES)/part_no_macro_power.json --report lsu_top=$(IR_CASES)/top_good.json,lacks macro_power_mw)
-	@$(call expect_fail,ir_budget_blocks_uncounted,$(SCRIPTS_PYTHON) scripts/ir_budget.py scripts/ir_windows.toml \
-	  --report lsu_part=$(IR_CASES)/part_good.json --report lsu_top=$(IR_CASES)/top_blocks_uncounted.json,does not count the blocks)
+	@$(call expect_pass,ir_budget_good,$(ir_case))
+	@$(call expect_fail,ir_budget_high_drop,$(ir_case) \
+	  --report lsu_part-bist=$(IR_CASES)/part_bist_high_drop.json,IR BUDGET FAIL: lsu_part.bist)
+	@$(call expect_fail,ir_budget_no_figure,$(ir_case) \
+	  --report lsu_part-store=$(IR_CASES)/part_store_no_macro_power.json,lacks macro_power_mw)
+	@$(call expect_fail,ir_budget_ir_not_run,$(ir_case) \
+	  --report lsu_part-bist=$(IR_CASES)/part_bist_ir_error.json,check ir did not run)
+	@$(call expect_fail,ir_budget_blocks_uncounted,$(ir_case) \
+	  --report lsu_top-bist=$(IR_CASES)/top_bist_blocks_uncounted.json,does not count the blocks)
+	@$(call expect_fail,ir_budget_wrong_level,$(ir_case) \
+	  --report lsu_top-store=$(IR_CASES)/runs/lsu_part-store/report.json,is not a report of lsu_top)
+	@$(call expect_fail,ir_budget_missing,$(ir_case) \
+	  --report lsu_top-bist=$(IR_CASES)/absent.json,no sign-off report $(IR_CASES)/absent.json)
 	@$(call expect_pass,xcheck_good,$(SCRIPTS_PYTHON) scripts/xcheck.py --work $(SELFTEST)/xcheck_good \
 	  --sources $(CASES)/xcheck/good_top.sv)
 	@$(call expect_fail,xcheck_bad,$(SCRIPTS_PYTHON) scripts/xcheck.py --work $(SELFTEST)/xcheck_bad \
