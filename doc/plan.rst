@@ -876,6 +876,43 @@ drop to that load at each level. The macros' Liberty views are typical-only
 abstract models, so every drop figure that rests on their power is an
 estimate.
 
+Sign-off runs power and IR at each level in two windows of the testbench.
+Each window lies within one bench run and is bounded by two of its FIGURE
+lines. The partition's power is that of u_part0 in the top's testbench, so
+its BIST window is group 1. The windows are given in the following table.
+
+===========  =============  =========  ============================================  ======
+Level        Window         Bench run  Bounds (FIGURE lines)                         Mode
+===========  =============  =========  ============================================  ======
+Partition    Store stream   workload   store_window_start_ns, store_window_end_ns    func
+Partition    BIST group 1   bist       bist_group1_start_ns, bist_group1_end_ns      bist
+Top          Store stream   workload   store_window_start_ns, store_window_end_ns    func
+Top          BIST group 0   bist       bist_group0_start_ns, bist_group0_end_ns      bist
+===========  =============  =========  ============================================  ======
+
+The store window holds 48 waves of FP32-to-RGBA8 stores. A BIST window runs
+its group alone on an idle unit. It opens when opi_ready is first seen low
+and closes when opi_ready rises at the end of the run, so it holds the march
+apart from its first few cycles. The sign-off configurations take the store
+stream by default. make power-part and make power-top run either window with
+POWER_WINDOW (store or bist) against the same limits, each in a folder of
+its own, and make power-runs runs all four. Every top run counts each
+partition copy at the power of the partition's store-stream run. The
+partition is fed at its M6 supply pins and the top at bump points on its M9
+straps, 50 um apart on each rail.
+
+The power script (make ir-budget) reads the report of every run and fails on
+a missing report, figure or check. For each window the logic power is the
+run's power_mw less its macro_power_mw. At the top the logic of each
+partition copy is added, taken from the partition run that matches its
+state, and the top's logic for a partition group is that of its group 0 run,
+since no top run marches a partition's macros. The active macros are added
+at the figures above and the sum is multiplied by 1.25. The run's drop
+(ir_drop_pct) is scaled by this load over the run's power and must lie
+within the level's share. The scaling keeps the run's current map, so a
+window that draws its current in one region can drop more there than the
+restated figure shows.
+
 Threshold voltage
 -----------------
 
