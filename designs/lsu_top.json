@@ -97,7 +97,8 @@
    "+test=stall",
    "+test=resets",
    "+test=regs",
-   "+test=bist"
+   "+test=bist",
+   "+test=bist_power"
   ]
  },
  "spec": "doc/plan.rst",

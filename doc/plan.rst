@@ -881,18 +881,19 @@ Each window lies within one bench run and is bounded by two of its FIGURE
 lines. The partition's power is that of u_part0 in the top's testbench, so
 its BIST window is group 1. The windows are given in the following table.
 
-===========  =============  =========  ============================================  ======
-Level        Window         Bench run  Bounds (FIGURE lines)                         Mode
-===========  =============  =========  ============================================  ======
-Partition    Store stream   workload   store_window_start_ns, store_window_end_ns    func
-Partition    BIST group 1   bist       bist_group1_start_ns, bist_group1_end_ns      bist
-Top          Store stream   workload   store_window_start_ns, store_window_end_ns    func
-Top          BIST group 0   bist       bist_group0_start_ns, bist_group0_end_ns      bist
-===========  =============  =========  ============================================  ======
+===========  =============  ==========  ============================================  ======
+Level        Window         Bench run   Bounds (FIGURE lines)                         Mode
+===========  =============  ==========  ============================================  ======
+Partition    Store stream   workload    store_window_start_ns, store_window_end_ns    func
+Partition    BIST group 1   bist_power  bist_group1_start_ns, bist_group1_end_ns      bist
+Top          Store stream   workload    store_window_start_ns, store_window_end_ns    func
+Top          BIST group 0   bist_power  bist_group0_start_ns, bist_group0_end_ns      bist
+===========  =============  ==========  ============================================  ======
 
-The store window holds 48 waves of FP32-to-RGBA8 stores. A BIST window runs
-its group alone on an idle unit. It opens when opi_ready is first seen low
-and closes when opi_ready rises at the end of the run, so it holds the march
+The store window holds 48 waves of FP32-to-RGBA8 stores. The bist_power run
+marches group 0 and then group 1, each alone on an idle unit and with no
+fault injected. A BIST window opens when opi_ready is first seen low and
+closes when opi_ready rises at the end of the run, so it holds the march
 apart from its first few cycles. The sign-off configurations take the store
 stream by default. make power-part and make power-top run either window with
 POWER_WINDOW (store or bist) against the same limits, each in a folder of

@@ -91,13 +91,13 @@ POWER_WINDOW      ?= store
 POWER_JOBS        ?= 3
 POWER_PART_REPORT ?= $(POWER_WORK)/lsu_part-store/report.json
 
-POWER_VARS_store         = -D power_mode=func -D power_workload=test=workload \
-                           -D power_from=store_window_start_ns -D power_to=store_window_end_ns
+POWER_VARS_store          = -D power_mode=func -D power_workload=test=workload \
+                            -D power_from=store_window_start_ns -D power_to=store_window_end_ns
 POWER_VARS_lsu_part_store = $(POWER_VARS_store)
 POWER_VARS_lsu_top_store  = $(POWER_VARS_store)
-POWER_VARS_lsu_part_bist  = -D power_mode=bist -D power_workload=test=bist \
+POWER_VARS_lsu_part_bist  = -D power_mode=bist -D power_workload=test=bist_power \
                             -D power_from=bist_group1_start_ns -D power_to=bist_group1_end_ns
-POWER_VARS_lsu_top_bist   = -D power_mode=bist -D power_workload=test=bist \
+POWER_VARS_lsu_top_bist   = -D power_mode=bist -D power_workload=test=bist_power \
                             -D power_from=bist_group0_start_ns -D power_to=bist_group0_end_ns
 
 power_vars = $(or $(POWER_VARS_$(1)_$(POWER_WINDOW)),$(error no power window $(POWER_WINDOW) for $(1)))

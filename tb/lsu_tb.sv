@@ -2588,15 +2588,18 @@ module lsu_tb;
     check_group(group, status, -1, 0, "alone on an idle unit");
   endtask
 
+  // power windows of the top's group and of partition 0's group, with no
+  // fault injected, since the macro models of a netlist can't be aimed
+  task automatic test_bist_power();
+    bist_power_window(0);
+    bist_power_window(1);
+  endtask
+
   task automatic test_bist();
     logic [51:0] status;
     int          fills;
     longint      beats;
     lsu_op       op;
-
-    // power windows of the top's group and of partition 0's group
-    bist_power_window(0);
-    bist_power_window(1);
 
     put_desc(TABLE_A, 1, make_desc(BUFFER_LOAD, 4, 32'h0010_0000, 4, 2, SEL_XYZW));
     put_desc(TABLE_A, 5, make_desc(BUFFER_LOAD, 16, 32'h0010_0000, 10, 3, SEL_XYZW));
@@ -2737,7 +2740,7 @@ module lsu_tb;
     start_run();
     case (test_name)
       "workload", "latency", "formats", "gather", "stores",
-      "races", "stall", "resets", "regs", "bist": run_ready = 1'b1;
+      "races", "stall", "resets", "regs", "bist", "bist_power": run_ready = 1'b1;
       default: begin
         fail({"unknown test ", test_name});
         end_run();
@@ -2821,6 +2824,14 @@ module lsu_tb;
     wait (run_ready);
     if (test_name == "bist") begin
       test_bist();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (run_ready);
+    if (test_name == "bist_power") begin
+      test_bist_power();
       end_run();
     end
   end
