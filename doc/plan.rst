@@ -898,16 +898,20 @@ apart from its first few cycles. The sign-off configurations take the store
 stream by default. make power-part and make power-top run either window with
 POWER_WINDOW (store or bist) against the same limits, each in a folder of
 its own, and make power-runs runs all four. Every top run counts each
-partition copy at the power of the partition's store-stream run. The
-partition is fed at its M6 supply pins and the top at bump points on its M9
-straps, 50 um apart on each rail.
+partition copy at the power of the partition's store-stream run. Power is
+taken at the typical corner. The partition is fed at its M6 supply pins and
+the top at bump points on its M9 straps, 50 um apart on each rail. Note that
+sign-off feeds the partition's M6 straps along their whole length, while
+the top joins them only where its M7 straps cross, every 10.8 um, so the
+drop along those segments is counted at neither level.
 
 The power script (make ir-budget) reads the report of every run and fails on
 a missing report, figure or check. For each window the logic power is the
 run's power_mw less its macro_power_mw. At the top the logic of each
-partition copy is added, taken from the partition run that matches its
-state, and the top's logic for a partition group is that of its group 0 run,
-since no top run marches a partition's macros. The active macros are added
+partition copy is added, from the partition's BIST run for the copy that
+marches and from its store-stream run for the others, which errs high for
+an idle copy. The top's logic for a partition group is that of its group 0
+run, since no top run marches a partition's macros. The active macros are added
 at the figures above and the sum is multiplied by 1.25. The run's drop
 (ir_drop_pct) is scaled by this load over the run's power and must lie
 within the level's share. The scaling keeps the run's current map, so a
