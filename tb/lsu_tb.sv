@@ -2561,6 +2561,40 @@ module lsu_tb;
   // Test: bist
   // ==========================================================================
 
+  // One group alone on an idle unit. Issue stays blocked while a run lasts,
+  // so the FIGURE lines bound a power window that holds the march and
+  // little else. The start is taken when the block is first seen, which can
+  // be a few cycles into the run.
+  task automatic bist_power_window(input int group);
+    logic [51:0] status;
+    realtime     start_ns;
+    int          waited;
+
+    bist_start(5'(1 << group), group);
+    waited = 0;
+    while (opi_ready) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > 200) begin
+        fail($sformatf("BIST group %0d alone did not block issue", group));
+        return;
+      end
+    end
+    start_ns = $realtime;
+    wait_opi_ready(20000);
+    $display("FIGURE bist_group%0d_start_ns %0.1f", group, start_ns);
+    $display("FIGURE bist_group%0d_end_ns %0.1f", group, $realtime);
+    bist_read(group, status);
+    check_group(group, status, -1, 0, "alone on an idle unit");
+  endtask
+
+  // power windows of the top's group and of partition 0's group, with no
+  // fault injected, since the macro models of a netlist can't be aimed
+  task automatic test_bist_power();
+    bist_power_window(0);
+    bist_power_window(1);
+  endtask
+
   task automatic test_bist();
     logic [51:0] status;
     int          fills;
@@ -2706,7 +2740,7 @@ module lsu_tb;
     start_run();
     case (test_name)
       "workload", "latency", "formats", "gather", "stores",
-      "races", "stall", "resets", "regs", "bist": run_ready = 1'b1;
+      "races", "stall", "resets", "regs", "bist", "bist_power": run_ready = 1'b1;
       default: begin
         fail({"unknown test ", test_name});
         end_run();
@@ -2790,6 +2824,14 @@ module lsu_tb;
     wait (run_ready);
     if (test_name == "bist") begin
       test_bist();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (run_ready);
+    if (test_name == "bist_power") begin
+      test_bist_power();
       end_run();
     end
   end
