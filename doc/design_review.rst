@@ -239,8 +239,11 @@ for the plan as it then stood.
      - +test=races, a MODE write, a new DESC_BASE and an invalidate-all back
        to back, with every fill address checked against the programmed
        table. +test=resets, the restore of DESC_BASE after a fabric reset
-       drops the entries installed from the reset base. The descriptor cache
-       model run by make model.
+       drops the entries installed from the reset base. +test=regs, a MODE
+       write right behind an INVAL write and an INVAL write right behind a
+       DESC_BASE write, each with wait states and with the earlier
+       handshake's STATUS bit at 0 in the read that follows. The descriptor
+       cache model run by make model.
    * - S4
      - High
      - Merging only with the previous sector. At two slots a 128-bit load at

@@ -2499,6 +2499,26 @@ module lsu_tb;
     ahb_transfer(1'b0, REG_ERR_L1, 32'd0, 3'd2, 1'b1, value, error, waits);
     if (error || waits == 0) fail($sformatf("ERR_L1 read with %0d wait states, error %0d", waits, error));
 
+    // writes held behind the other handshake
+    // The held write must wait until the earlier handshake is back at idle,
+    // acknowledge included. The STATUS read right after it then shows that
+    // handshake's busy bit clear, where a release on the dropped request
+    // alone would still read it set.
+    reg_write(REG_INVAL, 32'h8000_0000);
+    ahb_transfer(1'b1, REG_MODE, 32'd2, 3'd2, 1'b1, value, error, waits);
+    reg_read(REG_STATUS, value);
+    if (error || waits == 0 || value[2])
+      fail($sformatf("MODE write after INVAL: %0d wait states, error %0d, then STATUS %h", waits, error, value));
+    wait_handshakes();
+
+    reg_write(REG_DESC_BASE_LO, 32'h5555_5540);
+    ahb_transfer(1'b1, REG_INVAL, 32'h8000_0000, 3'd2, 1'b1, value, error, waits);
+    reg_read(REG_STATUS, value);
+    if (error || waits == 0 || value[1])
+      fail($sformatf("INVAL write after DESC_BASE_LO: %0d wait states, error %0d, then STATUS %h", waits, error,
+                     value));
+    wait_handshakes();
+
     // an IDLE transfer needs no wait state
     @(posedge clk_fabric);
     #0.02;
