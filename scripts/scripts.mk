@@ -31,9 +31,9 @@ LEVELS = lsu_part lsu_top
 # Checks
 # ============================================================================
 
-.PHONY: scripts-check ir-budget xcheck xcheck-elaborated scan-balance slvt-share scan-shift flat-timing flat-timing-part
+.PHONY: scripts-check ir-budget xcheck xcheck-elaborated xcheck-netlist bist-netlist scan-balance slvt-share scan-shift flat-timing flat-timing-part
 
-scripts-check: ir-budget xcheck scan-balance slvt-share scan-shift flat-timing
+scripts-check: ir-budget xcheck xcheck-netlist scan-balance slvt-share scan-shift bist-netlist flat-timing
 
 ir-budget:
 	$(SCRIPTS_PYTHON) scripts/ir_budget.py scripts/ir_windows.toml
@@ -44,6 +44,16 @@ xcheck:
 # the same bench on the RTL as Yosys elaborates it, for RTL that Icarus rejects
 xcheck-elaborated:
 	$(SCRIPTS_PYTHON) scripts/xcheck.py --elaborate --work $(SCRIPTS_WORK)/xcheck_elaborated
+
+# the same bench on the top's final netlist with four partition instances
+xcheck-netlist:
+	$(SCRIPTS_PYTHON) scripts/xcheck.py --netlists $(NETLIST_lsu_top) $(NETLIST_lsu_part) \
+	  --work $(SCRIPTS_WORK)/xcheck_netlist
+
+# every BIST group through the TAP in Verilator, clean and with one fault
+bist-netlist:
+	$(SCRIPTS_PYTHON) scripts/bist_netlist.py --top $(NETLIST_lsu_top) --part $(NETLIST_lsu_part) \
+	  --work $(SCRIPTS_WORK)/bist_netlist
 
 scan-balance: $(addprefix scan-balance-,$(LEVELS))
 slvt-share:   $(addprefix slvt-share-,$(LEVELS))
@@ -85,6 +95,7 @@ flat-timing-part:
 SELFTEST  = $(SCRIPTS_WORK)/selftest
 CASES     = tests/cases
 IR_CASES  = $(CASES)/ir_budget
+BIST_CASES = $(CASES)/bist_netlist
 FLAT_CASES = $(CASES)/flat_timing
 comma    := ,
 
@@ -122,6 +133,27 @@ scripts-selftest:
 	  --work $(SELFTEST)/xcheck_elaborated_good --sources $(CASES)/xcheck/good_top.sv)
 	@$(call expect_fail,xcheck_elaborated_bad,$(SCRIPTS_PYTHON) scripts/xcheck.py --elaborate \
 	  --work $(SELFTEST)/xcheck_elaborated_bad --sources $(CASES)/xcheck/bad_top.sv,XCHECK opi_ready[0] is x)
+	@$(call expect_pass,xcheck_netlist_good,$(SCRIPTS_PYTHON) scripts/xcheck.py --work $(SELFTEST)/xcheck_netlist_good \
+	  --netlists $(CASES)/xcheck/good_netlist.v $(CASES)/xcheck/case_part.v)
+	@$(call expect_fail,xcheck_netlist_bad,$(SCRIPTS_PYTHON) scripts/xcheck.py --work $(SELFTEST)/xcheck_netlist_bad \
+	  --netlists $(CASES)/xcheck/bad_netlist.v $(CASES)/xcheck/case_part.v,XCHECK opi_ready[0] is x)
+	@$(call expect_fail,bist_netlist_missing,$(SCRIPTS_PYTHON) scripts/bist_netlist.py --work $(SELFTEST)/bist_netlist \
+	  --top $(BIST_CASES)/absent.v --part $(BIST_CASES)/part_no_pending.v,missing file $(BIST_CASES)/absent.v)
+	@$(call expect_fail,bist_netlist_no_macro,$(SCRIPTS_PYTHON) scripts/bist_netlist.py --work $(SELFTEST)/bist_netlist \
+	  --top $(BIST_CASES)/macro_top.v --part $(BIST_CASES)/part_no_pending.v,no macro instance for group 1 macro 4)
+	@$(call expect_pass,bist_netlist_judge_good,$(SCRIPTS_PYTHON) scripts/bist_netlist.py --judge $(BIST_CASES)/fault_found.txt)
+	@$(call expect_fail,bist_netlist_judge_missed,$(SCRIPTS_PYTHON) scripts/bist_netlist.py \
+	  --judge $(BIST_CASES)/fault_missed.txt,group 2 macro 1 (u_part1 staging 1): FAIL$(comma) passed over its fault)
+	@$(call expect_fail,bist_netlist_judge_address,$(SCRIPTS_PYTHON) scripts/bist_netlist.py \
+	  --judge $(BIST_CASES)/wrong_address.txt,fault reported at address 36$(comma) expected 37)
+	@$(call expect_fail,bist_netlist_judge_unfinished,$(SCRIPTS_PYTHON) scripts/bist_netlist.py \
+	  --judge $(BIST_CASES)/unfinished.txt,group 4 macro 3 (u_part3 staging 3): FAIL$(comma) not done)
+	@$(call expect_fail,bist_netlist_judge_unknown,$(SCRIPTS_PYTHON) scripts/bist_netlist.py \
+	  --judge $(BIST_CASES)/unknown_bits.txt,group 3 status has unknown or missing bits)
+	@$(call expect_fail,bist_netlist_judge_timeout,$(SCRIPTS_PYTHON) scripts/bist_netlist.py \
+	  --judge $(BIST_CASES)/timeout.txt,time-out: BIST TIMEOUT after 60 us)
+	@$(call expect_fail,bist_netlist_judge_unparsed,$(SCRIPTS_PYTHON) scripts/bist_netlist.py \
+	  --judge $(BIST_CASES)/unparsed.txt,line not understood: BIST STATUS group two)
 	@$(call expect_pass,scan_balance_top,$(SCRIPTS_PYTHON) scripts/scan_balance.py lsu_top $(CASES)/scan_balance/top_good.txt)
 	@$(call expect_pass,scan_balance_part,$(SCRIPTS_PYTHON) scripts/scan_balance.py lsu_part $(CASES)/scan_balance/part_good.txt)
 	@$(call expect_fail,scan_balance_long,$(SCRIPTS_PYTHON) scripts/scan_balance.py lsu_top \

@@ -7,6 +7,7 @@ tests/xcheck/xcheck_tb.sv, and fail when a control output is X or Z after the
 three resets.
 
 usage: xcheck.py [--work DIR] [--elaborate] [--sources FILE ...]
+       xcheck.py --netlists TOP.v PART.v [--work DIR]
 
 Runs from the repository's root. The sources are rtl/lsu_pkg.sv, every other
 rtl/*.sv, tb/lsu_fault_pkg.sv and tb/macros/*.sv, with the ASAP7 models of the
@@ -21,6 +22,12 @@ that, with the macro and cell models as they are. An if or case whose
 condition is unknown then gives X wherever its branches differ, where the RTL
 would take one branch, so this mode can report an X that the RTL would not.
 
+--netlists runs the same bench on the final netlists of lsu_top and lsu_part
+in place of the RTL, with the kit's four-state cell models and a 10 ps
+clock-to-output delay on flip-flops and latches, because the netlist's clock
+buffers have no delay and a flip-flop clocked a few delta cycles late would
+take its neighbour's new value.
+
 Prints XCHECK PASS, or the unknown outputs and XCHECK FAIL (exit 1). A
 compile error, a crash or a time-out is a failure.
 """
@@ -34,6 +41,7 @@ from pathlib import Path
 BENCH = Path("tests/xcheck/xcheck_tb.sv")
 KIT_CELL = re.compile(r"\w+_ASAP7_75t_(R|L|SL)")
 TIMEOUT_S = 300
+NETLIST_TIMEOUT_S = 3600
 
 
 def fail(reason):
@@ -82,10 +90,15 @@ def main():
     parser.add_argument("--elaborate", action="store_true", help="elaborate the RTL with Yosys first")
     parser.add_argument("--sources", nargs="+", type=Path, help="replace the RTL file list")
     parser.add_argument("--models", nargs="+", type=Path, help="replace the model file list")
+    parser.add_argument("--netlists", nargs=2, type=Path, metavar=("TOP", "PART"),
+                        help="final netlists of lsu_top and lsu_part in place of the RTL")
     args = parser.parse_args()
+    if args.netlists and (args.sources or args.elaborate):
+        return fail("--netlists takes neither --sources nor --elaborate")
 
-    rtl = args.sources or design_sources()
+    rtl = args.netlists or args.sources or design_sources()
     models = args.models or ([] if args.sources else model_sources())
+    timeout = NETLIST_TIMEOUT_S if args.netlists else TIMEOUT_S
     missing = [str(path) for path in [*rtl, *models, BENCH] if not path.is_file()]
     if missing:
         return fail("missing " + " ".join(missing))
@@ -98,7 +111,8 @@ def main():
     kit_cells = [sys.executable, str(Path(__file__).with_name("kit_cells.py"))]
 
     # kit cell models
-    step, output = run([*kit_cells, str(cells), *map(str, rtl)], work / "kit_cells.log")
+    delay = ["--flop-delay"] if args.netlists else []
+    step, output = run([*kit_cells, str(cells), *map(str, rtl), *delay], work / "kit_cells.log")
     print(output, end="")
     if not step or step.returncode != 0:
         return fail("no ASAP7 cell models")
@@ -125,7 +139,7 @@ def main():
 
     # compile
     command = ["iverilog", "-g2012", "-o", str(image), "-s", "xcheck_tb", *map(str, rtl), str(cells), *map(str, models), str(BENCH)]
-    step, output = run(command, work / "iverilog.log")
+    step, output = run(command, work / "iverilog.log", timeout)
     if not step or step.returncode != 0 or not image.is_file():
         if not step:
             return fail(output)
@@ -139,7 +153,7 @@ def main():
         return fail(f"Icarus did not compile the sources; see {work / 'iverilog.log'}")
 
     # simulate
-    step, output = run(["vvp", "-n", str(image)], work / "vvp.log")
+    step, output = run(["vvp", "-n", str(image)], work / "vvp.log", timeout)
     if not step:
         return fail(output)
     print(output, end="")
