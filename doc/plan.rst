@@ -606,6 +606,57 @@ The chip's master TAP reaches this one, so there is no boundary register.
 The instructions, data registers and the sequence of a run are given in the
 interface specification (section TAP).
 
+Final-netlist simulation
+------------------------
+
+Two project scripts simulate the final netlists of both levels together.
+The top's netlist is read with the partition's netlist under each of its four
+instances, the macros are the behavioural models of tb/macros, and the
+standard cells are the ASAP7 platform's Verilog models, tap, fill and decap
+cells and clock gates included. Neither script reads delays, so both are
+functional checks and timing rests on sign-off and flat timing. The scripts
+are listed in the following table.
+
+===================  ==========================  =========================================================================
+Target               Simulator                   Run and failure
+===================  ==========================  =========================================================================
+make bist-netlist    Verilator, two states       After reset, IDCODE is read and BIST_CTRL starts every group (mask
+                                                 11111b). BIST_STATUS is polled until bit 51 falls, and the status of each
+                                                 group is read by the interface specification's sequence. The run is made
+                                                 twice from one build, clean and with bit 3 of address 37 of partition
+                                                 1's staging macro 1 stuck at 0. It fails when a macro is not done or
+                                                 fails in the clean run, when the faulty macro passes or reports another
+                                                 address, or when any other macro fails.
+make xcheck-netlist  Icarus, four states         The bench of make xcheck with every input idle. It fails on an X or Z on
+                                                 opi_ready, l1q_valid, l1q_write, l1r_ready, wb_valid, wb_error,
+                                                 ahb_hreadyout, ahb_hresp, tdo or scan_out in eight samples after the
+                                                 three resets end.
+===================  ==========================  =========================================================================
+
+Both fail on a missing file or tool, a build error, a time-out and a run
+that ends without its verdict. The BIST run also fails on a BIST line of the
+log that it does not understand, an unknown status bit, an IDCODE other than
+14C531E3h, a Capture-IR other than 0001b and opi_ready low after reset.
+
+Verilator takes no UDP tables, so scripts/kit_cells.py --two-state keeps
+each sequential cell's gates as the kit wrote them and replaces its state
+table with a clocked process, in which reset wins over set as in the kit's
+table. That run can show no unknown value. State without a reset starts from
+random values of a fixed seed instead, so a result that depends on a zero
+start fails. In the four-state run, flip-flops and latches get a 10 ps
+clock-to-output delay, because the netlist's clock buffers have none.
+
+The scripts leave out the following:
+
+* the BIST cases of the RTL bench other than a full clean run and a single
+  stuck bit (TAP reset in mid-run, a run under traffic or behind a partition
+  that waits for returns, the descriptor fetch after a run),
+* status routing under a failure for the 24 macros without a fault, which
+  are seen passing only,
+* shift and capture modes (make scan-shift simulates shift),
+* unknown values in the BIST run, and every output other than the listed
+  control outputs in the four-state run.
+
 Floorplan
 =========
 
