@@ -39,12 +39,15 @@ module kit_dff (output reg q, input clk, input d);
   always @(posedge clk) q <= d;
 endmodule
 
-// reset wins over set, as in altos_dff_sr_0
+// Reset wins over set, as in altos_dff_sr_0. Set and reset act as levels,
+// so a set still held when reset falls takes effect at once.
 module kit_dff_sr (output reg q, input clk, input d, input s, input r);
-  always @(posedge clk or posedge s or posedge r) begin
+  reg clk_last = 1'b0;
+  always @(clk or s or r) begin
     if (r) q <= 1'b0;
     else if (s) q <= 1'b1;
-    else q <= d;
+    else if (clk && !clk_last) q <= d;
+    clk_last = clk;
   end
 endmodule
 

@@ -31,7 +31,7 @@ LEVELS = lsu_part lsu_top
 # Checks
 # ============================================================================
 
-.PHONY: scripts-check ir-budget xcheck xcheck-elaborated xcheck-netlist bist-netlist scan-balance slvt-share scan-shift flat-timing flat-timing-part
+.PHONY: scripts-check ir-budget xcheck xcheck-elaborated xcheck-netlist bist-netlist two-state-check scan-balance slvt-share scan-shift flat-timing flat-timing-part
 
 scripts-check: ir-budget xcheck xcheck-netlist scan-balance slvt-share scan-shift bist-netlist flat-timing
 
@@ -50,10 +50,14 @@ xcheck-netlist:
 	$(SCRIPTS_PYTHON) scripts/xcheck.py --netlists $(NETLIST_lsu_top) $(NETLIST_lsu_part) \
 	  --work $(SCRIPTS_WORK)/xcheck_netlist
 
-# every BIST group through the TAP in Verilator, clean and with one fault
-bist-netlist:
+# every BIST group through the TAP in Verilator, clean and with one fault,
+# once the cells' two-state forms agree with the kit's models
+bist-netlist: two-state-check
 	$(SCRIPTS_PYTHON) scripts/bist_netlist.py --top $(NETLIST_lsu_top) --part $(NETLIST_lsu_part) \
 	  --work $(SCRIPTS_WORK)/bist_netlist
+
+two-state-check:
+	$(SCRIPTS_PYTHON) scripts/two_state_check.py --work $(SCRIPTS_WORK)/two_state_check
 
 scan-balance: $(addprefix scan-balance-,$(LEVELS))
 slvt-share:   $(addprefix slvt-share-,$(LEVELS))
@@ -137,6 +141,9 @@ scripts-selftest:
 	  --netlists $(CASES)/xcheck/good_netlist.v $(CASES)/xcheck/case_part.v)
 	@$(call expect_fail,xcheck_netlist_bad,$(SCRIPTS_PYTHON) scripts/xcheck.py --work $(SELFTEST)/xcheck_netlist_bad \
 	  --netlists $(CASES)/xcheck/bad_netlist.v $(CASES)/xcheck/case_part.v,XCHECK opi_ready[0] is x)
+	@$(call expect_pass,two_state_good,$(SCRIPTS_PYTHON) scripts/two_state_check.py --work $(SELFTEST)/two_state_good)
+	@$(call expect_fail,two_state_set_wins,$(SCRIPTS_PYTHON) scripts/two_state_check.py --work $(SELFTEST)/two_state_set_wins \
+	  --state-modules $(CASES)/two_state/set_wins.v,TWO STATE DFFASRHQNx1_ASAP7_75t_R QN is 1 where the kit model gives 0)
 	@$(call expect_fail,bist_netlist_missing,$(SCRIPTS_PYTHON) scripts/bist_netlist.py --work $(SELFTEST)/bist_netlist \
 	  --top $(BIST_CASES)/absent.v --part $(BIST_CASES)/part_no_pending.v,missing file $(BIST_CASES)/absent.v)
 	@$(call expect_fail,bist_netlist_no_macro,$(SCRIPTS_PYTHON) scripts/bist_netlist.py --work $(SELFTEST)/bist_netlist \
