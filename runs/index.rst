@@ -30,4 +30,5 @@ No.  Run                   Level       Stage reached   WNS (ps)    TNS (ns)     
 13   part-cts-probes       lsu_part    clock tree      --          --            --          --        --     --            part_cts1.rst
 14   part-place-3          lsu_part    detailed place  -8.8        -0.020        -5.7        --        --     22,774 die    part_place3.rst
 15   part-cts-1            lsu_part    clock tree      -86.4       -5.236        -73.2       --        --     22,774 die    part_cts1.rst
+16   netsim-1              both        netlist sim     --          --            --          --        --     --            netsim1.rst
 ===  ====================  ==========  ==============  ==========  ============  ==========  ========  =====  ============  ================================
