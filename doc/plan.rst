@@ -613,9 +613,11 @@ Two project scripts simulate the final netlists of both levels together.
 The top's netlist is read with the partition's netlist under each of its four
 instances, the macros are the behavioural models of tb/macros, and the
 standard cells are the ASAP7 platform's Verilog models, tap, fill and decap
-cells and clock gates included. Neither script reads delays, so both are
-functional checks and timing rests on sign-off and flat timing. The scripts
-are listed in the following table.
+cells and clock gates included. The netlists are those that
+NETLIST_lsu_top and NETLIST_lsu_part name in scripts/scripts.mk, by default
+each level's 6_final.v. Neither script reads delays, so both are functional
+checks and timing rests on sign-off and flat timing. The scripts are listed
+in the following table.
 
 ===================  ==========================  =========================================================================
 Target               Simulator                   Run and failure
