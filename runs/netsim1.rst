@@ -19,7 +19,9 @@ top synthesized with Yosys outside the flow (ASAP7 RVT cells, no scan) stood
 in while the flow's top was still in synthesis. The placed netlists were
 written by OpenROAD's write_verilog from the flow's 3_place.odb of each
 level, so they carry the scan flip-flops, lockup latches and tap cells. The
-Verilator build ran on three jobs and the simulations on one thread.
+partition after its clock tree (4_cts.odb) adds 697 clock gate copies and
+the clock buffers. The Verilator build ran on three jobs and the simulations
+on one thread.
 
 Results
 =======
@@ -33,6 +35,7 @@ Top netlist                              Partition netlist           Commit     
 Yosys outside the flow, no scan          flow 1_2_yosys.v            dcfc846     438          4 and 3      PASS
 Yosys outside the flow, no scan          placed, scan stitched       2681956     720          19 and 22    PASS
 flow 1_2_yosys.v                         placed, scan stitched       2681956     783          27 and 33    PASS
+placed, scan stitched                    after clock tree            2681956     857          15 and 12    PASS
 flow 1_2_yosys.v                         1_2_yosys.v, probe below    2681956     334          4 and 4      FAIL
 =======================================  ==========================  ==========  ===========  ===========  ========
 
@@ -67,6 +70,7 @@ Top netlist                              Partition netlist           Commit     
 =======================================  ==========================  ==========  ===========  ==============================
 Yosys outside the flow, no scan          flow 1_2_yosys.v            dcfc846     70           PASS
 placed, scan stitched                    placed, scan stitched       2681956     170          FAIL, scan_out[31:8] unknown
+placed, scan stitched                    after clock tree            2681956     178          FAIL, scan_out[31:8] unknown
 =======================================  ==========================  ==========  ===========  ==============================
 
 Diagnosis
