@@ -20,7 +20,8 @@ in while the flow's top was still in synthesis. The placed netlists were
 written by OpenROAD's write_verilog from the flow's 3_place.odb of each
 level, so they carry the scan flip-flops, lockup latches and tap cells. The
 partition after its clock tree (4_cts.odb) adds 697 clock gate copies and
-the clock buffers. The Verilator build ran on three jobs and the simulations
+the clock buffers, and the globally routed one (5_1_grt.odb) the repair
+that follows global routing. The Verilator build ran on three jobs and the simulations
 on one thread.
 
 Results
@@ -36,6 +37,7 @@ Yosys outside the flow, no scan          flow 1_2_yosys.v            dcfc846    
 Yosys outside the flow, no scan          placed, scan stitched       2681956     720          19 and 22    PASS
 flow 1_2_yosys.v                         placed, scan stitched       2681956     783          27 and 33    PASS
 placed, scan stitched                    after clock tree            2681956     857          15 and 12    PASS
+placed, scan stitched                    globally routed             e34a03c     955          11 and 9     PASS
 flow 1_2_yosys.v                         1_2_yosys.v, probe below    2681956     334          4 and 4      FAIL
 =======================================  ==========================  ==========  ===========  ===========  ========
 
@@ -71,6 +73,7 @@ Top netlist                              Partition netlist           Commit     
 Yosys outside the flow, no scan          flow 1_2_yosys.v            dcfc846     70           PASS
 placed, scan stitched                    placed, scan stitched       2681956     170          FAIL, scan_out[31:8] unknown
 placed, scan stitched                    after clock tree            2681956     178          FAIL, scan_out[31:8] unknown
+placed, scan stitched                    globally routed             e34a03c     226          FAIL, scan_out[31:8] unknown
 =======================================  ==========================  ==========  ===========  ==============================
 
 Diagnosis
@@ -102,4 +105,7 @@ its four-state model since (527,868 outputs compared, none differ).
 Not run
 =======
 
-No run used the final netlists, and no delays were read in any run.
+No run used the final netlists. The partition's detailed routing of this
+build stopped on DRT-0255 at the pins of staging macro 2, so it wrote no
+6_final.v, and the top had reached placement. No delays were read in any
+run.

@@ -45,7 +45,8 @@ runs/index.rst.
 | Top scan chains | 32, within 5% of the mean | not stitched | none |
 | SLVT share | 25% at most | 19.2% (partition) | c7aac47, part-place-2 |
 | Static IR drop | 1.6% top, 0.8% partition | not run | none |
-| Final-netlist BIST and scan shift | pass | not run | none |
+| Final-netlist BIST and scan shift | pass | BIST passes on the placed top with the globally routed partition, no final netlist yet; scan shift not run | e34a03c, runs/netsim1.rst |
+| No unknown control output after reset (netlists) | none unknown | **scan_out[31:8] unknown on the placed top** | 2681956, runs/netsim1.rst |
 | Clock tree, routing, DRC, LVS | clean | not run | none |
 
 ## Building and testing
