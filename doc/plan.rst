@@ -643,13 +643,14 @@ log that it does not understand, an unknown status bit, an IDCODE other than
 Verilator takes no UDP tables, so scripts/kit_cells.py --two-state keeps
 each sequential cell's gates as the kit wrote them and replaces its state
 table with a clocked process, in which reset wins over set as in the kit's
-table. Before each build, make two-state-check simulates every sequential
-cell of the kit in both forms side by side in Icarus for 4,000 random clock
-cycles and fails on any output that differs where the kit's model is known.
-The BIST run itself can show no unknown value. State without a reset starts from
-random values of a fixed seed instead, so a result that depends on a zero
-start fails. In the four-state run, flip-flops and latches get a 10 ps
-clock-to-output delay, because the netlist's clock buffers have none.
+table. make bist-netlist first runs make two-state-check, which simulates
+every sequential cell of the kit in both forms side by side in Icarus for
+4,000 random clock cycles and fails on any output that differs where the
+kit's model is known. The BIST run itself can show no unknown value. State
+without a reset starts from random values of a fixed seed instead, so a
+result that depends on a zero start fails. In the four-state run, flip-flops
+and latches get a 10 ps clock-to-output delay, because the netlist's clock
+buffers have none.
 
 The scripts leave out the following:
 
@@ -659,8 +660,9 @@ The scripts leave out the following:
 * status routing under a failure for the 24 macros without a fault, which
   are seen passing only,
 * shift and capture modes (make scan-shift simulates shift),
-* unknown values in the BIST run, and every output other than the listed
-  control outputs in the four-state run.
+* unknown values in the BIST run, where an undriven net also reads as a
+  known value, and every output other than the listed control outputs in
+  the four-state run.
 
 Floorplan
 =========

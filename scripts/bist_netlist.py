@@ -159,11 +159,11 @@ def build(args, work):
     if code != 0:
         return None, problem or "no two-state cell models; see " + str(work / "kit_cells.log")
 
-    # Verilator warns on every unused cell pin and on the kit's gate loops
+    # warnings are logged, lint and style ones left out
     image = work / "obj" / "bist_sim"
     image.unlink(missing_ok=True)
     command = ["verilator", "--binary", "-j", "3", "--threads", "1", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-               "-Wno-UNOPTFLAT", "-Wno-MULTIDRIVEN", "--x-assign", "unique", "--x-initial", "unique",
+               "--x-assign", "unique", "--x-initial", "unique",
                "--top-module", "bist_netlist_tb", "-Mdir", str(work / "obj"), "-o", "bist_sim",
                "-I" + str(work), str(FAULT_PACKAGE), *map(str, MACRO_MODELS), str(cells),
                str(args.part), str(args.top), str(BENCH)]
