@@ -35,6 +35,7 @@ Top netlist                              Partition netlist           Commit     
 =======================================  ==========================  ==========  ===========  ===========  ========
 Yosys outside the flow, no scan          flow 1_2_yosys.v            dcfc846     438          4 and 3      PASS
 Yosys outside the flow, no scan          placed, scan stitched       2681956     720          19 and 22    PASS
+flow 1_2_yosys.v                         flow 1_2_yosys.v            6246bc2     297          3 and 4      PASS
 flow 1_2_yosys.v                         placed, scan stitched       2681956     783          27 and 33    PASS
 placed, scan stitched                    after clock tree            2681956     857          15 and 12    PASS
 placed, scan stitched                    globally routed             e34a03c     955          11 and 9     PASS
@@ -71,6 +72,7 @@ The X-check runs are given in the following table.
 Top netlist                              Partition netlist           Commit      Time (s)     Result
 =======================================  ==========================  ==========  ===========  ==============================
 Yosys outside the flow, no scan          flow 1_2_yosys.v            dcfc846     70           PASS
+flow 1_2_yosys.v                         flow 1_2_yosys.v            6246bc2     69           PASS
 placed, scan stitched                    placed, scan stitched       2681956     170          FAIL, scan_out[31:8] unknown
 placed, scan stitched                    after clock tree            2681956     178          FAIL, scan_out[31:8] unknown
 placed, scan stitched                    globally routed             e34a03c     226          FAIL, scan_out[31:8] unknown
