@@ -28,7 +28,7 @@ Results
 =======
 
 The BIST runs are given in the following table. A run is the build and the
-clean and fault simulations of one make bist-netlist.
+clean and fault simulations of one call of scripts/bist_netlist.py.
 
 =======================================  ==========================  ==========  ===========  ===========  ========
 Top netlist                              Partition netlist           Commit      Build (s)    Runs (s)     Result

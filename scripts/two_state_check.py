@@ -20,7 +20,7 @@ from pathlib import Path
 
 STEPS = 4000
 TIMEOUT_S = 300
-HELPER = re.compile(r"^(?://[^\n]*\n)*module\s+kit_\w+\b.*?^endmodule\n?", re.M | re.S)
+STAND_INS = re.compile(r"^(?://[^\n]*\n)*module\s+kit_\w+\b.*?^endmodule\n?", re.M | re.S)
 
 
 def fail(reason):
@@ -126,7 +126,7 @@ def main():
     # two-state cells under their own names, with the chosen stand-ins
     text = two.read_text()
     if args.state_modules:
-        text = HELPER.sub("", text) + "\n" + args.state_modules.read_text()
+        text = STAND_INS.sub("", text) + "\n" + args.state_modules.read_text()
     for name in names:
         text = re.sub(rf"^module\s+{name}\b", f"module {name}__two", text, flags=re.M)
     two.write_text(text)
