@@ -33,7 +33,7 @@ LEVELS = lsu_part lsu_top
 
 .PHONY: scripts-check ir-budget xcheck xcheck-elaborated xcheck-netlist bist-netlist two-state-check scan-balance slvt-share scan-shift flat-timing flat-timing-part
 
-scripts-check: ir-budget xcheck xcheck-netlist scan-balance slvt-share scan-shift bist-netlist flat-timing
+scripts-check: ir-budget xcheck scan-balance slvt-share scan-shift flat-timing xcheck-netlist bist-netlist
 
 ir-budget:
 	$(SCRIPTS_PYTHON) scripts/ir_budget.py scripts/ir_windows.toml
