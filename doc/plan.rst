@@ -625,15 +625,30 @@ Target               Simulator                   Run and failure
 make bist-netlist    Verilator, two states       After reset, IDCODE is read and BIST_CTRL starts every group (mask
                                                  11111b). BIST_STATUS is polled until bit 51 falls, and the status of each
                                                  group is read by the interface specification's sequence. The run is made
-                                                 twice from one build, clean and with bit 3 of address 37 of partition
-                                                 1's staging macro 1 stuck at 0. It fails when a macro is not done or
-                                                 fails in the clean run, when the faulty macro passes or reports another
-                                                 address, or when any other macro fails.
+                                                 three times from one build: clean, with bit 3 of address 37 of partition
+                                                 1's staging macro 1 stuck at 0, and with one stuck bit in every group
+                                                 (table below). It fails when a macro is not done or fails in the clean
+                                                 run, when a faulty macro passes or reports another address, or when any
+                                                 other macro fails.
 make xcheck-netlist  Icarus, four states         The bench of make xcheck with every input idle. It fails on an X or Z on
                                                  opi_ready, l1q_valid, l1q_write, l1r_ready, wb_valid, wb_error,
                                                  ahb_hreadyout, ahb_hresp, tdo or scan_out in eight samples after the
                                                  three resets end.
 ===================  ==========================  =========================================================================
+
+The stuck bits of the third run are given in the following table. Each
+macro position is faulty in one group, so that a failing macro's status
+path is seen in every group.
+
+=====  =====  ====================================  =======  ===  =====
+Group  Macro  Instance                              Address  Bit  Value
+=====  =====  ====================================  =======  ===  =====
+0      0      Descriptor cache                      200      100  1
+1      4      Partition 0, pending-element table    63       0    1
+2      1      Partition 1, staging macro 1          37       3    0
+3      3      Partition 2, staging macro 3          0        63   0
+4      2      Partition 3, staging macro 2          18       31   1
+=====  =====  ====================================  =======  ===  =====
 
 Both fail on a missing file or tool, a build error, a time-out and a run
 that ends without its verdict. The BIST run also fails on a BIST line of the
@@ -657,8 +672,8 @@ The scripts leave out the following:
 * the BIST cases of the RTL bench other than a full clean run and a single
   stuck bit (TAP reset in mid-run, a run under traffic or behind a partition
   that waits for returns, the descriptor fetch after a run),
-* status routing under a failure for the 24 macros without a fault, which
-  are seen passing only,
+* status routing under a failure for the 20 macros that are never faulty,
+  which are seen passing only,
 * shift and capture modes (make scan-shift simulates shift),
 * unknown values in the BIST run, where an undriven net also reads as a
   known value, and every output other than the listed control outputs in

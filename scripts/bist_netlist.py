@@ -2,14 +2,15 @@
 # ------------------------------------------------------------------------------
 # bist_netlist.py : full BIST run on the final netlists
 # ------------------------------------------------------------------------------
-"""usage: bist_netlist.py --top TOP.v --part PART.v [--work DIR] [--fault G,M,ADDRESS,BIT,VALUE]
-       bist_netlist.py --judge LOG [--fault G,M,ADDRESS,BIT,VALUE]
+"""usage: bist_netlist.py --top TOP.v --part PART.v [--work DIR] [--fault G,M,ADDRESS,BIT,VALUE ...]
+       bist_netlist.py --judge LOG [--fault G,M,ADDRESS,BIT,VALUE ...]
 
 A clean run expects pass and done on all 25 macros. A fault run sticks one
 bit of one macro model (by default group 2 macro 1, address 37, bit 3 at 0,
 as in the RTL bench) and expects that macro to fail at that address while
-every macro finishes. --judge reads the log of an earlier fault run instead
-of simulating. Prints BIST NETLIST PASS, or BIST NETLIST FAIL with exit 1.
+every macro finishes. A spread run does the same with one stuck bit in each
+group. --judge reads the log of an earlier fault run instead of simulating.
+Prints BIST NETLIST PASS, or BIST NETLIST FAIL with exit 1.
 """
 
 import argparse
@@ -26,6 +27,10 @@ FAULT_PACKAGE = Path("tb/lsu_fault_pkg.sv")
 MACRO_MODELS = [Path("tb/macros/fakeram_256x128.sv"), Path("tb/macros/fakeregfile_128x64.sv"),
                 Path("tb/macros/fakeregfile_64x64.sv")]
 DEFAULT_FAULT = (2, 1, 37, 3, 0)
+
+# one stuck bit in every group, on each macro position once, for the status
+# paths of a failing macro in every group
+SPREAD_FAULTS = [(0, 0, 200, 100, 1), (1, 4, 63, 0, 1), (2, 1, 37, 3, 0), (3, 3, 0, 63, 0), (4, 2, 18, 31, 1)]
 IDCODE = "14c531e3"
 SEED = 7
 BUILD_TIMEOUT_S = int(os.environ.get("BIST_BUILD_TIMEOUT", "5400"))
@@ -178,13 +183,15 @@ def build(args, work):
     return image, None
 
 
-def simulate(image, work, name, fault):
+def simulate(image, work, name, faults):
     # State without reset starts from random values of a fixed seed, so that a
     # result which leans on a zero start fails and a rerun repeats exactly.
     log = work / f"{name}.log"
     command = [str(image), f"+verilator+seed+{SEED}", "+verilator+rand+reset+2"]
-    if fault:
-        command.append("+fault=" + ",".join(map(str, fault)))
+    if faults:
+        command.append("+fault=" + ",".join(map(str, faults[0])))
+    if faults[1:]:
+        command.append("+extra=" + ";".join(",".join(map(str, fault)) for fault in faults[1:]))
     code, problem, seconds = run(command, log, RUN_TIMEOUT_S)
     say(f"bist_netlist: {name} run took {seconds:.0f} s")
     if code is None:
@@ -212,9 +219,10 @@ LINE_FORMS = [
 ]
 
 
-def judge(text, name, fault):
+def judge(text, name, faults):
     """Return the list of findings of one run's log; an empty list passes."""
-    findings, statuses, seen = [], {}, set()
+    findings, statuses, seen, injected = [], {}, set(), []
+    stuck = {fault[:2]: fault for fault in faults}
     for line in text.splitlines():
         line = line.strip()
         if not line.startswith("BIST"):
@@ -231,10 +239,10 @@ def judge(text, name, fault):
             findings.append(f"IDCODE reads {match[1]}, expected {IDCODE}")
         if form == 2 and match[1] != "0001":
             findings.append(f"Capture-IR shifted {match[1]}, expected 0001")
-        if form == 3 and not fault:
-            findings.append("a fault was injected in a run that expects none")
-        if form == 3 and fault and tuple(int(match[k]) for k in range(1, 6)) != fault:
-            findings.append(f"the bench injected {line[11:]}, not the fault asked for")
+        if form == 3:
+            injected.append(tuple(int(match[k]) for k in range(1, 6)))
+        if form == 3 and injected[-1] not in faults:
+            findings.append(f"the bench injected {line[11:]}, which was not asked for")
         if form == 3 and not match[6].strip():
             findings.append("the fault names no macro model")
         if form == 5 and match[1] not in "01":
@@ -246,9 +254,9 @@ def judge(text, name, fault):
 
     needed = {0: "no ready line", 1: "no IDCODE line", 4: "the run was never started",
               7: "the run never ended", 9: "the bench stopped before its end"}
-    if fault:
-        needed[3] = "no fault was injected"
     findings += [message for form, message in needed.items() if form not in seen]
+    if sorted(injected) != sorted(faults):
+        findings.append(f"{len(injected)} faults injected, {len(faults)} asked for")
 
     macros, failed = [], 0
     for group in range(5):
@@ -267,7 +275,8 @@ def judge(text, name, fault):
         for macro in range(5):
             address = int(status[51 - (10 * macro + 7):52 - 10 * macro], 2)
             done, passed = bit(10 * macro + 9), bit(10 * macro + 8)
-            faulty = fault is not None and (group, macro) == fault[:2]
+            fault = stuck.get((group, macro))
+            faulty = fault is not None
             label = f"group {group} macro {macro} ({macro_name(group, macro)})"
             if not done:
                 verdict = "FAIL, not done"
@@ -319,14 +328,17 @@ def main():
     parser.add_argument("--top", type=Path, help="final netlist of lsu_top")
     parser.add_argument("--part", type=Path, help="final netlist of lsu_part")
     parser.add_argument("--work", type=Path, default=Path("build/scripts/bist_netlist"), help="build folder")
-    parser.add_argument("--fault", type=parse_fault, default=DEFAULT_FAULT, help="GROUP,MACRO,ADDRESS,BIT,VALUE")
+    parser.add_argument("--fault", type=parse_fault, action="append", help="GROUP,MACRO,ADDRESS,BIT,VALUE, up to five")
     parser.add_argument("--judge", type=Path, help="judge the log of a fault run without simulating")
     args = parser.parse_args()
+    faults = args.fault or [DEFAULT_FAULT]
+    if len(faults) > 5 or len({fault[:2] for fault in faults}) != len(faults):
+        return fail("at most five faults, each in a macro of its own")
 
     if args.judge:
         if not args.judge.is_file():
             return fail(f"missing file {args.judge}")
-        return verdict([("fault", judge(args.judge.read_text(errors="replace"), "fault", args.fault))])
+        return verdict([("fault", judge(args.judge.read_text(errors="replace"), "fault", faults))])
 
     if not args.top or not args.part:
         return fail("--top and --part are both needed")
@@ -344,9 +356,9 @@ def main():
         return fail(problem)
 
     results = []
-    for name, fault in (("clean", None), ("fault", args.fault)):
-        log, problem = simulate(image, args.work, name, fault)
-        results.append((name, [problem] if problem else judge(log.read_text(errors="replace"), name, fault)))
+    for name, injected in (("clean", []), ("fault", faults), ("spread", SPREAD_FAULTS)):
+        log, problem = simulate(image, args.work, name, injected)
+        results.append((name, [problem] if problem else judge(log.read_text(errors="replace"), name, injected)))
     return verdict(results)
 
 

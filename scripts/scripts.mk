@@ -161,6 +161,10 @@ scripts-selftest:
 	  --judge $(BIST_CASES)/timeout.txt,time-out: BIST TIMEOUT after 60 us)
 	@$(call expect_fail,bist_netlist_judge_unparsed,$(SCRIPTS_PYTHON) scripts/bist_netlist.py \
 	  --judge $(BIST_CASES)/unparsed.txt,line not understood: BIST STATUS group two)
+	@$(call expect_fail,bist_netlist_judge_spread,$(SCRIPTS_PYTHON) scripts/bist_netlist.py \
+	  --judge $(BIST_CASES)/spread_missing.txt --fault 0$(comma)0$(comma)200$(comma)100$(comma)1 \
+	  --fault 1$(comma)4$(comma)63$(comma)0$(comma)1 --fault 2$(comma)1$(comma)37$(comma)3$(comma)0 \
+	  --fault 3$(comma)3$(comma)0$(comma)63$(comma)0 --fault 4$(comma)2$(comma)18$(comma)31$(comma)1,4 faults injected$(comma) 5 asked for)
 	@$(call expect_pass,scan_balance_top,$(SCRIPTS_PYTHON) scripts/scan_balance.py lsu_top $(CASES)/scan_balance/top_good.txt)
 	@$(call expect_pass,scan_balance_part,$(SCRIPTS_PYTHON) scripts/scan_balance.py lsu_part $(CASES)/scan_balance/part_good.txt)
 	@$(call expect_fail,scan_balance_long,$(SCRIPTS_PYTHON) scripts/scan_balance.py lsu_top \

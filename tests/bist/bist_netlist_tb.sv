@@ -219,6 +219,8 @@ module bist_netlist_tb;
   int          fault_address;
   int          fault_bit;
   int          fault_value;
+  int          extra [4][5];
+  int          extra_count;
   logic [51:0] status;
   logic [63:0] out;
   int          waited;
@@ -254,6 +256,24 @@ module bist_netlist_tb;
       lsu_fault_pkg::fault_enable = 1'b1;
       $display("BIST FAULT group %0d macro %0d address %0d bit %0d stuck at %0d in %s", fault_group, fault_macro,
                fault_address, fault_bit, fault_value, lsu_fault_pkg::fault_path);
+    end
+
+    // up to four more, each in a macro of its own
+    if ($value$plusargs("extra=%s", fault_text)) begin
+      extra_count = $sscanf(fault_text, "%d,%d,%d,%d,%d;%d,%d,%d,%d,%d;%d,%d,%d,%d,%d;%d,%d,%d,%d,%d",
+                            extra[0][0], extra[0][1], extra[0][2], extra[0][3], extra[0][4],
+                            extra[1][0], extra[1][1], extra[1][2], extra[1][3], extra[1][4],
+                            extra[2][0], extra[2][1], extra[2][2], extra[2][3], extra[2][4],
+                            extra[3][0], extra[3][1], extra[3][2], extra[3][3], extra[3][4]) / 5;
+      for (int k = 0; k < extra_count; k++) begin
+        lsu_fault_pkg::extra_path[k]   = macro_path(extra[k][0], extra[k][1]);
+        lsu_fault_pkg::extra_addr[k]   = extra[k][2];
+        lsu_fault_pkg::extra_bit[k]    = extra[k][3];
+        lsu_fault_pkg::extra_value[k]  = 1'(extra[k][4]);
+        lsu_fault_pkg::extra_enable[k] = 1'b1;
+        $display("BIST FAULT group %0d macro %0d address %0d bit %0d stuck at %0d in %s", extra[k][0], extra[k][1],
+                 extra[k][2], extra[k][3], extra[k][4], lsu_fault_pkg::extra_path[k]);
+      end
     end
 
     // every group, then poll until the run ends
