@@ -28,7 +28,8 @@ Results
 =======
 
 The BIST runs are given in the following table. A run is the build and the
-clean and fault simulations of one call of scripts/bist_netlist.py.
+clean and fault simulations of one call of scripts/bist_netlist.py. From
+commit 0e44e1d a third simulation puts one stuck bit in every group.
 
 =======================================  ==========================  ==========  ===========  ===========  ========
 Top netlist                              Partition netlist           Commit      Build (s)    Runs (s)     Result
@@ -36,13 +37,16 @@ Top netlist                              Partition netlist           Commit     
 Yosys outside the flow, no scan          flow 1_2_yosys.v            dcfc846     438          4 and 3      PASS
 Yosys outside the flow, no scan          placed, scan stitched       2681956     720          19 and 22    PASS
 flow 1_2_yosys.v                         flow 1_2_yosys.v            6246bc2     297          3 and 4      PASS
+flow 1_2_yosys.v                         flow 1_2_yosys.v            0e44e1d     341          3, 3 and 4   PASS
 flow 1_2_yosys.v                         placed, scan stitched       2681956     783          27 and 33    PASS
 placed, scan stitched                    after clock tree            2681956     857          15 and 12    PASS
 placed, scan stitched                    globally routed             e34a03c     955          11 and 9     PASS
 flow 1_2_yosys.v                         1_2_yosys.v, probe below    2681956     334          4 and 4      FAIL
 =======================================  ==========================  ==========  ===========  ===========  ========
 
-Each passing run ended with these lines:
+Each passing run ended with these lines, and the run at 0e44e1d found the
+stuck bits of the third simulation at addresses 200, 63, 37, 0 and 18 of
+groups 0 to 4:
 
 ::
 
