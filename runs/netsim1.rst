@@ -37,7 +37,7 @@ Top netlist                              Partition netlist           Commit     
 Yosys outside the flow, no scan          flow 1_2_yosys.v            dcfc846     438          4 and 3      PASS
 Yosys outside the flow, no scan          placed, scan stitched       2681956     720          19 and 22    PASS
 flow 1_2_yosys.v                         flow 1_2_yosys.v            6246bc2     297          3 and 4      PASS
-flow 1_2_yosys.v                         flow 1_2_yosys.v            0e44e1d     341          3, 3 and 4   PASS
+flow 1_2_yosys.v                         flow 1_2_yosys.v            0e44e1d     346          3, 4 and 4   PASS
 flow 1_2_yosys.v                         placed, scan stitched       2681956     783          27 and 33    PASS
 placed, scan stitched                    after clock tree            2681956     857          15 and 12    PASS
 placed, scan stitched                    globally routed             e34a03c     955          11 and 9     PASS
