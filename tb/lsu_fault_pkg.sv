@@ -19,8 +19,30 @@ package lsu_fault_pkg;
   int    extra_bit    [EXTRA_FAULTS] = '{0, 0, 0, 0};
   bit    extra_value  [EXTRA_FAULTS] = '{1'b0, 1'b0, 1'b0, 1'b0};
 
+  // A netlist names a macro inside a flattened block with an escaped
+  // identifier (\g_staging[1].u_staging.u_macro followed by a space), so
+  // paths are compared without escapes and spaces.
+  function automatic string plain(input string path);
+    string result;
+    result = "";
+    for (int i = 0; i < path.len(); i++) begin
+      if (path[i] != "\\" && path[i] != " ") begin
+        result = {result, path.substr(i, i)};
+      end
+    end
+    return result;
+  endfunction
+
+  function automatic bit same_path(input string model_path, input string target);
+    return plain(model_path) == plain(target);
+  endfunction
+
   function automatic bit hit(input string path, input int addr);
-    return fault_enable && (path == fault_path) && (addr == fault_addr);
+    return fault_enable && same_path(path, fault_path) && (addr == fault_addr);
+  endfunction
+
+  function automatic bit extra_hit(input int k, input string path, input int addr);
+    return extra_enable[k] && same_path(path, extra_path[k]) && (addr == extra_addr[k]);
   endfunction
 
 endpackage

@@ -30,7 +30,7 @@ module fakeregfile_64x64 (
       end
     end
     for (int k = 0; k < lsu_fault_pkg::EXTRA_FAULTS; k++) begin
-      if (lsu_fault_pkg::extra_enable[k] && (lsu_fault_pkg::extra_path[k] == path) && (lsu_fault_pkg::extra_addr[k] == address)) begin
+      if (lsu_fault_pkg::extra_hit(k, path, address)) begin
         for (int i = 0; i < 64; i++) begin
           if (i == lsu_fault_pkg::extra_bit[k]) begin
             value[i] = lsu_fault_pkg::extra_value[k];
