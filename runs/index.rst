@@ -32,4 +32,6 @@ No.  Run                   Level       Stage reached   WNS (ps)    TNS (ns)     
 15   part-cts-1            lsu_part    clock tree      -86.4       -5.236        -73.2       --        --     22,774 die    part_cts1.rst
 16   power-dry-1           both        power activity  --          --            --          --        --     --            power_dry1.rst
 17   netsim-1              both        netlist sim     --          --            --          --        --     --            netsim1.rst
+18   part-cts-2            lsu_part    clock tree      -95.6       -5.316        -71.9       --        --     22,774 die    part_cts2.rst
+19   top-cts-1             lsu_top     clock tree      -92.8       --            -128.4      --        --     187,989 die   top_cts1.rst
 ===  ====================  ==========  ==============  ==========  ============  ==========  ========  =====  ============  ================================
