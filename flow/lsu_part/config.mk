@@ -134,6 +134,11 @@ export POST_CTS_SCAN_TCL       = $(LSU_FLOW)/scripts/scan_restitch.tcl
 # Routing
 # ============================================================================
 
+# Repair after global routing ran 25 minutes on the partition and gained
+# 6.7 ps (-33.5 to -26.8 ps), so it is skipped. Timing is judged on the
+# routed database, and the last misses go to an ECO stage.
+export SKIP_INCREMENTAL_REPAIR = 1
+
 export MIN_ROUTING_LAYER       = M2
 export MAX_ROUTING_LAYER       = M6
 

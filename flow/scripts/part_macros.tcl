@@ -73,9 +73,10 @@ lappend targets [list [lindex $pending 0] [pin_mean_x $block cmd_*]]
 # north edge. Each keeps a channel of at least pin_channel to its west
 # neighbour for the pin escape.
 set pin_channel [expr {round(6.0 * $dbu)}]
-# Each macro's west edge goes on a multiple of 0.432 um, where an M3 and
-# an M5 track both cross its M4 pins. Staging macro 2 at 56.106 um had no
-# M3 track there, and the router found no way into its pins (DRT-0255).
+# Each macro's corner goes on a multiple of 0.432 um, so that an M4 track
+# runs through the middle of every pin and an M3 and an M5 track cross the
+# pin column. At 152.63 um the M4 tracks grazed the pins' edges and the
+# router found no way into the pins of four macros (DRT-0255).
 set track_step  [expr {round(0.432 * $dbu)}]
 set west_limit  [$core xMin]
 foreach item $targets {
@@ -86,7 +87,7 @@ foreach item $targets {
   set x [expr {max($x, $west_limit + $pin_channel)}]
   set x [expr {min($x, [$core xMax] - $width)}]
   set x [expr {(($x + $track_step - 1) / $track_step) * $track_step}]
-  set y [expr {[$core yMax] - [$master getHeight]}]
+  set y [expr {(([$core yMax] - [$master getHeight]) / $track_step) * $track_step}]
   $inst setOrient R0
   $inst setLocation $x $y
   $inst setPlacementStatus FIRM

@@ -6,7 +6,6 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
 
-set site_w   [expr {round(0.054 * $dbu)}]
 set row_h    [expr {round(0.270 * $dbu)}]
 set gap      [expr {round($::env(PARTITION_GAP) * $dbu)}]
 set channel  [expr {round($::env(MACRO_CHANNEL) * $dbu)}]
@@ -15,7 +14,8 @@ set channel  [expr {round($::env(MACRO_CHANNEL) * $dbu)}]
 # 0.048 um from its origin). Its origin goes on a multiple of 0.432 um from
 # the die's, which is also a multiple of the site width, so that those pins
 # fall on the top's tracks: at 139.914 um the router found no access point
-# on u_part1's M3 pins (DRT-0073).
+# on u_part1's M3 pins (DRT-0073). The memory macros' corners go on the same
+# grid, which puts an M4 track through the middle of each of their pins.
 set track_step [expr {round(0.432 * $dbu)}]
 
 proc snap_down {value origin step} {
@@ -87,14 +87,14 @@ set column_x $x
 # band's east end, below the partitions' south edge, so no macro stands in
 # the band beneath a partition.
 set master [$cache getMaster]
-set y [snap_down [expr {[$core yMax] - [$master getHeight]}] [$core yMin] $row_h]
+set y [snap_down [expr {[$core yMax] - [$master getHeight]}] 0 $track_step]
 place_fixed $block $cache $column_x $y
 
 set master [[lindex [lindex $buffers 0] 1] getMaster]
-set pitch_x [snap_down [expr {[$master getWidth] + $channel}] 0 $site_w]
-set pitch_y [snap_down [expr {[$master getHeight] + $channel}] 0 $row_h]
-set base_x  [snap_down [expr {[$core xMax] - $pitch_x - [$master getWidth]}] [$core xMin] $site_w]
-set base_y  [snap_down [expr {$row_bottom - $channel - 2 * $pitch_y}] [$core yMin] $row_h]
+set pitch_x [snap_down [expr {[$master getWidth] + $channel}] 0 $track_step]
+set pitch_y [snap_down [expr {[$master getHeight] + $channel}] 0 $track_step]
+set base_x  [snap_down [expr {[$core xMax] - $pitch_x - [$master getWidth]}] 0 $track_step]
+set base_y  [snap_down [expr {$row_bottom - $channel - 2 * $pitch_y}] 0 $track_step]
 set index 0
 foreach item $buffers {
   set inst [lindex $item 1]
