@@ -297,8 +297,12 @@ if {$level eq "lsu_part"} {
     } else {
       pass "pending-element macro east of the staging macros"
     }
+    # A macro's corner stands on the 0.432 um track grid, so its north edge
+    # may lie up to one grid step below the core's.
+    set edge_step [expr {round(0.432 * [$block getDbUnitsPerMicron])}]
     foreach inst [concat [lmap item $staging {lindex $item 2}] $pending] {
-      if {[[$inst getBBox] yMax] != [$core yMax]} {
+      set below [expr {[$core yMax] - [[$inst getBBox] yMax]}]
+      if {$below < 0 || $below >= $edge_step} {
         fail "[$inst getName] does not stand on the north edge of the core"
       }
     }
