@@ -720,6 +720,17 @@ byte order from west to east, which matches the port order, with the
 pending-element macro beside them. The macros have their pins on the west
 edge on M4, and each keeps a routing channel on that side.
 
+Every macro and every partition has its lower left corner on a multiple of
+0.432 um from the die's origin. That step is a whole number of M3 (0.036
+um), M4 and M5 (0.048 um) track pitches and of the site width (0.054 um),
+so an M4 track runs through the middle of each 0.024 um macro pin, M3 and
+M5 tracks cross each pin column, and a partition's south-edge pins fall on
+the top's tracks. Off that grid, detailed routing found no way into the
+pins of a staging macro (DRT-0255), and global routing found no access
+point on a partition's pins (DRT-0073). Each port's buffer is placed at its
+pin after global placement, so that the outside driver sees only the pin's
+stub.
+
 Die and partition outlines
 --------------------------
 

@@ -37,6 +37,9 @@ lsu_part   808af8c      30 of 30      17 of 20      92, 94, 102
 lsu_top    cf281b2      29 of 30      18 of 20      3, 92, 93
 lsu_top    84e378f      30 of 30      20 of 20      none
 lsu_part   84e378f      30 of 30      17 of 20      92, 94, 102
+lsu_part   fcdf73b      30 of 30      17 of 20      92, 94, 102
+lsu_top    fcdf73b      29 of 30      20 of 20      25
+lsu_top    63717f7      30 of 30      20 of 20      none
 =========  ===========  ============  ============  =========================
 
 The survivors of the partition got better tests in commit 808af8c: a
@@ -96,3 +99,20 @@ The description of 94 names need[0], but the fault must sit in the last
 slot, as stated above. The same fault in slot 0 would give a third read to
 the slot 0 lanes of the straddling 64-bit case in the gather run, whose read
 count is exact, and that run passes with the mutant on.
+
+Run 6 (commit fcdf73b, the partition's late-ready registers) left the
+partition's three survivors above and one new top survivor:
+
+.. code-block:: text
+
+   survivor 25 (all): rtl/lsu_top_regs.sv:309: u_regs.u_inval_ack_sync.stage2 stuck at 0 in '~inval_ack_sync', in the logic of u_regs.links_idle_next
+
+With it, a MODE write right behind an INVAL write finished after two wait
+states while STATUS still read INVAL_BUSY, where the design takes six and
+the next STATUS read shows the bit clear. The invalidation itself still
+reached the core. Commit 63717f7 adds that sequence to the regs run, and
+a DESC_BASE write followed by an INVAL write for the snapshot side, and
+run 7 (commit 63717f7) catches it. The interface specification says that
+such a write waits while an invalidation is pending, but not when the wait
+ends: the check takes INVAL_BUSY as the pending state, because STATUS is
+the only place where software sees it.

@@ -11,63 +11,77 @@ are converted, packed and written with a byte mask. The block has 25 SRAM
 macros, an AHB-Lite register port on the fabric clock, an IEEE 1149.1 TAP
 and its own memory BIST.
 
-![Partition after placement](runs/pictures/lsu_part_place2.png)
+![Partition after its clock tree](runs/pictures/lsu_part_cts.png)
 
-The design is **not signed off**. It has been placed at both levels; no
-clock tree, routing, GDS or sign-off run exists yet.
+The partition after its clock tree, run part-route-1b of commit 2ce3d95: the
+four staging register files and the pending-element table along the north
+edge, the M6 straps of its grid, and every port on the south edge.
+
+The design is **not signed off**. Both levels are placed and clocked, and the
+partition is globally routed with no overflow. @@ROUTESTATUS@@ No
+sign-off run has been made on a routed database in this build.
 
 ## Status
 
 The following table holds the specification's targets against the measured
 results, with the commit and run of each figure. Runs are listed in
-runs/index.rst.
+runs/index.rst, and every miss stands in signoff/pending with its figure.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Load issue rate, 32-bit wave | 4 cycles | 4.00 | c7aac47, bench +test=workload |
-| Load issue rate, 64-bit wave | 8 cycles | 8.00 | c7aac47, bench +test=workload |
-| Load issue rate, 128-bit wave | 16 cycles | 16.00 | d6e4e4e, bench +test=workload |
-| Sector to lane data | 10 edges | 9 | c7aac47, bench +test=latency |
-| Bench runs | 10 of 10 pass | 10 of 10 | c7aac47, signoff bench at both levels |
-| Mutants caught | 26 of 30, 14 of 20 in control | partition 30 of 30 and 17 of 20; top bars met | 808af8c and 0d16aaf, runs/mutants.rst |
-| Partition setup WNS, placed, func / capture / bist | -45 ps or better | -9.3 ps (one endpoint) | c7aac47, part-place-2 |
-| Partition setup WNS, placed, shift | -45 ps or better | +500.3 ps | c7aac47, part-place-2 |
-| Top setup WNS, placed, func / capture / bist | -45 ps or better | **-635.6 ps (missed)** | e315af9, top-place-2 |
-| Top setup WNS, placed, shift | -45 ps or better | **-694.5 ps (missed)** | e315af9, top-place-2 |
-| Partition cells (estimate) | 26,000 | **71,373 (2.7 times)** | c7aac47, part-place-2 synthesis |
-| Top cells (estimate) | 16,000 | **29,837 (1.9 times)** | e315af9, top-place-2 synthesis |
-| Partition utilization | 53% | 53.2% placed | c7aac47, part-place-2 |
-| Channels between partitions | 12 um at most | 11.97 um | top-place-1 (working tree of 05:30 UTC) |
-| Band height | 75 um at least | 110.4 um | top-place-1 (working tree of 05:30 UTC) |
-| Outline | 2:1, long side south | 612.9 x 306.7 um | top-place-1 (working tree of 05:30 UTC) |
-| Band crossing, global route overflow | 0 | 0 on every layer | top-trial-route-1 (working tree of 05:30 UTC) |
-| Partition scan chains | 8, within 5% of the mean | 8 of 1595 to 1596 (0.0%) | c7aac47, part-place-2 |
-| Top scan chains | 32, within 5% of the mean | not stitched | none |
-| SLVT share | 25% at most | 19.2% (partition) | c7aac47, part-place-2 |
-| Static IR drop | 1.6% top, 0.8% partition | not run | none |
-| Final-netlist BIST and scan shift | pass | BIST passes on the placed top with the globally routed partition, no final netlist yet; scan shift not run | e34a03c, runs/netsim1.rst |
+| Load issue rate, 32-bit wave | 4 cycles | 4.00 | 36c5763, signoff bench (top) |
+| Load issue rate, 64-bit wave | 8 cycles | 8.00 | 36c5763, signoff bench (top) |
+| Load issue rate, 128-bit wave | 16 cycles | 16.00 | 36c5763, signoff bench (top) |
+| Sector to lane data | 10 edges | 9 | 36c5763, bench +test=latency |
+| Bench runs | every run passes | 11 of 11 | 36c5763, signoff bench (top) |
+| Coverage, lines and branches | 90% | partition 99.55% and 99.44%, top 99.63% and 99.27% | fcdf73b, signoff coverage |
+| Mutants caught | 85% of 30, 70% of 20 in control | partition 30 of 30 and 17 of 20, top 30 of 30 and 20 of 20 | fcdf73b and 63717f7, runs/mutants.rst |
+| Partition setup WNS, placed, func, capture, bist | -45 ps or better | -33.3 ps (run 1a), **-55.3 ps (run 1b)** | 11e1b71 and 2ce3d95, part-route-1a and 1b |
+| Partition setup WNS, placed, shift | -45 ps or better | +549.0 ps | 2ce3d95, part-route-1b |
+| Partition setup and hold after the tree | 0 | **-32.0 ps**, +10.0 ps | 2ce3d95, part-route-1b |
+| Top setup WNS, placed, func, capture, bist | -45 ps or better | -1.9 ps | 2ce3d95, top-route-1 |
+| Top setup WNS, placed, shift | -45 ps or better | +156.0 ps | 2ce3d95, top-route-1 |
+| Top setup and hold after the tree | 0 | **-109.6 ps, -137.2 ps** | 2ce3d95, top-route-1 |
+| Partition cells (estimate) | 26,000 | **73,517 (2.8 times)** | fcdf73b, part-route-1b synthesis |
+| Top cells (estimate) | 16,000 | **35,080 (2.2 times)** | 2ce3d95, top-route-1 synthesis |
+| Partition utilization | 53% | 52.9% at global placement | 2ce3d95, CI flow check |
+| Channels between partitions | 12 um at most | 11.69 um | 2ce3d95, top-route-1 |
+| Band height | 75 um at least | 107.5 um | 2ce3d95, top-route-1 |
+| Outline | 2:1, long side south | 589.0 x 294.8 um | 2ce3d95, top-route-1 |
+| Partition scan chains | 8, within 5% of the mean | 8 of 1595 to 1596 (0.0%) | 2ce3d95, part-route-1b |
+| Top scan chains | 32, within 5% of the mean | 32 segments stitched, not traced on a final database | 2ce3d95, top-route-1 |
+| SLVT share | 25% at most | partition 20.1%, top 10.0% | 2ce3d95, CI flow check and top-route-1 |
+| Partition clock latency at SS | fixed and documented | 290 to 396 ps | 2ce3d95, part-route-1b |
+| Global route overflow | 0 | partition 0; top @@TOPOVF@@ | 2ce3d95, part-route-1b and top-route-1 |
+| Detailed route, GDS, DRC, LVS | clean | @@DRTCELL@@ | 2ce3d95 |
+| Static IR drop | 1.6% top, 0.8% partition | not run (no routed database) | none |
+| Final-netlist BIST | every macro passes, fault reported | passes on the globally routed partition under the placed top; no final netlist | e34a03c, runs/netsim1.rst |
 | No unknown control output after reset (netlists) | none unknown | **scan_out[31:8] unknown on the placed top** | 2681956, runs/netsim1.rst |
-| Clock tree, routing, DRC, LVS | clean | not run | none |
+| Scan shift on final netlists | every chain | not run (no final netlist) | none |
+| Sign-off, both levels, every mode | SIGNOFF PASS | not run on a routed database | none |
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs the
 specification lock, the reference model's self-test, the vector regeneration
-check, the project scripts' self-tests, the sign-off command's design, bench
-and mutant checks on both levels, the partition flow through global
-placement with the placement and floorplan checks, and `signoff run --early`
-on both levels. It ends with a line of passed and failed steps.
+check, the project scripts' self-tests (with the scan trace's netlist
+cases), the sign-off command's design, bench, mutant and coverage checks on
+both levels, the partition flow through global placement with the placement
+and floorplan checks, and `signoff run --early` on both levels. It ends with
+a line of passed and failed steps.
 
-Other targets are listed by `make help`. `make part-place` and
-`make top-place` take the levels through detailed placement and `make model`
-runs the protocol models. The flow stops at placement today, so there is no
-target yet for the full run to GDS and sign-off.
+`make signoff` rebuilds both levels from a clean checkout to GDS, runs the
+sign-off command on each level in every mode, and then the project's own
+scripts (`make scripts-check`: IR restatement, four-state reset check, scan
+balance, SLVT share, scan shift simulation on the final netlists, flat
+timing across the hierarchy). Other targets are listed by `make help`, and
+`make model` runs the protocol models.
 
 The project needs these installed tools: the sign-off command `signoff`
 (the project's sign-off: only its SIGNOFF PASS counts as signed off),
-OpenROAD-flow-scripts with OpenROAD and Yosys, the ASAP7 platform of the
-flow, Verilator, Icarus Verilog, KLayout and Python 3.11. `make model` also
-needs rumur, and `make part-picture` ImageMagick, both from the Debian
+OpenROAD-flow-scripts with OpenROAD, OpenSTA and Yosys, the ASAP7 platform
+of the flow, Verilator, Icarus Verilog, KLayout and Python 3.11. `make model`
+also needs rumur, and the picture targets ImageMagick, both from the Debian
 packages.
 
 ## Repository
@@ -75,7 +89,7 @@ packages.
 | Folder | Contents |
 |---|---|
 | rtl/ | SystemVerilog, one module per file |
-| tb/ | top-level testbench, macro models, open bench items (tb/pending) |
+| tb/ | top-level testbench and macro models |
 | model/ | bit-exact reference model, vector generator, Murphi protocol models |
 | tests/cases/ | vectors and the project scripts' good and bad inputs |
 | flow/ | constraints by mode, flow settings and Tcl hooks for both levels |
@@ -86,14 +100,22 @@ packages.
 
 ## Open items
 
-Every known miss stands in signoff/pending with its figure.
-
-- The top level misses timing at placement (-635.6 ps). The L1 request
-  arbiter's 345-bit multiplexer, the descriptor decode to the four command
-  copies, and the scan_en tree in shift are the worst groups.
-- The mutant check meets its bars at both levels. Three partition survivors
-  cannot change an output (runs/mutants.rst); the top's survivors have no
-  better tests yet.
-- The top's 32 scan chains, the clock trees, routing, GDS, the hand-off views,
-  power and IR, and the final-netlist BIST and scan simulations are not
-  built yet.
+- The design misses timing after the clock tree at both levels. In the
+  partition, wb_ready selects 289 flip-flops of the late-ready registers
+  (-32.0 ps). At the top, inputs still reach clock gate enables
+  (opi_valid, l1r_tag, l1r_valid, -109.6 ps), and the descriptor cache's
+  BIST collar compares read data in the cycle it arrives (-84.4 ps); both
+  need the RTL change that the partition got (review finding L5).
+- Top hold after the tree misses by 137.2 ps on scan steps between
+  segments and by 79.8 ps at the descriptor cache's data inputs.
+- Partition placement of the current flow misses its target by 10.3 ps
+  (-55.3 ps); the run before it, with the macros 0.134 um higher, met it.
+- @@ROUTEOPEN@@
+- No sign-off run, power or IR run, flat timing, scan shift or final-netlist
+  BIST exists for a routed database, so those figures are open.
+- The four-state check finds scan_out[31:8] unknown after reset on the
+  stitched top, since those chains end in flip-flops without reset.
+- RTL freeze is not declared: the top's gate enables and the BIST collar
+  are due for the change above.
+- The store stream takes 35.6 cycles a wave in the bench against the plan's
+  estimate of 20. The specification sets no target for it.
