@@ -106,6 +106,7 @@ module lsu_top_arb (
   logic [4:0]                  grant;
   logic                        out_load;
   logic                        port_load;
+  logic                        port_pick;
   logic                        port_clk;
 
   logic [GROUPS-1:0][4:0]      group_select;
@@ -123,6 +124,7 @@ module lsu_top_arb (
   assign out_load   = ~state[VALID] | l1q_ready;
   assign grant      = out_load ? pick(state) : 5'd0;
   assign port_load  = grant != 5'd0;
+  assign port_pick  = pick(state) != 5'd0;
   assign fill_ready = grant[FILL];
   assign l1q_valid  = state[VALID];
 
@@ -218,17 +220,21 @@ module lsu_top_arb (
     end
   end
 
+  // l1q_ready arrives late in the cycle, so the gate opens on a registered
+  // pick and l1q_ready selects the load at the flip-flops.
   lsu_clock_gate u_port_gate (
     .clk     (clk_core),
-    .enable  (port_load),
+    .enable  (port_pick),
     .scan_en (scan_en),
     .gclk    (port_clk)
   );
 
   always_ff @(posedge port_clk) begin
-    {l1q_tag, l1q_addr} <= merge_ctrl[CTRL_WIDTH-2:0];
-    l1q_wdata           <= merge_wdata;
-    l1q_wmask           <= merge_wmask;
+    if (out_load) begin
+      {l1q_tag, l1q_addr} <= merge_ctrl[CTRL_WIDTH-2:0];
+      l1q_wdata           <= merge_wdata;
+      l1q_wmask           <= merge_wmask;
+    end
   end
 
   // The write flag is a control output, so it has a reset and no clock gate.

@@ -75,6 +75,8 @@ module lsu_top_intake (
   logic                   take;
   logic                   main_load;
   logic                   skid_load;
+  logic                   main_open;
+  logic                   skid_open;
   logic                   main_clk;
   logic                   skid_clk;
 
@@ -189,28 +191,37 @@ module lsu_top_intake (
   assign main_load = skid_valid ? take : (accept & (~main_valid | take));
   assign skid_load = ~skid_valid & accept & main_valid & ~take;
 
+  // opi_valid arrives late in the cycle, so the gates open on what can load
+  // with opi_valid high, and opi_valid selects the load at the flip-flops.
+  assign main_open = skid_valid ? take : (opi_ready & (~main_valid | take));
+  assign skid_open = ~skid_valid & opi_ready & main_valid & ~take;
+
   lsu_clock_gate u_main_gate (
     .clk     (clk_core),
-    .enable  (main_load),
+    .enable  (main_open),
     .scan_en (scan_en),
     .gclk    (main_clk)
   );
 
   lsu_clock_gate u_skid_gate (
     .clk     (clk_core),
-    .enable  (skid_load),
+    .enable  (skid_open),
     .scan_en (scan_en),
     .gclk    (skid_clk)
   );
 
   always_ff @(posedge main_clk) begin
-    for (int i = 0; i < BEAT_FIELDS; i++) begin
-      main_beat[i] <= skid_select[i / GROUP] ? skid_beat[i] : port_beat[i];
+    if (main_load) begin
+      for (int i = 0; i < BEAT_FIELDS; i++) begin
+        main_beat[i] <= skid_select[i / GROUP] ? skid_beat[i] : port_beat[i];
+      end
     end
   end
 
   always_ff @(posedge skid_clk) begin
-    skid_beat <= port_beat;
+    if (skid_load) begin
+      skid_beat <= port_beat;
+    end
   end
 
   assign {beat_first, beat_last, beat_op_store, beat_desc, beat_dst, beat_mask,

@@ -67,17 +67,21 @@ module lsu_top_ret (
 
     assign part_take[p] = take & ~l1r_tag[8] & (l1r_tag[7:6] == 2'(p));
 
+    // l1r_valid and l1r_tag arrive late in the cycle, so the gate opens on
+    // the registered l1r_ready and they select the load at the flip-flops.
     lsu_clock_gate u_data_gate (
       .clk     (clk_core),
-      .enable  (part_take[p]),
+      .enable  (l1r_ready),
       .scan_en (scan_en),
       .gclk    (data_clk)
     );
 
     always_ff @(posedge data_clk) begin
-      entry_q <= l1r_tag[5:0];
-      error_q <= l1r_error;
-      data_q  <= l1r_data;
+      if (part_take[p]) begin
+        entry_q <= l1r_tag[5:0];
+        error_q <= l1r_error;
+        data_q  <= l1r_data;
+      end
     end
 
     assign ret_entry[p] = entry_q;
@@ -87,15 +91,17 @@ module lsu_top_ret (
 
   lsu_clock_gate u_fill_gate (
     .clk     (clk_core),
-    .enable  (fill_take),
+    .enable  (l1r_ready),
     .scan_en (scan_en),
     .gclk    (fill_clk)
   );
 
   always_ff @(posedge fill_clk) begin
-    fill_index <= l1r_tag[7:0];
-    fill_error <= l1r_error;
-    fill_data  <= l1r_data;
+    if (fill_take) begin
+      fill_index <= l1r_tag[7:0];
+      fill_error <= l1r_error;
+      fill_data  <= l1r_data;
+    end
   end
 
   assign idle = (ret_valid == 4'd0) & ~fill_valid;

@@ -280,24 +280,28 @@ module lsu_top_wbm (
   assign skid_load = move & ~out_load;
 
   // The port register is clocked during reset, so wb_error resets with it.
+  // wb_ready arrives late in the cycle, so both gates open on registered
+  // state and wb_ready selects the load at the flip-flops.
   lsu_clock_gate u_port_gate (
     .clk     (clk_core),
-    .enable  (port_load | ~rst_n),
+    .enable  (skid_valid | move | ~rst_n),
     .scan_en (scan_en),
     .gclk    (port_clk)
   );
 
   lsu_clock_gate u_skid_gate (
     .clk     (clk_core),
-    .enable  (skid_load),
+    .enable  (move),
     .scan_en (scan_en),
     .gclk    (skid_clk)
   );
 
   always_ff @(posedge port_clk) begin
-    wb_group <= skid_valid ? skid_beat[WIDTH+1:WIDTH] : pick_part;
-    for (int i = 0; i < WIDTH; i++) begin
-      port_beat[i] <= group_skid[i / GROUP] ? skid_beat[i] : merge_beat[i];
+    if (port_load || !rst_n) begin
+      wb_group <= skid_valid ? skid_beat[WIDTH+1:WIDTH] : pick_part;
+      for (int i = 0; i < WIDTH; i++) begin
+        port_beat[i] <= group_skid[i / GROUP] ? skid_beat[i] : merge_beat[i];
+      end
     end
     if (!rst_n) begin
       port_beat[ERROR_BIT] <= 1'b0;
@@ -307,7 +311,9 @@ module lsu_top_wbm (
   assign {wb_reg, wb_mask, wb_error, wb_data} = port_beat;
 
   always_ff @(posedge skid_clk) begin
-    skid_beat <= {pick_part, merge_beat};
+    if (skid_load) begin
+      skid_beat <= {pick_part, merge_beat};
+    end
   end
 
   assign idle = (head_valid == 4'd0) & (spare_valid == 4'd0) & (tail_valid == 4'd0) & ~skid_valid & ~wb_valid;
