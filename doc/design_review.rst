@@ -350,6 +350,19 @@ table. Each change was worked through the same way, with its failing case.
        the flip-flops. Cycle behaviour is unchanged.
      - The bench's ten runs with unchanged figures, and the partition clock
        tree run that follows the change.
+   * - L6
+     - Medium
+     - The top's port registers had the fault of L5. After the top's tree,
+       opi_valid missed the intake's gate copies by 109.6 ps, l1r_tag the
+       return registers' by 80.7 ps, and l1q_ready and wb_ready the port
+       gates of the arbiter and the writeback merge.
+     - Those gates open on registered state (opi_ready and the skid state,
+       l1r_ready, a registered pick, the merge's move and skid state), and
+       the inputs select the load at the flip-flops. Cycle behaviour is
+       unchanged. The return registers are now clocked whenever l1r_ready
+       is high.
+     - The bench's eleven runs with unchanged figures, and the mutant and
+       coverage checks of the top. No top tree has been built with it yet.
 
 Open cover
 ==========

@@ -540,7 +540,8 @@ arrive with 35% of the period left, and an ICG's setup and its place one
 level above the flip-flops take about 90 ps of that, so those inputs select
 the load at the flip-flops instead. The first partition clock tree showed
 the miss (wb_ready to the writeback output register's gate copies, -95.6 ps
-after repair).
+after repair). The top's port registers follow the same rule for
+opi_valid, l1r_valid, l1r_tag, l1q_ready and wb_ready.
 
 Memory BIST
 -----------
