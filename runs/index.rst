@@ -35,6 +35,6 @@ No.  Run                   Level       Stage reached   WNS (ps)    TNS (ns)     
 18   part-cts-2            lsu_part    clock tree      -95.6       -5.316        -71.9       --        --     22,774 die    part_cts2.rst
 19   top-cts-1             lsu_top     clock tree      -92.8       --            -128.4      --        --     187,989 die   top_cts1.rst
 20   part-route-1a         lsu_part    detailed route  -26.8       -0.400        +4.3        0         fail   23,242 die    part_route1.rst
-21   part-route-1b         lsu_part    @@STAGE21@@  -32.0       -0.395        +10.0       0         @@DRC21@@  23,242 die    part_route1.rst
-22   top-route-1           lsu_top     @@STAGE22@@  -109.6      --            -137.2      @@OVF22@@  --     173,637 die   top_route1.rst
+21   part-route-1b         lsu_part    GDS             -32.0       -0.395        +10.0       0         0      23,242 die    part_route1.rst
+22   top-route-1           lsu_top     route, stopped  -109.6      --            -137.2      0         --     173,637 die   top_route1.rst
 ===  ====================  ==========  ==============  ==========  ============  ==========  ========  =====  ============  ================================

@@ -40,6 +40,7 @@ lsu_part   84e378f      30 of 30      17 of 20      92, 94, 102
 lsu_part   fcdf73b      30 of 30      17 of 20      92, 94, 102
 lsu_top    fcdf73b      29 of 30      20 of 20      25
 lsu_top    63717f7      30 of 30      20 of 20      none
+lsu_top    65a388f      30 of 30      20 of 20      none
 =========  ===========  ============  ============  =========================
 
 The survivors of the partition got better tests in commit 808af8c: a
@@ -116,3 +117,7 @@ run 7 (commit 63717f7) catches it. The interface specification says that
 such a write waits while an invalidation is pending, but not when the wait
 ends: the check takes INVAL_BUSY as the pending state, because STATUS is
 the only place where software sees it.
+
+Run 8 (commit 65a388f, the top's port registers with registered gate
+enables, review finding L6) catches all 30 top mutants and all 20 in
+control logic, with one more proved equivalent.

@@ -14,7 +14,8 @@ Runs
 
 The partition RTL of commit fcdf73b (registered gate enables, the ready
 inputs on the late-ready register of each output, review finding L5) went
-through make part-final at eight and nine threads, twice.
+through make part-final at eight and nine threads, twice. The second run
+reached GDS.
 
 The first run (part-place-4 to part-grt-4, commit 11e1b71) had port buffers
 at their pins, the register files on a 0.432 um grid in x only, a hold
@@ -49,7 +50,9 @@ Setup WNS after the tree's repair (ps)     -33.5                 -32.0
 Hold WNS after the tree's repair (ps)      +4.3                  +10.0
 Global route overflow                      0                     0
 Setup WNS after global-route repair (ps)   -26.8                 skipped
-Detailed route                             DRT-0255, stopped     @@DRT2@@
+Detailed route                             DRT-0255, stopped     0 violations        
+Routed wire, vias                          --                    507,369 um, 844,111
+Detailed route time (nine threads)         --                    92 minutes
 =========================================  ====================  ====================
 
 Diagnosis
@@ -69,9 +72,27 @@ its margin after the tree in both runs. Placement of run 2 came out 22 ps
 worse than run 1, with only the macros' y position changed (0.134 um
 lower); the tree's repair brought both to within 1.5 ps of each other.
 
-@@DRT2_TEXT@@
+Detailed routing of run 2 found a way into every macro pin, with no
+DRT-0255 reported. Its violations after each iteration are given in the
+following table.
+
+=========  ==========
+Iteration  Violations
+=========  ==========
+0          26,065
+1          3,413
+2          2,366
+3          62
+4 and 5    9
+6          0
+=========  ==========
+
+Fill, extraction (6_final.spef) and the GDS followed, and the routed
+database went to the sign-off run recorded in signoff_part1.rst.
 
 Unchecked
 =========
 
-@@PART_UNCHECKED@@
+Run 1 has no routed database. For run 2 the flow's own final report was
+skipped (SKIP_REPORT_METRICS), so its timing is sign-off's alone. Slack
+after the tree is from placement parasitics.

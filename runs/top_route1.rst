@@ -41,7 +41,7 @@ Hold buffers (10 ps margin)                 1,042
 Latest register latency, partition pins     571.4 ps, 153.5 ps
 Setup WNS after the tree's repair           -109.6 ps
 Hold WNS after the tree's repair            -137.2 ps
-Global route                                @@TOPGRT@@
+Global route                                0 overflow, 1,915,488 um
 ==========================================  ==============================
 
 The worst groups after the tree are listed in the following table.
@@ -67,7 +67,8 @@ as in top_cts1.rst: inputs that reach clock gate enables (opi_valid,
 l1r_tag, l1r_valid) and the descriptor cache's BIST collar, which compares
 the macro's read data in the cycle it arrives. Both need RTL changes of the
 kind made in the partition (review finding L5) and a registered compare in
-the collar. They are not made here.
+the collar. Commit 65a388f makes the first of them after this run
+(review finding L6). The collar is unchanged.
 
 Hold misses at the descriptor cache's data inputs are those of the macro's
 own hold requirement (about 50 ps at every corner), on paths from nearby
@@ -77,4 +78,6 @@ join segments across the die.
 Unchecked
 =========
 
-@@TOPUNCHECKED@@
+Detailed routing was stopped in its first iteration (18,098 violations at
+80%) once the top's RTL changed in commit 65a388f, so no extraction, GDS or
+sign-off run exists for this run.

@@ -100,3 +100,8 @@ reason = "scan flip-flops are swapped in before the floorplan and the chains are
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "DLLx1 lockup latches where a scan chain leaves the partition or changes clock"
+
+[[allow]]
+what   = "constant_output"
+names  = ["err_oob[2]"]
+reason = "err_oob counts the out-of-bounds dwords of one cycle, at most NUM_SLOTS; the port is sized for four slots and bit 2 stays 0 at two"

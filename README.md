@@ -11,14 +11,16 @@ are converted, packed and written with a byte mask. The block has 25 SRAM
 macros, an AHB-Lite register port on the fabric clock, an IEEE 1149.1 TAP
 and its own memory BIST.
 
-![Partition after its clock tree](runs/pictures/lsu_part_cts.png)
+![Partition after detailed routing](runs/pictures/lsu_part_route.png)
 
-The partition after its clock tree, run part-route-1b of commit 2ce3d95: the
-four staging register files and the pending-element table along the north
-edge, the M6 straps of its grid, and every port on the south edge.
+The routed partition, run part-route-1b of commit 2ce3d95: the four staging
+register files and the pending-element table along the north edge, and
+every port on the south edge.
 
-The design is **not signed off**. Both levels are placed and clocked, and the
-partition is globally routed with no overflow. @@ROUTESTATUS@@ No
+The design is **not signed off**. Both levels are placed, clocked and globally
+routed with no overflow. The partition is routed with no router violation and
+has a GDS (run part-route-1b). The top's detailed routing was stopped in its
+first iteration once its RTL changed (commit 65a388f). No
 sign-off run has been made on a routed database in this build.
 
 ## Status
@@ -29,13 +31,13 @@ runs/index.rst, and every miss stands in signoff/pending with its figure.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Load issue rate, 32-bit wave | 4 cycles | 4.00 | 36c5763, signoff bench (top) |
-| Load issue rate, 64-bit wave | 8 cycles | 8.00 | 36c5763, signoff bench (top) |
-| Load issue rate, 128-bit wave | 16 cycles | 16.00 | 36c5763, signoff bench (top) |
-| Sector to lane data | 10 edges | 9 | 36c5763, bench +test=latency |
-| Bench runs | every run passes | 11 of 11 | 36c5763, signoff bench (top) |
-| Coverage, lines and branches | 90% | partition 99.55% and 99.44%, top 99.63% and 99.27% | fcdf73b, signoff coverage |
-| Mutants caught | 85% of 30, 70% of 20 in control | partition 30 of 30 and 17 of 20, top 30 of 30 and 20 of 20 | fcdf73b and 63717f7, runs/mutants.rst |
+| Load issue rate, 32-bit wave | 4 cycles | 4.00 | 65a388f, signoff bench (top) |
+| Load issue rate, 64-bit wave | 8 cycles | 8.00 | 65a388f, signoff bench (top) |
+| Load issue rate, 128-bit wave | 16 cycles | 16.00 | 65a388f, signoff bench (top) |
+| Sector to lane data | 10 edges | 9 | 65a388f, bench +test=latency |
+| Bench runs | every run passes | 11 of 11 | 65a388f, signoff bench (top) |
+| Coverage, lines and branches | 90% | partition 99.55% and 99.44%, top 99.64% and 99.28% | fcdf73b (partition) and 65a388f (top), signoff coverage |
+| Mutants caught | 85% of 30, 70% of 20 in control | partition 30 of 30 and 17 of 20, top 30 of 30 and 20 of 20 | fcdf73b (partition) and 65a388f (top), runs/mutants.rst |
 | Partition setup WNS, placed, func, capture, bist | -45 ps or better | -33.3 ps (run 1a), **-55.3 ps (run 1b)** | 11e1b71 and 2ce3d95, part-route-1a and 1b |
 | Partition setup WNS, placed, shift | -45 ps or better | +549.0 ps | 2ce3d95, part-route-1b |
 | Partition setup and hold after the tree | 0 | **-32.0 ps**, +10.0 ps | 2ce3d95, part-route-1b |
@@ -52,8 +54,8 @@ runs/index.rst, and every miss stands in signoff/pending with its figure.
 | Top scan chains | 32, within 5% of the mean | 32 segments stitched, not traced on a final database | 2ce3d95, top-route-1 |
 | SLVT share | 25% at most | partition 20.1%, top 10.0% | 2ce3d95, CI flow check and top-route-1 |
 | Partition clock latency at SS | fixed and documented | 290 to 396 ps | 2ce3d95, part-route-1b |
-| Global route overflow | 0 | partition 0; top @@TOPOVF@@ | 2ce3d95, part-route-1b and top-route-1 |
-| Detailed route, GDS, DRC, LVS | clean | @@DRTCELL@@ | 2ce3d95 |
+| Global route overflow | 0 | partition 0; top 0 | 2ce3d95, part-route-1b and top-route-1 |
+| Detailed route, GDS, DRC, LVS | clean | partition 0 router violations, GDS written; top stopped in its first iteration; DRC and LVS in the sign-off table below | 2ce3d95 |
 | Static IR drop | 1.6% top, 0.8% partition | not run (no routed database) | none |
 | Final-netlist BIST | every macro passes, fault reported | passes on the globally routed partition under the placed top; no final netlist | e34a03c, runs/netsim1.rst |
 | No unknown control output after reset (netlists) | none unknown | **scan_out[31:8] unknown on the placed top** | 2681956, runs/netsim1.rst |
@@ -103,19 +105,22 @@ packages.
 - The design misses timing after the clock tree at both levels. In the
   partition, wb_ready selects 289 flip-flops of the late-ready registers
   (-32.0 ps). At the top, inputs still reach clock gate enables
-  (opi_valid, l1r_tag, l1r_valid, -109.6 ps), and the descriptor cache's
-  BIST collar compares read data in the cycle it arrives (-84.4 ps); both
-  need the RTL change that the partition got (review finding L5).
+  (opi_valid, l1r_tag, l1r_valid, -109.6 ps). Commit 65a388f makes the
+  partition's change there too (review finding L6), after that run, and no
+  top tree has been built with it yet. The descriptor cache's BIST collar
+  compares read data in the cycle it arrives (-84.4 ps) and is unchanged.
 - Top hold after the tree misses by 137.2 ps on scan steps between
   segments and by 79.8 ps at the descriptor cache's data inputs.
 - Partition placement of the current flow misses its target by 10.3 ps
   (-55.3 ps); the run before it, with the macros 0.134 um higher, met it.
-- @@ROUTEOPEN@@
+- The top has no routed database, GDS or final netlist in this build, so
+  its sign-off, flat timing, scan trace and final-netlist simulations are open.
 - No sign-off run, power or IR run, flat timing, scan shift or final-netlist
   BIST exists for a routed database, so those figures are open.
 - The four-state check finds scan_out[31:8] unknown after reset on the
   stitched top, since those chains end in flip-flops without reset.
-- RTL freeze is not declared: the top's gate enables and the BIST collar
-  are due for the change above.
+- RTL freeze is not declared: the descriptor cache's BIST collar is due
+  for a registered compare, and the top's new gate enables have not been
+  through a clock tree.
 - The store stream takes 35.6 cycles a wave in the bench against the plan's
   estimate of 20. The specification sets no target for it.
