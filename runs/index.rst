@@ -37,4 +37,5 @@ No.  Run                   Level       Stage reached   WNS (ps)    TNS (ns)     
 20   part-route-1a         lsu_part    detailed route  -26.8       -0.400        +4.3        0         fail   23,242 die    part_route1.rst
 21   part-route-1b         lsu_part    GDS             -32.0       -0.395        +10.0       0         0      23,242 die    part_route1.rst
 22   top-route-1           lsu_top     route, stopped  -109.6      --            -137.2      0         --     173,637 die   top_route1.rst
+23   signoff-part-1        lsu_part    sign-off        --          --            --          --        --     23,242 die    signoff_part1.rst
 ===  ====================  ==========  ==============  ==========  ============  ==========  ========  =====  ============  ================================

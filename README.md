@@ -20,8 +20,9 @@ every port on the south edge.
 The design is **not signed off**. Both levels are placed, clocked and globally
 routed with no overflow. The partition is routed with no router violation and
 has a GDS (run part-route-1b). The top's detailed routing was stopped in its
-first iteration once its RTL changed (commit 65a388f). No
-sign-off run has been made on a routed database in this build.
+first iteration once its RTL changed (commit 65a388f). The
+partition's first sign-off run had not ended when this build was stopped
+(runs/signoff_part1.rst).
 
 ## Status
 
@@ -55,12 +56,12 @@ runs/index.rst, and every miss stands in signoff/pending with its figure.
 | SLVT share | 25% at most | partition 20.1%, top 10.0% | 2ce3d95, CI flow check and top-route-1 |
 | Partition clock latency at SS | fixed and documented | 290 to 396 ps | 2ce3d95, part-route-1b |
 | Global route overflow | 0 | partition 0; top 0 | 2ce3d95, part-route-1b and top-route-1 |
-| Detailed route, GDS, DRC, LVS | clean | partition 0 router violations, GDS written; top stopped in its first iteration; DRC and LVS in the sign-off table below | 2ce3d95 |
-| Static IR drop | 1.6% top, 0.8% partition | not run (no routed database) | none |
+| Detailed route, GDS, DRC, LVS | clean | partition 0 router violations, GDS written, LVS PASS, DRC not ended; top stopped in its first iteration | 2ce3d95 |
+| Static IR drop | 1.6% top, 0.8% partition | partition 0.412% (store window), restated 0.575% of its 1.0% share; top not run | 2ce3d95, runs/signoff_part1.rst |
 | Final-netlist BIST | every macro passes, fault reported | passes on the globally routed partition under the placed top; no final netlist | e34a03c, runs/netsim1.rst |
 | No unknown control output after reset (netlists) | none unknown | **scan_out[31:8] unknown on the placed top** | 2681956, runs/netsim1.rst |
 | Scan shift on final netlists | every chain | not run (no final netlist) | none |
-| Sign-off, both levels, every mode | SIGNOFF PASS | not run on a routed database | none |
+| Sign-off, both levels, every mode | SIGNOFF PASS | partition: run stopped before a verdict, structure FAIL, 9 checks PASS (equiv, lvs, crossings, bench among them); top not run | 2ce3d95, runs/signoff_part1.rst |
 
 ## Building and testing
 
@@ -115,8 +116,10 @@ packages.
   (-55.3 ps); the run before it, with the macros 0.134 um higher, met it.
 - The top has no routed database, GDS or final netlist in this build, so
   its sign-off, flat timing, scan trace and final-netlist simulations are open.
-- No sign-off run, power or IR run, flat timing, scan shift or final-netlist
-  BIST exists for a routed database, so those figures are open.
+- The partition's sign-off run had not reached timing, DRC, gatesim or its
+  verdict, and its structure check fails on the unread test_mode input. The
+  top has no routed database, so flat timing, the top's scan trace and the
+  final-netlist BIST and scan shift are open.
 - The four-state check finds scan_out[31:8] unknown after reset on the
   stitched top, since those chains end in flip-flops without reset.
 - RTL freeze is not declared: the descriptor cache's BIST collar is due
