@@ -36,14 +36,19 @@ equiv       PASS     6 of 6 items, compared with scan_en and test_mode at 0
 lvs         PASS     7 of 7 items (metal and vias traced to the cells' pins)
 crossings   PASS     8 of 8 items
 bench       PASS     14 of 14 items, through the top level (lsu_tb.dut.u_part0 to 3)
+macros      PASS     7 of 7 items
+coverage    PASS     3 of 3 items
+parasitics  PASS     3 of 3 items
+corners     PASS     17 of 17 items
+routing     PASS     6 of 6 items, no router marker, open or short
+electrical  FAIL     12 of 25 items: slew over 0.32 ns at 138 to 191 pins, worst 0.397 ns
 rebuilt     N/A      no view is listed
 frozen      N/A      nothing is frozen
 antenna     N/A      the kit has no antenna rules
 ==========  =======  ==============================================================
 
-Timing (corners, parasitics, slack, clocks, electrical, sdc, constrained,
-exceptions), routing, drc, macros, rtl, gatesim, coverage, mutants, power,
-ir, goals and record had not ended.
+slack, clocks, sdc, constrained, exceptions, drc, rtl, gatesim, mutants,
+power, ir, goals and record had not ended.
 
 The power and IR checks ran on their own for the store-stream window
 (make power-part, --only power,ir), with these figures:
@@ -72,4 +77,9 @@ four slots, and at two its bit 2 stays 0, so it is now listed under
 [[allow]] with that reason. test_mode enters the partition and is read by
 nothing, since its flip-flops have synchronous resets. That is open: the
 port is either dropped from the interface or listed with its reason.
+
+The slew misses (worst u_pack/_14322_/A2, 0.383 ns at SS against 0.32 ns)
+are on nets that repair after global routing would have buffered, and that
+repair was skipped in this run. They go to repair_design on the routed
+database, as an ECO stage, or to the repair after global routing again.
 

@@ -61,7 +61,7 @@ runs/index.rst, and every miss stands in signoff/pending with its figure.
 | Final-netlist BIST | every macro passes, fault reported | passes on the globally routed partition under the placed top; no final netlist | e34a03c, runs/netsim1.rst |
 | No unknown control output after reset (netlists) | none unknown | **scan_out[31:8] unknown on the placed top** | 2681956, runs/netsim1.rst |
 | Scan shift on final netlists | every chain | not run (no final netlist) | none |
-| Sign-off, both levels, every mode | SIGNOFF PASS | partition: run stopped before a verdict, structure FAIL, 9 checks PASS (equiv, lvs, crossings, bench among them); top not run | 2ce3d95, runs/signoff_part1.rst |
+| Sign-off, both levels, every mode | SIGNOFF PASS | partition: run stopped before a verdict; structure and electrical (slew) FAIL, 14 checks PASS (equiv, lvs, routing, crossings, bench, coverage among them); top not run | 2ce3d95, runs/signoff_part1.rst |
 
 ## Building and testing
 
@@ -116,8 +116,10 @@ packages.
   (-55.3 ps); the run before it, with the macros 0.134 um higher, met it.
 - The top has no routed database, GDS or final netlist in this build, so
   its sign-off, flat timing, scan trace and final-netlist simulations are open.
-- The partition's sign-off run had not reached timing, DRC, gatesim or its
-  verdict, and its structure check fails on the unread test_mode input. The
+- The partition's sign-off run had not reached slack, DRC, gatesim or its
+  verdict. Its structure check fails on the unread test_mode input, and its
+  electrical check on slew at up to 191 pins (0.383 ns against 0.32 ns),
+  because repair after global routing was skipped. The
   top has no routed database, so flat timing, the top's scan trace and the
   final-netlist BIST and scan shift are open.
 - The four-state check finds scan_out[31:8] unknown after reset on the
