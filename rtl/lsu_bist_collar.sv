@@ -1,10 +1,17 @@
 // ----------------------------------------------------------------------------
 // lsu_bist_collar.sv : per-macro BIST compare and status
 // ----------------------------------------------------------------------------
+// COMPARE_STAGES = 1 compares the read data in the cycle it arrives.
+// COMPARE_STAGES = 2 registers one mismatch bit a byte first and updates the
+// status a cycle later, for a macro whose clock-to-output leaves no room for
+// a wide compare and the status enable in one cycle (the descriptor cache,
+// review finding L7). The end of the march is delayed with it, so done rises
+// after the last compare in both cases.
 module lsu_bist_collar #(
-  parameter int DEPTH  = 64,
-  parameter int ADDR_W = 6,
-  parameter int DATA_W = 64
+  parameter int DEPTH          = 64,
+  parameter int ADDR_W         = 6,
+  parameter int DATA_W         = 64,
+  parameter int COMPARE_STAGES = 1
 ) (
   input  logic              clk,
   input  logic              rst_n,
@@ -57,7 +64,38 @@ module lsu_bist_collar #(
     end
   end
 
-  assign mismatch = check_q & (mem_rdata != {(DATA_W/8){expect_q}});
+  localparam int LANES = DATA_W / 8;
+
+  logic [ADDR_W-1:0] status_addr;
+  logic              status_end;
+
+  if (COMPARE_STAGES == 1) begin : g_one
+    assign mismatch     = check_q & (mem_rdata != {LANES{expect_q}});
+    assign status_addr  = addr_q;
+    assign status_end   = bist_end & bist_active;
+  end else begin : g_two
+    logic [LANES-1:0]  lane_miss_q;
+    logic [ADDR_W-1:0] addr2_q;
+    logic              end_q;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        lane_miss_q <= '0;
+        addr2_q     <= '0;
+        end_q       <= 1'b0;
+      end else begin
+        for (int l = 0; l < LANES; l++) begin
+          lane_miss_q[l] <= check_q & (mem_rdata[8*l +: 8] != expect_q);
+        end
+        addr2_q  <= addr_q;
+        end_q    <= bist_end & bist_active;
+      end
+    end
+
+    assign mismatch     = |lane_miss_q;
+    assign status_addr  = addr2_q;
+    assign status_end   = end_q;
+  end
 
   // status: first failing address, march continues after a fail
   always_ff @(posedge clk) begin
@@ -72,9 +110,9 @@ module lsu_bist_collar #(
     end else begin
       if (mismatch && bist_pass) begin
         bist_pass      <= 1'b0;
-        bist_fail_addr <= addr_q;
+        bist_fail_addr <= status_addr;
       end
-      if (bist_end && bist_active) begin
+      if (status_end) begin
         bist_done <= 1'b1;
       end
     end

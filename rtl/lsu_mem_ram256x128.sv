@@ -39,9 +39,10 @@ module lsu_mem_ram256x128 (
 
   // collar
   lsu_bist_collar #(
-    .DEPTH  (256),
-    .ADDR_W (8),
-    .DATA_W (128)
+    .DEPTH          (256),
+    .ADDR_W         (8),
+    .DATA_W         (128),
+    .COMPARE_STAGES (2)
   ) u_collar (
     .clk            (clk),
     .rst_n          (rst_n),
