@@ -111,10 +111,12 @@ early-part:
 
 # The top is synthesized against views of the globally placed partition.
 top-synth-early:
-	$(MAKE) top-synth PART_ABSTRACT_ODB=$(CURDIR)/$(PART_GP_ODB)
+	$(MAKE) part-abstract PART_ABSTRACT_ODB=$(CURDIR)/$(PART_GP_ODB) PART_VIEW_VARIANT=base
+	$(MAKE) top-synth PART_VIEW_VARIANT=base
 
 early-top: top-synth-early
-	signoff run signoff/lsu_top.toml --early $(TOP_SYNTH_NET) --out build/ci/lsu_top-early
+	signoff run signoff/lsu_top.toml --early $(TOP_SYNTH_NET) --out build/ci/lsu_top-early \
+	  -D part_views=build/flow/results/asap7/lsu_part/base
 
 # ============================================================================
 # Continuous integration

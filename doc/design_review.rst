@@ -363,6 +363,21 @@ table. Each change was worked through the same way, with its failing case.
        is high.
      - The bench's eleven runs with unchanged figures, and the mutant and
        coverage checks of the top. No top tree has been built with it yet.
+   * - L7
+     - Medium
+     - The descriptor cache's BIST collar compared the macro's 128-bit read
+       data in the cycle it arrived and updated its status in the same
+       cycle. After the top's tree of run top-route-1 that path missed by
+       84.4 ps (rd_out to bist_fail_addr), since the macro's clock-to-output
+       leaves little of the cycle.
+     - The collar takes COMPARE_STAGES = 2 for this macro: one mismatch bit
+       a byte is registered, the status is updated a cycle later, and the
+       end of the march is delayed with it, so done still rises after the
+       last compare. The partition's register files keep the one-stage
+       compare, whose logic is unchanged.
+     - The top's bench at commit 1f9583b, 16 of 16 items, with the BIST
+       runs' injected faults reported at their addresses; the top's tree
+       and route of run top-route-2.
 
 Open cover
 ==========

@@ -16,10 +16,19 @@ FLOW_DONT_USE  = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 ORFS_PART = $(MAKE) -C $(FLOW_HOME) WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES) \
             DONT_USE_CELLS="$(FLOW_DONT_USE)" DESIGN_CONFIG=$(LSU_ROOT)/flow/lsu_part/config.mk
 ORFS_TOP  = $(MAKE) -C $(FLOW_HOME) WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES) \
-            DONT_USE_CELLS="$(FLOW_DONT_USE)" DESIGN_CONFIG=$(LSU_ROOT)/flow/lsu_top/config.mk
+            DONT_USE_CELLS="$(FLOW_DONT_USE)" DESIGN_CONFIG=$(LSU_ROOT)/flow/lsu_top/config.mk \
+            PART_VIEWS=$(PART_VIEWS)
 
 PART_RESULTS = $(FLOW_WORK)/results/asap7/lsu_part/base
 TOP_RESULTS  = $(FLOW_WORK)/results/asap7/lsu_top/base
+
+# The partition's final database comes from the ECO round on the routed
+# database (flow variant eco); its views, the top and sign-off read it.
+PART_FINAL_VARIANT ?= eco
+PART_FINAL          = $(FLOW_WORK)/results/asap7/lsu_part/$(PART_FINAL_VARIANT)
+# the variant whose views the top reads, and where part-abstract writes them
+PART_VIEW_VARIANT  ?= $(PART_FINAL_VARIANT)
+PART_VIEWS          = $(FLOW_WORK)/results/asap7/lsu_part/$(PART_VIEW_VARIANT)
 PART_REPORTS = $(FLOW_WORK)/reports/asap7/lsu_part/base
 TOP_REPORTS  = $(FLOW_WORK)/reports/asap7/lsu_top/base
 
@@ -85,10 +94,10 @@ part-modes-cts: part-cts
 	    CHECK_ODB=$(PART_RESULTS)/4_cts.odb CHECK_TREE=1 SIGNOFF_MODE=$$mode || exit 1; \
 	done
 
-part-modes-final: part-final
+part-modes-final: part-eco-final
 	for mode in $(FLOW_MODES); do \
 	  $(ORFS_PART) run RUN_SCRIPT=$(LSU_ROOT)/flow/scripts/report_modes.tcl RUN_LOG_NAME_STEM=modes_final_$$mode \
-	    CHECK_ODB=$(PART_RESULTS)/6_final.odb CHECK_TREE=1 CHECK_SPEF=$(PART_RESULTS)/6_final.spef \
+	    CHECK_ODB=$(PART_FINAL)/6_final.odb CHECK_TREE=1 CHECK_SPEF=$(PART_FINAL)/6_final.spef \
 	    SIGNOFF_MODE=$$mode || exit 1; \
 	done
 
@@ -100,7 +109,7 @@ PART_ABSTRACT_TREE ?= 0
 
 part-abstract:
 	for corner in slow fast typical; do \
-	  $(ORFS_PART) run RUN_SCRIPT=$(LSU_ROOT)/flow/scripts/part_abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
+	  $(ORFS_PART) FLOW_VARIANT=$(PART_VIEW_VARIANT) run RUN_SCRIPT=$(LSU_ROOT)/flow/scripts/part_abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
 	    ABSTRACT_ODB=$(PART_ABSTRACT_ODB) ABSTRACT_SPEF=$(PART_ABSTRACT_SPEF) ABSTRACT_TREE=$(PART_ABSTRACT_TREE) \
 	    ABSTRACT_CORNER=$$corner || exit 1; \
 	done
@@ -108,11 +117,11 @@ part-abstract:
 # views with the built tree, early from the tree stage and finally from the
 # routed database with its extraction
 part-abstract-cts: part-cts
-	$(MAKE) part-abstract PART_ABSTRACT_ODB=$(PART_RESULTS)/4_cts.odb PART_ABSTRACT_TREE=1
+	$(MAKE) part-abstract PART_ABSTRACT_ODB=$(PART_RESULTS)/4_cts.odb PART_ABSTRACT_TREE=1 PART_VIEW_VARIANT=base
 
-part-abstract-final: part-final
-	$(MAKE) part-abstract PART_ABSTRACT_ODB=$(PART_RESULTS)/6_final.odb PART_ABSTRACT_SPEF=$(PART_RESULTS)/6_final.spef \
-	  PART_ABSTRACT_TREE=1
+part-abstract-final: part-eco-final
+	$(MAKE) part-abstract PART_ABSTRACT_ODB=$(PART_FINAL)/6_final.odb PART_ABSTRACT_SPEF=$(PART_FINAL)/6_final.spef \
+	  PART_ABSTRACT_TREE=1 PART_VIEW_VARIANT=$(PART_FINAL_VARIANT)
 
 # ============================================================================
 # Top
@@ -121,7 +130,8 @@ part-abstract-final: part-final
 .PHONY: top-bumps top-synth top-floorplan top-gp top-place top-cts top-route top-final top-trial top-modes top-modes-cts top-modes-final
 
 # the top reads the partition through its abstract and timing views
-top-synth: part-abstract
+# (PART_VIEWS), written by part-abstract-final or, early, by part-abstract
+top-synth:
 	$(ORFS_TOP) synth
 
 top-floorplan:
@@ -204,7 +214,7 @@ top-floorplan-check:
 
 # Each level's scan_chains.txt, read by the shift test and the balance check
 SCAN_TRACE          = $(LSU_ROOT)/flow/scripts/scan_trace.tcl
-PART_TRACE_ODB     ?= $(PART_RESULTS)/6_final.odb
+PART_TRACE_ODB     ?= $(PART_FINAL)/6_final.odb
 TOP_TRACE_ODB      ?= $(TOP_RESULTS)/6_final.odb
 PART_CHAINS        ?= $(PART_REPORTS)/scan_chains.txt
 PART_TRACE_VERILOG ?=
@@ -264,3 +274,38 @@ scan-trace-cases:
 	  grep -qF "$$reason" $(SCAN_CASES_WORK)/$$name.log || { cat $(SCAN_CASES_WORK)/$$name.log; exit 1; }; \
 	  echo "scan-trace-cases $$name: failed as expected"; \
 	done
+
+# ============================================================================
+# ECO on the routed partition
+# ============================================================================
+# Repair on the routed database with its extraction, in the flow variant
+# 'eco' (flow/scripts/eco_route.tcl), then the flow's final report and GDS
+# there. Its 6_final.* are what the views, the top and sign-off read.
+
+.PHONY: part-eco part-eco-final
+
+part-eco: part-final
+	$(ORFS_PART) FLOW_VARIANT=eco run RUN_SCRIPT=$(LSU_ROOT)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_FROM=$(PART_RESULTS)/6_1_fill.odb ECO_SPEF=$(PART_RESULTS)/6_final.spef
+
+part-eco-final: part-eco
+	$(ORFS_PART) FLOW_VARIANT=eco do-6_report do-gds
+
+# ============================================================================
+# Clock arrival at every sink
+# ============================================================================
+# Least, mean and greatest clock arrival of each level's registers (by
+# clock), macros and partition pins at both corners (clock_latency.tcl), on
+# the final databases with their extraction. The partition's mean register
+# arrival is the insertion delay that the top's config names
+# (PART_CLOCK_INSERTION).
+
+.PHONY: part-clock top-clock
+
+part-clock:
+	$(ORFS_PART) run RUN_SCRIPT=$(LSU_ROOT)/flow/scripts/clock_latency.tcl RUN_LOG_NAME_STEM=clock_latency \
+	  CHECK_ODB=$(PART_FINAL)/6_final.odb CHECK_SPEF=$(PART_FINAL)/6_final.spef
+
+top-clock:
+	$(ORFS_TOP) run RUN_SCRIPT=$(LSU_ROOT)/flow/scripts/clock_latency.tcl RUN_LOG_NAME_STEM=clock_latency \
+	  CHECK_ODB=$(TOP_RESULTS)/6_final.odb CHECK_SPEF=$(TOP_RESULTS)/6_final.spef

@@ -15,8 +15,8 @@ power_to       = "store_window_end_ns"
 
 [files]
 synth = "build/flow/results/asap7/lsu_part/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/lsu_part/base/6_final.odb"
-gds   = "build/flow/results/asap7/lsu_part/base/6_final.gds"
+odb   = "build/flow/results/asap7/lsu_part/eco/6_final.odb"
+gds   = "build/flow/results/asap7/lsu_part/eco/6_final.gds"
 
 # ============================================================================
 # Modes
@@ -105,3 +105,8 @@ reason = "DLLx1 lockup latches where a scan chain leaves the partition or change
 what   = "constant_output"
 names  = ["err_oob[2]"]
 reason = "err_oob counts the out-of-bounds dwords of one cycle, at most NUM_SLOTS; the port is sized for four slots and bit 2 stays 0 at two"
+
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "test_mode is part of the partition's planned pin list (plan, ports and scan); it selects the reset pins directly only at the top's reset synchronizers, and the partition, whose flip-flops all reset synchronously and whose clock gates take scan_en, has nothing for it to select"

@@ -14,6 +14,9 @@ power_workload = "test=workload"
 power_from     = "store_window_start_ns"
 power_to       = "store_window_end_ns"
 part_report    = "build/signoff/lsu_part/report.json"
+# the partition's views: those of its final database, which the ECO round
+# writes (flow variant eco); early runs give the base variant's
+part_views     = "build/flow/results/asap7/lsu_part/eco"
 
 [files]
 synth = "build/flow/results/asap7/lsu_top/base/1_2_yosys.v"
@@ -80,9 +83,9 @@ model = ["tb/lsu_fault_pkg.sv", "tb/macros/fakeregfile_64x64.sv"]
 
 [[macro]]
 name = "lsu_part"
-lef  = "build/flow/results/asap7/lsu_part/base/lsu_part.lef"
-gds  = "build/flow/results/asap7/lsu_part/base/6_final.gds"
-lib  = { slow = "build/flow/results/asap7/lsu_part/base/lsu_part_slow.lib", fast = "build/flow/results/asap7/lsu_part/base/lsu_part_fast.lib", typical = "build/flow/results/asap7/lsu_part/base/lsu_part_typical.lib" }
+lef  = "$part_views/lsu_part.lef"
+gds  = "$part_views/6_final.gds"
+lib  = { slow = "$part_views/lsu_part_slow.lib", fast = "$part_views/lsu_part_fast.lib", typical = "$part_views/lsu_part_typical.lib" }
 report = "$part_report"
 
 # ============================================================================

@@ -13,7 +13,7 @@ export DESIGN_NICKNAME         = lsu_top
 export PLATFORM                = asap7
 
 # The partition is hardened once and placed four times from its own views.
-export PART_VIEWS             ?= $(WORK_HOME)/results/asap7/lsu_part/base
+export PART_VIEWS             ?= $(WORK_HOME)/results/asap7/lsu_part/eco
 export PART_LEF                = $(PART_VIEWS)/lsu_part.lef
 export PART_SLOW_LIB           = $(PART_VIEWS)/lsu_part_slow.lib
 export PART_FAST_LIB           = $(PART_VIEWS)/lsu_part_fast.lib
@@ -124,20 +124,43 @@ export POST_GLOBAL_PLACE_TCL   = $(LSU_FLOW)/scripts/top_post_gp.tcl
 
 # As in the partition, clock gates are copied to the leaves and the tree is
 # built with every copy as an ordinary sink. The partitions' clock pins are
-# taken off for the build and hung on the clock port's net after it
+# taken off for the build and tapped onto the built tree after it
 # (top_part_clock.tcl), because the builder's own mode delayed the top's
 # flip-flops by 914 ps to match the partitions' insertion delay.
 export CTS_BUF_LIST            = BUFx12_ASAP7_75t_L
+# Unlike the partition, the top builds its tree with the gate copies'
+# insertion delay counted (no -no_insertion_delay): on the placed top of
+# commit 1f9583b the tree alone spread its registers over 462 to 683 ps at
+# SS with the flag and over 431 to 572 ps (mean 470 ps) without it.
 export CTS_ARGS                = -sink_clustering_enable -repair_clock_nets \
-                                 -buf_list $(CTS_BUF_LIST) -no_insertion_delay
+                                 -buf_list $(CTS_BUF_LIST)
 export PRE_CTS_TCL             = $(LSU_FLOW)/scripts/pre_cts.tcl
 export CTS_LEVEL_TCL           = $(LSU_FLOW)/scripts/top_part_clock.tcl
+# The partition's mean register clock latency at the slow and the fast
+# corner in ps, on its routed database with its extraction (clock_latency.tcl
+# on part-route-1b: 326.6 and 162.9 ps, spread 93.6 and 45.0 ps). The
+# partitions' clock pins are tapped onto the top's tree that much ahead of
+# the top registers' mean arrival.
+export PART_CLOCK_INSERTION    = 326.6 162.9
 export ICG_CLONE_SINKS         = 12
 export ICG_CLONE_CELL          = ICGx2_ASAP7_75t_L
 export ICG_MACRO_CELL          = ICGx5_ASAP7_75t_L
 
 export SKIP_CTS_REPAIR_TIMING  = 1
 export POST_CTS_TCL            = $(LSU_FLOW)/scripts/post_cts.tcl
+
+# Port registers whose clock arrives more than 30 ps before the mean get a
+# buffer on their leaf (port_clock_balance.tcl), ahead of repair. On the
+# tree of run top-route-2 that took 35 buffers, and u_ret's input registers
+# of partition 0 had stood 88 ps before the mean.
+export BALANCE_CLOCK           = clk_core
+export BALANCE_SCOPE           = ports
+export BALANCE_TOLERANCE_PS    = 30
+export BALANCE_CELL            = BUFx4_ASAP7_75t_L
+export BALANCE_SKIP_PORTS      = scan_en test_mode
+
+# Hold repair after the tree may use the kit's delay cells (post_cts.tcl).
+export HOLD_DELAY_CELLS        = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # Hold repair ran out of buffers (RSZ-0060, 11,587) on scan steps between
 # leaves, so the segments are stitched again leaf by leaf after the tree.

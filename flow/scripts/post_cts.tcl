@@ -22,10 +22,28 @@ read_sdc $::env(LSU_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# the level's port registers brought to the mean clock arrival, where it
+# asks for it; the SDC's reference pins are then chosen again
+if {[info exists ::env(BALANCE_CLOCK)] && $::env(BALANCE_CLOCK) ne ""} {
+  source $::env(LSU_FLOW)/scripts/port_clock_balance.tcl
+  read_sdc $::env(LSU_SDC)
+  estimate_parasitics -placement
+}
+
 report_clock_skew
 
 # the gate copies multiply the fanout of their enable nets
 repair_design_helper
-repair_timing_helper
+if {[info exists ::env(HOLD_DELAY_CELLS)] && $::env(HOLD_DELAY_CELLS) ne ""} {
+  # Setup first, then hold with the kit's delay cells, which the platform's
+  # *xp* pattern bars: with BUFx2 alone (13 ps each at the fast corner) the
+  # top's hold repair stalled at -97.6 ps (run top-route-1).
+  repair_timing_helper -setup
+  unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+  repair_timing_helper -hold
+  set_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+} else {
+  repair_timing_helper
+}
 detailed_placement
 global_connect

@@ -1,0 +1,164 @@
+# ----------------------------------------------------------------------------
+# eco_route.tcl : timing and electrical repair on a routed database
+# ----------------------------------------------------------------------------
+# Run through the flow's 'run' target in a flow variant of its own
+# (FLOW_VARIANT=eco). ECO_FROM names the routed database with fillers of the
+# base variant (its 6_1_fill.odb) and ECO_SPEF its extraction. The round:
+#
+#   1. the extraction is read for both corners, and the SDC again with the
+#      tree built, so that the port budgets count from the tree's arrival;
+#   2. fillers go, and global routing is opened for incremental change;
+#   3. repair_design mends slew, capacitance and fanout, then repair_timing
+#      mends setup and hold, each with the flow's margins;
+#   4. cells that were added, resized or moved are placed legally, and the
+#      wires of every net on their pins are destroyed;
+#   5. global routing closes, the router reroutes what has no wire, fillers
+#      go back, and the result is written as this variant's 6_1_fill.odb,
+#      from which the flow's final report and GDS steps run.
+#
+# Unchanged cells are locked around the legalisation, so only new and
+# resized cells move. The detailed route counts each net that it cannot
+# finish: a database with an open net is not written.
+
+foreach name {ECO_FROM ECO_SPEF LSU_SDC} {
+  if {![info exists ::env($name)] || $::env($name) eq "" || ($name ne "LSU_SDC" && ![file exists $::env($name)])} {
+    puts "ECO ERROR: $name is not set or names no file"
+    exit 2
+  }
+}
+
+source $::env(SCRIPTS_DIR)/load.tcl
+set from [file normalize $::env(ECO_FROM)]
+set sdc  [file rootname $from].sdc
+if {![file exists $sdc]} {
+  puts "ECO ERROR: no SDC $sdc beside $from"
+  exit 2
+}
+file mkdir $::env(RESULTS_DIR)
+file copy -force $sdc $::env(RESULTS_DIR)/eco_in.sdc
+file copy -force $from $::env(RESULTS_DIR)/eco_in.odb
+load_design eco_in.odb eco_in.sdc
+
+set block [ord::get_db_block]
+
+# ---------------------------------------------------------------------------
+# 1. extraction and constraints
+# ---------------------------------------------------------------------------
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
+set ::clock_tree_built 1
+read_sdc $::env(LSU_SDC)
+set_propagated_clock [all_clocks]
+
+proc eco_report {label} {
+  puts [format "ECO %-8s setup WNS %s TNS %s  hold WNS %s TNS %s (ps)" $label \
+    [sta::format_time [sta::worst_slack_cmd max] 1] [sta::format_time [sta::total_negative_slack_cmd max] 1] \
+    [sta::format_time [sta::worst_slack_cmd min] 1] [sta::format_time [sta::total_negative_slack_cmd min] 1]]
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+eco_report before
+
+# ---------------------------------------------------------------------------
+# 2. cells as they stand, fillers out, routing opened
+# ---------------------------------------------------------------------------
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+remove_fillers
+global_route -start_incremental
+
+# ---------------------------------------------------------------------------
+# 3. repair
+# ---------------------------------------------------------------------------
+repair_design_helper
+repair_timing_helper
+eco_report repaired
+
+# ---------------------------------------------------------------------------
+# 4. legal placement of what changed, and the wires on its pins
+# ---------------------------------------------------------------------------
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {$now eq [dict get $before $name]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+      continue
+    }
+  }
+  lappend changed $inst
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# cells that legalisation moved count as changed too
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lsearch -exact $changed $inst] < 0} {
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {$now ne [dict get $before $name]} {
+      lappend changed $inst
+    }
+  }
+}
+
+set nets [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+set destroyed 0
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+utl::info FLW 1001 "eco: [llength $changed] cells added, resized or moved; wires of $destroyed nets destroyed"
+
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+global_connect
+
+# ---------------------------------------------------------------------------
+# 5. detailed route, fillers, result
+# ---------------------------------------------------------------------------
+set_thread_count $::env(NUM_CORES)
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 -droute_end_iter 64
+if {![design_is_routed]} {
+  utl::error FLW 1002 "eco: nets remain unrouted after the detailed route"
+}
+set drc_count 0
+set drc [open $::env(REPORTS_DIR)/eco_route_drc.rpt]
+while {[gets $drc line] >= 0} {
+  if {[string match "violation type:*" [string trim $line]]} {
+    incr drc_count
+  }
+}
+close $drc
+utl::info FLW 1004 "eco: $drc_count router violations after the detailed route"
+if {$drc_count > 0} {
+  utl::error FLW 1005 "eco: the detailed route left $drc_count violations (eco_route_drc.rpt)"
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+eco_report routed
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $::env(RESULTS_DIR)/eco_in.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+utl::info FLW 1003 "eco: wrote $::env(RESULTS_DIR)/6_1_fill.odb"
