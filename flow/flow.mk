@@ -21,6 +21,10 @@ ORFS_TOP  = $(MAKE) -C $(FLOW_HOME) WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORE
 
 PART_RESULTS = $(FLOW_WORK)/results/asap7/lsu_part/base
 TOP_RESULTS  = $(FLOW_WORK)/results/asap7/lsu_top/base
+# the top's final database: the base variant, repaired after global routing
+# (its ECO round, top-eco, writes the variant eco and is run by hand)
+TOP_FINAL_VARIANT ?= base
+TOP_FINAL          = $(FLOW_WORK)/results/asap7/lsu_top/$(TOP_FINAL_VARIANT)
 
 # The partition's final database comes from the ECO round on the routed
 # database (flow variant eco); its views, the top and sign-off read it.
@@ -165,7 +169,7 @@ top-modes-cts: top-cts
 top-modes-final: top-final
 	for mode in $(FLOW_MODES); do \
 	  $(ORFS_TOP) run RUN_SCRIPT=$(LSU_ROOT)/flow/scripts/report_modes.tcl RUN_LOG_NAME_STEM=modes_final_$$mode \
-	    CHECK_ODB=$(TOP_RESULTS)/6_final.odb CHECK_TREE=1 CHECK_SPEF=$(TOP_RESULTS)/6_final.spef \
+	    CHECK_ODB=$(TOP_FINAL)/6_final.odb CHECK_TREE=1 CHECK_SPEF=$(TOP_FINAL)/6_final.spef \
 	    SIGNOFF_MODE=$$mode || exit 1; \
 	done
 
@@ -215,7 +219,7 @@ top-floorplan-check:
 # Each level's scan_chains.txt, read by the shift test and the balance check
 SCAN_TRACE          = $(LSU_ROOT)/flow/scripts/scan_trace.tcl
 PART_TRACE_ODB     ?= $(PART_FINAL)/6_final.odb
-TOP_TRACE_ODB      ?= $(TOP_RESULTS)/6_final.odb
+TOP_TRACE_ODB      ?= $(TOP_FINAL)/6_final.odb
 PART_CHAINS        ?= $(PART_REPORTS)/scan_chains.txt
 PART_TRACE_VERILOG ?=
 TOP_TRACE_VERILOG  ?=
@@ -276,7 +280,7 @@ scan-trace-cases:
 	done
 
 # ============================================================================
-# ECO on the routed partition
+# ECO rounds on the routed databases
 # ============================================================================
 # Repair on the routed database with its extraction, in the flow variant
 # 'eco' (flow/scripts/eco_route.tcl), then the flow's final report and GDS
@@ -290,6 +294,17 @@ part-eco: part-final
 
 part-eco-final: part-eco
 	$(ORFS_PART) FLOW_VARIANT=eco do-6_report do-gds
+
+# the same round on the routed top, whose final database then comes from
+# the flow variant eco too
+.PHONY: top-eco top-eco-final
+
+top-eco: top-final
+	$(ORFS_TOP) FLOW_VARIANT=eco run RUN_SCRIPT=$(LSU_ROOT)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_FROM=$(TOP_RESULTS)/6_1_fill.odb ECO_SPEF=$(TOP_RESULTS)/6_final.spef
+
+top-eco-final: top-eco
+	$(ORFS_TOP) FLOW_VARIANT=eco do-6_report do-gds
 
 # ============================================================================
 # Clock arrival at every sink
@@ -308,4 +323,4 @@ part-clock:
 
 top-clock:
 	$(ORFS_TOP) run RUN_SCRIPT=$(LSU_ROOT)/flow/scripts/clock_latency.tcl RUN_LOG_NAME_STEM=clock_latency \
-	  CHECK_ODB=$(TOP_RESULTS)/6_final.odb CHECK_SPEF=$(TOP_RESULTS)/6_final.spef
+	  CHECK_ODB=$(TOP_FINAL)/6_final.odb CHECK_SPEF=$(TOP_FINAL)/6_final.spef

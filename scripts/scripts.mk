@@ -13,14 +13,16 @@ export FLOW_HOME
 
 level_results = $(FLOW_WORK)/results/asap7/$(1)/base
 level_reports = $(FLOW_WORK)/reports/asap7/$(1)/base
-# the partition's final database is the ECO round's (flow variant eco)
+# the partition's final database is its ECO round's (flow variant eco),
+# the top's the base variant's
 part_final    = $(FLOW_WORK)/results/asap7/lsu_part/eco
+top_final     = $(FLOW_WORK)/results/asap7/lsu_top/base
 
 # flow outputs read by the checks
 NETLIST_lsu_part        ?= $(part_final)/6_final.v
-NETLIST_lsu_top         ?= $(call level_results,lsu_top)/6_final.v
+NETLIST_lsu_top         ?= $(top_final)/6_final.v
 SPEF_lsu_part           ?= $(part_final)/6_final.spef
-SPEF_lsu_top            ?= $(call level_results,lsu_top)/6_final.spef
+SPEF_lsu_top            ?= $(top_final)/6_final.spef
 SCAN_CHAINS_lsu_part    ?= $(call level_reports,lsu_part)/scan_chains.txt
 SCAN_CHAINS_lsu_top     ?= $(call level_reports,lsu_top)/scan_chains.txt
 SHIFT_NETLISTS_lsu_part  = $(NETLIST_lsu_part)

@@ -170,10 +170,12 @@ export POST_CTS_SCAN_TCL       = $(LSU_FLOW)/scripts/top_scan_restitch.tcl
 # Routing
 # ============================================================================
 
-# Repair after global routing ran 25 minutes on the partition and gained
-# 6.7 ps (-33.5 to -26.8 ps), so it is skipped. Timing is judged on the
-# routed database, and the last misses go to an ECO stage.
-export SKIP_INCREMENTAL_REPAIR = 1
+# The top repairs after global routing, with the routes' parasitics, ahead
+# of its single detailed route: after the tree of run top-route-2 its input
+# ports missed by up to 82.5 ps over long wires, which placement estimates
+# read short. (The partition skips it: 25 minutes for 6.7 ps, and its last
+# misses went to its ECO round.)
+export SKIP_INCREMENTAL_REPAIR = 0
 
 export MIN_ROUTING_LAYER       = M2
 export MAX_ROUTING_LAYER       = M7
