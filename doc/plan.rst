@@ -897,6 +897,28 @@ insertion delay is fixed after its first clock tree, and the top's tree
 delivers the partition clock pins that much earlier than its own registers,
 so that both ends of a boundary path see the same clock edge.
 
+The partition's insertion delay is its registers' mean clock arrival on its
+routed database with its extraction, as the following table gives it. The
+top's configuration names both corners' figures (PART_CLOCK_INSERTION),
+measured before the partition's ECO round (326.6 and 162.9 ps), which moved
+them by less than 1 ps. The
+top taps each partition clock pin from the node of its own tree whose
+predicted arrival at the pin comes nearest the top registers' mean arrival
+less that delay, through a buffer of its own, so the tap's net takes only
+that buffer's input.
+
+=============  ==========  ==========  ==========================================
+Corner         Mean        Spread      Source
+=============  ==========  ==========  ==========================================
+SS             327.5 ps    94.3 ps     make part-clock, run part-eco-1
+FF             163.5 ps    45.4 ps     make part-clock, run part-eco-1
+=============  ==========  ==========  ==========================================
+
+The top's clock port sits near P2, so P0, 255 um away, cannot be reached
+that early. Its pin arrives about 150 ps after the target at SS (run
+top-route-2), and the boundary paths of P0 take the difference as hold
+buffers on the top's side.
+
 Sign-off times the top with the partition's Liberty view, which leaves out
 the paths inside the partition and the alignment of the two trees. Flat
 timing (make flat-timing) covers both. OpenSTA links the top's final netlist

@@ -26,9 +26,10 @@ TOP_RESULTS  = $(FLOW_WORK)/results/asap7/lsu_top/base
 TOP_FINAL_VARIANT ?= base
 TOP_FINAL          = $(FLOW_WORK)/results/asap7/lsu_top/$(TOP_FINAL_VARIANT)
 
-# The partition's final database comes from the ECO round on the routed
-# database (flow variant eco); its views, the top and sign-off read it.
-PART_FINAL_VARIANT ?= eco
+# The partition's final database comes from two ECO rounds on the routed
+# database (flow variants eco and eco2); its views, the top and sign-off
+# read the second.
+PART_FINAL_VARIANT ?= eco2
 PART_FINAL          = $(FLOW_WORK)/results/asap7/lsu_part/$(PART_FINAL_VARIANT)
 # the variant whose views the top reads, and where part-abstract writes them
 PART_VIEW_VARIANT  ?= $(PART_FINAL_VARIANT)
@@ -98,7 +99,7 @@ part-modes-cts: part-cts
 	    CHECK_ODB=$(PART_RESULTS)/4_cts.odb CHECK_TREE=1 SIGNOFF_MODE=$$mode || exit 1; \
 	done
 
-part-modes-final: part-eco-final
+part-modes-final: part-eco2-final
 	for mode in $(FLOW_MODES); do \
 	  $(ORFS_PART) run RUN_SCRIPT=$(LSU_ROOT)/flow/scripts/report_modes.tcl RUN_LOG_NAME_STEM=modes_final_$$mode \
 	    CHECK_ODB=$(PART_FINAL)/6_final.odb CHECK_TREE=1 CHECK_SPEF=$(PART_FINAL)/6_final.spef \
@@ -123,7 +124,7 @@ part-abstract:
 part-abstract-cts: part-cts
 	$(MAKE) part-abstract PART_ABSTRACT_ODB=$(PART_RESULTS)/4_cts.odb PART_ABSTRACT_TREE=1 PART_VIEW_VARIANT=base
 
-part-abstract-final: part-eco-final
+part-abstract-final: part-eco2-final
 	$(MAKE) part-abstract PART_ABSTRACT_ODB=$(PART_FINAL)/6_final.odb PART_ABSTRACT_SPEF=$(PART_FINAL)/6_final.spef \
 	  PART_ABSTRACT_TREE=1 PART_VIEW_VARIANT=$(PART_FINAL_VARIANT)
 
@@ -294,6 +295,26 @@ part-eco: part-final
 
 part-eco-final: part-eco
 	$(ORFS_PART) FLOW_VARIANT=eco do-6_report do-gds
+
+# The second round, on the first's result: clock gates whose output slew
+# passed 70 ps at SS take ICGx4 (sign-off read 77 ps at TT at 285 clock
+# pins, against 60), the scan ports get their port buffers, and port
+# registers more than 20 ps before the mean clock arrival get a buffer on
+# their leaf (req_ready's registers stood 71 ps early and missed by 38 ps).
+PART_ECO2_SETTINGS = ECO_CLOCK_GATE_SLEW_PS=70 ECO_CLOCK_GATE_CELL=ICGx4_ASAP7_75t_L \
+                     ECO_PORT_BUFFERS="scan_in* scan_out*" ECO_PORT_BUFFER_CELL=BUFx2_ASAP7_75t_R \
+                     BALANCE_CLOCK=clk_core BALANCE_SCOPE=ports BALANCE_TOLERANCE_PS=20 \
+                     BALANCE_CELL=BUFx4_ASAP7_75t_L BALANCE_SKIP_PORTS="scan_en test_mode"
+
+.PHONY: part-eco2 part-eco2-final
+
+part-eco2: part-eco-final
+	$(ORFS_PART) FLOW_VARIANT=eco2 run RUN_SCRIPT=$(LSU_ROOT)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco2 \
+	  ECO_FROM=$(FLOW_WORK)/results/asap7/lsu_part/eco/6_1_fill.odb \
+	  ECO_SPEF=$(FLOW_WORK)/results/asap7/lsu_part/eco/6_final.spef $(PART_ECO2_SETTINGS)
+
+part-eco2-final: part-eco2
+	$(ORFS_PART) FLOW_VARIANT=eco2 do-6_report do-gds
 
 # the same round on the routed top, whose final database then comes from
 # the flow variant eco too

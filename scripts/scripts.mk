@@ -13,9 +13,9 @@ export FLOW_HOME
 
 level_results = $(FLOW_WORK)/results/asap7/$(1)/base
 level_reports = $(FLOW_WORK)/reports/asap7/$(1)/base
-# the partition's final database is its ECO round's (flow variant eco),
+# the partition's final database is its second ECO round's (flow variant eco2),
 # the top's the base variant's
-part_final    = $(FLOW_WORK)/results/asap7/lsu_part/eco
+part_final    = $(FLOW_WORK)/results/asap7/lsu_part/eco2
 top_final     = $(FLOW_WORK)/results/asap7/lsu_top/base
 
 # flow outputs read by the checks

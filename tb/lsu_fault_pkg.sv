@@ -20,21 +20,40 @@ package lsu_fault_pkg;
   bit    extra_value  [EXTRA_FAULTS] = '{1'b0, 1'b0, 1'b0, 1'b0};
 
   // A netlist names a macro inside a flattened block with an escaped
-  // identifier (\g_staging[1].u_staging.u_macro followed by a space), so
-  // paths are compared without escapes and spaces.
+  // identifier (\g_staging[1].u_staging.u_macro followed by a space, or
+  // with / between the flattened levels), so paths are compared without
+  // escapes and spaces, and with / read as a dot.
   function automatic string plain(input string path);
     string result;
     result = "";
     for (int i = 0; i < path.len(); i++) begin
-      if (path[i] != "\\" && path[i] != " ") begin
+      if (path[i] == "/") begin
+        result = {result, "."};
+      end else if (path[i] != "\\" && path[i] != " ") begin
         result = {result, path.substr(i, i)};
       end
     end
     return result;
   endfunction
 
+  // The gate-level run of the sign-off command flattens a block's netlist
+  // into one module and names each of its macros u_ and the path below the
+  // block (\u_g_staging[1].u_staging.u_macro), so that form matches too.
   function automatic bit same_path(input string model_path, input string target);
-    return plain(model_path) == plain(target);
+    string model;
+    string wanted;
+    int    split;
+    model  = plain(model_path);
+    wanted = plain(target);
+    if (model == wanted) return 1'b1;
+    split = -1;
+    for (int i = 0; i < model.len() && i < wanted.len(); i++) begin
+      if (model[i] != wanted[i]) break;
+      if (model[i] == ".") split = i;
+    end
+    if (split < 0) return 1'b0;
+    return model.substr(split + 1, model.len() - 1) ==
+           {"u_", wanted.substr(split + 1, wanted.len() - 1)};
   endfunction
 
   function automatic bit hit(input string path, input int addr);

@@ -672,7 +672,11 @@ module lsu_tb;
     wb_ready = 1'b0;
     forever begin
       @(posedge clk_core);
-      if (wb_valid && wb_ready) begin
+      // Beats in a core reset are not checked: the first edges belong to
+      // the reset synchronizer, with the core's registers as they were (at
+      // power-up, anything), and a valid after them fails in the reset
+      // monitor.
+      if (wb_valid && wb_ready && rst_core_n) begin
         check_beat();
         if (wb_allow > 0) wb_allow--;
       end
@@ -908,7 +912,8 @@ module lsu_tb;
       hold_l1q_addr  = l1q_addr;
       hold_l1q_tag   = l1q_tag;
       hold_l1q_write = l1q_write;
-      if (l1q_valid && l1q_ready) accept_request();
+      // as on the writeback port, requests in a core reset are not taken
+      if (l1q_valid && l1q_ready && rst_core_n) accept_request();
       #0.02;
       l1q_ready = !l1q_block && ($urandom_range(99) < l1q_ready_pct);
     end

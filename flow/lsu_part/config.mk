@@ -97,7 +97,10 @@ export TNS_END_PERCENT         = 100
 # Cells that placement and repair add get their supply pins joined at once.
 export SCAN_CHAINS             = 8
 export POST_GLOBAL_PLACE_TCL   = $(LSU_FLOW)/scripts/part_post_gp.tcl
-export POST_RESIZE_TCL         = $(LSU_FLOW)/scripts/supply_connect.tcl
+# Setup is repaired on the global placement too (post_resize_repair.tcl,
+# which joins the new cells' supplies): without it the placed partition
+# missed by 55.3 ps (run part-route-1b), with it +0.9 ps (run part-place-5).
+export POST_RESIZE_TCL         = $(LSU_FLOW)/scripts/post_resize_repair.tcl
 export POST_DETAIL_PLACE_TCL   = $(LSU_FLOW)/scripts/supply_connect.tcl
 
 # ============================================================================

@@ -13,7 +13,7 @@ export DESIGN_NICKNAME         = lsu_top
 export PLATFORM                = asap7
 
 # The partition is hardened once and placed four times from its own views.
-export PART_VIEWS             ?= $(WORK_HOME)/results/asap7/lsu_part/eco
+export PART_VIEWS             ?= $(WORK_HOME)/results/asap7/lsu_part/eco2
 export PART_LEF                = $(PART_VIEWS)/lsu_part.lef
 export PART_SLOW_LIB           = $(PART_VIEWS)/lsu_part_slow.lib
 export PART_FAST_LIB           = $(PART_VIEWS)/lsu_part_fast.lib
@@ -110,7 +110,7 @@ export GPL_ROUTABILITY_DRIVEN  = 0
 # Setup is repaired after resize, ahead of legalization. Repair stops
 # (ODB-0372) if it tries to rebuffer a net held from repair, such as the
 # scan_en pin's, so no path through that net may fail in the flow's mode.
-export POST_RESIZE_TCL         = $(LSU_FLOW)/scripts/top_post_resize.tcl
+export POST_RESIZE_TCL         = $(LSU_FLOW)/scripts/post_resize_repair.tcl
 export POST_DETAIL_PLACE_TCL   = $(LSU_FLOW)/scripts/supply_connect.tcl
 
 # The 32 chains run through the partitions and end in top segments,

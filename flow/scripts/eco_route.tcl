@@ -16,6 +16,12 @@
 #      go back, and the result is written as this variant's 6_1_fill.odb,
 #      from which the flow's final report and GDS steps run.
 #
+# Ahead of the repair, a level can ask for stronger clock gates where their
+# output slews too far (ECO_CLOCK_GATE_SLEW_PS, ECO_CLOCK_GATE_CELL), a
+# buffer at ports that meet logic directly (ECO_PORT_BUFFERS), and port
+# registers' leaves padded to the mean clock arrival (BALANCE_CLOCK). New
+# nets have no extraction and count as wire-free until the next one.
+#
 # Unchanged cells are locked around the legalisation, so only new and
 # resized cells move. The detailed route counts each net that it cannot
 # finish: a database with an open net is not written.
@@ -70,8 +76,73 @@ remove_fillers
 global_route -start_incremental
 
 # ---------------------------------------------------------------------------
-# 3. repair
+# 3. clock and port edits where the level asks for them, then repair
 # ---------------------------------------------------------------------------
+
+# clock gates whose output slews past ECO_CLOCK_GATE_SLEW_PS at the slow
+# corner take a stronger cell (ECO_CLOCK_GATE_CELL)
+if {[info exists ::env(ECO_CLOCK_GATE_SLEW_PS)] && $::env(ECO_CLOCK_GATE_SLEW_PS) ne ""} {
+  set gate_cell [lindex [get_lib_cells $::env(ECO_CLOCK_GATE_CELL)] 0]
+  set swapped 0
+  foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*" *] {
+    if {[get_property $cell ref_name] eq $::env(ECO_CLOCK_GATE_CELL)} {
+      continue
+    }
+    set gclk [get_pins -of_objects $cell -filter "direction == output"]
+    if {[get_property $gclk slew_max] > $::env(ECO_CLOCK_GATE_SLEW_PS)} {
+      replace_cell $cell $gate_cell
+      incr swapped
+    }
+  }
+  utl::info FLW 1018 "eco: $swapped clock gates over $::env(ECO_CLOCK_GATE_SLEW_PS) ps of output slew now $::env(ECO_CLOCK_GATE_CELL)"
+}
+
+# a buffer at every named port that meets logic directly
+if {[info exists ::env(ECO_PORT_BUFFERS)] && $::env(ECO_PORT_BUFFERS) ne ""} {
+  set port_cell [lindex [get_lib_cells $::env(ECO_PORT_BUFFER_CELL)] 0]
+  set added 0
+  foreach pattern $::env(ECO_PORT_BUFFERS) {
+    foreach port [get_ports $pattern] {
+      set bterm [$block findBTerm [get_name $port]]
+      if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        continue
+      }
+      set net [get_nets -quiet [[$bterm getNet] getName]]
+      if {$net eq ""} {
+        utl::error FLW 1020 "eco: no timing net for port [get_name $port]"
+      }
+      set others {}
+      set buffered 0
+      foreach pin [get_pins -of_objects $net] {
+        if {[string match BUF* [get_property [get_cells -of_objects $pin] ref_name]]} {
+          set buffered 1
+        }
+        lappend others $pin
+      }
+      if {$buffered} {
+        continue
+      }
+      set name "eco_port_buffer_$added"
+      if {[get_property $port direction] eq "input"} {
+        insert_buffer -buffer_cell $port_cell -net $net -load_pins $others -buffer_name $name \
+          -net_name "${name}_net"
+      } else {
+        insert_buffer -buffer_cell $port_cell -net $net -buffer_name $name -net_name "${name}_net"
+      }
+      incr added
+    }
+  }
+  utl::info FLW 1019 "eco: $added port buffers"
+}
+
+# port registers' clock to the mean arrival (port_clock_balance.tcl), with
+# the extraction kept on every net that it does not add
+if {[info exists ::env(BALANCE_CLOCK)] && $::env(BALANCE_CLOCK) ne ""} {
+  set ::env(BALANCE_KEEP_PARASITICS) 1
+  source $::env(LSU_FLOW)/scripts/port_clock_balance.tcl
+  read_sdc $::env(LSU_SDC)
+}
+
 repair_design_helper
 repair_timing_helper
 eco_report repaired

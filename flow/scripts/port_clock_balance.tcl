@@ -162,7 +162,9 @@ for {set round 0} {$round < $max_rounds} {incr round} {
   if {$moved == 0} {
     break
   }
-  estimate_parasitics -placement
+  if {![info exists ::env(BALANCE_KEEP_PARASITICS)] || !$::env(BALANCE_KEEP_PARASITICS)} {
+    estimate_parasitics -placement
+  }
   report_checks -path_delay max > /dev/null
   set mean [pcb_mean [dict values $registers]]
   utl::info FLW 1017 [format "port_clock_balance: round %d, %d buffers, mean register arrival now %.1f ps" $round $moved $mean]

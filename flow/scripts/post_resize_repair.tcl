@@ -1,9 +1,10 @@
 # ----------------------------------------------------------------------------
-# top_post_resize.tcl : setup repair of the placed top
+# post_resize_repair.tcl : setup repair of the placed design
 # ----------------------------------------------------------------------------
 
-# The top's long paths run from pins to partition ports across the band.
-# Repair buffers them by slew alone, so setup is repaired here on the global
+# The flow's repair after global placement buffers by slew alone. Long port
+# paths (the top's, across the band; the partition's ready inputs, to 289
+# late-ready registers) then miss, so setup is repaired here on the global
 # placement, ahead of legalization.
 estimate_parasitics -placement
 repair_timing_helper -setup
