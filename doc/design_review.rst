@@ -391,6 +391,10 @@ stays open until it is:
   with their conflict cycles and a count of 16 requests per wave (R4, S4).
 * Assertions that beat_ready stays high while the partition is out of reset
   and that the top never sends an address beat without a credit (S1).
+
+The assertion of R4 and both of S1 need signals inside the design, and the
+sign-off command's design check fails a bench that reaches inside it, so
+they wait for concurrent assertions in the RTL with its next change.
 * The power and IR runs of both windows (R10) are not yet recorded under
   runs/. The top trial floorplan (R8) and the top placement (R9) are
   recorded in the first top placement record.

@@ -17,12 +17,15 @@ The routed partition, run part-route-1b of commit 2ce3d95: the four staging
 register files and the pending-element table along the north edge, and
 every port on the south edge.
 
-The design is **not signed off**. Both levels are placed, clocked and globally
-routed with no overflow. The partition is routed with no router violation and
-has a GDS (run part-route-1b). The top's detailed routing was stopped in its
-first iteration once its RTL changed (commit 65a388f). The
-partition's first sign-off run had not ended when this build was stopped
-(runs/signoff_part1.rst).
+The design is **not signed off**. The partition is routed to GDS and has
+been through two ECO rounds on its routed database. Its sign-off run 2
+passed 21 checks (among them equiv, lvs, drc, routing, crossings, power, ir,
+bench, coverage and mutants), and failed on setup (-38.3 ps), clock-pin
+slew, the rtl proof of one address slot and two faults of the bench's
+gate-level runs (runs/signoff_part2.rst). The top is placed within its
+target, clocked and globally routed with no overflow, but misses setup by
+288.6 ps on the routes' parasitics, and has no routed database, GDS or
+sign-off run (runs/top_route2.rst).
 
 ## Status
 
@@ -32,36 +35,39 @@ runs/index.rst, and every miss stands in signoff/pending with its figure.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Load issue rate, 32-bit wave | 4 cycles | 4.00 | 65a388f, signoff bench (top) |
-| Load issue rate, 64-bit wave | 8 cycles | 8.00 | 65a388f, signoff bench (top) |
-| Load issue rate, 128-bit wave | 16 cycles | 16.00 | 65a388f, signoff bench (top) |
-| Sector to lane data | 10 edges | 9 | 65a388f, bench +test=latency |
-| Bench runs | every run passes | 11 of 11 | 65a388f, signoff bench (top) |
-| Coverage, lines and branches | 90% | partition 99.55% and 99.44%, top 99.64% and 99.28% | fcdf73b (partition) and 65a388f (top), signoff coverage |
-| Mutants caught | 85% of 30, 70% of 20 in control | partition 30 of 30 and 17 of 20, top 30 of 30 and 20 of 20 | fcdf73b (partition) and 65a388f (top), runs/mutants.rst |
-| Partition setup WNS, placed, func, capture, bist | -45 ps or better | -33.3 ps (run 1a), **-55.3 ps (run 1b)** | 11e1b71 and 2ce3d95, part-route-1a and 1b |
-| Partition setup WNS, placed, shift | -45 ps or better | +549.0 ps | 2ce3d95, part-route-1b |
-| Partition setup and hold after the tree | 0 | **-32.0 ps**, +10.0 ps | 2ce3d95, part-route-1b |
-| Top setup WNS, placed, func, capture, bist | -45 ps or better | -1.9 ps | 2ce3d95, top-route-1 |
-| Top setup WNS, placed, shift | -45 ps or better | +156.0 ps | 2ce3d95, top-route-1 |
-| Top setup and hold after the tree | 0 | **-109.6 ps, -137.2 ps** | 2ce3d95, top-route-1 |
-| Partition cells (estimate) | 26,000 | **73,517 (2.8 times)** | fcdf73b, part-route-1b synthesis |
+| Load issue rate, 32-bit wave | 4 cycles | 4.00 | 452c9d2, signoff bench (top) |
+| Load issue rate, 64-bit wave | 8 cycles | 8.00 | 452c9d2, signoff bench (top) |
+| Load issue rate, 128-bit wave | 16 cycles | 16.00 | 452c9d2, signoff bench (top) |
+| Sector to lane data | 10 edges | 9 | 452c9d2, bench +test=latency |
+| Bench runs | every run passes | 11 of 11 | 452c9d2, signoff bench (top) |
+| Gate-level bench | every run passes | synthesized partition 11 of 11 at every seed; final netlists not yet run with the mended bench | 452c9d2, signoff gatesim (partition) |
+| Coverage, lines and branches | 90% | partition 99.55% and 99.44%, top 99.64% and 99.28% | e4dba64 (partition) and 452c9d2 (top), signoff coverage |
+| Mutants caught | 85% of 30, 70% of 20 in control | partition 30 of 30 and 17 of 20, top 30 of 30 and 20 of 20 | e4dba64 (partition), 452c9d2 (top), signoff mutants |
+| Partition setup WNS, placed, func, capture, bist | -45 ps or better | +0.9 ps | 771c8ae with setup repair on placement, part-place-5 |
+| Partition setup WNS, placed, shift | -45 ps or better | +550.3 ps | 771c8ae, part-place-5 |
+| Partition setup and hold, routed, sign-off | 0 | **-38.3 ps**, +1.3 ps (part-eco-1); OpenROAD +0.1 ps and **-15.1 ps** after part-eco-2 | e4dba64, signoff-part-2; 452c9d2, part-eco-2 |
+| Top setup WNS, placed, func, capture, bist | -45 ps or better | -26.3 ps | 1f9583b, top-route-2b |
+| Top setup WNS, placed, shift | -45 ps or better | +185.0 ps | 1f9583b, top-route-2b |
+| Top setup and hold after the tree | 0 | **-82.5 ps**, +10.0 ps | 771c8ae, top-route-2 |
+| Top setup after global routing | 0 | **-288.6 ps** (repair stopped) | 771c8ae, top-route-2 |
+| Partition cells (estimate) | 26,000 | **73,512 (2.8 times)** | fcdf73b, signoff size |
 | Top cells (estimate) | 16,000 | **35,080 (2.2 times)** | 2ce3d95, top-route-1 synthesis |
 | Partition utilization | 53% | 52.9% at global placement | 2ce3d95, CI flow check |
 | Channels between partitions | 12 um at most | 11.69 um | 2ce3d95, top-route-1 |
 | Band height | 75 um at least | 107.5 um | 2ce3d95, top-route-1 |
 | Outline | 2:1, long side south | 589.0 x 294.8 um | 2ce3d95, top-route-1 |
-| Partition scan chains | 8, within 5% of the mean | 8 of 1595 to 1596 (0.0%) | 2ce3d95, part-route-1b |
-| Top scan chains | 32, within 5% of the mean | 32 segments stitched, not traced on a final database | 2ce3d95, top-route-1 |
-| SLVT share | 25% at most | partition 20.1%, top 10.0% | 2ce3d95, CI flow check and top-route-1 |
-| Partition clock latency at SS | fixed and documented | 290 to 396 ps | 2ce3d95, part-route-1b |
-| Global route overflow | 0 | partition 0; top 0 | 2ce3d95, part-route-1b and top-route-1 |
-| Detailed route, GDS, DRC, LVS | clean | partition 0 router violations, GDS written, LVS PASS, DRC not ended; top stopped in its first iteration | 2ce3d95 |
-| Static IR drop | 1.6% top, 0.8% partition | partition 0.412% (store window), restated 0.575% of its 1.0% share; top not run | 2ce3d95, runs/signoff_part1.rst |
-| Final-netlist BIST | every macro passes, fault reported | passes on the globally routed partition under the placed top; no final netlist | e34a03c, runs/netsim1.rst |
+| Partition scan chains | 8, within 5% of the mean | 8 of 1595 to 1596 (0.05%), shift simulation PASS | e4dba64, part-eco-1 |
+| Top scan chains | 32, within 5% of the mean | 32 segments stitched, not traced on a final database | 771c8ae, top-route-2 |
+| SLVT share | 25% at most | partition 19.3%, top 10.0% | e4dba64, part-eco-1; 2ce3d95, top-route-1 |
+| Partition clock insertion at SS and FF | fixed and documented | 327.5 and 163.5 ps (mean), spread 94.3 and 45.4 ps | e4dba64, make part-clock on part-eco-1 |
+| Partition clock-pin slew at TT | 60 ps | **77.2 ps** at 285 pins (part-eco-1); gates resized in part-eco-2 | e4dba64, signoff-part-2 |
+| Global route overflow | 0 | partition 0; top 0 | 2ce3d95, part-route-1b; 771c8ae, top-route-2 |
+| Detailed route, GDS, DRC, LVS | clean | partition 0 router violations, GDS, DRC PASS, LVS PASS; top not routed | e4dba64, signoff-part-2 |
+| Static IR drop | 1.6% top, 0.8% partition | partition 0.412% (store) and 0.749% (BIST group 1), restated 0.575% and 0.925% of its 1.0% share; top not run | e4dba64, make power-part, make ir-budget-part |
+| Final-netlist BIST | every macro passes, fault reported | passes on the globally routed partition under the placed top; no final top netlist | e34a03c, runs/netsim1.rst |
 | No unknown control output after reset (netlists) | none unknown | **scan_out[31:8] unknown on the placed top** | 2681956, runs/netsim1.rst |
-| Scan shift on final netlists | every chain | not run (no final netlist) | none |
-| Sign-off, both levels, every mode | SIGNOFF PASS | partition: run stopped before a verdict; structure and electrical (slew) FAIL, 14 checks PASS (equiv, lvs, routing, crossings, bench, coverage among them); top not run | 2ce3d95, runs/signoff_part1.rst |
+| Scan shift on final netlists | every chain | partition PASS (8 chains); top not run | e4dba64, make scan-shift-lsu_part |
+| Sign-off, both levels, every mode | SIGNOFF PASS | partition SIGNOFF FAIL (21 checks pass; slack, clocks, rtl, gatesim and a stale pending row fail); top not run | e4dba64, signoff-part-2 |
 
 ## Building and testing
 
@@ -103,29 +109,30 @@ packages.
 
 ## Open items
 
-- The design misses timing after the clock tree at both levels. In the
-  partition, wb_ready selects 289 flip-flops of the late-ready registers
-  (-32.0 ps). At the top, inputs still reach clock gate enables
-  (opi_valid, l1r_tag, l1r_valid, -109.6 ps). Commit 65a388f makes the
-  partition's change there too (review finding L6), after that run, and no
-  top tree has been built with it yet. The descriptor cache's BIST collar
-  compares read data in the cycle it arrives (-84.4 ps) and is unchanged.
-- Top hold after the tree misses by 137.2 ps on scan steps between
-  segments and by 79.8 ps at the descriptor cache's data inputs.
-- Partition placement of the current flow misses its target by 10.3 ps
-  (-55.3 ps); the run before it, with the macros 0.134 um higher, met it.
+- Partition setup after the first ECO round missed by 38.3 ps on req_ready's
+  input paths, whose capturing registers sat 71 ps before the mean clock
+  arrival. The second round padded those leaves and met setup in OpenROAD
+  (+0.1 ps), but left hold at -15.1 ps on a few input paths of u_intake
+  (RSZ-0064), and has no sign-off run yet.
+- The rtl check of the partition finds 82 registers of address slot 0
+  (s2_carry, s2_sum, s3_address) different from the RTL by proof, while
+  equiv passes between the final and the synthesized netlist. The cause
+  is not yet found.
+- The top misses setup by 82.5 ps after its tree and by 288.6 ps on the
+  routes' parasitics. Its input ports feed registers across the band on
+  M2 and M3 (l1r_tag selects 914 return registers), and the store buffer's
+  BIST collars compare in the read cycle (-79.6 ps). A register stage at
+  the L1 return pins, the long port nets on upper layers and the two-stage
+  compare for the store buffer are the next steps. RTL freeze is therefore
+  not declared.
 - The top has no routed database, GDS or final netlist in this build, so
-  its sign-off, flat timing, scan trace and final-netlist simulations are open.
-- The partition's sign-off run had not reached slack, DRC, gatesim or its
-  verdict. Its structure check fails on the unread test_mode input, and its
-  electrical check on slew at up to 191 pins (0.383 ns against 0.32 ns),
-  because repair after global routing was skipped. The
-  top has no routed database, so flat timing, the top's scan trace and the
-  final-netlist BIST and scan shift are open.
+  its sign-off, flat timing, scan trace and final-netlist simulations are
+  open.
 - The four-state check finds scan_out[31:8] unknown after reset on the
   stitched top, since those chains end in flip-flops without reset.
-- RTL freeze is not declared: the descriptor cache's BIST collar is due
-  for a registered compare, and the top's new gate enables have not been
-  through a clock tree.
+- The bench's checks that no staging macro gets two read addresses in a
+  cycle and that beat_ready stays high out of reset need signals inside
+  the design, which the sign-off bench may not reach. They wait for
+  assertions in the RTL.
 - The store stream takes 35.6 cycles a wave in the bench against the plan's
   estimate of 20. The specification sets no target for it.
