@@ -78,7 +78,15 @@ the BIST run. Both are mended in the bench at the following commit.
 RTL. Proof finds a difference in the carry-save registers of address slot
 0 (s2_carry, s2_sum, s3_address), with slot 1 equal. equiv, between the
 final and the synthesized netlist, passes, so the difference lies between
-synthesis and the RTL. The cause is being looked into; it stays listed.
+synthesis and the RTL. The synthesized netlist shows the cause: Yosys takes
+these unpacked arrays as two-word memories, drops their constant bit
+columns, and names each flip-flop after its bit in the narrowed word. Slot
+0's names then fall on other RTL bits (the flip-flop named s2_carry[0][6]
+holds carry bit 7), while slot 1's names exist nowhere in the RTL. A SAT
+proof on the RTL shows the dropped bits constant, and six co-simulations of
+400,000 cycles of the synthesized address generator against its RTL found
+no output mismatch. That is no proof, so the item stays listed until a
+resynthesis keeps the flip-flop names tied to RTL bits.
 
 Fixes
 =====

@@ -51,9 +51,12 @@ package lsu_fault_pkg;
       if (model[i] != wanted[i]) break;
       if (model[i] == ".") split = i;
     end
-    if (split < 0) return 1'b0;
-    return model.substr(split + 1, model.len() - 1) ==
-           {"u_", wanted.substr(split + 1, wanted.len() - 1)};
+    if (split < 0 || model.len() != wanted.len() + 2) return 1'b0;
+    if (model[split + 1] != "u" || model[split + 2] != "_") return 1'b0;
+    for (int i = split + 1; i < wanted.len(); i++) begin
+      if (model[i + 2] != wanted[i]) return 1'b0;
+    end
+    return 1'b1;
   endfunction
 
   function automatic bit hit(input string path, input int addr);

@@ -115,9 +115,11 @@ packages.
   (+0.1 ps), but left hold at -15.1 ps on a few input paths of u_intake
   (RSZ-0064), and has no sign-off run yet.
 - The rtl check of the partition finds 82 registers of address slot 0
-  (s2_carry, s2_sum, s3_address) different from the RTL by proof, while
-  equiv passes between the final and the synthesized netlist. The cause
-  is not yet found.
+  (s2_carry, s2_sum, s3_address) different from the RTL by proof. Synthesis
+  names these flip-flops after their bits in a narrowed memory word, so
+  slot 0's names fall on other RTL bits; co-simulation of the synthesized
+  address generator against its RTL found no mismatch, but no proof
+  exists. A resynthesis that keeps the names is due.
 - The top misses setup by 82.5 ps after its tree and by 288.6 ps on the
   routes' parasitics. Its input ports feed registers across the band on
   M2 and M3 (l1r_tag selects 914 return registers), and the store buffer's
