@@ -47,6 +47,12 @@ load_design eco_in.odb eco_in.sdc
 
 set block [ord::get_db_block]
 
+# The flow's stages set the platform's dont-use list themselves; runs
+# part-eco-1 and part-eco-2 went without it, and their hold repair took
+# the kit's HB delay cells (117 and 704 of them; one HB4xp67 put 215 ps
+# at SS on scan_in[0]).
+set_dont_use $::env(DONT_USE_CELLS)
+
 # ---------------------------------------------------------------------------
 # 1. extraction and constraints
 # ---------------------------------------------------------------------------
