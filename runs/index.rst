@@ -42,5 +42,6 @@ No.  Run                   Level       Stage reached   WNS (ps)    TNS (ns)     
 25   signoff-part-2        lsu_part    sign-off        -38.3       -0.650        +1.3        --        0      23,242 die    signoff_part2.rst
 26   part-place-5          lsu_part    detailed place  +0.9        0.0           -5.6        --        --     23,242 die    part_place5.rst
 27   top-route-2           lsu_top     global route    -288.6      -50.872       +10.0       0         --     173,637 die   top_route2.rst
-28   part-eco-2            lsu_part    GDS             +0.1        0.0           -15.1       --        --     23,242 die    part_eco1.rst
+28   part-eco-2            lsu_part    GDS             +0.1        0.0           -15.1       --        0      23,242 die    part_eco1.rst
+29   signoff-part-3        lsu_part    sign-off, part  -110.4      -1.922        -19.3       --        --     23,242 die    signoff_part3.rst
 ===  ====================  ==========  ==============  ==========  ============  ==========  ========  =====  ============  ================================

@@ -18,11 +18,12 @@ register files and the pending-element table along the north edge, and
 every port on the south edge.
 
 The design is **not signed off**. The partition is routed to GDS and has
-been through two ECO rounds on its routed database. Its sign-off run 2
-passed 21 checks (among them equiv, lvs, drc, routing, crossings, power, ir,
-bench, coverage and mutants), and failed on setup (-38.3 ps), clock-pin
-slew, the rtl proof of one address slot and two faults of the bench's
-gate-level runs (runs/signoff_part2.rst). The top is placed within its
+been through two ECO rounds on its routed database. Its sign-off run 2,
+after the first round, passed 21 checks (among them equiv, lvs, drc,
+routing, crossings, power, ir, bench, coverage and mutants), and failed on
+setup (-38.3 ps), clock-pin slew, the rtl proof of one address slot and two
+faults of the bench's gate-level runs (runs/signoff_part2.rst). A partial
+run after the second round is in runs/signoff_part3.rst. The top is placed within its
 target, clocked and globally routed with no overflow, but misses setup by
 288.6 ps on the routes' parasitics, and has no routed database, GDS or
 sign-off run (runs/top_route2.rst).
@@ -45,7 +46,7 @@ runs/index.rst, and every miss stands in signoff/pending with its figure.
 | Mutants caught | 85% of 30, 70% of 20 in control | partition 30 of 30 and 17 of 20, top 30 of 30 and 20 of 20 | e4dba64 (partition), 452c9d2 (top), signoff mutants |
 | Partition setup WNS, placed, func, capture, bist | -45 ps or better | +0.9 ps | 771c8ae with setup repair on placement, part-place-5 |
 | Partition setup WNS, placed, shift | -45 ps or better | +550.3 ps | 771c8ae, part-place-5 |
-| Partition setup and hold, routed, sign-off | 0 | **-38.3 ps**, +1.3 ps (part-eco-1); OpenROAD +0.1 ps and **-15.1 ps** after part-eco-2 | e4dba64, signoff-part-2; 452c9d2, part-eco-2 |
+| Partition setup and hold, routed, sign-off | 0 | **-38.3 ps**, +1.3 ps after part-eco-1; **-110.4 ps, -19.3 ps** after part-eco-2 (scan_in through a delay cell, see open items) | e4dba64, signoff-part-2; 452c9d2, signoff-part-3 |
 | Top setup WNS, placed, func, capture, bist | -45 ps or better | -26.3 ps | 1f9583b, top-route-2b |
 | Top setup WNS, placed, shift | -45 ps or better | +185.0 ps | 1f9583b, top-route-2b |
 | Top setup and hold after the tree | 0 | **-82.5 ps**, +10.0 ps | 771c8ae, top-route-2 |
@@ -67,7 +68,7 @@ runs/index.rst, and every miss stands in signoff/pending with its figure.
 | Final-netlist BIST | every macro passes, fault reported | passes on the globally routed partition under the placed top; no final top netlist | e34a03c, runs/netsim1.rst |
 | No unknown control output after reset (netlists) | none unknown | **scan_out[31:8] unknown on the placed top** | 2681956, runs/netsim1.rst |
 | Scan shift on final netlists | every chain | partition PASS (8 chains); top not run | e4dba64, make scan-shift-lsu_part |
-| Sign-off, both levels, every mode | SIGNOFF PASS | partition SIGNOFF FAIL (21 checks pass; slack, clocks, rtl, gatesim and a stale pending row fail); top not run | e4dba64, signoff-part-2 |
+| Sign-off, both levels, every mode | SIGNOFF PASS | partition SIGNOFF FAIL (21 checks pass; slack, clocks, rtl, gatesim and a stale pending row fail) on part-eco-1; a partial run on part-eco-2; top not run | e4dba64, signoff-part-2; 452c9d2, signoff-part-3 |
 
 ## Building and testing
 
@@ -111,9 +112,13 @@ packages.
 
 - Partition setup after the first ECO round missed by 38.3 ps on req_ready's
   input paths, whose capturing registers sat 71 ps before the mean clock
-  arrival. The second round padded those leaves and met setup in OpenROAD
-  (+0.1 ps), but left hold at -15.1 ps on a few input paths of u_intake
-  (RSZ-0064), and has no sign-off run yet.
+  arrival. The second round padded those leaves, gave the scan ports their
+  buffers and made 237 clock gates ICGx4. It ran without the platform's
+  dont-use list, so hold repair used the kit's HB delay cells, and its
+  sign-off timing reads -110.4 ps on scan_in[0] (an HB4xp67 ahead of its new
+  port buffer) and hold -19.3 ps on cmd_mask[7]. The round sets the list
+  from commit bbeb5a6 on; a third round, with the port buffers
+  at their pins and delay cells at the last hold endpoints, is due.
 - The rtl check of the partition finds 82 registers of address slot 0
   (s2_carry, s2_sum, s3_address) different from the RTL by proof. Synthesis
   names these flip-flops after their bits in a narrowed memory word, so
