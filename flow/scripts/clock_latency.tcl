@@ -20,20 +20,8 @@ foreach name {CHECK_ODB LSU_SDC SLOW_LIB_FILES FAST_LIB_FILES} {
   }
 }
 
-source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-define_corners slow fast
-foreach lib $::env(SLOW_LIB_FILES) { read_liberty -corner slow $lib }
-foreach lib $::env(FAST_LIB_FILES) { read_liberty -corner fast $lib }
-read_db $::env(CHECK_ODB)
-source $::env(PLATFORM_DIR)/setRC.tcl
-if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
-  read_spef -corner slow $::env(CHECK_SPEF)
-  read_spef -corner fast $::env(CHECK_SPEF)
-} else {
-  estimate_parasitics -placement
-}
-set ::clock_tree_built 1
-read_sdc $::env(LSU_SDC)
+set ::env(CHECK_TREE) 1
+source $::env(LSU_FLOW)/scripts/check_session.tcl
 set_propagated_clock [all_clocks]
 report_checks -path_delay max > /dev/null
 

@@ -16,24 +16,7 @@ foreach name {CHECK_ODB LSU_SDC SIGNOFF_MODE SLOW_LIB_FILES FAST_LIB_FILES} {
   }
 }
 
-source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-define_corners slow fast
-foreach lib $::env(SLOW_LIB_FILES) { read_liberty -corner slow $lib }
-foreach lib $::env(FAST_LIB_FILES) { read_liberty -corner fast $lib }
-read_db $::env(CHECK_ODB)
-
-# parasitics ahead of the SDC, whose port budgets read the clock arrival
-source $::env(PLATFORM_DIR)/setRC.tcl
-if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
-  read_spef -corner slow $::env(CHECK_SPEF)
-  read_spef -corner fast $::env(CHECK_SPEF)
-} else {
-  estimate_parasitics -placement
-}
-if {[info exists ::env(CHECK_TREE)] && $::env(CHECK_TREE)} {
-  set ::clock_tree_built 1
-}
-read_sdc $::env(LSU_SDC)
+source $::env(LSU_FLOW)/scripts/check_session.tcl
 
 set mode $::env(SIGNOFF_MODE)
 set report [file join $::env(REPORTS_DIR) "$::env(RUN_LOG_NAME_STEM).rpt"]
