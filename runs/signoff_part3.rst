@@ -32,6 +32,8 @@ structure    PASS     test_mode allowed as an unread input
 equiv        PASS     final netlist against the synthesized one
 parasitics   PASS
 corners      PASS
+routing      PASS     0 router violations
+gatesim      FAIL     every run on the synthesized and the final netlist passes at every seed (22 of 23 items); the 23rd is the pending row lsu_part:gatesim, which had nothing left to hold and is removed
 slack        open     setup -110.4 ps (scan_in[0] to a scan input of u_intake), 143 endpoints; hold -19.3 ps at SS and -16.3 ps at FF (cmd_mask[7] to u_intake/cmd_in_word[15]), 42 endpoints at FF
 electrical   open     slew 0.428 ns at the new scan port buffers (3 pins over 0.32 ns)
 ===========  =======  ==============================================================

@@ -41,7 +41,7 @@ runs/index.rst, and every miss stands in signoff/pending with its figure.
 | Load issue rate, 128-bit wave | 16 cycles | 16.00 | 452c9d2, signoff bench (top) |
 | Sector to lane data | 10 edges | 9 | 452c9d2, bench +test=latency |
 | Bench runs | every run passes | 11 of 11 | 452c9d2, signoff bench (top) |
-| Gate-level bench | every run passes | synthesized partition 11 of 11 at every seed; final netlists not yet run with the mended bench | 452c9d2, signoff gatesim (partition) |
+| Gate-level bench | every run passes | partition, synthesized and final netlists, every run at every seed | 5b4b51d, signoff gatesim on part-eco-2 |
 | Coverage, lines and branches | 90% | partition 99.55% and 99.44%, top 99.64% and 99.28% | e4dba64 (partition) and 452c9d2 (top), signoff coverage |
 | Mutants caught | 85% of 30, 70% of 20 in control | partition 30 of 30 and 17 of 20, top 30 of 30 and 20 of 20 | e4dba64 (partition), 452c9d2 (top), signoff mutants |
 | Partition setup WNS, placed, func, capture, bist | -45 ps or better | +0.9 ps | 771c8ae with setup repair on placement, part-place-5 |
