@@ -22,11 +22,12 @@ been through two ECO rounds on its routed database. Its sign-off run 2,
 after the first round, passed 21 checks (among them equiv, lvs, drc,
 routing, crossings, power, ir, bench, coverage and mutants), and failed on
 setup (-38.3 ps), clock-pin slew, the rtl proof of one address slot and two
-faults of the bench's gate-level runs (runs/signoff_part2.rst). A partial
-run after the second round is in runs/signoff_part3.rst. The top is placed within its
-target, clocked and globally routed with no overflow, but misses setup by
-288.6 ps on the routes' parasitics, and has no routed database, GDS or
-sign-off run (runs/top_route2.rst).
+faults of the bench's gate-level runs (runs/signoff_part2.rst). After the
+second round the gate-level runs pass, and a partial sign-off run is in
+runs/signoff_part3.rst. The top is placed within its target, clocked and
+globally routed with no overflow, but misses setup by 288.6 ps on the
+routes' parasitics, and has no routed database, GDS or sign-off run
+(runs/top_route2.rst).
 
 ## Status
 
