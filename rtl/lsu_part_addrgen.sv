@@ -235,8 +235,6 @@ module lsu_part_addrgen #(
 
   logic               s2_valid;
   logic [INFO_W-1:0]  s2_info;
-  logic [47:0]        s2_sum          [NUM_SLOTS];
-  logic [47:0]        s2_carry        [NUM_SLOTS];
   logic               s2_index_oob    [NUM_SLOTS];
   logic [32:0]        s2_extent       [NUM_SLOTS];
   logic               s2_active       [NUM_SLOTS];
@@ -274,6 +272,11 @@ module lsu_part_addrgen #(
     logic [47:0] level5  [3];
     logic [47:0] sum;
     logic [47:0] carry;
+    // The carry-save rows are declared a slot at a time: as arrays over the
+    // slots, synthesis took them for memories, dropped their constant bit
+    // columns and named each flip-flop after its bit in the narrowed word.
+    logic [47:0] s2_sum;
+    logic [47:0] s2_carry;
 
     always_comb begin
       for (int i = 0; i < 14; i++) begin
@@ -309,8 +312,8 @@ module lsu_part_addrgen #(
     end
 
     always_ff @(posedge stage_clk) begin
-      s2_sum[k]       <= sum;
-      s2_carry[k]     <= carry;
+      s2_sum          <= sum;
+      s2_carry        <= carry;
       s2_index_oob[k] <= s1_value[k] >= s1_records;
       s2_extent[k]    <= 33'(s1_value[k]) + 33'(s1_bound_offset);
       s2_active[k]    <= s1_active[k];
@@ -322,7 +325,6 @@ module lsu_part_addrgen #(
   // ==========================================================================
   logic               s3_valid;
   logic [INFO_W-1:0]  s3_info;
-  logic [47:0]        s3_address [NUM_SLOTS];
   logic               s3_oob     [NUM_SLOTS];
   logic               s3_active  [NUM_SLOTS];
 
@@ -344,19 +346,24 @@ module lsu_part_addrgen #(
     logic [47:0] first_carry;
     logic [47:0] last_sum;
     logic [47:0] last_carry;
+    logic [47:0] s2_sum;
+    logic [47:0] s2_carry;
+    logic [47:0] s3_address;
 
+    assign s2_sum   = g_stage2[k].s2_sum;
+    assign s2_carry = g_stage2[k].s2_carry;
     assign beyond = s2_idxen ? s2_index_oob[k] : (s2_extent[k] > {1'b0, s2_records});
 
     // base, offset and the product rows meet in two carry-save levels
-    assign first_sum   = s2_base ^ s2_sum[k] ^ s2_carry[k];
-    assign first_carry = ((s2_base & s2_sum[k]) | (s2_base & s2_carry[k]) |
-                          (s2_sum[k] & s2_carry[k])) << 1;
+    assign first_sum   = s2_base ^ s2_sum ^ s2_carry;
+    assign first_carry = ((s2_base & s2_sum) | (s2_base & s2_carry) |
+                          (s2_sum & s2_carry)) << 1;
     assign last_sum    = first_sum ^ first_carry ^ 48'(s2_dword_offset);
     assign last_carry  = ((first_sum & first_carry) | (first_sum & 48'(s2_dword_offset)) |
                           (first_carry & 48'(s2_dword_offset))) << 1;
 
     always_ff @(posedge stage_clk) begin
-      s3_address[k] <= last_sum + last_carry;
+      s3_address    <= last_sum + last_carry;
       s3_oob[k]     <= ~s2_format_ok | (s2_bound_en & beyond);
       s3_active[k]  <= s2_active[k];
     end
@@ -383,14 +390,16 @@ module lsu_part_addrgen #(
           row_first_group, row_last_op} = row_info;
 
   for (genvar k = 0; k < NUM_SLOTS; k++) begin : g_stage4
-    logic [5:0] reach;
+    logic [5:0]  reach;
+    logic [47:0] s3_address;
 
-    assign reach = {1'b0, s3_address[k][4:0]} + {3'd0, s3_info[5:3]};
+    assign s3_address = g_stage3[k].s3_address;
+    assign reach = {1'b0, s3_address[4:0]} + {3'd0, s3_info[5:3]};
 
     always_ff @(posedge stage_clk) begin
-      row_sector[k]   <= s3_address[k][47:5];
-      row_sector1[k]  <= s3_address[k][47:5] + 43'd1;
-      row_offset[k]   <= s3_address[k][4:0];
+      row_sector[k]   <= s3_address[47:5];
+      row_sector1[k]  <= s3_address[47:5] + 43'd1;
+      row_offset[k]   <= s3_address[4:0];
       row_straddle[k] <= reach > 6'd32;
       row_active[k]   <= s3_active[k];
       row_oob[k]      <= s3_oob[k];
