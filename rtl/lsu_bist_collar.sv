@@ -4,9 +4,9 @@
 // COMPARE_STAGES = 1 compares the read data in the cycle it arrives.
 // COMPARE_STAGES = 2 registers one mismatch bit a byte first and updates the
 // status a cycle later, for a macro whose clock-to-output leaves no room for
-// a wide compare and the status enable in one cycle (the descriptor cache,
-// review finding L7). The end of the march is delayed with it, so done rises
-// after the last compare in both cases.
+// a wide compare and the status enable in one cycle (the descriptor cache
+// and the store buffer, review findings L7 and L8). The end of the march is
+// delayed with it, so done rises after the last compare in both cases.
 module lsu_bist_collar #(
   parameter int DEPTH          = 64,
   parameter int ADDR_W         = 6,

@@ -44,9 +44,10 @@ module lsu_mem_rf128x64 (
 
   // collar
   lsu_bist_collar #(
-    .DEPTH  (128),
-    .ADDR_W (7),
-    .DATA_W (64)
+    .DEPTH          (128),
+    .ADDR_W         (7),
+    .DATA_W         (64),
+    .COMPARE_STAGES (2)
   ) u_collar (
     .clk            (clk),
     .rst_n          (rst_n),
