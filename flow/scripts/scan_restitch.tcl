@@ -82,7 +82,14 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     lappend path {*}[lsort -integer -index 4 [lindex $item 1]]
   }
 
-  set net [$in_port getNet]
+  # the chain starts behind its scan_in port buffer where scan_stitch.tcl
+  # put one
+  set in_buffer [$block findInst "scan_in_buffer_$chain"]
+  if {$in_buffer ne "NULL"} {
+    set net [[$in_buffer findITerm Y] getNet]
+  } else {
+    set net [$in_port getNet]
+  }
   foreach cell $path {
     lassign $cell flop scan_pin q_net
     $scan_pin disconnect

@@ -56,6 +56,22 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 # Stitch
 # ============================================================================
 
+set port_buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
+
+# a port buffer beside its pin, inside the core
+proc scan_port_buffer_place {inst bterm} {
+  set core [[ord::get_db_block] getCoreArea]
+  lassign [$bterm getFirstPinLocation] found pin_x pin_y
+  if {!$found} {
+    utl::error FLW 979 "scan_stitch: [$bterm getName] has no placed pin"
+  }
+  set master [$inst getMaster]
+  set x [expr {min(max($pin_x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
 for {set chain 0} {$chain < $chains} {incr chain} {
   set in_port  [$block findBTerm "scan_in\[$chain\]"]
   set out_port [$block findBTerm "scan_out\[$chain\]"]
@@ -103,6 +119,30 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   lassign [$last getLocation] x y
   $latch setLocation $x $y
   $latch setPlacementStatus PLACED
+
+  # Port buffers at both pins, as the flow gives every other port: the
+  # ports were unread or tied when the flow buffered ports, and without
+  # them the outside driver charged the chain's first wire (sign-off run 2
+  # found all nine scan ports unbuffered; the second ECO round added
+  # buffers beside the logic, where their port wires broke the slew limit).
+  set in_buffer [odb::dbInst_create $block $port_buffer_master "scan_in_buffer_$chain"]
+  set in_net    [$in_port getNet]
+  set head_net  [odb::dbNet_create $block "scan_chain_${chain}_head"]
+  foreach iterm [$in_net getITerms] {
+    $iterm disconnect
+    $iterm connect $head_net
+  }
+  [$in_buffer findITerm A] connect $in_net
+  [$in_buffer findITerm Y] connect $head_net
+  scan_port_buffer_place $in_buffer $in_port
+
+  set out_buffer [odb::dbInst_create $block $port_buffer_master "scan_out_buffer_$chain"]
+  set tail_net   [odb::dbNet_create $block "scan_chain_${chain}_tail"]
+  [$latch findITerm Q] disconnect
+  [$latch findITerm Q] connect $tail_net
+  [$out_buffer findITerm A] connect $tail_net
+  [$out_buffer findITerm Y] connect $out_net
+  scan_port_buffer_place $out_buffer $out_port
 }
 
 utl::info FLW 973 "scan_stitch: $total scan cells in $chains chains of [expr {$total / $chains}] to [expr {($total + $chains - 1) / $chains}]"
