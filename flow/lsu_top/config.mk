@@ -180,6 +180,14 @@ export SKIP_INCREMENTAL_REPAIR = 0
 export MIN_ROUTING_LAYER       = M2
 export MAX_ROUTING_LAYER       = M7
 
+# The band's long port nets took M2 and M3 while M7 stayed 7% used, and
+# setup fell from -82.5 ps after the tree to -366.5 ps on the global routes
+# (run top-route-2). Layer assignment weighs each net's resistance, and the
+# worst tenth of the nets by slack go first.
+export ENABLE_RESISTANCE_AWARE = 1
+export GLOBAL_ROUTE_ARGS       = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose \
+                                 -critical_nets_percentage 10
+
 # M5 straps are cut where they run over a macro's pin column, which the
 # router could not leave (DRT-0255).
 export PRE_GLOBAL_ROUTE_TCL    = $(LSU_FLOW)/scripts/pin_strap_cut.tcl
