@@ -121,8 +121,7 @@ export PRE_CTS_TCL             = $(LSU_FLOW)/scripts/pre_cts.tcl
 # Wide clock gates are copied so that each copy drives one leaf's worth of
 # flops and sits at the leaves (icg_clone.tcl).
 # ICGx2 copies driving 11 or 12 flip-flops gave 77.2 ps of clock-pin slew
-# at TT against 60 ps (sign-off run 2); ICGx4 copies passed in the second
-# ECO round.
+# at TT against 60 ps (sign-off run 2).
 export ICG_CLONE_SINKS         = 12
 export ICG_CLONE_CELL          = ICGx4_ASAP7_75t_L
 export ICG_MACRO_CELL          = ICGx5_ASAP7_75t_L
