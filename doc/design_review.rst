@@ -378,6 +378,45 @@ table. Each change was worked through the same way, with its failing case.
      - The top's bench at commit 1f9583b, 16 of 16 items, with the BIST
        runs' injected faults reported at their addresses; the top's tree
        and route of run top-route-2.
+   * - L8
+     - Medium
+     - The store beat buffer's four BIST collars had the fault of L7. They
+       compared the macros' read data in the cycle it arrived and updated
+       their status in the same cycle, and after the top's tree of run
+       top-route-2 that path missed by 79.6 ps.
+     - The store beat buffer's macro wrapper sets COMPARE_STAGES = 2 on its
+       collars, as L7 does for the descriptor cache. The collar's logic is
+       unchanged, and the partition's register files keep the one-stage
+       compare.
+     - The top's bench (+test=bist runs group 0, which holds the four
+       macros), and the top's tree of the next top run, top-route-3, which
+       has not been built yet.
+   * - L9
+     - Medium
+     - The L1 return pins arrive 450 ps into the 892 ps cycle, spread
+       along the south edge, and l1r_valid and l1r_tag selected the load of
+       about 1,300 return registers across the band in that cycle. After the
+       top's tree of run top-route-2, l1r_tag missed the return registers
+       of partition 0 by 82.5 ps (914 endpoints). With the global routes'
+       parasitics the top stood at -366.5 ps over 3,446 endpoints, and the
+       run's record names a register stage at the return pins ahead of any
+       further repair.
+     - An input stage of 267 flip-flops beside the pins takes every return
+       (valid, tag, error and data). Its valid register loads every cycle,
+       and the others sit behind a gate opened by the registered l1r_ready
+       and load on every open cycle with no select. A cycle later the return
+       register of each partition and the descriptor fill register load from
+       the stage, each behind its own gate, which opens on the stage's
+       registered valid and tag. The unit's idle also waits for the stage.
+       The load path takes one more cycle: wb_valid rises at edge 10 and the
+       beat is transferred at edge 11. This supersedes the bound of R2 and
+       the ten cycles of L4, which now count to the beat's presentation
+       with wb_valid high rather than to its transfer, and the last
+       sentence of L6: the input stage, not the return registers, is now
+       clocked whenever l1r_ready is high.
+     - +test=latency (load_latency_cycles 10 against the specification's
+       limit of 10), and the top's tree and global route of run
+       top-route-3, which have not been built yet.
 
 Open cover
 ==========

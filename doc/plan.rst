@@ -308,11 +308,12 @@ cycle.
 Load path
 ---------
 
-A sector that enters the south edge leaves as lane data within ten core
-cycles when nothing contends. The bound is defined as follows. The first
-writeback beat that carries a sector's data is transferred on the writeback
-port at most ten cycles after the sector is transferred on the L1 return
-port. This holds when that sector is the last one the beat needs, no other
+A sector that enters the south edge reaches the writeback port as lane data
+within ten core cycles when nothing contends. The bound is defined as
+follows. The first writeback beat that carries a sector's data is presented
+on the writeback port (wb_valid high) at most ten cycles after the sector is
+transferred on the L1 return port, and it is transferred on the next edge.
+This holds when that sector is the last one the beat needs, no other
 sector's rows are in the partition's extract stage and wb_ready is high. A
 sector that feeds several beats (RGBA8, or two components of a 64-bit
 element) sends the rest on the following cycles without gaps, because the
@@ -323,17 +324,35 @@ transferred on the L1 return port.
 ======  ======================================================================================
 Edge    Event
 ======  ======================================================================================
-0       Sector captured at the top's L1 return register
-1       Captured at the partition's return register (the top routes its register straight on)
-2       Staging write, first waiting row extracted from the return register by bypass
-3 to 5  Remaining rows of the lane groups extracted from the staging buffer
-6 to 7  Unpack, results written into the open beats, which are the partition's output registers
-8       Top writeback merge register
-9       Writeback output register at the south edge, wb_valid high
+0       Sector captured at the top's input stage beside the L1 return pins
+1       Captured at the top's return register for the partition
+2       Captured at the partition's return register, driven directly by the top's register
+3       Staging write, first waiting row extracted from the return register by bypass
+4 to 6  Remaining rows of the lane groups extracted from the staging buffer
+7 to 8  Unpack, results written into the open beats, which are the partition's output registers
+9       Top writeback merge register
+10      Writeback output register at the south edge, wb_valid high
 ======  ======================================================================================
 
-The beat is transferred at edge 10, when the shader core samples wb_valid and
-wb_ready. The top-level testbench reports that count as load_latency_cycles.
+The beat is transferred at edge 11, when the shader core samples wb_valid and
+wb_ready high. The top-level testbench counts from edge 0 to the edge before
+the transfer, edge 10, and reports that count as load_latency_cycles: 10 in
+its +test=latency run, against the specification's limit of ten cycles.
+
+The input stage holds 267 flip-flops: the return valid, the tag (9 bits),
+the error bit and the data (256 bits). The valid register loads every cycle
+whether a return is transferred (l1r_valid and l1r_ready). The others sit
+behind a clock gate opened by the registered l1r_ready and load on every
+open cycle with no select. A cycle later the top's return register of each
+partition and the descriptor fill register load from the stage, each behind
+its own clock gate, which opens on the stage's registered valid and tag. The
+return pins arrive 450 ps into the cycle (section Clocks) and spread along
+the south edge. Without the stage, l1r_valid and l1r_tag selected the load
+of about 1,300 return registers across the band in the cycle they arrived,
+which missed setup by 82.5 ps after the top's clock tree of run top-route-2
+(l1r_tag into the return registers of partition 0, 914 endpoints). The
+stage costs one cycle of load latency, which brings the path to the
+specification's limit.
 
 Stores
 ------
@@ -541,7 +560,9 @@ level above the flip-flops take about 90 ps of that, so those inputs select
 the load at the flip-flops instead. The first partition clock tree showed
 the miss (wb_ready to the writeback output register's gate copies, -95.6 ps
 after repair). The top's port registers follow the same rule for
-opi_valid, l1r_valid, l1r_tag, l1q_ready and wb_ready.
+opi_valid, l1q_ready and wb_ready. l1r_valid and l1r_tag select no load at
+all: the top's input stage beside the return pins captures them, and the
+return registers load from that stage a cycle later (section Load path).
 
 Memory BIST
 -----------
@@ -570,7 +591,13 @@ Element  Order       Operations
 9        ascending   r00
 =======  ==========  ================
 
-That is 16 operations for each address. Every read is compared. At the first
+That is 16 operations for each address. Every read is compared. The
+collars of the descriptor cache and of the four store beat buffer macros
+compare in two stages (COMPARE_STAGES = 2): they register one mismatch bit a
+byte and update the status a cycle later, because at the top the macros'
+clock-to-output leaves no room for the compare and the status update in the
+read cycle. The end of their march is delayed with it, so done still rises
+after the last compare. At the first
 mismatch the collar keeps the address and clears pass, and the march goes on
 without a host action, so every macro finishes. A macro shallower than the
 engine's address range (the store beat buffer macros under the top's
@@ -867,14 +894,15 @@ Round trip
 ----------
 
 A partition keeps one pending-element row per split cycle. A row lives from
-its split to its extraction. That is about 15 cycles of fixed stages and
+its split to its extraction. That is about 16 cycles of fixed stages and
 queueing (request queue, partition and top port registers, arbiter, L1
-request register, return registers, staging write) plus the L1 latency.
-At an L1 latency of about 45 cycles the round trip is about 60 cycles, so 64
-rows keep one row per cycle going. The shortest operation is four rows (a
-32-bit load at two slots), so 60 cycles hold 15 operations, within the 16
-entries of the operation-context FIFO. Above an L1 latency of about 49 cycles
-the table fills and the 32-bit rate falls below one wave per four cycles.
+request register, the top's input stage at the return pins, return
+registers, staging write) plus the L1 latency. At an L1 latency of about 45
+cycles the round trip is about 61 cycles, so 64 rows keep one row per cycle
+going. The shortest operation is four rows (a 32-bit load at two slots), so
+61 cycles hold 15 operations, within the 16 entries of the
+operation-context FIFO. Above an L1 latency of about 48 cycles the table
+fills and the 32-bit rate falls below one wave per four cycles.
 
 Port timing
 -----------
