@@ -258,7 +258,8 @@ SCAN_CASE_RUN   = $(MAKE) -C $(FLOW_HOME) WORK_HOME=$(SCAN_CASES_WORK) NUM_CORES
 scan-trace-cases:
 	mkdir -p $(SCAN_CASES_WORK)
 	for case in good:scan_case:scan_shift/good_netlist.v:scan_shift/chains.txt \
-	            edges:scan_edges:scan_shift/edges_netlist.v:scan_shift/edges_chains.txt; do \
+	            edges:scan_edges:scan_shift/edges_netlist.v:scan_shift/edges_chains.txt \
+	            gated:scan_case:scan_trace/gated_netlist.v:scan_shift/chains.txt; do \
 	  IFS=: read name top netlist chains <<< "$$case"; \
 	  $(SCAN_CASE_RUN) RUN_LOG_NAME_STEM=case_$$name SCAN_TRACE_TOP=$$top \
 	    SCAN_TRACE_ODB=$(LSU_ROOT)/tests/cases/$$netlist SCAN_TRACE_REPORT=$(SCAN_CASES_WORK)/$$name.txt \
@@ -269,7 +270,8 @@ scan-trace-cases:
 	for case in broken:scan_case:scan_shift/broken_netlist.v:'chain 0 is broken: f2/SI is unconnected' \
 	            loop:scan_case:scan_trace/loop_netlist.v:'chain 0 loops through f1' \
 	            tied:scan_case:scan_trace/loop_netlist.v:'chain 1 does not reach scan_out[1], which u_out1 (TIELOx1_ASAP7_75t_R) drives' \
-	            race:scan_edges:scan_trace/falling_after_lockup.v:'tdo (tck) captures at the edge at which clk_core changes'; do \
+	            race:scan_edges:scan_trace/falling_after_lockup.v:'tdo (tck) captures at the edge at which clk_core changes' \
+	            ungated:scan_case:scan_trace/ungated_netlist.v:'chain 1 is broken: u_out1 (AND2x2_ASAP7_75t_R) is not gated by scan_en'; do \
 	  IFS=: read name top netlist reason <<< "$$case"; \
 	  if $(SCAN_CASE_RUN) RUN_LOG_NAME_STEM=case_$$name SCAN_TRACE_TOP=$$top \
 	      SCAN_TRACE_ODB=$(LSU_ROOT)/tests/cases/$$netlist SCAN_TRACE_REPORT=$(SCAN_CASES_WORK)/$$name.txt \

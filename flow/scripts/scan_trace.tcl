@@ -84,8 +84,29 @@ proc cell_class {master} {
     {^(INV|CKINV)}   { return {inverter 0} }
     {^(BUF|HB|CKBUF)} { return {buffer 0} }
     {^ICG}           { return {gate 0} }
+    {^AND2}          { return {and 0} }
   }
   return {other 0}
+}
+
+# An AND gate passes the chain only where its B input is scan_en, through
+# buffers at most.
+proc scan_enable_gated {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [expr {[$bterm getName] eq "scan_en"}] }
+    }
+    set next "NULL"
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal]} {
+        if {![regexp {^(BUF|HB|CKBUF)} [[[$driver getInst] getMaster] getName]]} { return 0 }
+        set next [[[$driver getInst] findITerm A] getNet]
+      }
+    }
+    set net $next
+  }
+  return 0
 }
 
 # Clock root and inversion count of a clock pin, through buffers, inverters
@@ -240,6 +261,14 @@ proc trace_chain {block index} {
       inverter -
       buffer {
         lappend elements [list $class $name 0 "" 0 [expr {$class eq "inverter"}]]
+        set from "$name/A"
+        set net  [[$inst findITerm A] getNet]
+      }
+      and {
+        if {![scan_enable_gated [$inst findITerm B]]} {
+          return [list error "is broken: $name ([$master getName]) is not gated by scan_en"]
+        }
+        lappend elements [list buffer $name 0 "" 0 0]
         set from "$name/A"
         set net  [[$inst findITerm A] getNet]
       }

@@ -340,6 +340,18 @@ proc scan_remove_unloaded {net} {
   }
 }
 
+# scan_en behind its port buffer, where the flow put one
+set scan_enable_port [$block findBTerm scan_en]
+if {$scan_enable_port eq "NULL" || [$scan_enable_port getNet] eq "NULL"} {
+  utl::error FLW 995 "top_scan_stitch: no scan_en port"
+}
+set scan_enable_net [$scan_enable_port getNet]
+set loads [$scan_enable_net getITerms]
+set scan_enable_buffer [[lindex $loads 0] getInst]
+if {[llength $loads] == 1 && [string match BUF* [[$scan_enable_buffer getMaster] getName]]} {
+  set scan_enable_net [[$scan_enable_buffer findITerm Y] getNet]
+}
+
 set latches 0
 set lengths {}
 dict for {chain segment} $segments {
@@ -389,11 +401,14 @@ dict for {chain segment} $segments {
   set out_net [odb::dbNet_create $block "scan_chain_${chain}_out"]
   $out_port connect $out_net
 
-  # A flip-flop drives every scan output, through a port buffer at the pin.
+  # A flip-flop drives every scan output, through a gate at the pin.
   # A lockup latch here would launch at the falling edge and leave the
   # output too little of the at-speed period for its 40% budget outside.
-  set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer_$chain"]
+  # The segment's last flip-flop may have no reset, so scan_en gates the
+  # output, which stays low outside shift instead of unknown after reset.
+  set buffer [odb::dbInst_create $block [$db findMaster AND2x2_ASAP7_75t_R] "scan_out_buffer_$chain"]
   [$buffer findITerm A] connect $net
+  [$buffer findITerm B] connect $scan_enable_net
   [$buffer findITerm Y] connect $out_net
   set box  [$out_port getBBox]
   set core [$block getCoreArea]
