@@ -16,6 +16,12 @@ if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
   read_spef -corner slow $::env(CHECK_SPEF)
   read_spef -corner fast $::env(CHECK_SPEF)
 } else {
+  # Clock wires are estimated on M5 from the tree on, as in the flow's
+  # stages (pre_cts.tcl). The platform's clock estimate of 51 ohm/um put
+  # the top's descriptor cache clock 270 ps after its registers at FF.
+  if {[info exists ::env(CHECK_TREE)] && $::env(CHECK_TREE)} {
+    set_wire_rc -clock -layer M5
+  }
   estimate_parasitics -placement
 }
 if {[info exists ::env(CHECK_TREE)] && $::env(CHECK_TREE)} {
