@@ -340,16 +340,10 @@ proc scan_remove_unloaded {net} {
   }
 }
 
-# scan_en behind its port buffer, where the flow put one
-set scan_enable_port [$block findBTerm scan_en]
-if {$scan_enable_port eq "NULL" || [$scan_enable_port getNet] eq "NULL"} {
-  utl::error FLW 995 "top_scan_stitch: no scan_en port"
-}
-set scan_enable_net [$scan_enable_port getNet]
-set loads [$scan_enable_net getITerms]
-set scan_enable_buffer [[lindex $loads 0] getInst]
-if {[llength $loads] == 1 && [string match BUF* [[$scan_enable_buffer getMaster] getName]]} {
-  set scan_enable_net [[$scan_enable_buffer findITerm Y] getNet]
+# the scan_en branch that repair buffers (top_prefloorplan.tcl)
+set scan_enable_net [$block findNet scan_en_tree]
+if {$scan_enable_net eq "NULL"} {
+  utl::error FLW 995 "top_scan_stitch: no scan_en_tree net"
 }
 
 set latches 0
