@@ -117,6 +117,10 @@ export POST_DETAIL_PLACE_TCL   = $(LSU_FLOW)/scripts/supply_connect.tcl
 # stitched by placement once global placement has run. Each macro's tied
 # pins share one tie cell.
 export POST_GLOBAL_PLACE_TCL   = $(LSU_FLOW)/scripts/top_post_gp.tcl
+# scan_en's branch is split into regions once placed (scan_enable_tree.tcl)
+export SCAN_ENABLE_NET         = scan_en_tree
+export SCAN_ENABLE_REGIONS     = 8 4
+export SCAN_ENABLE_CELL        = BUFx12f_ASAP7_75t_R
 
 # ============================================================================
 # Clock tree
