@@ -163,6 +163,15 @@ export BALANCE_TOLERANCE_PS    = 30
 export BALANCE_CELL            = BUFx4_ASAP7_75t_L
 export BALANCE_SKIP_PORTS      = scan_en test_mode
 
+# The fabric and TAP trees are delayed at their roots to the core clock's
+# mean arrival (clock_root_delay.tcl), for shift, where one tester clock
+# drives all three pins. On the tree of run top-route-3 that took 11 and 9
+# buffers and shift hold went from -205.5 to -16.5 ps.
+export ROOT_DELAY_CLOCKS       = clk_fabric tck
+export ROOT_DELAY_TARGET       = clk_core
+export ROOT_DELAY_CELL         = BUFx4_ASAP7_75t_L
+export ROOT_DELAY_TOLERANCE_PS = 10
+
 # Hold repair after the tree may use the kit's delay cells (post_cts.tcl).
 export HOLD_DELAY_CELLS        = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 

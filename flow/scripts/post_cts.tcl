@@ -30,6 +30,14 @@ if {[info exists ::env(BALANCE_CLOCK)] && $::env(BALANCE_CLOCK) ne ""} {
   estimate_parasitics -placement
 }
 
+# short clock trees delayed to the target clock's mean arrival, where the
+# level asks for it
+if {[info exists ::env(ROOT_DELAY_CLOCKS)] && $::env(ROOT_DELAY_CLOCKS) ne ""} {
+  source $::env(LSU_FLOW)/scripts/clock_root_delay.tcl
+  read_sdc $::env(LSU_SDC)
+  estimate_parasitics -placement
+}
+
 report_clock_skew
 
 # the gate copies multiply the fanout of their enable nets
