@@ -552,6 +552,21 @@ it never stands there. trst_n
 must be held high while chains shift, because it resets the TAP's
 flip-flops asynchronously.
 
+Each top scan output leaves through an AND gate with scan_en beside its
+pin, in place of a port buffer, so it is low outside shift. A segment's last
+flip-flop may have no reset, and the output would otherwise be unknown
+after reset. The partition's scan ports have port buffers at their pins.
+
+In shift the tester drives all three clock pins with one clock, so the
+crossings between the domains are timed as synchronous paths. After the
+top's tree, buffers at the roots of clk_fabric and tck bring each tree's
+mean register arrival to that of clk_core. In the functional modes those
+crossings are asynchronous and the port budgets follow each tree's own
+mean arrival, so the delay changes nothing there. scan_en reaches about
+11,000 loads at the top. Its branch is split after placement into a grid of
+8 by 4 regions, each driven by a buffer at the centre of its loads, because
+repair would otherwise buffer it as one chain along the whole die.
+
 Clock gates are ICG cells behind a wrapper, with the test enable on scan_en,
 so every gated flip-flop shifts. A gate's enable comes from registered state
 only. The ready inputs of the partition (req_ready, wb_ready, sdq_ready)
