@@ -52,17 +52,20 @@ foreach net [list [$block findNet VDD] [$block findNet VSS]] {
         if {[$box xMax] < $cx0 || [$box xMin] > $cx1} continue
         if {[$box yMax] < $cy0 || [$box yMin] > $cy1} continue
 
-        # the pieces below and above the macro stay
+        # The pieces below and above the macro stay, unless shorter than a
+        # micron: such a stub between a north macro and the core edge meets
+        # no via and failed the final report's connectivity check
+        # (PSM-0069, run part-route-2).
         set bx0 [$box xMin]
         set bx1 [$box xMax]
         set by0 [$box yMin]
         set by1 [$box yMax]
         set shape [$box getWireShapeType]
         odb::dbSBox_destroy $box
-        if {$by0 < $cy0} {
+        if {$cy0 - $by0 >= $dbu} {
           odb::dbSBox_create $swire $layer $bx0 $by0 $bx1 $cy0 $shape
         }
-        if {$by1 > $cy1} {
+        if {$by1 - $cy1 >= $dbu} {
           odb::dbSBox_create $swire $layer $bx0 $cy1 $bx1 $by1 $shape
         }
         incr cuts
