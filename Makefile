@@ -200,3 +200,15 @@ part-picture:
 	  IMAGE_FILE=$(CURDIR)/build/pictures/lsu_part_place.png IMAGE_WIDTH=1000 \
 	  openroad -gui -no_splash $(CURDIR)/flow/scripts/layout_image.tcl
 	convert build/pictures/lsu_part_place.png -resize 420x -colors 64 runs/pictures/lsu_part_place2.png
+
+# the routed partition, from its final database unless PART_ROUTE_IMAGE_ODB
+# names another
+PART_ROUTE_IMAGE_ODB ?= $(PART_FINAL)/6_final.odb
+
+.PHONY: part-route-picture
+part-route-picture:
+	mkdir -p build/pictures
+	cd build/pictures && QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(PART_ROUTE_IMAGE_ODB) \
+	  IMAGE_FILE=$(CURDIR)/build/pictures/lsu_part_route.png IMAGE_WIDTH=1000 \
+	  openroad -gui -no_splash $(CURDIR)/flow/scripts/layout_image.tcl
+	convert build/pictures/lsu_part_route.png -resize 420x -colors 64 runs/pictures/lsu_part_route.png

@@ -13,21 +13,26 @@ and its own memory BIST.
 
 ![Partition after detailed routing](runs/pictures/lsu_part_route.png)
 
-The routed partition, run part-route-1b of commit 2ce3d95: the four staging
-register files and the pending-element table along the north edge, and
-every port on the south edge.
+The routed partition, run part-route-2 of commit e33bf60 (make
+part-route-picture): the four staging register files and the
+pending-element table along the north edge, and every port on the south
+edge.
 
-The design is **not signed off**. The partition is routed to GDS and has
-been through two ECO rounds on its routed database. Its sign-off run 2,
-after the first round, passed 21 checks (among them equiv, lvs, drc,
-routing, crossings, power, ir, bench, coverage and mutants), and failed on
-setup (-38.3 ps), clock-pin slew, the rtl proof of one address slot and two
-faults of the bench's gate-level runs (runs/signoff_part2.rst). After the
-second round the gate-level runs pass, and a partial sign-off run is in
-runs/signoff_part3.rst. The top is placed within its target, clocked and
-globally routed with no overflow, but misses setup by 288.6 ps on the
-routes' parasitics, and has no routed database, GDS or sign-off run
-(runs/top_route2.rst).
+The design is **not signed off**. The partition of the previous build is
+routed to GDS and has been through two ECO rounds. Its sign-off run 2
+passed 21 checks (among them equiv, lvs, drc, routing, crossings, power,
+ir, bench, coverage and mutants) and failed on setup (-38.3 ps), clock-pin
+slew, the rtl proof of one address slot and two bench faults of the
+gate-level runs (runs/signoff_part2.rst). The bench faults are mended, and
+the partition is being rebuilt with its address registers declared a slot
+at a time, which passes the rtl check on the placed database. The rebuild
+routed with no violation but stopped at the final report on a floating
+strap stub, which the flow now removes (runs/part_route2.rst). The top now
+has an input stage at the L1 return pins. Its global route has no
+overflow, and its paths after the tree miss by up to 46.3 ps apart from
+the partition scan outputs of the old partition views
+(runs/top_route3.rst). The top has no routed database, GDS or sign-off
+run.
 
 ## Status
 
@@ -40,18 +45,19 @@ runs/index.rst, and every miss stands in signoff/pending with its figure.
 | Load issue rate, 32-bit wave | 4 cycles | 4.00 | 452c9d2, signoff bench (top) |
 | Load issue rate, 64-bit wave | 8 cycles | 8.00 | 452c9d2, signoff bench (top) |
 | Load issue rate, 128-bit wave | 16 cycles | 16.00 | 452c9d2, signoff bench (top) |
-| Sector to lane data | 10 edges | 9 | 452c9d2, bench +test=latency |
-| Bench runs | every run passes | 11 of 11 | 452c9d2, signoff bench (top) |
+| Sector to lane data | 10 edges | 10 (wb_valid at edge 10, transfer at edge 11) | aee2800, bench +test=latency |
+| Bench runs | every run passes | top 16 of 16, partition 14 of 14 | aee2800 (top), 7c496a6 (partition), signoff bench |
 | Gate-level bench | every run passes | partition, synthesized and final netlists, every run at every seed | 5b4b51d, signoff gatesim on part-eco-2 |
-| Coverage, lines and branches | 90% | partition 99.55% and 99.44%, top 99.64% and 99.28% | e4dba64 (partition) and 452c9d2 (top), signoff coverage |
-| Mutants caught | 85% of 30, 70% of 20 in control | partition 30 of 30 and 17 of 20, top 30 of 30 and 20 of 20 | e4dba64 (partition), 452c9d2 (top), signoff mutants |
+| Coverage, lines and branches | 90% | partition 99.78% and 99.81%, top 99.77% and 99.48% | 7c496a6 (partition) and aee2800 (top), signoff coverage |
+| Mutants caught | 85% of 30, 70% of 20 in control | partition 30 of 30 and 17 of 20, top 29 of 30 and 20 of 20 | 7c496a6 (partition), aee2800 (top), signoff mutants |
 | Partition setup WNS, placed, func, capture, bist | -45 ps or better | +0.9 ps | 771c8ae with setup repair on placement, part-place-5 |
 | Partition setup WNS, placed, shift | -45 ps or better | +550.3 ps | 771c8ae, part-place-5 |
 | Partition setup and hold, routed, sign-off | 0 | **-38.3 ps**, +1.3 ps after part-eco-1; **-110.4 ps, -19.3 ps** after part-eco-2 (scan_in through a delay cell, see open items) | e4dba64, signoff-part-2; 452c9d2, signoff-part-3 |
 | Top setup WNS, placed, func, capture, bist | -45 ps or better | -26.3 ps | 1f9583b, top-route-2b |
 | Top setup WNS, placed, shift | -45 ps or better | +185.0 ps | 1f9583b, top-route-2b |
-| Top setup and hold after the tree | 0 | **-82.5 ps**, +10.0 ps | 771c8ae, top-route-2 |
-| Top setup after global routing | 0 | **-288.6 ps** (repair stopped) | 771c8ae, top-route-2 |
+| Partition setup and hold, rebuilt, routed, before ECO | 0 | **-71.1 ps**, **-3.9 ps** (func); shift +374.2 ps | e33bf60, part-route-2 |
+| Top setup and hold after the tree | 0 | **-213.9 ps** (partition scan outputs of the old views), functional paths **-46.3 ps**, hold +0.2 ps; shift +155.6 ps, hold **-64.1 ps** | 2dce1ad, top-route-3b |
+| Top global route | 0 overflow | 0, 1,755,639 um, M7 9.3% used | 2dce1ad, top-route-3b |
 | Partition cells (estimate) | 26,000 | **73,512 (2.8 times)** | fcdf73b, signoff size |
 | Top cells (estimate) | 16,000 | **35,080 (2.2 times)** | 2ce3d95, top-route-1 synthesis |
 | Partition utilization | 53% | 52.9% at global placement | 2ce3d95, CI flow check |
@@ -59,15 +65,15 @@ runs/index.rst, and every miss stands in signoff/pending with its figure.
 | Band height | 75 um at least | 107.5 um | 2ce3d95, top-route-1 |
 | Outline | 2:1, long side south | 589.0 x 294.8 um | 2ce3d95, top-route-1 |
 | Partition scan chains | 8, within 5% of the mean | 8 of 1595 to 1596 (0.05%), shift simulation PASS | e4dba64, part-eco-1 |
-| Top scan chains | 32, within 5% of the mean | 32 segments stitched, not traced on a final database | 771c8ae, top-route-2 |
+| Top scan chains | 32, within 5% of the mean | 32 segments of 353 to 354 top cells stitched, not traced on a final database | 2dce1ad, top-route-3b |
 | SLVT share | 25% at most | partition 19.3%, top 10.0% | e4dba64, part-eco-1; 2ce3d95, top-route-1 |
 | Partition clock insertion at SS and FF | fixed and documented | 327.5 and 163.5 ps (mean), spread 94.3 and 45.4 ps | e4dba64, make part-clock on part-eco-1 |
 | Partition clock-pin slew at TT | 60 ps | **77.2 ps** at 285 pins (part-eco-1); gates resized in part-eco-2 | e4dba64, signoff-part-2 |
-| Global route overflow | 0 | partition 0; top 0 | 2ce3d95, part-route-1b; 771c8ae, top-route-2 |
+| Global route overflow | 0 | partition 0; top 0 | e33bf60, part-route-2; 2dce1ad, top-route-3b |
 | Detailed route, GDS, DRC, LVS | clean | partition 0 router violations, GDS, DRC PASS, LVS PASS; top not routed | e4dba64, signoff-part-2 |
 | Static IR drop | 1.6% top, 0.8% partition | partition 0.412% (store) and 0.749% (BIST group 1), restated 0.575% and 0.925% of its 1.0% share; top not run | e4dba64, make power-part, make ir-budget-part |
 | Final-netlist BIST | every macro passes, fault reported | passes on the globally routed partition under the placed top; no final top netlist | e34a03c, runs/netsim1.rst |
-| No unknown control output after reset (netlists) | none unknown | **scan_out[31:8] unknown on the placed top** | 2681956, runs/netsim1.rst |
+| No unknown control output after reset (netlists) | none unknown | **scan_out[31:8] unknown on the placed top** (gated by scan_en since 614c298, not simulated since) | 2681956, runs/netsim1.rst |
 | Scan shift on final netlists | every chain | partition PASS (8 chains); top not run | e4dba64, make scan-shift-lsu_part |
 | Sign-off, both levels, every mode | SIGNOFF PASS | partition SIGNOFF FAIL (21 checks pass; slack, clocks, rtl, gatesim and a stale pending row fail) on part-eco-1; a partial run on part-eco-2; top not run | e4dba64, signoff-part-2; 452c9d2, signoff-part-3 |
 
@@ -111,33 +117,23 @@ packages.
 
 ## Open items
 
-- Partition setup after the first ECO round missed by 38.3 ps on req_ready's
-  input paths, whose capturing registers sat 71 ps before the mean clock
-  arrival. The second round padded those leaves, gave the scan ports their
-  buffers and made 237 clock gates ICGx4. It ran without the platform's
-  dont-use list, so hold repair used the kit's HB delay cells, and its
-  sign-off timing reads -110.4 ps on scan_in[0] (an HB4xp67 ahead of its new
-  port buffer) and hold -19.3 ps on cmd_mask[7]. The round sets the list
-  from commit bbeb5a6 on; a third round, with the port buffers
-  at their pins and delay cells at the last hold endpoints, is due.
-- The rtl check of the partition finds 82 registers of address slot 0
-  (s2_carry, s2_sum, s3_address) different from the RTL by proof. Synthesis
-  names these flip-flops after their bits in a narrowed memory word, so
-  slot 0's names fall on other RTL bits; co-simulation of the synthesized
-  address generator against its RTL found no mismatch, but no proof
-  exists. A resynthesis that keeps the names is due.
-- The top misses setup by 82.5 ps after its tree and by 288.6 ps on the
-  routes' parasitics. Its input ports feed registers across the band on
-  M2 and M3 (l1r_tag selects 914 return registers), and the store buffer's
-  BIST collars compare in the read cycle (-79.6 ps). A register stage at
-  the L1 return pins, the long port nets on upper layers and the two-stage
-  compare for the store buffer are the next steps. RTL freeze is therefore
-  not declared.
-- The top has no routed database, GDS or final netlist in this build, so
-  its sign-off, flat timing, scan trace and final-netlist simulations are
-  open.
-- The four-state check finds scan_out[31:8] unknown after reset on the
-  stitched top, since those chains end in flip-flops without reset.
+- The partition is being routed again from global routing after the
+  strap-stub fix. Its ECO rounds, views, final database and sign-off run
+  follow. Before any ECO round the rebuild reads setup -71.1 ps (req_ready
+  into the request output state through a 108-load buffer) and hold
+  -3.9 ps. Sign-off run 3 of the previous build had read -110.4 ps on
+  scan_in[0], which the rebuild's port buffers at the pins replace.
+- The top's sign-off waits for the rebuilt partition's views. With the
+  old views, the worst paths after the tree are partition scan outputs
+  into top scan inputs (-213.9 ps), whose port buffers stood beside the
+  logic in those views, then wb_valid into the writeback merge's gate
+  enables (-46.3 ps) and the descriptor cache's BIST write data (-45.0 ps).
+  Shift hold misses by 64.1 ps on TAP control bits into the BIST scheduler
+  after the clock root delay. RTL freeze is not declared.
+- The top has no routed database, GDS or final netlist, so its sign-off,
+  flat timing, scan trace and final-netlist simulations are open. The
+  scan output gates that keep scan_out low after reset have not yet been
+  checked by the four-state simulation.
 - The bench's checks that no staging macro gets two read addresses in a
   cycle and that beat_ready stays high out of reset need signals inside
   the design, which the sign-off bench may not reach. They wait for
