@@ -85,6 +85,15 @@ scan port buffers stood beside the logic, 643.5 ps from the partition's
 clock pin to scan_out[0] at SS. The rebuilt partition places them at the
 pins.
 
+Four-state check
+================
+
+make xcheck-netlist ran on netlists written by write_verilog from the
+placed databases of 3b and of run part-route-2 (213 s): XCHECK PASS. The
+placed top of run netsim-1 had failed on scan_out[31:8], whose segments
+end in top flip-flops without reset. With the scan_en gates every scan
+output is low after reset.
+
 Global routing
 ==============
 
