@@ -112,12 +112,21 @@ M7 use                                 7.1%            9.3%
 Overflow                               0               0
 =====================================  ==============  ==============
 
+On the routes' parasitics, after repair_design (1,000 buffers), setup
+stood at -141.2 ps over 125 endpoints in the flow's own mode, against
+-366.5 ps over 3,446 endpoints in run top-route-2. The worst endpoints are
+again the partition scan outputs into top scan inputs.
+
+::
+
+       0* |       0 |       0 |        0 |      0 |     0 |    +0.0% | -141.197 |    -4089.3 |    -2258.1 |    125 | u_ret/g_part\[0\].data_q\[2\]$_DFF_P_/SI
+
 Unchecked
 =========
 
-The repair after global routing had buffered about 20,000 of 52,410 nets
-when these records were written, so there is no slack on the routes'
-parasitics and no globally routed database of 3b. Detailed routing, the
+repair_timing on the routes' parasitics was still running when these
+records were written, so there is no globally routed database of 3b and
+no slack by mode on it. Detailed routing, the
 GDS and the top's sign-off did not run. The remaining shift hold misses
 (TAP control into the BIST scheduler) are not repaired by the flow, whose
 own mode treats those crossings as asynchronous.

@@ -29,9 +29,10 @@ at a time, which passes the rtl check on the placed database. The rebuild
 routed with no violation but stopped at the final report on a floating
 strap stub, which the flow now removes (runs/part_route2.rst). The top now
 has an input stage at the L1 return pins. Its global route has no
-overflow, and its paths after the tree miss by up to 46.3 ps apart from
-the partition scan outputs of the old partition views
-(runs/top_route3.rst). The top has no routed database, GDS or sign-off
+overflow, its paths after the tree miss by up to 46.3 ps apart from the
+partition scan outputs of the old partition views, and on the routes'
+parasitics it reads -141.2 ps at 125 endpoints, against -366.5 ps at
+3,446 before (runs/top_route3.rst). The top has no routed database, GDS or sign-off
 run.
 
 ## Status
@@ -57,7 +58,7 @@ runs/index.rst, and every miss stands in signoff/pending with its figure.
 | Top setup WNS, placed, shift | -45 ps or better | +185.0 ps | 1f9583b, top-route-2b |
 | Partition setup and hold, rebuilt, routed, before ECO | 0 | **-71.1 ps**, **-3.9 ps** (func); shift +374.2 ps | e33bf60, part-route-2 |
 | Top setup and hold after the tree | 0 | **-213.9 ps** (partition scan outputs of the old views), functional paths **-46.3 ps**, hold +0.2 ps; shift +155.6 ps, hold **-64.1 ps** | 2dce1ad, top-route-3b |
-| Top global route | 0 overflow | 0, 1,755,639 um, M7 9.3% used | 2dce1ad, top-route-3b |
+| Top global route | 0 overflow | 0, 1,755,639 um, M7 9.3% used; setup **-141.2 ps** at 125 endpoints on its parasitics after repair_design (flow's mode), against -366.5 ps at 3,446 in top-route-2 | 2dce1ad, top-route-3b |
 | Partition cells (estimate) | 26,000 | **73,512 (2.8 times)** | fcdf73b, signoff size |
 | Top cells (estimate) | 16,000 | **35,080 (2.2 times)** | 2ce3d95, top-route-1 synthesis |
 | Partition utilization | 53% | 52.9% at global placement | 2ce3d95, CI flow check |
