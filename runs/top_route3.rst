@@ -85,14 +85,21 @@ scan port buffers stood beside the logic, 643.5 ps from the partition's
 clock pin to scan_out[0] at SS. The rebuilt partition places them at the
 pins.
 
-Four-state check
-================
+Netlist simulations
+===================
 
 make xcheck-netlist ran on netlists written by write_verilog from the
 placed databases of 3b and of run part-route-2 (213 s): XCHECK PASS. The
 placed top of run netsim-1 had failed on scan_out[31:8], whose segments
 end in top flip-flops without reset. With the scan_en gates every scan
 output is low after reset.
+
+make bist-netlist ran on the same two netlists (20 min 55 s with the
+Verilator build): the two-state comparison passed (527,868 outputs, none
+differ), and the clean, fault and spread runs of the BIST passed on every
+one of the 25 macros, the injected faults reported at their addresses
+(BIST NETLIST PASS). This covers the store
+buffer's two-stage compare and the return input stage at gate level.
 
 Global routing
 ==============

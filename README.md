@@ -73,7 +73,7 @@ runs/index.rst, and every miss stands in signoff/pending with its figure.
 | Global route overflow | 0 | partition 0; top 0 | e33bf60, part-route-2; 2dce1ad, top-route-3b |
 | Detailed route, GDS, DRC, LVS | clean | partition 0 router violations, GDS, DRC PASS, LVS PASS; top not routed | e4dba64, signoff-part-2 |
 | Static IR drop | 1.6% top, 0.8% partition | partition 0.412% (store) and 0.749% (BIST group 1), restated 0.575% and 0.925% of its 1.0% share; top not run | e4dba64, make power-part, make ir-budget-part |
-| Final-netlist BIST | every macro passes, fault reported | passes on the globally routed partition under the placed top; no final top netlist | e34a03c, runs/netsim1.rst |
+| Final-netlist BIST | every macro passes, fault reported | passes on the placed top of top-route-3b with the placed rebuilt partition; no final top netlist | 2dce1ad, make bist-netlist, runs/top_route3.rst |
 | No unknown control output after reset (netlists) | none unknown | PASS on the placed top and partition netlists; final netlists not run | 2dce1ad, make xcheck-netlist on top-route-3b and part-route-2 |
 | Scan shift on final netlists | every chain | partition PASS (8 chains); top not run | e4dba64, make scan-shift-lsu_part |
 | Sign-off, both levels, every mode | SIGNOFF PASS | partition SIGNOFF FAIL (21 checks pass; slack, clocks, rtl, gatesim and a stale pending row fail) on part-eco-1; a partial run on part-eco-2; top not run | e4dba64, signoff-part-2; 452c9d2, signoff-part-3 |
