@@ -417,6 +417,41 @@ table. Each change was worked through the same way, with its failing case.
      - +test=latency (load_latency_cycles 10 against the specification's
        limit of 10), and the top's tree and global route of run
        top-route-3, which have not been built yet.
+   * - L10
+     - Medium
+     - The writeback merge's spare and tail entries had the fault of L5:
+       their gates opened on the partition's wb_valid, which arrives late
+       in the cycle. After the top's tree of run top-route-3b, wb_valid
+       missed the spare gate's copies by 46.3 ps and the tail gate's by
+       25.4 ps.
+     - Those two gates open on registered state alone, whenever their entry
+       may load: with a grant, the spare entry when the tail or the spare
+       holds a beat and the tail entry when the tail holds one; without,
+       the spare entry when the head alone holds a beat and the tail entry
+       when the spare holds one and the tail is empty. When no beat comes
+       from the partition in such a cycle, that entry is empty in the next
+       cycle, so what it takes is never read. Both stay shut while the
+       partition's queue is empty. The head gate is unchanged. Cycle
+       behaviour is unchanged.
+     - The top's bench with unchanged figures, and the top's tree of the
+       next top run.
+   * - L11
+     - Medium
+     - bist_active leaves the BIST engine beside the scheduler and steered
+       the descriptor memory's access multiplexers (enable, write, address
+       and 128 bits of write data) at the far end of the band. After the
+       top's tree of run top-route-3b that path missed the macro's write
+       data by 45.0 ps.
+     - The memory wrapper keeps a copy of bist_active beside the macro,
+       which steers those multiplexers. The copy is set by the engine's
+       start while clear and cleared by bist_end while set, which is the
+       engine's own next-state function of bist_active, and it resets with
+       the same core reset copies, so the two are equal in every cycle.
+       The scheduler brings the engine's start (bist_start) to the
+       descriptor cache.
+     - The top's +test=bist and +test=bist_power runs, which failed (group
+       0 macro 0 at address 0) while the copy's start input was left
+       unconnected, and the top's tree of the next top run.
 
 Open cover
 ==========

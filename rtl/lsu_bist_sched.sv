@@ -19,7 +19,9 @@ module lsu_bist_sched (
   input  logic [3:0]   part_done,
   input  logic [159:0] part_status,
 
-  // top group bundle
+  // top group bundle; bist_start is the engine's start, from which the
+  // descriptor memory keeps a copy of bist_active beside its macro
+  output logic         bist_start,
   output logic         bist_active,
   output logic         bist_rd,
   output logic         bist_wr,
@@ -202,6 +204,8 @@ module lsu_bist_sched (
   // --------------------------------------------------------------------------
   // Top group engine
   // --------------------------------------------------------------------------
+  assign bist_start = engine_start;
+
   lsu_bist_engine #(
     .LAST_ADDR (255)
   ) u_engine (

@@ -14,6 +14,7 @@ module lsu_mem_ram256x128 (
   output logic [127:0] rdata,
 
   // BIST engine
+  input  logic         bist_start,
   input  logic         bist_active,
   input  logic         bist_rd,
   input  logic         bist_wr,
@@ -36,6 +37,7 @@ module lsu_mem_ram256x128 (
   logic [7:0]   maddr;
   logic [127:0] mwdata;
   logic         gclk;
+  logic         bist_sel;
 
   // collar
   lsu_bist_collar #(
@@ -64,11 +66,30 @@ module lsu_mem_ram256x128 (
     .bist_fail_addr (bist_fail_addr)
   );
 
+  // The access multiplexers take their select from a copy of bist_active
+  // beside the macro, since the engine's own flip-flop stands by the BIST
+  // scheduler: from there its paths to the macro's write data missed setup
+  // by 45 ps after the clock tree of run top-route-3b. The copy has the
+  // engine's next-state function: set by start while clear, cleared by
+  // bist_end while set (the engine sets busy and bist_active together,
+  // starts only when not busy, and raises bist_end only while busy, after
+  // its last access, with neither clear nor a march step pending). Both
+  // reset with the same core reset copies, so the two are equal in every
+  // cycle. The copy must not be merged.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bist_sel <= 1'b0;
+    end else begin
+      bist_sel <= bist_sel ? ~bist_end : bist_start;
+    end
+  end
+
   // functional or BIST access
-  assign ce     = bist_active ? (mem_rd | mem_wr) : en;
-  assign write  = bist_active ? mem_wr            : we;
-  assign maddr  = bist_active ? mem_addr          : addr;
-  assign mwdata = bist_active ? mem_wdata         : wdata;
+  assign ce     = bist_sel ? (mem_rd | mem_wr) : en;
+  assign write  = bist_sel ? mem_wr            : we;
+  assign maddr  = bist_sel ? mem_addr          : addr;
+  assign mwdata = bist_sel ? mem_wdata         : wdata;
 
   // macro clock runs only for an access
   lsu_clock_gate u_clk_gate (

@@ -286,6 +286,7 @@ module lsu_top (
 
   logic [8:0]        bist_ctrl;
   logic [51:0]       bist_status;
+  logic              bist_start;
   logic              bist_active;
   logic              bist_rd;
   logic              bist_wr;
@@ -406,6 +407,7 @@ module lsu_top (
     .cmd_bound_en    (cmd_bound_en),
     .cmd_sbase       (cmd_sbase),
     .idle            (desc_idle),
+    .bist_start      (bist_start),
     .bist_active     (bist_active),
     .bist_rd         (bist_rd),
     .bist_wr         (bist_wr),
@@ -642,6 +644,7 @@ module lsu_top (
     .part_run      (part_bist_run),
     .part_done     (part_bist_done),
     .part_status   (part_bist_status),
+    .bist_start    (bist_start),
     .bist_active   (bist_active),
     .bist_rd       (bist_rd),
     .bist_wr       (bist_wr),

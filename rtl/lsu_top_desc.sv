@@ -69,6 +69,7 @@ module lsu_top_desc
   output logic         idle,
 
   // memory BIST
+  input  logic         bist_start,
   input  logic         bist_active,
   input  logic         bist_rd,
   input  logic         bist_wr,
@@ -339,6 +340,7 @@ module lsu_top_desc
     .addr           (pop ? hdr_desc : fill_index),
     .wdata          (fill_half),
     .rdata          (ram_rdata),
+    .bist_start     (bist_start),
     .bist_active    (bist_active),
     .bist_rd        (bist_rd),
     .bist_wr        (bist_wr),

@@ -52,8 +52,8 @@ module lsu_top_wbm (
   logic [3:0]             tail_next;
   logic [3:0]             in_take;
   logic [3:0]             head_load;
-  logic [3:0]             spare_load;
-  logic [3:0]             tail_load;
+  logic [3:0]             spare_open;
+  logic [3:0]             tail_open;
 
   logic [3:0]             pick;
   logic [3:0]             grant;
@@ -99,15 +99,15 @@ module lsu_top_wbm (
         spare_next[p] = tail_valid[p] | (spare_valid[p] & in_take[p]);
         tail_next[p]  = tail_valid[p] & in_take[p];
         head_load[p]  = spare_valid[p] | in_take[p];
-        spare_load[p] = tail_valid[p] | (spare_valid[p] & in_take[p]);
-        tail_load[p]  = tail_valid[p] & in_take[p];
+        spare_open[p] = tail_valid[p] | spare_valid[p];
+        tail_open[p]  = tail_valid[p];
       end else begin
         head_next[p]  = head_valid[p] | in_take[p];
         spare_next[p] = spare_valid[p] | (head_valid[p] & in_take[p]);
         tail_next[p]  = tail_valid[p] | (spare_valid[p] & in_take[p]);
         head_load[p]  = ~head_valid[p] & in_take[p];
-        spare_load[p] = head_valid[p] & ~spare_valid[p] & in_take[p];
-        tail_load[p]  = spare_valid[p] & ~tail_valid[p] & in_take[p];
+        spare_open[p] = head_valid[p] & ~spare_valid[p];
+        tail_open[p]  = spare_valid[p] & ~tail_valid[p];
       end
     end
   end
@@ -143,16 +143,23 @@ module lsu_top_wbm (
       .gclk    (head_clk)
     );
 
+    // The spare and tail gates open on registered state alone: part_valid
+    // comes from the partition late in the cycle, and a clock gate's enable
+    // needs it earlier than a flip-flop does. Each opens whenever its entry
+    // may load. Without a transfer from the partition, such an entry is
+    // empty in the next cycle (spare_next or tail_next is low), so the beat
+    // that it takes then is never read. Both open only while the queue
+    // holds a beat, so an idle partition's entries stay unclocked.
     lsu_clock_gate u_spare_gate (
       .clk     (clk_core),
-      .enable  (spare_load[p]),
+      .enable  (spare_open[p]),
       .scan_en (scan_en),
       .gclk    (spare_clk)
     );
 
     lsu_clock_gate u_tail_gate (
       .clk     (clk_core),
-      .enable  (tail_load[p]),
+      .enable  (tail_open[p]),
       .scan_en (scan_en),
       .gclk    (tail_clk)
     );
