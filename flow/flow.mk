@@ -215,7 +215,7 @@ top-floorplan-check:
 # Scan chain descriptions
 # ============================================================================
 
-.PHONY: part-scan-trace top-scan-trace part-scan-trace-broken scan-trace-cases
+.PHONY: part-scan-trace top-scan-trace part-scan-trace-broken top-scan-trace-fanout scan-trace-cases
 
 # Each level's scan_chains.txt, read by the shift test and the balance check
 SCAN_TRACE          = $(LSU_ROOT)/flow/scripts/scan_trace.tcl
@@ -249,6 +249,20 @@ part-scan-trace-broken:
 	fi
 	grep -E 'scan_trace: chain [0-9]+ is broken: .*/SI is unconnected' $(SCAN_CASES_WORK)/broken.log
 	@echo "part-scan-trace-broken: failed as expected"
+
+# The top database with one partition scan output also driving a top
+# flip-flop's D input, in memory, must fail: the top's constraints give
+# those outputs two core periods on the strength of this check.
+top-scan-trace-fanout:
+	mkdir -p $(SCAN_CASES_WORK)
+	if $(ORFS_TOP) run RUN_SCRIPT=$(SCAN_TRACE) RUN_LOG_NAME_STEM=scan_trace_fanout \
+	    SCAN_TRACE_ODB=$(TOP_TRACE_ODB) SCAN_TRACE_PART_CHAINS=$(PART_CHAINS) \
+	    SCAN_TRACE_EDIT="$(TOP_TRACE_EDIT) $(LSU_ROOT)/tests/cases/scan_trace/part_out_to_d.tcl" \
+	    SCAN_TRACE_REPORT=$(SCAN_CASES_WORK)/fanout_chains.txt > $(SCAN_CASES_WORK)/fanout.log 2>&1; then \
+	  echo "top-scan-trace-fanout: the trace passed a partition scan output with a functional load"; exit 1; \
+	fi
+	grep -E 'scan_trace: chain [0-9]+ passes u_part0/scan_out\[0\], which also reaches .*/D ' $(SCAN_CASES_WORK)/fanout.log
+	@echo "top-scan-trace-fanout: failed as expected"
 
 # Case netlists: two must give the chain descriptions that the shift test
 # passes with, and the others must fail with the reason named here.

@@ -109,6 +109,54 @@ proc scan_enable_gated {iterm} {
   return 0
 }
 
+# Every load of a partition scan output must carry scan data alone: a scan
+# input (a flip-flop's SI, or B1 of its scan multiplexer), a lockup latch,
+# a buffer or inverter whose own loads pass this test, an AND gate that
+# scan_en gates, or a scan output port. The top's timing constraints give
+# these paths two core periods in the at-speed modes, where scan_en is
+# held at 0; this is the structural half of that argument. Returns the
+# first other load, or an empty string.
+proc scan_only_loads {net {depth 0}} {
+  if {$depth > 16} { return "[$net getName] (more than 16 stages)" }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" && ![string match {scan_out*} [$bterm getName]]} {
+      return "port [$bterm getName]"
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst   [$iterm getInst]
+    set name   [$inst getName]
+    set master [[$inst getMaster] getName]
+    set pin    [[$iterm getMTerm] getName]
+    lassign [cell_class $master] class
+    switch $class {
+      flop {
+        if {$pin ne "SI"} { return "$name/$pin ($master)" }
+      }
+      latch {
+        if {$pin ne "D"} { return "$name/$pin ($master)" }
+        set bad [scan_only_loads [[$inst findITerm Q] getNet] [expr {$depth + 1}]]
+        if {$bad ne ""} { return $bad }
+      }
+      inverter -
+      buffer {
+        set out [$inst findITerm Y]
+        if {$out eq "NULL" || [$out getNet] eq "NULL"} { return "$name/$pin ($master)" }
+        set bad [scan_only_loads [$out getNet] [expr {$depth + 1}]]
+        if {$bad ne ""} { return $bad }
+      }
+      and {
+        if {$pin ne "A" || ![scan_enable_gated [$inst findITerm B]]} { return "$name/$pin ($master)" }
+      }
+      default {
+        if {!([string match {*_scan_mux} $name] && $pin eq "B1")} { return "$name/$pin ($master)" }
+      }
+    }
+  }
+  return ""
+}
+
 # Clock root and inversion count of a clock pin, through buffers, inverters
 # and clock gates. Results are kept per clock net.
 set clock_cache [dict create]
@@ -222,6 +270,10 @@ proc trace_chain {block index} {
       }
       if {![dict exists $::part_chains $bit]} {
         return [list error "passes $name/scan_out\[$bit\], and the partition chain description has no chain $bit"]
+      }
+      set bad [scan_only_loads $net]
+      if {$bad ne ""} {
+        return [list error "passes $name/scan_out\[$bit\], which also reaches $bad, not a scan input"]
       }
       lassign [dict get $::part_chains $bit] length inversions
       lappend elements [list partition $name 0 $name $length $inversions]

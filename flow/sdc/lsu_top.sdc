@@ -176,6 +176,20 @@ if {$mode ne "shift"} {
   set_multicycle_path -setup 2 -from [get_ports scan_in*] -to [get_pins u_part*/scan_in*]
   set_multicycle_path -hold  1 -from [get_ports scan_in*] -to [get_pins u_part*/scan_in*]
 
+  # The partitions' scan outputs the other way: each is launched by its
+  # chain's lockup latch, which opens on the falling edge, and reaches only
+  # scan inputs of top flip-flops, top lockup latches and the scan output
+  # gates (the top's scan trace fails on any other load: make
+  # top-scan-trace, and top-scan-trace-fanout for a bad case). In every
+  # at-speed sign-off mode scan_en is held at 0, so those flip-flops take
+  # their functional inputs and the gates hold the scan outputs low: the
+  # paths carry data only in shift, which times them at 10 ns. At speed
+  # they had half a core period and missed by up to 213.9 ps after the tree
+  # of run top-route-3b. They get two core periods, in the flow's mode too,
+  # so that repair leaves them alone.
+  set_multicycle_path -setup 2 -through [get_pins u_part*/scan_out*]
+  set_multicycle_path -hold  1 -through [get_pins u_part*/scan_out*]
+
   # ============================================================================
   # Fabric clock interface
   # ============================================================================
