@@ -26,11 +26,14 @@ TOP_RESULTS  = $(FLOW_WORK)/results/asap7/lsu_top/base
 TOP_FINAL_VARIANT ?= base
 TOP_FINAL          = $(FLOW_WORK)/results/asap7/lsu_top/$(TOP_FINAL_VARIANT)
 
-# The partition's final database comes from two ECO rounds on the routed
-# database (flow variants eco and eco2); its views, the top and sign-off
-# read the second.
-PART_FINAL_VARIANT ?= eco2
+# The partition's final database is the routed one (the base variant),
+# which its views, the top and sign-off read. Two ECO rounds can repair it
+# on its extraction (flow variants eco and eco2, part-eco2-final); with
+# PART_FINAL_VARIANT=eco2 everything reads the second round instead, and
+# signoff/lsu_part.toml must name that round's files.
+PART_FINAL_VARIANT ?= base
 PART_FINAL          = $(FLOW_WORK)/results/asap7/lsu_part/$(PART_FINAL_VARIANT)
+PART_FINAL_TARGET   = $(if $(filter base,$(PART_FINAL_VARIANT)),part-final,part-eco2-final)
 # the variant whose views the top reads, and where part-abstract writes them
 PART_VIEW_VARIANT  ?= $(PART_FINAL_VARIANT)
 PART_VIEWS          = $(FLOW_WORK)/results/asap7/lsu_part/$(PART_VIEW_VARIANT)
@@ -99,7 +102,7 @@ part-modes-cts: part-cts
 	    CHECK_ODB=$(PART_RESULTS)/4_cts.odb CHECK_TREE=1 SIGNOFF_MODE=$$mode || exit 1; \
 	done
 
-part-modes-final: part-eco2-final
+part-modes-final: $(PART_FINAL_TARGET)
 	for mode in $(FLOW_MODES); do \
 	  $(ORFS_PART) run RUN_SCRIPT=$(LSU_ROOT)/flow/scripts/report_modes.tcl RUN_LOG_NAME_STEM=modes_final_$$mode \
 	    CHECK_ODB=$(PART_FINAL)/6_final.odb CHECK_TREE=1 CHECK_SPEF=$(PART_FINAL)/6_final.spef \
@@ -124,7 +127,7 @@ part-abstract:
 part-abstract-cts: part-cts
 	$(MAKE) part-abstract PART_ABSTRACT_ODB=$(PART_RESULTS)/4_cts.odb PART_ABSTRACT_TREE=1 PART_VIEW_VARIANT=base
 
-part-abstract-final: part-eco2-final
+part-abstract-final: $(PART_FINAL_TARGET)
 	$(MAKE) part-abstract PART_ABSTRACT_ODB=$(PART_FINAL)/6_final.odb PART_ABSTRACT_SPEF=$(PART_FINAL)/6_final.spef \
 	  PART_ABSTRACT_TREE=1 PART_VIEW_VARIANT=$(PART_FINAL_VARIANT)
 
@@ -147,6 +150,9 @@ top-place:
 
 top-cts:
 	$(ORFS_TOP) cts
+
+top-grt:
+	$(ORFS_TOP) grt
 
 top-route:
 	$(ORFS_TOP) route

@@ -73,8 +73,8 @@ set sdc          [setting FLAT_SDC flow/sdc/lsu_top.sdc]
 set part_netlist ""
 set part_spef    ""
 if {[llength $instances]} {
-  set part_netlist [setting FLAT_PART_NETLIST build/flow/results/asap7/lsu_part/eco2/6_final.v]
-  set part_spef    [setting FLAT_PART_SPEF build/flow/results/asap7/lsu_part/eco2/6_final.spef]
+  set part_netlist [setting FLAT_PART_NETLIST build/flow/results/asap7/lsu_part/base/6_final.v]
+  set part_spef    [setting FLAT_PART_SPEF build/flow/results/asap7/lsu_part/base/6_final.spef]
 }
 
 foreach file [concat $libraries [list $netlist $sdc] $part_netlist] {

@@ -13,9 +13,9 @@ export FLOW_HOME
 
 level_results = $(FLOW_WORK)/results/asap7/$(1)/base
 level_reports = $(FLOW_WORK)/reports/asap7/$(1)/base
-# the partition's final database is its second ECO round's (flow variant eco2),
-# the top's the base variant's
-part_final    = $(FLOW_WORK)/results/asap7/lsu_part/eco2
+# each level's final database is its routed base variant's
+# (PART_FINAL_VARIANT names another for the partition, as in flow/flow.mk)
+part_final    = $(FLOW_WORK)/results/asap7/lsu_part/$(or $(PART_FINAL_VARIANT),base)
 top_final     = $(FLOW_WORK)/results/asap7/lsu_top/base
 
 # flow outputs read by the checks

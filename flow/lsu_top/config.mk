@@ -13,7 +13,7 @@ export DESIGN_NICKNAME         = lsu_top
 export PLATFORM                = asap7
 
 # The partition is hardened once and placed four times from its own views.
-export PART_VIEWS             ?= $(WORK_HOME)/results/asap7/lsu_part/eco2
+export PART_VIEWS             ?= $(WORK_HOME)/results/asap7/lsu_part/base
 export PART_LEF                = $(PART_VIEWS)/lsu_part.lef
 export PART_SLOW_LIB           = $(PART_VIEWS)/lsu_part_slow.lib
 export PART_FAST_LIB           = $(PART_VIEWS)/lsu_part_fast.lib
@@ -142,10 +142,10 @@ export PRE_CTS_TCL             = $(LSU_FLOW)/scripts/pre_cts.tcl
 export CTS_LEVEL_TCL           = $(LSU_FLOW)/scripts/top_part_clock.tcl
 # The partition's mean register clock latency at the slow and the fast
 # corner in ps, on its routed database with its extraction (clock_latency.tcl
-# on part-route-1b: 326.6 and 162.9 ps, spread 93.6 and 45.0 ps). The
+# on part-route-2: 325.4 and 163.6 ps, spread 80.1 and 44.5 ps). The
 # partitions' clock pins are tapped onto the top's tree that much ahead of
 # the top registers' mean arrival.
-export PART_CLOCK_INSERTION    = 326.6 162.9
+export PART_CLOCK_INSERTION    = 325.4 163.6
 export ICG_CLONE_SINKS         = 12
 export ICG_CLONE_CELL          = ICGx2_ASAP7_75t_L
 export ICG_MACRO_CELL          = ICGx5_ASAP7_75t_L
