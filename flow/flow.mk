@@ -151,13 +151,24 @@ top-place:
 top-cts:
 	$(ORFS_TOP) cts
 
-top-grt:
+# Shift-mode hold repair on the tree stage's result (mode_hold_repair.tcl),
+# once for each new 4_cts.odb, which it rewrites; the later stages start
+# from it.
+TOP_MODE_HOLD_STAMP = $(TOP_RESULTS)/4_cts.shift_hold
+
+top-shift-hold: top-cts
+	if [ ! -f $(TOP_MODE_HOLD_STAMP) ] || [ $(TOP_RESULTS)/4_cts.odb -nt $(TOP_MODE_HOLD_STAMP) ]; then \
+	  $(ORFS_TOP) run RUN_SCRIPT=$(LSU_ROOT)/flow/scripts/mode_hold_repair.tcl RUN_LOG_NAME_STEM=4_2_shift_hold \
+	    MODE_HOLD_MODE=shift && touch $(TOP_MODE_HOLD_STAMP); \
+	fi
+
+top-grt: top-shift-hold
 	$(ORFS_TOP) grt
 
-top-route:
+top-route: top-shift-hold
 	$(ORFS_TOP) route
 
-top-final:
+top-final: top-shift-hold
 	$(ORFS_TOP) finish
 
 # slack in every mode on the detailed placement, without placing again
