@@ -212,3 +212,16 @@ part-route-picture:
 	  IMAGE_FILE=$(CURDIR)/build/pictures/lsu_part_route.png IMAGE_WIDTH=1000 \
 	  openroad -gui -no_splash $(CURDIR)/flow/scripts/layout_image.tcl
 	convert build/pictures/lsu_part_route.png -resize 420x -colors 64 runs/pictures/lsu_part_route.png
+
+# the top, from its final database unless TOP_IMAGE_ODB names another, such
+# as a stage's database with TOP_IMAGE_NAME=lsu_top_cts
+TOP_IMAGE_ODB  ?= $(TOP_FINAL)/6_final.odb
+TOP_IMAGE_NAME ?= lsu_top_route
+
+.PHONY: top-picture
+top-picture:
+	mkdir -p build/pictures
+	cd build/pictures && QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(TOP_IMAGE_ODB) \
+	  IMAGE_FILE=$(CURDIR)/build/pictures/$(TOP_IMAGE_NAME).png IMAGE_WIDTH=4000 \
+	  openroad -gui -no_splash $(CURDIR)/flow/scripts/layout_image.tcl
+	convert build/pictures/$(TOP_IMAGE_NAME).png -resize 640x -colors 64 runs/pictures/$(TOP_IMAGE_NAME).png
