@@ -135,6 +135,17 @@ export POST_CTS_TCL            = $(LSU_FLOW)/scripts/post_cts.tcl
 # neighbours in a chain share a clock net and need no hold buffers.
 export POST_CTS_SCAN_TCL       = $(LSU_FLOW)/scripts/scan_restitch.tcl
 
+# Port registers more than 20 ps before the mean clock arrival get a buffer
+# on their leaf after the tree (port_clock_balance.tcl), as the second ECO
+# round did by hand: in run part-route-2 the worst setup paths ended on
+# req_ready's output-state registers, which sat 21 ps before the mean.
+# Scan and test controls reach every flip-flop and are not port paths.
+export BALANCE_CLOCK           = clk_core
+export BALANCE_SCOPE           = ports
+export BALANCE_TOLERANCE_PS    = 20
+export BALANCE_CELL            = BUFx4_ASAP7_75t_L
+export BALANCE_SKIP_PORTS      = scan_en test_mode
+
 # ============================================================================
 # Routing
 # ============================================================================

@@ -146,6 +146,10 @@ export CTS_LEVEL_TCL           = $(LSU_FLOW)/scripts/top_part_clock.tcl
 # partitions' clock pins are tapped onto the top's tree that much ahead of
 # the top registers' mean arrival.
 export PART_CLOCK_INSERTION    = 325.4 163.6
+# the root delay of the top's register tree and the pins' own delay, each
+# to within 10 ps of the aim (top_part_clock.tcl)
+export PART_CLOCK_DELAY_CELL   = BUFx4_ASAP7_75t_L
+export PART_CLOCK_TOLERANCE_PS = 10
 export ICG_CLONE_SINKS         = 12
 export ICG_CLONE_CELL          = ICGx2_ASAP7_75t_L
 export ICG_MACRO_CELL          = ICGx5_ASAP7_75t_L

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# top_part_clock.tcl : partition clock pins off the top's tree, then tapped
+# top_part_clock.tcl : partition clock pins off the top's tree, then fed from the port
 # ----------------------------------------------------------------------------
 # Sourced twice. Ahead of the tree (CTS_LEVEL_STEP = detach) the partitions'
 # clock pins leave clk_core, so the builder balances the top's flip-flops
@@ -7,18 +7,26 @@
 # delay and delay the register tree to match, which gave the top's
 # flip-flops 914 ps of latency behind 316 delay buffers.
 #
-# After the tree (attach) each pin is tapped onto the built tree. A
-# partition's own tree delays its registers by PART_CLOCK_INSERTION (the
-# partition's mean register latency at the slow and the fast corner, in ps,
-# measured on its final database by clock_latency.tcl), so its pin should
-# see the top registers' mean arrival less that delay. Every net that a
-# tree buffer drives is a candidate tap; the one whose predicted arrival at
-# the pin, at both corners, comes nearest that target feeds the pin through
-# a buffer of its own. Hung on the clock port's net instead, the pins saw
-# 100 to 215 ps at the fast corner against the top registers' 353 ps mean,
-# and boundary paths from the partitions missed hold by up to 93 ps (run
-# top-route-1). Hung on a trunk net directly, they loaded it so that the
-# trunk was buffered again and half the top's registers came 43 ps later.
+# After the tree (attach) each pin is fed from the clock port's net through
+# a buffer of its own, and its wire is buffered alone. A partition's own
+# tree delays its registers by PART_CLOCK_INSERTION (the partition's mean
+# register latency at the slow and the fast corner, in ps, measured on its
+# final database by clock_latency.tcl), so its pin should see the top
+# registers' mean arrival less that delay. The pins lie 130 to 340 um from
+# the clock port, and their wire alone takes longer than that aim, so the
+# top's register tree is delayed at its root (PART_CLOCK_DELAY_CELL, one
+# at a time on every load of the port's net but the feeds) until its mean
+# arrival stands the insertion after the latest pin; pins that then arrive
+# early are delayed at the pin, each to within PART_CLOCK_TOLERANCE_PS.
+#
+# History: hung on the clock port's net with no delay at the root, the pins
+# saw 100 to 215 ps at the fast corner against the top registers' 353 ps
+# mean, and boundary paths from the partitions missed hold by up to 93 ps
+# (run top-route-1). Hung on a trunk net directly, they loaded it so that
+# the trunk was buffered again and half the top's registers came 43 ps
+# later. Tapped from the tree's earliest nets through their own buffers
+# (runs top-route-2 to top-route-4), they arrived 30 to 160 ps after the
+# aim.
 
 set block [ord::get_db_block]
 set step  $::env(CTS_LEVEL_STEP)
@@ -48,112 +56,145 @@ if {$step eq "detach"} {
   }
   utl::info FLW 964 "top_part_clock: 4 partition clock pins left clk_core ahead of the tree"
 } elseif {$step eq "attach"} {
-  if {![info exists ::env(PART_CLOCK_INSERTION)] || [llength $::env(PART_CLOCK_INSERTION)] != 2} {
+  foreach name {PART_CLOCK_INSERTION PART_CLOCK_DELAY_CELL PART_CLOCK_TOLERANCE_PS} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+      utl::error FLW 1006 "top_part_clock: $name is not set"
+    }
+  }
+  if {[llength $::env(PART_CLOCK_INSERTION)] != 2} {
     utl::error FLW 1006 "top_part_clock: PART_CLOCK_INSERTION must give the slow and the fast insertion in ps"
   }
   lassign $::env(PART_CLOCK_INSERTION) insertion_slow insertion_fast
+  set tolerance $::env(PART_CLOCK_TOLERANCE_PS)
+  set delay_cell [lindex [get_lib_cells $::env(PART_CLOCK_DELAY_CELL)] 0]
+  if {$delay_cell eq ""} {
+    utl::error FLW 1006 "top_part_clock: no cell $::env(PART_CLOCK_DELAY_CELL)"
+  }
   set_propagated_clock [all_clocks]
-  estimate_parasitics -placement
-  report_checks -path_delay max > /dev/null
 
-  # the top registers' mean arrival on clk_core at both corners
-  set sum_slow 0.0
-  set sum_fast 0.0
-  set count 0
-  foreach pin [all_registers -clock_pins] {
-    if {[lsearch -exact [lmap clock [get_property $pin clocks] {get_name $clock}] clk_core] < 0} {
-      continue
+  # the top registers' mean arrival on clk_core at both corners (the
+  # partitions' own clock pins, which a block's timing view may list as
+  # registers, do not count)
+  proc tpc_mean {} {
+    set sum_slow 0.0
+    set sum_fast 0.0
+    set count 0
+    foreach pin [all_registers -clock_pins] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "" || $iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} {
+        continue
+      }
+      if {[lsearch -exact [lmap clock [get_property $pin clocks] {get_name $clock}] clk_core] < 0} {
+        continue
+      }
+      set late  [get_property $pin arrival_max_rise]
+      set early [get_property $pin arrival_min_rise]
+      if {![string is double -strict $late] || ![string is double -strict $early]} {
+        continue
+      }
+      set sum_slow [expr {$sum_slow + $late}]
+      set sum_fast [expr {$sum_fast + $early}]
+      incr count
     }
-    set late  [get_property $pin arrival_max_rise]
-    set early [get_property $pin arrival_min_rise]
-    if {![string is double -strict $late] || ![string is double -strict $early]} {
-      continue
+    if {$count == 0} {
+      utl::error FLW 1007 "top_part_clock: no clk_core register has a clock arrival"
     }
-    set sum_slow [expr {$sum_slow + $late}]
-    set sum_fast [expr {$sum_fast + $early}]
-    incr count
+    return [list [expr {$sum_slow / $count}] [expr {$sum_fast / $count}] $count]
   }
-  if {$count == 0} {
-    utl::error FLW 1007 "top_part_clock: no clk_core register has a clock arrival"
+  proc tpc_update {} {
+    estimate_parasitics -placement
+    report_checks -path_delay max > /dev/null
   }
-  set target_slow [expr {$sum_slow / $count - $insertion_slow}]
-  set target_fast [expr {$sum_fast / $count - $insertion_fast}]
+  proc tpc_arrival {pin} {
+    set sta_pin [get_pins [[$pin getInst] getName]/clk_core]
+    return [list [get_property $sta_pin arrival_max_rise] [get_property $sta_pin arrival_min_rise]]
+  }
+
+  tpc_update
+  lassign [tpc_mean] mean_slow mean_fast count
   utl::info FLW 1008 [format "top_part_clock: %d registers, mean arrival %.1f ps slow, %.1f ps fast; partition pins aimed at %.1f and %.1f ps" \
-    $count [expr {$sum_slow / $count}] [expr {$sum_fast / $count}] $target_slow $target_fast]
+    $count $mean_slow $mean_fast [expr {$mean_slow - $insertion_slow}] [expr {$mean_fast - $insertion_fast}]]
 
-  # candidate taps: outputs of the tree's buffers on clk_core
-  set taps {}
-  foreach inst [$block getInsts] {
-    if {[lsearch -exact $::env(CTS_BUF_LIST) [[$inst getMaster] getName]] < 0} {
-      continue
-    }
-    set out [$inst findITerm Y]
-    if {$out eq "NULL" || [$out getNet] eq "NULL"} {
-      continue
-    }
-    set sta_pin [get_pins [$inst getName]/Y]
-    if {[lsearch -exact [lmap clock [get_property $sta_pin clocks] {get_name $clock}] clk_core] < 0} {
-      continue
-    }
-    set late  [get_property $sta_pin arrival_max_rise]
-    set early [get_property $sta_pin arrival_min_rise]
-    if {![string is double -strict $late] || ![string is double -strict $early]} {
-      continue
-    }
-    lappend taps [list [$out getNet] $late $early {*}[$inst getLocation]]
-  }
-  if {[llength $taps] == 0} {
-    utl::error FLW 1009 "top_part_clock: the tree has no buffer on clk_core to tap"
-  }
-
-  # Each pin gets a buffer of its own beside the tap's driver, so the tap
-  # net takes one input pin at its driver and no new wire; the buffer's net
-  # to the pin is buffered alone. The pin's arrival is predicted as the
-  # tap's plus 25 ps slow and 15 ps fast for the buffer and 0.70 and
-  # 0.55 ps for each um of buffered wire (measured from tap to pin after
-  # repair_clock_nets in run top-route-2).
+  # Each pin is fed from the clock port's net through a buffer of its own
+  # at the port, and its wire is buffered alone (repair_clock_nets). In run
+  # top-route-4 the pins were tapped from the built tree at the tap whose
+  # predicted arrival came nearest the aim; the earliest taps stood 130 to
+  # 270 um from the pins, which arrived 30 to 160 ps after the aim. No tap
+  # can meet an aim that lies below the wire's own delay, so the top's
+  # register tree is delayed at its root instead, below.
   set dbu    [[ord::get_db_tech] getDbUnitsPerMicron]
   set master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
-  set index  0
+  set port_box [$port getBBox]
+  set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+  set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+  set tap_names {}
+  set index 0
   foreach pin $pins {
-    set box [$pin getBBox]
-    set px [expr {([$box xMin] + [$box xMax]) / 2}]
-    set py [expr {([$box yMin] + [$box yMax]) / 2}]
-    set best ""
-    set best_cost 1e30
-    foreach tap $taps {
-      lassign $tap net late early tx ty
-      set distance [expr {(abs($tx - $px) + abs($ty - $py)) / double($dbu)}]
-      set slow [expr {$late + 25.0 + 0.70 * $distance}]
-      set fast [expr {$early + 15.0 + 0.55 * $distance}]
-      set cost [expr {abs($slow - $target_slow) + abs($fast - $target_fast)}]
-      if {$cost < $best_cost} {
-        set best_cost $cost
-        set best [list {*}$tap $slow $fast $distance]
-      }
-    }
-    lassign $best net late early tx ty slow fast distance
     set name "part_clk_tap_$index"
     set buffer [odb::dbInst_create $block $master $name]
-    $buffer setLocation $tx $ty
+    $buffer setLocation $port_x $port_y
     $buffer setPlacementStatus PLACED
     set out_net [odb::dbNet_create $block "part_clk_$index"]
     $out_net setSigType CLOCK
-    [$buffer findITerm A] connect $net
+    [$buffer findITerm A] connect $port_net
     [$buffer findITerm Y] connect $out_net
     $pin connect $out_net
+    lappend tap_names $name
     incr index
-    utl::info FLW 965 [format "top_part_clock: %s/clk_core through %s from %s (%.1f ps slow, %.1f ps fast at the tap, %.0f um away; predicted %.1f and %.1f ps)" \
-      [[$pin getInst] getName] $name [$net getName] $late $early $distance $slow $fast]
   }
-  estimate_parasitics -placement
+  tpc_update
   repair_clock_nets
-  estimate_parasitics -placement
-  report_checks -path_delay max > /dev/null
+  tpc_update
+  set latest 0.0
   foreach pin $pins {
-    set sta_pin [get_pins [[$pin getInst] getName]/clk_core]
-    utl::info FLW 1010 [format "top_part_clock: %s/clk_core arrives at %.1f ps slow, %.1f ps fast" \
-      [[$pin getInst] getName] [get_property $sta_pin arrival_max_rise] [get_property $sta_pin arrival_min_rise]]
+    lassign [tpc_arrival $pin] slow fast
+    utl::info FLW 965 [format "top_part_clock: %s/clk_core fed from the port arrives at %.1f ps slow, %.1f ps fast" \
+      [[$pin getInst] getName] $slow $fast]
+    set latest [expr {max($latest, $slow)}]
+  }
+
+  # The register tree's root is delayed, buffer by buffer, on every load of
+  # the port's net but the partition feeds, until the top registers' mean
+  # arrival stands the partitions' insertion after the latest pin.
+  set added 0
+  set start_slow $mean_slow
+  while {$mean_slow < $latest + $insertion_slow - $tolerance && $added < 60} {
+    set loads {}
+    foreach iterm [$port_net getITerms] {
+      if {[lsearch -exact $tap_names [[$iterm getInst] getName]] < 0} {
+        lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+    if {[llength $loads] == 0} {
+      utl::error FLW 1009 "top_part_clock: the clock port's net has no tree load to delay"
+    }
+    insert_buffer -buffer_cell $delay_cell -load_pins $loads \
+      -buffer_name "part_clk_root_delay_$added" -net_name "part_clk_root_delay_${added}_net"
+    incr added
+    tpc_update
+    lassign [tpc_mean] mean_slow mean_fast count
+  }
+  utl::info FLW 1043 [format "top_part_clock: register tree root delayed by %d buffers, mean arrival %.1f to %.1f ps slow (%.1f ps fast)" \
+    $added $start_slow $mean_slow $mean_fast]
+
+  # Pins that now arrive early are delayed at the pin to the aim.
+  set target_slow [expr {$mean_slow - $insertion_slow}]
+  set target_fast [expr {$mean_fast - $insertion_fast}]
+  set index 0
+  foreach pin $pins {
+    set padded 0
+    lassign [tpc_arrival $pin] slow fast
+    while {$slow < $target_slow - $tolerance && $padded < 20} {
+      set sta_pin [get_pins [[$pin getInst] getName]/clk_core]
+      insert_buffer -buffer_cell $delay_cell -load_pins [list $sta_pin] \
+        -buffer_name "part_clk_pad_${index}_$padded" -net_name "part_clk_pad_${index}_${padded}_net"
+      incr padded
+      tpc_update
+      lassign [tpc_arrival $pin] slow fast
+    }
+    utl::info FLW 1010 [format "top_part_clock: %s/clk_core arrives at %.1f ps slow, %.1f ps fast (aim %.1f and %.1f), %d buffers at the pin" \
+      [[$pin getInst] getName] $slow $fast $target_slow $target_fast $padded]
+    incr index
   }
 } else {
   utl::error FLW 966 "top_part_clock: unknown step '$step'"
