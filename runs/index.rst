@@ -47,4 +47,5 @@ No.  Run                   Level       Stage reached   WNS (ps)    TNS (ns)     
 30   part-route-2          lsu_part    final report    -71.1       -14.885       -3.9        0         --     23,372 die    part_route2.rst
 31   top-route-3a          lsu_top     clock tree      -180.5      -10.163       -0.1        --        --     173,654 die   top_route3.rst
 32   top-route-3b          lsu_top     global route    -141.2      -4.089        +0.2        0         --     173,654 die   top_route3.rst
+33   top-route-4           lsu_top     clock tree      +0.03       --            -1.4        --        --     174,387 die   top_route4.rst
 ===  ====================  ==========  ==============  ==========  ============  ==========  ========  =====  ============  ================================

@@ -35,6 +35,14 @@ parasitics it reads -141.2 ps at 125 endpoints, against -366.5 ps at
 3,446 before (runs/top_route3.rst). The top has no routed database, GDS or sign-off
 run.
 
+## RTL freeze
+
+The RTL is frozen at commit 68e01e0 (runs/rtl_freeze.rst). From that
+commit on, an RTL change needs a reason from a report line, a review
+finding or a failing test, named in its commit message. Coverage (90% of
+lines and branches) and the mutant bars are checked on both levels by
+`make ci` at every landing commit.
+
 ## Status
 
 The following table holds the specification's targets against the measured
@@ -130,7 +138,7 @@ packages.
   logic in those views, then wb_valid into the writeback merge's gate
   enables (-46.3 ps) and the descriptor cache's BIST write data (-45.0 ps).
   Shift hold misses by 64.1 ps on TAP control bits into the BIST scheduler
-  after the clock root delay. RTL freeze is not declared.
+  after the clock root delay.
 - The top has no routed database, GDS or final netlist, so its sign-off,
   flat timing, scan trace and final-netlist simulations are open.
 - The bench's checks that no staging macro gets two read addresses in a
