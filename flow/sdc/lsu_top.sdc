@@ -186,9 +186,22 @@ if {$mode ne "shift"} {
   # paths carry data only in shift, which times them at 10 ns. At speed
   # they had half a core period and missed by up to 213.9 ps after the tree
   # of run top-route-3b. They get two core periods, in the flow's mode too,
-  # so that repair leaves them alone.
-  set_multicycle_path -setup 2 -through [get_pins u_part*/scan_out*]
-  set_multicycle_path -hold  1 -through [get_pins u_part*/scan_out*]
+  # so that repair leaves them alone. The RTL leaves the partition scan
+  # outputs open until the chains are stitched after global placement, so
+  # the bound goes only on the outputs whose net has a load: on the
+  # synthesized netlist it would match no path.
+  set part_scan_outs {}
+  foreach pin [get_pins -quiet u_part*/scan_out*] {
+    set net [get_nets -quiet -of_objects $pin]
+    # an open pin gives no net, or a null handle in some readers
+    if {[llength $net] == 1 && $net ne "NULL" && [llength [get_pins -quiet -of_objects $net]] > 1} {
+      lappend part_scan_outs $pin
+    }
+  }
+  if {[llength $part_scan_outs] > 0} {
+    set_multicycle_path -setup 2 -through $part_scan_outs
+    set_multicycle_path -hold  1 -through $part_scan_outs
+  }
 
   # ============================================================================
   # Fabric clock interface
