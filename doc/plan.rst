@@ -942,25 +942,30 @@ so that both ends of a boundary path see the same clock edge.
 
 The partition's insertion delay is its registers' mean clock arrival on its
 routed database with its extraction, as the following table gives it. The
-top's configuration names both corners' figures (PART_CLOCK_INSERTION),
-measured before the partition's ECO round (326.6 and 162.9 ps), which moved
-them by less than 1 ps. The
-top taps each partition clock pin from the node of its own tree whose
-predicted arrival at the pin comes nearest the top registers' mean arrival
-less that delay, through a buffer of its own, so the tap's net takes only
-that buffer's input.
+top's configuration names both corners' figures (PART_CLOCK_INSERTION).
 
 =============  ==========  ==========  ==========================================
 Corner         Mean        Spread      Source
 =============  ==========  ==========  ==========================================
-SS             327.5 ps    94.3 ps     make part-clock, run part-eco-1
-FF             163.5 ps    45.4 ps     make part-clock, run part-eco-1
+SS             336.4 ps    114.2 ps    make part-clock, run part-route-3
+FF             169.0 ps    60.5 ps     make part-clock, run part-route-3
 =============  ==========  ==========  ==========================================
 
-The top's clock port sits near P2, so P0, 255 um away, cannot be reached
-that early. Its pin arrives about 150 ps after the target at SS (run
-top-route-2), and the boundary paths of P0 take the difference as hold
-buffers on the top's side.
+The top's clock port sits at the middle of the south edge, 130 to 340 um
+from the partition clock pins, and the wire alone to the farthest pin
+takes longer than the top registers' mean arrival less the partition's
+insertion. The pins were tapped from the top's tree in runs top-route-2 to
+top-route-4 and arrived 30 to 160 ps after that aim, which the boundary
+paths took as hold buffers on the top's side. The top now feeds each pin
+from the clock port through a buffer and a buffered wire of its own, then
+delays its register tree at the root until its mean arrival stands the
+partition's insertion after the latest pin, and delays the earlier pins at
+the pin (top_part_clock.tcl). On the placed top of run top-route-5 that
+took five buffers at the root (mean arrival 456.6 to 611.6 ps at SS), and
+the four pins arrived at 278.4 to 295.9 ps at SS against an aim of
+286.2 ps, and at 147.5 to 190.6 ps at FF against 153.4 ps. The farthest
+pin's wire is slower at FF in proportion than the buffers, which leaves
+it 36 ps late there.
 
 Sign-off times the top with the partition's Liberty view, which leaves out
 the paths inside the partition and the alignment of the two trees. Flat
