@@ -48,4 +48,8 @@ No.  Run                   Level       Stage reached   WNS (ps)    TNS (ns)     
 31   top-route-3a          lsu_top     clock tree      -180.5      -10.163       -0.1        --        --     173,654 die   top_route3.rst
 32   top-route-3b          lsu_top     global route    -141.2      -4.089        +0.2        0         --     173,654 die   top_route3.rst
 33   top-route-4           lsu_top     clock tree      +0.03       --            -1.4        --        --     174,387 die   top_route4.rst
+34   part-route-3          lsu_part    GDS             -80.6       -8.393        +0.5        0         0      23,372 die    part_route3.rst
+35   signoff-part-4        lsu_part    sign-off        -80.6       -8.038        +0.7        --        0      23,372 die    signoff_part4.rst
+36   part-eco-3            lsu_part    ECO, stopped    -6.3        -0.015        +10.0       --        --     23,372 die    signoff_part4.rst
+37   top-route-5           lsu_top     global route    -24.0 tree  --            +10.0       0         --     174,387 die   top_route5.rst
 ===  ====================  ==========  ==============  ==========  ============  ==========  ========  =====  ============  ================================

@@ -34,6 +34,13 @@ Mutants caught (bars 85% of 30,        30 of 30, 17 of 20       29 of 30, 20 of 
 70% of 20 in control)
 =====================================  =======================  ====================  ======================
 
+The top's bench passes, but its 32-bit load stream issues a wave every
+4.04 cycles at the freeze (make ci at commit 14959bf), against the goal of
+4 (the top's sign-off goal bench_load_b32_cycles_per_wave); the last
+recorded 4.00 was at commit 452c9d2. This goal miss is listed in
+signoff/pending and is a reason that an RTL change after the freeze may
+cite.
+
 The partition's figures are those of commit 7c496a6, whose partition
 sources the freeze keeps. The top's are those of a signoff run of lock,
 design, bench, mutants and coverage at commit 68e01e0. From the freeze

@@ -13,27 +13,24 @@ and its own memory BIST.
 
 ![Partition after detailed routing](runs/pictures/lsu_part_route.png)
 
-The routed partition, run part-route-2 of commit e33bf60 (make
+The routed partition, run part-route-3 of commit 869e6a4 (make
 part-route-picture): the four staging register files and the
 pending-element table along the north edge, and every port on the south
 edge.
 
-The design is **not signed off**. The partition of the previous build is
-routed to GDS and has been through two ECO rounds. Its sign-off run 2
-passed 21 checks (among them equiv, lvs, drc, routing, crossings, power,
-ir, bench, coverage and mutants) and failed on setup (-38.3 ps), clock-pin
-slew, the rtl proof of one address slot and two bench faults of the
-gate-level runs (runs/signoff_part2.rst). The bench faults are mended, and
-the partition is being rebuilt with its address registers declared a slot
-at a time, which passes the rtl check on the placed database. The rebuild
-routed with no violation but stopped at the final report on a floating
-strap stub, which the flow now removes (runs/part_route2.rst). The top now
-has an input stage at the L1 return pins. Its global route has no
-overflow, its paths after the tree miss by up to 46.3 ps apart from the
-partition scan outputs of the old partition views, and on the routes'
-parasitics it reads -141.2 ps at 125 endpoints, against -366.5 ps at
-3,446 before (runs/top_route3.rst). The top has no routed database, GDS or sign-off
-run.
+The design is **not signed off**. Both levels were rebuilt from the
+committed files of the RTL freeze on a new machine. The partition is
+routed to GDS with no router violation (run part-route-3). Its sign-off
+run 4 passed 23 checks, among them equiv, lvs, drc, routing, crossings,
+gatesim, power, ir, bench, coverage and mutants, and left setup
+(-80.6 ps), port clock skew and slew open (runs/signoff_part4.rst); an
+ECO round repaired setup to -6.3 ps on the extraction but had not
+finished its incremental route when the build was stopped. The top now
+feeds the partition clock pins from the clock port and delays its own
+register tree to match the partition's insertion delay; after its tree
+the pins arrive within 10 ps of their aim at SS, and it routed globally
+with no overflow (run top-route-5, runs/top_route5.rst). The top has no
+detailed route, GDS or sign-off run.
 
 ## RTL freeze
 
@@ -51,40 +48,41 @@ runs/index.rst, and every miss stands in signoff/pending with its figure.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Load issue rate, 32-bit wave | 4 cycles | 4.00 | 452c9d2, signoff bench (top) |
-| Load issue rate, 64-bit wave | 8 cycles | 8.00 | 452c9d2, signoff bench (top) |
-| Load issue rate, 128-bit wave | 16 cycles | 16.00 | 452c9d2, signoff bench (top) |
-| Sector to lane data | 10 edges | 10 (wb_valid at edge 10, transfer at edge 11) | aee2800, bench +test=latency |
-| Bench runs | every run passes | top 16 of 16, partition 14 of 14 | aee2800 (top), 7c496a6 (partition), signoff bench |
-| Gate-level bench | every run passes | partition, synthesized and final netlists, every run at every seed | 5b4b51d, signoff gatesim on part-eco-2 |
-| Coverage, lines and branches | 90% | partition 99.78% and 99.81%, top 99.77% and 99.48% | 7c496a6 (partition) and aee2800 (top), signoff coverage |
-| Mutants caught | 85% of 30, 70% of 20 in control | partition 30 of 30 and 17 of 20, top 29 of 30 and 20 of 20 | 7c496a6 (partition), aee2800 (top), signoff mutants |
+| Load issue rate, 32-bit wave | 4 cycles | **4.04** (two cycles over 47 measured waves) | 14959bf (RTL 68e01e0), top bench in make ci |
+| Load issue rate, 64-bit wave | 8 cycles | 8.00 | 14959bf, top bench in make ci |
+| Load issue rate, 128-bit wave | 16 cycles | 16.00 | 14959bf, top bench in make ci |
+| Sector to lane data | 10 edges | 10 (wb_valid at edge 10, transfer at edge 11) | 14959bf, top bench in make ci |
+| Bench runs | every run passes | top 16 of 16, partition 14 of 14 | 14959bf, make ci; 5923013, signoff-part-4 |
+| Gate-level bench | every run passes | partition, synthesized and final netlists, 22 of 22 | 5923013, signoff gatesim in signoff-part-4 on part-route-3 |
+| Coverage, lines and branches | 90% | partition 99.78% and 99.81%, top 99.77% and 99.49% | 5923013, signoff-part-4; 68e01e0 (top), runs/rtl_freeze.rst |
+| Mutants caught | 85% of 30, 70% of 20 in control | partition 30 of 30 and 17 of 20, top 29 of 30 and 20 of 20 | 5923013, signoff-part-4; 68e01e0 (top) |
 | Partition setup WNS, placed, func, capture, bist | -45 ps or better | +0.9 ps | 771c8ae with setup repair on placement, part-place-5 |
 | Partition setup WNS, placed, shift | -45 ps or better | +550.3 ps | 771c8ae, part-place-5 |
-| Partition setup and hold, routed, sign-off | 0 | **-38.3 ps**, +1.3 ps after part-eco-1; **-110.4 ps, -19.3 ps** after part-eco-2 (scan_in through a delay cell, see open items) | e4dba64, signoff-part-2; 452c9d2, signoff-part-3 |
-| Top setup WNS, placed, func, capture, bist | -45 ps or better | -26.3 ps | 1f9583b, top-route-2b |
-| Top setup WNS, placed, shift | -45 ps or better | +185.0 ps | 1f9583b, top-route-2b |
-| Partition setup and hold, rebuilt, routed, before ECO | 0 | **-71.1 ps**, **-3.9 ps** (func); shift +374.2 ps | e33bf60, part-route-2 |
-| Top setup and hold after the tree | 0 | **-213.9 ps** (partition scan outputs of the old views), functional paths **-46.3 ps**, hold +0.2 ps; shift +155.6 ps, hold **-64.1 ps** | 2dce1ad, top-route-3b |
-| Top global route | 0 overflow | 0, 1,755,639 um, M7 9.3% used; setup **-141.2 ps** at 125 endpoints on its parasitics after repair_design (flow's mode), against -366.5 ps at 3,446 in top-route-2 | 2dce1ad, top-route-3b |
-| Partition cells (estimate) | 26,000 | **73,512 (2.8 times)** | fcdf73b, signoff size |
-| Top cells (estimate) | 16,000 | **35,080 (2.2 times)** | 2ce3d95, top-route-1 synthesis |
-| Partition utilization | 53% | 52.9% at global placement | 2ce3d95, CI flow check |
-| Channels between partitions | 12 um at most | 11.69 um | 2ce3d95, top-route-1 |
-| Band height | 75 um at least | 107.5 um | 2ce3d95, top-route-1 |
-| Outline | 2:1, long side south | 589.0 x 294.8 um | 2ce3d95, top-route-1 |
-| Partition scan chains | 8, within 5% of the mean | 8 of 1595 to 1596 (0.05%), shift simulation PASS | e4dba64, part-eco-1 |
-| Top scan chains | 32, within 5% of the mean | 32 segments of 353 to 354 top cells stitched, not traced on a final database | 2dce1ad, top-route-3b |
-| SLVT share | 25% at most | partition 19.3%, top 10.0% | e4dba64, part-eco-1; 2ce3d95, top-route-1 |
-| Partition clock insertion at SS and FF | fixed and documented | 327.5 and 163.5 ps (mean), spread 94.3 and 45.4 ps | e4dba64, make part-clock on part-eco-1 |
-| Partition clock-pin slew at TT | 60 ps | **77.2 ps** at 285 pins (part-eco-1); gates resized in part-eco-2 | e4dba64, signoff-part-2 |
-| Global route overflow | 0 | partition 0; top 0 | e33bf60, part-route-2; 2dce1ad, top-route-3b |
-| Detailed route, GDS, DRC, LVS | clean | partition 0 router violations, GDS, DRC PASS, LVS PASS; top not routed | e4dba64, signoff-part-2 |
-| Static IR drop | 1.6% top, 0.8% partition | partition 0.412% (store) and 0.749% (BIST group 1), restated 0.575% and 0.925% of its 1.0% share; top not run | e4dba64, make power-part, make ir-budget-part |
+| Partition setup and hold after the tree (flow's mode) | 0 | **-18.4 ps**, +10.0 ps (1,609 hold buffers) | 869e6a4, part-route-3 |
+| Partition setup and hold, routed, sign-off | 0 | **-80.6 ps** (636 endpoints), output setup **-34.0 ps**, hold +0.7 ps; the ECO round's repair reached -6.3 ps before its route, which did not end | 5923013, signoff-part-4 on part-route-3; part-eco-3 |
+| Top setup WNS, placed, func, capture, bist | -45 ps or better | +6.4 ps (flow's mode) | 869e6a4, top-route-5 |
+| Top setup and hold after the tree (flow's mode) | 0 | **-24.0 ps** at 258 endpoints, hold +10.0 ps (2,224 hold buffers); shift hold +10.0 ps after mode_hold_repair | 869e6a4, top-route-5 |
+| Top global route | 0 overflow | 0, 1,768,413 um, M7 8.9% used; repair on its parasitics not ended | 869e6a4, top-route-5 |
+| Partition cells (estimate) | 26,000 | **74,529 (2.9 times)** | 5923013, signoff size in signoff-part-4 |
+| Top cells (estimate) | 16,000 | **37,828 (2.4 times)** | 869e6a4, top-route-5 synthesis |
+| Partition utilization | 53% | 53% at the floorplan, 51% after placement | 869e6a4, part-route-3 |
+| Channels between partitions | 12 um at most | 11.77 um | 869e6a4, top-route-5 |
+| Band height | 75 um at least | 107.5 um | 869e6a4, top-route-5 |
+| Outline | 2:1, long side south | 590.4 x 295.4 um | 869e6a4, top-route-5 |
+| Partition scan chains | 8, within 5% of the mean | 8 of 1,595 to 1,596 (0.047%), traced on the final database, shift simulation PASS | 869e6a4, part-route-3 |
+| Top scan chains | 32, within 5% of the mean | 32 segments of 353 to 354 top cells stitched, not traced on a final database | 869e6a4, top-route-5 |
+| SLVT share | 25% at most | partition 19.0%, top 10.0% | 869e6a4, part-route-3; 2ce3d95, top-route-1 |
+| Partition clock insertion at SS and FF | fixed and documented | 336.4 and 169.0 ps (mean), spread 114.2 and 60.5 ps | 869e6a4, make part-clock on part-route-3 |
+| Partition clock pins at the top | partition insertion behind the top's mean | 278.4 to 295.9 ps at SS against 286.2 (FF 147.5 to 190.6 against 153.4) | 869e6a4, top-route-5 tree |
+| Partition clock-pin slew at TT | 60 ps | passes | 5923013, signoff-part-4 |
+| Partition port clock skew | 5% of the period | **53.2 ps** against 44.6 ps at 179 of 1,439 port registers (late leaves) | 5923013, signoff-part-4 |
+| Global route overflow | 0 | partition 0; top 0 | 869e6a4, part-route-3 and top-route-5 |
+| Detailed route, GDS, DRC, LVS | clean | partition 0 router violations, GDS, DRC PASS, LVS PASS; top not routed | 5923013, signoff-part-4 on part-route-3 |
+| Static IR drop | 1.6% top, 0.8% partition | partition 0.353% (sign-off ir check); the restated store and BIST windows are those of part-eco-1 until make power-part runs on part-route-3; top not run | 5923013, signoff-part-4; e4dba64, make ir-budget-part |
 | Final-netlist BIST | every macro passes, fault reported | passes on the placed top of top-route-3b with the placed rebuilt partition; no final top netlist | 2dce1ad, make bist-netlist, runs/top_route3.rst |
 | No unknown control output after reset (netlists) | none unknown | PASS on the placed top and partition netlists; final netlists not run | 2dce1ad, make xcheck-netlist on top-route-3b and part-route-2 |
-| Scan shift on final netlists | every chain | partition PASS (8 chains); top not run | e4dba64, make scan-shift-lsu_part |
-| Sign-off, both levels, every mode | SIGNOFF PASS | partition SIGNOFF FAIL (21 checks pass; slack, clocks, rtl, gatesim and a stale pending row fail) on part-eco-1; a partial run on part-eco-2; top not run | e4dba64, signoff-part-2; 452c9d2, signoff-part-3 |
+| Scan shift on final netlists | every chain | partition PASS (8 chains); top not run | 869e6a4, make scan-shift-lsu_part on part-route-3 |
+| Sign-off, both levels, every mode | SIGNOFF PASS | partition SIGNOFF FAIL: 23 checks pass, slack, clocks and electrical open, rtl fails on a stale pending row only; top not run | 5923013, signoff-part-4 |
 
 ## Building and testing
 
@@ -126,21 +124,28 @@ packages.
 
 ## Open items
 
-- The partition is being routed again from global routing after the
-  strap-stub fix. Its ECO rounds, views, final database and sign-off run
-  follow. Before any ECO round the rebuild reads setup -71.1 ps (req_ready
-  into the request output state through a 108-load buffer) and hold
-  -3.9 ps. Sign-off run 3 of the previous build had read -110.4 ps on
-  scan_in[0], which the rebuild's port buffers at the pins replace.
-- The top's sign-off waits for the rebuilt partition's views. With the
-  old views, the worst paths after the tree are partition scan outputs
-  into top scan inputs (-213.9 ps), whose port buffers stood beside the
-  logic in those views, then wb_valid into the writeback merge's gate
-  enables (-46.3 ps) and the descriptor cache's BIST write data (-45.0 ps).
-  Shift hold misses by 64.1 ps on TAP control bits into the BIST scheduler
-  after the clock root delay.
-- The top has no routed database, GDS or final netlist, so its sign-off,
-  flat timing, scan trace and final-netlist simulations are open.
+- The 32-bit load stream issues a wave every 4.04 cycles in the top's
+  bench at the RTL freeze, against the goal of 4 (two extra cycles over
+  the 47 measured waves). The last recorded 4.00 was at commit 452c9d2,
+  before the L1 return input stage and findings L10 and L11. Not traced
+  yet; the goal miss is the reason an RTL change after the freeze may
+  cite.
+- Partition timing: setup -80.6 ps on the intake's read pointer bit 0
+  (an SDFHx1 into 85 and then 60 loads) and output setup -34.0 ps at
+  wb_data, with slew over 0.32 ns at 191 pins of the same buffer tree.
+  The partition's constraints name no maximum transition, so the flow
+  repairs to the Liberty limits. The ECO round reached -6.3 ps on the
+  extraction; its route and a sign-off run on it are open.
+- Partition port clock skew: 179 port registers on late leaves stand up to
+  53.2 ps after the mean arrival, against 44.6 ps. The tree stage pads
+  only early leaves.
+- The top has no detailed route, GDS, final netlist or sign-off run, so
+  its sign-off, flat timing, scan trace, power and IR windows and the
+  final-netlist simulations are open. Its partition clock pin farthest
+  from the clock port arrives 36 ps late at FF, since wire delay shrinks
+  less than buffer delay from SS to FF. The top of run top-route-5 was
+  built with the previous partition's insertion delay (325.4 ps at SS,
+  against 336.4 ps measured on part-route-3).
 - The bench's checks that no staging macro gets two read addresses in a
   cycle and that beat_ready stays high out of reset need signals inside
   the design, which the sign-off bench may not reach. They wait for
