@@ -36,8 +36,10 @@ Mutants caught (bars 85% of 30,        30 of 30, 17 of 20       29 of 30, 20 of 
 
 The top's bench passes, but its 32-bit load stream issues a wave every
 4.04 cycles at the freeze (make ci at commit 14959bf), against the goal of
-4 (the top's sign-off goal bench_load_b32_cycles_per_wave); the last
-recorded 4.00 was at commit 452c9d2. This goal miss is listed in
+4 (the top's sign-off goal bench_load_b32_cycles_per_wave). The top's
+bench alone (signoff run --only bench, in work trees of both commits)
+reads 4.00 at the parent of commit aee2800 and 4.04 at aee2800, whose L1
+return input stage adds the cycle. This goal miss is listed in
 signoff/pending and is a reason that an RTL change after the freeze may
 cite.
 

@@ -126,10 +126,10 @@ packages.
 
 - The 32-bit load stream issues a wave every 4.04 cycles in the top's
   bench at the RTL freeze, against the goal of 4 (two extra cycles over
-  the 47 measured waves). The last recorded 4.00 was at commit 452c9d2,
-  before the L1 return input stage and findings L10 and L11. Not traced
-  yet; the goal miss is the reason an RTL change after the freeze may
-  cite.
+  the 47 measured waves). The L1 return input stage of commit aee2800
+  brought it: the top's bench alone (signoff --only bench) reads 4.00 at
+  that commit's parent and 4.04 at it. Not traced further; the goal miss
+  is the reason that an RTL change after the freeze may cite.
 - Partition timing: setup -80.6 ps on the intake's read pointer bit 0
   (an SDFHx1 into 85 and then 60 loads) and output setup -34.0 ps at
   wb_data, with slew over 0.32 ns at 191 pins of the same buffer tree.
