@@ -88,7 +88,10 @@ make part-scan-trace on the final database: SCAN TRACE PASS, 8 chains of
 Project scripts on the final database (make scan-shift-lsu_part,
 scan-balance-lsu_part, slvt-share-lsu_part): SCAN SHIFT PASS on all 8
 chains of the final netlist, SCAN BALANCE PASS (mean 1,595.2, 0.047% at
-most from it), SLVT SHARE PASS (19.0%).
+most from it), SLVT SHARE PASS (19.0%). make power-part for the store and
+the BIST group 1 windows, then make ir-budget-part: 20.7 mW and 0.353%,
+34.8 mW and 0.767%, restated 0.492% and 0.947% of the partition's 1.0%
+share, IR BUDGET PASS.
 
 Sign-off and ECO
 ================

@@ -78,7 +78,7 @@ runs/index.rst, and every miss stands in signoff/pending with its figure.
 | Partition port clock skew | 5% of the period | **53.2 ps** against 44.6 ps at 179 of 1,439 port registers (late leaves) | 5923013, signoff-part-4 |
 | Global route overflow | 0 | partition 0; top 0 | 869e6a4, part-route-3 and top-route-5 |
 | Detailed route, GDS, DRC, LVS | clean | partition 0 router violations, GDS, DRC PASS, LVS PASS; top not routed | 5923013, signoff-part-4 on part-route-3 |
-| Static IR drop | 1.6% top, 0.8% partition | partition 0.353% (sign-off ir check); the restated store and BIST windows are those of part-eco-1 until make power-part runs on part-route-3; top not run | 5923013, signoff-part-4; e4dba64, make ir-budget-part |
+| Static IR drop | 1.6% top, 0.8% partition | partition 0.353% (store, 20.7 mW) and 0.767% (BIST group 1, 34.8 mW), restated 0.492% and 0.947% of its 1.0% share; top not run | f8fe026, make power-part and make ir-budget-part on part-route-3 |
 | Final-netlist BIST | every macro passes, fault reported | passes on the placed top of top-route-3b with the placed rebuilt partition; no final top netlist | 2dce1ad, make bist-netlist, runs/top_route3.rst |
 | No unknown control output after reset (netlists) | none unknown | PASS on the placed top and partition netlists; final netlists not run | 2dce1ad, make xcheck-netlist on top-route-3b and part-route-2 |
 | Scan shift on final netlists | every chain | partition PASS (8 chains); top not run | 869e6a4, make scan-shift-lsu_part on part-route-3 |
