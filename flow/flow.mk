@@ -28,12 +28,12 @@ TOP_FINAL          = $(FLOW_WORK)/results/asap7/lsu_top/$(TOP_FINAL_VARIANT)
 
 # The partition's final database is the routed one (the base variant),
 # which its views, the top and sign-off read. Two ECO rounds can repair it
-# on its extraction (flow variants eco and eco2, part-eco2-final); with
-# PART_FINAL_VARIANT=eco2 everything reads the second round instead, and
-# signoff/lsu_part.toml must name that round's files.
+# on its extraction (flow variants eco and eco2, part-eco-final and
+# part-eco2-final); with PART_FINAL_VARIANT=eco or eco2 everything reads
+# that round instead, and signoff/lsu_part.toml must name its files.
 PART_FINAL_VARIANT ?= base
 PART_FINAL          = $(FLOW_WORK)/results/asap7/lsu_part/$(PART_FINAL_VARIANT)
-PART_FINAL_TARGET   = $(if $(filter base,$(PART_FINAL_VARIANT)),part-final,part-eco2-final)
+PART_FINAL_TARGET   = $(if $(filter base,$(PART_FINAL_VARIANT)),part-final,$(if $(filter eco,$(PART_FINAL_VARIANT)),part-eco-final,part-eco2-final))
 # the variant whose views the top reads, and where part-abstract writes them
 PART_VIEW_VARIANT  ?= $(PART_FINAL_VARIANT)
 PART_VIEWS          = $(FLOW_WORK)/results/asap7/lsu_part/$(PART_VIEW_VARIANT)
@@ -322,9 +322,15 @@ scan-trace-cases:
 
 .PHONY: part-eco part-eco-final
 
+# The round also moves clock gates of port registers more than 30 ps after
+# the mean one buffer up the tree (clock_gate_lift.tcl). At 20 ps it also
+# moved a gate whose registers stood 21.6 ps late, and their inputs then
+# missed setup by 15.8 ps (run part-eco-4a).
+PART_ECO_SETTINGS = LIFT_CLOCK=clk_core LIFT_TOLERANCE_PS=30 LIFT_SKIP_PORTS="scan_en test_mode"
+
 part-eco: part-final
 	$(ORFS_PART) FLOW_VARIANT=eco run RUN_SCRIPT=$(LSU_ROOT)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	  ECO_FROM=$(PART_RESULTS)/6_1_fill.odb ECO_SPEF=$(PART_RESULTS)/6_final.spef
+	  ECO_FROM=$(PART_RESULTS)/6_1_fill.odb ECO_SPEF=$(PART_RESULTS)/6_final.spef $(PART_ECO_SETTINGS)
 
 part-eco-final: part-eco
 	$(ORFS_PART) FLOW_VARIANT=eco do-6_report do-gds

@@ -19,7 +19,8 @@
 # Ahead of the repair, a level can ask for stronger clock gates where their
 # output slews too far (ECO_CLOCK_GATE_SLEW_PS, ECO_CLOCK_GATE_CELL), a
 # buffer at ports that meet logic directly (ECO_PORT_BUFFERS), and port
-# registers' leaves padded to the mean clock arrival (BALANCE_CLOCK). New
+# registers' leaves padded to the mean clock arrival (BALANCE_CLOCK), and
+# clock gates of late port registers moved up the tree (LIFT_CLOCK). New
 # nets have no extraction and count as wire-free until the next one.
 #
 # Unchanged cells are locked around the legalisation, so only new and
@@ -149,6 +150,13 @@ if {[info exists ::env(BALANCE_CLOCK)] && $::env(BALANCE_CLOCK) ne ""} {
   read_sdc $::env(LSU_SDC)
 }
 
+# clock gates whose port registers arrive late move up the tree
+# (clock_gate_lift.tcl); the nets that lose or gain a pin are rerouted
+set ::eco_touched_nets {}
+if {[info exists ::env(LIFT_CLOCK)] && $::env(LIFT_CLOCK) ne ""} {
+  source $::env(LSU_FLOW)/scripts/clock_gate_lift.tcl
+}
+
 repair_design_helper
 repair_timing_helper
 eco_report repaired
@@ -196,6 +204,12 @@ foreach inst $changed {
     if {$net ne "NULL" && ![$net isSpecial]} {
       dict set nets [$net getName] $net
     }
+  }
+}
+foreach name $::eco_touched_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    dict set nets $name $net
   }
 }
 set destroyed 0

@@ -41,81 +41,12 @@ if {$scope ni {all ports}} {
   utl::error FLW 1016 "port_clock_balance: BALANCE_SCOPE must be all or ports"
 }
 
-proc pcb_on_clock {pin clock} {
-  return [expr {[lsearch -exact [lmap c [get_property $pin clocks] {get_name $c}] $clock] >= 0}]
-}
-
-# clock pins of this level's registers on the clock, by instance name
-proc pcb_register_clock_pins {clock} {
-  set pins [dict create]
-  foreach pin [all_registers -clock_pins] {
-    set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "" || $iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} {
-      continue
-    }
-    if {[pcb_on_clock $pin $clock]} {
-      dict set pins [[$iterm getInst] getName] $pin
-    }
-  }
-  return $pins
-}
-
-proc pcb_mean {pins} {
-  set sum 0.0
-  set count 0
-  foreach pin $pins {
-    set value [get_property $pin arrival_max_rise]
-    if {[string is double -strict $value]} {
-      set sum [expr {$sum + $value}]
-      incr count
-    }
-  }
-  if {$count == 0} {
-    utl::error FLW 1012 "port_clock_balance: no register clock arrival"
-  }
-  return [expr {$sum / $count}]
-}
-
-# clock pins of the registers on port paths
-proc pcb_port_registers {registers skip_ports} {
-  set inputs {}
-  foreach port [all_inputs -no_clocks] {
-    if {[lsearch -exact $skip_ports [get_name $port]] < 0} {
-      lappend inputs $port
-    }
-  }
-  set outputs {}
-  foreach port [all_outputs] {
-    if {[lsearch -exact $skip_ports [get_name $port]] < 0} {
-      lappend outputs $port
-    }
-  }
-  set names [dict create]
-  foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
-    set iterm [sta::sta_to_db_pin [get_property $path endpoint]]
-    if {$iterm ne "" && $iterm ne "NULL"} {
-      dict set names [[$iterm getInst] getName] 1
-    }
-  }
-  foreach path [find_timing_paths -to $outputs -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
-    set iterm [sta::sta_to_db_pin [get_property $path startpoint]]
-    if {$iterm ne "" && $iterm ne "NULL"} {
-      dict set names [[$iterm getInst] getName] 1
-    }
-  }
-  set pins {}
-  foreach name [dict keys $names] {
-    if {[dict exists $registers $name]} {
-      lappend pins [dict get $registers $name]
-    }
-  }
-  return $pins
-}
+source $::env(LSU_FLOW)/scripts/port_registers.tcl
 
 report_checks -path_delay max > /dev/null
-set registers [pcb_register_clock_pins $balance_clock]
-set mean      [pcb_mean [dict values $registers]]
-set ports     [pcb_port_registers $registers $skip_ports]
+set registers [clock_register_pins $balance_clock]
+set mean      [mean_clock_arrival_of [dict values $registers]]
+set ports     [port_path_registers $registers $skip_ports]
 set sinks     [expr {$scope eq "all" ? [dict values $registers] : $ports}]
 utl::info FLW 1013 [format "port_clock_balance: %d port registers of %d on %s, mean register arrival %.1f ps, tolerance %.1f ps, %s leaves" \
   [llength $ports] [dict size $registers] $balance_clock $mean $tolerance $scope]
@@ -146,8 +77,16 @@ for {set round 0} {$round < $max_rounds} {incr round} {
       if {$most + 20.0 > $mean + $tolerance} {
         continue
       }
+      # Clock gates stay on the leaf: a gate adds its own delay, and on
+      # run part-route-3 the request unit's output gates behind such pads
+      # put their port registers 45 to 58 ps after the mean.
       set net   [dict get $leaf_nets $name]
-      set loads [get_pins -of_objects $net -filter "direction == input"]
+      set loads {}
+      foreach load [get_pins -of_objects $net -filter "direction == input"] {
+        if {![string match ICG* [get_property [get_cells -of_objects $load] ref_name]]} {
+          lappend loads $load
+        }
+      }
       if {[llength $loads] == 0} {
         continue
       }
@@ -166,7 +105,7 @@ for {set round 0} {$round < $max_rounds} {incr round} {
     estimate_parasitics -placement
   }
   report_checks -path_delay max > /dev/null
-  set mean [pcb_mean [dict values $registers]]
+  set mean [mean_clock_arrival_of [dict values $registers]]
   utl::info FLW 1017 [format "port_clock_balance: round %d, %d buffers, mean register arrival now %.1f ps" $round $moved $mean]
 }
 
