@@ -837,6 +837,15 @@ wiring and the fan-in to 1,371 ports on each partition. It is therefore at
 least 75 um high, where the crossing takes 51% of the M4 and M6 tracks. The
 first estimate uses 80 um.
 
+The channels between partitions carry routing only. Above the band a
+channel offers no horizontal layer to the next one, since the partitions
+block M2 to M6 and M7 runs north to south, so a cell placed in a channel
+can reach a cell in another channel only by a detour through the band. The
+channels have no rows and a hard placement blockage over the partitions'
+height. In run top-route-5 the placer had filled them with port registers
+and buffers, and global routing took 25 extra iterations to clear 8,700
+such crossings.
+
 Pins
 ----
 

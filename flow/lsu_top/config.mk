@@ -85,6 +85,9 @@ export MACRO_ROWS_HALO_Y       = 2
 # Keep-outs go in after the stock macro placer, which would count them as
 # occupied area and refuse the floorplan (MPL-0065).
 export POST_MACRO_PLACE_TCL    = $(LSU_FLOW)/scripts/macro_keepouts.tcl
+# ... and the channels between partitions carry only routing: a hard
+# blockage keeps cells out of them (macro_keepouts.tcl gives the reason).
+export CHANNEL_KEEPOUT_MASTER  = lsu_part
 
 export PDN_TCL                 = $(LSU_FLOW)/scripts/pdn_top.tcl
 
@@ -112,6 +115,12 @@ export GPL_ROUTABILITY_DRIVEN  = 0
 # scan_en pin's, so no path through that net may fail in the flow's mode.
 export POST_RESIZE_TCL         = $(LSU_FLOW)/scripts/post_resize_repair.tcl
 export POST_DETAIL_PLACE_TCL   = $(LSU_FLOW)/scripts/supply_connect.tcl
+
+# repair_design strings long-wire buffers along a net's straight line, over
+# a partition where one runs from the band to the macro column. With the
+# channels kept free, the nearest rows lie up to 100 um away, beyond the
+# legaliser's default reach of 27 um (DPL-0036 on 20 such buffers).
+export DETAIL_PLACEMENT_ARGS   = -max_displacement {150 100}
 
 # The 32 chains run through the partitions and end in top segments,
 # stitched by placement once global placement has run. Each macro's tied
