@@ -13,8 +13,8 @@ export FLOW_HOME
 
 level_results = $(FLOW_WORK)/results/asap7/$(1)/base
 level_reports = $(FLOW_WORK)/reports/asap7/$(1)/base
-# each level's final database is its routed base variant's
-# (PART_FINAL_VARIANT names another for the partition, as in flow/flow.mk)
+# the top's final database is its routed base variant's, the partition's
+# the variant that PART_FINAL_VARIANT names in flow/flow.mk
 part_final    = $(FLOW_WORK)/results/asap7/lsu_part/$(or $(PART_FINAL_VARIANT),base)
 top_final     = $(FLOW_WORK)/results/asap7/lsu_top/base
 

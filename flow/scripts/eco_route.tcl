@@ -212,6 +212,52 @@ foreach name $::eco_touched_nets {
     dict set nets $name $net
   }
 }
+
+# A cell beside a changed one can lose its pins' access points, and the
+# router stops when it later rips up such a net (DRT-1231 on an untouched
+# flip-flop's SI in run part-eco-4b, 45 minutes in). The nets of every cell
+# within 1 um in the same row are routed again from the start, as are
+# those of pins named in ECO_REROUTE_PINS (escaped names, blank-separated).
+set dbu   [$block getDbUnitsPerMicron]
+set reach [expr {round(1.0 * $dbu)}]
+set spans [dict create]
+foreach inst $changed {
+  set box [$inst getBBox]
+  dict lappend spans [$box yMin] [list [expr {[$box xMin] - $reach}] [expr {[$box xMax] + $reach}]]
+}
+set neighbours 0
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {![dict exists $spans [$box yMin]]} {
+    continue
+  }
+  foreach span [dict get $spans [$box yMin]] {
+    lassign $span x0 x1
+    if {[$box xMax] >= $x0 && [$box xMin] <= $x1} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set nets [$net getName] $net
+        }
+      }
+      incr neighbours
+      break
+    }
+  }
+}
+if {[info exists ::env(ECO_REROUTE_PINS)]} {
+  foreach name [split [string trim $::env(ECO_REROUTE_PINS)]] {
+    set split [string last / $name]
+    set inst  [$block findInst [string range $name 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} {
+      utl::error FLW 1006 "eco: no instance for ECO_REROUTE_PINS entry $name"
+    }
+    set net [[$inst findITerm [string range $name [expr {$split + 1}] end]] getNet]
+    if {$net ne "NULL"} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
 set destroyed 0
 dict for {name net} $nets {
   set wire [$net getWire]
@@ -220,7 +266,7 @@ dict for {name net} $nets {
     incr destroyed
   }
 }
-utl::info FLW 1001 "eco: [llength $changed] cells added, resized or moved; wires of $destroyed nets destroyed"
+utl::info FLW 1001 "eco: [llength $changed] cells added, resized or moved, $neighbours beside them; wires of $destroyed nets destroyed"
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 global_connect
