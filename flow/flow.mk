@@ -26,11 +26,13 @@ TOP_RESULTS  = $(FLOW_WORK)/results/asap7/lsu_top/base
 TOP_FINAL_VARIANT ?= base
 TOP_FINAL          = $(FLOW_WORK)/results/asap7/lsu_top/$(TOP_FINAL_VARIANT)
 
-# The partition's final database is the first ECO round's (flow variant
-# eco) on the routed base variant, and its views, the top and sign-off read
-# it. PART_FINAL_VARIANT=base or eco2 (the second round) selects another,
-# and signoff/lsu_part.toml must then name its files.
-PART_FINAL_VARIANT ?= eco
+# The partition's final database is the routed one (the base variant),
+# which its views, the top and sign-off read. Two ECO rounds can repair it
+# on its extraction (flow variants eco and eco2); PART_FINAL_VARIANT=eco or
+# eco2 selects a round instead, and signoff/lsu_part.toml must then name
+# its files. The first round's route has not yet ended on part-route-3
+# (runs/part_eco4.rst).
+PART_FINAL_VARIANT ?= base
 PART_FINAL          = $(FLOW_WORK)/results/asap7/lsu_part/$(PART_FINAL_VARIANT)
 PART_FINAL_TARGET   = $(if $(filter base,$(PART_FINAL_VARIANT)),part-final,$(if $(filter eco,$(PART_FINAL_VARIANT)),part-eco-final,part-eco2-final))
 # the variant whose views the top reads, and where part-abstract writes them
@@ -326,9 +328,10 @@ scan-trace-cases:
 # moved a gate whose registers stood 21.6 ps late, and their inputs then
 # missed setup by 15.8 ps (run part-eco-4a).
 # The router of runs part-eco-4b and 4c stopped on this flip-flop's SI
-# (DRT-1231), whose nets are therefore routed again from the start.
+# (DRT-1231), whose nets are therefore routed again from the start. The
+# flow's own make expands the value again, hence four dollar signs.
 PART_ECO_SETTINGS = LIFT_CLOCK=clk_core LIFT_TOLERANCE_PS=30 LIFT_SKIP_PORTS="scan_en test_mode" \
-                    ECO_REROUTE_PINS='u_request/g_data\[1\].data\[129\]$$_DFF_P_/SI u_request/g_data\[1\].data\[129\]$$_DFF_P_/D u_request/g_data\[1\].data\[129\]$$_DFF_P_/QN'
+                    ECO_REROUTE_PINS='u_request/g_data\[1\].data\[129\]$$$$_DFF_P_/SI u_request/g_data\[1\].data\[129\]$$$$_DFF_P_/D u_request/g_data\[1\].data\[129\]$$$$_DFF_P_/QN'
 
 part-eco: part-final
 	$(ORFS_PART) FLOW_VARIANT=eco run RUN_SCRIPT=$(LSU_ROOT)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco \

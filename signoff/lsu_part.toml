@@ -15,9 +15,8 @@ power_to       = "store_window_end_ns"
 
 [files]
 synth = "build/flow/results/asap7/lsu_part/base/1_2_yosys.v"
-# the final database is the ECO round's on the routed base variant
-odb   = "build/flow/results/asap7/lsu_part/eco/6_final.odb"
-gds   = "build/flow/results/asap7/lsu_part/eco/6_final.gds"
+odb   = "build/flow/results/asap7/lsu_part/base/6_final.odb"
+gds   = "build/flow/results/asap7/lsu_part/base/6_final.gds"
 
 # ============================================================================
 # Modes

@@ -213,11 +213,12 @@ foreach name $::eco_touched_nets {
   }
 }
 
-# A cell beside a changed one can lose its pins' access points, and the
-# router stops when it later rips up such a net (DRT-1231 on an untouched
-# flip-flop's SI in run part-eco-4b, 45 minutes in). The nets of every cell
-# within 1 um in the same row are routed again from the start, as are
-# those of pins named in ECO_REROUTE_PINS (escaped names, blank-separated).
+# The router can stop on a pin without an access point when it rips up a
+# net late in its iterations (DRT-1231 on a flip-flop's SI in run
+# part-eco-4b, 45 minutes in). The nets of every cell within 1 um of a
+# changed cell in its row are routed again from the start, as are those of
+# pins named in ECO_REROUTE_PINS (escaped names, blank-separated). Neither
+# has yet let the round's route end (runs/part_eco4.rst).
 set dbu   [$block getDbUnitsPerMicron]
 set reach [expr {round(1.0 * $dbu)}]
 set spans [dict create]

@@ -18,19 +18,27 @@ part-route-picture): the four staging register files and the
 pending-element table along the north edge, and every port on the south
 edge.
 
-The design is **not signed off**. Both levels were rebuilt from the
-committed files of the RTL freeze on a new machine. The partition is
-routed to GDS with no router violation (run part-route-3). Its sign-off
-run 4 passed 23 checks, among them equiv, lvs, drc, routing, crossings,
-gatesim, power, ir, bench, coverage and mutants, and left setup
-(-80.6 ps), port clock skew and slew open (runs/signoff_part4.rst); an
-ECO round repaired setup to -6.3 ps on the extraction but had not
-finished its incremental route when the build was stopped. The top now
-feeds the partition clock pins from the clock port and delays its own
-register tree to match the partition's insertion delay; after its tree
-the pins arrive within 10 ps of their aim at SS, and it routed globally
-with no overflow (run top-route-5, runs/top_route5.rst). The top has no
-detailed route, GDS or sign-off run.
+![Top after its clock tree](runs/pictures/lsu_top_cts.png)
+
+The top after its tree stage, run top-route-6 of commit a826943 (make
+top-picture): the four partitions in a row with empty channels between
+them, the band of top logic beneath and the descriptor cache's column to
+the east.
+
+The design is **not signed off**. The partition is routed to GDS with no
+router violation (run part-route-3). Its sign-off run 4 passed 23 checks,
+among them equiv, lvs, drc, routing, crossings, gatesim, power, ir, bench,
+coverage and mutants, and left setup (-80.6 ps), port clock skew and slew
+open (runs/signoff_part4.rst). An ECO round that moves the late port
+registers' clock gates up the tree and repairs on the extraction reached
+-1.3 ps, but its incremental route stopped on pins without access points,
+so it has no routed database (runs/part_eco4.rst). The top feeds the
+partition clock pins from the clock port and delays its own register tree
+to match the partition's insertion delay. With the channels between
+partitions kept free of cells, it routed globally with no overflow in
+half the earlier time and stood at -2.6 ps setup and +10.0 ps hold after
+repair (run top-route-6, runs/top_route6.rst). The top has no detailed
+route, GDS or sign-off run.
 
 ## RTL freeze
 
@@ -59,10 +67,10 @@ runs/index.rst, and every miss stands in signoff/pending with its figure.
 | Partition setup WNS, placed, func, capture, bist | -45 ps or better | +0.9 ps | 771c8ae with setup repair on placement, part-place-5 |
 | Partition setup WNS, placed, shift | -45 ps or better | +550.3 ps | 771c8ae, part-place-5 |
 | Partition setup and hold after the tree (flow's mode) | 0 | **-18.4 ps**, +10.0 ps (1,609 hold buffers) | 869e6a4, part-route-3 |
-| Partition setup and hold, routed, sign-off | 0 | **-80.6 ps** (636 endpoints), output setup **-34.0 ps**, hold +0.7 ps; the ECO round's repair reached -6.3 ps before its route, which did not end | 5923013, signoff-part-4 on part-route-3; part-eco-3 |
-| Top setup WNS, placed, func, capture, bist | -45 ps or better | +6.4 ps (flow's mode) | 869e6a4, top-route-5 |
-| Top setup and hold after the tree (flow's mode) | 0 | **-24.0 ps** at 258 endpoints, hold +10.0 ps (2,224 hold buffers); shift hold +10.0 ps after mode_hold_repair | 869e6a4, top-route-5 |
-| Top global route | 0 overflow | 0, 1,768,413 um, M7 8.9% used; repair on its parasitics not ended | 869e6a4, top-route-5 |
+| Partition setup and hold, routed, sign-off | 0 | **-80.6 ps** (636 endpoints), output setup **-34.0 ps**, hold +0.7 ps; the ECO round's repair reached -1.3 ps on the extraction, and its route stopped on DRT-1231 | 5923013, signoff-part-4 on part-route-3; 7558a78, part-eco-4 |
+| Top setup WNS, placed, func, capture, bist | -45 ps or better | +0.3 ps (flow's mode) | a826943, top-route-6 |
+| Top setup and hold after the tree (flow's mode) | 0 | **-18.6 ps** at 194 endpoints, hold +10.0 ps (1,934 hold buffers); shift hold -80.7 to +10.1 ps by mode_hold_repair (146 buffers) | a826943, top-route-6 |
+| Top global route | 0 overflow | 0, 1,734,774 um, 9 extra iterations (36 min); on its parasitics setup -2.6 ps at 6 endpoints and hold +10.0 ps after repair | a826943, top-route-6 |
 | Partition cells (estimate) | 26,000 | **74,529 (2.9 times)** | 5923013, signoff size in signoff-part-4 |
 | Top cells (estimate) | 16,000 | **37,828 (2.4 times)** | 869e6a4, top-route-5 synthesis |
 | Partition utilization | 53% | 53% at the floorplan, 51% after placement | 869e6a4, part-route-3 |
@@ -73,9 +81,9 @@ runs/index.rst, and every miss stands in signoff/pending with its figure.
 | Top scan chains | 32, within 5% of the mean | 32 segments of 353 to 354 top cells stitched, not traced on a final database | 869e6a4, top-route-5 |
 | SLVT share | 25% at most | partition 19.0%, top 10.0% | 869e6a4, part-route-3; 2ce3d95, top-route-1 |
 | Partition clock insertion at SS and FF | fixed and documented | 336.4 and 169.0 ps (mean), spread 114.2 and 60.5 ps | 869e6a4, make part-clock on part-route-3 |
-| Partition clock pins at the top | partition insertion behind the top's mean | 278.4 to 295.9 ps at SS against 286.2 (FF 147.5 to 190.6 against 153.4) | 869e6a4, top-route-5 tree |
+| Partition clock pins at the top | partition insertion behind the top's mean | 264.3 to 281.2 ps at SS against 273.6 (FF 145.2 to 181.7 against 149.0) | a826943, top-route-6 tree |
 | Partition clock-pin slew at TT | 60 ps | passes | 5923013, signoff-part-4 |
-| Partition port clock skew | 5% of the period | **53.2 ps** against 44.6 ps at 179 of 1,439 port registers (late leaves) | 5923013, signoff-part-4 |
+| Partition port clock skew | 5% of the period | **53.2 ps** against 44.6 ps at 179 of 1,439 port registers, all behind the request unit's output clock gates; the ECO round moves the 24 gates about 40 ps earlier, not yet routed | 5923013, signoff-part-4; 8cbb21d, part-eco-4 |
 | Global route overflow | 0 | partition 0; top 0 | 869e6a4, part-route-3 and top-route-5 |
 | Detailed route, GDS, DRC, LVS | clean | partition 0 router violations, GDS, DRC PASS, LVS PASS; top not routed | 5923013, signoff-part-4 on part-route-3 |
 | Static IR drop | 1.6% top, 0.8% partition | partition 0.353% (store, 20.7 mW) and 0.767% (BIST group 1, 34.8 mW), restated 0.492% and 0.947% of its 1.0% share; top not run | f8fe026, make power-part and make ir-budget-part on part-route-3 |
@@ -126,26 +134,38 @@ packages.
 
 - The 32-bit load stream issues a wave every 4.04 cycles in the top's
   bench at the RTL freeze, against the goal of 4 (two extra cycles over
-  the 47 measured waves). The L1 return input stage of commit aee2800
-  brought it: the top's bench alone (signoff --only bench) reads 4.00 at
-  that commit's parent and 4.04 at it. Not traced further; the goal miss
-  is the reason that an RTL change after the freeze may cite.
+  the 47 measured waves). A partition starts a load only while its
+  16-entry operation-context FIFO has room, and an entry is freed when
+  beat assembly takes the load's last row. The L1 return input stage of
+  commit aee2800 made each entry live 64 cycles, so the FIFO stalls
+  address generation once every 16 waves. Freeing the entry at
+  extract's merge stage, its last reader, read 4.00 with 16 of 16 bench
+  runs passing in a scratch copy (signoff --only lock,design,bench). The
+  change is in the partition's RTL, so it waits for the next partition
+  build.
 - Partition timing: setup -80.6 ps on the intake's read pointer bit 0
   (an SDFHx1 into 85 and then 60 loads) and output setup -34.0 ps at
-  wb_data, with slew over 0.32 ns at 191 pins of the same buffer tree.
-  The partition's constraints name no maximum transition, so the flow
-  repairs to the Liberty limits. The ECO round reached -6.3 ps on the
-  extraction; its route and a sign-off run on it are open.
-- Partition port clock skew: 179 port registers on late leaves stand up to
-  53.2 ps after the mean arrival, against 44.6 ps. The tree stage pads
-  only early leaves.
+  wb_data, with slew over 0.32 ns at 191 pins of the same buffer tree,
+  which the flow's repair judged on placement estimates. The ECO round on
+  the extraction (run part-eco-4) mends the slew and reaches -1.3 ps, but
+  its incremental detailed route stopped three times on a flip-flop pin
+  without an access point (DRT-1231), so it has no routed database
+  (runs/part_eco4.rst).
+- Partition port clock skew: the 179 late port registers stand behind the
+  request unit's output clock gates, which the tree stage's port padding
+  had put behind its buffers. The ECO round moves those 24 gates one
+  buffer up the tree (about 40 ps), and the tree stage no longer pads
+  clock gates; neither is measured on a routed database yet.
 - The top has no detailed route, GDS, final netlist or sign-off run, so
   its sign-off, flat timing, scan trace, power and IR windows and the
-  final-netlist simulations are open. Its partition clock pin farthest
-  from the clock port arrives 36 ps late at FF, since wire delay shrinks
-  less than buffer delay from SS to FF. The top of run top-route-5 was
-  built with the previous partition's insertion delay (325.4 ps at SS,
-  against 336.4 ps measured on part-route-3).
+  final-netlist simulations are open. Run top-route-6 (channels between
+  partitions kept free of cells) reached global routing with setup -2.6
+  ps and hold +10.0 ps after repair; its detailed route had started at
+  the end of this session. Its partition clock pin farthest from the
+  clock port arrives 32.7 ps late at FF, since wire delay shrinks less
+  than buffer delay from SS to FF. Global routing still starts with
+  about 8,900 overflowed tiles over the partitions, from nets in the
+  band's top rows under the partitions' pins (runs/top_route6.rst).
 - The bench's checks that no staging macro gets two read addresses in a
   cycle and that beat_ready stays high out of reset need signals inside
   the design, which the sign-off bench may not reach. They wait for
