@@ -80,8 +80,12 @@ Each attempt took about 12 minutes to the end of repair and 45 to 50
 minutes of detailed routing to the failure; the round writes no database
 on a failed route. Rerouting the nets of the cells beside the changed ones
 did not clear the first pin, and naming that pin's nets moved the failure
-to another flip-flop. Whether the named flip-flops were among the cells
-that repair changed was not read out. The earlier rounds on
+to another flip-flop. A repeat of the round up to the detailed route
+(same settings, database kept for further trials) showed that neither
+flip-flop is among the 403 changed cells, and that
+u_request/g_data[1].data[129] has no changed cell within 3 um along its
+own row or the two rows on either side, so the missing access points do
+not come from the round's new neighbours. The earlier rounds on
 part-route-1b routed 381 and 1,393 nets clean (runs/part_eco1.rst). Two
 remedies remain untried: routing every net again from its global route
 (the guides kept, about the time of the full detailed route, 1 hour 40
