@@ -54,5 +54,5 @@ No.  Run                   Level       Stage reached   WNS (ps)    TNS (ns)     
 37   top-route-5           lsu_top     global route    -24.0 tree  --            +10.0       0         --     174,387 die   top_route5.rst
 38   part-eco-4            lsu_part    ECO, stopped    -1.3        -0.002        +10.0       --        --     23,372 die    part_eco4.rst
 39   top-route-5b          lsu_top     global route    +0.05       0.0           +10.0       0         --     174,387 die   top_route6.rst
-40   top-route-6           lsu_top     global route    -2.6        -0.011        +10.0       0         --     174,387 die   top_route6.rst
+40   top-route-6           lsu_top     route, stopped  -2.6        -0.011        +10.0       0         --     174,387 die   top_route6.rst
 ===  ====================  ==========  ==============  ==========  ============  ==========  ========  =====  ============  ================================

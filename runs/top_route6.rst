@@ -114,10 +114,23 @@ and routes again after each step, took about 40 minutes. Both runs wrote
 a globally routed database, and detailed routing started from that of
 run top-route-6.
 
+Detailed routing
+================
+
+Detailed routing of run top-route-6 (make route in the variant chan, 14
+threads) took 4 minutes of pin access and 38.6 minutes for its first
+iteration, which left 41,515 violations (peak memory 24.6 GB), against
+27,574 on the partition of run part-route-3. Most were on M2 and M3 near
+the pins: end-of-line keep-out 6,447 on M2, shorts 2,822 on M2 and 1,695
+on M4, and metal spacing 1,850 on M3. The second iteration was at 10%
+with 38,975 violations when the build was stopped, so the run has no
+routed database.
+
 Unchecked
 =========
 
-Neither top was routed in detail, so neither has a GDS or a sign-off run.
+Neither top was routed in detail to the end, so neither has a GDS or a
+sign-off run.
 The figures above are OpenROAD's, in the flow's own mode, on placement
 or global-route estimates, and rest on the partition's abstract and
 timing views.

@@ -85,7 +85,7 @@ runs/index.rst, and every miss stands in signoff/pending with its figure.
 | Partition clock-pin slew at TT | 60 ps | passes | 5923013, signoff-part-4 |
 | Partition port clock skew | 5% of the period | **53.2 ps** against 44.6 ps at 179 of 1,439 port registers, all behind the request unit's output clock gates; the ECO round moves the 24 gates about 40 ps earlier, not yet routed | 5923013, signoff-part-4; 8cbb21d, part-eco-4 |
 | Global route overflow | 0 | partition 0; top 0 | 869e6a4, part-route-3 and top-route-5 |
-| Detailed route, GDS, DRC, LVS | clean | partition 0 router violations, GDS, DRC PASS, LVS PASS; top not routed | 5923013, signoff-part-4 on part-route-3 |
+| Detailed route, GDS, DRC, LVS | clean | partition 0 router violations, GDS, DRC PASS, LVS PASS; top 41,515 violations after the first iteration, stopped | 5923013, signoff-part-4 on part-route-3; a826943, top-route-6 |
 | Static IR drop | 1.6% top, 0.8% partition | partition 0.353% (store, 20.7 mW) and 0.767% (BIST group 1, 34.8 mW), restated 0.492% and 0.947% of its 1.0% share; top not run | f8fe026, make power-part and make ir-budget-part on part-route-3 |
 | Final-netlist BIST | every macro passes, fault reported | passes on the placed top of top-route-3b with the placed rebuilt partition; no final top netlist | 2dce1ad, make bist-netlist, runs/top_route3.rst |
 | No unknown control output after reset (netlists) | none unknown | PASS on the placed top and partition netlists; final netlists not run | 2dce1ad, make xcheck-netlist on top-route-3b and part-route-2 |
@@ -160,8 +160,9 @@ packages.
   its sign-off, flat timing, scan trace, power and IR windows and the
   final-netlist simulations are open. Run top-route-6 (channels between
   partitions kept free of cells) reached global routing with setup -2.6
-  ps and hold +10.0 ps after repair; its detailed route had started at
-  the end of this session. Its partition clock pin farthest from the
+  ps and hold +10.0 ps after repair. Its detailed route left 41,515
+  violations after the first iteration (38.6 minutes at 14 threads) and
+  was stopped in the second. Its partition clock pin farthest from the
   clock port arrives 32.7 ps late at FF, since wire delay shrinks less
   than buffer delay from SS to FF. Global routing still starts with
   about 8,900 overflowed tiles over the partitions, from nets in the
