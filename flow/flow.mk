@@ -26,13 +26,12 @@ TOP_RESULTS  = $(FLOW_WORK)/results/asap7/lsu_top/base
 TOP_FINAL_VARIANT ?= base
 TOP_FINAL          = $(FLOW_WORK)/results/asap7/lsu_top/$(TOP_FINAL_VARIANT)
 
-# The partition's final database is the routed one (the base variant),
-# which its views, the top and sign-off read. Two ECO rounds can repair it
-# on its extraction (flow variants eco and eco2); PART_FINAL_VARIANT=eco or
-# eco2 selects a round instead, and signoff/lsu_part.toml must then name
-# its files. The first round's route has not yet ended on part-route-3
-# (runs/part_eco4.rst).
-PART_FINAL_VARIANT ?= base
+# The partition's final database is that of its first ECO round (flow
+# variant eco, run part-eco-5), which its views, the top and sign-off read:
+# the routed base variant repaired on its extraction. A second round
+# (eco2) can repair it again; PART_FINAL_VARIANT=base or eco2 selects
+# another variant, and signoff/lsu_part.toml must then name its files.
+PART_FINAL_VARIANT ?= eco
 PART_FINAL          = $(FLOW_WORK)/results/asap7/lsu_part/$(PART_FINAL_VARIANT)
 PART_FINAL_TARGET   = $(if $(filter base,$(PART_FINAL_VARIANT)),part-final,$(if $(filter eco,$(PART_FINAL_VARIANT)),part-eco-final,part-eco2-final))
 # the variant whose views the top reads, and where part-abstract writes them
@@ -327,11 +326,12 @@ scan-trace-cases:
 # the mean one buffer up the tree (clock_gate_lift.tcl). At 20 ps it also
 # moved a gate whose registers stood 21.6 ps late, and their inputs then
 # missed setup by 15.8 ps (run part-eco-4a).
-# The router of runs part-eco-4b and 4c stopped on this flip-flop's SI
-# (DRT-1231), whose nets are therefore routed again from the start. The
-# flow's own make expands the value again, hence four dollar signs.
+# The incremental route of runs part-eco-4b to 4d stopped on flip-flop
+# pins without an access point (DRT-1231) that the round had not touched,
+# so every signal net is routed again from its guide (ECO_REROUTE_ALL).
+# A setup margin of 5 ps allows for the slack that a new route moves.
 PART_ECO_SETTINGS = LIFT_CLOCK=clk_core LIFT_TOLERANCE_PS=30 LIFT_SKIP_PORTS="scan_en test_mode" \
-                    ECO_REROUTE_PINS='u_request/g_data\[1\].data\[129\]$$$$_DFF_P_/SI u_request/g_data\[1\].data\[129\]$$$$_DFF_P_/D u_request/g_data\[1\].data\[129\]$$$$_DFF_P_/QN'
+                    ECO_REROUTE_ALL=1 SETUP_SLACK_MARGIN=5
 
 part-eco: part-final
 	$(ORFS_PART) FLOW_VARIANT=eco run RUN_SCRIPT=$(LSU_ROOT)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco \
@@ -340,15 +340,15 @@ part-eco: part-final
 part-eco-final: part-eco
 	$(ORFS_PART) FLOW_VARIANT=eco do-6_report do-gds
 
-# The second round, on the first's result: clock gates whose output slew
-# passed 70 ps at SS take ICGx4 (sign-off read 77 ps at TT at 285 clock
-# pins, against 60), the scan ports get their port buffers, and port
-# registers more than 20 ps before the mean clock arrival get a buffer on
-# their leaf (req_ready's registers stood 71 ps early and missed by 38 ps).
-PART_ECO2_SETTINGS = ECO_CLOCK_GATE_SLEW_PS=70 ECO_CLOCK_GATE_CELL=ICGx4_ASAP7_75t_L \
-                     ECO_PORT_BUFFERS="scan_in* scan_out*" ECO_PORT_BUFFER_CELL=BUFx2_ASAP7_75t_R \
-                     BALANCE_CLOCK=clk_core BALANCE_SCOPE=ports BALANCE_TOLERANCE_PS=20 \
-                     BALANCE_CELL=BUFx4_ASAP7_75t_L BALANCE_SKIP_PORTS="scan_en test_mode"
+# The second round, on the first's result and its extraction. Sign-off
+# run 5 on the first round (part-eco-5) found the nets that the round had
+# added or rebuffered worse than the round had read them (wire-free until
+# extracted): req_ready's new 108-load net slewed 0.366 ns and its
+# registers missed setup by 96.5 ps. This round repairs slew to 70% of the
+# limit and mends setup only by sizing and Vt swaps, which keep every net
+# and its extraction; every net is routed again.
+PART_ECO2_SETTINGS = ECO_REROUTE_ALL=1 SETUP_SLACK_MARGIN=10 SLEW_MARGIN=30 \
+                     SKIP_PIN_SWAP=1 SKIP_GATE_CLONING=1 SKIP_BUFFER_REMOVAL=1 ECO_SETUP_ARGS=-skip_buffering
 
 .PHONY: part-eco2 part-eco2-final
 

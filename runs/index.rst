@@ -55,4 +55,7 @@ No.  Run                   Level       Stage reached   WNS (ps)    TNS (ns)     
 38   part-eco-4            lsu_part    ECO, stopped    -1.3        -0.002        +10.0       --        --     23,372 die    part_eco4.rst
 39   top-route-5b          lsu_top     global route    +0.05       0.0           +10.0       0         --     174,387 die   top_route6.rst
 40   top-route-6           lsu_top     route, stopped  -2.6        -0.011        +10.0       0         --     174,387 die   top_route6.rst
+41   part-eco-5            lsu_part    GDS             +1.8        0.0           +10.0       --        0      23,372 die    part_eco5.rst
+42   signoff-part-5        lsu_part    sign-off        -96.5       -9.531        +6.7        --        0      23,372 die    signoff_part5.rst
+43   top-route-6b          lsu_top     route, stopped  --          --            --          0         --     174,387 die   top_route6.rst
 ===  ====================  ==========  ==============  ==========  ============  ==========  ========  =====  ============  ================================

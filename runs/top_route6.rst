@@ -126,6 +126,18 @@ on M4, and metal spacing 1,850 on M3. The second iteration was at 10%
 with 38,975 violations when the build was stopped, so the run has no
 routed database.
 
+A second attempt from the same global route (11 threads, beside
+partition sign-off run 5) read the same 41,515 violations after the
+first iteration (42 minutes) and 29,371, 22,043 and 16,331 at 40%, 60%
+and 80% of the second (43 minutes in, 24.0 GB). It was stopped there so
+that the partition's second ECO round could route (both together need
+more than the machine's 47 GB). The partition of run part-route-3 went
+from 27,574 to 3,644 in its second iteration; the top keeps far more,
+so its route is expected to take well over the partition's (1 hour 40
+minutes at eight threads in part-route-3, 55 minutes at 14 in
+part-eco-5); where its violations stand after the second iteration was
+not read.
+
 Unchecked
 =========
 

@@ -157,8 +157,21 @@ if {[info exists ::env(LIFT_CLOCK)] && $::env(LIFT_CLOCK) ne ""} {
   source $::env(LSU_FLOW)/scripts/clock_gate_lift.tcl
 }
 
+# A net that the repair adds has no extraction, so the round reads it as
+# wire-free: in run part-eco-5 a long-wire buffer that repair_design put on
+# req_ready's 108 loads read as mended, and sign-off then found 0.366 ns of
+# slew at its far loads and setup 96.5 ps short; nets that repair_timing
+# rebuffered or cloned missed by up to 34 ps. A round can therefore ask for
+# a slew margin (SLEW_MARGIN, read by repair_design_helper) and restrict
+# setup repair to moves that keep every net, such as sizing and Vt swaps
+# (ECO_SETUP_ARGS, for example -skip_buffering -skip_gate_cloning, with
+# SKIP_PIN_SWAP=1 and SKIP_BUFFER_REMOVAL=1).
 repair_design_helper
-repair_timing_helper
+set setup_args {}
+if {[info exists ::env(ECO_SETUP_ARGS)]} {
+  set setup_args $::env(ECO_SETUP_ARGS)
+}
+repair_timing_helper {*}$setup_args
 eco_report repaired
 
 # ---------------------------------------------------------------------------
@@ -218,7 +231,7 @@ foreach name $::eco_touched_nets {
 # part-eco-4b, 45 minutes in). The nets of every cell within 1 um of a
 # changed cell in its row are routed again from the start, as are those of
 # pins named in ECO_REROUTE_PINS (escaped names, blank-separated). Neither
-# has yet let the round's route end (runs/part_eco4.rst).
+# let the route of run part-eco-4 end (runs/part_eco4.rst).
 set dbu   [$block getDbUnitsPerMicron]
 set reach [expr {round(1.0 * $dbu)}]
 set spans [dict create]
@@ -255,6 +268,15 @@ if {[info exists ::env(ECO_REROUTE_PINS)]} {
     }
     set net [[$inst findITerm [string range $name [expr {$split + 1}] end]] getNet]
     if {$net ne "NULL"} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+# ECO_REROUTE_ALL=1 routes every signal net again from its guide: the
+# incremental route of run part-eco-4d stopped on a third untouched pin.
+if {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL)} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
       dict set nets [$net getName] $net
     }
   }

@@ -26,13 +26,14 @@ them, the band of top logic beneath and the descriptor cache's column to
 the east.
 
 The design is **not signed off**. The partition is routed to GDS with no
-router violation (run part-route-3). Its sign-off run 4 passed 23 checks,
-among them equiv, lvs, drc, routing, crossings, gatesim, power, ir, bench,
-coverage and mutants, and left setup (-80.6 ps), port clock skew and slew
-open (runs/signoff_part4.rst). An ECO round that moves the late port
-registers' clock gates up the tree and repairs on the extraction reached
--1.3 ps, but its incremental route stopped on pins without access points,
-so it has no routed database (runs/part_eco4.rst). The top feeds the
+router violation. Its final database is that of an ECO round on run
+part-route-3 (run part-eco-5): the late port registers' clock gates moved
+one buffer up the tree, repair on the extraction, and every net routed
+again. Its sign-off run 5 passed 24 checks, among them equiv, lvs, drc,
+routing, crossings, gatesim, power, ir, bench, coverage, mutants and every
+clock item (port skew included), and left setup (-96.5 ps) and slew open,
+both from nets that the round's repair added and read as wire-free
+(runs/part_eco5.rst, runs/signoff_part5.rst). The top feeds the
 partition clock pins from the clock port and delays its own register tree
 to match the partition's insertion delay. With the channels between
 partitions kept free of cells, it routed globally with no overflow in
@@ -60,18 +61,18 @@ runs/index.rst, and every miss stands in signoff/pending with its figure.
 | Load issue rate, 64-bit wave | 8 cycles | 8.00 | 14959bf, top bench in make ci |
 | Load issue rate, 128-bit wave | 16 cycles | 16.00 | 14959bf, top bench in make ci |
 | Sector to lane data | 10 edges | 10 (wb_valid at edge 10, transfer at edge 11) | 14959bf, top bench in make ci |
-| Bench runs | every run passes | top 16 of 16, partition 14 of 14 | 14959bf, make ci; 5923013, signoff-part-4 |
-| Gate-level bench | every run passes | partition, synthesized and final netlists, 22 of 22 | 5923013, signoff gatesim in signoff-part-4 on part-route-3 |
-| Coverage, lines and branches | 90% | partition 99.78% and 99.81%, top 99.77% and 99.49% | 5923013, signoff-part-4; 68e01e0 (top), runs/rtl_freeze.rst |
-| Mutants caught | 85% of 30, 70% of 20 in control | partition 30 of 30 and 17 of 20, top 29 of 30 and 20 of 20 | 5923013, signoff-part-4; 68e01e0 (top) |
+| Bench runs | every run passes | top 16 of 16, partition 14 of 14 | 14959bf, make ci; signoff-part-5 on part-eco-5 |
+| Gate-level bench | every run passes | partition, synthesized and final netlists, 22 of 22 | signoff gatesim in signoff-part-5 on part-eco-5 |
+| Coverage, lines and branches | 90% | partition 99.78% and 99.81%, top 99.77% and 99.49% | signoff-part-5; 68e01e0 (top), runs/rtl_freeze.rst |
+| Mutants caught | 85% of 30, 70% of 20 in control | partition 30 of 30 and 17 of 20, top 29 of 30 and 20 of 20 | signoff-part-5; 68e01e0 (top) |
 | Partition setup WNS, placed, func, capture, bist | -45 ps or better | +0.9 ps | 771c8ae with setup repair on placement, part-place-5 |
 | Partition setup WNS, placed, shift | -45 ps or better | +550.3 ps | 771c8ae, part-place-5 |
 | Partition setup and hold after the tree (flow's mode) | 0 | **-18.4 ps**, +10.0 ps (1,609 hold buffers) | 869e6a4, part-route-3 |
-| Partition setup and hold, routed, sign-off | 0 | **-80.6 ps** (636 endpoints), output setup **-34.0 ps**, hold +0.7 ps; the ECO round's repair reached -1.3 ps on the extraction, and its route stopped on DRT-1231 | 5923013, signoff-part-4 on part-route-3; 7558a78, part-eco-4 |
+| Partition setup and hold, routed, sign-off | 0 | **-96.5 ps** (333 endpoints, 193 of them from req_ready through a net that the ECO round added), output setup **-12.6 ps**, hold +6.7 ps | this commit's configuration, signoff-part-5 on part-eco-5 |
 | Top setup WNS, placed, func, capture, bist | -45 ps or better | +0.3 ps (flow's mode) | a826943, top-route-6 |
 | Top setup and hold after the tree (flow's mode) | 0 | **-18.6 ps** at 194 endpoints, hold +10.0 ps (1,934 hold buffers); shift hold -80.7 to +10.1 ps by mode_hold_repair (146 buffers) | a826943, top-route-6 |
 | Top global route | 0 overflow | 0, 1,734,774 um, 9 extra iterations (36 min); on its parasitics setup -2.6 ps at 6 endpoints and hold +10.0 ps after repair | a826943, top-route-6 |
-| Partition cells (estimate) | 26,000 | **74,529 (2.9 times)** | 5923013, signoff size in signoff-part-4 |
+| Partition cells (estimate) | 26,000 | **74,529 (2.9 times)** | signoff size in signoff-part-5 |
 | Top cells (estimate) | 16,000 | **37,828 (2.4 times)** | 869e6a4, top-route-5 synthesis |
 | Partition utilization | 53% | 53% at the floorplan, 51% after placement | 869e6a4, part-route-3 |
 | Channels between partitions | 12 um at most | 11.77 um | 869e6a4, top-route-5 |
@@ -82,15 +83,15 @@ runs/index.rst, and every miss stands in signoff/pending with its figure.
 | SLVT share | 25% at most | partition 19.0%, top 10.0% | 869e6a4, part-route-3; 2ce3d95, top-route-1 |
 | Partition clock insertion at SS and FF | fixed and documented | 336.4 and 169.0 ps (mean), spread 114.2 and 60.5 ps | 869e6a4, make part-clock on part-route-3 |
 | Partition clock pins at the top | partition insertion behind the top's mean | 264.3 to 281.2 ps at SS against 273.6 (FF 145.2 to 181.7 against 149.0) | a826943, top-route-6 tree |
-| Partition clock-pin slew at TT | 60 ps | passes | 5923013, signoff-part-4 |
-| Partition port clock skew | 5% of the period | **53.2 ps** against 44.6 ps at 179 of 1,439 port registers, all behind the request unit's output clock gates; the ECO round moves the 24 gates about 40 ps earlier, not yet routed | 5923013, signoff-part-4; 8cbb21d, part-eco-4 |
+| Partition clock-pin slew at TT | 60 ps | passes | signoff-part-5 on part-eco-5 |
+| Partition port clock skew | 5% of the period | passes (every clock item of sign-off); the ECO round moved the request unit's 24 output clock gates one buffer up the tree | this commit's configuration, signoff-part-5 on part-eco-5 |
 | Global route overflow | 0 | partition 0; top 0 | 869e6a4, part-route-3 and top-route-5 |
-| Detailed route, GDS, DRC, LVS | clean | partition 0 router violations, GDS, DRC PASS, LVS PASS; top 41,515 violations after the first iteration, stopped | 5923013, signoff-part-4 on part-route-3; a826943, top-route-6 |
+| Detailed route, GDS, DRC, LVS | clean | partition 0 router violations, GDS, DRC PASS, LVS PASS; top 41,515 violations after the first iteration, 16,331 at 80% of the second, stopped | signoff-part-5 on part-eco-5; a826943, top-route-6 and 6b |
 | Static IR drop | 1.6% top, 0.8% partition | partition 0.353% (store, 20.7 mW) and 0.767% (BIST group 1, 34.8 mW), restated 0.492% and 0.947% of its 1.0% share; top not run | f8fe026, make power-part and make ir-budget-part on part-route-3 |
 | Final-netlist BIST | every macro passes, fault reported | passes on the placed top of top-route-3b with the placed rebuilt partition; no final top netlist | 2dce1ad, make bist-netlist, runs/top_route3.rst |
 | No unknown control output after reset (netlists) | none unknown | PASS on the placed top and partition netlists; final netlists not run | 2dce1ad, make xcheck-netlist on top-route-3b and part-route-2 |
 | Scan shift on final netlists | every chain | partition PASS (8 chains); top not run | 869e6a4, make scan-shift-lsu_part on part-route-3 |
-| Sign-off, both levels, every mode | SIGNOFF PASS | partition SIGNOFF FAIL: 23 checks pass, slack, clocks and electrical open, rtl fails on a stale pending row only; top not run | 5923013, signoff-part-4 |
+| Sign-off, both levels, every mode | SIGNOFF PASS | partition SIGNOFF FAIL: 24 checks pass, slack and electrical open, clocks fails only on its stale pending row (removed); top not run | this commit's configuration, signoff-part-5 on part-eco-5 |
 
 ## Building and testing
 
@@ -143,26 +144,30 @@ packages.
   runs passing in a scratch copy (signoff --only lock,design,bench). The
   change is in the partition's RTL, so it waits for the next partition
   build.
-- Partition timing: setup -80.6 ps on the intake's read pointer bit 0
-  (an SDFHx1 into 85 and then 60 loads) and output setup -34.0 ps at
-  wb_data, with slew over 0.32 ns at 191 pins of the same buffer tree,
-  which the flow's repair judged on placement estimates. The ECO round on
-  the extraction (run part-eco-4) mends the slew and reaches -1.3 ps, but
-  its incremental detailed route stopped three times on a flip-flop pin
-  without an access point (DRT-1231), so it has no routed database
-  (runs/part_eco4.rst).
-- Partition port clock skew: the 179 late port registers stand behind the
-  request unit's output clock gates, which the tree stage's port padding
-  had put behind its buffers. The ECO round moves those 24 gates one
-  buffer up the tree (about 40 ps), and the tree stage no longer pads
-  clock gates; neither is measured on a routed database yet.
+- Partition timing: sign-off run 5 reads setup -96.5 ps at SS, 193 of
+  its 333 failing endpoints from req_ready through a 108-load net that the
+  ECO round's repair_design built (slew 0.366 ns at its far loads, the
+  electrical check's 40 pins), 102 from wb_ready's fan-out (to -21.1 ps),
+  and the rest from nets that the round rebuffered or cloned (to
+  -34.3 ps). A net that the round adds has no extraction and reads as
+  wire-free there, and neither placement nor global-route estimates can
+  stand in for it in the same session (runs/part_eco5.rst). The second
+  ECO round (make part-eco2-final) repairs slew to 70% of the limit on
+  the first round's extraction and mends setup only by sizing and Vt
+  swaps; it is not yet measured by sign-off. The incremental route of
+  the first round's earlier attempts stopped on pins without access
+  points (DRT-1231, runs/part_eco4.rst), so both rounds route every net
+  again (55 minutes at 14 threads).
+- The tree stage no longer pads clock gates behind port-register leaves;
+  that rule is not run yet, since the partition has not been rebuilt.
 - The top has no detailed route, GDS, final netlist or sign-off run, so
   its sign-off, flat timing, scan trace, power and IR windows and the
   final-netlist simulations are open. Run top-route-6 (channels between
   partitions kept free of cells) reached global routing with setup -2.6
   ps and hold +10.0 ps after repair. Its detailed route left 41,515
-  violations after the first iteration (38.6 minutes at 14 threads) and
-  was stopped in the second. Its partition clock pin farthest from the
+  violations after the first iteration (38.6 minutes at 14 threads); a
+  second attempt stood at 16,331 at 80% of the second iteration when it
+  was stopped to free memory for the partition's ECO route. Its partition clock pin farthest from the
   clock port arrives 32.7 ps late at FF, since wire delay shrinks less
   than buffer delay from SS to FF. Global routing still starts with
   about 8,900 overflowed tiles over the partitions, from nets in the
