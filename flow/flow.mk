@@ -26,12 +26,12 @@ TOP_RESULTS  = $(FLOW_WORK)/results/asap7/lsu_top/base
 TOP_FINAL_VARIANT ?= base
 TOP_FINAL          = $(FLOW_WORK)/results/asap7/lsu_top/$(TOP_FINAL_VARIANT)
 
-# The partition's final database is that of its first ECO round (flow
-# variant eco, run part-eco-5), which its views, the top and sign-off read:
-# the routed base variant repaired on its extraction. A second round
-# (eco2) can repair it again; PART_FINAL_VARIANT=base or eco2 selects
-# another variant, and signoff/lsu_part.toml must then name its files.
-PART_FINAL_VARIANT ?= eco
+# The partition's final database is that of its second ECO round (flow
+# variant eco2, run part-eco-6), which its views, the top and sign-off
+# read: the routed base variant repaired twice on its extraction (eco,
+# then eco2). PART_FINAL_VARIANT=base or eco selects an earlier variant,
+# and signoff/lsu_part.toml must then name its files.
+PART_FINAL_VARIANT ?= eco2
 PART_FINAL          = $(FLOW_WORK)/results/asap7/lsu_part/$(PART_FINAL_VARIANT)
 PART_FINAL_TARGET   = $(if $(filter base,$(PART_FINAL_VARIANT)),part-final,$(if $(filter eco,$(PART_FINAL_VARIANT)),part-eco-final,part-eco2-final))
 # the variant whose views the top reads, and where part-abstract writes them

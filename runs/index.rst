@@ -58,4 +58,6 @@ No.  Run                   Level       Stage reached   WNS (ps)    TNS (ns)     
 41   part-eco-5            lsu_part    GDS             +1.8        0.0           +10.0       --        0      23,372 die    part_eco5.rst
 42   signoff-part-5        lsu_part    sign-off        -96.5       -9.531        +6.7        --        0      23,372 die    signoff_part5.rst
 43   top-route-6b          lsu_top     route, stopped  --          --            --          0         --     174,387 die   top_route6.rst
+44   part-eco-6            lsu_part    GDS             -20.8       -1.181        +10.0       --        0      23,372 die    part_eco6.rst
+45   signoff-part-6        lsu_part    sign-off        -74.6       -5.192        +8.4        --        0      23,372 die    signoff_part6.rst
 ===  ====================  ==========  ==============  ==========  ============  ==========  ========  =====  ============  ================================

@@ -11,15 +11,15 @@ lsu_part,bench_load_latency_cycles,10
 lsu_part,bench_store_cycles_per_wave,35.6
 lsu_part,bench_store_window_end_ns,3440
 lsu_part,bench_store_window_start_ns,1915.6
-lsu_part,cell_area_um2,11151.7
+lsu_part,cell_area_um2,11177.7
 lsu_part,core_area_um2,22020.4
 lsu_part,die_area_um2,23372
 lsu_part,excepted_endpoints,0
 lsu_part,exceptions,5
-lsu_part,hold_slack_ns,0.006654
+lsu_part,hold_slack_ns,0.008386
 lsu_part,period_ns,0.892
-lsu_part,power_mw,20.714
-lsu_part,setup_slack_ns,-0.096548
+lsu_part,power_mw,20.7244
+lsu_part,setup_slack_ns,-0.074612
 lsu_part,synth_cells,74529
 lsu_part,timed_endpoints,122651
-lsu_part,wire_length_um,509166
+lsu_part,wire_length_um,509271

@@ -13,8 +13,8 @@ export DESIGN_NICKNAME         = lsu_top
 export PLATFORM                = asap7
 
 # The partition is hardened once and placed four times from its own views,
-# those of its final database (flow variant eco).
-export PART_VIEWS             ?= $(WORK_HOME)/results/asap7/lsu_part/eco
+# those of its final database (flow variant eco2).
+export PART_VIEWS             ?= $(WORK_HOME)/results/asap7/lsu_part/eco2
 export PART_LEF                = $(PART_VIEWS)/lsu_part.lef
 export PART_SLOW_LIB           = $(PART_VIEWS)/lsu_part_slow.lib
 export PART_FAST_LIB           = $(PART_VIEWS)/lsu_part_fast.lib
