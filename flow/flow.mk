@@ -26,14 +26,15 @@ TOP_RESULTS  = $(FLOW_WORK)/results/asap7/lsu_top/base
 TOP_FINAL_VARIANT ?= base
 TOP_FINAL          = $(FLOW_WORK)/results/asap7/lsu_top/$(TOP_FINAL_VARIANT)
 
-# The partition's final database is that of its second ECO round (flow
-# variant eco2, run part-eco-6), which its views, the top and sign-off
-# read: the routed base variant repaired twice on its extraction (eco,
-# then eco2). PART_FINAL_VARIANT=base or eco selects an earlier variant,
-# and signoff/lsu_part.toml must then name its files.
-PART_FINAL_VARIANT ?= eco2
+# The partition's final database is that of its third ECO round (flow
+# variant vt, run part-vt-1), which its views, the top and sign-off read:
+# the routed base variant repaired twice on its extraction (eco, then eco2),
+# then mended by threshold-voltage swaps alone (vt). PART_FINAL_VARIANT=base,
+# eco or eco2 selects an earlier variant, and signoff/lsu_part.toml must then
+# name its files.
+PART_FINAL_VARIANT ?= vt
 PART_FINAL          = $(FLOW_WORK)/results/asap7/lsu_part/$(PART_FINAL_VARIANT)
-PART_FINAL_TARGET   = $(if $(filter base,$(PART_FINAL_VARIANT)),part-final,$(if $(filter eco,$(PART_FINAL_VARIANT)),part-eco-final,part-eco2-final))
+PART_FINAL_TARGET   = $(if $(filter base,$(PART_FINAL_VARIANT)),part-final,$(if $(filter eco,$(PART_FINAL_VARIANT)),part-eco-final,$(if $(filter eco2,$(PART_FINAL_VARIANT)),part-eco2-final,part-vt-final)))
 # the variant whose views the top reads, and where part-abstract writes them
 PART_VIEW_VARIANT  ?= $(PART_FINAL_VARIANT)
 PART_VIEWS          = $(FLOW_WORK)/results/asap7/lsu_part/$(PART_VIEW_VARIANT)
@@ -359,6 +360,56 @@ part-eco2: part-eco-final
 
 part-eco2-final: part-eco2
 	$(ORFS_PART) FLOW_VARIANT=eco2 do-6_report do-gds
+
+# The third round, on the second's result and its extraction: setup mended
+# by threshold-voltage swaps alone (flow/scripts/eco_vt_swap.tcl), which keep
+# every cell's footprint, wire and extraction, so no net is routed again and
+# the round reads its result as sign-off will. A pick session lets
+# repair_timing choose the swaps and lists them; an apply session makes them
+# on the database as loaded, since the pick session's resizer destroys the
+# wires of the nets that it touches. On part-eco-6's database the same swaps
+# took setup from -75.0 to -51.6 ps in OpenROAD's reading; pin swaps would
+# reach -14.3 ps but change wires, so they wait for a round that routes
+# again.
+.PHONY: part-vt part-vt-final part-vt-bad
+
+PART_VT = $(ORFS_PART) FLOW_VARIANT=vt run RUN_SCRIPT=$(LSU_ROOT)/flow/scripts/eco_vt_swap.tcl \
+          ECO_FROM=$(FLOW_WORK)/results/asap7/lsu_part/eco2/6_1_fill.odb \
+          ECO_SPEF=$(FLOW_WORK)/results/asap7/lsu_part/eco2/6_final.spef SETUP_SLACK_MARGIN=5
+
+part-vt: part-eco2-final
+	rm -f $(FLOW_WORK)/results/asap7/lsu_part/vt/vt_swaps.txt $(FLOW_WORK)/results/asap7/lsu_part/vt/6_1_fill.odb
+	$(PART_VT) ECO_VT_PHASE=pick RUN_LOG_NAME_STEM=5_6_vt_pick
+	$(PART_VT) ECO_VT_PHASE=apply RUN_LOG_NAME_STEM=5_6_vt_apply
+
+part-vt-final: part-vt
+	$(ORFS_PART) FLOW_VARIANT=vt do-6_report do-gds
+
+# The round's checks on bad inputs, in the flow variant vtbad: a pick with
+# size-ups allowed (ECO_VT_SEQUENCE=sizeup) and an apply of part-vt's list
+# that cuts one net's wire (ECO_VT_TEST_CUT_WIRE) must each stop on FLW-1060
+# without writing a database.
+PART_VT_BAD = $(ORFS_PART) FLOW_VARIANT=vtbad run RUN_SCRIPT=$(LSU_ROOT)/flow/scripts/eco_vt_swap.tcl \
+              ECO_FROM=$(FLOW_WORK)/results/asap7/lsu_part/eco2/6_1_fill.odb \
+              ECO_SPEF=$(FLOW_WORK)/results/asap7/lsu_part/eco2/6_final.spef SETUP_SLACK_MARGIN=5
+PART_VT_BAD_DIR = $(FLOW_WORK)/results/asap7/lsu_part/vtbad
+PART_VT_BAD_LOG = $(FLOW_WORK)/logs/asap7/lsu_part/vtbad
+
+part-vt-bad:
+	mkdir -p $(PART_VT_BAD_LOG) $(PART_VT_BAD_DIR)
+	rm -f $(PART_VT_BAD_DIR)/6_1_fill.odb $(PART_VT_BAD_DIR)/vt_swaps.txt
+	if $(PART_VT_BAD) ECO_VT_PHASE=pick ECO_VT_SEQUENCE=sizeup RUN_LOG_NAME_STEM=5_6_vt_bad_pick \
+	     > $(PART_VT_BAD_LOG)/bad_pick.out 2>&1; then \
+	  echo "part-vt-bad: the pick passed a size change"; exit 1; fi
+	grep -q "FLW-1060" $(PART_VT_BAD_LOG)/bad_pick.out || { echo "part-vt-bad: the pick failed, but not on FLW-1060"; exit 1; }
+	test ! -f $(PART_VT_BAD_DIR)/vt_swaps.txt
+	cp $(FLOW_WORK)/results/asap7/lsu_part/vt/vt_swaps.txt $(PART_VT_BAD_DIR)/vt_swaps.txt
+	if $(PART_VT_BAD) ECO_VT_PHASE=apply ECO_VT_TEST_CUT_WIRE=req_ready \
+	     RUN_LOG_NAME_STEM=5_6_vt_bad_apply > $(PART_VT_BAD_LOG)/bad_apply.out 2>&1; then \
+	  echo "part-vt-bad: the apply passed a lost wire"; exit 1; fi
+	grep -q "FLW-1060" $(PART_VT_BAD_LOG)/bad_apply.out || { echo "part-vt-bad: the apply failed, but not on FLW-1060"; exit 1; }
+	test ! -f $(PART_VT_BAD_DIR)/6_1_fill.odb
+	@echo "part-vt-bad: both checks stopped the round, on a size change and on a lost wire, as they should"
 
 # the same round on the routed top, whose final database then comes from
 # the flow variant eco too

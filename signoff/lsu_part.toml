@@ -15,8 +15,8 @@ power_to       = "store_window_end_ns"
 
 [files]
 synth = "build/flow/results/asap7/lsu_part/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/lsu_part/eco2/6_final.odb"
-gds   = "build/flow/results/asap7/lsu_part/eco2/6_final.gds"
+odb   = "build/flow/results/asap7/lsu_part/vt/6_final.odb"
+gds   = "build/flow/results/asap7/lsu_part/vt/6_final.gds"
 
 # ============================================================================
 # Modes

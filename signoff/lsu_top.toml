@@ -14,9 +14,9 @@ power_workload = "test=workload"
 power_from     = "store_window_start_ns"
 power_to       = "store_window_end_ns"
 part_report    = "build/signoff/lsu_part/report.json"
-# the partition's views: those of its final database, the second ECO
-# round's (flow variant eco2, make part-abstract-final)
-part_views     = "build/flow/results/asap7/lsu_part/eco2"
+# the partition's views: those of its final database, the third ECO
+# round's (flow variant vt, make part-abstract-final)
+part_views     = "build/flow/results/asap7/lsu_part/vt"
 
 [files]
 synth = "build/flow/results/asap7/lsu_top/base/1_2_yosys.v"

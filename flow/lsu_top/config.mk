@@ -13,8 +13,8 @@ export DESIGN_NICKNAME         = lsu_top
 export PLATFORM                = asap7
 
 # The partition is hardened once and placed four times from its own views,
-# those of its final database (flow variant eco2).
-export PART_VIEWS             ?= $(WORK_HOME)/results/asap7/lsu_part/eco2
+# those of its final database (flow variant vt).
+export PART_VIEWS             ?= $(WORK_HOME)/results/asap7/lsu_part/vt
 export PART_LEF                = $(PART_VIEWS)/lsu_part.lef
 export PART_SLOW_LIB           = $(PART_VIEWS)/lsu_part_slow.lib
 export PART_FAST_LIB           = $(PART_VIEWS)/lsu_part_fast.lib
@@ -229,3 +229,15 @@ export PRE_GLOBAL_ROUTE_TCL    = $(LSU_FLOW)/scripts/pin_strap_cut.tcl
 export ADDITIONAL_GDS          = $(PART_VIEWS)/6_final.gds
 export GDS_ALLOW_EMPTY         = fake.*
 export SKIP_REPORT_METRICS     = 1
+
+# The flow's final report skips its own IR analysis at the top: the grid's
+# top straps run on M8 and M9, for which the kit's technology gives no
+# resistance, and the analysis stops on PSM-0021 (run top-route-6c). The
+# top's IR drop is measured by the sign-off command's ir check from the
+# bumps, and by make power-runs.
+export PWR_NETS_VOLTAGES       =
+export GND_NETS_VOLTAGES       =
+
+# held cells' supply pins, which global_connect leaves alone, are joined
+# ahead of the final report (supply_connect.tcl)
+export PRE_FINAL_REPORT_TCL    = $(LSU_FLOW)/scripts/supply_connect.tcl
