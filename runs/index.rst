@@ -60,4 +60,8 @@ No.  Run                   Level       Stage reached   WNS (ps)    TNS (ns)     
 43   top-route-6b          lsu_top     route, stopped  --          --            --          0         --     174,387 die   top_route6.rst
 44   part-eco-6            lsu_part    GDS             -20.8       -1.181        +10.0       --        0      23,372 die    part_eco6.rst
 45   signoff-part-6        lsu_part    sign-off        -74.6       -5.192        +8.4        --        0      23,372 die    signoff_part6.rst
+46   part-vt-1             lsu_part    GDS             -51.6       -3.063        +8.4        --        0      23,372 die    part_vt1.rst
+47   signoff-part-7        lsu_part    sign-off        -51.2       -2.998        +8.4        --        0      23,372 die    signoff_part7.rst
+48   top-route-6c          lsu_top     GDS             --          --            --          0         0      174,387 die   top_route6.rst
+49   signoff-top-1         lsu_top     sign-off        -80.6       -12.480       -58.7       --        0      174,387 die   signoff_top1.rst
 ===  ====================  ==========  ==============  ==========  ============  ==========  ========  =====  ============  ================================

@@ -13,33 +13,37 @@ and its own memory BIST.
 
 ![Partition after detailed routing](runs/pictures/lsu_part_route.png)
 
-The routed partition, run part-route-3 of commit 869e6a4 (make
-part-route-picture): the four staging register files and the
-pending-element table along the north edge, and every port on the south
-edge.
+The routed partition's final database, run part-vt-1 on the ECO rounds of
+run part-route-3 (make part-route-picture): the four staging register
+files and the pending-element table along the north edge, and every port
+on the south edge.
 
-![Top after its clock tree](runs/pictures/lsu_top_cts.png)
+![Top after detailed routing](runs/pictures/lsu_top_route.png)
 
-The top after its tree stage, run top-route-6 of commit a826943 (make
-top-picture): the four partitions in a row with empty channels between
-them, the band of top logic beneath and the descriptor cache's column to
-the east.
+The routed top, run top-route-6c (make top-picture): the four partitions
+in a row with empty channels between them, the band of top logic beneath
+and the descriptor cache's column to the east.
 
 The design is **not signed off**. The partition is routed to GDS with no
-router violation. Its final database is that of two ECO rounds on run
-part-route-3 (runs part-eco-5 and part-eco-6): the late port registers'
-clock gates moved one buffer up the tree, repair on each round's
-extraction, and every net routed again. Its sign-off run 6 leaves only
-setup open: -74.6 ps at SS (246 endpoints, TT -9.7 ps, FF met), on the
-fan-outs of the ready inputs and on buffers that the rounds added and
-read as wire-free. Slew and port clock skew, open in run 4, pass
-(runs/part_eco5.rst, runs/part_eco6.rst, runs/signoff_part6.rst). The top feeds the
-partition clock pins from the clock port and delays its own register tree
-to match the partition's insertion delay. With the channels between
-partitions kept free of cells, it routed globally with no overflow in
-half the earlier time and stood at -2.6 ps setup and +10.0 ps hold after
-repair (run top-route-6, runs/top_route6.rst). The top has no detailed
-route, GDS or sign-off run.
+router violation. Its final database is that of three ECO rounds on run
+part-route-3: two that repaired on each round's extraction and routed
+every net again (part-eco-5, part-eco-6), and one of threshold-voltage
+swaps alone, which keeps every wire and the extraction (part-vt-1, 33
+cells). Its sign-off run 7 passes 26 checks and leaves only setup open:
+-51.2 ps at SS on the fan-outs of the ready inputs (181 endpoints), met at
+TT and FF (runs/part_vt1.rst, runs/signoff_part7.rst).
+The top is routed to GDS too (run top-route-6c: 0 router violations
+after eight iterations, 2 h 29 min at 13 threads), on part-route-3's
+abstract and with the final partition's views and layout. Its first
+sign-off run (signoff-top-1) passes 17 checks, DRC and LVS among them,
+and lists what the top still misses: hold into its arbiter from the
+partitions' outputs (-58.7 ps at SS), setup -80.6 ps at SS, slew at
+1,768 pins, clock slew and port skew, two buffers' supply pins (now
+joined), the partition abstract's implant layers, and configuration
+items for unread inputs and clock-domain crossings. The top was built and repaired against
+part-route-3's timing views, and the ECO rounds moved the partition's
+output timing, so the top needs an ECO round of its own on the final
+views (runs/signoff_top1.rst).
 
 ## RTL freeze
 
@@ -61,37 +65,41 @@ runs/index.rst, and every miss stands in signoff/pending with its figure.
 | Load issue rate, 64-bit wave | 8 cycles | 8.00 | 14959bf, top bench in make ci |
 | Load issue rate, 128-bit wave | 16 cycles | 16.00 | 14959bf, top bench in make ci |
 | Sector to lane data | 10 edges | 10 (wb_valid at edge 10, transfer at edge 11) | 14959bf, top bench in make ci |
-| Bench runs | every run passes | top 16 of 16, partition 14 of 14 | 14959bf, make ci; signoff-part-6 on part-eco-6 |
-| Gate-level bench | every run passes | partition, synthesized and final netlists, 22 of 22 | signoff gatesim in signoff-part-6 on part-eco-6 |
-| Coverage, lines and branches | 90% | partition 99.78% and 99.81%, top 99.77% and 99.49% | signoff-part-6; 68e01e0 (top), runs/rtl_freeze.rst |
-| Mutants caught | 85% of 30, 70% of 20 in control | partition 30 of 30 and 17 of 20, top 29 of 30 and 20 of 20 | signoff-part-6; 68e01e0 (top) |
+| Bench runs | every run passes | top 16 of 16, partition 14 of 14 | signoff-top-1 on top-route-6c; signoff-part-7 on part-vt-1 |
+| Gate-level bench | every run passes | partition and top, synthesized and final netlists, 22 of 22 each | signoff gatesim in signoff-part-7 and signoff-top-1 |
+| Coverage, lines and branches | 90% | partition 99.78% and 99.81%, top 99.77% and 99.49% | signoff-part-7; 68e01e0 (top), runs/rtl_freeze.rst; top lines 99.77% in signoff-top-1 |
+| Mutants caught | 85% of 30, 70% of 20 in control | partition 30 of 30 and 17 of 20, top 29 of 30 and 20 of 20 | signoff-part-7; 68e01e0 (top); top passes in signoff-top-1 |
 | Partition setup WNS, placed, func, capture, bist | -45 ps or better | +0.9 ps | 771c8ae with setup repair on placement, part-place-5 |
 | Partition setup WNS, placed, shift | -45 ps or better | +550.3 ps | 771c8ae, part-place-5 |
 | Partition setup and hold after the tree (flow's mode) | 0 | **-18.4 ps**, +10.0 ps (1,609 hold buffers) | 869e6a4, part-route-3 |
-| Partition setup and hold, routed, sign-off | 0 | **-74.6 ps** at SS (246 endpoints: 123 from wb_ready, 80 from req_ready), TT **-9.7 ps**, FF met; output setup **-1.1 ps**; hold +8.4 ps | signoff-part-6 on part-eco-6 (run 5 on part-eco-5: -96.5 ps) |
+| Partition setup and hold, routed, sign-off | 0 | **-51.2 ps** at SS (181 endpoints, fan-outs of req_ready and wb_ready), TT +3.4 ps, FF +24.4 ps; output setup met; hold +8.4 ps | signoff-part-7 on part-vt-1 (run 6 on part-eco-6: -74.6 ps) |
 | Top setup WNS, placed, func, capture, bist | -45 ps or better | +0.3 ps (flow's mode) | a826943, top-route-6 |
 | Top setup and hold after the tree (flow's mode) | 0 | **-18.6 ps** at 194 endpoints, hold +10.0 ps (1,934 hold buffers); shift hold -80.7 to +10.1 ps by mode_hold_repair (146 buffers) | a826943, top-route-6 |
 | Top global route | 0 overflow | 0, 1,734,774 um, 9 extra iterations (36 min); on its parasitics setup -2.6 ps at 6 endpoints and hold +10.0 ps after repair | a826943, top-route-6 |
+| Top setup and hold, routed, sign-off | 0 | **-80.6 ps** setup at SS (656 endpoints, u_sbuf's request registers to the store buffer macros), met at TT and FF; hold **-58.7 ps** at SS, **-30.4 ps** at TT, **-25.5 ps** at FF (partition outputs req_wdata and req_wmask into u_arb) | signoff-top-1 on top-route-6c |
+| Top slew and capacitance, sign-off | 0.32 ns, 92.16 fF | **1,768 pins** over 0.32 ns at SS (worst 0.546 ns), one pin at 94.6 fF | signoff-top-1 on top-route-6c |
+| Top clock slew at TT and port clock skew | 60 ps, 5% of the period | **209.9 ps** (642 of 11,323 clock pins over), port skew **101.7 ps** at SS (31 of 1,985 port registers over) | signoff-top-1 on top-route-6c |
 | Partition cells (estimate) | 26,000 | **74,529 (2.9 times)** | signoff size in signoff-part-6 |
 | Top cells (estimate) | 16,000 | **37,828 (2.4 times)** | 869e6a4, top-route-5 synthesis |
 | Partition utilization | 53% | 53% at the floorplan, 51% after placement | 869e6a4, part-route-3 |
 | Channels between partitions | 12 um at most | 11.77 um | 869e6a4, top-route-5 |
 | Band height | 75 um at least | 107.5 um | 869e6a4, top-route-5 |
 | Outline | 2:1, long side south | 590.4 x 295.4 um | 869e6a4, top-route-5 |
-| Partition scan chains | 8, within 5% of the mean | 8 of 1,595 to 1,596 (0.047%), traced on the final database, shift simulation PASS | part-eco-6 (make part-scan-trace, scan-shift-lsu_part, scan-balance-lsu_part) |
-| Top scan chains | 32, within 5% of the mean | 32 segments of 353 to 354 top cells stitched, not traced on a final database | 869e6a4, top-route-5 |
-| SLVT share | 25% at most | partition 19.4%, top 10.0% | part-eco-6 (make slvt-share-lsu_part); 2ce3d95, top-route-1 |
-| Partition clock insertion at SS and FF | fixed and documented | 334.8 and 168.1 ps (mean), spread 112.9 and 59.3 ps; the top was balanced to part-route-3's 336.4 and 169.0 | make part-clock on part-eco-6; 869e6a4, part-route-3 |
+| Partition scan chains | 8, within 5% of the mean | 8 of 1,595 to 1,596 (0.047%), traced on the final database, shift simulation PASS | part-vt-1 (make part-scan-trace, scan-shift-lsu_part, scan-balance-lsu_part) |
+| Top scan chains | 32, within 5% of the mean | 32 of 1,948 to 1,950 (0.061%) through top and partitions, traced on the final databases, shift simulation PASS | top-route-6c with part-vt-1 (make top-scan-trace, scan-balance-lsu_top, scan-shift-lsu_top) |
+| SLVT share | 25% at most | partition 19.4%, top 13.7% (top cells only) | part-vt-1 and top-route-6c (make slvt-share-lsu_part, slvt-share-lsu_top) |
+| Partition clock insertion at SS and FF | fixed and documented | 334.8 and 168.1 ps (mean), spread 112.9 and 59.3 ps; the top was balanced to part-route-3's 336.4 and 169.0 | make part-clock on part-vt-1; 869e6a4, part-route-3 |
 | Partition clock pins at the top | partition insertion behind the top's mean | 264.3 to 281.2 ps at SS against 273.6 (FF 145.2 to 181.7 against 149.0) | a826943, top-route-6 tree |
-| Partition clock-pin slew at TT | 60 ps | passes | signoff-part-6 on part-eco-6 |
-| Partition port clock skew | 5% of the period | passes (every clock item of sign-off); the first ECO round moved the request unit's 24 output clock gates one buffer up the tree | 420d8fc, signoff-part-5 on part-eco-5; signoff-part-6 |
-| Global route overflow | 0 | partition 0; top 0 | 869e6a4, part-route-3 and top-route-5 |
-| Detailed route, GDS, DRC, LVS | clean | partition 0 router violations, GDS, DRC PASS, LVS PASS; top 41,515 violations after the first iteration, 16,331 at 80% of the second, stopped | signoff-part-6 on part-eco-6; a826943, top-route-6 and 6b |
-| Static IR drop | 1.6% top, 0.8% partition | partition 0.353% (store, 20.7 mW) and 0.767% (BIST group 1, 34.8 mW), restated 0.492% and 0.947% of its 1.0% share; top not run | f8fe026, make power-part and make ir-budget-part on part-route-3 |
-| Final-netlist BIST | every macro passes, fault reported | passes on the placed top of top-route-3b with the placed rebuilt partition; no final top netlist | 2dce1ad, make bist-netlist, runs/top_route3.rst |
-| No unknown control output after reset (netlists) | none unknown | PASS on the placed top and partition netlists; final netlists not run | 2dce1ad, make xcheck-netlist on top-route-3b and part-route-2 |
-| Scan shift on final netlists | every chain | partition PASS (8 chains); top not run | 869e6a4, make scan-shift-lsu_part on part-route-3 |
-| Sign-off, both levels, every mode | SIGNOFF PASS | partition SIGNOFF FAIL: slack open, electrical fails only on its stale pending row (removed), every other check passes; top not run | signoff-part-6 on part-eco-6 |
+| Partition clock-pin slew at TT | 60 ps | 48.6 ps | signoff-part-7 on part-vt-1 |
+| Partition port clock skew | 5% of the period | 22.1 ps at SS (every clock item of sign-off passes); the first ECO round moved the request unit's 24 output clock gates one buffer up the tree | 420d8fc, signoff-part-5 on part-eco-5; signoff-part-7 |
+| Global route overflow | 0 | partition 0; top 0 | 869e6a4, part-route-3; a826943, top-route-6 |
+| Detailed route, GDS, DRC, LVS | clean | partition 0 router violations, GDS, DRC PASS, LVS PASS; top 0 router violations after 8 iterations (2 h 29 min), GDS, DRC PASS (360 of 1,800 windows), LVS PASS | signoff-part-7 on part-vt-1; top-route-6c, signoff-top-1 |
+| Static IR drop | 1.6% top, 0.8% partition | partition 0.353% (store, 20.7 mW) and 0.767% (BIST group 1, 34.8 mW), restated 0.492% and 0.947% of its 1.0% share; top **6.57%** (store, 29.5 mW) and **3.77%** (BIST group 0, 20.0 mW) of VDD at a store buffer macro, and make ir-budget fails on both top windows | make power-runs and make ir-budget on part-vt-1 and top-route-6c |
+| Flat timing across the hierarchy | 0 | setup **-698.2 ps** at SS into the partitions (func, capture, bist), hold **-79.1 ps** out of them; every session also fails on SDC warnings for hierarchical pins | make flat-timing on top-route-6c and part-vt-1 |
+| Final-netlist BIST | every macro passes, fault reported | PASS on the final netlists | make bist-netlist on top-route-6c and part-vt-1 |
+| No unknown control output after reset (netlists) | none unknown | PASS on the final netlists | make xcheck-netlist on top-route-6c and part-vt-1 |
+| Scan shift on final netlists | every chain | partition PASS (8 chains), top PASS (32 chains) | make scan-shift-lsu_part on part-vt-1, scan-shift-lsu_top on top-route-6c |
+| Sign-off, both levels, every mode | SIGNOFF PASS | partition SIGNOFF OPEN: 26 checks pass, slack open; top SIGNOFF FAIL: 17 pass, slack and goals open, rtl, structure, crossings, macros, grid, clocks and electrical fail, power, ir and levels stopped without the partition's report | signoff-part-7 on part-vt-1; signoff-top-1 on top-route-6c |
 
 ## Building and testing
 
@@ -144,37 +152,54 @@ packages.
   runs passing in a scratch copy (signoff --only lock,design,bench). The
   change is in the partition's RTL, so it waits for the next partition
   build.
-- Partition timing: sign-off run 6 reads setup -74.6 ps at SS (TT
-  -9.7 ps) at 246 endpoints: 123 from wb_ready and 80 from req_ready,
-  each fanning out to its unit's output and ready registers through
-  AO21 or AND2 gates within the partition's 35% of the period, the
-  request unit's registers clocked 35 ps before the register that the
-  port budget counts from, since the first round lifted their gates; 42
-  more from u_pack's p1_slot_valid and the intake's read pointer, which
-  the first round had met. An ECO round reads each net that it adds as
-  wire-free, and neither placement nor global-route estimates can stand
-  in for them in the same session (runs/part_eco5.rst), so the rounds converge
-  slowly (-80.6, -96.5, -74.6 ps). Both rounds route every net again
-  (55 to 57 minutes at 14 threads), since incremental routes stopped on
-  pins without access points (DRT-1231, runs/part_eco4.rst).
+- Partition timing: sign-off run 7 reads setup -51.2 ps at SS at 181
+  endpoints (met at TT and FF), on the fan-outs of req_ready and wb_ready
+  to their units' output and ready registers within the partition's 35%
+  of the period; the request unit's registers are clocked 35 ps before
+  the register that the port budget counts from, since the first round
+  lifted their gates. The cells on the worst path are SLVT already. Pin
+  swaps on these paths read -14.3 ps in OpenROAD, but change wires, so
+  they need a round that routes again (55 to 57 minutes at 14 threads for
+  the earlier rounds, runs/part_eco5.rst). An ECO round reads each net
+  that it adds as wire-free, and neither placement nor global-route
+  estimates can stand in for them in the same session, so rounds that
+  add buffers converge slowly (-80.6, -96.5, -74.6 ps); the flow's
+  estimate before routing is optimistic on long high-fanout nets.
 - The tree stage no longer pads clock gates behind port-register leaves;
   that rule is not run yet, since the partition has not been rebuilt.
-- The top has no detailed route, GDS, final netlist or sign-off run, so
-  its sign-off, flat timing, scan trace, power and IR windows and the
-  final-netlist simulations are open. Run top-route-6 (channels between
-  partitions kept free of cells) reached global routing with setup -2.6
-  ps and hold +10.0 ps after repair. Its detailed route left 41,515
-  violations after the first iteration (38.6 minutes at 14 threads); a
-  second attempt stood at 16,331 at 80% of the second iteration when it
-  was stopped to free memory for the partition's ECO route. Its partition clock pin farthest from the
-  clock port arrives 32.7 ps late at FF, since wire delay shrinks less
-  than buffer delay from SS to FF. Global routing still starts with
-  about 8,900 overflowed tiles over the partitions, from nets in the
-  band's top rows under the partitions' pins (runs/top_route6.rst). The
-  top's runs read part-route-3's views; those of the final partition
-  (part-eco-6, written by make part-abstract-final) have not been read by
-  a top stage. The top's detailed route (about 25 GB) and the
-  partition's (about 30 GB) cannot run together on this machine.
+- The top (runs/signoff_top1.rst): hold into u_arb's held registers from
+  the partitions' req_wdata and req_wmask (-58.7 ps at SS), since the
+  partition's ECO rounds moved its output clock gates after the top was
+  built against part-route-3's views, so the top needs an ECO round on
+  the final views (make top-eco, with its detailed route of about 2.5
+  hours); setup -80.6 ps at SS into the store buffer macros; slew over
+  0.32 ns at 1,768 pins and the clock slew of u_arb's leaves (209.9 ps
+  at TT) and port skew (101.7 ps), all on nets that the top's repair read
+  with global-route parasitics; 32 scan_out ports with no buffer before
+  their gate; the partition abstract's implant-layer obstructions, which
+  differ from part-route-3's that the top's database holds; unread AHB
+  address bits and 14,553 or more clock-domain crossings with no entry in
+  the top's sign-off configuration; eight random-simulation differences
+  on the partitions' cmd_sbase inputs in cycle 0. None of these has a
+  pending row, and each is a listed miss of sign-off run 1.
+- The top's power, ir and levels checks did not run in sign-off run 1,
+  which started before the partition's run had written its report; the
+  top's power and IR windows ran afterwards in make power-runs
+  (runs/signoff_top1.rst).
+- The top's two scan_en branch buffers had their supply pins on no net
+  in the routed database (global_connect leaves held cells alone); the
+  final report now joins them (supply_connect.tcl), and the same script
+  ran once on top-route-6c's final database before the power runs.
+- Flat timing across the hierarchy (make flat-timing) fails in every
+  mode: setup -698.2 ps at SS into the partitions, hold -79.1 ps out of
+  them, and SDC warnings on hierarchical pins; not traced
+  (runs/signoff_top1.rst).
+- The top's IR drop reaches 6.57% of VDD at the store buffer macro
+  u_sbuf/g_macro[3] in the store window, against 1.6%, and make
+  ir-budget fails on the top's windows, whose power reports do not count
+  the partitions as the script expects; neither was read further.
+- The top's detailed route (about 27 GB) and the partition's (about 30
+  GB) cannot run together on this machine.
 - The bench's checks that no staging macro gets two read addresses in a
   cycle and that beat_ready stays high out of reset need signals inside
   the design, which the sign-off bench may not reach. They wait for
