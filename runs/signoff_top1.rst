@@ -99,7 +99,10 @@ the top for the first time. What each miss says:
 * Hold into u_arb's held registers: the partition's ECO rounds moved the
   request unit's output clock gates one buffer up its tree, so req_wdata
   and req_wmask leave the partition earlier than in part-route-3's views,
-  against which the top was built and repaired. The top needs an ECO
+  against which the top was built and repaired: the fast timing view's
+  clock-to-output delay of req_wdata[43] is 243.6 to 348.9 ps over its
+  table in part-vt-1's views against 268.4 to 373.6 ps in part-route-3's,
+  24.7 ps earlier (read from the two Liberty files). The top needs an ECO
   round on the final views (make top-eco).
 * Setup at SS on u_sbuf's read addresses, slew at 1,768 pins and the
   clock slew of u_arb's leaves: the top's repair ran on global-route
