@@ -117,10 +117,28 @@ the top for the first time. What each miss says:
   that the top's database holds (part-route-3's): the 33 swaps of
   part-vt-1 changed the implant-layer obstructions. The next top build
   from the final abstract removes it.
-* The structure, crossings and rtl items need the top's sign-off
-  configuration (allow entries for the unused low address bits, crossing
-  entries) or the RTL (cmd_sbase's value before its first write); none
-  was changed in this run.
+* The structure item wants an allow entry for the unused low address
+  bits and htrans[0] (added after the run, see below). The crossings
+  and rtl items need crossing entries in the top's configuration or a
+  trace of cmd_sbase's value before its first write; neither was
+  changed.
+
+After the run
+=============
+
+Three checks ran again alone, each with its own --out, at the commit
+that adds this paragraph:
+
+* structure (signoff --only structure) with an allow entry in the top's
+  configuration for ahb_haddr[0], ahb_haddr[1] and ahb_htrans[0]: the
+  register port decodes haddr[11:2] only and starts a transfer on
+  htrans[1] (lsu_top_regs.sv). Every item passes, and the pending row
+  lsu_top:structure is removed.
+* grid (signoff --only grid) on the final database with the two
+  buffers' supply pins joined: every item passes, and the pending row
+  lsu_top:grid is removed.
+* levels (signoff --only levels), now that the partition's run 7 has
+  written its report: open, since that report says OPEN.
 
 Power and IR
 ============
@@ -194,6 +212,6 @@ Unchecked
 =========
 
 The top's power, ir and levels checks of this run did not run (see
-above). No pending row covers the structure, crossings, macros, grid,
-clocks, electrical or rtl items, since none of them has been judged an
-item to keep open; each is listed in the README's open items.
+above). Each failing item of this run has a pending row with its figure
+(signoff/pending), but for structure and grid, which pass since (see
+above).

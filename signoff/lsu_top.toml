@@ -99,6 +99,11 @@ stage  = "layout"
 reason = "scan flip-flops are swapped in before the floorplan and the chains are stitched after global placement; the RTL ties scan_out low"
 
 [[allow]]
+what   = "unread_input"
+names  = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]"]
+reason = "the AHB-Lite register port holds 32-bit registers at word addresses, so it decodes haddr[11:2] only (lsu_top_regs.sv), and it starts a transfer on htrans[1], which is set for both NONSEQ and SEQ, so htrans[0] (SEQ against NONSEQ) selects nothing"
+
+[[allow]]
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "DLLx1 lockup latches where a scan chain leaves the partition or changes clock"

@@ -99,7 +99,7 @@ runs/index.rst, and every miss stands in signoff/pending with its figure.
 | Final-netlist BIST | every macro passes, fault reported | PASS on the final netlists | make bist-netlist on top-route-6c and part-vt-1 |
 | No unknown control output after reset (netlists) | none unknown | PASS on the final netlists | make xcheck-netlist on top-route-6c and part-vt-1 |
 | Scan shift on final netlists | every chain | partition PASS (8 chains), top PASS (32 chains) | make scan-shift-lsu_part on part-vt-1, scan-shift-lsu_top on top-route-6c |
-| Sign-off, both levels, every mode | SIGNOFF PASS | partition SIGNOFF OPEN: 26 checks pass, slack open; top SIGNOFF FAIL: 17 pass, slack and goals open, rtl, structure, crossings, macros, grid, clocks and electrical fail, power, ir and levels stopped without the partition's report | signoff-part-7 on part-vt-1; signoff-top-1 on top-route-6c |
+| Sign-off, both levels, every mode | SIGNOFF PASS | partition SIGNOFF OPEN: 26 checks pass, slack open; top SIGNOFF FAIL: 17 pass, slack and goals open, rtl, structure, crossings, macros, grid, clocks and electrical fail, power, ir and levels stopped without the partition's report; since then structure (allow entry) and grid (supply pins joined) pass alone and levels is open | signoff-part-7 on part-vt-1; signoff-top-1 on top-route-6c |
 
 ## Building and testing
 
@@ -177,11 +177,12 @@ packages.
   at TT) and port skew (101.7 ps), all on nets that the top's repair read
   with global-route parasitics; 32 scan_out ports with no buffer before
   their gate; the partition abstract's implant-layer obstructions, which
-  differ from part-route-3's that the top's database holds; unread AHB
-  address bits and 14,553 or more clock-domain crossings with no entry in
-  the top's sign-off configuration; eight random-simulation differences
-  on the partitions' cmd_sbase inputs in cycle 0. None of these has a
-  pending row, and each is a listed miss of sign-off run 1.
+  differ from part-route-3's that the top's database holds; 14,553 or
+  more clock-domain crossings with no entry in the top's sign-off
+  configuration; eight random-simulation differences on the partitions'
+  cmd_sbase inputs in cycle 0. Each has a pending row with its figure.
+  The unread AHB address bits now have an allow entry, and the structure
+  and grid checks pass when run again alone.
 - The top's power, ir and levels checks did not run in sign-off run 1,
   which started before the partition's run had written its report; the
   top's power and IR windows ran afterwards in make power-runs
@@ -189,7 +190,8 @@ packages.
 - The top's two scan_en branch buffers had their supply pins on no net
   in the routed database (global_connect leaves held cells alone); the
   final report now joins them (supply_connect.tcl), and the same script
-  ran once on top-route-6c's final database before the power runs.
+  ran once on top-route-6c's final database before the power runs; the
+  grid check passes on it.
 - Flat timing across the hierarchy (make flat-timing) fails in every
   mode: setup -698.2 ps at SS into the partitions, hold -79.1 ps out of
   them, and SDC warnings on hierarchical pins; not traced
