@@ -140,6 +140,67 @@ that adds this paragraph:
 * levels (signoff --only levels), now that the partition's run 7 has
   written its report: open, since that report says OPEN.
 
+Crossings
+---------
+
+The top's configuration had no crossing entry. The entries now in it
+sort every crossing of the final netlist by its RTL structure, in the
+following table. signoff --only crossings on the same database (2.5
+minutes) then finds no crossing without an entry in any mode; its only
+failure was the pending row, which is removed.
+
+============  ==================================================  ============  ==========
+Scheme        From                                                Modes         Crossings
+============  ==================================================  ============  ==========
+other         rst_core_n, rst_fabric_n (test_mode bypass)         capture       149
+synchroniser  snap, inval and count request and acknowledge       all           6
+qualified     snap_mode, snap_base                                all           11,975
+qualified     inval_all, inval_index                              all           2,304
+qualified     count_sel                                           all           33
+qualified     count_data                                          all           64
+synchroniser  u_tap.bist_ctrl[5] (start) into u_start_sync        all           1
+qualified     u_tap.bist_ctrl (mask and select)                   all           76
+other         u_bist_sched.bist_status into the TAP               all           52
+reset         rst_core_n, rst_fabric_n into their reset pairs     func, bist    8
+other         trst_n (TAP clears)                                 all           30
+static        u_part*.err_oob[2] (a tie cell in the partition)    all           4
+============  ==================================================  ============  ==========
+
+The three clocks are declared related, which the check applies only in
+shift, where one tester clock drives all three pins and the SDC times
+them together; shift then has 34 crossings left, all in the table. The
+status register that the TAP captures (bist_status) has no synchronizer:
+the host polls until its busy bit reads 0, and the other bits have then
+been steady for at least two core cycles. signoff takes the three
+entries of scheme other and the static one on their reasons and does not
+verify them. The check does not follow scan paths; the outputs of the
+seven lsu_sync first stages and of u_core_rst_sync were read in the final
+netlist and feed only their second stage and scan inputs of flops on the
+same clock.
+
+RTL differences on cmd_sbase
+----------------------------
+
+The eight random-simulation differences are power-up values, not a
+function of the layout. Store buffer slot bases are multiples of four
+(u_sbuf drives sbase[1:0] from a tie cell), so bits 1 and 0 of
+u_intake's hdr_next and hdr_head, u_desc's op_sbase and the four
+cmd_sbase copies are always 0 once written. The check's optimised RTL
+read folds these registers, which have no reset, into constants; the
+top's hierarchical synthesis keeps the module boundaries, does not carry
+the tie across them and keeps 14 flip-flops, which start at random in
+the check's simulation. The check's own log shows the folding ("Setting
+constant 0-bit at position 0 on $flatten\u_desc.$driver$cmd_sbase[0]"),
+and points.txt lists exactly these 14 registers as undecided. A
+partition takes cmd_sbase only with cmd_valid, which rises on the same
+edge that loads the copies from op_sbase, itself loaded with 0 before,
+and the top reads sdq_sbase[6:2] only, so no partition can see the
+difference. SYNTH_OPT_HIER = 1 (Yosys opt_hier across kept modules)
+folds the same 14 registers and four constant bist_status bits in a
+trial with generic cells on this run's canonical RTLIL; it takes a new
+top synthesis and back end, so it waits for the next top build, and the
+pending row lsu_top:rtl stays with this cause.
+
 Power and IR
 ============
 

@@ -5,6 +5,82 @@
 include = ["signoff/lsu_top.limits.toml", "signoff/lsu_top_bumps.toml"]
 design  = "designs/lsu_top.json"
 
+# ============================================================================
+# Clock-domain crossings
+# ============================================================================
+
+# The tester drives all three clock pins from one 10 ns clock in shift, the
+# only mode whose constraints time these clocks together.
+related_clocks = [["clk_core", "clk_fabric", "tck"]]
+
+# capture
+[[crossing]]
+scheme = "other"
+modes  = ["capture"]
+from   = ["rst_core_n", "rst_fabric_n"]
+reason = "test_mode passes each reset pin around its lsu_reset_sync pair (rst_n = rst_pin_n), so that scan test drives the synchronous resets from the pins"
+
+# handshakes
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.snap_req", "u_regs.inval_req", "u_regs.count_req", "u_regs_core.snap_ack", "u_regs_core.inval_ack", "u_regs_core.count_ack"]
+reason = "request and acknowledge levels, each into a two-flop lsu_sync (u_regs_core.u_*_req_sync, u_regs.u_*_ack_sync)"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.snap_mode", "u_regs.snap_base"]
+reason = "MODE and DESC_BASE wait while snap_req is up, and u_desc loads mode, base and base_high_next and clears valid only on apply, which needs snap_valid from u_snap_req_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.inval_all", "u_regs.inval_index"]
+reason = "loaded by the INVAL write with inval_req and held until acknowledged, and u_desc clears valid with them only under inval_valid from u_inval_req_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.count_sel"]
+reason = "set with count_req and held until acknowledged, and u_regs_core reads it only for count_take and count_ack, both behind u_count_req_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs_core.count_data"]
+reason = "loaded at the edge that raises count_ack and held until the next request, and u_regs takes it into count_value and hrdata only on count_take, behind u_count_ack_sync"
+
+# BIST control and status
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_tap.bist_ctrl[5]"]
+to     = ["u_bist_sched.u_start_sync.stage1"]
+reason = "the start level into the two-flop lsu_sync u_bist_sched.u_start_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_tap.bist_ctrl"]
+reason = "mask and select come from the Update-DR that raises start, and u_bist_sched samples them only on start_rise, behind u_start_sync"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_bist_sched.bist_status"]
+reason = "a core register that the TAP samples at Capture-DR with no synchronizer. The host polls it until bit 51 reads 0, and every other bit has then been steady for at least two core cycles"
+
+# Shift times the reset pins against its clock, so this entry leaves it out.
+[[crossing]]
+scheme = "reset"
+modes  = ["func", "bist"]
+from   = ["rst_core_n", "rst_fabric_n"]
+reason = "each pin enters an lsu_reset_sync pair in each clock domain (u_core_rst_sync, u_core_rst_fabric_sync, u_fabric_rst_sync, u_fabric_rst_core_sync)"
+
+[[crossing]]
+scheme = "other"
+from   = ["trst_n"]
+reason = "IEEE 1149.1 TAP reset on the asynchronous clears of state, instruction, bist_ctrl and tdo, so that it acts without TCK. It is released with tms high, where each of them loads its reset value again"
+
+# partition outputs
+[[crossing]]
+scheme = "static"
+from   = ["u_part*.err_oob[2]"]
+reason = "constant 0, since lsu_part_split sums NUM_SLOTS = 2 bits into oob_count, so the partition drives it from a TIELO cell and its view has no timing arc"
+
 # The power window is the store stream unless -D names another, such as
 # BIST group 0 (make power-top POWER_WINDOW=bist). Each partition copy counts
 # with the power of the partition run that part_report names.
