@@ -86,7 +86,7 @@ signoff: signoff-build
 
 signoff-build:
 	$(MAKE) part-abstract-final
-	$(MAKE) top-final
+	$(MAKE) $(TOP_FINAL_TARGET)
 	$(MAKE) top-bumps TOP_BUMPS_ODB=$(CURDIR)/build/flow/results/asap7/lsu_top/base/6_final.odb
 
 signoff-part:

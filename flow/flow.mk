@@ -21,15 +21,18 @@ ORFS_TOP  = $(MAKE) -C $(FLOW_HOME) WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORE
 
 PART_RESULTS = $(FLOW_WORK)/results/asap7/lsu_part/base
 TOP_RESULTS  = $(FLOW_WORK)/results/asap7/lsu_top/base
-# the top's final database: the base variant, repaired after global routing
-# (its ECO round, top-eco, writes the variant eco and is run by hand)
+# the top's final database: its routed base variant; TOP_FINAL_VARIANT=eco
+# selects that of its ECO round (make top-eco-final), and
+# signoff/lsu_top.toml must then name its files
 TOP_FINAL_VARIANT ?= base
+TOP_FINAL_TARGET   = $(if $(filter base,$(TOP_FINAL_VARIANT)),top-final,top-eco-final)
 TOP_FINAL          = $(FLOW_WORK)/results/asap7/lsu_top/$(TOP_FINAL_VARIANT)
 
-# The partition's final database is that of its third ECO round (flow
-# variant vt, run part-vt-1), which its views, the top and sign-off read:
-# the routed base variant repaired twice on its extraction (eco, then eco2),
-# then mended by threshold-voltage swaps alone (vt). PART_FINAL_VARIANT=base,
+# The partition's final database is that of its threshold-voltage round
+# (flow variant vt), which its views, the top and sign-off read: the routed
+# base variant mended by threshold-voltage swaps alone. Run part-vt-1 made
+# them on part-route-3 after two rounds that repaired on its extraction
+# (eco, then eco2; PART_VT_FROM=eco2). PART_FINAL_VARIANT=base,
 # eco or eco2 selects an earlier variant, and signoff/lsu_part.toml must then
 # name its files.
 PART_FINAL_VARIANT ?= vt
@@ -361,7 +364,10 @@ part-eco2: part-eco-final
 part-eco2-final: part-eco2
 	$(ORFS_PART) FLOW_VARIANT=eco2 do-6_report do-gds
 
-# The third round, on the second's result and its extraction: setup mended
+# The threshold-voltage round, on a routed variant and its extraction
+# (PART_VT_FROM: the routed base variant, whose build carries what the
+# first two rounds mended on part-route-3; eco2 gives run part-vt-1's
+# chain): setup mended
 # by threshold-voltage swaps alone (flow/scripts/eco_vt_swap.tcl), which keep
 # every cell's footprint, wire and extraction, so no net is routed again and
 # the round reads its result as sign-off will. A pick session lets
@@ -373,11 +379,14 @@ part-eco2-final: part-eco2
 # again.
 .PHONY: part-vt part-vt-final part-vt-bad
 
+PART_VT_FROM        ?= base
+PART_VT_FROM_TARGET  = $(if $(filter base,$(PART_VT_FROM)),part-final,part-$(PART_VT_FROM)-final)
+PART_VT_FROM_DIR     = $(FLOW_WORK)/results/asap7/lsu_part/$(PART_VT_FROM)
 PART_VT = $(ORFS_PART) FLOW_VARIANT=vt run RUN_SCRIPT=$(LSU_ROOT)/flow/scripts/eco_vt_swap.tcl \
-          ECO_FROM=$(FLOW_WORK)/results/asap7/lsu_part/eco2/6_1_fill.odb \
-          ECO_SPEF=$(FLOW_WORK)/results/asap7/lsu_part/eco2/6_final.spef SETUP_SLACK_MARGIN=5
+          ECO_FROM=$(PART_VT_FROM_DIR)/6_1_fill.odb \
+          ECO_SPEF=$(PART_VT_FROM_DIR)/6_final.spef SETUP_SLACK_MARGIN=5
 
-part-vt: part-eco2-final
+part-vt: $(PART_VT_FROM_TARGET)
 	rm -f $(FLOW_WORK)/results/asap7/lsu_part/vt/vt_swaps.txt $(FLOW_WORK)/results/asap7/lsu_part/vt/6_1_fill.odb
 	$(PART_VT) ECO_VT_PHASE=pick RUN_LOG_NAME_STEM=5_6_vt_pick
 	$(PART_VT) ECO_VT_PHASE=apply RUN_LOG_NAME_STEM=5_6_vt_apply
@@ -390,8 +399,8 @@ part-vt-final: part-vt
 # that cuts one net's wire (ECO_VT_TEST_CUT_WIRE) must each stop on FLW-1060
 # without writing a database.
 PART_VT_BAD = $(ORFS_PART) FLOW_VARIANT=vtbad run RUN_SCRIPT=$(LSU_ROOT)/flow/scripts/eco_vt_swap.tcl \
-              ECO_FROM=$(FLOW_WORK)/results/asap7/lsu_part/eco2/6_1_fill.odb \
-              ECO_SPEF=$(FLOW_WORK)/results/asap7/lsu_part/eco2/6_final.spef SETUP_SLACK_MARGIN=5
+              ECO_FROM=$(PART_VT_FROM_DIR)/6_1_fill.odb \
+              ECO_SPEF=$(PART_VT_FROM_DIR)/6_final.spef SETUP_SLACK_MARGIN=5
 PART_VT_BAD_DIR = $(FLOW_WORK)/results/asap7/lsu_part/vtbad
 PART_VT_BAD_LOG = $(FLOW_WORK)/logs/asap7/lsu_part/vtbad
 
@@ -411,13 +420,26 @@ part-vt-bad:
 	test ! -f $(PART_VT_BAD_DIR)/6_1_fill.odb
 	@echo "part-vt-bad: both checks stopped the round, on a size change and on a lost wire, as they should"
 
-# the same round on the routed top, whose final database then comes from
-# the flow variant eco too
+# The same round on the routed top, against the partition's final views:
+# the partition's abstract replaces the one that the top was built with,
+# the scan outputs get a buffer each, and slew is repaired to 70% of the
+# limit, since nets that the round adds read as wire-free until extracted.
+# Sign-off run 1 found 642 clock pins over the 60 ps limit at TT: 641 behind
+# ICGx2 gate copies with 11 or 12 registers each (up to 209.9 ps), so gates
+# over 80 ps at SS (about 55 ps at TT) take a stronger cell, and u_part0's
+# clock pin at the end of a 144 um wire (125.6 ps), which takes a buffer.
+# Only changed nets and their neighbours are routed again.
+TOP_ECO_SETTINGS = ECO_MASTER_LEF=$(PART_VIEWS)/lsu_part.lef \
+                   ECO_PORT_BUFFERS="scan_out*" ECO_PORT_BUFFER_CELL=BUFx2_ASAP7_75t_R \
+                   ECO_CLOCK_GATE_SLEW_PS=80 ECO_CLOCK_GATE_CELL="ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx8DC_ASAP7_75t_L" \
+                   ECO_CLOCK_PIN_BUFFERS=u_part0/clk_core ECO_CLOCK_PIN_BUFFER_CELL=BUFx16f_ASAP7_75t_SL \
+                   SLEW_MARGIN=30 SETUP_SLACK_MARGIN=10
+
 .PHONY: top-eco top-eco-final
 
 top-eco: top-final
 	$(ORFS_TOP) FLOW_VARIANT=eco run RUN_SCRIPT=$(LSU_ROOT)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	  ECO_FROM=$(TOP_RESULTS)/6_1_fill.odb ECO_SPEF=$(TOP_RESULTS)/6_final.spef
+	  ECO_FROM=$(TOP_RESULTS)/6_1_fill.odb ECO_SPEF=$(TOP_RESULTS)/6_final.spef $(TOP_ECO_SETTINGS)
 
 top-eco-final: top-eco
 	$(ORFS_TOP) FLOW_VARIANT=eco do-6_report do-gds

@@ -13,10 +13,10 @@ export FLOW_HOME
 
 level_results = $(FLOW_WORK)/results/asap7/$(1)/base
 level_reports = $(FLOW_WORK)/reports/asap7/$(1)/base
-# the top's final database is its routed base variant's, the partition's
-# the variant that PART_FINAL_VARIANT names in flow/flow.mk
+# the final databases are the variants that PART_FINAL_VARIANT and
+# TOP_FINAL_VARIANT name in flow/flow.mk
 part_final    = $(FLOW_WORK)/results/asap7/lsu_part/$(or $(PART_FINAL_VARIANT),base)
-top_final     = $(FLOW_WORK)/results/asap7/lsu_top/base
+top_final     = $(FLOW_WORK)/results/asap7/lsu_top/$(or $(TOP_FINAL_VARIANT),base)
 
 # flow outputs read by the checks
 NETLIST_lsu_part        ?= $(part_final)/6_final.v

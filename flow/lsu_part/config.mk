@@ -52,7 +52,11 @@ export FAST_LIB_FILES          = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # run); 10 ps keeps the 4 to 6 ps by which flat timing reads a block's hold
 # worse than the block alone.
 export HOLD_SLACK_MARGIN       = 10
-export SETUP_SLACK_MARGIN      = 0
+# Setup is repaired 20 ps past zero ahead of routing: on part-eco-6's
+# routed database the flow's placement estimate read -26.8 ps where
+# sign-off read -74.6 ps, and run part-route-3 went from -18.4 ps after
+# the tree to -80.6 ps on its extraction.
+export SETUP_SLACK_MARGIN      = 20
 
 # typical timing view only
 export TYPICAL_LIB_FILES       = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)

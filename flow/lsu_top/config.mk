@@ -38,6 +38,11 @@ export ADDER_MAP_FILE          =
 export SYNTH_ARGS              = -noabc
 export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
+# Constants cross module boundaries: the store buffer's slot base is
+# {slot, 2'd0}, and hierarchical synthesis kept bits [1:0] of hdr_next,
+# hdr_head, op_sbase and cmd_sbase as 14 flip-flops without a reset that
+# the RTL check folds (sign-off run 1 on top-route-6c, its rtl item).
+export SYNTH_OPT_HIER          = 1
 
 # Timing repair ahead of placement works from wire-load estimates, and on
 # the partition it ran for many minutes. Synthesis buffers are dropped
@@ -161,8 +166,11 @@ export PART_CLOCK_INSERTION    = 336.4 169.0
 # to within 10 ps of the aim (top_part_clock.tcl)
 export PART_CLOCK_DELAY_CELL   = BUFx4_ASAP7_75t_L
 export PART_CLOCK_TOLERANCE_PS = 10
+# ICGx2 copies with 11 to 13 registers reached 209.9 ps of clock-pin slew
+# at TT against 60 ps in sign-off run 1 on top-route-6c; the partition's
+# ICGx4 copies of the same size pass.
 export ICG_CLONE_SINKS         = 12
-export ICG_CLONE_CELL          = ICGx2_ASAP7_75t_L
+export ICG_CLONE_CELL          = ICGx4_ASAP7_75t_L
 export ICG_MACRO_CELL          = ICGx5_ASAP7_75t_L
 
 export SKIP_CTS_REPAIR_TIMING  = 1

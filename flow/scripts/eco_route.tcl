@@ -47,6 +47,129 @@ file copy -force $from $::env(RESULTS_DIR)/eco_in.odb
 load_design eco_in.odb eco_in.sdc
 
 set block [ord::get_db_block]
+set ::eco_touched_nets {}
+
+# ---------------------------------------------------------------------------
+# 0. a hardened block's newer abstract
+# ---------------------------------------------------------------------------
+# The database keeps the abstract that the level was built with. A newer
+# abstract of the same block (ECO_MASTER_LEF) is read as a library of its
+# own, its master takes the instances and the old master goes. Nets whose
+# wires lie where the new obstructions reach further are routed again; they
+# are found in the DEF beside ECO_FROM, since odb gives Tcl no wire shapes.
+proc obstruction_boxes {master} {
+  set boxes [dict create]
+  foreach box [$master getObstructions] {
+    dict lappend boxes [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return $boxes
+}
+
+if {[info exists ::env(ECO_MASTER_LEF)] && $::env(ECO_MASTER_LEF) ne ""} {
+  set db       [ord::get_db]
+  set lib_name [file rootname [file tail $::env(ECO_MASTER_LEF)]]_eco
+  set lef_copy $::env(RESULTS_DIR)/$lib_name.lef
+  file copy -force $::env(ECO_MASTER_LEF) $lef_copy
+  read_lef $lef_copy
+  set new_lib [$db findLib $lib_name]
+  if {$new_lib eq "NULL"} {
+    utl::error FLW 1080 "eco: no library $lib_name after reading $lef_copy"
+  }
+
+  set grown_layers {}
+  set grown_areas  {}
+  foreach new_master [$new_lib getMasters] {
+    set name [$new_master getName]
+    set old_master ""
+    foreach lib [$db getLibs] {
+      if {$lib ne $new_lib && [$lib findMaster $name] ne "NULL"} {
+        set old_master [$lib findMaster $name]
+      }
+    }
+    if {$old_master eq ""} {
+      utl::error FLW 1081 "eco: $name of ECO_MASTER_LEF is not in the database"
+    }
+    if {[$old_master getWidth] != [$new_master getWidth] || [$old_master getHeight] != [$new_master getHeight]} {
+      utl::error FLW 1082 "eco: $name changes size in ECO_MASTER_LEF"
+    }
+
+    # parts of each new obstruction outside the old one on its layer
+    set old_boxes [obstruction_boxes $old_master]
+    set grown {}
+    dict for {layer boxes} [obstruction_boxes $new_master] {
+      set before {}
+      if {[dict exists $old_boxes $layer]} {
+        set before [dict get $old_boxes $layer]
+      }
+      foreach box $boxes {
+        if {[lsearch -exact $before $box] >= 0} {
+          continue
+        }
+        lappend grown_layers $layer
+        lassign $box x0 y0 x1 y1
+        if {[llength $before] != 1} {
+          lappend grown [list $x0 $y0 $x1 $y1]
+          continue
+        }
+        lassign [lindex $before 0] ox0 oy0 ox1 oy1
+        if {$x0 < $ox0} { lappend grown [list $x0 $y0 [expr {min($x1, $ox0)}] $y1] }
+        if {$x1 > $ox1} { lappend grown [list [expr {max($x0, $ox1)}] $y0 $x1 $y1] }
+        if {$y0 < $oy0} { lappend grown [list $x0 $y0 $x1 [expr {min($y1, $oy0)}]] }
+        if {$y1 > $oy1} { lappend grown [list $x0 [expr {max($y0, $oy1)}] $x1 $y1] }
+      }
+    }
+
+    set swapped 0
+    set width  [$new_master getWidth]
+    set height [$new_master getHeight]
+    foreach inst [$block getInsts] {
+      if {[$inst getMaster] ne $old_master} {
+        continue
+      }
+      if {![$inst swapMaster $new_master]} {
+        utl::error FLW 1083 "eco: [$inst getName] does not take the new $name"
+      }
+      incr swapped
+      set origin [$inst getBBox]
+      set orient [$inst getOrient]
+      foreach area $grown {
+        lassign $area x0 y0 x1 y1
+        if {$orient in {MY R180}} {
+          lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1
+        }
+        if {$orient in {MX R180}} {
+          lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1
+        }
+        if {$orient ni {R0 MX MY R180}} {
+          utl::error FLW 1084 "eco: [$inst getName] stands in orientation $orient"
+        }
+        lappend grown_areas --area [expr {[$origin xMin] + $x0}] [expr {[$origin yMin] + $y0}] \
+          [expr {[$origin xMin] + $x1}] [expr {[$origin yMin] + $y1}]
+      }
+    }
+    odb::dbMaster_destroy $old_master
+    utl::info FLW 1085 "eco: $swapped instances of $name take the abstract of $::env(ECO_MASTER_LEF); [llength $grown] obstructions grew"
+  }
+
+  if {[llength $grown_areas] > 0} {
+    set def_file [file join [file dirname $::env(ECO_FROM)] 6_final.def]
+    if {![file exists $def_file]} {
+      utl::error FLW 1086 "eco: no $def_file to find wires under the grown obstructions"
+    }
+    set names [exec python3 $::env(LSU_FLOW)/scripts/def_wires_in.py $def_file \
+                 --layers {*}[lsort -unique $grown_layers] {*}$grown_areas]
+    foreach name [split [string trim $names] "\n"] {
+      if {$name eq ""} {
+        continue
+      }
+      if {[$block findNet $name] eq "NULL"} {
+        utl::error FLW 1087 "eco: net $name of the DEF is not in the database"
+      }
+      lappend ::eco_touched_nets $name
+    }
+    utl::info FLW 1088 "eco: [llength $::eco_touched_nets] nets have wires under the grown obstructions"
+  }
+}
 
 # The flow's stages set the platform's dont-use list themselves; runs
 # part-eco-1 and part-eco-2 went without it, and their hold repair took
@@ -86,22 +209,59 @@ global_route -start_incremental
 # 3. clock and port edits where the level asks for them, then repair
 # ---------------------------------------------------------------------------
 
-# clock gates whose output slews past ECO_CLOCK_GATE_SLEW_PS at the slow
-# corner take a stronger cell (ECO_CLOCK_GATE_CELL)
+# clock gates whose output slews past ECO_CLOCK_GATE_SLEW_PS take the first
+# of the stronger cells in ECO_CLOCK_GATE_CELL (weakest first) that brings
+# it below, or the last; the gate's net and its extraction stay
 if {[info exists ::env(ECO_CLOCK_GATE_SLEW_PS)] && $::env(ECO_CLOCK_GATE_SLEW_PS) ne ""} {
-  set gate_cell [lindex [get_lib_cells $::env(ECO_CLOCK_GATE_CELL)] 0]
+  set gate_cells {}
+  foreach name $::env(ECO_CLOCK_GATE_CELL) {
+    set lib_cell [lindex [get_lib_cells $name] 0]
+    if {$lib_cell eq ""} {
+      utl::error FLW 1017 "eco: no clock gate cell $name"
+    }
+    lappend gate_cells $lib_cell
+  }
   set swapped 0
+  set still 0
   foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*" *] {
-    if {[get_property $cell ref_name] eq $::env(ECO_CLOCK_GATE_CELL)} {
+    set gclk [get_pins -of_objects $cell -filter "direction == output"]
+    if {[get_property $gclk slew_max] <= $::env(ECO_CLOCK_GATE_SLEW_PS)} {
       continue
     }
-    set gclk [get_pins -of_objects $cell -filter "direction == output"]
-    if {[get_property $gclk slew_max] > $::env(ECO_CLOCK_GATE_SLEW_PS)} {
-      replace_cell $cell $gate_cell
-      incr swapped
+    foreach lib_cell $gate_cells {
+      replace_cell $cell $lib_cell
+      if {[get_property $gclk slew_max] <= $::env(ECO_CLOCK_GATE_SLEW_PS)} {
+        break
+      }
     }
+    if {[get_property $gclk slew_max] > $::env(ECO_CLOCK_GATE_SLEW_PS)} {
+      incr still
+    }
+    incr swapped
   }
-  utl::info FLW 1018 "eco: $swapped clock gates over $::env(ECO_CLOCK_GATE_SLEW_PS) ps of output slew now $::env(ECO_CLOCK_GATE_CELL)"
+  utl::info FLW 1018 "eco: $swapped clock gates over $::env(ECO_CLOCK_GATE_SLEW_PS) ps of output slew resized ($::env(ECO_CLOCK_GATE_CELL)), $still still over"
+}
+
+# a buffer at each named clock pin (ECO_CLOCK_PIN_BUFFERS) that a long wire
+# reaches with too much slew, placed at the pin and legalised with the rest
+if {[info exists ::env(ECO_CLOCK_PIN_BUFFERS)] && $::env(ECO_CLOCK_PIN_BUFFERS) ne ""} {
+  set pin_cell [lindex [get_lib_cells $::env(ECO_CLOCK_PIN_BUFFER_CELL)] 0]
+  set dbu      [$block getDbUnitsPerMicron]
+  set added 0
+  foreach name $::env(ECO_CLOCK_PIN_BUFFERS) {
+    set pin   [get_pins -quiet $name]
+    set split [string last / $name]
+    set inst  [$block findInst [string range $name 0 [expr {$split - 1}]]]
+    if {$pin eq "" || $inst eq "NULL"} {
+      utl::error FLW 1021 "eco: no clock pin $name"
+    }
+    set box [[$inst findITerm [string range $name [expr {$split + 1}] end]] getBBox]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    insert_buffer -buffer_cell $pin_cell -net [get_nets -of_objects $pin] -load_pins $pin -location $location \
+      -buffer_name "eco_clock_pin_buffer_$added" -net_name "eco_clock_pin_buffer_${added}_net"
+    incr added
+  }
+  utl::info FLW 1022 "eco: $added clock pin buffers"
 }
 
 # a buffer at every named port that meets logic directly
@@ -152,7 +312,6 @@ if {[info exists ::env(BALANCE_CLOCK)] && $::env(BALANCE_CLOCK) ne ""} {
 
 # clock gates whose port registers arrive late move up the tree
 # (clock_gate_lift.tcl); the nets that lose or gain a pin are rerouted
-set ::eco_touched_nets {}
 if {[info exists ::env(LIFT_CLOCK)] && $::env(LIFT_CLOCK) ne ""} {
   source $::env(LSU_FLOW)/scripts/clock_gate_lift.tcl
 }
@@ -291,8 +450,19 @@ dict for {name net} $nets {
 }
 utl::info FLW 1001 "eco: [llength $changed] cells added, resized or moved, $neighbours beside them; wires of $destroyed nets destroyed"
 
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+# A level whose routing is already full can let the detailed router settle
+# what congestion is left (ECO_GRT_ARGS, for example -allow_congestion):
+# on the top, the incremental global route of 4,526 changed cells was still
+# rerouting its congested nets after two hours.
+set grt_args {}
+if {[info exists ::env(ECO_GRT_ARGS)]} {
+  set grt_args $::env(ECO_GRT_ARGS)
+}
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$grt_args
 global_connect
+
+# a restart point ahead of the long step
+orfs_write_db $::env(RESULTS_DIR)/eco_preroute.odb
 
 # ---------------------------------------------------------------------------
 # 5. detailed route, fillers, result

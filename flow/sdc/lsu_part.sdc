@@ -147,6 +147,16 @@ if {$mode eq "flow"} {
   set_input_delay {*}$outside -max 0 [get_ports {scan_en test_mode}]
 }
 
+# In the flow's own mode repair_design also splits wide nets. Sign-off run 7
+# on part-vt-1 missed setup by 51.2 ps at 181 endpoints, all on the fan-outs
+# of req_ready and wb_ready (72 and more loads on one buffer), whose long
+# nets the flow's placement estimate had read about 50 ps better than the
+# extraction. Trees of at most 24 loads a net keep each net short enough
+# for the estimate to hold. The sign-off modes set no such bound.
+if {$mode eq "flow"} {
+  set_max_fanout 24 [current_design]
+}
+
 # In shift the scan pins take the top's scan budget of 40% of the period.
 if {$mode eq "shift"} {
   set scan_budget [expr {0.40 * $core_period}]
