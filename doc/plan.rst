@@ -288,7 +288,9 @@ Operation tag       4             Entry of the operation-context FIFO
 A row is 14 x NUM_SLOTS + 4 bits, which is 32 bits at the default and 60 bits
 at NUM_SLOTS = 4, within the macro's 64 bits. An operation-context FIFO of 16
 entries in flip-flops holds each operation's format, destination selects and
-destination register from the split stage to beat assembly.
+destination register from the split stage to extraction's merge stage, which
+copies them into the extracted row; an entry is freed once the load's last
+row has merged, so that a context does not wait out the rows' later stages.
 
 Extraction reads the rows in order. A row waits until every entry that it
 names is present. The first row that waits for a returning sector is served

@@ -443,7 +443,6 @@ module lsu_part #(
   logic         x_first_op;
   logic         x_first_pass;
   logic         x_row_done;
-  logic         x_last_op;
   logic         x_write      [NS];
   logic         x_data_valid [NS];
   logic         x_error      [NS];
@@ -493,7 +492,7 @@ module lsu_part #(
     .x_first_op    (x_first_op),
     .x_first_pass  (x_first_pass),
     .x_row_done    (x_row_done),
-    .x_last_op     (x_last_op),
+    .context_pop   (context_pop),
     .x_write       (x_write),
     .x_data_valid  (x_data_valid),
     .x_error       (x_error),
@@ -510,7 +509,6 @@ module lsu_part #(
   logic         u_first_op;
   logic         u_first_pass;
   logic         u_row_done;
-  logic         u_last_op;
   logic [2:0]   u_ncomp;
   logic [7:0]   u_dst;
   logic [7:0]   u_mask;
@@ -540,7 +538,6 @@ module lsu_part #(
     .x_first_op      (x_first_op),
     .x_first_pass    (x_first_pass),
     .x_row_done      (x_row_done),
-    .x_last_op       (x_last_op),
     .x_write         (x_write),
     .x_data_valid    (x_data_valid),
     .x_error         (x_error),
@@ -551,7 +548,6 @@ module lsu_part #(
     .u_first_op      (u_first_op),
     .u_first_pass    (u_first_pass),
     .u_row_done      (u_row_done),
-    .u_last_op       (u_last_op),
     .u_ncomp         (u_ncomp),
     .u_dst           (u_dst),
     .u_mask          (u_mask),
@@ -574,7 +570,6 @@ module lsu_part #(
     .u_group      (u_group),
     .u_first_op   (u_first_op),
     .u_first_pass (u_first_pass),
-    .u_last_op    (u_last_op),
     .u_row_done   (u_row_done),
     .u_ncomp      (u_ncomp),
     .u_dst        (u_dst),
@@ -584,7 +579,6 @@ module lsu_part #(
     .u_write      (u_write),
     .u_error      (u_error),
     .u_value      (u_value),
-    .context_pop  (context_pop),
     .wb_valid     (wb_valid),
     .wb_ready     (wb_ready),
     .wb_reg       (wb_reg),

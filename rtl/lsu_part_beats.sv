@@ -14,7 +14,6 @@ module lsu_part_beats #(
   input  logic [2:0]   u_group,
   input  logic         u_first_op,
   input  logic         u_first_pass,
-  input  logic         u_last_op,
   input  logic         u_row_done,
   input  logic [2:0]   u_ncomp,
   input  logic [7:0]   u_dst,
@@ -24,9 +23,6 @@ module lsu_part_beats #(
   input  logic         u_write [NUM_SLOTS],
   input  logic         u_error [NUM_SLOTS],
   input  logic [127:0] u_value [NUM_SLOTS],
-
-  // release of the operation context
-  output logic         context_pop,
 
   // writeback port
   output logic         wb_valid,
@@ -85,7 +81,6 @@ module lsu_part_beats #(
   end
 
   assign u_accept    = u_valid & fits;
-  assign context_pop = u_accept & u_last_op & u_row_done;
 
   // both outcomes are formed ahead of the transfer, which waits on wb_ready
   logic signed [4:0] base_kept;

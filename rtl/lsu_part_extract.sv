@@ -40,6 +40,7 @@ module lsu_part_extract #(
   input  logic [11:0]  merge_dst_sel,
   input  logic [7:0]   merge_dst,
   input  logic [7:0]   merge_mask,
+  output logic         context_pop,
 
   // extracted dwords
   output logic         x_valid,
@@ -54,7 +55,6 @@ module lsu_part_extract #(
   output logic         x_first_op,
   output logic         x_first_pass,
   output logic         x_row_done,
-  output logic         x_last_op,
   output logic         x_write [NUM_SLOTS],
   output logic         x_data_valid [NUM_SLOTS],
   output logic         x_error [NUM_SLOTS],
@@ -542,7 +542,7 @@ module lsu_part_extract #(
   // A skid register takes a completed pass when the unpack stage stalls, so
   // the merge stage waits on a registered flag and x_ready only steers the
   // two register loads.
-  localparam int HEAD_W = 44;
+  localparam int HEAD_W = 43;
   localparam int ITEM_W = HEAD_W + 35 * NS;
 
   logic [ITEM_W-1:0] item;
@@ -554,7 +554,7 @@ module lsu_part_extract #(
     item = '0;
     item[ITEM_W-1 -: HEAD_W] = {merge_dfmt, merge_nfmt, merge_dst_sel, merge_dst, merge_mask,
                                 mg_group, mg_dword, mg_first_op, mg_first_pass,
-                                left_after == '0, mg_last_op};
+                                left_after == '0};
     for (int k = 0; k < NS; k++) begin
       item[35*k +: 35] = {mg_served[k] | ((left_after == '0) & ~mg_slot_valid[k]),
                           mg_slot_valid[k], slot_error[k], merged[k]};
@@ -589,10 +589,14 @@ module lsu_part_extract #(
   end
 
   assign {x_dfmt, x_nfmt, x_dst_sel, x_dst, x_mask,
-          x_group, x_dword, x_first_op, x_first_pass, x_row_done, x_last_op} =
+          x_group, x_dword, x_first_op, x_first_pass, x_row_done} =
          x_item[ITEM_W-1 -: HEAD_W];
 
   assign merge_tag = mg_tag;
+
+  // The merge stage is the context's last reader: its fields travel on in
+  // the item, so the entry is freed once the load's last row has merged.
+  assign context_pop = mg_row_done & mg_last_op;
 
   for (genvar k = 0; k < NS; k++) begin : g_item
     assign {x_write[k], x_data_valid[k], x_error[k], x_data[k]} = x_item[35*k +: 35];

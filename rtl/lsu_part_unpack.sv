@@ -21,7 +21,6 @@ module lsu_part_unpack #(
   input  logic         x_first_op,
   input  logic         x_first_pass,
   input  logic         x_row_done,
-  input  logic         x_last_op,
   input  logic         x_write      [NUM_SLOTS],
   input  logic         x_data_valid [NUM_SLOTS],
   input  logic         x_error      [NUM_SLOTS],
@@ -34,7 +33,6 @@ module lsu_part_unpack #(
   output logic         u_first_op,
   output logic         u_first_pass,
   output logic         u_row_done,
-  output logic         u_last_op,
   output logic [2:0]   u_ncomp,
   output logic [7:0]   u_dst,
   output logic [7:0]   u_mask,
@@ -163,7 +161,6 @@ module lsu_part_unpack #(
     u_first_op   <= x_first_op;
     u_first_pass <= x_first_pass;
     u_row_done   <= x_row_done;
-    u_last_op    <= x_last_op;
     u_ncomp      <= ncomp;
     u_dst        <= x_dst;
     u_mask       <= x_mask;

@@ -64,4 +64,5 @@ No.  Run                   Level       Stage reached   WNS (ps)    TNS (ns)     
 47   signoff-part-7        lsu_part    sign-off        -51.2       -2.998        +8.4        --        0      23,372 die    signoff_part7.rst
 48   top-route-6c          lsu_top     GDS             --          --            --          0         0      174,387 die   top_route6.rst
 49   signoff-top-1         lsu_top     sign-off        -80.6       -12.480       -58.7       --        0      174,387 die   signoff_top1.rst
+50   top-eco-1             lsu_top     ECO, stopped    +9.6        --            +10.0       --        --     174,387 die   top_eco1.rst
 ===  ====================  ==========  ==============  ==========  ============  ==========  ========  =====  ============  ================================

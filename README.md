@@ -49,7 +49,20 @@ views (runs/signoff_top1.rst).
 
 The RTL is frozen at commit 68e01e0 (runs/rtl_freeze.rst). From that
 commit on, an RTL change needs a reason from a report line, a review
-finding or a failing test, named in its commit message. Coverage (90% of
+finding or a failing test, named in its commit message.
+
+One change has been made since: the partition frees an operation-context
+FIFO entry at extraction's merge stage, the entry's last reader, instead
+of when beat assembly takes the load's last row. Its reason is the
+sign-off goals check on the top (bench_load_b32_cycles_per_wave 4.04
+against 4, two extra cycles over 47 waves): the L1 return input stage of
+commit aee2800 made each entry live 64 cycles, so the 16-entry FIFO
+stalled address generation once every 16 waves. After it, signoff --only
+lock,design,bench,goals passes on the top (4, 8 and 16 cycles a wave,
+16 of 16 bench runs) and on the partition (14 of 14 bench runs), and
+make ci's coverage and mutant checks pass on both levels. The routed
+databases recorded below predate it, except where a row names a later
+partition run. Coverage (90% of
 lines and branches) and the mutant bars are checked on both levels by
 `make ci` at every landing commit.
 
@@ -61,7 +74,7 @@ runs/index.rst, and every miss stands in signoff/pending with its figure.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Load issue rate, 32-bit wave | 4 cycles | **4.04** (two cycles over 47 measured waves) | 14959bf (RTL 68e01e0), top bench in make ci |
+| Load issue rate, 32-bit wave | 4 cycles | 4.00 (4.04 at the RTL freeze; context FIFO entry now freed at extraction's merge stage) | RTL change after the freeze (see RTL freeze), signoff --only lock,design,bench,goals on the top, and the top bench in make ci |
 | Load issue rate, 64-bit wave | 8 cycles | 8.00 | 14959bf, top bench in make ci |
 | Load issue rate, 128-bit wave | 16 cycles | 16.00 | 14959bf, top bench in make ci |
 | Sector to lane data | 10 edges | 10 (wb_valid at edge 10, transfer at edge 11) | 14959bf, top bench in make ci |
@@ -141,17 +154,6 @@ packages.
 
 ## Open items
 
-- The 32-bit load stream issues a wave every 4.04 cycles in the top's
-  bench at the RTL freeze, against the goal of 4 (two extra cycles over
-  the 47 measured waves). A partition starts a load only while its
-  16-entry operation-context FIFO has room, and an entry is freed when
-  beat assembly takes the load's last row. The L1 return input stage of
-  commit aee2800 made each entry live 64 cycles, so the FIFO stalls
-  address generation once every 16 waves. Freeing the entry at
-  extract's merge stage, its last reader, read 4.00 with 16 of 16 bench
-  runs passing in a scratch copy (signoff --only lock,design,bench). The
-  change is in the partition's RTL, so it waits for the next partition
-  build.
 - Partition timing: sign-off run 7 reads setup -51.2 ps at SS at 181
   endpoints (met at TT and FF), on the fan-outs of req_ready and wb_ready
   to their units' output and ready registers within the partition's 35%
