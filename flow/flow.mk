@@ -29,12 +29,13 @@ TOP_FINAL_TARGET   = $(if $(filter base,$(TOP_FINAL_VARIANT)),top-final,top-eco-
 TOP_FINAL          = $(FLOW_WORK)/results/asap7/lsu_top/$(TOP_FINAL_VARIANT)
 
 # The partition's final database is that of its threshold-voltage round
-# (flow variant vt), which its views, the top and sign-off read: the routed
-# base variant mended by threshold-voltage swaps alone. Run part-vt-1 made
-# them on part-route-3 after two rounds that repaired on its extraction
-# (eco, then eco2; PART_VT_FROM=eco2). PART_FINAL_VARIANT=base,
-# eco or eco2 selects an earlier variant, and signoff/lsu_part.toml must then
-# name its files.
+# (flow variant vt, make part-vt-final), which its views, the top and
+# sign-off read: the routed base variant mended on its own extraction by
+# the ECO round (flow variant eco, make part-eco-final), then the
+# registers at its last failing endpoints swapped to SLVT (runs part-eco-7
+# and part-vt-3). PART_FINAL_VARIANT=base, eco or eco2 selects another
+# variant, and signoff/lsu_part.toml must then name its files
+# (-D part_variant=...).
 PART_FINAL_VARIANT ?= vt
 PART_FINAL          = $(FLOW_WORK)/results/asap7/lsu_part/$(PART_FINAL_VARIANT)
 PART_FINAL_TARGET   = $(if $(filter base,$(PART_FINAL_VARIANT)),part-final,$(if $(filter eco,$(PART_FINAL_VARIANT)),part-eco-final,$(if $(filter eco2,$(PART_FINAL_VARIANT)),part-eco2-final,part-vt-final)))
@@ -326,16 +327,20 @@ scan-trace-cases:
 
 .PHONY: part-eco part-eco-final
 
-# The round also moves clock gates of port registers more than 30 ps after
-# the mean one buffer up the tree (clock_gate_lift.tcl). At 20 ps it also
-# moved a gate whose registers stood 21.6 ps late, and their inputs then
-# missed setup by 15.8 ps (run part-eco-4a).
-# The incremental route of runs part-eco-4b to 4d stopped on flip-flop
-# pins without an access point (DRT-1231) that the round had not touched,
-# so every signal net is routed again from its guide (ECO_REROUTE_ALL).
-# A setup margin of 5 ps allows for the slack that a new route moves.
-PART_ECO_SETTINGS = LIFT_CLOCK=clk_core LIFT_TOLERANCE_PS=30 LIFT_SKIP_PORTS="scan_en test_mode" \
-                    ECO_REROUTE_ALL=1 SETUP_SLACK_MARGIN=5
+# The round on the routed base variant (run part-eco-7 on part-route-4):
+# setup mended by sizing and Vt swaps alone, with a 10 ps margin, and hold
+# by buffers, with the flow's margin. Pin swaps, clones and buffer removal
+# change nets on cells that keep their place and master, which the round
+# would not route again, so they are left out. Only the changed cells'
+# nets and their neighbours' are routed again, so that the extraction
+# that the repair read still holds for every other net: rounds that routed
+# every net again (ECO_REROUTE_ALL, runs part-eco-5 and 6) moved slack by
+# up to 54 ps against their own reading. Earlier rounds on part-route-3
+# also moved late port registers' clock gates up the tree (LIFT_CLOCK,
+# clock_gate_lift.tcl), which the tree stage's port-register balance now
+# makes unneeded.
+PART_ECO_SETTINGS = SETUP_SLACK_MARGIN=10 SKIP_PIN_SWAP=1 SKIP_GATE_CLONING=1 SKIP_BUFFER_REMOVAL=1 \
+                    ECO_SETUP_ARGS=-skip_buffering
 
 part-eco: part-final
 	$(ORFS_PART) FLOW_VARIANT=eco run RUN_SCRIPT=$(LSU_ROOT)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco \
@@ -379,12 +384,12 @@ part-eco2-final: part-eco2
 # again.
 .PHONY: part-vt part-vt-final part-vt-bad
 
-PART_VT_FROM        ?= base
+PART_VT_FROM        ?= eco
 PART_VT_FROM_TARGET  = $(if $(filter base,$(PART_VT_FROM)),part-final,part-$(PART_VT_FROM)-final)
 PART_VT_FROM_DIR     = $(FLOW_WORK)/results/asap7/lsu_part/$(PART_VT_FROM)
 PART_VT = $(ORFS_PART) FLOW_VARIANT=vt run RUN_SCRIPT=$(LSU_ROOT)/flow/scripts/eco_vt_swap.tcl \
           ECO_FROM=$(PART_VT_FROM_DIR)/6_1_fill.odb \
-          ECO_SPEF=$(PART_VT_FROM_DIR)/6_final.spef SETUP_SLACK_MARGIN=5
+          ECO_SPEF=$(PART_VT_FROM_DIR)/6_final.spef SETUP_SLACK_MARGIN=5 ECO_VT_ENDPOINT_REGS=1
 
 part-vt: $(PART_VT_FROM_TARGET)
 	rm -f $(FLOW_WORK)/results/asap7/lsu_part/vt/vt_swaps.txt $(FLOW_WORK)/results/asap7/lsu_part/vt/6_1_fill.odb

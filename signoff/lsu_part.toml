@@ -12,11 +12,14 @@ power_mode     = "func"
 power_workload = "test=workload"
 power_from     = "store_window_start_ns"
 power_to       = "store_window_end_ns"
+# the flow variant of the final database (flow.mk PART_FINAL_VARIANT);
+# -D part_variant=base judges the routed database before any ECO round
+part_variant   = "vt"
 
 [files]
 synth = "build/flow/results/asap7/lsu_part/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/lsu_part/vt/6_final.odb"
-gds   = "build/flow/results/asap7/lsu_part/vt/6_final.gds"
+odb   = "build/flow/results/asap7/lsu_part/$part_variant/6_final.odb"
+gds   = "build/flow/results/asap7/lsu_part/$part_variant/6_final.gds"
 
 # ============================================================================
 # Modes

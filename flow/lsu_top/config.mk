@@ -157,11 +157,12 @@ export PRE_CTS_TCL             = $(LSU_FLOW)/scripts/pre_cts.tcl
 export CTS_LEVEL_TCL           = $(LSU_FLOW)/scripts/top_part_clock.tcl
 # The partition's mean register clock latency at the slow and the fast
 # corner in ps, on its routed database with its extraction (clock_latency.tcl
-# on part-route-3: 336.4 and 169.0 ps, spread 114.2 and 60.5 ps; run
-# top-route-5 was built with part-route-2's 325.4 and 163.6 ps). The
+# on part-vt-3: 324.3 and 163.1 ps, spread 73.3 and 36.6 ps; run
+# top-route-7 was built with part-route-4's 323.7 and 162.7 ps, read before
+# the ECO rounds). The
 # partitions' clock pins are fed that much ahead of the top registers'
 # mean arrival (top_part_clock.tcl).
-export PART_CLOCK_INSERTION    = 336.4 169.0
+export PART_CLOCK_INSERTION    = 324.3 163.1
 # the root delay of the top's register tree and the pins' own delay, each
 # to within 10 ps of the aim (top_part_clock.tcl)
 export PART_CLOCK_DELAY_CELL   = BUFx4_ASAP7_75t_L

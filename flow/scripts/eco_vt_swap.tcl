@@ -147,8 +147,47 @@ if {$phase eq "pick"} {
   if {[info exists ::env(SETUP_SLACK_MARGIN)] && $::env(SETUP_SLACK_MARGIN) ne ""} {
     set margin $::env(SETUP_SLACK_MARGIN)
   }
+  # A cell in the fastest flavour already has no faster swap, and the
+  # resizer's swap move then sized such cells up instead (17 AND2x2_SL to
+  # AND2x4_SL in run part-vt-2, which the check below stopped): they are
+  # held, unless the sequence is the check's own size-up test.
+  set held 0
+  if {$sequence eq "vt_swap"} {
+    foreach inst [get_cells -hierarchical *] {
+      if {[string match *_ASAP7_75t_SL [get_property $inst ref_name]]} {
+        set_dont_touch $inst
+        incr held
+      }
+    }
+  }
+  utl::info FLW 1068 "eco: $held cells in the fastest flavour held"
   repair_timing -setup -sequence $sequence -setup_margin $margin -skip_pin_swap -skip_gate_cloning \
     -skip_buffering -skip_buffer_removal -skip_size_down -verbose
+  # ECO_VT_ENDPOINT_REGS=1: the register at each endpoint still within the
+  # margin takes the fastest flavour too, for its shorter setup time; the
+  # swap moves above change only the cells that drive a path.
+  if {[info exists ::env(ECO_VT_ENDPOINT_REGS)] && $::env(ECO_VT_ENDPOINT_REGS)} {
+    set regs 0
+    foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+                    -slack_max $margin] {
+      set pin [get_property $path endpoint]
+      if {[string first / [get_full_name $pin]] < 0} {
+        continue
+      }
+      set inst [get_cells -of_objects $pin]
+      set master [get_property $inst ref_name]
+      if {![regexp {^((?:SDF|DFF|DHL|DLL)\S*_ASAP7_75t_)(R|L)$} $master -> stem]} {
+        continue
+      }
+      set fast [get_lib_cells -quiet */${stem}SL]
+      if {[llength $fast] == 0} {
+        continue
+      }
+      replace_cell $inst [lindex $fast 0]
+      incr regs
+    }
+    utl::info FLW 1069 "eco: $regs endpoint registers to the fastest flavour"
+  }
   eco_report picked
   set bad {}
   set swaps [swaps_and_faults $before $block bad]

@@ -13,10 +13,10 @@ and its own memory BIST.
 
 ![Partition after detailed routing](runs/pictures/lsu_part_route.png)
 
-The routed partition's final database, run part-vt-1 on the ECO rounds of
-run part-route-3 (make part-route-picture): the four staging register
-files and the pending-element table along the north edge, and every port
-on the south edge.
+The routed partition's final database, run part-vt-3 on run part-route-4
+(make part-route-picture): the four staging register files and the
+pending-element table along the north edge, and every port on the south
+edge.
 
 ![Top after detailed routing](runs/pictures/lsu_top_route.png)
 
@@ -24,26 +24,26 @@ The routed top, run top-route-6c (make top-picture): the four partitions
 in a row with empty channels between them, the band of top logic beneath
 and the descriptor cache's column to the east.
 
-The design is **not signed off**. The partition is routed to GDS with no
-router violation. Its final database is that of three ECO rounds on run
-part-route-3: two that repaired on each round's extraction and routed
-every net again (part-eco-5, part-eco-6), and one of threshold-voltage
-swaps alone, which keeps every wire and the extraction (part-vt-1, 33
-cells). Its sign-off run 7 passes 26 checks and leaves only setup open:
--51.2 ps at SS on the fan-outs of the ready inputs (181 endpoints), met at
-TT and FF (runs/part_vt1.rst, runs/signoff_part7.rst).
-The top is routed to GDS too (run top-route-6c: 0 router violations
-after eight iterations, 2 h 29 min at 13 threads), on part-route-3's
-abstract and with the final partition's views and layout. Its first
-sign-off run (signoff-top-1) passes 17 checks, DRC and LVS among them,
-and lists what the top still misses: hold into its arbiter from the
-partitions' outputs (-58.7 ps at SS), setup -80.6 ps at SS, slew at
-1,768 pins, clock slew and port skew, two buffers' supply pins (now
-joined), the partition abstract's implant layers, and configuration
-items for unread inputs and clock-domain crossings. The top was built and repaired against
-part-route-3's timing views, and the ECO rounds moved the partition's
-output timing, so the top needs an ECO round of its own on the final
-views (runs/signoff_top1.rst).
+The design is **not signed off** as a whole. The partition is: sign-off
+run 8 reads **SIGNOFF PASS lsu_part** in every mode and corner (27 checks
+pass, the rest not applicable; runs/signoff_part8.rst), on the final
+database of run part-vt-3. That database is a full rebuild on the RTL
+change of commit f46329c (part-route-4, 50 minutes at twelve threads),
+one ECO round that routed only the changed nets again (part-eco-7), and
+49 endpoint registers swapped to SLVT (part-vt-3); setup is +2.7 ps at
+SS and hold +8.6 ps at FF (runs/part_route4.rst).
+
+The top is not signed off. Its routed database of run top-route-6c and
+its sign-off run 1 (17 checks pass; slack, electrical, clocks, macros,
+rtl and others open) predate the RTL change and the partition's rebuild,
+and the machine that held them was replaced (runs/top_route6.rst,
+runs/signoff_top1.rst). The top was rebuilt in run top-route-7 on the
+rebuilt partition's views, with stronger clock-gate copies and constant
+bits folded across modules: after global routing it meets setup (+0.1 ps)
+and hold (+10.0 ps) in the flow's reading, with no overflow
+(runs/top_route7.rst). Its detailed route, GDS and sign-off are the open
+work; the figures of the rows that name top-route-6c or signoff-top-1
+are those of the earlier top.
 
 ## RTL freeze
 
@@ -78,41 +78,41 @@ runs/index.rst, and every miss stands in signoff/pending with its figure.
 | Load issue rate, 64-bit wave | 8 cycles | 8.00 | 14959bf, top bench in make ci |
 | Load issue rate, 128-bit wave | 16 cycles | 16.00 | 14959bf, top bench in make ci |
 | Sector to lane data | 10 edges | 10 (wb_valid at edge 10, transfer at edge 11) | 14959bf, top bench in make ci |
-| Bench runs | every run passes | top 16 of 16, partition 14 of 14 | signoff-top-1 on top-route-6c; signoff-part-7 on part-vt-1 |
-| Gate-level bench | every run passes | partition and top, synthesized and final netlists, 22 of 22 each | signoff gatesim in signoff-part-7 and signoff-top-1 |
-| Coverage, lines and branches | 90% | partition 99.78% and 99.81%, top 99.77% and 99.49% | signoff-part-7; 68e01e0 (top), runs/rtl_freeze.rst; top lines 99.77% in signoff-top-1 |
-| Mutants caught | 85% of 30, 70% of 20 in control | partition 30 of 30 and 17 of 20, top 29 of 30 and 20 of 20 | signoff-part-7; 68e01e0 (top); top passes in signoff-top-1 |
+| Bench runs | every run passes | partition 14 of 14 (RTL of f46329c), top 16 of 16 | signoff-part-8 on part-vt-3; signoff --only lock,design,bench,goals on the top at f46329c |
+| Gate-level bench | every run passes | partition 22 of 22 on its synthesized and final netlists; top 22 of 22 on top-route-6c's (before the RTL change) | signoff gatesim in signoff-part-8 and signoff-top-1 |
+| Coverage, lines and branches | 90% | partition and top pass (make ci at every landing; the partition's coverage check in signoff-part-8); figures of the freeze: partition 99.78% and 99.81%, top 99.77% and 99.49% | signoff-part-8; 68e01e0 (top), runs/rtl_freeze.rst |
+| Mutants caught | 85% of 30, 70% of 20 in control | both levels pass their bars (signoff-part-8; make ci); figures of the freeze: partition 30 of 30 and 17 of 20, top 29 of 30 and 20 of 20 | signoff-part-8; 68e01e0 (top) |
 | Partition setup WNS, placed, func, capture, bist | -45 ps or better | +0.9 ps | 771c8ae with setup repair on placement, part-place-5 |
 | Partition setup WNS, placed, shift | -45 ps or better | +550.3 ps | 771c8ae, part-place-5 |
-| Partition setup and hold after the tree (flow's mode) | 0 | **-18.4 ps**, +10.0 ps (1,609 hold buffers) | 869e6a4, part-route-3 |
-| Partition setup and hold, routed, sign-off | 0 | **-51.2 ps** at SS (181 endpoints, fan-outs of req_ready and wb_ready), TT +3.4 ps, FF +24.4 ps; output setup met; hold +8.4 ps | signoff-part-7 on part-vt-1 (run 6 on part-eco-6: -74.6 ps) |
+| Partition setup and hold after the tree (flow's mode) | 0 | **-8.1 ps**, +10.0 ps (2,765 hold buffers, 20 ps setup margin) | 30103d5 with RTL f46329c, part-route-4 |
+| Partition setup and hold, routed, sign-off | 0 | setup +2.7 ps at SS, +59.4 at TT, +89.9 at FF (func, capture, bist), shift +390.8 ps; hold +12.8, +13.0, +8.6 ps; before the rounds -21.5 ps setup, -38.8 ps output setup and -2.2 ps hold (signoff --only slack on part-route-4) | signoff-part-8 on part-vt-3 |
 | Top setup WNS, placed, func, capture, bist | -45 ps or better | +0.3 ps (flow's mode) | a826943, top-route-6 |
-| Top setup and hold after the tree (flow's mode) | 0 | **-18.6 ps** at 194 endpoints, hold +10.0 ps (1,934 hold buffers); shift hold -80.7 to +10.1 ps by mode_hold_repair (146 buffers) | a826943, top-route-6 |
-| Top global route | 0 overflow | 0, 1,734,774 um, 9 extra iterations (36 min); on its parasitics setup -2.6 ps at 6 endpoints and hold +10.0 ps after repair | a826943, top-route-6 |
-| Top setup and hold, routed, sign-off | 0 | **-80.6 ps** setup at SS (656 endpoints, u_sbuf's request registers to the store buffer macros), met at TT and FF; hold **-58.7 ps** at SS, **-30.4 ps** at TT, **-25.5 ps** at FF (partition outputs req_wdata and req_wmask into u_arb) | signoff-top-1 on top-route-6c |
+| Top setup and hold after the tree (flow's mode) | 0 | +0.6 ps, hold +10.0 ps (969 hold buffers); shift hold -71.9 to +10.0 ps by mode_hold_repair (73 buffers); tree stage 10 minutes | top-route-7 |
+| Top global route | 0 overflow | 0, 1,705,486 um, 14 extra iterations (22 min); on its parasitics setup +0.1 ps and hold +10.0 ps after repair (176 hold buffers) | top-route-7 |
+| Top setup and hold, routed, sign-off | 0 | **-80.6 ps** setup at SS (656 endpoints, u_sbuf's request registers to the store buffer macros), met at TT and FF; hold **-58.7 ps** at SS, **-30.4 ps** at TT, **-25.5 ps** at FF (partition outputs req_wdata and req_wmask into u_arb); the earlier top, not yet measured on top-route-7 | signoff-top-1 on top-route-6c |
 | Top slew and capacitance, sign-off | 0.32 ns, 92.16 fF | **1,768 pins** over 0.32 ns at SS (worst 0.546 ns), one pin at 94.6 fF | signoff-top-1 on top-route-6c |
-| Top clock slew at TT and port clock skew | 60 ps, 5% of the period | **209.9 ps** (642 of 11,323 clock pins over), port skew **101.7 ps** at SS (31 of 1,985 port registers over) | signoff-top-1 on top-route-6c |
-| Partition cells (estimate) | 26,000 | **74,529 (2.9 times)** | signoff size in signoff-part-6 |
-| Top cells (estimate) | 16,000 | **37,828 (2.4 times)** | 869e6a4, top-route-5 synthesis |
-| Partition utilization | 53% | 53% at the floorplan, 51% after placement | 869e6a4, part-route-3 |
+| Top clock slew at TT and port clock skew | 60 ps, 5% of the period | **209.9 ps** (642 of 11,323 clock pins over), port skew **101.7 ps** at SS (31 of 1,985 port registers over) on top-route-6c; with ICGx4 copies, top-route-7 read **128.6 ps** at SS with global-route parasitics (266 of 12,139 clock pins over 60 ps at SS), not a sign-off figure | signoff-top-1 on top-route-6c; probe on top-route-7 (runs/top_route7.rst) |
+| Partition cells (estimate) | 26,000 | **73,840 (2.8 times)** | signoff size in signoff-part-8 |
+| Top cells (estimate) | 16,000 | **37,641 (2.4 times)** | top-route-7 synthesis |
+| Partition utilization | 53% | 53% at the floorplan, 51% after placement; 56.3% in sign-off's reading of the final database | part-route-4; signoff-part-8 |
 | Channels between partitions | 12 um at most | 11.77 um | 869e6a4, top-route-5 |
 | Band height | 75 um at least | 107.5 um | 869e6a4, top-route-5 |
 | Outline | 2:1, long side south | 590.4 x 295.4 um | 869e6a4, top-route-5 |
-| Partition scan chains | 8, within 5% of the mean | 8 of 1,595 to 1,596 (0.047%), traced on the final database, shift simulation PASS | part-vt-1 (make part-scan-trace, scan-shift-lsu_part, scan-balance-lsu_part) |
-| Top scan chains | 32, within 5% of the mean | 32 of 1,948 to 1,950 (0.061%) through top and partitions, traced on the final databases, shift simulation PASS | top-route-6c with part-vt-1 (make top-scan-trace, scan-balance-lsu_top, scan-shift-lsu_top) |
-| SLVT share | 25% at most | partition 19.4%, top 13.7% (top cells only) | part-vt-1 and top-route-6c (make slvt-share-lsu_part, slvt-share-lsu_top) |
-| Partition clock insertion at SS and FF | fixed and documented | 334.8 and 168.1 ps (mean), spread 112.9 and 59.3 ps; the top was balanced to part-route-3's 336.4 and 169.0 | make part-clock on part-vt-1; 869e6a4, part-route-3 |
-| Partition clock pins at the top | partition insertion behind the top's mean | 264.3 to 281.2 ps at SS against 273.6 (FF 145.2 to 181.7 against 149.0) | a826943, top-route-6 tree |
-| Partition clock-pin slew at TT | 60 ps | 48.6 ps | signoff-part-7 on part-vt-1 |
-| Partition port clock skew | 5% of the period | 22.1 ps at SS (every clock item of sign-off passes); the first ECO round moved the request unit's 24 output clock gates one buffer up the tree | 420d8fc, signoff-part-5 on part-eco-5; signoff-part-7 |
-| Global route overflow | 0 | partition 0; top 0 | 869e6a4, part-route-3; a826943, top-route-6 |
-| Detailed route, GDS, DRC, LVS | clean | partition 0 router violations, GDS, DRC PASS, LVS PASS; top 0 router violations after 8 iterations (2 h 29 min), GDS, DRC PASS (360 of 1,800 windows), LVS PASS | signoff-part-7 on part-vt-1; top-route-6c, signoff-top-1 |
+| Partition scan chains | 8, within 5% of the mean | 8 of 1,595 to 1,596 (0.047%), traced on the final database, shift simulation PASS | part-vt-3 (make part-scan-trace, scan-shift-lsu_part, scan-balance-lsu_part) |
+| Top scan chains | 32, within 5% of the mean | 32 of 1,948 to 1,950 (0.061%) through top and partitions, traced on the final databases, shift simulation PASS | top-route-6c with part-vt-1 (make top-scan-trace, scan-balance-lsu_top, scan-shift-lsu_top); not yet run on top-route-7 |
+| SLVT share | 25% at most | partition 18.9%, top 13.7% (top cells only, top-route-6c) | part-vt-3 and top-route-6c (make slvt-share-lsu_part, slvt-share-lsu_top) |
+| Partition clock insertion at SS and FF | fixed and documented | 324.3 and 163.1 ps (mean), spread 73.3 and 36.6 ps, now the top's PART_CLOCK_INSERTION; top-route-7 was balanced to part-route-4's 323.7 and 162.7 | make part-clock on part-vt-3 and on part-route-4 |
+| Partition clock pins at the top | partition insertion behind the top's mean | 251.7 to 273.7 ps at SS against 258.9 (FF 136.6 to 178.9 against 144.5; u_part0's pin 34 ps late at FF) | top-route-7 tree |
+| Partition clock-pin slew at TT | 60 ps | 52.7 ps | signoff-part-8 on part-vt-3 |
+| Partition port clock skew | 5% of the period | 38.2 ps (every clock item of sign-off passes) | signoff-part-8 on part-vt-3 |
+| Global route overflow | 0 | partition 0; top 0 | part-route-4; top-route-7 |
+| Detailed route, GDS, DRC, LVS | clean | partition 0 router violations (part-route-4 and part-eco-7), GDS, DRC PASS, LVS PASS; top 0 router violations after 8 iterations (2 h 29 min), GDS, DRC PASS (360 of 1,800 windows), LVS PASS on top-route-6c | signoff-part-8 on part-vt-3; top-route-6c, signoff-top-1 |
 | Static IR drop | 1.6% top, 0.8% partition | partition 0.353% (store, 20.7 mW) and 0.767% (BIST group 1, 34.8 mW), restated 0.492% and 0.947% of its 1.0% share; top **6.57%** (store, 29.5 mW) and **3.77%** (BIST group 0, 20.0 mW) of VDD at a store buffer macro, and make ir-budget fails on both top windows | make power-runs and make ir-budget on part-vt-1 and top-route-6c |
 | Flat timing across the hierarchy | 0 | setup **-698.2 ps** at SS into the partitions (func, capture, bist), hold **-79.1 ps** out of them; every session also fails on SDC warnings for hierarchical pins | make flat-timing on top-route-6c and part-vt-1 |
 | Final-netlist BIST | every macro passes, fault reported | PASS on the final netlists | make bist-netlist on top-route-6c and part-vt-1 |
 | No unknown control output after reset (netlists) | none unknown | PASS on the final netlists | make xcheck-netlist on top-route-6c and part-vt-1 |
 | Scan shift on final netlists | every chain | partition PASS (8 chains), top PASS (32 chains) | make scan-shift-lsu_part on part-vt-1, scan-shift-lsu_top on top-route-6c |
-| Sign-off, both levels, every mode | SIGNOFF PASS | partition SIGNOFF OPEN: 26 checks pass, slack open; top SIGNOFF FAIL: 17 pass, slack and goals open, rtl, structure, crossings, macros, grid, clocks and electrical fail, power, ir and levels stopped without the partition's report; since then structure (allow entry) and grid (supply pins joined) pass alone and levels is open | signoff-part-7 on part-vt-1; signoff-top-1 on top-route-6c |
+| Sign-off, both levels, every mode | SIGNOFF PASS | partition **SIGNOFF PASS** (27 checks pass); top SIGNOFF FAIL on top-route-6c: 17 pass, slack and goals open, rtl, structure, crossings, macros, grid, clocks and electrical fail, power, ir and levels stopped without the partition's report; since then structure and grid pass alone, levels is open, goals passes on the RTL change | signoff-part-8 on part-vt-3; signoff-top-1 on top-route-6c |
 
 ## Building and testing
 
@@ -154,21 +154,16 @@ packages.
 
 ## Open items
 
-- Partition timing: sign-off run 7 reads setup -51.2 ps at SS at 181
-  endpoints (met at TT and FF), on the fan-outs of req_ready and wb_ready
-  to their units' output and ready registers within the partition's 35%
-  of the period; the request unit's registers are clocked 35 ps before
-  the register that the port budget counts from, since the first round
-  lifted their gates. The cells on the worst path are SLVT already. Pin
-  swaps on these paths read -14.3 ps in OpenROAD, but change wires, so
-  they need a round that routes again (55 to 57 minutes at 14 threads for
-  the earlier rounds, runs/part_eco5.rst). An ECO round reads each net
-  that it adds as wire-free, and neither placement nor global-route
-  estimates can stand in for them in the same session, so rounds that
-  add buffers converge slowly (-80.6, -96.5, -74.6 ps); the flow's
-  estimate before routing is optimistic on long high-fanout nets.
-- The tree stage no longer pads clock gates behind port-register leaves;
-  that rule is not run yet, since the partition has not been rebuilt.
+- The partition is signed off (signoff-part-8), but nothing in the
+  top's sign-off has yet read it: the levels check at the top needs a top
+  sign-off run on a top built with this partition.
+- The threshold-voltage round's pick session holds cells that are already
+  SLVT, since OpenROAD's swap move sized 17 of them up in run part-vt-2,
+  which the round's own check stopped (runs/part_route4.rst).
+- The top's gate copies: with ICGx4 copies the worst clock-pin slew still
+  reads 128.6 ps at SS on top-route-7's global route (u_arb's port
+  registers, twelve sinks spread far apart); the copies need clustering by
+  distance as well as by count.
 - The top (runs/signoff_top1.rst): hold into u_arb's held registers from
   the partitions' req_wdata and req_wmask (-58.7 ps at SS), since the
   partition's ECO rounds moved its output clock gates after the top was
@@ -203,7 +198,8 @@ packages.
   ir-budget fails on the top's windows, whose power reports do not count
   the partitions as the script expects; neither was read further.
 - The top's detailed route (about 27 GB) and the partition's (about 30
-  GB) cannot run together on this machine.
+  GB) cannot run together on this machine. The partition's ECO round
+  (26.6 GB) ran beside the top's global routing.
 - The bench's checks that no staging macro gets two read addresses in a
   cycle and that beat_ready stays high out of reset need signals inside
   the design, which the sign-off bench may not reach. They wait for
