@@ -69,6 +69,7 @@ No.  Run                   Level       Stage reached   WNS (ps)    TNS (ns)     
 52   part-vt-2             lsu_part    Vt round, stop  -39.0       -0.487        -2.2        --        --     23,372 die    part_route4.rst
 53   part-eco-7            lsu_part    GDS             -2.5        -0.030        +10.0       --        0      23,372 die    part_route4.rst
 54   part-vt-3             lsu_part    GDS             +3.3        0.0           +8.7        --        0      23,372 die    part_route4.rst
-55   top-route-7           lsu_top     global route    +0.1        0.0           +10.0       0         --     174,387 die   top_route7.rst
+55   top-route-7           lsu_top     GDS             +0.1        0.0           +10.0       0         0      174,387 die   top_route7.rst
 56   signoff-part-8        lsu_part    sign-off PASS   +2.7        0.0           +8.6        --        0      23,372 die    signoff_part8.rst
+57   signoff-top-2         lsu_top     sign-off        -82.8       -14.950       -11.3       --        0      174,387 die   signoff_top2.rst
 ===  ====================  ==========  ==============  ==========  ============  ==========  ========  =====  ============  ================================

@@ -27,24 +27,25 @@ lsu_top,bench_bist_group0_end_ns,4889.5
 lsu_top,bench_bist_group0_start_ns,1213.6
 lsu_top,bench_bist_group1_end_ns,9091.7
 lsu_top,bench_bist_group1_start_ns,8153.3
-lsu_top,bench_cycles,3864
+lsu_top,bench_cycles,3860
 lsu_top,bench_load_b128_cycles_per_wave,16
-lsu_top,bench_load_b32_cycles_per_wave,4.04
+lsu_top,bench_load_b32_cycles_per_wave,4
 lsu_top,bench_load_b64_cycles_per_wave,8
 lsu_top,bench_load_latency_cycles,10
 lsu_top,bench_store_cycles_per_wave,35.6
-lsu_top,bench_store_window_end_ns,3440
-lsu_top,bench_store_window_start_ns,1915.6
-lsu_top,cell_area_um2,7983.5
-lsu_top,core_area_um2,170579
-lsu_top,die_area_um2,174387
-lsu_top,excepted_endpoints,3980
+lsu_top,bench_store_window_end_ns,3436.4
+lsu_top,bench_store_window_start_ns,1912
+lsu_top,cell_area_um2,8069.9
+lsu_top,core_area_um2,169902
+lsu_top,die_area_um2,173702
+lsu_top,excepted_endpoints,3968
 lsu_top,exceptions,19
-lsu_top,hold_slack_ns,-0.058716
+lsu_top,hold_slack_ns,-0.011317
 lsu_top,max_delays_ns,0.892
 lsu_top,multicycles,3
 lsu_top,period_ns,0.892
-lsu_top,setup_slack_ns,-0.080581
-lsu_top,synth_cells,37819
-lsu_top,timed_endpoints,121466
-lsu_top,wire_length_um,1.59184e+06
+lsu_top,power_mw,111.372
+lsu_top,setup_slack_ns,-0.082773
+lsu_top,synth_cells,37632
+lsu_top,timed_endpoints,121299
+lsu_top,wire_length_um,1.57119e+06

@@ -78,7 +78,51 @@ had read 209.9 ps at TT there, with 642 pins over. The stronger cell
 helps, but the copies' sinks lie too far apart: the gate copies need
 clustering by distance as well as by count.
 
-Detailed routing
-================
+Detailed routing, final report and GDS
+======================================
 
-(see below)
+Detailed routing (the flow's do-5_2_route, twelve threads) ran from the
+global route without a change of settings. A first start by do-route
+also reran global routing and was stopped six minutes in, before it had
+written anything; 5_1_grt.odb was kept.
+
+=================================================  ===============  ===============
+Figure                                             top-route-6c     top-route-7
+=================================================  ===============  ===============
+Violations by iteration                            41,515, 10,664,  40,386, 10,094,
+                                                   9,466, 745, 68,  8,823, 615, 94,
+                                                   21, 15, 0        10, 7, 7, 2, 0
+Detailed route time                                2 h 29 min       1 h 07 min
+                                                   (13 threads)     (12 threads)
+Peak memory                                        27.2 GB          26.1 GB
+Wire, vias                                         1,591,835 um     1,571,186 um,
+                                                                    878,913
+Antenna violations                                 0                0
+=================================================  ===============  ===============
+
+Fill, the final report and the GDS (do-finish and do-gds) then ran on the
+final partition's views and layout (part-vt-3, view variant vt) in two and
+a half minutes. The picture runs/pictures/lsu_top_route.png is this
+database (make top-picture).
+
+On the final database:
+
+* make top-scan-trace: SCAN TRACE PASS, 32 chains through top and
+  partitions; make scan-balance-lsu_top: PASS, 0.039% at most from the
+  mean; make scan-shift-lsu_top: SCAN SHIFT PASS on all 32 chains (28
+  minutes beside the sign-off run); make slvt-share-lsu_top: PASS, 13.4%
+  of the top's own cells.
+* make xcheck-netlist: XCHECK PASS; make bist-netlist: BIST NETLIST PASS
+  (every group clean, and the spread run's injected fault reported).
+* make flat-timing (four jobs, both levels' final netlists and
+  extractions): FLAT TIMING FAIL in every mode. At SS, setup -573.7 ps
+  (246 endpoints) on paths into the partitions in func, capture and bist,
+  -31.0 ps on paths out of them, and hold -59.0 ps (241 endpoints) with
+  -29.5 ps out of the partitions; at FF, setup -281.5 ps and hold -33.5
+  ps. Every session also fails on the SDC's warnings for the partitions'
+  scan_in pins (Warning 1551) and reports 2,351 drivers without
+  extraction. Run 1 had read -698.2 and -79.1 ps. The paths were not
+  traced; sign-off at each level, which reads each level alone, is what
+  judges the design.
+
+Sign-off run 2 on this database: runs/signoff_top2.rst.

@@ -20,7 +20,7 @@ edge.
 
 ![Top after detailed routing](runs/pictures/lsu_top_route.png)
 
-The routed top, run top-route-6c (make top-picture): the four partitions
+The routed top, run top-route-7 (make top-picture): the four partitions
 in a row with empty channels between them, the band of top logic beneath
 and the descriptor cache's column to the east.
 
@@ -33,17 +33,17 @@ one ECO round that routed only the changed nets again (part-eco-7), and
 49 endpoint registers swapped to SLVT (part-vt-3); setup is +2.7 ps at
 SS and hold +8.6 ps at FF (runs/part_route4.rst).
 
-The top is not signed off. Its routed database of run top-route-6c and
-its sign-off run 1 (17 checks pass; slack, electrical, clocks, macros,
-rtl and others open) predate the RTL change and the partition's rebuild,
-and the machine that held them was replaced (runs/top_route6.rst,
-runs/signoff_top1.rst). The top was rebuilt in run top-route-7 on the
-rebuilt partition's views, with stronger clock-gate copies and constant
-bits folded across modules: after global routing it meets setup (+0.1 ps)
-and hold (+10.0 ps) in the flow's reading, with no overflow
-(runs/top_route7.rst). Its detailed route, GDS and sign-off are the open
-work; the figures of the rows that name top-route-6c or signoff-top-1
-are those of the earlier top.
+The top is not signed off. It was rebuilt on the signed-off partition
+(run top-route-7: ICGx4 gate copies, constant bits folded across modules,
+global routing in 22 minutes and detailed routing to 0 violations in
+1 h 07 min; runs/top_route7.rst). Its sign-off run 2 reads SIGNOFF FAIL
+with 24 checks passing, rtl, levels, goals, DRC and LVS among them
+(runs/signoff_top2.rst). Open: setup -82.8 ps at SS (u_arb's clock-gate
+enables and u_intake registers behind slewed inputs) and hold -11.3 ps at
+FF; slew over 0.32 ns at 1,208 pins; clock slew 131.6 ps at TT and port
+skew 62.9 ps; IR drop 7.96% against 1.6%; and macros fails, since this
+trial build placed the top on the partition's tree-stage abstract. Each
+has its row in signoff/pending. No ECO round has run on this top.
 
 ## RTL freeze
 
@@ -78,20 +78,20 @@ runs/index.rst, and every miss stands in signoff/pending with its figure.
 | Load issue rate, 64-bit wave | 8 cycles | 8.00 | 14959bf, top bench in make ci |
 | Load issue rate, 128-bit wave | 16 cycles | 16.00 | 14959bf, top bench in make ci |
 | Sector to lane data | 10 edges | 10 (wb_valid at edge 10, transfer at edge 11) | 14959bf, top bench in make ci |
-| Bench runs | every run passes | partition 14 of 14 (RTL of f46329c), top 16 of 16 | signoff-part-8 on part-vt-3; signoff --only lock,design,bench,goals on the top at f46329c |
-| Gate-level bench | every run passes | partition 22 of 22 on its synthesized and final netlists; top 22 of 22 on top-route-6c's (before the RTL change) | signoff gatesim in signoff-part-8 and signoff-top-1 |
+| Bench runs | every run passes | partition 14 of 14, top 16 of 16 | signoff-part-8 on part-vt-3; signoff-top-2 on top-route-7 |
+| Gate-level bench | every run passes | partition and top, synthesized and final netlists, 22 of 22 each | signoff gatesim in signoff-part-8 and signoff-top-2 |
 | Coverage, lines and branches | 90% | partition and top pass (make ci at every landing; the partition's coverage check in signoff-part-8); figures of the freeze: partition 99.78% and 99.81%, top 99.77% and 99.49% | signoff-part-8; 68e01e0 (top), runs/rtl_freeze.rst |
 | Mutants caught | 85% of 30, 70% of 20 in control | both levels pass their bars (signoff-part-8; make ci); figures of the freeze: partition 30 of 30 and 17 of 20, top 29 of 30 and 20 of 20 | signoff-part-8; 68e01e0 (top) |
 | Partition setup WNS, placed, func, capture, bist | -45 ps or better | +0.9 ps | 771c8ae with setup repair on placement, part-place-5 |
 | Partition setup WNS, placed, shift | -45 ps or better | +550.3 ps | 771c8ae, part-place-5 |
 | Partition setup and hold after the tree (flow's mode) | 0 | **-8.1 ps**, +10.0 ps (2,765 hold buffers, 20 ps setup margin) | 30103d5 with RTL f46329c, part-route-4 |
 | Partition setup and hold, routed, sign-off | 0 | setup +2.7 ps at SS, +59.4 at TT, +89.9 at FF (func, capture, bist), shift +390.8 ps; hold +12.8, +13.0, +8.6 ps; before the rounds -21.5 ps setup, -38.8 ps output setup and -2.2 ps hold (signoff --only slack on part-route-4) | signoff-part-8 on part-vt-3 |
-| Top setup WNS, placed, func, capture, bist | -45 ps or better | +0.3 ps (flow's mode) | a826943, top-route-6 |
+| Top setup WNS, placed, func, capture, bist | -45 ps or better | +0.2 ps (flow's mode) | top-route-7 |
 | Top setup and hold after the tree (flow's mode) | 0 | +0.6 ps, hold +10.0 ps (969 hold buffers); shift hold -71.9 to +10.0 ps by mode_hold_repair (73 buffers); tree stage 10 minutes | top-route-7 |
 | Top global route | 0 overflow | 0, 1,705,486 um, 14 extra iterations (22 min); on its parasitics setup +0.1 ps and hold +10.0 ps after repair (176 hold buffers) | top-route-7 |
-| Top setup and hold, routed, sign-off | 0 | **-80.6 ps** setup at SS (656 endpoints, u_sbuf's request registers to the store buffer macros), met at TT and FF; hold **-58.7 ps** at SS, **-30.4 ps** at TT, **-25.5 ps** at FF (partition outputs req_wdata and req_wmask into u_arb); the earlier top, not yet measured on top-route-7 | signoff-top-1 on top-route-6c |
-| Top slew and capacitance, sign-off | 0.32 ns, 92.16 fF | **1,768 pins** over 0.32 ns at SS (worst 0.546 ns), one pin at 94.6 fF | signoff-top-1 on top-route-6c |
-| Top clock slew at TT and port clock skew | 60 ps, 5% of the period | **209.9 ps** (642 of 11,323 clock pins over), port skew **101.7 ps** at SS (31 of 1,985 port registers over) on top-route-6c; with ICGx4 copies, top-route-7 read **128.6 ps** at SS with global-route parasitics (266 of 12,139 clock pins over 60 ps at SS), not a sign-off figure | signoff-top-1 on top-route-6c; probe on top-route-7 (runs/top_route7.rst) |
+| Top setup and hold, routed, sign-off | 0 | **-82.8 ps** setup at SS (584 endpoints: u_arb's held-data clock-gate enables from req_ready[0], u_intake's g_bus[0].data_q registers), met at TT and FF; hold **-2.6 ps** at SS, **-7.6 ps** at TT, **-11.3 ps** at FF (5, 6 and 45 endpoints); run 1 on top-route-6c read -80.6 ps and -58.7 ps | signoff-top-2 on top-route-7 |
+| Top slew and capacitance, sign-off | 0.32 ns, 92.16 fF | **1,208 pins** over 0.32 ns at SS (worst 0.630 ns), 4 pins over 92.16 fF (worst 104.3 fF); run 1: 1,768 pins | signoff-top-2 on top-route-7 |
+| Top clock slew at TT and port clock skew | 60 ps, 5% of the period | **131.6 ps** (134 of 11,307 clock pins over), port skew **62.9 ps** at SS (10 of 1,985 port registers over); run 1 with ICGx2 copies: 209.9 ps, 642 pins, 101.7 ps | signoff-top-2 on top-route-7 |
 | Partition cells (estimate) | 26,000 | **73,840 (2.8 times)** | signoff size in signoff-part-8 |
 | Top cells (estimate) | 16,000 | **37,641 (2.4 times)** | top-route-7 synthesis |
 | Partition utilization | 53% | 53% at the floorplan, 51% after placement; 56.3% in sign-off's reading of the final database | part-route-4; signoff-part-8 |
@@ -99,20 +99,20 @@ runs/index.rst, and every miss stands in signoff/pending with its figure.
 | Band height | 75 um at least | 107.5 um | 869e6a4, top-route-5 |
 | Outline | 2:1, long side south | 590.4 x 295.4 um | 869e6a4, top-route-5 |
 | Partition scan chains | 8, within 5% of the mean | 8 of 1,595 to 1,596 (0.047%), traced on the final database, shift simulation PASS | part-vt-3 (make part-scan-trace, scan-shift-lsu_part, scan-balance-lsu_part) |
-| Top scan chains | 32, within 5% of the mean | 32 of 1,948 to 1,950 (0.061%) through top and partitions, traced on the final databases, shift simulation PASS | top-route-6c with part-vt-1 (make top-scan-trace, scan-balance-lsu_top, scan-shift-lsu_top); not yet run on top-route-7 |
-| SLVT share | 25% at most | partition 18.9%, top 13.7% (top cells only, top-route-6c) | part-vt-3 and top-route-6c (make slvt-share-lsu_part, slvt-share-lsu_top) |
+| Top scan chains | 32, within 5% of the mean | 32 of 1,947 to 1,948 (0.039%) through top and partitions, traced on the final databases, shift simulation PASS | top-route-7 with part-vt-3 (make top-scan-trace, scan-balance-lsu_top, scan-shift-lsu_top) |
+| SLVT share | 25% at most | partition 18.9%, top 13.4% (top cells only) | part-vt-3 and top-route-7 (make slvt-share-lsu_part, slvt-share-lsu_top) |
 | Partition clock insertion at SS and FF | fixed and documented | 324.3 and 163.1 ps (mean), spread 73.3 and 36.6 ps, now the top's PART_CLOCK_INSERTION; top-route-7 was balanced to part-route-4's 323.7 and 162.7 | make part-clock on part-vt-3 and on part-route-4 |
 | Partition clock pins at the top | partition insertion behind the top's mean | 251.7 to 273.7 ps at SS against 258.9 (FF 136.6 to 178.9 against 144.5; u_part0's pin 34 ps late at FF) | top-route-7 tree |
 | Partition clock-pin slew at TT | 60 ps | 52.7 ps | signoff-part-8 on part-vt-3 |
 | Partition port clock skew | 5% of the period | 38.2 ps (every clock item of sign-off passes) | signoff-part-8 on part-vt-3 |
 | Global route overflow | 0 | partition 0; top 0 | part-route-4; top-route-7 |
-| Detailed route, GDS, DRC, LVS | clean | partition 0 router violations (part-route-4 and part-eco-7), GDS, DRC PASS, LVS PASS; top 0 router violations after 8 iterations (2 h 29 min), GDS, DRC PASS (360 of 1,800 windows), LVS PASS on top-route-6c | signoff-part-8 on part-vt-3; top-route-6c, signoff-top-1 |
-| Static IR drop | 1.6% top, 0.8% partition | partition 0.353% (store, 20.7 mW) and 0.767% (BIST group 1, 34.8 mW), restated 0.492% and 0.947% of its 1.0% share; top **6.57%** (store, 29.5 mW) and **3.77%** (BIST group 0, 20.0 mW) of VDD at a store buffer macro, and make ir-budget fails on both top windows | make power-runs and make ir-budget on part-vt-1 and top-route-6c |
-| Flat timing across the hierarchy | 0 | setup **-698.2 ps** at SS into the partitions (func, capture, bist), hold **-79.1 ps** out of them; every session also fails on SDC warnings for hierarchical pins | make flat-timing on top-route-6c and part-vt-1 |
-| Final-netlist BIST | every macro passes, fault reported | PASS on the final netlists | make bist-netlist on top-route-6c and part-vt-1 |
-| No unknown control output after reset (netlists) | none unknown | PASS on the final netlists | make xcheck-netlist on top-route-6c and part-vt-1 |
-| Scan shift on final netlists | every chain | partition PASS (8 chains), top PASS (32 chains) | make scan-shift-lsu_part on part-vt-1, scan-shift-lsu_top on top-route-6c |
-| Sign-off, both levels, every mode | SIGNOFF PASS | partition **SIGNOFF PASS** (27 checks pass); top SIGNOFF FAIL on top-route-6c: 17 pass, slack and goals open, rtl, structure, crossings, macros, grid, clocks and electrical fail, power, ir and levels stopped without the partition's report; since then structure and grid pass alone, levels is open, goals passes on the RTL change | signoff-part-8 on part-vt-3; signoff-top-1 on top-route-6c |
+| Detailed route, GDS, DRC, LVS | clean | partition 0 router violations (part-route-4 and part-eco-7), GDS, DRC PASS, LVS PASS; top 0 router violations after 10 iterations (1 h 07 min at 12 threads), GDS, DRC PASS, LVS PASS | signoff-part-8 on part-vt-3; top-route-7, signoff-top-2 |
+| Static IR drop | 1.6% top, 0.8% partition | partition 0.347% (store, 20.4 mW) and 0.749% (BIST group 1, 34.4 mW), restated 0.484% and 0.925% of its 1.0% share (IR BUDGET PASS); top **7.96%** of VDD and **3.32%** of VSS at the store buffer macro u_sbuf/g_macro[3] | make power-part and ir-budget-part on part-vt-3; signoff-top-2 on top-route-7 |
+| Flat timing across the hierarchy | 0 | setup **-573.7 ps** at SS into the partitions (func, capture, bist), hold **-59.0 ps**; every session also fails on SDC warnings for the partitions' scan_in pins; not traced | make flat-timing on top-route-7 and part-vt-3 |
+| Final-netlist BIST | every macro passes, fault reported | PASS on the final netlists | make bist-netlist on top-route-7 and part-vt-3 |
+| No unknown control output after reset (netlists) | none unknown | PASS on the final netlists | make xcheck-netlist on top-route-7 and part-vt-3 |
+| Scan shift on final netlists | every chain | partition PASS (8 chains), top PASS (32 chains) | make scan-shift-lsu_part on part-vt-3, scan-shift-lsu_top on top-route-7 |
+| Sign-off, both levels, every mode | SIGNOFF PASS | partition **SIGNOFF PASS** (27 checks pass); top SIGNOFF FAIL: 24 pass, macros fails (tree-stage abstract in this trial build), slack, electrical, clocks and ir open | signoff-part-8 on part-vt-3; signoff-top-2 on top-route-7 |
 
 ## Building and testing
 
@@ -154,49 +154,35 @@ packages.
 
 ## Open items
 
-- The partition is signed off (signoff-part-8), but nothing in the
-  top's sign-off has yet read it: the levels check at the top needs a top
-  sign-off run on a top built with this partition.
+- The top (runs/signoff_top2.rst), each with its row in signoff/pending:
+  setup -82.8 ps at SS on u_arb's held-data clock-gate enables and on
+  u_intake registers behind slewed inputs; hold -11.3 ps at FF at 45
+  endpoints; slew over 0.32 ns at 1,208 pins and capacitance at 4, on
+  nets that the top's repair read with global-route parasitics and no
+  slew margin; clock slew 131.6 ps at TT behind ICGx4 gate copies whose
+  twelve sinks lie far apart (the copies need clustering by distance as
+  well as by count) and port skew 62.9 ps; the static IR drop of 7.96% at
+  the east store buffer macro against 1.6%; and the macros miss of this
+  trial build, which placed the top on the partition's tree-stage
+  abstract. No ECO round has run on this top: the one round tried on the
+  earlier top (top-eco-1) did not finish its incremental global route.
+- make signoff, which rebuilds both levels from a clean checkout, has not
+  yet run end to end; this session's results came from its stages run by
+  hand as each record says (runs/part_route4.rst, runs/top_route7.rst).
 - The threshold-voltage round's pick session holds cells that are already
   SLVT, since OpenROAD's swap move sized 17 of them up in run part-vt-2,
   which the round's own check stopped (runs/part_route4.rst).
-- The top's gate copies: with ICGx4 copies the worst clock-pin slew still
-  reads 128.6 ps at SS on top-route-7's global route (u_arb's port
-  registers, twelve sinks spread far apart); the copies need clustering by
-  distance as well as by count.
-- The top (runs/signoff_top1.rst): hold into u_arb's held registers from
-  the partitions' req_wdata and req_wmask (-58.7 ps at SS), since the
-  partition's ECO rounds moved its output clock gates after the top was
-  built against part-route-3's views, so the top needs an ECO round on
-  the final views (make top-eco, with its detailed route of about 2.5
-  hours); setup -80.6 ps at SS into the store buffer macros; slew over
-  0.32 ns at 1,768 pins and the clock slew of u_arb's leaves (209.9 ps
-  at TT) and port skew (101.7 ps), all on nets that the top's repair read
-  with global-route parasitics; 32 scan_out ports with no buffer before
-  their gate; the partition abstract's implant-layer obstructions, which
-  differ from part-route-3's that the top's database holds; 14,553 or
-  more clock-domain crossings with no entry in the top's sign-off
-  configuration; eight random-simulation differences on the partitions'
-  cmd_sbase inputs in cycle 0. Each has a pending row with its figure.
-  The unread AHB address bits now have an allow entry, and the structure
-  and grid checks pass when run again alone.
-- The top's power, ir and levels checks did not run in sign-off run 1,
-  which started before the partition's run had written its report; the
-  top's power and IR windows ran afterwards in make power-runs
-  (runs/signoff_top1.rst).
 - The top's two scan_en branch buffers had their supply pins on no net
-  in the routed database (global_connect leaves held cells alone); the
-  final report now joins them (supply_connect.tcl), and the same script
-  ran once on top-route-6c's final database before the power runs; the
-  grid check passes on it.
+  in a routed database (global_connect leaves held cells alone); the
+  final report joins them (supply_connect.tcl), and the grid check passes
+  on top-route-7.
 - Flat timing across the hierarchy (make flat-timing) fails in every
-  mode: setup -698.2 ps at SS into the partitions, hold -79.1 ps out of
-  them, and SDC warnings on hierarchical pins; not traced
-  (runs/signoff_top1.rst).
-- The top's IR drop reaches 6.57% of VDD at the store buffer macro
-  u_sbuf/g_macro[3] in the store window, against 1.6%, and make
-  ir-budget fails on the top's windows, whose power reports do not count
-  the partitions as the script expects; neither was read further.
+  mode: setup -573.7 ps at SS into the partitions, hold -59.0 ps, SDC
+  warnings on the partitions' scan_in pins and 2,351 drivers without
+  extraction in each session; not traced (runs/top_route7.rst).
+- make ir-budget on the top's windows: see the ir_budget row in
+  signoff/pending; the top's windows of top-route-7 are in that row once
+  make power-runs has read them.
 - The top's detailed route (about 27 GB) and the partition's (about 30
   GB) cannot run together on this machine. The partition's ECO round
   (26.6 GB) ran beside the top's global routing.
