@@ -38,14 +38,15 @@ def read_run(path, level):
     if not isinstance(report, dict) or report.get("top") != level:
         raise Unmet(f"{path} is not a report of {level}")
 
-    # A failed check still measured its figures, while an error or N/A did not.
+    # A failed check still measured its figures, as did one whose miss is
+    # listed as open, while an error or N/A did not.
     checks = report.get("checks")
     if not isinstance(checks, dict):
         raise Unmet(f"{path} has no checks")
     for name in CHECKS:
         check = checks.get(name)
         status = check.get("status") if isinstance(check, dict) else None
-        if status not in ("pass", "fail"):
+        if status not in ("pass", "fail", "open"):
             raise Unmet(f"{path}: check {name} did not run (status {status})")
 
     figures = report.get("figures")

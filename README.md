@@ -180,9 +180,13 @@ packages.
   mode: setup -573.7 ps at SS into the partitions, hold -59.0 ps, SDC
   warnings on the partitions' scan_in pins and 2,351 drivers without
   extraction in each session; not traced (runs/top_route7.rst).
-- make ir-budget on the top's windows: see the ir_budget row in
-  signoff/pending; the top's windows of top-route-7 are in that row once
-  make power-runs has read them.
+- make power-runs on top-route-7 reads 7.10% (store) and 4.06% (BIST
+  group 0) of VDD at u_sbuf/g_macro[3], and make ir-budget fails on the
+  top's windows: their --only power,ir reports count 11.8 and 9.7 mW of
+  macro power, below the four partitions' 4 x 20.4 mW, where the whole
+  sign-off run 2 counted 93.4 mW; not traced further. The script now
+  reads a check whose miss is listed as open as measured (it had stopped
+  on 'did not run (status open)').
 - The top's detailed route (about 27 GB) and the partition's (about 30
   GB) cannot run together on this machine. The partition's ECO round
   (26.6 GB) ran beside the top's global routing.
