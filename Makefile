@@ -70,30 +70,88 @@ bench:
 
 # Both levels from a clean checkout to GDS, the sign-off command on each in
 # every mode, the power runs of each window, then the project's own scripts.
-# The partition goes first, since the top reads its routed views and its
-# sign-off verdict. Every step runs even when an earlier one fails; the last
-# line counts them.
-SIGNOFF_STEPS = signoff-part signoff-top power-runs scripts-check
+# The partition is built first, since the top reads its routed views. Then
+# two lanes run side by side: the partition's sign-off, power runs and
+# scripts, and the top's build. Once the top is built, its sign-off, its
+# power runs and its scripts run side by side. Every step runs even when an
+# earlier one of its lane fails, each lane has its log under SIGNOFF_LOGS,
+# and the last lines list every step's verdict. Thread counts are pinned so
+# that a run repeats: 12 for the partition's build, 11 for the top's beside
+# the partition's lane (4), and 8, 3 and 3 in the top's last three lanes.
+SIGNOFF_LOGS        = build/signoff-logs
+SIGNOFF_PART_CORES  = 12
+SIGNOFF_TOP_CORES   = 11
+SIGNOFF_PART_JOBS   = 4
+SIGNOFF_TOP_JOBS    = 8
+SIGNOFF_PART_LANE   = signoff-part power-part.store power-part.bist ir-budget-part \
+                      scan-balance-lsu_part slvt-share-lsu_part scan-shift-lsu_part xcheck
+SIGNOFF_TOP_SIGNOFF = signoff-top
+SIGNOFF_TOP_POWER   = power-top.store power-top.bist ir-budget
+SIGNOFF_TOP_SCRIPTS = scan-balance-lsu_top slvt-share-lsu_top scan-shift-lsu_top flat-timing xcheck-netlist two-state-check bist-netlist
+SIGNOFF_LANES       = part top-signoff top-power top-scripts
 
-.PHONY: signoff signoff-build $(SIGNOFF_STEPS)
+.PHONY: signoff signoff-build signoff-part signoff-top signoff-part-build signoff-top-build \
+        $(addprefix signoff-lane-,$(SIGNOFF_LANES))
 
-signoff: signoff-build
-	@status=0; \
-	 for step in $(SIGNOFF_STEPS); do \
-	   if $(MAKE) --no-print-directory $$step; then echo "signoff step $$step: passed"; \
-	   else echo "signoff step $$step: FAILED"; status=1; fi; \
-	 done; exit $$status
+# each named step in turn, going on after a failure, one verdict line a step
+signoff_steps = status=0; for step in $(1); do \
+	  if $(MAKE) --no-print-directory $$step $(2); then echo "signoff step $$step: passed"; \
+	  else echo "signoff step $$step: FAILED"; status=1; fi; \
+	done; exit $$status
 
-signoff-build:
-	$(MAKE) part-abstract-final
-	$(MAKE) $(TOP_FINAL_TARGET)
-	$(MAKE) top-bumps TOP_BUMPS_ODB=$(CURDIR)/build/flow/results/asap7/lsu_top/base/6_final.odb
+signoff:
+	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS)
+	@date -u +"signoff: partition build from %F %T UTC"
+	@if $(MAKE) --no-print-directory signoff-part-build >$(SIGNOFF_LOGS)/part-build.log 2>&1; \
+	 then echo "signoff step part-build: passed" | tee $(SIGNOFF_LOGS)/part-build.steps; \
+	 else echo "signoff step part-build: FAILED" | tee $(SIGNOFF_LOGS)/part-build.steps; exit 1; fi
+	@date -u +"signoff: partition lane and top build from %F %T UTC"
+	@$(MAKE) --no-print-directory signoff-lane-part >$(SIGNOFF_LOGS)/part.log 2>&1 & part=$$!; \
+	 if $(MAKE) --no-print-directory signoff-top-build >$(SIGNOFF_LOGS)/top-build.log 2>&1; \
+	 then echo "signoff step top-build: passed" | tee $(SIGNOFF_LOGS)/top-build.steps; \
+	   date -u +"signoff: top lanes from %F %T UTC"; \
+	   for lane in top-signoff top-power top-scripts; do \
+	     $(MAKE) --no-print-directory signoff-lane-$$lane >$(SIGNOFF_LOGS)/$$lane.log 2>&1 & \
+	   done; \
+	 else echo "signoff step top-build: FAILED" | tee $(SIGNOFF_LOGS)/top-build.steps; fi; \
+	 wait; date -u +"signoff: ended %F %T UTC"; \
+	 grep -h '^signoff step' $(SIGNOFF_LOGS)/*.steps $(addprefix $(SIGNOFF_LOGS)/,$(addsuffix .log,$(SIGNOFF_LANES))) 2>/dev/null \
+	   | tee $(SIGNOFF_LOGS)/verdicts.txt; \
+	 n=$$(grep -c ': passed$$' $(SIGNOFF_LOGS)/verdicts.txt); f=$$(grep -c ': FAILED$$' $(SIGNOFF_LOGS)/verdicts.txt); \
+	 echo "signoff: $$n steps passed, $$f failed"; \
+	 expected=$$(( 2 + $(words $(SIGNOFF_PART_LANE) $(SIGNOFF_TOP_SIGNOFF) $(SIGNOFF_TOP_POWER) $(SIGNOFF_TOP_SCRIPTS)) )); \
+	 if [ $$((n + f)) -ne $$expected ]; then echo "signoff: $$((n + f)) verdicts, $$expected expected"; exit 1; fi; \
+	 [ $$f -eq 0 ]
+
+signoff-part-build:
+	$(MAKE) part-abstract-final FLOW_CORES=$(SIGNOFF_PART_CORES)
+
+signoff-top-build:
+	$(MAKE) $(TOP_FINAL_TARGET) FLOW_CORES=$(SIGNOFF_TOP_CORES)
+	$(MAKE) top-bumps FLOW_CORES=1 TOP_BUMPS_ODB=$(CURDIR)/build/flow/results/asap7/lsu_top/$(TOP_FINAL_VARIANT)/6_final.odb
+
+signoff-lane-part:
+	@$(call signoff_steps,$(SIGNOFF_PART_LANE),SIGNOFF_JOBS=$(SIGNOFF_PART_JOBS) POWER_JOBS=$(SIGNOFF_PART_JOBS))
+
+signoff-lane-top-signoff:
+	@$(call signoff_steps,$(SIGNOFF_TOP_SIGNOFF),SIGNOFF_JOBS=$(SIGNOFF_TOP_JOBS))
+
+signoff-lane-top-power:
+	@$(call signoff_steps,$(SIGNOFF_TOP_POWER),POWER_JOBS=3)
+
+signoff-lane-top-scripts:
+	@$(call signoff_steps,$(SIGNOFF_TOP_SCRIPTS),FLAT_JOBS=3)
+
+# both levels' builds in turn, without the sign-off steps
+signoff-build: signoff-part-build signoff-top-build
+
+SIGNOFF_JOBS ?= 4
 
 signoff-part:
-	signoff run signoff/lsu_part.toml
+	signoff run signoff/lsu_part.toml -j $(SIGNOFF_JOBS)
 
 signoff-top:
-	signoff run signoff/lsu_top.toml
+	signoff run signoff/lsu_top.toml -j $(SIGNOFF_JOBS)
 
 # ============================================================================
 # Early sign-off of constraints and taps

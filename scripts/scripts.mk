@@ -130,6 +130,13 @@ power-top:
 	signoff run signoff/lsu_top.toml --only power,ir -j $(POWER_JOBS) $(call power_vars,lsu_top) \
 	  -D part_report=$(POWER_PART_REPORT) --out $(POWER_WORK)/lsu_top-$(POWER_WINDOW)
 
+# one level's run of one window, as power-part.store or power-top.bist
+power-part.%:
+	$(MAKE) --no-print-directory power-part POWER_WINDOW=$*
+
+power-top.%:
+	$(MAKE) --no-print-directory power-top POWER_WINDOW=$*
+
 # every level and window, the partition first; each run goes on after a failure
 POWER_RUNS = power-part.store power-part.bist power-top.store power-top.bist
 
