@@ -214,15 +214,64 @@ foreach macro $macros {
   set_timing_derate -late  1.10 -cell_delay [get_lib_cells */$macro]
 }
 
+# A driver that reaches no pin has no wire to annotate: a clock tree's dummy
+# load, whose output the tree leaves open, or an unread input port. Every
+# other unannotated driver fails the run.
+proc driver_load_count {name} {
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] == 1} {
+    set net [get_nets -quiet -of_objects $pin]
+    # an open pin gives no net, or a null handle
+    if {[llength $net] != 1 || $net eq "NULL"} {
+      return 0
+    }
+    return [expr {[llength [get_pins -quiet -of_objects $net]] - 1}]
+  }
+  set port [get_ports -quiet $name]
+  if {[llength $port] == 1} {
+    set net [get_nets -quiet $name]
+    if {[llength $net] != 1 || $net eq "NULL"} {
+      return 0
+    }
+    return [llength [get_pins -quiet -of_objects $net]]
+  }
+  # a name that can't be found counts as a driver with loads
+  return -1
+}
+
 set annotation [captured {
-  report_parasitic_annotation
+  report_parasitic_annotation -report_unannotated
 }]
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
     || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
-  stop "parasitic annotation report not understood: $annotation"
+  stop "parasitic annotation report not understood: [string range $annotation 0 400]"
 }
-if {$unannotated || $partial} {
-  lappend problems "$unannotated unannotated and $partial partially annotated drivers"
+set listed {}
+set section ""
+foreach line [split $annotation \n] {
+  if {[regexp {^Found \d+ unannotated drivers} $line]} {
+    set section unannotated
+  } elseif {[regexp {^Found \d+ partially unannotated drivers} $line]} {
+    set section partial
+  } elseif {$section eq "unannotated" && [regexp {^\s+(\S+)\s*$} $line -> name]} {
+    lappend listed $name
+  }
+}
+if {[llength $listed] != $unannotated} {
+  stop "parasitic annotation report lists [llength $listed] unannotated drivers, not $unannotated"
+}
+set open_drivers 0
+set loaded {}
+foreach name $listed {
+  if {[driver_load_count $name] == 0} {
+    incr open_drivers
+  } else {
+    lappend loaded $name
+  }
+}
+puts "$tag: $unannotated unannotated drivers, $open_drivers of them with no load"
+if {[llength $loaded] || $partial} {
+  lappend problems "[llength $loaded] unannotated and $partial partially annotated drivers (first: [lrange $loaded 0 4])"
 }
 
 # ============================================================================

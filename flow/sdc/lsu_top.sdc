@@ -172,9 +172,12 @@ if {$mode ne "shift"} {
   # functional input, which the partition's timing view cannot show. The
   # pins stand on the east edge, about 0.5 mm from partition 0, so these
   # paths get two core periods, and shift times them at 10 ns. The flow's
-  # own mode takes the same bound.
-  set_multicycle_path -setup 2 -from [get_ports scan_in*] -to [get_pins u_part*/scan_in*]
-  set_multicycle_path -hold  1 -from [get_ports scan_in*] -to [get_pins u_part*/scan_in*]
+  # own mode takes the same bound. The bound names the partition pins with
+  # -through, so that it holds where they end a path (the partition as a
+  # macro) and where the path goes on to the scan flip-flops inside (flat
+  # timing across the hierarchy, which read them as no valid endpoint).
+  set_multicycle_path -setup 2 -from [get_ports scan_in*] -through [get_pins u_part*/scan_in*]
+  set_multicycle_path -hold  1 -from [get_ports scan_in*] -through [get_pins u_part*/scan_in*]
 
   # The partitions' scan outputs the other way: each is launched by its
   # chain's lockup latch, which opens on the falling edge, and reaches only

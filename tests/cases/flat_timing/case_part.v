@@ -18,4 +18,7 @@ module case_part (clk_core,
     .QN(data_qn));
   INVx1_ASAP7_75t_R u_out (.A(data_qn),
     .Y(data_out));
+  // a driver that reaches no pin, as a clock tree's dummy load does: the
+  // extraction has no net for it, and the check passes it
+  TIEHIx1_ASAP7_75t_R u_open_tie (.H());
 endmodule

@@ -13,9 +13,12 @@ endmodule
 
 module case_top (clk_core,
     data_in,
+    spare_in,
     data_out);
   input clk_core;
   input data_in;
+  // an unread input port, a driver that reaches no pin
+  input spare_in;
   output data_out;
 
   wire launch_qn;
