@@ -102,12 +102,17 @@ flat-timing-part:
 # ============================================================================
 # A window is a bench run and the two FIGURE lines that bound it. Each run
 # has its own folder, LEVEL-WINDOW, which ir-budget reads. The top counts
-# every partition copy at the power of the partition's store-stream run.
+# every partition copy at the power of the partition's store-stream run,
+# which the sign-off command takes only from a run that judged the
+# partition's GDS (its levels check): the partition's full sign-off run,
+# whose window is the store stream. The top's runs therefore take the
+# levels check along; a power run of the top without it counted no
+# partition (29.8 of 111.4 mW on top-route-7).
 
 POWER_WORK        ?= build/power
 POWER_WINDOW      ?= store
 POWER_JOBS        ?= 3
-POWER_PART_REPORT ?= $(POWER_WORK)/lsu_part-store/report.json
+POWER_PART_REPORT ?= build/signoff/lsu_part/report.json
 
 POWER_VARS_store          = -D power_mode=func -D power_workload=test=workload \
                             -D power_from=store_window_start_ns -D power_to=store_window_end_ns
@@ -127,7 +132,7 @@ power-part:
 	  --out $(POWER_WORK)/lsu_part-$(POWER_WINDOW)
 
 power-top:
-	signoff run signoff/lsu_top.toml --only power,ir -j $(POWER_JOBS) $(call power_vars,lsu_top) \
+	signoff run signoff/lsu_top.toml --only levels,power,ir -j $(POWER_JOBS) $(call power_vars,lsu_top) \
 	  -D part_report=$(POWER_PART_REPORT) --out $(POWER_WORK)/lsu_top-$(POWER_WINDOW)
 
 # one level's run of one window, as power-part.store or power-top.bist
