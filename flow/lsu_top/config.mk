@@ -172,6 +172,13 @@ export PART_CLOCK_TOLERANCE_PS = 10
 # ICGx4 copies of the same size pass.
 export ICG_CLONE_SINKS         = 12
 export ICG_CLONE_CELL          = ICGx4_ASAP7_75t_L
+# With copies cut by count alone, the 12 sinks of some lay far apart: on the
+# placement of run top-route-7 the widest copy's sinks spread over 127.6 um,
+# 34 copies over 40 um, and sign-off run 2 read 131.6 ps of clock slew at
+# TT behind such a copy (u_arb/u_port_gate). A copy's sinks now stay within
+# 40 um in x and y (on that placement: 872 copies in place of 787, the
+# widest 40.3 um after legalization).
+export ICG_CLONE_SPAN          = 40
 export ICG_MACRO_CELL          = ICGx5_ASAP7_75t_L
 
 export SKIP_CTS_REPAIR_TIMING  = 1
@@ -213,6 +220,13 @@ export POST_CTS_SCAN_TCL       = $(LSU_FLOW)/scripts/top_scan_restitch.tcl
 # read short. (The partition skips it: 25 minutes for 6.7 ps, and its last
 # misses went to its ECO round.)
 export SKIP_INCREMENTAL_REPAIR = 0
+# That repair fixes slew and capacitance with margins (repair_design's
+# -slew_margin and -cap_margin, in percent): without them, sign-off run 2 on
+# top-route-7 read slew over 0.32 ns at 1,208 pins at SS, up to 0.630 ns at
+# the end of a 200 um net (place16049 to u_intake/g_bus[0].data_q[0], M2 to
+# M6), and capacitance over the limit at 4 outputs.
+export SLEW_MARGIN             = 30
+export CAP_MARGIN              = 20
 
 export MIN_ROUTING_LAYER       = M2
 export MAX_ROUTING_LAYER       = M7

@@ -4,14 +4,20 @@
 # A gate that drives hundreds of flops sits near the root of the tree, about
 # 240 ps ahead of its own flops, and its enable loses that time. Each gate is
 # copied until every copy drives at most ICG_CLONE_SINKS sinks of one region,
-# so the copies sit at the leaves like clock buffers. A copy has the
-# original's clock, enable and test enable, so the gated clock is unchanged.
+# so the copies sit at the leaves like clock buffers. Where ICG_CLONE_SPAN
+# is set (um), a group whose sinks spread wider than that in x or y is
+# halved again, so that no copy drives a long net: on the top of run
+# top-route-7, ICGx4 copies whose 12 sinks lay far apart gave 131.6 ps of
+# clock-pin slew at TT against 60 ps. A copy has the original's clock,
+# enable and test enable, so the gated clock is unchanged.
 
 set block     [ord::get_db_block]
 set db        [ord::get_db]
 set max_sinks $::env(ICG_CLONE_SINKS)
 set copy_cell $::env(ICG_CLONE_CELL)
 
+set max_span  [expr {[info exists ::env(ICG_CLONE_SPAN)] && $::env(ICG_CLONE_SPAN) ne "" \
+                   ? round($::env(ICG_CLONE_SPAN) * [$block getDbUnitsPerMicron]) : 0}]
 set copy_master  [$db findMaster $copy_cell]
 set macro_master [$db findMaster $::env(ICG_MACRO_CELL)]
 if {$copy_master eq "NULL" || $macro_master eq "NULL"} {
@@ -38,6 +44,26 @@ proc icg_clone_split {sinks parts} {
   return [concat \
     [icg_clone_split [lrange $sorted 0 [expr {$first_count - 1}]] $first_parts] \
     [icg_clone_split [lrange $sorted $first_count end] [expr {$parts - $first_parts}]]]
+}
+
+# groups wider than the span (database units, 0 for none) are halved again
+proc icg_clone_spread {sinks} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  return [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs],
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+}
+
+proc icg_clone_narrow {groups span} {
+  set narrow {}
+  foreach group $groups {
+    if {$span > 0 && [llength $group] > 1 && [icg_clone_spread $group] > $span} {
+      lappend narrow {*}[icg_clone_narrow [icg_clone_split $group 2] $span]
+    } else {
+      lappend narrow $group
+    }
+  }
+  return $narrow
 }
 
 proc icg_clone_centre {sinks} {
@@ -96,12 +122,12 @@ foreach gate $gates {
 
   # every other gate takes the copy's drive
   $gate swapMaster $copy_master
-  if {$count <= $max_sinks} {
+  set parts  [expr {($count + $max_sinks - 1) / $max_sinks}]
+  set groups [icg_clone_narrow [icg_clone_split $sinks $parts] $max_span]
+  set parts  [llength $groups]
+  if {$parts == 1} {
     continue
   }
-
-  set parts  [expr {($count + $max_sinks - 1) / $max_sinks}]
-  set groups [icg_clone_split $sinks $parts]
   set name   [$gate getName]
   set clk_net    [[$gate findITerm CLK] getNet]
   set enable_net [[$gate findITerm ENA] getNet]
@@ -132,7 +158,7 @@ foreach gate $gates {
   incr split_gates
 }
 
-utl::info FLW 982 "icg_clone: [llength $gates] clock gates, $split_gates split into $copies added copies of at most $max_sinks sinks"
+utl::info FLW 982 "icg_clone: [llength $gates] clock gates, $split_gates split into $copies added copies of at most $max_sinks sinks[expr {$max_span > 0 ? " within $::env(ICG_CLONE_SPAN) um" : ""}]"
 
 # the copies go onto legal sites before the tree is built
 detailed_placement
