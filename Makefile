@@ -78,16 +78,19 @@ bench:
 # and the last lines list every step's verdict. Thread counts are pinned so
 # that a run repeats: 12 for the partition's build, 11 for the top's beside
 # the partition's lane (4), and 8, 3 and 3 in the top's last three lanes.
+# Each level's scan chains are traced on its final database (part-scan-trace,
+# top-scan-trace) ahead of the balance and shift checks that read them.
 SIGNOFF_LOGS        = build/signoff-logs
 SIGNOFF_PART_CORES  = 12
 SIGNOFF_TOP_CORES   = 11
 SIGNOFF_PART_JOBS   = 4
 SIGNOFF_TOP_JOBS    = 8
-SIGNOFF_PART_LANE   = signoff-part power-part.store power-part.bist ir-budget-part \
-                      scan-balance-lsu_part slvt-share-lsu_part scan-shift-lsu_part xcheck
+SIGNOFF_PART_LANE   = signoff-part power-part.store power-part.bist ir-budget-part part-scan-trace \
+                      scan-balance-lsu_part slvt-share-lsu_part scan-shift-lsu_part xcheck xcheck-elaborated
 SIGNOFF_TOP_SIGNOFF = signoff-top
 SIGNOFF_TOP_POWER   = power-top.store power-top.bist ir-budget
-SIGNOFF_TOP_SCRIPTS = scan-balance-lsu_top slvt-share-lsu_top scan-shift-lsu_top flat-timing xcheck-netlist two-state-check bist-netlist
+SIGNOFF_TOP_SCRIPTS = top-scan-trace scan-balance-lsu_top slvt-share-lsu_top scan-shift-lsu_top flat-timing \
+                      xcheck-netlist two-state-check bist-netlist
 SIGNOFF_LANES       = part top-signoff top-power top-scripts
 
 .PHONY: signoff signoff-build signoff-part signoff-top signoff-part-build signoff-top-build \

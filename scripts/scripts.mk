@@ -37,7 +37,10 @@ LEVELS = lsu_part lsu_top
 
 .PHONY: scripts-check ir-budget ir-budget-part xcheck xcheck-elaborated xcheck-netlist bist-netlist two-state-check scan-balance slvt-share scan-shift flat-timing flat-timing-part
 
-scripts-check: ir-budget xcheck scan-balance slvt-share scan-shift flat-timing xcheck-netlist bist-netlist
+# Icarus rejects the top arbiter's RTL (a loop variable in an index of a
+# two-dimensional packed array, rtl/lsu_top_arb.sv), so xcheck fails there;
+# xcheck-elaborated runs the same bench on the RTL as Yosys elaborates it.
+scripts-check: ir-budget xcheck xcheck-elaborated scan-balance slvt-share scan-shift flat-timing xcheck-netlist bist-netlist
 
 ir-budget:
 	$(SCRIPTS_PYTHON) scripts/ir_budget.py scripts/ir_windows.toml --runs $(POWER_WORK)
