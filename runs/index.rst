@@ -72,4 +72,8 @@ No.  Run                   Level       Stage reached   WNS (ps)    TNS (ns)     
 55   top-route-7           lsu_top     GDS             +0.1        0.0           +10.0       0         0      174,387 die   top_route7.rst
 56   signoff-part-8        lsu_part    sign-off PASS   +2.7        0.0           +8.6        --        0      23,372 die    signoff_part8.rst
 57   signoff-top-2         lsu_top     sign-off        -82.8       -14.950       -11.3       --        0      174,387 die   signoff_top2.rst
+58   make-signoff-1        lsu_part    sign-off PASS   +2.7        0.0           +8.6        0         0      23,372 die    make_signoff1.rst
+59   make-signoff-1        lsu_top     GDS             +0.1        0.0           +10.0       0         0      174,387 die   make_signoff1.rst
+60   make-signoff-1        lsu_top     sign-off        -87.2       -14.320       -14.8       --        0      174,387 die   make_signoff1.rst
+61   top-grid-probe-1      lsu_top     IR probe        --          --            --          --        --     174,387 die   make_signoff1.rst
 ===  ====================  ==========  ==============  ==========  ============  ==========  ========  =====  ============  ================================

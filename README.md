@@ -20,9 +20,10 @@ edge.
 
 ![Top after detailed routing](runs/pictures/lsu_top_route.png)
 
-The routed top, run top-route-7 (make top-picture): the four partitions
-in a row with empty channels between them, the band of top logic beneath
-and the descriptor cache's column to the east.
+The routed top of the first full make signoff run, make-signoff-1 (make
+top-picture on its database): the four partitions in a row with empty
+channels between them, the band of top logic beneath and the descriptor
+cache's column to the east.
 
 The design is **not signed off** as a whole. The partition is: sign-off
 run 8 reads **SIGNOFF PASS lsu_part** in every mode and corner (27 checks
@@ -33,17 +34,22 @@ one ECO round that routed only the changed nets again (part-eco-7), and
 49 endpoint registers swapped to SLVT (part-vt-3); setup is +2.7 ps at
 SS and hold +8.6 ps at FF (runs/part_route4.rst).
 
-The top is not signed off. It was rebuilt on the signed-off partition
-(run top-route-7: ICGx4 gate copies, constant bits folded across modules,
-global routing in 22 minutes and detailed routing to 0 violations in
-1 h 07 min; runs/top_route7.rst). Its sign-off run 2 reads SIGNOFF FAIL
-with 24 checks passing, rtl, levels, goals, DRC and LVS among them
-(runs/signoff_top2.rst). Open: setup -82.8 ps at SS (u_arb's clock-gate
-enables and u_intake registers behind slewed inputs) and hold -11.3 ps at
-FF; slew over 0.32 ns at 1,208 pins; clock slew 131.6 ps at TT and port
-skew 62.9 ps; IR drop 7.96% against 1.6%; and macros fails, since this
-trial build placed the top on the partition's tree-stage abstract. Each
-has its row in signoff/pending. No ECO round has run on this top.
+The top is not signed off. The first full `make signoff` run from a
+clean checkout (make-signoff-1, commit 3f6c435, 4 h 04 min;
+runs/make_signoff1.rst) rebuilt both levels to GDS: the partition again
+reads SIGNOFF PASS, with the same figures as run 8, and the top, built
+this time from the partition's final views, reads SIGNOFF FAIL with 25 checks passing (its
+sign-off step was killed for memory in the run and run again on its
+folder; macros fails only on a pending row that no longer matches a
+miss, now removed). Open at
+the top: setup -87.2 ps at SS (the store buffer macros' read address from
+u_sbuf's request registers) and hold -14.8 ps at SS (partition outputs
+into u_arb); slew over 0.32 ns at 1,358 pins; clock slew and port skew;
+IR drop 7.97% against 1.6%. Each has its row in signoff/pending. The
+top's flow has since been changed for these misses (a denser M8 and M9
+grid, gate copies kept within 40 um, repair margins after global
+routing), but no full top build has run on it. No ECO round has run on
+the top.
 
 ## RTL freeze
 
@@ -78,41 +84,41 @@ runs/index.rst, and every miss stands in signoff/pending with its figure.
 | Load issue rate, 64-bit wave | 8 cycles | 8.00 | 14959bf, top bench in make ci |
 | Load issue rate, 128-bit wave | 16 cycles | 16.00 | 14959bf, top bench in make ci |
 | Sector to lane data | 10 edges | 10 (wb_valid at edge 10, transfer at edge 11) | 14959bf, top bench in make ci |
-| Bench runs | every run passes | partition 14 of 14, top 16 of 16 | signoff-part-8 on part-vt-3; signoff-top-2 on top-route-7 |
+| Bench runs | every run passes | partition 14 of 14, top 16 of 16 | signoff-part-8 on part-vt-3; signoff-top-2 on top-route-7; the same in make-signoff-1 |
 | Gate-level bench | every run passes | partition and top, synthesized and final netlists, 22 of 22 each | signoff gatesim in signoff-part-8 and signoff-top-2 |
 | Coverage, lines and branches | 90% | partition and top pass (make ci at every landing; the partition's coverage check in signoff-part-8); figures of the freeze: partition 99.78% and 99.81%, top 99.77% and 99.49% | signoff-part-8; 68e01e0 (top), runs/rtl_freeze.rst |
 | Mutants caught | 85% of 30, 70% of 20 in control | both levels pass their bars (signoff-part-8; make ci); figures of the freeze: partition 30 of 30 and 17 of 20, top 29 of 30 and 20 of 20 | signoff-part-8; 68e01e0 (top) |
 | Partition setup WNS, placed, func, capture, bist | -45 ps or better | +0.9 ps | 771c8ae with setup repair on placement, part-place-5 |
 | Partition setup WNS, placed, shift | -45 ps or better | +550.3 ps | 771c8ae, part-place-5 |
 | Partition setup and hold after the tree (flow's mode) | 0 | **-8.1 ps**, +10.0 ps (2,765 hold buffers, 20 ps setup margin) | 30103d5 with RTL f46329c, part-route-4 |
-| Partition setup and hold, routed, sign-off | 0 | setup +2.7 ps at SS, +59.4 at TT, +89.9 at FF (func, capture, bist), shift +390.8 ps; hold +12.8, +13.0, +8.6 ps; before the rounds -21.5 ps setup, -38.8 ps output setup and -2.2 ps hold (signoff --only slack on part-route-4) | signoff-part-8 on part-vt-3 |
+| Partition setup and hold, routed, sign-off | 0 | setup +2.7 ps at SS, +59.4 at TT, +89.9 at FF (func, capture, bist), shift +390.8 ps; hold +12.8, +13.0, +8.6 ps; before the rounds -21.5 ps setup, -38.8 ps output setup and -2.2 ps hold (signoff --only slack on part-route-4) | signoff-part-8 on part-vt-3; the same in make-signoff-1 |
 | Top setup WNS, placed, func, capture, bist | -45 ps or better | +0.2 ps (flow's mode) | top-route-7 |
-| Top setup and hold after the tree (flow's mode) | 0 | +0.6 ps, hold +10.0 ps (969 hold buffers); shift hold -71.9 to +10.0 ps by mode_hold_repair (73 buffers); tree stage 10 minutes | top-route-7 |
-| Top global route | 0 overflow | 0, 1,705,486 um, 14 extra iterations (22 min); on its parasitics setup +0.1 ps and hold +10.0 ps after repair (176 hold buffers) | top-route-7 |
-| Top setup and hold, routed, sign-off | 0 | **-82.8 ps** setup at SS (584 endpoints: u_arb's held-data clock-gate enables from req_ready[0], u_intake's g_bus[0].data_q registers), met at TT and FF; hold **-2.6 ps** at SS, **-7.6 ps** at TT, **-11.3 ps** at FF (5, 6 and 45 endpoints); run 1 on top-route-6c read -80.6 ps and -58.7 ps | signoff-top-2 on top-route-7 |
-| Top slew and capacitance, sign-off | 0.32 ns, 92.16 fF | **1,208 pins** over 0.32 ns at SS (worst 0.630 ns), 4 pins over 92.16 fF (worst 104.3 fF); run 1: 1,768 pins | signoff-top-2 on top-route-7 |
-| Top clock slew at TT and port clock skew | 60 ps, 5% of the period | **131.6 ps** (134 of 11,307 clock pins over), port skew **62.9 ps** at SS (10 of 1,985 port registers over); run 1 with ICGx2 copies: 209.9 ps, 642 pins, 101.7 ps | signoff-top-2 on top-route-7 |
+| Top setup and hold after the tree (flow's mode) | 0 | -5.3 ps (18 endpoints left by repair), hold +10.0 ps (1,276 hold buffers); shift-mode hold repair 100 buffers; tree stage 14 minutes (top-route-7: +0.6 ps, 969 buffers) | make-signoff-1 |
+| Top global route | 0 overflow | 0, 1,715,301 um, 12 extra iterations (21 min); on its parasitics setup +0.1 ps after repair (854 buffers in 748 nets, 75 hold buffers) | make-signoff-1 |
+| Top setup and hold, routed, sign-off | 0 | **-87.2 ps** setup at SS (555 endpoints: u_sbuf's request registers into the store buffer macros' read address, u_arb's clock-gate enables, u_intake's g_bus registers), met at TT and FF; hold **-14.8 ps** at SS, **-1.4 ps** at TT, **-3.2 ps** at FF (11, 1 and 4 endpoints); top-route-7 read -82.8 ps and -11.3 ps | make-signoff-1 (its sign-off, run again on the same folder) |
+| Top slew and capacitance, sign-off | 0.32 ns, 92.16 fF | **1,358 pins** over 0.32 ns at SS (worst 0.680 ns), 2 pins over 92.16 fF (worst 95.7 fF); top-route-7: 1,208 pins | make-signoff-1 |
+| Top clock slew at TT and port clock skew | 60 ps, 5% of the period | **129.2 ps** (114 of 11,307 clock pins over), port skew **76.8 ps** at SS (36 of 1,985 port registers over); top-route-7: 131.6 ps, 62.9 ps | make-signoff-1 (its sign-off, run again) |
 | Partition cells (estimate) | 26,000 | **73,840 (2.8 times)** | signoff size in signoff-part-8 |
-| Top cells (estimate) | 16,000 | **37,641 (2.4 times)** | top-route-7 synthesis |
+| Top cells (estimate) | 16,000 | **37,632 (2.4 times)** | make-signoff-1 (sign-off size) |
 | Partition utilization | 53% | 53% at the floorplan, 51% after placement; 56.3% in sign-off's reading of the final database | part-route-4; signoff-part-8 |
 | Channels between partitions | 12 um at most | 11.77 um | 869e6a4, top-route-5 |
 | Band height | 75 um at least | 107.5 um | 869e6a4, top-route-5 |
 | Outline | 2:1, long side south | 590.4 x 295.4 um | 869e6a4, top-route-5 |
-| Partition scan chains | 8, within 5% of the mean | 8 of 1,595 to 1,596 (0.047%), traced on the final database, shift simulation PASS | part-vt-3 (make part-scan-trace, scan-shift-lsu_part, scan-balance-lsu_part) |
-| Top scan chains | 32, within 5% of the mean | 32 of 1,947 to 1,948 (0.039%) through top and partitions, traced on the final databases, shift simulation PASS | top-route-7 with part-vt-3 (make top-scan-trace, scan-balance-lsu_top, scan-shift-lsu_top) |
-| SLVT share | 25% at most | partition 18.9%, top 13.4% (top cells only) | part-vt-3 and top-route-7 (make slvt-share-lsu_part, slvt-share-lsu_top) |
+| Partition scan chains | 8, within 5% of the mean | 8 of 1,594 to 1,595 (12,758 flip-flops, 0.05%), traced on the final database, shift simulation PASS | make-signoff-1 (part-scan-trace, scan-balance-lsu_part and scan-shift-lsu_part run after the target, which lacked the trace) |
+| Top scan chains | 32, within 5% of the mean | 32 of 1,947 to 1,948 (62,328 flip-flops, 0.04%) through top and partitions, traced on the final databases, shift simulation PASS | make-signoff-1 (top-scan-trace, scan-balance-lsu_top and scan-shift-lsu_top run after the target) |
+| SLVT share | 25% at most | partition 18.9%, top 13.4% (top cells only) | make-signoff-1 (slvt-share-lsu_part, slvt-share-lsu_top) |
 | Partition clock insertion at SS and FF | fixed and documented | 324.3 and 163.1 ps (mean), spread 73.3 and 36.6 ps, now the top's PART_CLOCK_INSERTION; top-route-7 was balanced to part-route-4's 323.7 and 162.7 | make part-clock on part-vt-3 and on part-route-4 |
 | Partition clock pins at the top | partition insertion behind the top's mean | 251.7 to 273.7 ps at SS against 258.9 (FF 136.6 to 178.9 against 144.5; u_part0's pin 34 ps late at FF) | top-route-7 tree |
 | Partition clock-pin slew at TT | 60 ps | 52.7 ps | signoff-part-8 on part-vt-3 |
 | Partition port clock skew | 5% of the period | 38.2 ps (every clock item of sign-off passes) | signoff-part-8 on part-vt-3 |
-| Global route overflow | 0 | partition 0; top 0 | part-route-4; top-route-7 |
-| Detailed route, GDS, DRC, LVS | clean | partition 0 router violations (part-route-4 and part-eco-7), GDS, DRC PASS, LVS PASS; top 0 router violations after 10 iterations (1 h 07 min at 12 threads), GDS, DRC PASS, LVS PASS | signoff-part-8 on part-vt-3; top-route-7, signoff-top-2 |
-| Static IR drop | 1.6% top, 0.8% partition | partition 0.347% (store, 20.4 mW) and 0.749% (BIST group 1, 34.4 mW), restated 0.484% and 0.925% of its 1.0% share (IR BUDGET PASS); top **7.96%** of VDD and **3.32%** of VSS at the store buffer macro u_sbuf/g_macro[3] | make power-part and ir-budget-part on part-vt-3; signoff-top-2 on top-route-7 |
-| Flat timing across the hierarchy | 0 | setup **-573.7 ps** at SS into the partitions (func, capture, bist), hold **-59.0 ps**; every session also fails on SDC warnings for the partitions' scan_in pins; not traced | make flat-timing on top-route-7 and part-vt-3 |
-| Final-netlist BIST | every macro passes, fault reported | PASS on the final netlists | make bist-netlist on top-route-7 and part-vt-3 |
-| No unknown control output after reset (netlists) | none unknown | PASS on the final netlists | make xcheck-netlist on top-route-7 and part-vt-3 |
-| Scan shift on final netlists | every chain | partition PASS (8 chains), top PASS (32 chains) | make scan-shift-lsu_part on part-vt-3, scan-shift-lsu_top on top-route-7 |
-| Sign-off, both levels, every mode | SIGNOFF PASS | partition **SIGNOFF PASS** (27 checks pass); top SIGNOFF FAIL: 24 pass, macros fails (tree-stage abstract in this trial build), slack, electrical, clocks and ir open | signoff-part-8 on part-vt-3; signoff-top-2 on top-route-7 |
+| Global route overflow | 0 | partition 0; top 0 | make-signoff-1 |
+| Detailed route, GDS, DRC, LVS | clean | partition 0 router violations, GDS, DRC PASS, LVS PASS; top 0 router violations after 10 iterations (1 h 08 min at 11 threads), GDS, DRC PASS (0), LVS PASS | make-signoff-1 |
+| Static IR drop | 1.6% top, 0.8% partition | partition 0.347% (store, 20.4 mW) and 0.749% (BIST group 1, 34.4 mW), restated 0.484% and 0.925% of its 1.0% share (IR BUDGET PASS); top **7.97%** of VDD and **3.32%** of VSS at the store buffer macro u_sbuf/g_macro[3] (111.2 mW), restated **11.35%** (store), 6.51% and 6.28% (BIST) of its 2.0% share; the grid of commit 0716bd0 read 1.12% and 1.13% in a probe of top-route-7's database | make-signoff-1 (power runs with the levels check and ir_budget.py of 8f2f587) |
+| Flat timing across the hierarchy | 0 | func: setup **-164.6 ps** at SS (into u_part0 over a 96 fF net to four partitions), hold **-61.7 ps** at SS and **-30.1 ps** at FF; top-route-7 in every mode: -82.8 ps, -59.0 and -33.5 ps. The script at make-signoff-1's commit read -605.8 ps from 246 scan paths left at one period and failed on 2,351 open drivers; both fixed in 2fe76c1 | make flat-timing of 2fe76c1 on make-signoff-1 (func) and on top-route-7 |
+| Final-netlist BIST | every macro passes, fault reported | PASS on the final netlists | make-signoff-1 (bist-netlist) |
+| No unknown control output after reset (netlists) | none unknown | PASS on the final netlists; on the RTL, PASS as Yosys elaborates it (xcheck-elaborated), while Icarus rejects rtl/lsu_top_arb.sv (xcheck, listed) | make-signoff-1 (xcheck-netlist, xcheck, xcheck-elaborated) |
+| Scan shift on final netlists | every chain | partition PASS (8 chains), top PASS (32 chains) | make-signoff-1 (run after the target's trace step was added) |
+| Sign-off, both levels, every mode | SIGNOFF PASS | partition **SIGNOFF PASS** (28 checks pass); top SIGNOFF FAIL: 25 pass, macros fails on a stale pending row, slack, electrical, clocks and ir open | make-signoff-1 (the top's sign-off run again on its folder after being killed for memory); earlier signoff-part-8 and signoff-top-2 |
 
 ## Building and testing
 
@@ -124,11 +130,16 @@ both levels, the partition flow through global placement with the placement
 and floorplan checks, and `signoff run --early` on both levels. It ends with
 a line of passed and failed steps.
 
-`make signoff` rebuilds both levels from a clean checkout to GDS, runs the
-sign-off command on each level in every mode, and then the project's own
-scripts (`make scripts-check`: IR restatement, four-state reset check, scan
-balance, SLVT share, scan shift simulation on the final netlists, flat
-timing across the hierarchy). Other targets are listed by `make help`, and
+`make signoff` rebuilds both levels from a clean checkout to GDS and runs
+the sign-off command on each level in every mode, the power runs of each
+window, and the project's own scripts (scan trace, balance and shift
+simulation on the final netlists, SLVT share, IR restatement, four-state
+reset checks on the RTL and the final netlists, final-netlist BIST, flat
+timing across the hierarchy). The partition is built first; its sign-off
+lane then runs beside the top's build, and the top's sign-off, power runs
+and scripts run side by side, with pinned thread counts. It ends with one
+verdict line a step and a count. Its first full run took 4 h 04 min
+(runs/make_signoff1.rst). Other targets are listed by `make help`, and
 `make model` runs the protocol models.
 
 The project needs these installed tools: the sign-off command `signoff`
@@ -154,21 +165,34 @@ packages.
 
 ## Open items
 
-- The top (runs/signoff_top2.rst), each with its row in signoff/pending:
-  setup -82.8 ps at SS on u_arb's held-data clock-gate enables and on
-  u_intake registers behind slewed inputs; hold -11.3 ps at FF at 45
-  endpoints; slew over 0.32 ns at 1,208 pins and capacitance at 4, on
-  nets that the top's repair read with global-route parasitics and no
-  slew margin; clock slew 131.6 ps at TT behind ICGx4 gate copies whose
-  twelve sinks lie far apart (the copies need clustering by distance as
-  well as by count) and port skew 62.9 ps; the static IR drop of 7.96% at
-  the east store buffer macro against 1.6%; and the macros miss of this
-  trial build, which placed the top on the partition's tree-stage
-  abstract. No ECO round has run on this top: the one round tried on the
-  earlier top (top-eco-1) did not finish its incremental global route.
-- make signoff, which rebuilds both levels from a clean checkout, has not
-  yet run end to end; this session's results came from its stages run by
-  hand as each record says (runs/part_route4.rst, runs/top_route7.rst).
+- The top (runs/make_signoff1.rst), each with its row in signoff/pending:
+  setup -87.2 ps at SS (the store buffer macros' read address, u_arb's
+  clock-gate enables, u_intake registers behind slewed inputs); hold
+  -14.8 ps at SS on partition outputs into u_arb; slew over 0.32 ns at
+  1,358 pins and capacitance at 2, on nets that the top's repair read
+  with global-route parasitics and no margin; clock slew 129.2 ps at TT
+  behind gate copies whose sinks lie far apart, and port skew 76.8 ps at
+  SS; the static IR
+  drop of 7.97% at the east store buffer macro against 1.6%. The flow of
+  commit 0716bd0 answers the slew, clock slew and IR misses (repair
+  margins of 30% and 20%, gate copies within 40 um, M8 and M9 straps a
+  pair every 8 um, which a probe of top-route-7 read at 1.12%), but has
+  not run in a full top build. No ECO round has run on the top: the one
+  round tried on an earlier top (top-eco-1) did not finish its
+  incremental global route.
+- make signoff's first run (make-signoff-1) lacked the scan traces, so
+  four scan steps failed on a missing chain report; they were run by hand
+  afterwards and pass, and the target traces both levels from commit
+  28feadb. Its flat timing and top power runs were those of commit
+  3f6c435 (mended in 2fe76c1 and 8f2f587), and its top sign-off was
+  killed for memory when runs were started beside it by hand, and run
+  again on the same folder (runs/make_signoff1.rst). The target has not
+  run end to end since those changes.
+- make xcheck fails: Icarus rejects the top arbiter's RTL
+  (rtl/lsu_top_arb.sv lines 204 to 218, a loop variable in an index of a
+  two-dimensional packed array), so the four-state bench does not run on
+  the RTL as written; make xcheck-elaborated runs it on the RTL as Yosys
+  elaborates it and passes.
 - The threshold-voltage round's pick session holds cells that are already
   SLVT, since OpenROAD's swap move sized 17 of them up in run part-vt-2,
   which the round's own check stopped (runs/part_route4.rst).
@@ -176,20 +200,25 @@ packages.
   in a routed database (global_connect leaves held cells alone); the
   final report joins them (supply_connect.tcl), and the grid check passes
   on top-route-7.
-- Flat timing across the hierarchy (make flat-timing) fails in every
-  mode: setup -573.7 ps at SS into the partitions, hold -59.0 ps, SDC
-  warnings on the partitions' scan_in pins and 2,351 drivers without
-  extraction in each session; not traced (runs/top_route7.rst).
-- make power-runs on top-route-7 reads 7.10% (store) and 4.06% (BIST
-  group 0) of VDD at u_sbuf/g_macro[3], and make ir-budget fails on the
-  top's windows: their --only power,ir reports count 11.8 and 9.7 mW of
-  macro power, below the four partitions' 4 x 20.4 mW, where the whole
-  sign-off run 2 counted 93.4 mW; not traced further. The script now
-  reads a check whose miss is listed as open as measured (it had stopped
-  on 'did not run (status open)').
-- The top's detailed route (about 27 GB) and the partition's (about 30
-  GB) cannot run together on this machine. The partition's ECO round
-  (26.6 GB) ran beside the top's global routing.
+- Flat timing across the hierarchy fails (make-signoff-1, func): setup
+  -164.6 ps at SS on the top's net from u_intake/beat_store to the four
+  partitions' inputs (one BUFx5 at 96 fF, 511 ps of wire and hold
+  buffer, which the partition's Liberty view reads shorter than flat
+  timing does), hold -61.7 ps at SS on input ports into u_intake (flat
+  timing references the port budgets to a partition register near the
+  mean arrival of all registers, which the top's own sign-off does not)
+  and -37.6 ps on partition outputs into u_arb, whose clock arrives 74 ps
+  after the launching partition register at FF. Its two faults of
+  earlier runs, the scan_in bound read as no valid endpoint and 2,351
+  open drivers counted as unannotated, are mended (commit 2fe76c1).
+- The top's power runs counted no partition when run without the levels
+  check (29.8 of 111.4 mW); from commit 8f2f587 they take it along, and
+  make ir-budget measures every window (top 11.35% restated against
+  2.0%).
+- Memory: the top's detailed route (about 27 GB) and the partition's
+  (about 30 GB) cannot run together on this machine, and the top's
+  sign-off (about 10 GB in its main process) was killed when flat timing
+  and two power runs were started beside it.
 - The bench's checks that no staging macro gets two read addresses in a
   cycle and that beat_ready stays high out of reset need signals inside
   the design, which the sign-off bench may not reach. They wait for
