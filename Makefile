@@ -77,7 +77,12 @@ bench:
 # earlier one of its lane fails, each lane has its log under SIGNOFF_LOGS,
 # and the last lines list every step's verdict. Thread counts are pinned so
 # that a run repeats: 12 for the partition's build, 11 for the top's beside
-# the partition's lane (4), and 8, 3 and 3 in the top's last three lanes.
+# the partition's lane (4), 8 for the top's sign-off and 3 for its power
+# runs and for flat timing.
+# Flat timing (three OpenSTA sessions of about 5.5 GB) runs after the top's
+# power runs in their lane, never beside them: in make-signoff-1 the top's
+# sign-off (about 10 GB) was killed for memory with three flat timing
+# sessions and two power runs beside it.
 # Each level's scan chains are traced on its final database (part-scan-trace,
 # top-scan-trace) ahead of the balance and shift checks that read them.
 SIGNOFF_LOGS        = build/signoff-logs
@@ -88,8 +93,8 @@ SIGNOFF_TOP_JOBS    = 8
 SIGNOFF_PART_LANE   = signoff-part power-part.store power-part.bist ir-budget-part part-scan-trace \
                       scan-balance-lsu_part slvt-share-lsu_part scan-shift-lsu_part xcheck xcheck-elaborated
 SIGNOFF_TOP_SIGNOFF = signoff-top
-SIGNOFF_TOP_POWER   = power-top.store power-top.bist ir-budget
-SIGNOFF_TOP_SCRIPTS = top-scan-trace scan-balance-lsu_top slvt-share-lsu_top scan-shift-lsu_top flat-timing \
+SIGNOFF_TOP_POWER   = power-top.store power-top.bist ir-budget flat-timing
+SIGNOFF_TOP_SCRIPTS = top-scan-trace scan-balance-lsu_top slvt-share-lsu_top scan-shift-lsu_top \
                       xcheck-netlist two-state-check bist-netlist
 SIGNOFF_LANES       = part top-signoff top-power top-scripts
 
@@ -140,10 +145,10 @@ signoff-lane-top-signoff:
 	@$(call signoff_steps,$(SIGNOFF_TOP_SIGNOFF),SIGNOFF_JOBS=$(SIGNOFF_TOP_JOBS))
 
 signoff-lane-top-power:
-	@$(call signoff_steps,$(SIGNOFF_TOP_POWER),POWER_JOBS=3)
+	@$(call signoff_steps,$(SIGNOFF_TOP_POWER),POWER_JOBS=3 FLAT_JOBS=3)
 
 signoff-lane-top-scripts:
-	@$(call signoff_steps,$(SIGNOFF_TOP_SCRIPTS),FLAT_JOBS=3)
+	@$(call signoff_steps,$(SIGNOFF_TOP_SCRIPTS))
 
 # both levels' builds in turn, without the sign-off steps
 signoff-build: signoff-part-build signoff-top-build
