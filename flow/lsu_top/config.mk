@@ -167,6 +167,13 @@ export PART_CLOCK_INSERTION    = 324.3 163.1
 # to within 10 ps of the aim (top_part_clock.tcl)
 export PART_CLOCK_DELAY_CELL   = BUFx4_ASAP7_75t_L
 export PART_CLOCK_TOLERANCE_PS = 10
+# Feeds cut into segments of at most 60 um, so that their arrivals read at
+# the tree stage hold once routed: on make-signoff-1 the pins, aimed at
+# 256.1 ps at SS, arrived at 173.7, 226.0, 235.7 and 247.3 ps once
+# extracted (u_part0's last segment, 144 um on M6 and M7, read 84.2 ps
+# estimated and 31.6 ps extracted), and u_part0's outputs missed hold into
+# u_arb by 14.8 ps at SS.
+export PART_CLOCK_FEED_SEGMENT_UM = 60
 # ICGx2 copies with 11 to 13 registers reached 209.9 ps of clock-pin slew
 # at TT against 60 ps in sign-off run 1 on top-route-6c; the partition's
 # ICGx4 copies of the same size pass.

@@ -8,7 +8,8 @@
 # flip-flops 914 ps of latency behind 316 delay buffers.
 #
 # After the tree (attach) each pin is fed from the clock port's net through
-# a buffer of its own, and its wire is buffered alone. A partition's own
+# a buffer of its own, its wire is buffered alone and then cut into
+# segments of at most PART_CLOCK_FEED_SEGMENT_UM (if set). A partition's own
 # tree delays its registers by PART_CLOCK_INSERTION (the partition's mean
 # register latency at the slow and the fast corner, in ps, measured on its
 # final database by clock_latency.tcl), so its pin should see the top
@@ -110,6 +111,110 @@ if {$step eq "detach"} {
     return [list [get_property $sta_pin arrival_max_rise] [get_property $sta_pin arrival_min_rise]]
   }
 
+  # The blocks (partitions and SRAM macros) and the core, where a feed
+  # buffer may not stand.
+  proc tpc_blocks {halo} {
+    set boxes {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                            [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+      }
+    }
+    return $boxes
+  }
+  # a point moved out of any block to the nearest edge, and into the core
+  proc tpc_free_point {x y boxes core} {
+    lassign $core cx0 cy0 cx1 cy1
+    for {set round 0} {$round < 4} {incr round} {
+      set moved 0
+      foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+          set best {}
+          foreach cand [list [list $x0 $y] [list $x1 $y] [list $x $y0] [list $x $y1]] {
+            lassign $cand nx ny
+            if {$nx < $cx0 || $nx > $cx1 || $ny < $cy0 || $ny > $cy1} {
+              continue
+            }
+            set d [expr {abs($nx - $x) + abs($ny - $y)}]
+            if {$best eq "" || $d < [lindex $best 0]} {
+              set best [list $d $nx $ny]
+            }
+          }
+          if {$best ne ""} {
+            lassign $best d x y
+            set moved 1
+          }
+        }
+      }
+      if {!$moved} {
+        break
+      }
+    }
+    set x [expr {min(max($x, $cx0), $cx1)}]
+    set y [expr {min(max($y, $cy0), $cy1)}]
+    return [list $x $y]
+  }
+  # Walks each feed from the pin back to its tap and splits every net
+  # whose driver stands more than seg (dbu) from its load by buffers on the
+  # straight line between them; returns the number of buffers added.
+  proc tpc_cut_feeds {pins tap_names master seg dbu} {
+    set block [ord::get_db_block]
+    set core_box [$block getCoreArea]
+    set core [list [$core_box xMin] [$core_box yMin] [$core_box xMax] [$core_box yMax]]
+    set boxes [tpc_blocks [expr {2 * $dbu}]]
+    set added 0
+    set index 0
+    foreach pin $pins {
+      set load $pin
+      for {set hop 0} {$hop < 40} {incr hop} {
+        set net [$load getNet]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || $driver eq ""} {
+          utl::error FLW 1091 "top_part_clock: feed net [$net getName] has no driver"
+        }
+        lassign [$driver getAvgXY] ok dx dy
+        lassign [$load getAvgXY] ok lx ly
+        set dist [expr {abs($dx - $lx) + abs($dy - $ly)}]
+        set cuts [expr {int(ceil(double($dist) / $seg)) - 1}]
+        set current $load
+        for {set k 1} {$k <= $cuts} {incr k} {
+          set f [expr {double($k) / ($cuts + 1)}]
+          lassign [tpc_free_point [expr {round($lx + ($dx - $lx) * $f)}] [expr {round($ly + ($dy - $ly) * $f)}] $boxes $core] px py
+          set name "part_clk_feed_${index}_$added"
+          set inst [$current getInst]
+          set sta_load [get_pins [$inst getName]/[[$current getMTerm] getName]]
+          insert_buffer -buffer_cell [$master getName] -load_pins [list $sta_load] \
+            -location [list [expr {double($px) / $dbu}] [expr {double($py) / $dbu}]] \
+            -buffer_name $name -net_name "${name}_net"
+          # insert_buffer appends a number to the name: the new buffer is
+          # the load's driver
+          set new_driver [[$current getNet] getFirstOutput]
+          if {$new_driver eq "NULL" || ![string match "${name}*" [[$new_driver getInst] getName]]} {
+            utl::error FLW 1091 "top_part_clock: insert_buffer made no $name"
+          }
+          set buffer [$new_driver getInst]
+          [[$buffer findITerm Y] getNet] setSigType CLOCK
+          [[$buffer findITerm A] getNet] setSigType CLOCK
+          set current [$buffer findITerm A]
+          incr added
+        }
+        set dinst [$driver getInst]
+        if {[lsearch -exact $tap_names [$dinst getName]] >= 0} {
+          break
+        }
+        set load [$dinst findITerm A]
+        if {$load eq "NULL"} {
+          utl::error FLW 1091 "top_part_clock: feed cell [$dinst getName] has no input A"
+        }
+      }
+      incr index
+    }
+    return $added
+  }
+
   tpc_update
   lassign [tpc_mean] mean_slow mean_fast count
   utl::info FLW 1008 [format "top_part_clock: %d registers, mean arrival %.1f ps slow, %.1f ps fast; partition pins aimed at %.1f and %.1f ps" \
@@ -145,6 +250,22 @@ if {$step eq "detach"} {
   tpc_update
   repair_clock_nets
   tpc_update
+
+  # Each feed is then cut into segments of at most
+  # PART_CLOCK_FEED_SEGMENT_UM. The arrivals here come from placement with
+  # clock wires estimated on M5, which matched the extracted mean of the
+  # register tree within 3 ps; but a feed's long segments were routed on
+  # M6 and M7, and read far faster once extracted (make-signoff-1: a
+  # 144 um last segment to u_part0 took 84.2 ps estimated and 31.6 ps
+  # extracted at SS, and the pins arrived 11 to 88 ps ahead of their aim).
+  # Short segments keep the estimate's wire share small.
+  if {[info exists ::env(PART_CLOCK_FEED_SEGMENT_UM)] && $::env(PART_CLOCK_FEED_SEGMENT_UM) ne ""} {
+    set feed_added [tpc_cut_feeds $pins $tap_names $master \
+      [expr {round($::env(PART_CLOCK_FEED_SEGMENT_UM) * $dbu)}] $dbu]
+    utl::info FLW 1090 [format "top_part_clock: %d buffers cut the partition feeds into segments of at most %s um" \
+      $feed_added $::env(PART_CLOCK_FEED_SEGMENT_UM)]
+    tpc_update
+  }
   set latest 0.0
   foreach pin $pins {
     lassign [tpc_arrival $pin] slow fast
