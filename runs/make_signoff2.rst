@@ -1,0 +1,236 @@
+.. ----------------------------------------------------------------------------
+.. make_signoff2.rst : the second full make signoff run, cut off
+.. ----------------------------------------------------------------------------
+
+=============================
+Make Signoff, Run 2
+=============================
+
+.. sectnum::
+   :suffix: .
+
+Run
+===
+
+make signoff on a clean clone of commit 933399c (RTL of commit f46329c),
+in a folder of its own with an empty build folder, from 05:06:35 UTC.
+The target as committed there (Makefile, section "Full build and
+sign-off") is that of make-signoff-1 (runs/make_signoff1.rst) with the
+scan traces and xcheck-elaborated in its lanes (commit 28feadb) and flat
+timing at the end of the top's power lane (commit aa53884); the top's
+flow adds the grid, gate-copy span and repair margins of commit 0716bd0
+and the partition clock feeds cut into short segments (commit 933399c).
+
+The run was stopped at about 10:25, in the top's detailed route, since
+the time available for it had run out. Nothing was run by hand inside
+the target. This record holds what it reached; the top's sign-off,
+power runs and scripts of this flow have not run.
+
+Build
+=====
+
+=================================================  ===========================
+Stage                                              Result
+=================================================  ===========================
+Partition to GDS (make part-final)                 05:06 to 06:16; detailed
+                                                   route 39 min 47 s, 0
+                                                   violations (the project's
+                                                   test command ran beside it
+                                                   from 05:09 to 05:35)
+Partition ECO round (flow variant eco)             06:16 to 06:41
+Partition threshold-voltage round (variant vt)     06:41 to 06:47; 49 endpoint
+                                                   registers to SLVT
+Partition views, one session a corner              06:47 to 06:50
+Top to GDS (make top-final)                        06:50 to the stop; tree
+                                                   stage 14 min, global route
+                                                   stage 1 h 26 min, detailed
+                                                   route from 08:50, not ended
+=================================================  ===========================
+
+The partition's rounds gave make-signoff-1's figures: 49 endpoint
+registers swapped, and sign-off's setup and hold slack equal to the
+tenth of a picosecond (section 3.1).
+
+The top's tree stage, against make-signoff-1:
+
+=================================================  ===============  ===============
+Figure                                             make-signoff-1   make-signoff-2
+=================================================  ===============  ===============
+Gate copies (icg_clone.tcl)                        787              867 (sinks
+                                                                    within 40 um)
+Buffers that cut the partition feeds               --               12 (segments
+                                                                    of 60 um at
+                                                                    most)
+Register tree mean arrival, slow                   581.1 ps         637.3 ps (7
+                                                                    buffers at the
+                                                                    root)
+Partition clock pins, slow (aim)                   247.0 to 261.7   303.7 to 325.9
+                                                   ps (256.1)       ps (313.0)
+Port registers outside 30 ps of the mean           --               198 late, 0
+                                                                    early
+Setup WNS after the tree's repair (flow's mode)    -5.3 ps          +0.1 ps
+Hold buffers after the tree                        1,276            1,690 (cells
+                                                                    named hold in
+                                                                    4_1_cts.odb)
+Shift-mode hold buffers                            100              87 (its log;
+                                                                    1,705 hold
+                                                                    cells after)
+Tree stage                                         14 min           14 min
+Wire length after global routing                   1,715,301 um     1,714,231 um
+Global route                                       21 min           22 min
+repair_design after global routing (margins)       854 buffers      3,397 buffers
+                                                   (none)           in 2,508 nets,
+                                                                    248 resized
+                                                                    (slew 30%,
+                                                                    capacitance
+                                                                    20%); 2,656
+                                                                    slew and 4
+                                                                    capacitance
+                                                                    misses; 53 min
+Setup WNS after repair_timing (flow's mode)        +0.1 ps          -23.7 ps (1
+                                                                    endpoint,
+                                                                    u_part0/
+                                                                    cmd_valid)
+Hold buffers after global routing                  75               148
+Global route stage                                 42 min           1 h 26 min
+=================================================  ===============  ===============
+
+Verdicts
+========
+
+=============================  ==============================================
+Step                           Verdict
+=============================  ==============================================
+part-build                     passed (05:06 to 06:50)
+signoff-part                   passed: SIGNOFF PASS lsu_part (06:50 to
+                               07:43)
+power-part.store               passed (20.395 mW, drop 0.347%)
+power-part.bist                passed (34.430 mW, drop 0.749%)
+ir-budget-part                 passed (restated 0.484% and 0.925% of 1.0%)
+part-scan-trace                passed: 8 chains
+scan-balance-lsu_part          passed: 8 chains of 1,594 to 1,595 flip-flops
+                               (12,758, mean 1,594.8)
+slvt-share-lsu_part            passed (18.876%)
+scan-shift-lsu_part            passed: SCAN SHIFT PASS through all 8 chains
+                               on the final netlist
+xcheck                         FAILED: Icarus rejects rtl/lsu_top_arb.sv
+                               lines 204 to 218 (listed in signoff/pending)
+xcheck-elaborated              passed (the partition lane ended at 08:07)
+top-build                      not ended: stopped in detailed routing
+                               (section 3.2)
+signoff-top and the top's      not run: they wait for the top's build
+power runs and scripts
+=============================  ==============================================
+
+Every step of the partition's lane gave its verdict, the scan steps
+that make-signoff-1 failed on a missing chain report among them.
+
+Partition sign-off
+------------------
+
+**SIGNOFF PASS lsu_part**, 28 checks pass; not applicable: frozen,
+antenna, rebuilt, levels, goals, faults. Its figures are make-signoff-1's:
+setup +2.7, +59.4, +89.9 ps at SS, TT and FF (func, capture, bist),
+shift +390.8 ps; hold +12.8, +13.0, +8.6 ps; clock skew 67.0 ps, port
+skew 38.2 ps, clock slew 52.7 ps; 73,840 synthesized cells; 20.4 mW in
+the store window; IR drop 0.347%; coverage 99.78% of lines and 99.81% of
+branches; control mutants 85% (17 of 20). It ran from 06:50 to 07:50
+(-j 4 beside the top's build).
+
+Top build
+---------
+
+The top's build began at 06:50 at 11 threads beside the partition's
+lane, from the partition's final views (variant vt).
+
+* Tree stage (07:02 to 07:18): icg_clone.tcl made 867 gate copies with
+  their sinks within 40 um (787 in make-signoff-1). The feed cut of
+  commit 933399c put 12 buffers into the four partition clock feeds;
+  fed from the port, the pins then read 306.1, 208.4, 170.5 and 269.2 ps
+  at SS, so the register tree's root was delayed by 7 buffers to a mean
+  arrival of 637.3 ps (332.7 ps at FF), 56 ps later than make-signoff-1's
+  581.1 ps, and the pins were padded to 303.7 to 325.9 ps against an aim
+  of 313.0 (the mean less the partition's 324.3 ps). The later root adds
+  on-chip variation to every path of the top. 198 port registers lie
+  more than 30 ps after the mean; port_clock_balance delays only early
+  ones and found none. Repair after the tree: setup +0.1 ps, hold +10.0 ps.
+* Global route stage (07:18 to 08:44, 1 h 26 min): 0 overflow and
+  1,714,231 um of wire (22 min); repair_design with the 30% slew and 20%
+  capacitance margins of commit 0716bd0 found 2,656 slew and 4
+  capacitance misses on global-route parasitics and inserted 3,397
+  buffers in 2,508 nets, resizing 248 cells, in 53 minutes, the longest
+  step of the stage (make-signoff-1, without margins: 854 buffers);
+  repair_timing left setup at -23.7 ps at one endpoint, the partition
+  input u_part0/cmd_valid, and added 148 hold buffers.
+* Detailed route (from 08:50): pin access 3 minutes, then the 0th iteration with 43,527
+  violations (23 min 40 s at 11 threads, 24.8 GB at its peak); the run
+  was stopped during the 1st iteration.
+
+Probes of make-signoff-1's top
+==============================
+
+Before this run, in OpenROAD and OpenSTA sessions kept outside the
+repository, on make-signoff-1's top databases (the logs of these probes
+were on the machine that ran them and are not kept):
+
+* The flow's own extraction (6_final.spef) and sign-off's SS parasitics
+  gave the same slack: setup -87.19 ps (u_sbuf/request[1] into the store
+  buffer macro's raddr_in[2]), hold -14.76 ps at SS (u_part0/req_wdata[23]
+  into u_arb/g_held[0].wdata_q[23]) and +11.5 ps on that path at FF. The
+  flow's repair after global routing had read +0.1 ps, so the gap lies
+  between the global route's estimate and the extraction, not between
+  the flow and sign-off.
+* Partition clock feeds (top-feed-probe-1): the pins' arrivals at SS as
+  the tree stage estimated them (M5's clock wire RC) and as extracted,
+  against an aim of 256.1 ps: u_part0 261.7 and 173.7 ps, u_part1 250.8
+  and 226.0, u_part2 247.0 and 235.7, u_part3 258.4 and 247.3. u_part0's
+  last segment, 144 um (100 um on M6 and 44 um on M7 once routed), read
+  84.2 ps estimated and 31.6 ps extracted, while the register tree's mean
+  agreed (581.1 ps estimated, 578.3 extracted). A partition pin that
+  arrives early lets its outputs race into u_arb, which is the hold miss
+  above; commit 933399c cuts each feed into segments of at most 60 um so
+  that a segment's estimate and its extraction stay close.
+* The worst clock slew at TT (129 ps) is behind
+  u_arb/u_port_gate/u_icg_gclk_copy25, a gate copy whose sinks lay far
+  apart; the span of 40 um of commit 0716bd0 is in this run's tree.
+* ECO round on the routed top (eco_route.tcl, from make-signoff-1's
+  6_1_fill.odb with its 6_final.spef; clock gates resized above 80 ps of
+  output slew, slew and capacitance margins of 20% and 10%, a setup
+  margin of 10 ps). Before the round: setup -87.2 ps (TNS -14.124 ns),
+  hold -14.8 ps. The round resized 12 clock gates, added 14 port clock
+  buffers, repaired 2,019 slew misses (1,371 buffers, 212 resized) and
+  595 setup endpoints, for -45.1 ps (TNS -0.869 ns) and hold +10.0 ps on
+  the round's own estimate, changing 1,961 cells and moving 5,628
+  neighbours; 10,077 nets lost their wires. Its incremental global route
+  (3,196 nets to route again) did not end: top-eco-2 (with
+  -allow_congestion) was stopped after 50 minutes and top-eco-2b (with
+  -allow_congestion and 5 congestion iterations) after about 40, both
+  inside the maze router's rip-up and reroute (gdb stacks in
+  FastRouteCore::mazeRouteMSMD under GlobalRouter::updateDirtyRoutes).
+  No routed ECO database exists for the top.
+
+What this run leaves open
+=========================
+
+The top's build of this flow was stopped before its GDS, so the top's
+sign-off, its power runs and its scripts have not run on the flow of
+commits 0716bd0 and 933399c: the grid of M8 and M9 straps a pair every
+8 um, gate copies within 40 um, the repair margins
+after global routing and the cut partition feeds are judged so far only
+at the tree and global route stages (section 3.2). The top's last
+sign-off is make-signoff-1's (runs/make_signoff1.rst), and its misses
+stand in signoff/pending at its figures.
+
+The run's length is itself open: the partition's build took 1 h 44 min
+(24 minutes more than in make-signoff-1, with the project's test command
+beside it for 26 minutes and a detailed route of 40 minutes against 25),
+the top's global route stage 1 h 26 min, twice make-signoff-1's, for the
+repair of 2,656 slew misses under the new margins, and its detailed
+route's 0th iteration 24 minutes with 43,527 violations. Reckoned from
+these stages and make-signoff-1's lanes (about 55 minutes after the
+top's build), the whole target now needs about six hours from a clean
+checkout; this run did not measure it.
+
+No ECO round has completed on the top: the round of section 4 repairs
+on make-signoff-1's database, but its incremental global route did not
+end on a detailed-routed top with 10,077 nets stripped.

@@ -48,8 +48,14 @@ into u_arb); slew over 0.32 ns at 1,358 pins; clock slew and port skew;
 IR drop 7.97% against 1.6%. Each has its row in signoff/pending. The
 top's flow has since been changed for these misses (a denser M8 and M9
 grid, gate copies kept within 40 um, repair margins after global
-routing), but no full top build has run on it. No ECO round has run on
-the top.
+routing, partition clock feeds cut into segments of at most 60 um). The
+second full run (make-signoff-2, commit 933399c;
+runs/make_signoff2.rst) signed the partition off again, with every step
+of its lane passing but xcheck, and took the top on this flow through
+its tree (setup +0.1 ps, hold +10.0 ps) and global route (0 overflow,
+setup -23.7 ps at one endpoint after repair) into detailed routing,
+where it was stopped, for lack of time, before the top's GDS and sign-off. No
+ECO round has completed on the top.
 
 ## RTL freeze
 
@@ -84,17 +90,17 @@ runs/index.rst, and every miss stands in signoff/pending with its figure.
 | Load issue rate, 64-bit wave | 8 cycles | 8.00 | 14959bf, top bench in make ci |
 | Load issue rate, 128-bit wave | 16 cycles | 16.00 | 14959bf, top bench in make ci |
 | Sector to lane data | 10 edges | 10 (wb_valid at edge 10, transfer at edge 11) | 14959bf, top bench in make ci |
-| Bench runs | every run passes | partition 14 of 14, top 16 of 16 | signoff-part-8 on part-vt-3; signoff-top-2 on top-route-7; the same in make-signoff-1 |
+| Bench runs | every run passes | partition 14 of 14, top 16 of 16 | signoff-part-8 on part-vt-3; signoff-top-2 on top-route-7; the same in make-signoff-1; partition again in make-signoff-2 |
 | Gate-level bench | every run passes | partition and top, synthesized and final netlists, 22 of 22 each | signoff gatesim in signoff-part-8 and signoff-top-2 |
 | Coverage, lines and branches | 90% | partition and top pass (make ci at every landing; the partition's coverage check in signoff-part-8); figures of the freeze: partition 99.78% and 99.81%, top 99.77% and 99.49% | signoff-part-8; 68e01e0 (top), runs/rtl_freeze.rst |
 | Mutants caught | 85% of 30, 70% of 20 in control | both levels pass their bars (signoff-part-8; make ci); figures of the freeze: partition 30 of 30 and 17 of 20, top 29 of 30 and 20 of 20 | signoff-part-8; 68e01e0 (top) |
 | Partition setup WNS, placed, func, capture, bist | -45 ps or better | +0.9 ps | 771c8ae with setup repair on placement, part-place-5 |
 | Partition setup WNS, placed, shift | -45 ps or better | +550.3 ps | 771c8ae, part-place-5 |
 | Partition setup and hold after the tree (flow's mode) | 0 | **-8.1 ps**, +10.0 ps (2,765 hold buffers, 20 ps setup margin) | 30103d5 with RTL f46329c, part-route-4 |
-| Partition setup and hold, routed, sign-off | 0 | setup +2.7 ps at SS, +59.4 at TT, +89.9 at FF (func, capture, bist), shift +390.8 ps; hold +12.8, +13.0, +8.6 ps; before the rounds -21.5 ps setup, -38.8 ps output setup and -2.2 ps hold (signoff --only slack on part-route-4) | signoff-part-8 on part-vt-3; the same in make-signoff-1 |
+| Partition setup and hold, routed, sign-off | 0 | setup +2.7 ps at SS, +59.4 at TT, +89.9 at FF (func, capture, bist), shift +390.8 ps; hold +12.8, +13.0, +8.6 ps; before the rounds -21.5 ps setup, -38.8 ps output setup and -2.2 ps hold (signoff --only slack on part-route-4) | signoff-part-8 on part-vt-3; the same in make-signoff-1 and make-signoff-2 |
 | Top setup WNS, placed, func, capture, bist | -45 ps or better | +0.2 ps (flow's mode) | top-route-7 |
-| Top setup and hold after the tree (flow's mode) | 0 | -5.3 ps (18 endpoints left by repair), hold +10.0 ps (1,276 hold buffers); shift-mode hold repair 100 buffers; tree stage 14 minutes (top-route-7: +0.6 ps, 969 buffers) | make-signoff-1 |
-| Top global route | 0 overflow | 0, 1,715,301 um, 12 extra iterations (21 min); on its parasitics setup +0.1 ps after repair (854 buffers in 748 nets, 75 hold buffers) | make-signoff-1 |
+| Top setup and hold after the tree (flow's mode) | 0 | +0.1 ps, hold +10.0 ps (1,690 hold buffers); shift-mode hold repair 87 buffers; 867 gate copies within 40 um; partition clock feeds cut by 12 buffers, pins at 303.7 to 325.9 ps at SS against an aim of 313.0; tree stage 14 minutes (make-signoff-1: -5.3 ps, 1,276 buffers) | make-signoff-2 (commit 933399c) |
+| Top global route | 0 overflow | 0, 1,714,231 um (22 min); repair with 30% slew and 20% capacitance margins: 2,656 slew misses, 3,397 buffers in 2,508 nets (53 min); on its parasitics setup **-23.7 ps** after repair (1 endpoint, u_part0/cmd_valid), 148 hold buffers (make-signoff-1, no margins: 1,715,301 um, 854 buffers, +0.1 ps) | make-signoff-2 (commit 933399c) |
 | Top setup and hold, routed, sign-off | 0 | **-87.2 ps** setup at SS (555 endpoints: u_sbuf's request registers into the store buffer macros' read address, u_arb's clock-gate enables, u_intake's g_bus registers), met at TT and FF; hold **-14.8 ps** at SS, **-1.4 ps** at TT, **-3.2 ps** at FF (11, 1 and 4 endpoints); top-route-7 read -82.8 ps and -11.3 ps | make-signoff-1 (its sign-off, run again on the same folder) |
 | Top slew and capacitance, sign-off | 0.32 ns, 92.16 fF | **1,358 pins** over 0.32 ns at SS (worst 0.680 ns), 2 pins over 92.16 fF (worst 95.7 fF); top-route-7: 1,208 pins | make-signoff-1 |
 | Top clock slew at TT and port clock skew | 60 ps, 5% of the period | **129.2 ps** (114 of 11,307 clock pins over), port skew **76.8 ps** at SS (36 of 1,985 port registers over); top-route-7: 131.6 ps, 62.9 ps | make-signoff-1 (its sign-off, run again) |
@@ -104,16 +110,16 @@ runs/index.rst, and every miss stands in signoff/pending with its figure.
 | Channels between partitions | 12 um at most | 11.77 um | 869e6a4, top-route-5 |
 | Band height | 75 um at least | 107.5 um | 869e6a4, top-route-5 |
 | Outline | 2:1, long side south | 590.4 x 295.4 um | 869e6a4, top-route-5 |
-| Partition scan chains | 8, within 5% of the mean | 8 of 1,594 to 1,595 (12,758 flip-flops, 0.05%), traced on the final database, shift simulation PASS | make-signoff-1 (part-scan-trace, scan-balance-lsu_part and scan-shift-lsu_part run after the target, which lacked the trace) |
+| Partition scan chains | 8, within 5% of the mean | 8 of 1,594 to 1,595 (12,758 flip-flops, 0.05%), traced on the final database, shift simulation PASS | make-signoff-2 (the target's own part-scan-trace, scan-balance-lsu_part and scan-shift-lsu_part); make-signoff-1 (run by hand after the target, which lacked the trace) |
 | Top scan chains | 32, within 5% of the mean | 32 of 1,947 to 1,948 (62,328 flip-flops, 0.04%) through top and partitions, traced on the final databases, shift simulation PASS | make-signoff-1 (top-scan-trace, scan-balance-lsu_top and scan-shift-lsu_top run after the target) |
-| SLVT share | 25% at most | partition 18.9%, top 13.4% (top cells only) | make-signoff-1 (slvt-share-lsu_part, slvt-share-lsu_top) |
+| SLVT share | 25% at most | partition 18.9%, top 13.4% (top cells only) | make-signoff-2 (slvt-share-lsu_part); make-signoff-1 (slvt-share-lsu_top) |
 | Partition clock insertion at SS and FF | fixed and documented | 324.3 and 163.1 ps (mean), spread 73.3 and 36.6 ps, now the top's PART_CLOCK_INSERTION; top-route-7 was balanced to part-route-4's 323.7 and 162.7 | make part-clock on part-vt-3 and on part-route-4 |
 | Partition clock pins at the top | partition insertion behind the top's mean | 251.7 to 273.7 ps at SS against 258.9 (FF 136.6 to 178.9 against 144.5; u_part0's pin 34 ps late at FF) | top-route-7 tree |
 | Partition clock-pin slew at TT | 60 ps | 52.7 ps | signoff-part-8 on part-vt-3 |
 | Partition port clock skew | 5% of the period | 38.2 ps (every clock item of sign-off passes) | signoff-part-8 on part-vt-3 |
 | Global route overflow | 0 | partition 0; top 0 | make-signoff-1 |
 | Detailed route, GDS, DRC, LVS | clean | partition 0 router violations, GDS, DRC PASS, LVS PASS; top 0 router violations after 10 iterations (1 h 08 min at 11 threads), GDS, DRC PASS (0), LVS PASS | make-signoff-1 |
-| Static IR drop | 1.6% top, 0.8% partition | partition 0.347% (store, 20.4 mW) and 0.749% (BIST group 1, 34.4 mW), restated 0.484% and 0.925% of its 1.0% share (IR BUDGET PASS); top **7.97%** of VDD and **3.32%** of VSS at the store buffer macro u_sbuf/g_macro[3] (111.2 mW), restated **11.35%** (store), 6.51% and 6.28% (BIST) of its 2.0% share; the grid of commit 0716bd0 read 1.12% and 1.13% in a probe of top-route-7's database | make-signoff-1 (power runs with the levels check and ir_budget.py of 8f2f587) |
+| Static IR drop | 1.6% top, 0.8% partition | partition 0.347% (store, 20.4 mW) and 0.749% (BIST group 1, 34.4 mW), restated 0.484% and 0.925% of its 1.0% share (IR BUDGET PASS); top **7.97%** of VDD and **3.32%** of VSS at the store buffer macro u_sbuf/g_macro[3] (111.2 mW), restated **11.35%** (store), 6.51% and 6.28% (BIST) of its 2.0% share; the grid of commit 0716bd0 read 1.12% and 1.13% in a probe of top-route-7's database | make-signoff-1 (power runs with the levels check and ir_budget.py of 8f2f587); the partition's figures again in make-signoff-2 |
 | Flat timing across the hierarchy | 0 | func: setup **-164.6 ps** at SS (into u_part0 over a 96 fF net to four partitions), hold **-61.7 ps** at SS and **-30.1 ps** at FF; top-route-7 in every mode: -82.8 ps, -59.0 and -33.5 ps. The script at make-signoff-1's commit read -605.8 ps from 246 scan paths left at one period and failed on 2,351 open drivers; both fixed in 2fe76c1 | make flat-timing of 2fe76c1 on make-signoff-1 (func) and on top-route-7 |
 | Final-netlist BIST | every macro passes, fault reported | PASS on the final netlists | make-signoff-1 (bist-netlist) |
 | No unknown control output after reset (netlists) | none unknown | PASS on the final netlists; on the RTL, PASS as Yosys elaborates it (xcheck-elaborated), while Icarus rejects rtl/lsu_top_arb.sv (xcheck, listed) | make-signoff-1 (xcheck-netlist, xcheck, xcheck-elaborated) |
@@ -139,7 +145,12 @@ timing across the hierarchy). The partition is built first; its sign-off
 lane then runs beside the top's build, and the top's sign-off, power runs
 and scripts run side by side, with pinned thread counts. It ends with one
 verdict line a step and a count. Its first full run took 4 h 04 min
-(runs/make_signoff1.rst). Other targets are listed by `make help`, and
+(runs/make_signoff1.rst); the second, on the top's later flow, was
+stopped in the top's detailed route after 5 h 20 min
+(runs/make_signoff2.rst). `make signoff-build` runs both builds alone,
+and the lanes run on their own as `make signoff-lane-part`,
+`signoff-lane-top-signoff`, `signoff-lane-top-power` and
+`signoff-lane-top-scripts`. Other targets are listed by `make help`, and
 `make model` runs the protocol models.
 
 The project needs these installed tools: the sign-off command `signoff`
@@ -176,18 +187,34 @@ packages.
   drop of 7.97% at the east store buffer macro against 1.6%. The flow of
   commit 0716bd0 answers the slew, clock slew and IR misses (repair
   margins of 30% and 20%, gate copies within 40 um, M8 and M9 straps a
-  pair every 8 um, which a probe of top-route-7 read at 1.12%), but has
-  not run in a full top build. No ECO round has run on the top: the one
-  round tried on an earlier top (top-eco-1) did not finish its
-  incremental global route.
+  pair every 8 um, which a probe of top-route-7 read at 1.12%); in
+  make-signoff-2 it reached detailed routing, not yet its GDS or
+  sign-off. No ECO round has completed on the top: the rounds tried
+  (top-eco-1 on an earlier top; top-eco-2 and top-eco-2b on
+  make-signoff-1's, which repaired setup to -45.1 ps on their own
+  estimate) did not finish their incremental global route
+  (runs/make_signoff2.rst, section 4).
+- The top's tree in make-signoff-2 has its register root 56 ps later
+  than make-signoff-1's (637.3 ps at SS), since the buffers that cut the
+  partition feeds slowed u_part0's feed to 306.1 ps; the later root adds
+  on-chip variation to every top path. The top's repair after global
+  routing with the new margins took 53 minutes (3,397 buffers).
 - make signoff's first run (make-signoff-1) lacked the scan traces, so
   four scan steps failed on a missing chain report; they were run by hand
   afterwards and pass, and the target traces both levels from commit
   28feadb. Its flat timing and top power runs were those of commit
   3f6c435 (mended in 2fe76c1 and 8f2f587), and its top sign-off was
   killed for memory when runs were started beside it by hand, and run
-  again on the same folder (runs/make_signoff1.rst). The target has not
-  run end to end since those changes.
+  again on the same folder (runs/make_signoff1.rst). In make-signoff-2
+  the partition's lane ran every step with these changes and each gave
+  its verdict (the scan trace, balance and shift pass); the top's lanes
+  have not run end to end since.
+- make signoff now needs about six hours from a clean checkout
+  (make-signoff-2: partition 1 h 44 min, the top's global route stage
+  1 h 26 min, detailed route over an hour, then about an hour of lanes),
+  so a run must be planned to that length. The partition's ECO and
+  threshold-voltage rounds rerun at every call, and the flow's stages
+  rerun by file dates, not by their inputs' content.
 - make xcheck fails: Icarus rejects the top arbiter's RTL
   (rtl/lsu_top_arb.sv lines 204 to 218, a loop variable in an index of a
   two-dimensional packed array), so the four-state bench does not run on
