@@ -77,7 +77,7 @@ No.  Run                   Level       Stage reached   WNS (ps)    TNS (ns)     
 60   make-signoff-1        lsu_top     sign-off        -87.2       -14.320       -14.8       --        0      174,387 die   make_signoff1.rst
 61   top-grid-probe-1      lsu_top     IR probe        --          --            --          --        --     174,387 die   make_signoff1.rst
 62   make-signoff-2        lsu_part    sign-off PASS   +2.7        0.0           +8.6        0         0      23,372 die    make_signoff2.rst
-63   make-signoff-2        lsu_top     route, stopped  -23.7 grt   -0.024        +10.0       0         --     174,387 die   make_signoff2.rst
+63   make-signoff-2        lsu_top     GDS             -23.7 grt   -0.024        +10.0       0         0      174,387 die   make_signoff2.rst
 64   top-feed-probe-1      lsu_top     clock probe     --          --            --          --        --     174,387 die   make_signoff2.rst
 65   top-eco-2             lsu_top     ECO, stopped    -45.1       -0.869        +10.0       --        --     174,387 die   make_signoff2.rst
 66   top-eco-2b            lsu_top     ECO, stopped    -45.1       -0.869        +10.0       --        --     174,387 die   make_signoff2.rst

@@ -21,7 +21,8 @@ timing at the end of the top's power lane (commit aa53884); the top's
 flow adds the grid, gate-copy span and repair margins of commit 0716bd0
 and the partition clock feeds cut into short segments (commit 933399c).
 
-The run was stopped at about 10:25, in the top's detailed route, since
+The top's build ended at 10:15 with its GDS; the run was stopped at
+about 10:32, in the top's lanes and before any of their verdicts, since
 the time available for it had run out. Nothing was run by hand inside
 the target. This record holds what it reached; the top's sign-off,
 power runs and scripts of this flow have not run.
@@ -41,10 +42,13 @@ Partition ECO round (flow variant eco)             06:16 to 06:41
 Partition threshold-voltage round (variant vt)     06:41 to 06:47; 49 endpoint
                                                    registers to SLVT
 Partition views, one session a corner              06:47 to 06:50
-Top to GDS (make top-final)                        06:50 to the stop; tree
-                                                   stage 14 min, global route
-                                                   stage 1 h 26 min, detailed
-                                                   route from 08:50, not ended
+Top to GDS (make top-final)                        06:50 to 10:15; tree stage
+                                                   14 min, global route stage
+                                                   1 h 26 min, detailed route
+                                                   1 h 29 min, 0 violations
+Top bump feed points (make top-bumps)              10:15; 72 VDD bumps (150
+                                                   strap feeds) and 60 VSS
+                                                   (125) on the 8 um grid
 =================================================  ===========================
 
 The partition's rounds gave make-signoff-1's figures: 49 endpoint
@@ -116,10 +120,9 @@ scan-shift-lsu_part            passed: SCAN SHIFT PASS through all 8 chains
 xcheck                         FAILED: Icarus rejects rtl/lsu_top_arb.sv
                                lines 204 to 218 (listed in signoff/pending)
 xcheck-elaborated              passed (the partition lane ended at 08:07)
-top-build                      not ended: stopped in detailed routing
-                               (section 3.2)
-signoff-top and the top's      not run: they wait for the top's build
-power runs and scripts
+top-build                      passed (06:50 to 10:15, section 3.2)
+signoff-top and the top's      no verdict: started at 10:15 and stopped
+power runs and scripts         at about 10:32
 =============================  ==============================================
 
 Every step of the partition's lane gave its verdict, the scan steps
@@ -162,9 +165,11 @@ lane, from the partition's final views (variant vt).
   step of the stage (make-signoff-1, without margins: 854 buffers);
   repair_timing left setup at -23.7 ps at one endpoint, the partition
   input u_part0/cmd_valid, and added 148 hold buffers.
-* Detailed route (from 08:50): pin access 3 minutes, then the 0th iteration with 43,527
-  violations (23 min 40 s at 11 threads, 24.8 GB at its peak); the run
-  was stopped during the 1st iteration.
+* Detailed route (from 08:50): pin access 3 minutes, the 0th iteration with 43,527
+  violations (23 min 40 s at 11 threads), the 1st with 11,064, and 0
+  violations after the 8th; 1 h 29 min, 33.4 GB at its peak. The flow's
+  final report and GDS followed at 10:15. Its timing has not been read:
+  the top's sign-off lane was stopped before its slack check.
 
 Probes of make-signoff-1's top
 ==============================
@@ -212,12 +217,16 @@ were on the machine that ran them and are not kept):
 What this run leaves open
 =========================
 
-The top's build of this flow was stopped before its GDS, so the top's
+The top's lanes were stopped before their verdicts, so the top's
 sign-off, its power runs and its scripts have not run on the flow of
 commits 0716bd0 and 933399c: the grid of M8 and M9 straps a pair every
 8 um, gate copies within 40 um, the repair margins
 after global routing and the cut partition feeds are judged so far only
-at the tree and global route stages (section 3.2). The top's last
+at the tree and global route stages (section 3.2), and the routed
+database and GDS of this flow have not been judged. The regenerated
+bump file (signoff/lsu_top_bumps.toml, written by make top-bumps in the
+run's checkout) is not committed, since no sign-off has read it; make
+signoff writes it again. The top's last
 sign-off is make-signoff-1's (runs/make_signoff1.rst), and its misses
 stand in signoff/pending at its figures.
 
@@ -226,7 +235,7 @@ The run's length is itself open: the partition's build took 1 h 44 min
 beside it for 26 minutes and a detailed route of 40 minutes against 25),
 the top's global route stage 1 h 26 min, twice make-signoff-1's, for the
 repair of 2,656 slew misses under the new margins, and its detailed
-route's 0th iteration 24 minutes with 43,527 violations. Reckoned from
+route 1 h 29 min (make-signoff-1: 1 h 08 min). Reckoned from
 these stages and make-signoff-1's lanes (about 55 minutes after the
 top's build), the whole target now needs about six hours from a clean
 checkout; this run did not measure it.

@@ -53,8 +53,9 @@ second full run (make-signoff-2, commit 933399c;
 runs/make_signoff2.rst) signed the partition off again, with every step
 of its lane passing but xcheck, and took the top on this flow through
 its tree (setup +0.1 ps, hold +10.0 ps) and global route (0 overflow,
-setup -23.7 ps at one endpoint after repair) into detailed routing,
-where it was stopped, for lack of time, before the top's GDS and sign-off. No
+setup -23.7 ps at one endpoint after repair) to a detailed route with
+0 violations and its GDS; the run was then stopped, for lack of time,
+before the top's sign-off and scripts gave a verdict. No
 ECO round has completed on the top.
 
 ## RTL freeze
@@ -146,7 +147,8 @@ lane then runs beside the top's build, and the top's sign-off, power runs
 and scripts run side by side, with pinned thread counts. It ends with one
 verdict line a step and a count. Its first full run took 4 h 04 min
 (runs/make_signoff1.rst); the second, on the top's later flow, was
-stopped in the top's detailed route after 5 h 20 min
+stopped in the top's lanes after 5 h 26 min, its top built to GDS in
+3 h 25 min
 (runs/make_signoff2.rst). `make signoff-build` runs both builds alone,
 and the lanes run on their own as `make signoff-lane-part`,
 `signoff-lane-top-signoff`, `signoff-lane-top-power` and
@@ -188,8 +190,7 @@ packages.
   commit 0716bd0 answers the slew, clock slew and IR misses (repair
   margins of 30% and 20%, gate copies within 40 um, M8 and M9 straps a
   pair every 8 um, which a probe of top-route-7 read at 1.12%); in
-  make-signoff-2 it reached detailed routing, not yet its GDS or
-  sign-off. No ECO round has completed on the top: the rounds tried
+  make-signoff-2 it reached a routed top and GDS, not yet sign-off. No ECO round has completed on the top: the rounds tried
   (top-eco-1 on an earlier top; top-eco-2 and top-eco-2b on
   make-signoff-1's, which repaired setup to -45.1 ps on their own
   estimate) did not finish their incremental global route
@@ -211,7 +212,7 @@ packages.
   have not run end to end since.
 - make signoff now needs about six hours from a clean checkout
   (make-signoff-2: partition 1 h 44 min, the top's global route stage
-  1 h 26 min, detailed route over an hour, then about an hour of lanes),
+  1 h 26 min, detailed route 1 h 29 min, then about an hour of lanes),
   so a run must be planned to that length. The partition's ECO and
   threshold-voltage rounds rerun at every call, and the flow's stages
   rerun by file dates, not by their inputs' content.
