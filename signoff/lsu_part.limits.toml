@@ -29,3 +29,8 @@ ir_drop_pct = 0.8
 [routing]
 top_layer        = "M6"
 top_supply_layer = "M6"
+
+# outline at RTL freeze: the partition at 53% utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 23400

@@ -124,3 +124,8 @@ max    = 16.0
 [[goal]]
 figure = "bench_load_latency_cycles"
 max    = 10
+
+# outline at RTL freeze: 2:1, four partitions at 53% in one row over the band
+[[goal]]
+figure = "die_area_um2"
+max    = 174500
