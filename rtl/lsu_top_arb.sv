@@ -96,10 +96,12 @@ module lsu_top_arb (
     return next;
   endfunction
 
+  // The held words and the group selects are unpacked arrays, because
+  // Icarus takes no loop variable in both indices of a packed array.
   logic [3:0]                  capture;
-  logic [3:0][CTRL_WIDTH-1:0]  held_ctrl;
-  logic [3:0][255:0]           held_wdata;
-  logic [3:0][31:0]            held_wmask;
+  logic [CTRL_WIDTH-1:0]       held_ctrl    [4];
+  logic [255:0]                held_wdata   [4];
+  logic [31:0]                 held_wmask   [4];
 
   logic [STATE-1:0]            state;
   logic [STATE-1:0]            state_next;
@@ -109,7 +111,7 @@ module lsu_top_arb (
   logic                        port_pick;
   logic                        port_clk;
 
-  logic [GROUPS-1:0][4:0]      group_select;
+  logic [4:0]                  group_select [GROUPS];
 
   logic [CTRL_WIDTH-1:0]       fill_ctrl;
   logic [CTRL_WIDTH-1:0]       merge_ctrl;
