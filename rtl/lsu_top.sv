@@ -175,7 +175,7 @@ module lsu_top (
 
   logic [3:0]        part_beat_valid;
   logic [3:0]        part_beat_ready;
-  logic              beat_store;
+  logic [3:0]        part_beat_store;
   logic [3:0][255:0] part_beat_data;
   logic [3:0]        part_beat_credit;
 
@@ -346,7 +346,7 @@ module lsu_top (
     .sb_rd_part    (sb_rd_part),
     .sb_rd_data    (sb_rd_data),
     .beat_valid    (part_beat_valid),
-    .beat_store    (beat_store),
+    .beat_store    (part_beat_store),
     .beat_data     (part_beat_data),
     .beat_credit   (part_beat_credit),
     .idle          (intake_idle)
@@ -687,7 +687,7 @@ module lsu_top (
     .cmd_sbase       (cmd_sbase[0]),
     .beat_valid      (part_beat_valid[0]),
     .beat_ready      (part_beat_ready[0]),
-    .beat_store      (beat_store),
+    .beat_store      (part_beat_store[0]),
     .beat_data       (part_beat_data[0]),
     .beat_credit     (part_beat_credit[0]),
     .sdq_valid       (part_sdq_valid[0]),
@@ -744,7 +744,7 @@ module lsu_top (
     .cmd_sbase       (cmd_sbase[1]),
     .beat_valid      (part_beat_valid[1]),
     .beat_ready      (part_beat_ready[1]),
-    .beat_store      (beat_store),
+    .beat_store      (part_beat_store[1]),
     .beat_data       (part_beat_data[1]),
     .beat_credit     (part_beat_credit[1]),
     .sdq_valid       (part_sdq_valid[1]),
@@ -801,7 +801,7 @@ module lsu_top (
     .cmd_sbase       (cmd_sbase[2]),
     .beat_valid      (part_beat_valid[2]),
     .beat_ready      (part_beat_ready[2]),
-    .beat_store      (beat_store),
+    .beat_store      (part_beat_store[2]),
     .beat_data       (part_beat_data[2]),
     .beat_credit     (part_beat_credit[2]),
     .sdq_valid       (part_sdq_valid[2]),
@@ -858,7 +858,7 @@ module lsu_top (
     .cmd_sbase       (cmd_sbase[3]),
     .beat_valid      (part_beat_valid[3]),
     .beat_ready      (part_beat_ready[3]),
-    .beat_store      (beat_store),
+    .beat_store      (part_beat_store[3]),
     .beat_data       (part_beat_data[3]),
     .beat_credit     (part_beat_credit[3]),
     .sdq_valid       (part_sdq_valid[3]),

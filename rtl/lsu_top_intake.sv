@@ -49,7 +49,7 @@ module lsu_top_intake (
 
   // partition beat links
   output logic [3:0]        beat_valid,
-  output logic              beat_store,
+  output logic [3:0]        beat_store,
   output logic [3:0][255:0] beat_data,
   input  logic [3:0]        beat_credit,
 
@@ -330,13 +330,10 @@ module lsu_top_intake (
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       beat_valid <= 4'd0;
-      beat_store <= 1'b0;
     end else if (sb_rd_land) begin
       beat_valid <= 4'd1 << sb_rd_part;
-      beat_store <= 1'b1;
     end else if (send_address) begin
       beat_valid <= 4'd1 << target;
-      beat_store <= 1'b0;
     end else begin
       beat_valid <= 4'd0;
     end
@@ -347,6 +344,20 @@ module lsu_top_intake (
   for (genvar p = 0; p < 4; p++) begin : g_bus
     logic         bus_clk;
     logic [255:0] data_q;
+
+    // One store flag per partition, all four equal in every cycle. A single
+    // flag drove all four partitions across the band and missed setup in
+    // flat timing, so the copies must not be merged.
+    (* keep *)
+    always_ff @(posedge clk_core) begin
+      if (!rst_n) begin
+        beat_store[p] <= 1'b0;
+      end else if (sb_rd_land) begin
+        beat_store[p] <= 1'b1;
+      end else if (send_address) begin
+        beat_store[p] <= 1'b0;
+      end
+    end
 
     assign bus_load[p] = sb_rd_land ? (sb_rd_part == 2'(p)) : (send_address & (target == 2'(p)));
 
