@@ -92,8 +92,12 @@ The findings of the first review are listed in the following table.
        takes a second cycle for the row. The check stays out of the
        one-cycle split stage.
      - +test=gather, strides of 32 and 36 bytes and random gathers, with
-       the data of every lane checked. The assertion on staging read
-       addresses and the build with NUM_SLOTS = 4 are open (Open cover).
+       the data of every lane checked. The assertion single_read_entry in
+       lsu_part_extract, evaluated in every bench run, requires that each
+       slot a pass serves takes its bytes of a staging macro from the one
+       entry that the macro reads. With the conflict check taken out of the
+       pass plan it fails +test=gather and four other runs. The build with
+       NUM_SLOTS = 4 is open (Open cover).
    * - R5
      - Medium
      - Load, store and load of one sector on the same lanes. The second
@@ -206,8 +210,12 @@ for the plan as it then stood.
      - +test=stores, the L1 stalled with two stores in flight and twelve
        loads queued behind them, more than the address beat buffer holds. A
        hang ends the run at its watchdog. +test=stall, back-pressure on every
-       link. The assertions on beat_ready and on credits are open (Open
-       cover).
+       link. Two assertions in lsu_part_intake are evaluated in every bench
+       run: beat_link_ready (no beat is offered while beat_ready is low) and
+       beat_buffer_credit (no address beat arrives while the address beat
+       buffer is full). The first fails six runs, +test=workload among
+       them, when beat_ready follows cmd_ready, and the second fails the same
+       six when the top starts with nine credits.
    * - S2
      - High
      - With DESC_BASE set to a nonzero table, rst_core_n alone is pulsed. The

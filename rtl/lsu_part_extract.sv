@@ -498,6 +498,19 @@ module lsu_part_extract #(
     end
   end
 
+  // Every slot that a pass serves must take its bytes of macro m from the
+  // one entry that macro reads in the pass.
+  for (genvar k = 0; k < NS; k++) begin : g_read_check
+    for (genvar m = 0; m < 4; m++) begin : g_macro
+      always @(posedge clk) begin
+        if (rst_n && mg_complete && mg_served[k] && mg_use[k][m]) begin
+          single_read_entry: assert ((mg_high[k][m] ? mg_entry1[k] : mg_entry[k]) == mg_chosen[m])
+            else $error("staging macro %0d read at two entries in one pass", m);
+        end
+      end
+    end
+  end
+
   // ==========================================================================
   // Merge and rotate
   // ==========================================================================

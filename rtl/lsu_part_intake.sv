@@ -207,4 +207,20 @@ module lsu_part_intake (
 
   assign idle = ~cmd_in_valid & ~beat_in_valid & (cmd_count == 3'd0) & (buf_count == 4'd0);
 
+  // ==========================================================================
+  // Link checks
+  // ==========================================================================
+  // The beat link never stalls, and an address beat always finds a free
+  // buffer entry behind the top's credit.
+  always @(posedge clk) begin
+    if (rst_n && beat_valid) begin
+      beat_link_ready: assert (beat_ready)
+        else $error("beat offered while beat_ready is low");
+    end
+    if (rst_n && buf_push && !lanes_pop) begin
+      beat_buffer_credit: assert (buf_count < 4'(BUF_DEPTH))
+        else $error("address beat with the address beat buffer full");
+    end
+  end
+
 endmodule
