@@ -103,6 +103,24 @@ module lsu_tap (
   end
 
   // --------------------------------------------------------------------------
+  // Status synchronizers
+  // --------------------------------------------------------------------------
+  // Every status bit has its own synchronizer. A run's results settle two
+  // core cycles before bit 51 falls, and a new select a few core cycles after
+  // its Update-DR, long before the next Capture-DR, so the word that the host
+  // reads arrives whole.
+  logic [51:0] status_sync;
+
+  for (genvar i = 0; i < 52; i++) begin : g_status_sync
+    lsu_sync u_sync (
+      .clk   (tck),
+      .rst_n (1'b1),
+      .d     (bist_status[i]),
+      .q     (status_sync[i])
+    );
+  end
+
+  // --------------------------------------------------------------------------
   // Data registers
   // --------------------------------------------------------------------------
   logic        select_idcode;
@@ -120,7 +138,7 @@ module lsu_tap (
   always_ff @(posedge tck) begin
     if (state == CAPTURE_DR) begin
       if (select_status) begin
-        dr_shift <= bist_status;
+        dr_shift <= status_sync;
       end else if (select_ctrl) begin
         dr_shift <= {43'd0, bist_ctrl};
       end else if (select_idcode) begin

@@ -59,9 +59,9 @@ from   = ["u_tap.bist_ctrl"]
 reason = "mask and select come from the Update-DR that raises start, and u_bist_sched samples them only on start_rise, behind u_start_sync"
 
 [[crossing]]
-scheme = "other"
+scheme = "synchroniser"
 from   = ["u_bist_sched.bist_status"]
-reason = "a core register that the TAP samples at Capture-DR with no synchronizer. The host polls it until bit 51 reads 0, and every other bit has then been steady for at least two core cycles"
+reason = "each bit of the core's status register into its own two-flop lsu_sync in the TCK domain (u_tap.g_status_sync), which Capture-DR reads. A run's results settle two core cycles before bit 51 falls, and a new select a few core cycles after its Update-DR, long before the next Capture-DR, so the word that the host reads arrives whole"
 
 # Shift times the reset pins against its clock, so this entry leaves it out.
 [[crossing]]
