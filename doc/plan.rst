@@ -916,6 +916,45 @@ With two entries a partition held its fourth beat until the merge had
 granted it once, each partition lost one row a wave and the rate was 17
 cycles.
 
+Store stream
+------------
+
+The FP32-to-RGBA8 store stream takes 35 cycles a wave, not the 20 of the
+throughput table, which counts only the operand link. Two more resources
+serve each wave, one after the other in every partition. The store beat
+buffer has a single read port for the four partitions, so the 16 data beats
+of a wave leave it at one a cycle and reach each partition four cycles
+apart. The pack stage then converts one component for each slot and cycle,
+which is four cycles for each of its four RGBA8 rows, 16 in all. Pack holds
+the data beats of one store only and asks for the next store's beats once it
+has released them, so the two phases add.
+
+The steps of one wave are given in the following table, counted from the
+cycle in which pack takes the store. They were read from pack's request, beat
+and select signals of partition 0 in the steady state of the workload run of
+the top-level testbench on commit ef2ed76. The other partitions run the same
+steps up to three cycles later.
+
+=============  =============================================================
+Cycle          Event in pack
+=============  =============================================================
+0              The store is taken from the store queue
+2, 4, 8, 12    Data beat requests accepted (sdq_valid and sdq_ready high)
+6, 10, 14, 18  Data beats arrive on the beat link
+19 to 34       Conversion, four rows of four components
+34             The store is released
+35             The next store is taken
+=============  =============================================================
+
+Meanwhile the operand link fills the store beat buffer, whose 32 entries for
+each partition hold eight waves, and opi_ready holds the rest back. The
+workload run reports store_cycles_per_wave 35.6, which is 48 waves of 35
+cycles and about 29 cycles to fill and drain the pipeline. The specification
+sets no store rate, and the power window measures the stream at this rate.
+By the same count, a second set of four data beat registers in pack would
+let the next store's fetch overlap the current conversion and bring the
+stream near the link's 20 cycles. That has not been built or simulated.
+
 Round trip
 ----------
 
