@@ -119,7 +119,11 @@ export GPL_ROUTABILITY_DRIVEN  = 0
 # Setup is repaired after resize, ahead of legalization. Repair stops
 # (ODB-0372) if it tries to rebuffer a net held from repair, such as the
 # scan_en pin's, so no path through that net may fail in the flow's mode.
-export POST_RESIZE_TCL         = $(LSU_FLOW)/scripts/post_resize_repair.tcl
+# Ahead of it, wires longer than TOP_MAX_WIRE_UM are cut by buffers
+# (top_post_resize.tcl): make-signoff-2's top kept nets of 300 to 500 um
+# across the band, with 0.565 ns of slew at sign-off.
+export POST_RESIZE_TCL         = $(LSU_FLOW)/scripts/top_post_resize.tcl
+export TOP_MAX_WIRE_UM         = 100
 export POST_DETAIL_PLACE_TCL   = $(LSU_FLOW)/scripts/supply_connect.tcl
 
 # repair_design strings long-wire buffers along a net's straight line, over
@@ -151,7 +155,13 @@ export CTS_BUF_LIST            = BUFx12_ASAP7_75t_L
 # insertion delay counted (no -no_insertion_delay): on the placed top of
 # commit 1f9583b the tree alone spread its registers over 462 to 683 ps at
 # SS with the flag and over 431 to 572 ps (mean 470 ps) without it.
+# The builder puts the gate copies on a tree of their own, as it does
+# macros, and clustered them in fours over up to 366 um (make-signoff-2's
+# tree, CTS-0029), so that gated registers of one module arrived 559 to
+# 643 ps at SS in sign-off. Their clusters now take at most 12 copies
+# within 50 um, as the register clusters do.
 export CTS_ARGS                = -sink_clustering_enable -repair_clock_nets \
+                                 -macro_clustering_size 12 -macro_clustering_max_diameter 50 \
                                  -buf_list $(CTS_BUF_LIST)
 export PRE_CTS_TCL             = $(LSU_FLOW)/scripts/pre_cts.tcl
 export CTS_LEVEL_TCL           = $(LSU_FLOW)/scripts/top_part_clock.tcl
