@@ -1,5 +1,5 @@
 .. ----------------------------------------------------------------------------
-.. make_signoff2.rst : the second full make signoff run, cut off
+.. make_signoff2.rst : the second full make signoff run
 .. ----------------------------------------------------------------------------
 
 =============================
@@ -21,11 +21,15 @@ timing at the end of the top's power lane (commit aa53884); the top's
 flow adds the grid, gate-copy span and repair margins of commit 0716bd0
 and the partition clock feeds cut into short segments (commit 933399c).
 
-The top's build ended at 10:15 with its GDS; the run was stopped at
-about 10:32, in the top's lanes and before any of their verdicts, since
-the time available for it had run out. Nothing was run by hand inside
-the target. This record holds what it reached; the top's sign-off,
-power runs and scripts of this flow have not run.
+The top's build ended at 10:15 with its GDS, and its three lanes then
+ran to their end: the run's last verdict came at 11:04 UTC (5 h 58 min
+in all). Nothing was run by hand inside the target. An earlier version
+of this record said that the run had been stopped in the top's lanes;
+that was wrong, since the target had gone on after the work around it
+had stopped, and its verdicts file and lane logs (build/signoff-logs)
+hold every step's verdict. The top's sign-off was run once more on the
+same folder by the lane target alone (make signoff-lane-top-signoff,
+from 12:51), which gave the same figures to the tenth of a picosecond.
 
 Build
 =====
@@ -121,9 +125,28 @@ xcheck                         FAILED: Icarus rejects rtl/lsu_top_arb.sv
                                lines 204 to 218 (listed in signoff/pending)
 xcheck-elaborated              passed (the partition lane ended at 08:07)
 top-build                      passed (06:50 to 10:15, section 3.2)
-signoff-top and the top's      no verdict: started at 10:15 and stopped
-power runs and scripts         at about 10:32
+signoff-top                    FAILED: SIGNOFF FAIL lsu_top, 25 checks pass
+                               (section 3.3; 10:15 to 11:04)
+power-top.store                FAILED only on the stale pending row
+                               lsu_top:ir: 112.193 mW, drop 1.312% (pass)
+power-top.bist                 FAILED only on that row: 102.072 mW, drop
+                               0.758% (pass)
+ir-budget                      passed: the top restated 1.867% (store) and
+                               1.001% (BIST group 0) of its 2.0% share
+flat-timing                    FAILED: setup -210.4 ps at SS, hold -51.5 ps
+                               at SS and -31.6 ps at FF (section 3.4)
+top-scan-trace                 passed: 32 chains
+scan-balance-lsu_top           passed
+slvt-share-lsu_top             passed
+scan-shift-lsu_top             passed
+xcheck-netlist                 passed
+two-state-check                passed
+bist-netlist                   passed
 =============================  ==============================================
+
+The run gave 24 verdicts: 19 passed and 5 failed (xcheck, signoff-top,
+the two top power runs on a pending row that no longer matches a miss,
+and flat-timing).
 
 Every step of the partition's lane gave its verdict, the scan steps
 that make-signoff-1 failed on a missing chain report among them.
@@ -168,8 +191,58 @@ lane, from the partition's final views (variant vt).
 * Detailed route (from 08:50): pin access 3 minutes, the 0th iteration with 43,527
   violations (23 min 40 s at 11 threads), the 1st with 11,064, and 0
   violations after the 8th; 1 h 29 min, 33.4 GB at its peak. The flow's
-  final report and GDS followed at 10:15. Its timing has not been read:
-  the top's sign-off lane was stopped before its slack check.
+  final report and GDS followed at 10:15.
+
+Top sign-off
+------------
+
+**SIGNOFF FAIL lsu_top**, 25 checks pass; failed: ir and record; open:
+slack, clocks and electrical; not applicable: frozen, rebuilt, antenna,
+faults. Against make-signoff-1's:
+
+=================================================  ===============  ===============
+Figure                                             make-signoff-1   make-signoff-2
+=================================================  ===============  ===============
+Setup at SS, func and capture                      -87.2 ps (555    -122.9 ps (735
+                                                   endpoints)       endpoints, TNS
+                                                                    -20.86 ns)
+Setup at TT                                        met              -1.0 ps (2
+                                                                    endpoints)
+Hold at SS, TT and FF (func, shift, capture)       -14.8, -1.4,     -5.4, -9.4,
+                                                   -3.2 ps          -10.6 ps (3 to
+                                                                    5 endpoints)
+Slew over 0.32 ns, SS                              1,358 pins       167 pins (worst
+                                                                    0.565 ns)
+Capacitance over 92.16 fF                          2 pins           0
+Clock slew at TT (60 ps)                           129.2 ps, 114    67.1 ps, 1 pin
+                                                   pins             (u_sbuf/
+                                                                    rd_steer[4])
+Port clock skew at SS (44.6 ps)                    76.8 ps          passes
+Static IR drop, store window (1.6%)                7.97%            1.312%
+Cell area                                          8,069.9 um2      8,832.1 um2
+=================================================  ===============  ===============
+
+The worst setup path is again the store buffer macros' read address from
+u_sbuf's request registers, the worst hold path an input port into
+u_intake's skid register; runs/top_clock_paths1.rst gives the clock
+paths of the 20 worst of each and their causes. The ir check fails only
+on its pending row, which no longer matches a miss, and record on the
+figures that moved (cell area and setup slack against runs/signoff.csv).
+The grid of commit 0716bd0 thus meets the drop limit: the store window
+reads 112.193 mW and 1.312%, the BIST window 102.072 mW and 0.758%, and
+make ir-budget restates them to 1.867% and 1.001% of the top's 2.0%
+share (pass).
+
+Flat timing
+-----------
+
+make flat-timing read setup -210.4 ps at SS (func, capture and bist, 228
+endpoints) and hold -51.5 ps at SS and -31.6 ps at FF. The worst setup
+path runs from u_desc/cmd_valid[0] at the east end of the band to
+u_part0's cmd_in_valid register: one BUFx4 drives 81 fF over the band,
+and the partition's first input buffer reads 604.5 ps behind it. The
+beat_store net of make-signoff-1's worst path (-164.6 ps) is the same
+kind of long wire.
 
 Probes of make-signoff-1's top
 ==============================
@@ -217,18 +290,13 @@ were on the machine that ran them and are not kept):
 What this run leaves open
 =========================
 
-The top's lanes were stopped before their verdicts, so the top's
-sign-off, its power runs and its scripts have not run on the flow of
-commits 0716bd0 and 933399c: the grid of M8 and M9 straps a pair every
-8 um, gate copies within 40 um, the repair margins
-after global routing and the cut partition feeds are judged so far only
-at the tree and global route stages (section 3.2), and the routed
-database and GDS of this flow have not been judged. The regenerated
-bump file (signoff/lsu_top_bumps.toml, written by make top-bumps in the
-run's checkout) is not committed, since no sign-off has read it; make
-signoff writes it again. The top's last
-sign-off is make-signoff-1's (runs/make_signoff1.rst), and its misses
-stand in signoff/pending at its figures.
+The top is not signed off: setup at SS (store buffer read address and
+read data, wb_ready into u_wbm's skid registers), hold on four input
+ports at FF, slew at 167 pins and clock slew at one pin (section 3.3),
+and flat timing. The regenerated bump file (signoff/lsu_top_bumps.toml,
+written by make top-bumps in the run's checkout) is the one this
+sign-off read; the committed copy still holds the old grid's points, and
+make signoff writes it again.
 
 The run's length is itself open: the partition's build took 1 h 44 min
 (24 minutes more than in make-signoff-1, with the project's test command
@@ -238,7 +306,7 @@ repair of 2,656 slew misses under the new margins, and its detailed
 route 1 h 29 min (make-signoff-1: 1 h 08 min). Reckoned from
 these stages and make-signoff-1's lanes (about 55 minutes after the
 top's build), the whole target now needs about six hours from a clean
-checkout; this run did not measure it.
+checkout; this run measured 5 h 58 min (section 1).
 
 No ECO round has completed on the top: the round of section 4 repairs
 on make-signoff-1's database, but its incremental global route did not
