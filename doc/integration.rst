@@ -95,12 +95,8 @@ Pin index      Count  Pins
 =============  =====  ======================================================================
 
 Within a group the ports come in the order listed and the bits of a bus
-from bit 0 in the west. Note that this is not the order of the interface
-specification's table (section South edge pin order), which puts clk_core
-at index 528 between byte lanes 15 and 16 and the narrow ports after byte
-lane 31 in another order. The built top places the narrow ports between
-the two halves of the byte lanes, with clk_core at the middle of the edge.
-One of the two must be corrected before the chip's pin order is fixed.
+from bit 0 in the west. This is the order of the interface
+specification (section South edge pin order).
 
 East edge order
 ---------------

@@ -194,9 +194,10 @@ South edge pin order
 
 The south edge carries 1,211 pins, the signal pins of the four wide
 interfaces and clk_core, in the shader core's pin order. The wide buses are
-interleaved byte lane by byte lane from west to east, and the narrow control
-ports follow the last byte lane. Byte lane b (0 to 31) is a group of 33 pins,
-given from west to east in the following table.
+interleaved byte lane by byte lane from west to east, with the narrow
+control ports and clk_core between byte lanes 15 and 16, so that clk_core
+stands at the middle of the edge. Byte lane b (0 to 31) is a group of 33
+pins, given from west to east in the following table.
 
 =========  =====================
 Position   Pin
@@ -216,18 +217,19 @@ from 0 at the west end.
 Pin index        Count    Pins
 ===============  =======  ======================================================================
 0 to 527         16 x 33  Byte lanes 0 to 15, lane b from index 33b
-528              1        clk_core
-529 to 1,056     16 x 33  Byte lanes 16 to 31, lane b from index 33b + 1
-1,057 to 1,122   66       opi_valid, opi_ready, opi_first, opi_last, opi_store, opi_desc,
-                          opi_dst, opi_mask, opi_idxen, opi_offset
-1,123 to 1,134   12       l1r_valid, l1r_ready, l1r_tag, l1r_error
-1,135 to 1,189   55       l1q_valid, l1q_ready, l1q_write, l1q_addr, l1q_tag
-1,190 to 1,210   21       wb_valid, wb_ready, wb_reg, wb_group, wb_mask, wb_error
+528 to 604       77       opi_desc, opi_dst, opi_first, opi_idxen, opi_last, opi_mask,
+                          opi_offset, opi_ready, opi_store, opi_valid, l1q_addr[0] to [10]
+605              1        clk_core
+606 to 682       77       l1q_addr[11] to [42], l1q_ready, l1q_tag, l1q_valid, l1q_write,
+                          l1r_error, l1r_ready, l1r_tag, l1r_valid, wb_error, wb_group,
+                          wb_mask, wb_ready, wb_reg, wb_valid
+683 to 1,210     16 x 33  Byte lanes 16 to 31, lane b from index 33b + 155
 ===============  =======  ======================================================================
 
-Within a control group the ports come in the order listed, and the bits of a
-bus from bit 0 in the west to the highest bit in the east. The pins are
-spread at an even pitch along the edge.
+The control ports come in the order listed, the groups of one interface
+(opi, l1q, l1r, wb) together and each group's ports in the dictionary order
+of their names, and the bits of a bus from bit 0 in the west to the highest
+bit in the east. The pins are spread at an even pitch along the edge.
 
 Descriptors
 ===========

@@ -853,12 +853,12 @@ Pins
 
 The top has 1,211 pins on its south edge, the signal pins of the four wide
 interfaces and clk_core, in the shader core's pin order, which the interface
-specification gives. Spread over the 406 um edge that is one pin every 335
-nm, or seven M5 tracks. The byte lanes take the west 355 um and the control
-pins lie beneath the east end of the band, near the descriptor cache. clk_core
-lies between byte lanes 15 and 16, about 177 um from the west edge, which is
-near the middle of the partition row where the clock root stands. The
-remaining 160 pins are on the east edge.
+specification gives. Spread over the 589.1 um south edge of the as-built die
+that is one pin every 486 nm, or ten M5 tracks. Byte lanes 0 to 15 take the
+west 257 um and lanes 16 to 31 the east 257 um, and the 154 control pins lie
+between them with clk_core at the middle of the edge, 294.5 um from the west
+corner. The remaining 160 pins are on
+the east edge.
 
 A partition has 1,371 ports, every one on its 81 um south edge. On one
 layer at every second track they would need 1,371 x 72 nm = 99 um, more than
