@@ -737,90 +737,121 @@ Arrangement
 -----------
 
 The die is a 2:1 rectangle with its long side south. The partitions stand in
-one row along the north side, P0 to P3 from west to east, 12 um apart, all in
-the same orientation with their ports on their south edges. A band of top
+one row along the north side, P0 to P3 from west to east, 11.656 um apart,
+all in orientation R0 with their ports on their south edges. A band of top
 logic runs along the whole south edge beneath them, so the wide pins enter the
-band directly. The descriptor cache stands in a column east of P3. The store
-beat buffer macros, the register port, the TAP, the BIST schedule and the
-reset synchronizers sit at the east end of the band, with the AHB, TAP, scan,
+band directly. A macro column east of P3 holds the descriptor cache at its
+north end and the four store beat buffer macros, two by two, at the east end
+of the band. The register port, the TAP, the BIST schedule and the reset
+synchronizers also sit at the east end of the band, with the AHB, TAP, scan,
 reset and test pins and the fabric and TAP clocks on the east edge. No macro
 stands in the band beneath the partitions.
 
 ::
 
-    north  +----------+----------+----------+----------+------+
-           |    P0    |    P1    |    P2    |    P3    |  DC  |
-           |          |          |          |          |      |
-           | 81 x 118 |          |          |          |      |
-           |  ports   |  ports   |  ports   |  ports   |      |
-           +----------+----------+----------+----------+------+
-           |  band, 80 um high, with port registers,   |  SB  |
-           |  trunks, steering, arbiter, writeback     | AHB  |
-           |  merge and the clock root                 | TAP  |
-    south  +-------------------------------------------+------+
-             byte lanes 0 to 15, clk_core, byte lanes 16 to 31, control
+    north  +-----------+-----------+-----------+-----------+------+
+           |    P0     |    P1     |    P2     |    P3     |  DC  |
+           |           |           |           |           |      |
+           |  127.0 x  |           |           |           |      |
+           |  183.1    |           |           |           |      |
+           |   ports   |   ports   |   ports   |   ports   |      |
+           +-----------+-----------+-----------+-----------+------+
+           |  band, 109.4 um high, with port registers,    |  SB  |
+           |  trunks, steering, arbiter, writeback         | AHB  |
+           |  merge and the clock root                     | TAP  |
+    south  +-----------------------------------------------+------+
+             byte lanes 0 to 15, control and clk_core, byte lanes 16 to 31
 
 Inside each partition the four staging macros stand near the north edge in
 byte order from west to east, which matches the port order, with the
-pending-element macro beside them. The macros have their pins on the west
-edge on M4, and each keeps a routing channel on that side.
+pending-element macro beside them. Their lower edges lie at y = 152.496 um,
+the staging macros at x = 9.504, 33.264, 57.024 and 80.784 um and the
+pending-element macro at x = 99.792 um. The macros have their pins on the
+west edge on M4, and each keeps a routing channel on that side.
 
-Every macro and every partition has its lower left corner on a multiple of
-0.432 um from the die's origin. That step is a whole number of M3 (0.036
-um), M4 and M5 (0.048 um) track pitches and of the site width (0.054 um),
-so an M4 track runs through the middle of each 0.024 um macro pin, M3 and
-M5 tracks cross each pin column, and a partition's south-edge pins fall on
-the top's tracks. Off that grid, detailed routing found no way into the
-pins of a staging macro (DRT-0255), and global routing found no access
-point on a partition's pins (DRT-0073). Each port's buffer is placed at its
-pin after global placement, so that the outside driver sees only the pin's
-stub.
+Every macro has its lower left corner, and every partition its west edge, on
+a multiple of 0.432 um from the die's origin. That step is a whole number of
+M3 (0.036 um), M4 and M5 (0.048 um) track pitches and of the site width
+(0.054 um), so an M4 track runs through the middle of each 0.024 um macro
+pin, M3 and M5 tracks cross each pin column, and a partition's south-edge
+pins fall on the top's tracks. The partitions' south edges lie on a row
+boundary instead, because their pins are on the vertical layers M3 and M5,
+whose tracks depend on x alone. Off that grid, detailed routing found no way
+into the pins of a staging macro (DRT-0255), and global routing found no
+access point on a partition's pins (DRT-0073). Each port's buffer is placed
+at its pin after global placement, so that the outside driver sees only the
+pin's stub.
 
 Die and partition outlines
 --------------------------
 
-The outlines are a first estimate, to be corrected from trial synthesis. A
-partition of 26,000 cells at an average of 0.17 um2 per cell holds about
-4,400 um2 of cells. The figure assumes about a quarter scan flip-flops
-(SDFHx1 is 0.36 um2) and small gates for the rest. At 53% utilization the
-cells need 8,340 um2, and the five macros (8.36 x 28.0 um each) add 1,170
-um2, so a partition needs about 9,510 um2. The macro halos bring it to about
-9,550 um2.
+The partition is sized from its scanned netlist at the specification's 53%
+utilization. Synthesis in make-signoff-2 gives 73,840 standard cells, and
+with every flip-flop swapped to a scan flip-flop they take about 10,450 um2.
+With the five macros (1,170.4 um2) they need a core of 21,929 um2 at 53%.
+The core keeps the aspect ratio of the first estimate, 1.457 (118 by 81 um),
+which makes it 122.7 x 178.7 um, and a margin of 2.16 um on each side brings
+the outline to 127.016 x 183.088 um.
 
-The die is 2:1, so its width W and height H satisfy W = 2H, and with a
-partition of width w and height h:
+The top's width follows from the partition row and the macro column, and its
+height from the 2:1 ratio:
 
-* W = 4w + 3 x 12 um (channels) + 12 um (channel to the descriptor column)
-  + 30 um (descriptor column, macro 16.72 um wide with its halo and logic)
-  + 4 um of margin, which is 4w + 82 um,
-* H = h + 80 um (band) + 5 um of margin, which is h + 85 um.
+* W = 2 x 2.16 um (margins) + 4 x 127.016 um (partitions) + 4 x 12 um (three
+  channels and the gap to the column) + 28.72 um (column) = 589.104 um, which
+  is 589.140 um on the site grid. The column holds two store buffer macros
+  side by side, 8.36 um wide with a 6 um pin channel each, which is wider
+  than the descriptor cache (16.72 um) with its channel.
+* H = W / 2, rounded up to a pair of rows (0.54 um), which is 294.840 um.
 
-W = 2H gives h = 2w - 44 um, and w x h = 9,550 um2 then gives w = 81 um and
-h = 118 um. The die is 406 x 203 um. The outlines are summarized in the
-following table.
+The band takes the height that the partitions leave, H - 2 x 2.16 um -
+183.088 um = 107.4 um. That is above its minimum of 75 um (section Band), so
+the 2:1 ratio and not the band sets the height. The partitions stand at the
+north edge of the core with their south edges on a row boundary at
+y = 109.350 um, which leaves 107.19 um of band above the core margin. Their
+west edges are snapped down to the 0.432 um grid, which makes the channels
+11.656 um wide, within the specification's 12 um.
 
-=======================  ===============  ============  =======================================
-Item                     Size             Area          Basis
-=======================  ===============  ============  =======================================
-Die                      406 x 203 um     82,400 um2    2:1, from the partition row and band
-Partition                81 x 118 um      9,560 um2     26,000 cells at 53%, five macros
-Band                     402 x 80 um      32,200 um2    Crossing count (Band)
-Channel                  12 x 118 um      1,420 um2     Specification's maximum width
-Descriptor column        30 x 118 um      3,540 um2     Macro 16.72 x 84.0 um with its logic
-=======================  ===============  ============  =======================================
+The outlines as built are given in the following table, read from
+make-signoff-2's top database with lower left corners from the die's origin.
 
-The top's cell density is low, because the band is sized by the wires that
-cross it and not by its 16,000 cells.
+=========================  ====================  ===============================================
+Item                       Size (um)             Lower left corner (um)
+=========================  ====================  ===============================================
+Die                        589.140 x 294.840     0, 0
+Core                       584.820 x 290.520     2.160, 2.160
+Partitions P0 to P3        127.016 x 183.088     x = 2.160, 140.832, 279.504, 418.176,
+                                                 y = 109.350
+Channels                   11.656 x 183.088      x = 129.176, 267.848, 406.520, and 545.192
+                                                 to the macro column
+Band                       589.140 x 109.350     0, 0
+Descriptor cache           16.720 x 84.000       556.848, 208.656
+Store buffer macros 0, 1   8.360 x 33.600        x = 564.192, 578.448, y = 63.936
+Store buffer macros 2, 3   8.360 x 33.600        x = 564.192, 578.448, y = 24.624
+=========================  ====================  ===============================================
 
-Trial synthesis corrected the outlines. At NUM_SLOTS = 2 the partition
-synthesized to 69,727 cells in the flow (ORFS without ABC, hierarchy kept)
-and to 71,562 after the timing fixes, about 2.7 times the estimate, with
-11,811 scan flip-flops. Sized at 53% of the scanned netlist with the plan's
-aspect ratio, the partition is 124.0 x 178.7 um. Four of them in a row with
-their channels and the descriptor column give a die of 612.9 x 306.7 um
-(2:1), with partitions 11.97 um apart and a band of 110.4 um. The counts for
-every slot count tried and the causes of the excess are in the run record
-of the partition sizing. Nothing was padded or cut to move the count.
+The die areas, 23,255 um2 for the partition and 173,702 um2 for the top, lie
+within the goals set at the RTL freeze (23,400 and 174,500 um2). The macro
+footprints are those of the platform's abstract memories, so every outline
+that includes them is an estimate for the final memories.
+
+The utilization of both levels is given in the following table. It counts
+the standard cells with tap cells and without fill, and the macros and
+partitions, over the core area, as sign-off counts it. The floorplan column
+is the floorplan's own figure, taken before the tap cells are inserted.
+
+=========  ============  =========  ======  ===============================================
+Level      Core (um2)    Floorplan  Placed  Source
+=========  ============  =========  ======  ===============================================
+Partition  21,929        53.0%      56.3%   make-signoff-2, floorplan log and final database
+Top        169,902       60.0%      61.6%   make-signoff-2, floorplan log and final database
+=========  ============  =========  ======  ===============================================
+
+Tap cells, repair, hold cells and the clock tree raise the partition from
+53% to 56.3%
+(12,337 um2 of cells and macros). The top's figures count its partitions and
+macros. Its standard cells (9,065 um2) take 12.2% of the core area outside
+them, because the band is sized by the 2:1 ratio and by its wires, not by
+its cells.
 
 Band
 ----
@@ -832,21 +863,24 @@ signal pins, and the decoded command broadcast to the partitions adds about
 They run east to west on the horizontal layers M4 (48 nm pitch, 20.8 tracks
 per um) and M6 (64 nm pitch, 15.6 tracks per um), 36.4 tracks per um in all.
 At three quarters use that is 27.3 tracks per um, and the crossing alone
-needs 1,400 / 27.3 = 51 um.
+needs 1,400 / 27.3 = 51 um. The band also carries the power via stacks, its
+own register-to-register wiring and the fan-in to 1,371 ports on each
+partition, which sets its minimum at 75 um.
 
-The band also carries the power via stacks, its own register-to-register
-wiring and the fan-in to 1,371 ports on each partition. It is therefore at
-least 75 um high, where the crossing takes 51% of the M4 and M6 tracks. The
-first estimate uses 80 um.
+As built the band is 109.35 um high and holds 2,278 M4 and 1,709 M6 tracks
+(make-signoff-2's top database). The power grid blocks 0.6% of the M4 track
+length there and 13.9% of the M6 track length (section Layers and power
+grid). That leaves about 3,740 tracks, of which the crossing takes about
+37%.
 
-The channels between partitions carry routing only. Above the band a
-channel offers no horizontal layer to the next one, since the partitions
-block M2 to M6 and M7 runs north to south, so a cell placed in a channel
-can reach a cell in another channel only by a detour through the band. The
-channels have no rows and a hard placement blockage over the partitions'
-height. In run top-route-5 the placer had filled them with port registers
-and buffers, and global routing took 25 extra iterations to clear 8,700
-such crossings.
+The channels between partitions, 11.656 um wide, carry routing only. Above
+the band a channel offers no horizontal layer to the next one, since the
+partitions block M2 to M6 and M7 runs north to south, so a cell placed in a
+channel can reach a cell in another channel only by a detour through the
+band. The channels have no rows and a hard placement blockage over the
+partitions' height. In run top-route-5 the placer had filled them with port
+registers and buffers, and global routing took 25 extra iterations to clear
+8,700 such crossings.
 
 Pins
 ----
@@ -860,24 +894,89 @@ between them with clk_core at the middle of the edge, 294.5 um from the west
 corner. The remaining 160 pins are on
 the east edge.
 
-A partition has 1,371 ports, every one on its 81 um south edge. On one
-layer at every second track they would need 1,371 x 72 nm = 99 um, more than
-the edge, so they alternate between M3 (36 nm pitch) and M5 (48 nm pitch).
-That gives about 686 pins per layer at a spacing of 118 nm, which is 3.3 M3
-tracks or 2.5 M5 tracks per pin, and leaves free tracks between the pins for
-the routes to escape. The partition's pin order follows the same pattern.
-Byte lane b = 0 to 31, from west to east, holds bits 8b to 8b+7 of
-beat_data, ret_data, req_wdata and wb_data and then req_wmask[b]. clk_core
-sits between lanes 15 and 16, and the narrow ports follow lane 31, grouped by
-interface.
+The top's south pins alternate between M5 and M7. On each layer they stand
+0.960 to 1.024 um apart, which is 20 or 21 M5 tracks and 15 or 16 M7 tracks
+(make-signoff-2's top database).
+
+A partition has 1,371 ports, every one on its 127.016 um south edge. They
+are spread evenly between the core margins, one every 89.5 nm over
+122.7 um, and alternate between M3 (36 nm pitch) and M5 (48 nm pitch), so
+each layer holds a pin every 179 nm. Snapped to their tracks, the pins of one
+layer stand 4 or 5 M3 tracks or 3 or 4 M5 tracks apart, which leaves free
+tracks between them for the routes to escape. The pins as built are given in
+the following table (make-signoff-2's partition database).
+
+=====  =====  ================  ======================
+Layer  Pins   Spacing (um)      Tracks from pin to pin
+=====  =====  ================  ======================
+M3     686    0.144 to 0.180    4 or 5
+M5     685    0.144 to 0.192    3 or 4
+=====  =====  ================  ======================
+
+The partition's pin order follows the same pattern. Byte lane b = 0 to 31,
+from west to east, holds bits 8b to 8b+7 of beat_data, ret_data, req_wdata
+and wb_data and then req_wmask[b]. clk_core sits between lanes 15 and 16,
+and the narrow ports follow lane 31, grouped by interface.
 
 Layers and power grid
 ---------------------
 
-The partitions route on M2 to M6 and the top on M2 to M7. The power grid uses
-M1 to M6 inside the partitions, and M7 straps with an M8 and M9 mesh at the
-top, fed from bumps at a 50 um pitch. The die therefore lies beneath about
-8 x 4 bump sites.
+The partitions route on M2 to M6 and the top on M2 to M7. M8 and M9 carry
+power only. The power grid of each level is given in the following table,
+with each strap row a VDD and VSS pair and the strap counts of
+make-signoff-2's top database.
+
+=========  ======  ===========  ==========  ===============  ================================================
+Level      Layer   Direction    Width (um)  Pair pitch (um)  Role
+=========  ======  ===========  ==========  ===============  ================================================
+Partition  M1, M2  East-west    0.018       0.54             Rails along the rows
+Partition  M5      North-south  0.120       5.4              Mesh, joins the macros' M4 rails
+Partition  M6      East-west    0.288       5.4              Mesh, supply pins for the top
+Top        M1, M2  East-west    0.018       0.54             Rails along the rows
+Top        M5      North-south  0.120       5.4              Band mesh, joins the macros' M4 rails
+Top        M6      East-west    0.288       5.4              Band mesh
+Top        M7      North-south  0.544       10.8             109 straps, cross the partitions' M6 supply pins
+Top        M8      East-west    1.6         8.0              72 straps
+Top        M9      North-south  1.6         8.0              145 straps, fed from the bumps
+=========  ======  ===========  ==========  ===============  ================================================
+
+The top is fed from bumps at a 50 um pitch on each rail. A bump is a 16 um
+pad that feeds every M9 strap of its rail beneath it. make top-bumps placed
+12 columns of bumps for each rail, with VDD rows at y = 25 + 50j um and VSS
+rows at y = 50 + 50j um, which gives 72 VDD bumps with 150 strap feeds and
+60 VSS bumps with 125 (make-signoff-2).
+
+The M8 and M9 straps stood a pair every 50 um until commit 0716bd0, and the
+top's static drop in the store window read 7.97% in make-signoff-1. At a pair
+every 8 um it read 1.312% in make-signoff-2 (both estimates, section IR
+drop). M8 and M9 carry no signal, so
+the denser straps cost signal routing only through their vias. Their only
+vias below M8 are the 3,924 arrays (M7 to M8) where they cross the M7
+straps, and every one of them lies within the width of its M7 strap. The
+denser straps therefore block no M7 track beyond those of the M7 straps, and
+no track below M7.
+
+The share of the track length that the grid blocks on each routing layer is
+given in the following table, counted on make-signoff-2's databases. A track
+is blocked where a minimum-width wire on it would come closer than the
+layer's minimum spacing to a supply wire or via. At the top, M2 to M6 are
+counted in the band, since the partitions block them above it, and M7 over
+the whole die. Wide-metal spacing rules were not applied, so the shares are
+lower bounds.
+
+=====  =========================================  =========  ======
+Layer  Blocked by                                 Partition  Top
+=====  =========================================  =========  ======
+M2     Rails                                      12.3%      13.3%
+M3     Via stacks from the M2 rails to M5         0.3%       0.3%
+M4     Via stacks from the M2 rails to M5         0.6%       0.6%
+M5     Straps                                     5.8%       6.0%
+M6     Straps                                     13.6%      13.9%
+M7     Straps, 10 tracks each                     --         11.8%
+=====  =========================================  =========  ======
+
+At the top the M7 straps block 1,090 of the 9,205 M7 tracks over their whole
+length. M7 is the only layer on which the top can route over the partitions.
 
 Budgets
 =======
