@@ -1084,37 +1084,95 @@ Top            580 ps     Top register across the band to the partition pin, or 
 =============  =========  =========================================================
 
 The longest top-side path runs from a port of P0 to a south-edge register at
-the east end of the byte lanes, about 350 um of wire. The partition's clock
-insertion delay is fixed after its first clock tree, and the top's tree
-delivers the partition clock pins that much earlier than its own registers,
-so that both ends of a boundary path see the same clock edge.
+the east end of the byte lanes. Byte lane 31's return pins lie at x = 96.7 um
+on P0 and at x = 575.1 um on the south edge, so that path has about 480 um
+of wire along the band and 109 um across it (make-signoff-2's top). The
+partition's clock insertion delay is fixed after its first clock tree, and
+the top's tree delivers the partition clock pins that much earlier than its
+own registers, so that both ends of a boundary path see the same clock edge.
 
-The partition's insertion delay is its registers' mean clock arrival on its
-routed database with its extraction, as the following table gives it. The
-top's configuration names both corners' figures (PART_CLOCK_INSERTION).
+The partition builds one tree for its registers and macros. Its 56 clock
+gates are copied into 641 more of at most 12 flip-flops each, which the tree
+builder takes as ordinary sinks, and port registers more than 20 ps before
+the mean arrival are delayed on their leaf (146 buffers at the tree stage of
+make-signoff-2). The partition's insertion delay is its registers' mean clock
+arrival on its routed database with its extraction, as the following table
+gives it. The top's configuration names both corners' figures
+(PART_CLOCK_INSERTION). The macros' figures are estimates, because their
+clock pins are modelled at the typical corner only.
 
-=============  ==========  ==========  ==========================================
-Corner         Mean        Spread      Source
-=============  ==========  ==========  ==========================================
-SS             336.4 ps    114.2 ps    make part-clock, run part-route-3
-FF             169.0 ps    60.5 ps     make part-clock, run part-route-3
-=============  ==========  ==========  ==========================================
+======  ========  ========  ============  ==========================================================
+Corner  Mean      Spread    Macros, mean  Source
+======  ========  ========  ============  ==========================================================
+SS      324.3 ps  73.3 ps   345.5 ps      make part-clock, runs part-vt-3 and make-signoff-2
+FF      163.1 ps  36.6 ps   174.2 ps      make part-clock, runs part-vt-3 and make-signoff-2
+======  ========  ========  ============  ==========================================================
 
-The top's clock port sits at the middle of the south edge, 130 to 340 um
-from the partition clock pins, and the wire alone to the farthest pin
-takes longer than the top registers' mean arrival less the partition's
-insertion. The pins were tapped from the top's tree in runs top-route-2 to
-top-route-4 and arrived 30 to 160 ps after that aim, which the boundary
-paths took as hold buffers on the top's side. The top now feeds each pin
-from the clock port through a buffer and a buffered wire of its own, then
-delays its register tree at the root until its mean arrival stands the
-partition's insertion after the latest pin, and delays the earlier pins at
-the pin (top_part_clock.tcl). On the placed top of run top-route-5 that
-took five buffers at the root (mean arrival 456.6 to 611.6 ps at SS), and
-the four pins arrived at 278.4 to 295.9 ps at SS against an aim of
-286.2 ps, and at 147.5 to 190.6 ps at FF against 153.4 ps. The farthest
-pin's wire is slower at FF in proportion than the buffers, which leaves
-it 36 ps late there.
+The top's clock port clk_core sits at the middle of the south edge, at
+x = 294.5 um. The four partition clock pins lie on the band's north edge at
+x = 51.6, 190.3, 329.0 and 467.6 um, 144 to 352 um of Manhattan wire from
+the port, and the wire alone to the farthest pin takes longer than the top
+registers' mean arrival less the partition's insertion. When the pins were
+tapped from the top's tree (runs top-route-2 to top-route-4), they arrived
+30 to 160 ps after that aim, which the boundary paths took as hold buffers
+on the top's side. The top's tree is therefore built as follows
+(top_part_clock.tcl):
+
+* The partition clock pins are taken off the clock net before the tree is
+  built. Each is then fed from the port through a branch of its own, which
+  buffers cut into segments of at most 60 um, so that its arrival at the
+  tree stage holds once routed.
+* The tree builder puts the clock gates and their copies on a tree of their
+  own, as it does macros, and the ungated registers and register clusters on
+  another. The two trees part at the root.
+* The register tree is delayed at its root, one buffer at a time, until its
+  mean arrival is no more than 10 ps short of the latest pin's arrival plus
+  the partition's insertion. The earlier pins are then delayed at the pin
+  until none is more than 10 ps before the aim, which is the registers' mean
+  arrival less the partition's insertion.
+
+In make-signoff-2 the gate tree had 912 sinks (45 gates and 867 copies) and
+the register tree 1,358. The trees parted 241.8 ps after the edge at SS, and
+each partition branch parts from them at the port (run top-clock-paths-1).
+The tree stage's figures of that build are given in the following table,
+with the routed database's figures from make top-clock on its extraction.
+
+=====================================  ========  ========  =========================================
+Figure                                 SS        FF        Source
+=====================================  ========  ========  =========================================
+Register mean arrival, tree alone      431.5 ps  230.6 ps  Tree stage (FLW-1008)
+Register mean arrival, root delayed    637.3 ps  332.7 ps  Tree stage, 7 buffers at the root
+                                                           (FLW-1043)
+Pin aim, mean less insertion           313.0 ps  169.6 ps  Tree stage (FLW-1010)
+Register mean arrival, routed          642.8 ps  333.7 ps  make top-clock on the routed database
+Pin aim, routed                        318.5 ps  170.6 ps  Routed mean less insertion
+=====================================  ========  ========  =========================================
+
+The arrival of each partition clock pin is given in the following table.
+The column "From the port" is the pin's arrival over its branch alone, before
+it was padded (FLW-0965), and the tree stage's columns are those of FLW-1010.
+
+=======  ==========  ========  ==========  ==========  ==========  ==========
+Pin      From the    Buffers   Tree        Tree        Routed, SS  Routed, FF
+         port, SS    at pin    stage, SS   stage, FF
+=======  ==========  ========  ==========  ==========  ==========  ==========
+u_part0  306.1 ps    0         303.7 ps    171.8 ps    285.1 ps    155.1 ps
+u_part1  208.4 ps    4         311.9 ps    162.7 ps    308.4 ps    160.3 ps
+u_part2  170.5 ps    6         325.9 ps    165.4 ps    325.7 ps    165.4 ps
+u_part3  269.2 ps    2         323.2 ps    170.2 ps    318.3 ps    166.7 ps
+=======  ==========  ========  ==========  ==========  ==========  ==========
+
+At the tree stage the pins stood 9.3 ps early to 12.9 ps late against the aim
+at SS, since the last buffer at a pin can overshoot it. Once routed, u_part0's
+branch, the longest, reads 18.6 ps faster than at the tree stage, and the pin
+arrives 33.4 ps before the routed aim at SS and 15.5 ps before it at FF. The
+other pins lie within 10.3 ps of the aim. Note that an early partition clock
+lets the partition's outputs race into the top's registers. In
+make-signoff-2's sign-off the worst such hold path, from u_part1 into u_arb,
+has +1.5 ps at FF (run top-clock-paths-1). The top's own misses of that
+sign-off come from its gate tree, on which gated registers of one module
+arrived 559 to 643 ps at SS, and from long wires across the band, not from
+the partition branches.
 
 Sign-off times the top with the partition's Liberty view, which leaves out
 the paths inside the partition and the alignment of the two trees. Flat
