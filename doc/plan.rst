@@ -26,20 +26,23 @@ interfaces, the descriptor cache, the store beat buffer, the L1 request
 arbiter, the AHB-Lite register port, the TAP, the BIST schedule and the reset
 synchronizers. The partition serves eight lanes. It is hardened once and
 placed four times, and partition p serves lanes 8p to 8p+7. The levels are
-summarized in the following table.
+summarized in the following table, with the first cell estimate and the
+standard cells placed in make-signoff-2, the last full build.
 
-=========  ==========  ===================  ==========  ==========================================  ============
-Level      Module      Instances            Lanes       Macros                                      Cells (plan)
-=========  ==========  ===================  ==========  ==========================================  ============
-Top        lsu_top     1                    0 to 31     1 fakeram_256x128, 4 fakeregfile_128x64     16,000
-Partition  lsu_part    u_part0 to u_part3   8p to 8p+7  5 fakeregfile_64x64                         26,000 each
-=========  ==========  ===================  ==========  ==========================================  ============
+=========  ==========  ===================  ==========  ==========================================  ============  ============
+Level      Module      Instances            Lanes       Macros                                      Estimate      Placed
+=========  ==========  ===================  ==========  ==========================================  ============  ============
+Top        lsu_top     1                    0 to 31     1 fakeram_256x128, 4 fakeregfile_128x64     16,000        51,347
+Partition  lsu_part    u_part0 to u_part3   8p to 8p+7  5 fakeregfile_64x64                         26,000 each   78,085 each
+=========  ==========  ===================  ==========  ==========================================  ============  ============
 
 Each partition contains address generation with the record bound check, the
 split of elements that straddle two sectors, sector staging and byte
 extraction, unpack of packed and normalized formats with swizzle, byte-masked
 packing for stores, and the BIST engine of its five macros. The block has 25
-macros and about 120,000 placed cells in all.
+macros. It was first estimated at about 120,000 placed cells and is built
+with 363,687, not counting tap and fill cells (section Cells and address
+slots).
 
 The ports, registers, encodings and the outcome of every request that can
 meet another are given in the Ontario-LSU Interface Specification. This
@@ -1191,19 +1194,70 @@ sign-off.
 Cells and address slots
 -----------------------
 
-The cell estimates and the first synthesis counts are given in the following
-table. The operation-context FIFO and the four open beats add about 1,800
-flip-flops to each partition. At the first synthesis NUM_SLOTS is set within
-2 to 4 to the value that comes nearest 26,000 cells per partition. Until
-then it stays at 2.
+The first synthesis set NUM_SLOTS (run sizing-1). Every slot count in the
+specification's range synthesized to 2.3 to 3.3 times the estimate of 26,000
+cells per partition, so NUM_SLOTS stays at 2, the value nearest it, since one
+slot would halve the load rate. The operation-context FIFO and the four open
+beats add about 1,800 flip-flops to each partition. The estimates and the
+counts are given in the following table, where the block is four partitions
+and the top. Placed counts leave out tap and fill cells.
 
-===================  ==================  ==========================================
-Level                Estimate            First synthesis
-===================  ==================  ==========================================
-Partition            26,000 cells        To be filled from the first synthesis
-Top                  16,000 cells        To be filled from the first synthesis
-NUM_SLOTS            2                   To be filled from the first synthesis
-===================  ==================  ==========================================
+=========  ========  ==========================  ===========  ========
+Level      Estimate  First synthesis (sizing-1)  Synthesized  Placed
+=========  ========  ==========================  ===========  ========
+Partition  26,000    60,895                      73,840       78,085
+Top        16,000    --                          37,632       51,347
+Block      120,000   --                          332,992      363,687
+=========  ========  ==========================  ===========  ========
+
+The synthesized and placed counts are those of make-signoff-2, from its
+synthesis reports and from the final databases (the partition's variant vt,
+the top's base). The cells of each level are counted by class in the
+following table. The clock tree is every buffer, inverter and clock gate
+that is reached from a clock port through buffers, inverters and gate clock
+pins, its dummy loads included. Hold cells are those that hold repair
+inserted and the kit's delay cells.
+
+==========================  ===========  ===========  ===========  ===========
+Class                       Partition,   Partition,   Top,         Top,
+                            synthesized  placed       synthesized  placed
+==========================  ===========  ===========  ===========  ===========
+Flip-flops and latches      12,759       12,766       11,267       11,307
+Clock gates                 56           697          45           912
+Clock tree buffers          --           1,408        --           762
+Hold cells                  --           2,970        --           2,086
+Other buffers               6,858        6,045        3,027        12,924
+Inverters                   8,410        8,409        6,439        6,439
+Logic and tie cells         45,757       45,790       16,854       16,917
+Total                       73,840       78,085       37,632       51,347
+Tap cells, not counted      --           3,556        --           7,985
+Fill cells, not counted     --           92,922       --           229,011
+==========================  ===========  ===========  ===========  ===========
+
+The partition's synthesized count is 2.8 times the estimate, for the reasons
+recorded in run sizing-1. The estimate took about a quarter of its 26,000
+cells to be flip-flops, while the pipeline's storage alone held 11,729 in that
+run: the address beat buffer 2,048, the store data beats 1,024, the open
+writeback beats and their queue about 1,100, the request path about 1,300, the
+return and bypass registers 768 and the operation-context FIFO 560. The
+netlist of make-signoff-2 holds 12,759. Each store converter adds about 1,400
+cells and each unpack unit about 1,850. The flow's synthesis maps without ABC
+into smaller cells, and gave 69,727 cells at the first trial against ABC's
+60,895. The RTL changes since, mostly timing fixes to the partition's
+pipeline, raised that to 73,840.
+
+At the top, 11,267 flip-flops are already 70% of its estimate. The writeback
+merge holds 3,974 of them, the intake 1,875, the arbiter 1,849, the return
+path 1,590 with the input stage at the return pins, and the descriptor cache
+1,180 (make-signoff-2's synthesis report).
+
+Implementation then adds cells that synthesis does not have: the clock
+trees, the gate copies and the hold cells. The synthesis buffers are removed
+ahead of placement, and repair puts buffers on long wires in their place. In
+the partition that adds 4,245 cells, 5.7%. At the top it adds 13,715, 36%,
+mostly on the wires across the 589 um band, where the repair after global
+routing alone inserted 3,397 buffers (make-signoff-2). Nothing was padded or
+cut to move the count.
 
 IR drop
 -------
