@@ -890,12 +890,11 @@ Pins
 
 The top has 1,211 pins on its south edge, the signal pins of the four wide
 interfaces and clk_core, in the shader core's pin order, which the interface
-specification gives. Spread over the 589.1 um south edge of the as-built die
-that is one pin every 486 nm, or ten M5 tracks. Byte lanes 0 to 15 take the
-west 257 um and lanes 16 to 31 the east 257 um, and the 154 control pins lie
-between them with clk_core at the middle of the edge, 294.5 um from the west
-corner. The remaining 160 pins are on
-the east edge.
+specification gives. Over the 584.8 um core edge of the as-built die that is
+one pin every 483 nm (FLW-0943). Byte lanes 0 to 15 take the west 257 um and
+lanes 16 to 31 the east 257 um, and the 154 control pins lie between them
+with clk_core at the middle of the edge, 294.5 um from the west corner. The
+remaining 160 pins are on the east edge.
 
 The top's south pins alternate between M5 and M7. On each layer they stand
 0.960 to 1.024 um apart, which is 20 or 21 M5 tracks and 15 or 16 M7 tracks
