@@ -84,4 +84,5 @@ No.  Run                   Level       Stage reached   WNS (ps)    TNS (ns)     
 67   make-signoff-2        lsu_top     sign-off        -122.9      -20.860       -10.6       --        0      174,387 die   make_signoff2.rst
 68   top-cts-probe-1       lsu_top     tree, stopped   -47.4 cts   -4.610        --          --        --     174,387 die   top_clock_paths1.rst
 69   top-clock-paths-1     lsu_top     analysis        -122.9      --            -10.6       --        --     174,387 die   top_clock_paths1.rst
+70   as-built-1            both        measurement     --          --            --          --        --     173,702 die   as_built1.rst
 ===  ====================  ==========  ==============  ==========  ============  ==========  ========  =====  ============  ================================
