@@ -464,19 +464,20 @@ table. Each change was worked through the same way, with its failing case.
 Open cover
 ==========
 
-The following checks named above are not yet in the testbench, and each
-stays open until it is:
+The following check named above is not yet in the testbench, and stays
+open until it is:
 
-* An assertion that no staging macro receives two read addresses in one
-  cycle (R4).
 * A build of the testbench with NUM_SLOTS = 4, running aligned 128-bit loads
   with their conflict cycles and a count of 16 requests per wave (R4, S4).
-* Assertions that beat_ready stays high while the partition is out of reset
-  and that the top never sends an address beat without a credit (S1).
 
-The assertion of R4 and both of S1 need signals inside the design, and the
-sign-off command's design check fails a bench that reaches inside it, so
-they wait for concurrent assertions in the RTL with its next change.
-* The power and IR runs of both windows (R10) are not yet recorded under
-  runs/. The top trial floorplan (R8) and the top placement (R9) are
-  recorded in the first top placement record.
+The assertions of R4 and S1 are in the RTL (single_read_entry in
+lsu_part_extract, beat_link_ready and beat_buffer_credit in
+lsu_part_intake) and run in the sign-off bench. The S1 check holds that no
+beat is offered while beat_ready is low, not that beat_ready stays high in
+every cycle out of reset, and the R4 check compares each served slot's
+entry with the entry chosen for its macro, not with a registered copy of
+the macro's read address.
+
+The power and IR runs of both windows (R10) are recorded with the full
+make signoff runs (runs/make_signoff2.rst), the top trial floorplan (R8)
+and the top placement (R9) in the first top placement record.

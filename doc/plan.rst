@@ -990,15 +990,15 @@ The rate of each operation is set by its busiest resource. For NUM_SLOTS = 2
 the partition rows, the L1 sectors and the beats of the operand and
 writeback links per wave are given in the following table.
 
-=================================  ==================  ==========  ==========  =========  ===============
+=================================  ==================  ==========  ==========  =========  ==================
 Operation (unit stride, aligned)   Rows per partition  L1 sectors  Link beats  Writeback  Cycles per wave
-=================================  ==================  ==========  ==========  =========  ===============
+=================================  ==================  ==========  ==========  =========  ==================
 Load, 32-bit                       4                   4           4           4          4
 Load, 64-bit                       8                   8           4           8          8
 Load, 128-bit                      16                  16          4           16         16
 Load, RGBA8 to four FP32           4                   4           4           16         16
-Store, four FP32 to RGBA8          4                   4           20          0          20
-=================================  ==================  ==========  ==========  =========  ===============
+Store, four FP32 to RGBA8          4                   4           20          0          35 (section below)
+=================================  ==================  ==========  ==========  =========  ==================
 
 Two slots therefore match the L1 port's rate for 32-bit, 64-bit and 128-bit
 elements exactly. One slot doubles the partition rows and halves the load
