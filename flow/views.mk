@@ -137,7 +137,7 @@ views-sram-arcs:
 views-manifest:
 	$(VIEWS_PYTHON) $(LSU_ROOT)/scripts/views_manifest.py --views $(VIEWS_OUT) --sources $(VIEWS_SOURCES) \
 	  --build $(VIEWS_FLOW) --commit "$(VIEWS_COMMIT)" --run "$(VIEWS_RUN)" \
-	  --view-mode $(VIEWS_VIEW_MODE) --part-used $(VIEWS_PART_USED) \
+	  --signoff $(VIEWS_SIGNOFF) --view-mode $(VIEWS_VIEW_MODE) --part-used $(VIEWS_PART_USED) \
 	  --sram-arcs $(VIEWS_WORK)/lsu_part_sram_arcs.txt $(VIEWS_WORK)/lsu_top_sram_arcs.txt
 
 # ============================================================================

@@ -6,6 +6,7 @@
 import argparse
 import datetime
 import hashlib
+import json
 import os
 import subprocess
 import sys
@@ -33,7 +34,7 @@ def checkout_state(folder):
     changed = git(top, "status", "--porcelain", "--untracked-files=no")
     if head is None or changed is None:
         return None, None
-    files = [line[3:] for line in changed.splitlines() if line.strip()]
+    files = [line.split(maxsplit=1)[1] for line in changed.splitlines() if line.strip()]
     state = "clean" if not files else "with local changes to " + ", ".join(files)
     return head, f"{state} (checkout {top})"
 
@@ -103,17 +104,30 @@ def notes(sram_reports, view_mode, part_used):
         "The lsu_part LEF and Liberty files are equal byte for byte to those",
         f"that the top was built and signed off with ({part_used}).",
         "",
-        f"Each Liberty model was written in its own OpenROAD session with one",
+        "Each Liberty model was written in its own OpenROAD session with one",
         f"corner loaded, from the constraints of the flow's mode ({view_mode}),",
-        "with no driving cell on a clock port. The models hold one delay per arc,",
-        "the late one, so hold read through them is optimistic, and the supply",
-        "pins are plain inputs without arcs.",
+        "with no driving cell on a clock port. write_timing_model takes no timing",
+        "derate, so the arcs carry no OCV and the reader's derates apply to the",
+        "delay arcs only. Each arc holds one delay, that of the longest path, so",
+        "hold read through a model is optimistic. The supply pins are plain",
+        "inputs without arcs. make views-readback lists each model's port slack",
+        "against sign-off's.",
         "",
         "Sign-off's extraction has one rule set for ASAP7, so the SS, TT and FF",
         "SPEF files are alike. Each SDC is one mode as sign-off's timer held it",
         "at one corner, with its port budgets from that corner's clock arrival.",
     ]
     return lines
+
+
+def signoff_verdict(signoff, level):
+    path = os.path.join(signoff, level, "report.json")
+    try:
+        with open(path) as handle:
+            report = json.load(handle)
+    except (OSError, ValueError) as error:
+        raise Failure(f"no finished sign-off of {level}: {error}")
+    return f"SIGNOFF {report['verdict']} {level} ({path}, written {stamp(path)})"
 
 
 def main():
@@ -123,6 +137,7 @@ def main():
     parser.add_argument("--build", required=True, help="the flow folder that holds the final databases")
     parser.add_argument("--commit", default="")
     parser.add_argument("--run", default="")
+    parser.add_argument("--signoff", required=True, help="sign-off's folder, which read the views' SPEF and SDC")
     parser.add_argument("--view-mode", required=True)
     parser.add_argument("--part-used", required=True, help="the partition views that the top read")
     parser.add_argument("--sram-arcs", nargs=2, required=True, metavar=("PART", "TOP"))
@@ -167,6 +182,7 @@ def main():
         if views_commit is None:
             raise Failure("the checkout that runs make views has no commit")
 
+        verdicts = [signoff_verdict(arguments.signoff, level) for level in ("lsu_part", "lsu_top")]
         sram_reports = dict(zip(("lsu_part", "lsu_top"), (read_sram_arcs(path) for path in arguments.sram_arcs)))
         databases = sorted({source for source, how in sources.values() if source.endswith(".odb")})
 
@@ -195,6 +211,8 @@ def main():
     ]
     for database in databases:
         lines.append(f"Final database     {database}, written {stamp(database)}")
+    for verdict in verdicts:
+        lines.append(f"Sign-off           {verdict}")
     lines += [""] + notes(sram_reports, arguments.view_mode, arguments.part_used) + ["", "Files", ""]
     lines.append("Copied files were made by the build at the build commit and run. The")
     lines.append("LEF and Liberty files were written by make views at the views checkout's")
