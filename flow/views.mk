@@ -37,11 +37,6 @@ VIEWS_ORFS       = $(MAKE) -C $(FLOW_HOME) WORK_HOME=$(VIEWS_WORK)/flow FLOW_VAR
 VIEWS_RESULTS    = $(VIEWS_WORK)/flow/results/asap7
 VIEWS_SOURCES    = $(VIEWS_WORK)/sources.tsv
 
-# the sign-off corner of each Liberty corner name
-views_corner_slow    = SS
-views_corner_typical = TT
-views_corner_fast    = FF
-
 # one line of the source list: view, source, how it was made
 views_source = printf '%s\t%s\t%s\n' $(1) $(2) $(3) >> $(VIEWS_SOURCES)
 
