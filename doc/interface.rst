@@ -132,6 +132,7 @@ The following rules apply to the L1:
 
 * The L1 answers every read exactly once with its tag, in any order, and
   never answers a write.
+* Two partition reads that await an answer never carry the same tag.
 * The L1 performs the requests to one sector in the order it accepts them.
 * A read's l1q_wdata and l1q_wmask carry no defined value.
 * On a write, the bytes of l1q_wdata outside l1q_wmask are zero.

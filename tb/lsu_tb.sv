@@ -312,20 +312,28 @@ module lsu_tb;
   // expected L1 traffic of one operation in one partition
   class req_item;
     int          id;
+    int          seq;
     bit          store;
-    int          unseen;
-    int          sectors [logic [42:0]];
+    logic [42:0] parts [$];
+    bit          required [$];
+    int          last_required;
     logic [255:0] allowed [logic [47:0]];
     bit          written [logic [47:0]];
     int          unwritten;
-
-    function bit complete();
-      return store ? (unwritten == 0) : (unseen == 0);
-    endfunction
   endclass
 
   wb_item  wb_queue  [4][$];
   req_item req_queue [4][$];
+
+  // Reads can often be credited to either of two loads, so every alignment
+  // of the reads seen so far is kept. In each one, every operation before
+  // align_seq has had its reads and load align_seq has used its parts before
+  // align_pos. queue_base is the seq of the oldest item still queued.
+  int      next_seq   [4];
+  int      queue_base [4];
+  int      align_seq  [4][$] = '{'{0}, '{0}, '{0}, '{0}};
+  int      align_pos  [4][$] = '{'{0}, '{0}, '{0}, '{0}};
+  bit      entry_busy [4][64];
 
   int      next_op_id = 0;
   int      op_items_left   [int];
@@ -383,6 +391,7 @@ module lsu_tb;
     logic [127:0] element;
     logic [127:0] components;
     logic [2:0]   select;
+    logic [31:0]  values [8];
 
     desc    = op_desc(op);
     count   = component_count(desc.dfmt);
@@ -396,6 +405,11 @@ module lsu_tb;
       item.store = op.store;
       beat       = null;
       if (!op.store && !invalid) begin
+        for (int i = 0; i < 8; i++) values[i] = op.value[8 * p + i];
+        read_parts(desc, op.idxen, op.offset, values, op.mask[8*p +: 8], bound_en_bench, item.parts,
+                   item.required);
+        item.last_required = -1;
+        foreach (item.required[j]) if (item.required[j]) item.last_required = j;
         beat       = new();
         beat.id    = op.id;
         beat.count = count;
@@ -431,10 +445,6 @@ module lsu_tb;
             for (int b = 4 * d; b < 4 * d + dword_bytes; b++) begin
               byte_address       = address + 48'(b);
               element[8*b +: 8]  = bench_byte(byte_address);
-              if (!item.sectors.exists(byte_address[47:5])) begin
-                item.sectors[byte_address[47:5]] = 0;
-                item.unseen++;
-              end
               if (error_sectors.exists(byte_address[47:5])) lane_error = 1'b1;
               if (ambiguous.exists(byte_address)) lane_loose = 1'b1;
             end
@@ -481,6 +491,7 @@ module lsu_tb;
       end
 
       if (!invalid) begin
+        item.seq = next_seq[p]++;
         req_queue[p].push_back(item);
         if (beat != null) begin
           wb_queue[p].push_back(beat);
@@ -711,18 +722,98 @@ module lsu_tb;
   bit     return_busy     = 1'b0;
   longint last_return     = 0;
 
-  function automatic string missing_sectors(input req_item item);
-    /* verilator no_inline_task */
-    string text;
-    int    shown;
+  function automatic req_item item_at(input int part, input int seq);
+    if (seq < queue_base[part] || seq >= queue_base[part] + req_queue[part].size()) return null;
+    return req_queue[part][seq - queue_base[part]];
+  endfunction
+
+  // Alignment a has finished every operation before seq: each load has read
+  // all its required parts and each store has written all its bytes.
+  function automatic bit aligned_past(input int part, input int a, input int seq);
+    req_item item;
+    int      pos;
+    for (int s = align_seq[part][a]; s < seq; s++) begin
+      item = item_at(part, s);
+      if (item == null) continue;
+      pos = (s == align_seq[part][a]) ? align_pos[part][a] : 0;
+      if (item.store ? (item.unwritten != 0) : (pos <= item.last_required)) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic bit item_done(input int part, input req_item item);
+    if (item.store) return item.unwritten == 0;
+    foreach (align_seq[part][a]) if (aligned_past(part, a, item.seq + 1)) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic void add_alignment(input int part, input int seq, input int pos);
+    foreach (align_seq[part][a]) if (align_seq[part][a] == seq && align_pos[part][a] == pos) return;
+    align_seq[part].push_back(seq);
+    align_pos[part].push_back(pos);
+  endfunction
+
+  function automatic void reset_alignment(input int part, input int seq);
+    align_seq[part] = {seq};
+    align_pos[part] = {0};
+  endfunction
+
+  // Keeps the alignments that have finished every operation before seq and
+  // moves them to it. A write of store seq also drops the alignments that
+  // credited a read to a later load.
+  function automatic bit settle(input int part, input int seq, input bit write);
+    int kept_seq [$];
+    int kept_pos [$];
+    foreach (align_seq[part][a]) begin
+      if (align_seq[part][a] > seq) begin
+        if (write) continue;
+        kept_seq.push_back(align_seq[part][a]);
+        kept_pos.push_back(align_pos[part][a]);
+      end else if (align_seq[part][a] == seq) begin
+        kept_seq.push_back(seq);
+        kept_pos.push_back(align_pos[part][a]);
+      end else if (aligned_past(part, a, seq)) begin
+        kept_seq.push_back(seq);
+        kept_pos.push_back(0);
+      end
+    end
+    if (kept_seq.size() == 0) begin
+      reset_alignment(part, seq);
+      return 1'b0;
+    end
+    align_seq[part].delete();
+    align_pos[part].delete();
+    foreach (kept_seq[k]) add_alignment(part, kept_seq[k], kept_pos[k]);
+    return 1'b1;
+  endfunction
+
+  function automatic void pop_items(input int part, input int count);
+    int seq;
+    seq = queue_base[part] + count;
+    if (!settle(part, seq, 1'b0)) begin
+      fail($sformatf("partition %0d: operation %0d retired with reads missing", part, req_queue[part][0].id));
+    end
+    repeat (count) void'(req_queue[part].pop_front());
+    queue_base[part] = seq;
+  endfunction
+
+  // required reads still owed in the first alignment, for messages
+  function automatic string next_reads(input int part);
+    req_item item;
+    string   text;
+    int      shown;
     text  = "";
     shown = 0;
-    foreach (item.sectors[sector]) begin
-      if (item.sectors[sector] != 0 || shown == 4) continue;
-      text = {text, $sformatf(" %h", sector)};
-      shown++;
+    for (int s = align_seq[part][0]; s < next_seq[part] && shown < 4; s++) begin
+      item = item_at(part, s);
+      if (item == null || item.store) continue;
+      for (int j = (s == align_seq[part][0]) ? align_pos[part][0] : 0; j < item.parts.size() && shown < 4; j++) begin
+        if (!item.required[j]) continue;
+        text = {text, $sformatf(" %h (operation %0d)", item.parts[j], item.id)};
+        shown++;
+      end
     end
-    return text;
+    return (shown == 0) ? " none" : text;
   endfunction
 
   function automatic bit write_fits(input req_item item, input logic [42:0] sector, input logic [31:0] mask);
@@ -757,53 +848,62 @@ module lsu_tb;
     end
   endfunction
 
-  // A finished head may repeat a request, so an access that it could take
-  // goes to it unless a later operation still needs that access. Finished
-  // operations in between, such as one with every lane masked, are skipped.
-  function automatic int later_taker(input int part, input logic [42:0] sector, input bit write,
-                                     input logic [31:0] mask);
+  // A finished store may repeat a write, so a write that it could take goes
+  // to it unless a later store still needs that write. Finished operations in
+  // between, such as one with every lane masked, are skipped.
+  function automatic int later_writer(input int part, input logic [42:0] sector, input logic [31:0] mask);
     req_item item;
     for (int k = 1; k < req_queue[part].size(); k++) begin
       item = req_queue[part][k];
-      if (!item.complete()) begin
-        if (write && write_fits(item, sector, mask)) return k;
-        if (!write && !item.store && item.sectors.exists(sector)) return k;
-        return 0;
-      end
+      if (!item_done(part, item)) return write_fits(item, sector, mask) ? k : 0;
     end
     return 0;
   endfunction
 
-  // reads of every partition in program order against the expected sectors
+  // Each load reads its parts in walk order, every required part and any of
+  // the optional ones, and no read of a later operation comes before it. A
+  // read that could belong to either of two loads is kept in both alignments
+  // until a later read or write decides, so a repeated or early read fails
+  // once no load can take it in order.
   task automatic check_read(input int part, input logic [42:0] sector);
-    req_item head;
-    int      taker;
-    forever begin
-      if (req_queue[part].size() == 0) begin
-        fail($sformatf("partition %0d reads sector %h with no load outstanding", part, sector));
-        return;
-      end
-      head = req_queue[part][0];
-      if (head.complete()) begin
-        taker = later_taker(part, sector, 1'b0, '0);
-        if (taker > 0) begin
-          repeat (taker) void'(req_queue[part].pop_front());
-          continue;
+    req_item item;
+    int      new_seq [$];
+    int      new_pos [$];
+    int      seq;
+    int      pos;
+    int      j;
+    foreach (align_seq[part][a]) begin
+      seq = align_seq[part][a];
+      pos = align_pos[part][a];
+      forever begin
+        item = item_at(part, seq);
+        if (item == null) break;
+        if (!item.store) begin
+          j = pos;
+          while (j < item.parts.size() && item.parts[j] != sector && !item.required[j]) j++;
+          if (j < item.parts.size() && item.parts[j] == sector) begin
+            new_seq.push_back(seq);
+            new_pos.push_back(j + 1);
+          end
+          if (pos <= item.last_required) break;
+        end else if (item.unwritten != 0) begin
+          break;
         end
+        seq++;
+        pos = 0;
       end
-      if (!head.store && head.sectors.exists(sector)) begin
-        if (head.sectors[sector] == 0) head.unseen--;
-        head.sectors[sector]++;
-        return;
-      end
-      if (head.complete()) begin
-        void'(req_queue[part].pop_front());
-        continue;
-      end
-      fail($sformatf("partition %0d reads sector %h out of program order (operation %0d waits for %s)", part,
-                     sector, head.id, missing_sectors(head)));
+    end
+    if (new_seq.size() == 0) begin
+      fail($sformatf("partition %0d reads sector %h out of program order, next required reads%s", part, sector,
+                     next_reads(part)));
       return;
     end
+    align_seq[part].delete();
+    align_pos[part].delete();
+    foreach (new_seq[k]) add_alignment(part, new_seq[k], new_pos[k]);
+    if (align_seq[part].size() > 16)
+      fail($sformatf("partition %0d: reads fit %0d alignments, more than the check follows", part,
+                     align_seq[part].size()));
   endtask
 
   task automatic check_write(input int part, input logic [42:0] sector, input logic [255:0] data,
@@ -818,8 +918,8 @@ module lsu_tb;
         return;
       end
       head = req_queue[part][0];
-      if (head.complete()) begin
-        taker = later_taker(part, sector, 1'b1, mask);
+      if (item_done(part, head)) begin
+        taker = later_writer(part, sector, mask);
 
         // Two stores that may leave the same bytes cannot be told apart, so
         // the write counts for both. A write that the later store skips can
@@ -830,7 +930,7 @@ module lsu_tb;
           return;
         end
         if (taker > 0) begin
-          repeat (taker) void'(req_queue[part].pop_front());
+          pop_items(part, taker);
           continue;
         end
       end
@@ -843,10 +943,13 @@ module lsu_tb;
                            data[8*b +: 8]));
         end
         record_write(head, sector, mask);
+        if (!settle(part, head.seq, 1'b1))
+          fail($sformatf("partition %0d writes sector %h for operation %0d after a read of a later load", part,
+                         sector, head.id));
         return;
       end
-      if (head.complete()) begin
-        void'(req_queue[part].pop_front());
+      if (item_done(part, head)) begin
+        pop_items(part, 1);
         continue;
       end
       fail($sformatf("partition %0d writes sector %h mask %h out of program order or outside its store (operation %0d waits)",
@@ -888,7 +991,12 @@ module lsu_tb;
       entry.error = error_fills.exists(index);
     end else begin
       l1_read_count++;
-      check_read(int'(l1q_tag[7:6]), l1q_addr);
+      part = int'(l1q_tag[7:6]);
+      if (entry_busy[part][l1q_tag[5:0]])
+        fail($sformatf("partition %0d reads sector %h with staging entry %0d, which a read in flight carries", part,
+                       l1q_addr, l1q_tag[5:0]));
+      entry_busy[part][l1q_tag[5:0]] = 1'b1;
+      check_read(part, l1q_addr);
       entry.error = error_sectors.exists(l1q_addr);
     end
     if (entry.error) entry.data = {8{32'hdead_beef}};
@@ -930,7 +1038,10 @@ module lsu_tb;
       @(posedge clk_core);
       if (l1r_valid && l1r_ready) begin
         if (l1r_error) l1_error_count++;
-        if (!l1r_tag[8]) last_capture[l1r_tag[7:6]] = cycle;
+        if (!l1r_tag[8]) begin
+          last_capture[l1r_tag[7:6]] = cycle;
+          entry_busy[l1r_tag[7:6]][l1r_tag[5:0]] = 1'b0;
+        end
         last_return = cycle;
         return_busy = 1'b0;
       end
@@ -984,6 +1095,9 @@ module lsu_tb;
       end
       req_queue[p].delete();
       wb_queue[p].delete();
+      queue_base[p] = next_seq[p];
+      reset_alignment(p, next_seq[p]);
+      for (int e = 0; e < 64; e++) entry_busy[p][e] = 1'b0;
     end
     op_items_left.delete();
     expected_oob    = 0;
@@ -1017,12 +1131,17 @@ module lsu_tb;
   // Idle and state dump
   // ==========================================================================
 
+  function automatic bit traffic_done(input int part);
+    foreach (align_seq[part][a]) if (aligned_past(part, a, next_seq[part])) return 1'b1;
+    return 1'b0;
+  endfunction
+
   function automatic bit traffic_idle();
     if (issuing || issue_queue.size() != 0) return 1'b0;
     if (l1_pending.size() != 0 || l1r_valid || l1q_valid || wb_valid) return 1'b0;
     for (int p = 0; p < 4; p++) begin
       if (wb_queue[p].size() != 0) return 1'b0;
-      foreach (req_queue[p][k]) if (!req_queue[p][k].complete()) return 1'b0;
+      if (!traffic_done(p)) return 1'b0;
     end
     return 1'b1;
   endfunction
@@ -1036,11 +1155,10 @@ module lsu_tb;
       if (wb_queue[p].size() != 0)
         $display("state:   writeback head operation %0d, %0d of %0d beats", wb_queue[p][0].id,
                  wb_queue[p][0].taken_count, wb_queue[p][0].count);
+      $display("state:   %0d read alignments, next required reads%s", align_seq[p].size(), next_reads(p));
       foreach (req_queue[p][k]) begin
-        if (req_queue[p][k].complete()) continue;
-        $display("state:   request item of operation %0d (%s): %0d sectors or bytes missing", req_queue[p][k].id,
-                 req_queue[p][k].store ? "store" : "load",
-                 req_queue[p][k].store ? req_queue[p][k].unwritten : req_queue[p][k].unseen);
+        if (!req_queue[p][k].store || req_queue[p][k].unwritten == 0) continue;
+        $display("state:   store operation %0d: %0d bytes unwritten", req_queue[p][k].id, req_queue[p][k].unwritten);
         break;
       end
     end
@@ -1075,7 +1193,7 @@ module lsu_tb;
         end
       end
       for (int p = 0; p < 4; p++) begin
-        while (req_queue[p].size() != 0 && req_queue[p][0].complete()) void'(req_queue[p].pop_front());
+        while (req_queue[p].size() != 0 && item_done(p, req_queue[p][0])) pop_items(p, 1);
       end
       idle_answered++;
     end
@@ -2865,9 +2983,7 @@ module lsu_tb;
     wait_idle();
     for (int p = 0; p < 4; p++) begin
       if (wb_queue[p].size() != 0) fail($sformatf("partition %0d owes writeback beats", p));
-      foreach (req_queue[p][k])
-        if (!req_queue[p][k].complete()) fail($sformatf("partition %0d owes L1 traffic of operation %0d", p,
-                                                        req_queue[p][k].id));
+      if (!traffic_done(p)) fail($sformatf("partition %0d owes L1 traffic, next required reads%s", p, next_reads(p)));
     end
     finish_run();
   endtask

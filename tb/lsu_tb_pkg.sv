@@ -369,4 +369,54 @@ package lsu_tb_pkg;
     if (size == 0) out_of_bounds = 4'b0001;
   endfunction
 
+  // ==========================================================================
+  // Read order
+  // ==========================================================================
+
+  // address slots of a partition, the design's default
+  localparam int NUM_SLOTS = 2;
+
+  // Sector parts of one partition's load in walk order: lane groups of
+  // NUM_SLOTS lanes, dwords in address order, slots in order, and the first
+  // sector of a dword before its second. The first part of each sector must
+  // be read. A later part of the same sector may merge into an entry of the
+  // same operation, so its read is optional.
+  function automatic void read_parts(input desc_t desc, input bit idxen, input logic [11:0] offset,
+                                     input logic [31:0] values [8], input logic [7:0] mask, input bit bound_en,
+                                     output logic [42:0] parts [$], output bit required [$]);
+    /* verilator no_inline_task */
+    logic [47:0] address [8];
+    logic [3:0]  oob [8];
+    bit          seen [logic [42:0]];
+    logic [47:0] start;
+    logic [42:0] sector;
+    int          size;
+    int          dword_size;
+    int          lane;
+
+    parts.delete();
+    required.delete();
+    size = element_bytes(desc.dfmt);
+    if (size == 0) return;
+    for (int i = 0; i < 8; i++) lane_address(desc, idxen, offset, values[i], bound_en, address[i], oob[i]);
+
+    for (int group = 0; group < 8; group += NUM_SLOTS) begin
+      for (int d = 0; d < dword_count(desc.dfmt); d++) begin
+        for (int k = 0; k < NUM_SLOTS && group + k < 8; k++) begin
+          lane = group + k;
+          if (!mask[lane] || oob[lane][d]) continue;
+          dword_size = (size - 4 * d > 4) ? 4 : size - 4 * d;
+          start      = address[lane] + 48'(4 * d);
+          for (int half = 0; half < 2; half++) begin
+            if (half == 1 && int'(start[4:0]) + dword_size <= 32) break;
+            sector = start[47:5] + 43'(half);
+            parts.push_back(sector);
+            required.push_back(!seen.exists(sector));
+            seen[sector] = 1'b1;
+          end
+        end
+      end
+    end
+  endfunction
+
 endpackage
