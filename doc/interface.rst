@@ -134,8 +134,8 @@ The following rules apply to the L1:
   never answers a write.
 * Two partition reads that await an answer never carry the same tag.
 * The L1 performs the requests to one sector in the order it accepts them.
-* A read's l1q_wdata and l1q_wmask carry no defined value.
-* On a write, the bytes of l1q_wdata outside l1q_wmask are zero.
+* A read's l1q_wdata and l1q_wmask carry no defined value, and neither do
+  the bytes of a write's l1q_wdata outside l1q_wmask.
 * A fill for descriptor i reads sector (DESC_BASE >> 5) + (i >> 1).
 
 Writeback
@@ -387,9 +387,11 @@ Bits    Field             Description
 
 The core samples mask and select only at a rising edge of the synchronized
 start. A run needs at least one bit in the mask. A rising edge with an empty
-mask runs nothing and only takes the new select. A falling start never stops
-a run. The BIST_STATUS register is given in the following table, for macro
-m = 0 to 4 of the selected group.
+mask runs nothing and only takes the new select. A rising edge during a run
+likewise starts nothing and only takes the new select, and the run goes on
+with the mask it started with. A falling start never stops a run. The
+BIST_STATUS register is given in the following table, for macro m = 0 to 4
+of the selected group.
 
 ===========  ==========================================================================
 Bits         Field

@@ -967,12 +967,8 @@ module lsu_tb;
       l1_write_count++;
       part = int'(l1q_tag[7:6]);
       if (l1q_tag[8] || l1q_tag[5:0] != 0) fail($sformatf("write with tag %h", l1q_tag));
-      for (int b = 0; b < 32; b++) begin
+      for (int b = 0; b < 32; b++)
         if (l1q_wmask[b]) l1_image[{l1q_addr, 5'd0} + 48'(b)] = l1q_wdata[8*b +: 8];
-        else if (l1q_wdata[8*b +: 8] !== 8'd0)
-          fail($sformatf("write to sector %h carries %h in byte %0d outside its mask", l1q_addr,
-                         l1q_wdata[8*b +: 8], b));
-      end
       check_write(part, l1q_addr, l1q_wdata, l1q_wmask);
       return;
     end
@@ -1577,7 +1573,8 @@ module lsu_tb;
 
   // every macro of the group done; the faulty one, if any, failed at its address
   function automatic void group_findings(input int group, input logic [51:0] status, input int bad_macro,
-                                         input int bad_address, input string when, output string findings[$]);
+                                         input int bad_address, input string when, input bit running,
+                                         output string findings[$]);
     /* verilator no_inline_task */
     findings.delete();
     for (int m = 0; m < 5; m++) begin
@@ -1594,15 +1591,33 @@ module lsu_tb;
       end
     end
     if (!status[50]) findings.push_back($sformatf("BIST %s: group %0d not marked done", when, group));
-    if (status[51]) findings.push_back($sformatf("BIST %s: still running", when));
+    if (status[51] != running)
+      findings.push_back($sformatf("BIST %s: running bit %0d, expected %0d", when, status[51], running));
   endfunction
 
   function automatic void check_group(input int group, input logic [51:0] status, input int bad_macro,
-                                      input int bad_address, input string when);
+                                      input int bad_address, input string when, input bit running = 1'b0);
     string findings[$];
-    group_findings(group, status, bad_macro, bad_address, when, findings);
+    group_findings(group, status, bad_macro, bad_address, when, running, findings);
     foreach (findings[k]) fail(findings[k]);
   endfunction
+
+  // length of the last stretch with opi_ready low outside a core reset,
+  // which on an idle unit is the BIST run
+  longint blocked_from   = -1;
+  longint blocked_cycles = 0;
+
+  initial begin
+    forever begin
+      @(posedge clk_core);
+      if (!rst_core_n || opi_ready) begin
+        if (rst_core_n && blocked_from >= 0) blocked_cycles = cycle - blocked_from;
+        blocked_from = -1;
+      end else if (blocked_from < 0) begin
+        blocked_from = cycle;
+      end
+    end
+  end
 
   task automatic bist_wait(input int limit_us);
     logic [51:0] status;
@@ -2742,6 +2757,7 @@ module lsu_tb;
     logic [51:0] status;
     int          fills;
     longint      beats;
+    longint      group0_cycles;
     lsu_op       op;
 
     put_desc(TABLE_A, 1, make_desc(BUFFER_LOAD, 4, 32'h0010_0000, 4, 2, SEL_XYZW));
@@ -2778,6 +2794,8 @@ module lsu_tb;
     tap_reset();
     #5000;
     bist_wait(100);
+    wait_opi_ready(2000);
+    group0_cycles = blocked_cycles;
     bist_read(0, status);
     check_group(0, status, 0, 200, "after trst_n in mid-run");
     clear_fault();
@@ -2827,9 +2845,14 @@ module lsu_tb;
     if (wb_beat_count != beats + 3 || !wb_valid)
       fail($sformatf("%0d writeback beats taken and wb_valid %0d before the held-beat run", wb_beat_count - beats,
                      wb_valid));
+    // Group 1 marches in about 1,050 cycles, and its macros still show the
+    // done bits of the last run until the march starts. After 3,000 cycles
+    // with the beat still held, the group must still be running and not
+    // marked finished.
     bist_start(5'b00010, 1);
     core_cycles(3000);
     bist_poll(status);
+    if (wb_beat_count != beats + 3 || !wb_valid) fail("the held writeback beat left the port during the BIST run");
     if (!status[51] || status[50]) fail("BIST group 1 ran while a writeback beat waited at the port");
     wb_block = 1'b0;
     bist_wait(200);
@@ -2837,15 +2860,21 @@ module lsu_tb;
     bist_read(1, status);
     check_group(1, status, -1, 0, "behind a held writeback beat");
 
-    // a start that rises during a run leaves the results of another group
+    // A start that rises during a run of group 0 only takes the new select.
+    // Group 4 reads as finished at once, and the run lasts as long as group 0
+    // alone, where a run of group 4 would add about 1,050 cycles.
     bist_start(5'b10000, 4);
     bist_wait(200);
     bist_start(5'b00001, 0);
     bist_control(5'b10000, 1'b0, 4);
     bist_control(5'b10000, 1'b1, 4);
     bist_poll(status);
-    if (!status[51]) fail("second BIST start came after the run had ended");
+    check_group(4, status, -1, 0, "read by a start inside the run of group 0", 1'b1);
     bist_wait(200);
+    wait_opi_ready(2000);
+    if (blocked_cycles > group0_cycles + 500)
+      fail($sformatf("a run of group 0 with a start inside it blocked issue for %0d cycles, group 0 alone for %0d",
+                     blocked_cycles, group0_cycles));
     bist_read(4, status);
     check_group(4, status, -1, 0, "after a start inside the run of group 0");
     bist_read(0, status);
