@@ -2,9 +2,9 @@
 .. mutants.rst : mutant checks and their survivors
 .. ----------------------------------------------------------------------------
 
-=========================
-Mutant Checks, Runs 1-5
-=========================
+===============
+Mutant Checks
+===============
 
 .. sectnum::
    :suffix: .
@@ -41,6 +41,9 @@ lsu_part   fcdf73b      30 of 30      17 of 20      92, 94, 102
 lsu_top    fcdf73b      29 of 30      20 of 20      25
 lsu_top    63717f7      30 of 30      20 of 20      none
 lsu_top    65a388f      30 of 30      20 of 20      none
+lsu_top    ef2ed76      29 of 30      20 of 20      13
+lsu_top    74fd05a      29 of 30      19 of 20      13, 92
+lsu_part   74fd05a      30 of 30      17 of 20      92, 94, 102
 =========  ===========  ============  ============  =========================
 
 The survivors of the partition got better tests in commit 808af8c: a
@@ -82,11 +85,11 @@ Run 4 (commit cf281b2) still had the top's three survivors of commit
   of group 1, which must still be going 3,000 cycles later, because the
   march begins only after every beat has been written back.
 * 93, the clear of the gathered bytes outside the write mask in pack. Every
-  L1 write must now carry zero in the bytes outside l1q_wmask.
+  L1 write had to carry zero in the bytes outside l1q_wmask.
 
-The third check holds the design to a value that the interface
-specification does not state. It gives l1q_wdata of a write only as the
-write data, and says only of a read that its data carries no defined value.
+The first and third checks held the design to behaviour that the interface
+specification did not state when they were written. Commit 74fd05a
+replaces them, as the last section gives.
 
 Run 5 left the three partition survivors above, with these descriptions:
 
@@ -121,3 +124,58 @@ the only place where software sees it.
 Run 8 (commit 65a388f, the top's port registers with registered gate
 enables, review finding L6) catches all 30 top mutants and all 20 in
 control logic, with one more proved equivalent.
+
+Tests of commit 74fd05a
+=======================
+
+Run 9 (commit ef2ed76) caught all 20 control mutants of the top and left
+one new survivor, 13, which is given below with the reason why it cannot
+change an output.
+
+Commit 74fd05a states in the interface specification what a start that
+rises during a run does. It takes only the new select, and the run goes on
+with the mask it started with. The bist run checks this directly. While
+group 0 runs, a start with the mask and select of group 4 must make
+BIST_STATUS read group 4 as finished, with every macro done and passed,
+and bit 51 still set. The run must also block issue for no more than 500
+cycles beyond a run of group 0 alone (4,121 cycles), where a run of group
+4 would add about 1,050. A schedule that queued the second start's mask
+was seen to fail this bound (5,153 cycles) in a trial on an edited copy of
+the RTL.
+
+The held writeback beat test rests on the stated rule that every beat of
+an accepted operation is written back before the march begins. It now
+also checks that the beat is still at the port when BIST_STATUS shows
+group 1 running and not finished, 3,000 cycles after the start. The done
+bits of the macros are not used, because they keep the last run's value
+until the march starts.
+
+The check that every write carries zero outside l1q_wmask is removed. A
+byte-masked write port is not expected to define those bytes, and the
+interface specification now gives them no defined value, as it does for
+a read.
+
+The draw of commit 74fd05a numbers the three mutants 4 (the start match),
+93 (the idle term) and 92 (the pack clear). On the top's mutant bench, 4
+fails at the group 4 status read and 93 at the held beat. Run 10 (commit
+74fd05a) catches both and leaves two survivors at the top:
+
+.. code-block:: text
+
+   survivor 13 (all): rtl/lsu_bist_collar.sv:75: u_part3.g_staging[0].u_staging.u_collar.bist_active stuck at 1 in 'bist_end & bist_active', in the logic of u_part3.g_staging[0].u_staging.u_collar.status_end
+   survivor 92 (control): rtl/lsu_part_pack.sv:580: 'conflict || !gather_valid' stuck at 0 as the condition of 'gather_data[8*b +: 8] <= 8'd0;', in the logic of u_part1.u_pack.gather_data
+
+Neither gets a test, for these reasons:
+
+* 13 cannot change an output. The engine raises bist_end for the cycle
+  after the last march step and clears bist_active in the cycle after
+  that, and the macro wrapper registers both on the same edge with the
+  same reset. bist_end is therefore never high without bist_active, and
+  status_end equals bist_end.
+* 92 changes only bytes of l1q_wdata outside l1q_wmask, which then keep
+  the bytes of an earlier write where the clear would give zero. These
+  bytes carry no defined value and the L1 ignores them. The mutant does
+  change the port, so the check's proof cannot replace it.
+
+The partition's run 10 leaves the three survivors of run 5 (92, 94 and
+102), with the reasons given above.
