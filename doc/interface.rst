@@ -134,8 +134,8 @@ The following rules apply to the L1:
   never answers a write.
 * Two partition reads that await an answer never carry the same tag.
 * The L1 performs the requests to one sector in the order it accepts them.
-* A read's l1q_wdata and l1q_wmask carry no defined value, and neither do
-  the bytes of a write's l1q_wdata outside l1q_wmask.
+* A read's l1q_wdata and l1q_wmask carry no defined value.
+* On a write, the bytes of l1q_wdata outside l1q_wmask are zero.
 * A fill for descriptor i reads sector (DESC_BASE >> 5) + (i >> 1).
 
 Writeback

@@ -150,10 +150,13 @@ group 1 running and not finished, 3,000 cycles after the start. The done
 bits of the macros are not used, because they keep the last run's value
 until the march starts.
 
-The check that every write carries zero outside l1q_wmask is removed. A
-byte-masked write port is not expected to define those bytes, and the
-interface specification now gives them no defined value, as it does for
-a read.
+In commit 74fd05a the check that every write carries zero outside
+l1q_wmask was removed, and the interface specification's sentence that
+states those zero bytes with it. Both are back from the commit after the
+branch's merge: the specification states the behaviour, which users of a
+byte-masked port can rely on, and the check is the test that catches the
+pack clear (92 below). Runs 9 and 10 predate that; the mutant check of
+make ci reads the merged bench.
 
 The draw of commit 74fd05a numbers the three mutants 4 (the start match),
 93 (the idle term) and 92 (the pack clear). On the top's mutant bench, 4
@@ -165,7 +168,7 @@ fails at the group 4 status read and 93 at the held beat. Run 10 (commit
    survivor 13 (all): rtl/lsu_bist_collar.sv:75: u_part3.g_staging[0].u_staging.u_collar.bist_active stuck at 1 in 'bist_end & bist_active', in the logic of u_part3.g_staging[0].u_staging.u_collar.status_end
    survivor 92 (control): rtl/lsu_part_pack.sv:580: 'conflict || !gather_valid' stuck at 0 as the condition of 'gather_data[8*b +: 8] <= 8'd0;', in the logic of u_part1.u_pack.gather_data
 
-Neither gets a test, for these reasons:
+Neither gets a new test, for these reasons:
 
 * 13 cannot change an output. The engine raises bist_end for the cycle
   after the last march step and clears bist_active in the cycle after
@@ -173,9 +176,9 @@ Neither gets a test, for these reasons:
   same reset. bist_end is therefore never high without bist_active, and
   status_end equals bist_end.
 * 92 changes only bytes of l1q_wdata outside l1q_wmask, which then keep
-  the bytes of an earlier write where the clear would give zero. These
-  bytes carry no defined value and the L1 ignores them. The mutant does
-  change the port, so the check's proof cannot replace it.
+  the bytes of an earlier write where the clear would give zero. It
+  survived run 10 only because the zero check had been removed, and the
+  restored check catches it, as it did in run 5.
 
 The partition's run 10 leaves the three survivors of run 5 (92, 94 and
 102), with the reasons given above.

@@ -967,8 +967,12 @@ module lsu_tb;
       l1_write_count++;
       part = int'(l1q_tag[7:6]);
       if (l1q_tag[8] || l1q_tag[5:0] != 0) fail($sformatf("write with tag %h", l1q_tag));
-      for (int b = 0; b < 32; b++)
+      for (int b = 0; b < 32; b++) begin
         if (l1q_wmask[b]) l1_image[{l1q_addr, 5'd0} + 48'(b)] = l1q_wdata[8*b +: 8];
+        else if (l1q_wdata[8*b +: 8] !== 8'd0)
+          fail($sformatf("write to sector %h carries %h in byte %0d outside its mask", l1q_addr,
+                         l1q_wdata[8*b +: 8], b));
+      end
       check_write(part, l1q_addr, l1q_wdata, l1q_wmask);
       return;
     end
