@@ -121,9 +121,11 @@ export GPL_ROUTABILITY_DRIVEN  = 0
 # scan_en pin's, so no path through that net may fail in the flow's mode.
 # Ahead of it, wires longer than TOP_MAX_WIRE_UM are cut by buffers
 # (top_post_resize.tcl): make-signoff-2's top kept nets of 300 to 500 um
-# across the band, with 0.565 ns of slew at sign-off.
+# across the band, with 0.565 ns of slew at sign-off. A limit of 100 um
+# took 4,996 buffers, and global routing then stayed at 3,675 overflow
+# along the partitions' south edge (run top-route-8).
 export POST_RESIZE_TCL         = $(LSU_FLOW)/scripts/top_post_resize.tcl
-export TOP_MAX_WIRE_UM         = 100
+export TOP_MAX_WIRE_UM         = 200
 export POST_DETAIL_PLACE_TCL   = $(LSU_FLOW)/scripts/supply_connect.tcl
 
 # repair_design strings long-wire buffers along a net's straight line, over
