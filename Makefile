@@ -22,6 +22,7 @@ help:
 	@echo "make signoff            both levels to GDS, sign-off and project scripts"
 	@echo "make power-runs         power and IR of the store stream and a BIST group, both levels"
 	@echo "make floorplan-check    placed design against the floorplan targets"
+	@echo "make stage-keys-check   hook scripts against the stage table (flow/stages.toml)"
 	@echo "make model              protocol models (outside CI)"
 
 # ============================================================================
@@ -85,6 +86,14 @@ bench:
 # sessions and two power runs beside it.
 # Each level's scan chains are traced on its final database (part-scan-trace,
 # top-scan-trace) ahead of the balance and shift checks that read them.
+# Every flow stage and every lane step is keyed on the content of what it
+# reads (scripts/stage_keys.py, flow/stages.toml, and the stage keys in
+# flow/flow.mk). A stage or step whose stored key matches is reused and
+# reported as passed, so a second run rebuilds only what changed. A lane
+# step is keyed on its level's final stage, the steps it reads from and
+# every file of the repository outside doc and runs. The start and end of
+# every stage and step, run or reused, go to stage-times.tsv under
+# SIGNOFF_LOGS, and the run ends with that table.
 SIGNOFF_LOGS        = build/signoff-logs
 SIGNOFF_PART_CORES  = 12
 SIGNOFF_TOP_CORES   = 11
@@ -101,12 +110,18 @@ SIGNOFF_LANES       = part top-signoff top-power top-scripts
 .PHONY: signoff signoff-build signoff-part signoff-top signoff-part-build signoff-top-build \
         $(addprefix signoff-lane-,$(SIGNOFF_LANES))
 
-# each named step in turn, going on after a failure, one verdict line a step
+# Each named step in turn, keyed on the stage named third, going on after
+# a failure. stage_keys.py prints the step's verdict line, which says when
+# the step was reused.
 signoff_steps = status=0; for step in $(1); do \
-	  if $(MAKE) --no-print-directory $$step $(2); then echo "signoff step $$step: passed"; \
-	  else echo "signoff step $$step: FAILED"; status=1; fi; \
+	  $(STAGE_KEYS) step $$step --after $(3) --run "$(MAKE) --no-print-directory $$step $(2)" || status=1; \
 	done; exit $$status
 
+# the stages that each level's lanes are keyed on
+SIGNOFF_PART_STAGE = lsu_part/$(PART_FINAL_VARIANT)/views
+SIGNOFF_TOP_STAGE  = lsu_top/base/bumps
+
+signoff: export STAGE_LOG = $(CURDIR)/$(SIGNOFF_LOGS)/stage-times.tsv
 signoff:
 	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS)
 	@date -u +"signoff: partition build from %F %T UTC"
@@ -123,9 +138,10 @@ signoff:
 	   done; \
 	 else echo "signoff step top-build: FAILED" | tee $(SIGNOFF_LOGS)/top-build.steps; fi; \
 	 wait; date -u +"signoff: ended %F %T UTC"; \
+	 $(STAGE_KEYS) times $(SIGNOFF_LOGS)/stage-times.tsv | tee $(SIGNOFF_LOGS)/stage-times.txt; \
 	 grep -h '^signoff step' $(SIGNOFF_LOGS)/*.steps $(addprefix $(SIGNOFF_LOGS)/,$(addsuffix .log,$(SIGNOFF_LANES))) 2>/dev/null \
 	   | tee $(SIGNOFF_LOGS)/verdicts.txt; \
-	 n=$$(grep -c ': passed$$' $(SIGNOFF_LOGS)/verdicts.txt); f=$$(grep -c ': FAILED$$' $(SIGNOFF_LOGS)/verdicts.txt); \
+	 n=$$(grep -c ': passed' $(SIGNOFF_LOGS)/verdicts.txt); f=$$(grep -c ': FAILED$$' $(SIGNOFF_LOGS)/verdicts.txt); \
 	 echo "signoff: $$n steps passed, $$f failed"; \
 	 expected=$$(( 2 + $(words $(SIGNOFF_PART_LANE) $(SIGNOFF_TOP_SIGNOFF) $(SIGNOFF_TOP_POWER) $(SIGNOFF_TOP_SCRIPTS)) )); \
 	 if [ $$((n + f)) -ne $$expected ]; then echo "signoff: $$((n + f)) verdicts, $$expected expected"; exit 1; fi; \
@@ -139,16 +155,16 @@ signoff-top-build:
 	$(MAKE) top-bumps FLOW_CORES=1 TOP_BUMPS_ODB=$(CURDIR)/build/flow/results/asap7/lsu_top/$(TOP_FINAL_VARIANT)/6_final.odb
 
 signoff-lane-part:
-	@$(call signoff_steps,$(SIGNOFF_PART_LANE),SIGNOFF_JOBS=$(SIGNOFF_PART_JOBS) POWER_JOBS=$(SIGNOFF_PART_JOBS))
+	@$(call signoff_steps,$(SIGNOFF_PART_LANE),SIGNOFF_JOBS=$(SIGNOFF_PART_JOBS) POWER_JOBS=$(SIGNOFF_PART_JOBS),$(SIGNOFF_PART_STAGE))
 
 signoff-lane-top-signoff:
-	@$(call signoff_steps,$(SIGNOFF_TOP_SIGNOFF),SIGNOFF_JOBS=$(SIGNOFF_TOP_JOBS))
+	@$(call signoff_steps,$(SIGNOFF_TOP_SIGNOFF),SIGNOFF_JOBS=$(SIGNOFF_TOP_JOBS),$(SIGNOFF_TOP_STAGE))
 
 signoff-lane-top-power:
-	@$(call signoff_steps,$(SIGNOFF_TOP_POWER),POWER_JOBS=3 FLAT_JOBS=3)
+	@$(call signoff_steps,$(SIGNOFF_TOP_POWER),POWER_JOBS=3 FLAT_JOBS=3,$(SIGNOFF_TOP_STAGE))
 
 signoff-lane-top-scripts:
-	@$(call signoff_steps,$(SIGNOFF_TOP_SCRIPTS))
+	@$(call signoff_steps,$(SIGNOFF_TOP_SCRIPTS),,$(SIGNOFF_TOP_STAGE))
 
 # both levels' builds in turn, without the sign-off steps
 signoff-build: signoff-part-build signoff-top-build

@@ -46,43 +46,72 @@ PART_REPORTS = $(FLOW_WORK)/reports/asap7/lsu_part/base
 TOP_REPORTS  = $(FLOW_WORK)/reports/asap7/lsu_top/base
 
 # ============================================================================
+# Stage keys
+# ============================================================================
+# Each stage below runs through scripts/stage_keys.py with the flow commands
+# that make it. The script keys the stage on the stored key of the stage
+# before it, the content of the files it reads (RTL, SDC, its own hook
+# scripts from flow/stages.toml, the partition views for the top), the
+# config.mk settings that its scripts read, the variables on its command
+# line and the tool versions. A stage whose key and outputs are stored is
+# not run: its outputs are touched in the flow's order, so that ORFS takes
+# them as up to date. Any other stage has its outputs removed with those of
+# every stage built on it, runs, and stores its key once it has passed.
+
+STAGE_KEYS = $(PYTHON) $(LSU_ROOT)/scripts/stage_keys.py --root $(LSU_ROOT) --work $(FLOW_WORK)
+
+.PHONY: stage-keys-check
+stage-keys-check:
+	$(STAGE_KEYS) check
+
+# The ORFS stages of one level, each after the one before it: the level's
+# target prefix and name, its ORFS call, and further commands of its tree
+# stage.
+define orfs_stages
+$(1)-synth:
+	$$(STAGE_KEYS) stage $(2) synth --run '$$($(3)) synth'
+
+$(1)-floorplan: $(1)-synth
+	$$(STAGE_KEYS) stage $(2) floorplan --run '$$($(3)) floorplan'
+
+$(1)-gp: $(1)-floorplan
+	$$(STAGE_KEYS) stage $(2) gp --run '$$($(3)) $$(FLOW_WORK)/results/asap7/$(2)/base/3_3_place_gp.odb'
+
+$(1)-place: $(1)-gp
+	$$(STAGE_KEYS) stage $(2) place --run '$$($(3)) place'
+
+$(1)-cts: $(1)-place
+	$$(STAGE_KEYS) stage $(2) cts --run '$$($(3)) cts' $(4)
+
+$(1)-grt: $(1)-cts
+	$$(STAGE_KEYS) stage $(2) grt --run '$$($(3)) grt'
+
+$(1)-route: $(1)-grt
+	$$(STAGE_KEYS) stage $(2) route --run '$$($(3)) route'
+
+$(1)-final: $(1)-route
+	$$(STAGE_KEYS) stage $(2) finish --run '$$($(3)) finish'
+endef
+
+# ============================================================================
 # Partition
 # ============================================================================
 
 .PHONY: part-synth part-floorplan part-gp part-place part-cts part-grt part-route part-final part-check part-modes part-abstract part-abstract-cts part-abstract-final
 
-part-synth:
-	$(ORFS_PART) synth
-
-part-floorplan:
-	$(ORFS_PART) floorplan
-
-# global placement, the stage that CI reaches
-part-gp:
-	$(ORFS_PART) $(PART_RESULTS)/3_3_place_gp.odb
-
-part-place:
-	$(ORFS_PART) place
-
-part-cts:
-	$(ORFS_PART) cts
-
-part-grt:
-	$(ORFS_PART) grt
-
-part-route:
-	$(ORFS_PART) route
+# part-gp is the stage that CI reaches, and part-final adds fill,
+# extraction, the final report and GDS
+$(eval $(call orfs_stages,part,lsu_part,ORFS_PART))
 
 # edits on a partition routed globally before they joined the flow's hooks
 PART_ECO_EDITS ?= $(LSU_ROOT)/flow/scripts/tie_merge.tcl $(LSU_ROOT)/flow/scripts/pin_strap_cut.tcl
 
+# The edited database is not keyed, so the keys from global routing on are
+# dropped and a keyed build routes again.
 part-eco-grt:
+	$(STAGE_KEYS) forget lsu_part/base/grt
 	$(ORFS_PART) run RUN_SCRIPT=$(LSU_ROOT)/flow/scripts/eco_grt.tcl RUN_LOG_NAME_STEM=5_1_eco_grt \
 	  ECO_EDITS="$(PART_ECO_EDITS)"
-
-# fill, extraction, final report and GDS
-part-final:
-	$(ORFS_PART) finish
 
 FLOW_MODES ?= func shift capture bist
 
@@ -121,11 +150,10 @@ PART_ABSTRACT_SPEF ?=
 PART_ABSTRACT_TREE ?= 0
 
 part-abstract:
-	for corner in slow fast typical; do \
-	  $(ORFS_PART) FLOW_VARIANT=$(PART_VIEW_VARIANT) run RUN_SCRIPT=$(LSU_ROOT)/flow/scripts/part_abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
-	    ABSTRACT_ODB=$(PART_ABSTRACT_ODB) ABSTRACT_SPEF=$(PART_ABSTRACT_SPEF) ABSTRACT_TREE=$(PART_ABSTRACT_TREE) \
-	    ABSTRACT_CORNER=$$corner || exit 1; \
-	done
+	$(STAGE_KEYS) stage lsu_part views $(foreach corner,slow fast typical,--run '$(ORFS_PART) \
+	  FLOW_VARIANT=$(PART_VIEW_VARIANT) run RUN_SCRIPT=$(LSU_ROOT)/flow/scripts/part_abstract.tcl \
+	  RUN_LOG_NAME_STEM=abstract_$(corner) ABSTRACT_ODB=$(PART_ABSTRACT_ODB) ABSTRACT_SPEF=$(PART_ABSTRACT_SPEF) \
+	  ABSTRACT_TREE=$(PART_ABSTRACT_TREE) ABSTRACT_CORNER=$(corner)')
 
 # views with the built tree, early from the tree stage and finally from the
 # routed database with its extraction
@@ -140,41 +168,16 @@ part-abstract-final: $(PART_FINAL_TARGET)
 # Top
 # ============================================================================
 
-.PHONY: top-bumps top-synth top-floorplan top-gp top-place top-cts top-route top-final top-trial top-modes top-modes-cts top-modes-final
+.PHONY: top-bumps top-synth top-floorplan top-gp top-place top-cts top-grt top-route top-final top-trial top-modes top-modes-cts top-modes-final
 
-# the top reads the partition through its abstract and timing views
-# (PART_VIEWS), written by part-abstract-final or, early, by part-abstract
-top-synth:
-	$(ORFS_TOP) synth
+# The top reads the partition through its abstract and timing views
+# (PART_VIEWS), written by part-abstract-final or, early, by part-abstract.
+# Its tree stage ends with the shift-mode hold repair (mode_hold_repair.tcl),
+# which rewrites 4_cts.odb, and the later stages start from that.
+TOP_SHIFT_HOLD = --run '$(ORFS_TOP) run RUN_SCRIPT=$(LSU_ROOT)/flow/scripts/mode_hold_repair.tcl \
+                 RUN_LOG_NAME_STEM=4_2_shift_hold MODE_HOLD_MODE=shift'
 
-top-floorplan:
-	$(ORFS_TOP) floorplan
-
-top-place:
-	$(ORFS_TOP) place
-
-top-cts:
-	$(ORFS_TOP) cts
-
-# Shift-mode hold repair on the tree stage's result (mode_hold_repair.tcl),
-# once for each new 4_cts.odb, which it rewrites; the later stages start
-# from it.
-TOP_MODE_HOLD_STAMP = $(TOP_RESULTS)/4_cts.shift_hold
-
-top-shift-hold: top-cts
-	if [ ! -f $(TOP_MODE_HOLD_STAMP) ] || [ $(TOP_RESULTS)/4_cts.odb -nt $(TOP_MODE_HOLD_STAMP) ]; then \
-	  $(ORFS_TOP) run RUN_SCRIPT=$(LSU_ROOT)/flow/scripts/mode_hold_repair.tcl RUN_LOG_NAME_STEM=4_2_shift_hold \
-	    MODE_HOLD_MODE=shift && touch $(TOP_MODE_HOLD_STAMP); \
-	fi
-
-top-grt: top-shift-hold
-	$(ORFS_TOP) grt
-
-top-route: top-shift-hold
-	$(ORFS_TOP) route
-
-top-final: top-shift-hold
-	$(ORFS_TOP) finish
+$(eval $(call orfs_stages,top,lsu_top,ORFS_TOP,$$(TOP_SHIFT_HOLD)))
 
 # slack in every mode on the detailed placement, without placing again
 top-modes:
@@ -200,13 +203,10 @@ top-modes-final: top-final
 TOP_BUMPS_ODB ?= $(TOP_RESULTS)/2_floorplan.odb
 
 top-bumps:
-	$(ORFS_TOP) run RUN_SCRIPT=$(LSU_ROOT)/flow/scripts/top_bumps.tcl RUN_LOG_NAME_STEM=bumps \
-	  BUMPS_ODB=$(TOP_BUMPS_ODB) BUMPS_TOML=$(LSU_ROOT)/signoff/lsu_top_bumps.toml
+	$(STAGE_KEYS) stage lsu_top bumps --run '$(ORFS_TOP) run RUN_SCRIPT=$(LSU_ROOT)/flow/scripts/top_bumps.tcl \
+	  RUN_LOG_NAME_STEM=bumps BUMPS_ODB=$(TOP_BUMPS_ODB) BUMPS_TOML=$(LSU_ROOT)/signoff/lsu_top_bumps.toml'
 
 # band trial: the partitions stand as blocks, the placed top is routed globally
-top-gp:
-	$(ORFS_TOP) $(TOP_RESULTS)/3_3_place_gp.odb
-
 top-trial: top-gp
 	$(ORFS_TOP) run RUN_SCRIPT=$(LSU_ROOT)/flow/scripts/top_trial_route.tcl RUN_LOG_NAME_STEM=trial_route \
 	  TRIAL_ODB=$(TOP_RESULTS)/3_3_place_gp.odb
@@ -343,11 +343,12 @@ PART_ECO_SETTINGS = SETUP_SLACK_MARGIN=10 SKIP_PIN_SWAP=1 SKIP_GATE_CLONING=1 SK
                     ECO_SETUP_ARGS=-skip_buffering
 
 part-eco: part-final
-	$(ORFS_PART) FLOW_VARIANT=eco run RUN_SCRIPT=$(LSU_ROOT)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	  ECO_FROM=$(PART_RESULTS)/6_1_fill.odb ECO_SPEF=$(PART_RESULTS)/6_final.spef $(PART_ECO_SETTINGS)
+	$(STAGE_KEYS) stage lsu_part eco --run '$(ORFS_PART) FLOW_VARIANT=eco run \
+	  RUN_SCRIPT=$(LSU_ROOT)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_FROM=$(PART_RESULTS)/6_1_fill.odb ECO_SPEF=$(PART_RESULTS)/6_final.spef $(PART_ECO_SETTINGS)'
 
 part-eco-final: part-eco
-	$(ORFS_PART) FLOW_VARIANT=eco do-6_report do-gds
+	$(STAGE_KEYS) stage lsu_part final --run '$(ORFS_PART) FLOW_VARIANT=eco do-6_report do-gds'
 
 # The second round, on the first's result and its extraction. Sign-off
 # run 5 on the first round (part-eco-5) found the nets that the round had
@@ -362,12 +363,13 @@ PART_ECO2_SETTINGS = ECO_REROUTE_ALL=1 SETUP_SLACK_MARGIN=10 SLEW_MARGIN=30 \
 .PHONY: part-eco2 part-eco2-final
 
 part-eco2: part-eco-final
-	$(ORFS_PART) FLOW_VARIANT=eco2 run RUN_SCRIPT=$(LSU_ROOT)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco2 \
+	$(STAGE_KEYS) stage lsu_part eco --run '$(ORFS_PART) FLOW_VARIANT=eco2 run \
+	  RUN_SCRIPT=$(LSU_ROOT)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco2 \
 	  ECO_FROM=$(FLOW_WORK)/results/asap7/lsu_part/eco/6_1_fill.odb \
-	  ECO_SPEF=$(FLOW_WORK)/results/asap7/lsu_part/eco/6_final.spef $(PART_ECO2_SETTINGS)
+	  ECO_SPEF=$(FLOW_WORK)/results/asap7/lsu_part/eco/6_final.spef $(PART_ECO2_SETTINGS)'
 
 part-eco2-final: part-eco2
-	$(ORFS_PART) FLOW_VARIANT=eco2 do-6_report do-gds
+	$(STAGE_KEYS) stage lsu_part final --run '$(ORFS_PART) FLOW_VARIANT=eco2 do-6_report do-gds'
 
 # The threshold-voltage round, on a routed variant and its extraction
 # (PART_VT_FROM: the routed base variant, whose build carries what the
@@ -391,13 +393,14 @@ PART_VT = $(ORFS_PART) FLOW_VARIANT=vt run RUN_SCRIPT=$(LSU_ROOT)/flow/scripts/e
           ECO_FROM=$(PART_VT_FROM_DIR)/6_1_fill.odb \
           ECO_SPEF=$(PART_VT_FROM_DIR)/6_final.spef SETUP_SLACK_MARGIN=5 ECO_VT_ENDPOINT_REGS=1
 
+# A stale swap list or database never reaches the apply session, because a
+# round that runs has its outputs removed first.
 part-vt: $(PART_VT_FROM_TARGET)
-	rm -f $(FLOW_WORK)/results/asap7/lsu_part/vt/vt_swaps.txt $(FLOW_WORK)/results/asap7/lsu_part/vt/6_1_fill.odb
-	$(PART_VT) ECO_VT_PHASE=pick RUN_LOG_NAME_STEM=5_6_vt_pick
-	$(PART_VT) ECO_VT_PHASE=apply RUN_LOG_NAME_STEM=5_6_vt_apply
+	$(STAGE_KEYS) stage lsu_part vt --run '$(PART_VT) ECO_VT_PHASE=pick RUN_LOG_NAME_STEM=5_6_vt_pick' \
+	  --run '$(PART_VT) ECO_VT_PHASE=apply RUN_LOG_NAME_STEM=5_6_vt_apply'
 
 part-vt-final: part-vt
-	$(ORFS_PART) FLOW_VARIANT=vt do-6_report do-gds
+	$(STAGE_KEYS) stage lsu_part final --run '$(ORFS_PART) FLOW_VARIANT=vt do-6_report do-gds'
 
 # The round's checks on bad inputs, in the flow variant vtbad: a pick with
 # size-ups allowed (ECO_VT_SEQUENCE=sizeup) and an apply of part-vt's list
@@ -443,11 +446,12 @@ TOP_ECO_SETTINGS = ECO_MASTER_LEF=$(PART_VIEWS)/lsu_part.lef \
 .PHONY: top-eco top-eco-final
 
 top-eco: top-final
-	$(ORFS_TOP) FLOW_VARIANT=eco run RUN_SCRIPT=$(LSU_ROOT)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	  ECO_FROM=$(TOP_RESULTS)/6_1_fill.odb ECO_SPEF=$(TOP_RESULTS)/6_final.spef $(TOP_ECO_SETTINGS)
+	$(STAGE_KEYS) stage lsu_top eco --run '$(ORFS_TOP) FLOW_VARIANT=eco run \
+	  RUN_SCRIPT=$(LSU_ROOT)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_FROM=$(TOP_RESULTS)/6_1_fill.odb ECO_SPEF=$(TOP_RESULTS)/6_final.spef $(TOP_ECO_SETTINGS)'
 
 top-eco-final: top-eco
-	$(ORFS_TOP) FLOW_VARIANT=eco do-6_report do-gds
+	$(STAGE_KEYS) stage lsu_top final --run '$(ORFS_TOP) FLOW_VARIANT=eco do-6_report do-gds'
 
 # ============================================================================
 # Clock arrival at every sink
