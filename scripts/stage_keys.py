@@ -42,12 +42,12 @@ YAML_STAGES = {"synth": ["synth"], "floorplan": ["floorplan"], "place": ["gp", "
                "grt": ["grt"], "route": ["route"], "final": ["finish", "final"]}
 
 
-class KeyError_(Exception):
+class StageKeyError(Exception):
     pass
 
 
 def fail(message):
-    raise KeyError_(message)
+    raise StageKeyError(message)
 
 
 # ============================================================================
@@ -912,7 +912,7 @@ def main():
         status, outcome = 1, "FAILED"
         try:
             status, outcome = signoff_step(args, paths, Table(paths))
-        except KeyError_ as error:
+        except StageKeyError as error:
             print(f"stage_keys: FAILED: {error}", file=sys.stderr)
         finally:
             verdict = "passed" if status == 0 and outcome == "ran" else \
@@ -922,7 +922,7 @@ def main():
     try:
         action = {"stage": flow_stage, "check": check, "forget": forget, "times": times}[args.command]
         return action(args, paths, Table(paths))
-    except KeyError_ as error:
+    except StageKeyError as error:
         print(f"stage_keys: FAILED: {error}", file=sys.stderr)
         return 1
 
