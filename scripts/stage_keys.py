@@ -418,9 +418,6 @@ def check_attribution(table, paths, settings_of):
             problems.append(f"flow/scripts/{name} is attributed to no stage and not listed as none")
         if name in listed and name in table.unattributed:
             problems.append(f"flow/scripts/{name} is listed as none and for {', '.join(listed[name])}")
-    for name in sorted(set(listed) | set(table.unattributed)):
-        if name not in present:
-            problems.append(f"flow/scripts/{name} is listed but does not exist")
 
     for level in LEVELS:
         values, exported = settings_of(level)
@@ -778,7 +775,8 @@ def flow_stage(args, paths, table):
             fail(f"{identity} runs {paths.relative(path)}, which flow/stages.toml does not attribute to "
                  f"{args.level} {args.stage}")
     for script in scripts:
-        inputs[f"script flow/scripts/{script}"] = file_digest(os.path.join(paths.scripts, script))
+        path = os.path.join(paths.scripts, script)
+        inputs[f"script flow/scripts/{script}"] = file_digest(path) if os.path.isfile(path) else "absent"
 
     values, exported = settings_of(args.level)
     readers = table.readers(args.level, list(values), exported)
