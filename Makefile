@@ -88,8 +88,9 @@ bench:
 # top-scan-trace) ahead of the balance and shift checks that read them.
 # Every flow stage and every lane step is keyed on the content of what it
 # reads (scripts/stage_keys.py, flow/stages.toml, and the stage keys in
-# flow/flow.mk). A stage or step whose stored key matches is reused and
-# reported as passed, so a second run rebuilds only what changed. A lane
+# flow/flow.mk). A stage or step whose stored key matches is reused, and a
+# reused step's verdict line says so, so a second run rebuilds only what
+# changed. A lane
 # step is keyed on its level's final stage, the steps it reads from and
 # every file of the repository outside doc and runs. The start and end of
 # every stage and step, run or reused, go to stage-times.tsv under

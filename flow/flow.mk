@@ -57,6 +57,8 @@ TOP_REPORTS  = $(FLOW_WORK)/reports/asap7/lsu_top/base
 # not run: its outputs are touched in the flow's order, so that ORFS takes
 # them as up to date. Any other stage has its outputs removed with those of
 # every stage built on it, runs, and stores its key once it has passed.
+# Thread counts (NUM_CORES, FLOW_CORES, the *_JOBS variables) are left out
+# of every key, so a stage built with other thread counts is reused.
 
 STAGE_KEYS = $(PYTHON) $(LSU_ROOT)/scripts/stage_keys.py --root $(LSU_ROOT) --work $(FLOW_WORK)
 
