@@ -89,12 +89,11 @@ bench:
 # Every flow stage and every lane step is keyed on the content of what it
 # reads (scripts/stage_keys.py, flow/stages.toml, and the stage keys in
 # flow/flow.mk). A stage or step whose stored key matches is reused, and a
-# reused step's verdict line says so, so a second run rebuilds only what
-# changed. A lane
-# step is keyed on its level's final stage, the steps it reads from and
-# every file of the repository outside doc and runs. The start and end of
-# every stage and step, run or reused, go to stage-times.tsv under
-# SIGNOFF_LOGS, and the run ends with that table.
+# reused step's verdict line says so. A second run therefore rebuilds only
+# what changed. A lane step is keyed on its level's final stage, the steps
+# it reads from and every file of the repository outside doc and runs. The
+# start and end of every stage and step, run or reused, go to
+# stage-times.tsv under SIGNOFF_LOGS, and the run ends with that table.
 SIGNOFF_LOGS        = build/signoff-logs
 SIGNOFF_PART_CORES  = 12
 SIGNOFF_TOP_CORES   = 11
