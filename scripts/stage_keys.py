@@ -741,7 +741,7 @@ def flow_stage(args, paths, table):
     spec = table.stage(args.stage)
     if args.level not in LEVELS:
         fail(f"unknown level {args.level}")
-    first_words, first_assignments = parse_command(args.run[0])
+    _, first_assignments = parse_command(args.run[0])
     variant = first_assignments.get("FLOW_VARIANT", "base")
     identity = stage_id(args.level, variant, args.stage)
 
