@@ -24,6 +24,8 @@ help:
 	@echo "make floorplan-check    placed design against the floorplan targets"
 	@echo "make stage-keys-check   hook scripts against the stage table (flow/stages.toml)"
 	@echo "make model              protocol models (outside CI)"
+	@echo "make views              hand-off views of both levels, with a manifest and read-back"
+	@echo "make testdoc            scan chain list and TAP vector listing for the test team"
 
 # ============================================================================
 # Reference model and vectors
@@ -267,7 +269,9 @@ ci-early-top:
 # ============================================================================
 
 include flow/flow.mk
+include flow/views.mk
 include scripts/scripts.mk
+include scripts/testdoc.mk
 
 # ============================================================================
 # Layout pictures

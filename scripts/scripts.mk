@@ -37,9 +37,6 @@ LEVELS = lsu_part lsu_top
 
 .PHONY: scripts-check ir-budget ir-budget-part xcheck xcheck-elaborated xcheck-netlist bist-netlist two-state-check scan-balance slvt-share scan-shift flat-timing flat-timing-part
 
-# Icarus rejects the top arbiter's RTL (a loop variable in an index of a
-# two-dimensional packed array, rtl/lsu_top_arb.sv), so xcheck fails there;
-# xcheck-elaborated runs the same bench on the RTL as Yosys elaborates it.
 scripts-check: ir-budget xcheck xcheck-elaborated scan-balance slvt-share scan-shift flat-timing xcheck-netlist bist-netlist
 
 ir-budget:
@@ -51,7 +48,7 @@ ir-budget-part:
 xcheck:
 	$(SCRIPTS_PYTHON) scripts/xcheck.py --work $(SCRIPTS_WORK)/xcheck
 
-# the same bench on the RTL as Yosys elaborates it, for RTL that Icarus rejects
+# the same bench on the RTL as Yosys elaborates it
 xcheck-elaborated:
 	$(SCRIPTS_PYTHON) scripts/xcheck.py --elaborate --work $(SCRIPTS_WORK)/xcheck_elaborated
 
