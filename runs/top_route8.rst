@@ -1,0 +1,96 @@
+.. ----------------------------------------------------------------------------
+.. top_route8.rst : top builds on the closure flow of commit 5d56acc
+.. ----------------------------------------------------------------------------
+
+=============================
+Top Route, Runs 8 and 9
+=============================
+
+.. sectnum::
+   :suffix: .
+
+Runs
+====
+
+top-route-8 built the top with make top-grt at 8 threads, from synthesis,
+on a clean clone of commit 5d56acc in a folder of its own, against the
+partition's final views of make-signoff-2 (variant vt, copied into the
+clone's build folder; the partition RTL since then differs only by
+assertions that synthesis does not read). Its RTL carries one beat_store
+register a partition (commit 64c93bc), the arbiter rewritten for Icarus
+(3776e0a) and the TAP's synchronized BIST status (b11e51e). The flow adds
+three changes taken from make-signoff-2's sign-off (runs/top_clock_paths1.rst):
+
+* the store buffer's read request cone moved beside its macros after
+  global placement (sbuf_read_place.tcl),
+* wires longer than TOP_MAX_WIRE_UM (100 um) cut by repair_design after
+  resize (top_post_resize.tcl),
+* the gate copies clustered by the tree builder in twelves within 50 um
+  (-macro_clustering_size 12 -macro_clustering_max_diameter 50).
+
+top-route-9 starts again from the global placement of top-route-8 with
+TOP_MAX_WIRE_UM at 200 um (commit c5540d2).
+
+Placement and tree of top-route-8
+=================================
+
+sbuf_read_place.tcl moved 211 cells (30 registers) beside the four
+macros. The placement-stage repair_design with the 100 um limit inserted
+4,996 buffers in 4,609 nets (+0.8% area) after the flow's own 1,099, and
+setup after the post-resize repair read +0.7 ps in the flow's mode, its
+worst endpoint a store buffer macro's raddr_in[5].
+
+The tree builder's log gives 918 gate sinks clustered into 84 (229 in
+make-signoff-2) and 1,361 register sinks into 143. The register tree's
+mean arrival was 474.1 ps at SS before its root delay (431.5 ps in
+make-signoff-2), and 5 delay buffers (7) brought it to 629.5 ps (637.3).
+The partition pins arrived at 306.0 to 320.3 ps against an aim of 305.2.
+The tree stage's setup repair went from -81.4 ps at 1,334 endpoints to
++0.6 ps, hold repair added 1,441 buffers (+8.4 ps), and the shift-mode
+hold repair 107 (+10.0 ps). The stage took 18 min 10 s (make-signoff-2:
+14 min).
+
+Global route of top-route-8
+===========================
+
+Global routing did not converge. Its congestion reports (every fifth
+extra iteration) give the number of congested
+cells and their summed overflow in tracks, in the following table.
+
+==================  ========================  ========================
+Extra iteration     make-signoff-2            top-route-8
+==================  ========================  ========================
+5                   11,735 cells, 20,004      17,063 cells, 31,980
+10                  3 cells, 4                1,098 cells, 1,367
+15                  done at iteration 12      921 cells, 1,050
+20                  --                        980 cells, 3,675
+==================  ========================  ========================
+
+Of the overflow at iteration 20, 2,512 lies at x = 375 to 425 um and y =
+100 to 125 um, the band's top rows beneath u_part2 and u_part3 where
+nets from the band meet the partitions' pins. In that window the placed
+design holds 3,885 cells (646.6 um2, 51.7%) against make-signoff-2's
+3,507 (568.7 um2, 45.5%), with 1,025 buffers against 710. The run was
+stopped at 15:25 UTC in its 21st extra iteration, 50 minutes into global
+routing; its tree-stage database is kept outside the repository.
+
+The 100 um limit thus cut far more nets than the misses need: the slew
+misses of make-signoff-2 lie on nets of 300 to 500 um, while 4,609 nets
+took buffers. top-route-9 cuts at 200 um.
+
+Placement and tree of top-route-9
+=================================
+
+With the 200 um limit the post-resize repair_design inserted 74 buffers
+in 61 nets (top-route-8: 4,996 in 4,609), and setup after the post-resize
+repair read +1.1 ps. The window at x = 375 to 425 um, y = 85 to 110 um
+holds 3,525 cells (576.2 um2) and 666 buffers, make-signoff-2's density.
+The tree stage's setup repair went from -82.0 ps at 1,351 endpoints to
+0.0 ps, hold repair added 1,504 buffers (+10.0 ps) and the shift-mode
+hold repair 99; the register tree's mean arrival is 633.7 ps at SS
+(334.1 ps at FF) behind 5 root delay buffers.
+
+Global route of top-route-9
+===========================
+
+Running when this record was written.
