@@ -337,45 +337,53 @@ Ontario-LSU Test Description.
 Hand-off views
 ==============
 
-The views of each level are written by make into the flow's results
-folder, as the following table gives. Nothing in the table is committed.
+make views writes the views of both levels from the final databases
+into build/views, with a manifest (MANIFEST.txt) that gives each file's
+size, checksum, source and the commit and run that built it, and reads
+each view back. Nothing of it is committed. The views are listed in the
+following table.
 
-=============  ===========================================  ==================================
-View           Partition (variant vt)                       Top (variant base)
-=============  ===========================================  ==================================
-Layout         6_final.gds                                  6_final.gds, with the partition's
-                                                            layout merged
-Abstract       lsu_part.lef                                 No target writes one
-Timing model   lsu_part_slow.lib, lsu_part_fast.lib and     No target writes one
-               lsu_part_typical.lib
-Netlist        6_final.v                                    6_final.v
-Parasitics     6_final.spef                                 6_final.spef
-Constraints    flow/sdc/lsu_part.sdc                        flow/sdc/lsu_top.sdc
-=============  ===========================================  ==================================
+=============  =================================================================
+View           Each level (lsu_part, lsu_top)
+=============  =================================================================
+Layout         GDS, the top's with the partition's layout merged
+Abstract       LEF
+Timing model   Liberty at SS, TT and FF, each written with only that corner
+               loaded and no driving cell on the clock ports
+Netlist        final Verilog netlist
+Parasitics     SPEF at SS, TT and FF (one extraction rule set, so the three
+               files are equal)
+Constraints    the SDC of each mode (func, shift, capture, bist) at each
+               corner, as sign-off read it
+=============  =================================================================
 
-The abstract and timing models of the partition are written by make
-part-abstract-final. The constraints hold every sign-off mode, chosen by
-the environment variable SIGNOFF_MODE (func, shift, capture or bist). The
-memory macros appear in both layouts as empty cells, because the platform
-gives them no layout.
+The top's views are the ones the chip places 64 times. The read-back
+reads every LEF and Liberty file in OpenROAD and OpenSTA, checks each GDS
+against its LEF outline and pins, and times each model against sign-off's
+port slack. On make-signoff-2's databases (runs/views1.rst) every
+read-back passed, and the models read setup 0 to 52 ps better than
+sign-off at the worst port of each interface. The models carry no
+on-chip variation, since the model writer ignores the derates, each arc
+holds the delay of its longest path, and a partition pin's input
+transition is not modelled, so timing read through them is an estimate,
+optimistic on hold. No port arc passes an SRAM without a register, so no
+model figure rests on the typical-only SRAM views. The memory macros
+appear in both layouts as empty cells.
 
 Open items and estimates
 ========================
 
 The following items are not signed off, or rest on estimates:
 
-* The top is not signed off. The last sign-off of the top recorded in
-  this repository, on make-signoff-1, gives SIGNOFF FAIL with setup
-  -87.2 ps and hold -14.8 ps at SS, slew, clock slew and port skew
-  misses and an IR drop of 7.97% on the earlier grid (signoff/pending).
-  The sign-off figures of make-signoff-2's top are not recorded here yet.
+* The top is not signed off. Its sign-off on make-signoff-2 gives
+  SIGNOFF FAIL with setup -122.9 ps at SS, hold -10.6 ps at FF, slew over
+  0.32 ns at 167 pins and clock slew of 67.1 ps at one pin; its IR drop
+  passes (signoff/pending, runs/make_signoff2.rst).
 * Flat timing across the hierarchy fails. On make-signoff-2's databases
   make flat-timing reads setup -210.4 ps at SS in the func, capture and
-  bist modes, and hold -51.5 ps at SS and -31.6 ps at FF (make-signoff-1
-  read -164.6 ps and -61.7 ps at SS in func mode, signoff/pending).
-* The south edge order as built differs from the interface
-  specification (section South edge order).
-* No target writes the top's abstract or timing model.
+  bist modes, and hold -51.5 ps at SS and -31.6 ps at FF. The partition's
+  Liberty view reads the worst path into u_part0 179 ps better than flat
+  timing, because the 1.2 ns transition at its pin is not modelled.
 * Every power and IR figure is an estimate. The macros have typical-only
   abstract views, the activity comes from a simulation without cell
   delays, so glitch power is left out, and power is taken at the typical

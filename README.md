@@ -92,8 +92,8 @@ also needs rumur, and the picture targets ImageMagick.
 
 The top's views are the ones chip integration places 64 times. Its timing
 models carry no on-chip variation, and a partition pin's input transition is
-not modelled, so figures read through them are estimates (runs/index.rst,
-views read-back in doc/integration.rst).
+not modelled, so figures read through them are estimates (runs/views1.rst,
+doc/integration.rst).
 
 ## Open items
 
