@@ -93,4 +93,25 @@ hold repair 99; the register tree's mean arrival is 633.7 ps at SS
 Global route of top-route-9
 ===========================
 
-Running when this record was written.
+Global routing converged as make-signoff-2's did: 12,349 congested cells
+(26,168 tracks of overflow) at the 5th extra iteration, 2 cells at the
+10th, and 0 overflow in the end, with 1,749,236 um of wire (make-signoff-2:
+1,714,231 um) in 25 min 34 s. M7 carries 7.90% of its capacity (6.58%).
+
+The repair after global routing (repair_design with the 30% slew and 20%
+capacitance margins) had worked through 45,000 of 52,004 nets by 16:58
+UTC, with 2,124 buffers in 1,594 nets (make-signoff-2 at 49,000 nets:
+3,344 buffers). As in make-signoff-2, the last few thousand nets take most
+of its time: the first 20,000 took 5 minutes and the next 25,000 about
+26. The stage had not ended when this record was written, so its timing
+after repair has not been read, and the run ends with the work around it.
+Its tree-stage database is kept outside the repository.
+
+What is open
+============
+
+The global-route stage's timing and electrical figures of top-route-9,
+and then a detailed route and sign-off, are the next steps. The slow tail
+of repair_design after global routing (53 minutes in make-signoff-2) is
+the largest avoidable cost of the top's build that these runs show; its
+cause has not been found.
