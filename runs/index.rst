@@ -86,6 +86,6 @@ No.  Run                   Level       Stage reached   WNS (ps)    TNS (ns)     
 69   top-clock-paths-1     lsu_top     analysis        -122.9      --            -10.6       --        --     174,387 die   top_clock_paths1.rst
 70   as-built-1            both        measurement     --          --            --          --        --     173,702 die   as_built1.rst
 71   top-route-8           lsu_top     grt, stopped    +0.6 cts    --            +10.0       3,675     --     173,702 die   top_route8.rst
-72   top-route-9           lsu_top     grt, stopped    0.0 cts     --            +10.0       0         --     173,702 die   top_route8.rst
+72   top-route-9           lsu_top     grt, stopped    -13.2 grt   --            +10.0       0         --     173,702 die   top_route8.rst
 73   views-1               both        hand-off views  --          --            --          --        --     173,702 die   views1.rst
 ===  ====================  ==========  ==============  ==========  ============  ==========  ========  =====  ============  ================================

@@ -99,19 +99,25 @@ Global routing converged as make-signoff-2's did: 12,349 congested cells
 1,714,231 um) in 25 min 34 s. M7 carries 7.90% of its capacity (6.58%).
 
 The repair after global routing (repair_design with the 30% slew and 20%
-capacitance margins) had worked through 45,000 of 52,004 nets by 16:58
-UTC, with 2,124 buffers in 1,594 nets (make-signoff-2 at 49,000 nets:
-3,344 buffers). As in make-signoff-2, the last few thousand nets take most
-of its time: the first 20,000 took 5 minutes and the next 25,000 about
-26. The stage had not ended when this record was written, so its timing
-after repair has not been read, and the run ends with the work around it.
-Its tree-stage database is kept outside the repository.
+capacitance margins) took about 50 minutes and inserted 3,396 buffers in
+2,473 nets, as many as make-signoff-2's 3,397: the 200 um cut after
+placement did not spare it. Its first 20,000 nets took 5 minutes, the
+last few thousand most of the rest. repair_timing then started from
+-43.0 ps at 109 endpoints (u_intake/main_beat[3]) and ended, after 530
+s, at -13.2 ps at 9 endpoints (u_arb/l1q_tag[1]), with 64 hold buffers
+(make-signoff-2: -23.7 ps at 1 endpoint). These are the flow's estimates
+on global-route parasitics, in the flow's mode; the stage's own reports
+and the detailed route had not run when this record was written (17:31
+UTC), and the run ends with the work around it.
 
 What is open
 ============
 
-The global-route stage's timing and electrical figures of top-route-9,
-and then a detailed route and sign-off, are the next steps. The slow tail
-of repair_design after global routing (53 minutes in make-signoff-2) is
-the largest avoidable cost of the top's build that these runs show; its
-cause has not been found.
+The estimate's last 13.2 ps and the gap between global-route estimates
+and extraction (-23.7 ps estimated against -122.9 ps signed off in
+make-signoff-2) stand between this flow and a detailed route, which
+should start only once the global-route figures are within a few
+picoseconds and sign-off's electrical checks are clean on that database.
+The slow tail of repair_design after global routing (about 50 minutes in
+both builds) is the largest avoidable cost of the top's build that these
+runs show; its cause has not been found.

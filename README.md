@@ -109,8 +109,9 @@ Each miss stands in signoff/pending with its figure and cause:
 - The record check of the top, whose figures moved beyond runs/signoff.csv.
 - The top's next flow (store buffer read request beside its macros, wires
   cut at 200 um, gate copies clustered within 50 um; commit c5540d2) has
-  reached global routing with 0 overflow in run top-route-9, but its timing
-  after the repair there has not been read (runs/top_route8.rst).
+  reached global routing with 0 overflow in run top-route-9, where the
+  flow's estimate reads setup -13.2 ps at 9 endpoints after repair; it has
+  not been routed in detail or signed off (runs/top_route8.rst).
 - No ECO round has completed on the top.
 - make signoff needs about six hours from an empty build folder. Content
   keys let a later call reuse what has not changed, but no full keyed run
