@@ -152,7 +152,7 @@ wb_ready    in    1      Beat accepted
 wb_reg      out   8      Destination register, opi_dst + j (modulo 256) for output component j
 wb_group    out   2      Lane group g, which is lanes 8g to 8g+7 and partition g
 wb_mask     out   8      Lanes written, the execution mask of the group
-wb_error    out   1      Some lane of the beat read a sector returned with l1r_error
+wb_error    out   1      A lane's component in the beat comes from a sector returned with l1r_error
 wb_data     out   256    Lane j of the group in bits 32j+31 to 32j
 ==========  ====  =====  =====================================================================
 
@@ -160,8 +160,9 @@ A load writes NCOMP beats for each lane group. The following rules apply to
 the beats:
 
 * Lanes outside wb_mask carry zero.
-* A lane that read a sector returned with l1r_error carries no defined value,
-  and the beat has wb_error set. The other lanes of the beat are correct.
+* A lane whose component in the beat comes from a sector returned with
+  l1r_error carries no defined value, and the beat has wb_error set.
+  Components from other sectors, and ZERO and ONE, are correct.
 * A group whose execution mask is zero still sends its beats, with wb_mask
   at zero.
 * Each group sends its beats in operation order. The order of the beats
@@ -328,7 +329,9 @@ other   Unused        RO      00000000h       Reads 0, writes ignored, OKAY resp
 The fields behave as follows:
 
 * BOUND_EN enables the record bound check. DCACHE_EN at 0 makes every
-  operation fetch its descriptor and installs nothing.
+  operation fetch its descriptor and installs nothing. A snapshot applied
+  with DCACHE_EN at 0 also clears every valid bit. Other MODE changes keep
+  them.
 * A write to INVAL with ALL set clears every descriptor valid bit. With ALL
   clear it clears the valid bit of INDEX.
 * CORE_RESET is 1 while the core domain is in reset. SNAPSHOT_BUSY is 1 from a
@@ -352,11 +355,16 @@ data-phase cycle.
 
 * Accesses complete without wait states, except in the cases below.
 * Wait states are inserted for an INVAL write while a snapshot is pending,
-  for a MODE or DESC_BASE write while an invalidation is pending, for an
-  ERR_OOB or ERR_L1 read while the core answers, and for an access whose
-  address phase comes before the fabric side's synchronized reset releases.
-* A two-cycle ERROR response is given for an ahb_hsize other than 2, and for
-  an ERR_OOB or ERR_L1 read while the core domain is in reset.
+  for a MODE or DESC_BASE write while an invalidation is pending, for a MODE
+  or DESC_BASE write while an earlier one's snapshot is in flight, for an
+  INVAL write while an earlier invalidation is in flight, for an ERR_OOB or
+  ERR_L1 read while the core answers, and for an access whose address phase
+  comes before the fabric side's synchronized reset releases. At the rated
+  clocks a write 1 to 8 fabric cycles behind the earlier one waits 8 down to
+  1 cycles, and one 0 cycles or 9 and more cycles behind it waits none.
+* A two-cycle ERROR response is given for an ahb_hsize other than 2, and such
+  a write is not performed. ERROR is also given for an ERR_OOB or ERR_L1 read
+  while the core domain is in reset.
 
 TAP
 ===
@@ -384,7 +392,7 @@ Bits    Field             Description
 ======  ================  ================================================================
 4:0     mask              Groups to run, bit g for group g
 5       start             A rising edge, after synchronization, starts a run
-8:6     select            Group whose status BIST_STATUS reads, 0 to 4
+8:6     select            Group whose status BIST_STATUS reads, 0 to 4, and 5 to 7 read 0
 ======  ================  ================================================================
 
 The core samples mask and select only at a rising edge of the synchronized
@@ -408,8 +416,10 @@ Bits         Field
 The macros of each group are, for group 0, m0 the descriptor cache and m1 to
 m4 store beat buffer macros 0 to 3, and for group 1 to 4 (partition 0 to 3),
 m0 to m3 staging macros 0 to 3 and m4 the pending-element table. Groups in
-the mask run one after another in ascending order. A run of the groups in
-mask M, with status read for each, takes these steps:
+the mask run one after another in ascending order. A run clears bit 50 of
+the groups in its mask at its start, and each macro's done, pass and
+address when its group starts. A run of the groups in mask M, with status
+read for each, takes these steps:
 
 #. Shift BIST_CTRL with mask M, start 0 and any select.
 #. Shift BIST_CTRL with mask M, start 1 and the first group to read.
@@ -430,9 +440,9 @@ The partition, lsu_part, runs on clk_core only. Every input and output is
 registered at the partition boundary. Its ports are listed in the following
 table, and all of them are on its south edge.
 
-================  ====  =====  ==============================================================================
+================  ====  =====  ===================================================================================
 Port              Dir   Width  Description
-================  ====  =====  ==============================================================================
+================  ====  =====  ===================================================================================
 clk_core          in    1      Core clock
 rst_core_n        in    1      Core reset, already synchronized by the top, synchronous
 cmd_valid         in    1      Decoded command, one per operation, in operation order
@@ -475,22 +485,24 @@ wb_valid          out   1      Beat valid
 wb_ready          in    1      Beat accepted
 wb_reg            out   8      Destination register
 wb_mask           out   8      Lanes written
-wb_error          out   1      Some lane of the beat read an errored sector
+wb_error          out   1      A lane's component in the beat comes from an errored sector
 wb_data           out   256    Lane data
 err_oob           out   3      Out-of-bounds dwords found in this cycle
 err_l1            out   1      Pulse for each returned sector with ret_error
 bist_run          in    1      Level from the top's schedule, a rising edge starts the march
-bist_idle         out   1      No operation in flight, and no request, return or writeback pending
-bist_done         out   1      The march of all five macros has ended, cleared by the next start
+bist_idle         out   1      Nothing in flight or pending, registered, up to two cycles behind the ports
+bist_done         out   1      The march of all five macros has ended, cleared by the next start and by rst_core_n
 bist_status       out   40     For macro m, [8m+7] done, [8m+6] pass, [8m+5:8m] first failing address
 scan_in           in    8      Scan chain inputs
 scan_out          out   8      Scan chain outputs
 scan_en           in    1      Scan shift enable
 test_mode         in    1      Test mode
-================  ====  =====  ==============================================================================
+================  ====  =====  ===================================================================================
 
 Macro m of bist_status is staging macro m for m = 0 to 3 and the
-pending-element table for m = 4.
+pending-element table for m = 4. The next start and rst_core_n clear
+bist_status as they clear bist_done. bist_idle means that no operation is
+in flight and no request, return or writeback is pending.
 
 Commands and beats
 ------------------
@@ -569,7 +581,7 @@ issued before a core reset arrives after it.
        BIST_CTRL register, with or without tck. A running BIST finishes and
        its results stay readable. The core and fabric domains are not
        affected.
-     - tdo carries no defined value.
+     - tdo is 0.
      - The TAP follows tms from the first rising edge of tck after release.
 
 Requests that meet
@@ -620,12 +632,17 @@ fixed, or the order is stated to be free, as the following table gives.
    * - Register write against operations in flight
      - An operation uses the MODE and DESC_BASE in force at its descriptor
        lookup, never a mix. An operation accepted after SNAPSHOT_BUSY reads 0
-       uses the new values, and one accepted before uses either.
+       uses the new values, and one accepted before uses either. DESC_BASE_LO
+       and DESC_BASE_HI are separate writes, and each starts its own
+       snapshot, so an operation looked up between them uses the new half
+       with the old other half.
    * - AHB access during a core reset
      - ERR_OOB and ERR_L1 reads, including one already waiting for the core
-       when the reset comes, get ERROR. An INVAL write completes and is
-       dropped. MODE and DESC_BASE writes complete, and the snapshot after
-       the reset carries them. Other accesses complete normally.
+       when the reset comes, get ERROR. A read that the core answered before
+       STATUS.CORE_RESET reads 1 completes OKAY with the count from before the
+       reset. An INVAL write completes and is dropped. MODE and DESC_BASE
+       writes complete, and the snapshot after the reset carries them. Other
+       accesses complete normally.
    * - AHB access during a fabric reset
      - No access is made while HRESETn is low. An access in the first cycles
        after its release gets wait states and is then performed.

@@ -82,7 +82,7 @@ Descriptors
 The header names its descriptor by an 8-bit index. The descriptor cache keeps
 256 descriptors in one 256x128 single-port macro with a valid bit per entry
 in flip-flops. A miss reads the sector at DESC_BASE + 16 x index through the
-L1 port and installs the descriptor when it returns. Operations pass the
+L1 port and installs only that descriptor when it returns. Operations pass the
 lookup one at a time and in order, so an operation behind a miss waits for
 the fill and then finds the entry installed. The decoded fields travel with
 the command to the partitions. The descriptor layout and its codes are given
@@ -154,8 +154,8 @@ FLOAT       FP32 to FP16 for 16-bit, rounded, overflow to infinity, every NaN to
 5 to 7      as UINT                                                                            unchanged
 ==========  =================================================================================  =========
 
-Infinities clamp like any other value beyond the range. FP32 denormals are
-converted like other finite values.
+Rounding is to nearest, ties to even. Infinities clamp like any other value
+beyond the range. FP32 denormals are converted like other finite values.
 
 Addressing and bounds
 ---------------------

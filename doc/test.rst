@@ -188,9 +188,13 @@ scan_en at 0. The following rules apply:
 * With test_mode at 1 the reset pins rst_core_n and rst_fabric_n reach
   the logic directly instead of through their synchronizers, and the
   flip-flops behind them reset synchronously, so both pins can be
-  controlled as data. The core reset reaches the top's units and the
-  partitions through one register stage, so it acts one capture cycle
-  after the pin.
+  controlled as data. The core reset reaches the top's units through one
+  register stage, so they reset one capture cycle after the pin. The
+  partitions reset two capture cycles after it, through the top's
+  part_rst_n and the partition's own reset register. The flip-flops of the
+  register handshakes in both domains (the core and fabric ends of the
+  snapshot, invalidation and counter handshakes) take rst_core_n and
+  rst_fabric_n directly.
 * The three clock domains are asynchronous in capture as in functional
   operation, and only the paths within one domain are timed as synchronous
   paths. A pattern must pulse the clocks of one domain in a capture cycle,
@@ -326,7 +330,7 @@ Bits    Field   Description
 ======  ======  ===================================================================
 4:0     mask    Groups to run, bit g for group g
 5       start   A rising edge, once synchronized to clk_core, starts a run
-8:6     select  Group whose status BIST_STATUS captures, 0 to 4
+8:6     select  Group whose status BIST_STATUS captures, 0 to 4, and 5 to 7 read 0
 ======  ======  ===================================================================
 
 The core samples mask and select only at a rising edge of the
@@ -521,9 +525,10 @@ finishes and sets done. The address is that of the first failure in march
 order, which in a descending element is not the lowest failing address.
 Neither a later failing address nor the failing bit is kept. The address
 fields are 8 bits for the descriptor cache, 7 for a store buffer macro and
-6 for a partition macro, zero-extended to 8. A new run clears the results
-of the groups in its mask only, so the other groups' results stay
-readable. In the clean run each group's status reads 700C0300C0300h.
+6 for a partition macro, zero-extended to 8. A run clears bit 50 of the
+groups in its mask at its start, and each macro's done, pass and address
+when its group starts. The other groups' results stay readable. In the
+clean run each group's status reads 700C0300C0300h.
 
 Vector listing
 ==============
