@@ -164,6 +164,7 @@ IR_CASES  = $(CASES)/ir_budget
 ir_case   = $(SCRIPTS_PYTHON) scripts/ir_budget.py scripts/ir_windows.toml --runs $(IR_CASES)/runs
 BIST_CASES = $(CASES)/bist_netlist
 FLAT_CASES = $(CASES)/flat_timing
+BUMPS_CASES = $(CASES)/top_bumps
 comma    := ,
 
 # two case partitions under a case top, func mode at the slow corner; the
@@ -173,6 +174,13 @@ flat_case = FLAT_WORK=$(SELFTEST)/$(1) FLAT_MODES=func FLAT_CORNERS=slow FLAT_JO
             FLAT_NETLIST=$(FLAT_CASES)/case_top.v FLAT_SPEF=$(FLAT_CASES)/case_top.spef \
             FLAT_SDC=$(FLAT_CASES)/case_top.sdc FLAT_PART_NETLIST=$(FLAT_CASES)/case_part.v \
             FLAT_PART_SPEF=$(FLAT_CASES)/case_part.spef $(2) bash scripts/flat_timing.sh
+
+# a case grid (case_grid.tcl, spoiled as its BUMPS_CASE says) and the bump
+# script on it
+bumps_case = BUMPS_CASE=$(1) BUMPS_CASE_ODB=$(SELFTEST)/top_bumps_$(1).odb openroad -exit -no_init \
+               $(BUMPS_CASES)/case_grid.tcl > $(SELFTEST)/top_bumps_$(1)_grid.log 2>&1 && \
+             BUMPS_ODB=$(SELFTEST)/top_bumps_$(1).odb BUMPS_TOML=$(SELFTEST)/top_bumps_$(1).toml openroad -exit -no_init \
+               flow/scripts/top_bumps.tcl
 
 expect_pass = if $(2) > $(SELFTEST)/$(1).log 2>&1; then echo "selftest $(1): passed"; \
               else cat $(SELFTEST)/$(1).log; echo "selftest $(1): FAILED on a good input"; exit 1; fi
@@ -260,4 +268,14 @@ scripts-selftest:
 	  FLAT_PART_SPEF=$(FLAT_CASES)/unannotated_part.spef),FLAT func slow FAIL: 2 unannotated and 0 partially annotated drivers)
 	@$(call expect_fail,flat_timing_bad_sdc,$(call flat_case,flat_timing_bad_sdc,\
 	  FLAT_SDC=$(FLAT_CASES)/bad_port.sdc),bad_port.sdc line 18$(comma) port)
+	@$(call expect_pass,top_bumps_good,( $(call bumps_case,good) && \
+	  test "$$(grep -c '^  \["M9"' $(SELFTEST)/top_bumps_good.toml)" = 720 ))
+	@$(call expect_fail,top_bumps_no_straps,$(call bumps_case,no_straps),BUMPS ERROR: VDD has no M9 strap)
+	@$(call expect_fail,top_bumps_gap,$(call bumps_case,gap),BUMPS ERROR: site 0$(comma)0 at (19.570$(comma) 22.420) has no VDD strap under its pad)
+	@$(call expect_fail,top_bumps_short,$(call bumps_case,short),holds 60 of 72 lattice sites)
+	@$(call expect_fail,top_bumps_no_ground,$(call bumps_case,no_ground),BUMPS ERROR: no net VSS)
+	@$(call expect_fail,top_bumps_flat,$(call bumps_case,flat),BUMPS ERROR: VDD has an M9 strap wider than it is long)
+	@$(call expect_fail,top_bumps_no_output,BUMPS_TOML= BUMPS_ODB=$(SELFTEST)/top_bumps_good.odb \
+	  openroad -exit -no_init flow/scripts/top_bumps.tcl,BUMPS ERROR: BUMPS_TOML is not set)
+	@$(call expect_fail,top_bumps_small,$(call bumps_case,small),BUMPS ERROR: die 40.000 x 40.000 um holds fewer than two sites)
 	@echo "SCRIPTS SELFTEST PASS"
