@@ -142,21 +142,23 @@ Bumps and the chip grid
 -----------------------
 
 The block's static drop is computed with its supply fed at bumps on its
-M9 straps, at a 50 um pitch for each rail. A bump is a 16 um pad that
-feeds every M9 strap of its rail beneath it. The pattern is given in the
-following table, as make top-bumps placed it on make-signoff-2's grid
-(flow/scripts/top_bumps.tcl, which writes signoff/lsu_top_bumps.toml).
+M9 straps, from one 50 um array that VDD and VSS share, each site carrying
+one rail. A bump is a 16 um pad that feeds every M9 strap of its rail
+beneath it. The pattern is given in the following table, as make top-bumps
+places it on the top's grid (flow/scripts/top_bumps.tcl, which writes
+signoff/lsu_top_bumps.toml).
 
-=====  ======  =============================  ===================  ============
-Rail   Bumps   Columns, x (um)                Rows, y (um)         Strap feeds
-=====  ======  =============================  ===================  ============
-VDD    72      12, at 11.16 + 50i             6, at 25 + 50j       150
-VSS    60      12, at 7.16 + 50i              5, at 50 + 50j       125
-=====  ======  =============================  ===================  ============
+=====  =====  ======================  ====================  ============  ============
+Rail   Bumps  Columns, x (um)         Rows, y (um)          Sites         Strap feeds
+=====  =====  ======================  ====================  ============  ============
+VDD    36     12, at 19.57 + 50i      6, at 22.42 + 50j     i + j even    72
+VSS    36     12, at 19.57 + 50i      6, at 22.42 + 50j     i + j odd     72
+=====  =====  ======================  ====================  ============  ============
 
-The rows of the two rails alternate every 25 um along each column. The
-chip must deliver VDD and VSS at these points at the full rail voltage,
-or land its own grid on the M9 straps with at least this density, because
+Neighbouring bumps stand 50 um apart and bumps of one rail 70.7 um apart.
+The array is centred on the die, so the chip places the block with its
+origin 19.57 um and 22.42 um off its bump grid, modulo 50 um. The chip must
+deliver VDD and VSS at these points at the full rail voltage, because
 sign-off takes every feed point as an ideal source. Any drop in the bumps,
 the package and the chip's grid above M9 lies outside the block's budget.
 
@@ -170,7 +172,11 @@ partition add, so the 3% is shared as the following table gives.
 Sign-off computes each drop at its run's own power, so its limit is the
 share divided by 1.25, and make ir-budget restates each drop at the
 specified load. The figures come from make-signoff-2's power runs (make
-power-runs and make ir-budget in its lanes) at the typical corner.
+power-runs and make ir-budget in its lanes) at the typical corner. That
+run fed the top from an earlier pattern with a full 50 um array for each
+rail (72 VDD and 60 VSS bumps), twice the specified density, so the top's
+figures are low. The top's drop from the shared array has not been
+measured.
 
 =========  =====  ==============  ==========================  =============================
 Level      Share  Sign-off limit  Drop in sign-off, worse     Restated against the share

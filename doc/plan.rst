@@ -942,17 +942,22 @@ Top        M8      East-west    1.6         8.0              72 straps
 Top        M9      North-south  1.6         8.0              145 straps, fed from the bumps
 =========  ======  ===========  ==========  ===============  ================================================
 
-The top is fed from bumps at a 50 um pitch on each rail. A bump is a 16 um
-pad that feeds every M9 strap of its rail beneath it. make top-bumps placed
-12 columns of bumps for each rail, with VDD rows at y = 25 + 50j um and VSS
-rows at y = 50 + 50j um, which gives 72 VDD bumps with 150 strap feeds and
-60 VSS bumps with 125 (make-signoff-2).
+The top is fed from one bump array at a 50 um pitch that VDD and VSS share,
+each site carrying one rail. A bump is a 16 um pad that feeds every M9 strap
+of its rail beneath it. make top-bumps centres an array of 12 columns at
+x = 19.57 + 50i um and 6 rows at y = 22.42 + 50j um on the die, with VDD
+where i + j is even and VSS where it is odd. Each rail has 36 bumps, each
+over two straps of its rail, which gives 72 strap feeds a rail. Neighbouring
+bumps stand 50 um apart, and bumps of one rail 70.7 um apart on the
+diagonal.
 
 The M8 and M9 straps stood a pair every 50 um until commit 0716bd0, and the
 top's static drop in the store window read 7.97% in make-signoff-1. At a pair
 every 8 um it read 1.312% in make-signoff-2 (both estimates, section IR
-drop). M8 and M9 carry no signal, so
-the denser straps cost signal routing only through their vias. Their only
+drop). Both runs fed the grid from an earlier bump pattern with a full
+50 um array for each rail, twice the specified density, and no run has yet
+measured the drop from the shared array. M8 and M9 carry no signal, so the
+denser straps cost signal routing only through their vias. Their only
 vias below M8 are the 3,924 arrays (M7 to M8) where they cross the M7
 straps, and every one of them lies within the width of its M7 strap. The
 denser straps therefore block no M7 track beyond those of the M7 straps, and
@@ -1321,8 +1326,8 @@ POWER_WINDOW (store or bist) against the same limits, each in a folder of
 its own, and make power-runs runs all four. Every top run counts each
 partition copy at the power of the partition's store-stream run. Power is
 taken at the typical corner. The partition is fed at its M6 supply pins and
-the top at bump points on its M9 straps, 50 um apart on each rail. Note that
-sign-off feeds the partition's M6 straps along their whole length, while
+the top at the bump points on its M9 straps given in section Layers and
+power grid. Note that sign-off feeds the partition's M6 straps along their whole length, while
 the top joins them only where its M7 straps cross, every 10.8 um, so the
 drop along those segments is counted at neither level.
 
