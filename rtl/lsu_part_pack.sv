@@ -273,6 +273,7 @@ module lsu_part_pack #(
   logic [1:0]        sel_part;
   logic [1:0]        sel_cwidth;
   logic [ROW_W-1:0]  sel_row;
+  logic [4:0]        sel_rest;
   logic [31:0]       sel_value  [NS];
   logic [1:0]        sel_width  [NS];
   logic [2:0]        sel_format [NS];
@@ -315,6 +316,7 @@ module lsu_part_pack #(
     sel_part   <= step;
     sel_cwidth <= cwidth;
     sel_row    <= head_word;
+    sel_rest   <= lsu_pkg::dfmt_bytes(cur_dfmt) - {1'b0, head_dword, 2'b00};
   end
 
   // Each slot's converter gets its own copy of the format, which keeps the
@@ -339,6 +341,7 @@ module lsu_part_pack #(
   logic [1:0]        cv_part;
   logic [1:0]        cv_cwidth;
   logic [ROW_W-1:0]  cv_row;
+  logic [4:0]        cv_rest;
   logic [NS-1:0]     cv_lane_ok;
 
   assign cv_move = cv_valid & (~p1_valid | p1_advance);
@@ -361,6 +364,7 @@ module lsu_part_pack #(
     end
     if (sel_move && sel_last) begin
       cv_row     <= sel_row;
+      cv_rest    <= sel_rest;
       cv_lane_ok <= sel_lane_ok;
     end
   end
@@ -440,6 +444,38 @@ module lsu_part_pack #(
     end
   end
 
+  // sector use of the lane group, for the gather
+  logic [PARTS-1:0]  p1_keep;
+  logic [NS-1:0]     p1_last_slot;
+  logic              p1_group_end;
+  logic [PARTS-1:0]  p1_same [PARTS];
+
+  always_ff @(posedge clk) begin
+    if (cv_move && cv_last) begin
+      logic [NS-1:0] valid;
+      logic [42:0]   sector [PARTS];
+      logic [5:0]    offset;
+
+      for (int k = 0; k < NS; k++) begin
+        valid[k]      = cv_row[93*k + 92] & cv_lane_ok[k];
+        sector[2*k]   = cv_row[93*k + 49 +: 43];
+        sector[2*k+1] = cv_row[93*k + 6 +: 43];
+        offset        = {1'b0, cv_row[93*k + 1 +: 5]};
+        p1_keep[2*k]   <= valid[k] & (cv_rest > 5'd4) & (offset < 6'd28);
+        p1_keep[2*k+1] <= valid[k] & ((offset + {1'b0, cv_rest}) > 6'd32);
+      end
+      for (int k = 0; k < NS; k++) begin
+        p1_last_slot[k] <= valid[k] & ((valid >> (k + 1)) == '0);
+      end
+      for (int p = 0; p < PARTS; p++) begin
+        for (int q = 0; q < PARTS; q++) begin
+          p1_same[p][q] <= sector[p] == sector[q];
+        end
+      end
+      p1_group_end <= cv_rest <= 5'd4;
+    end
+  end
+
   // ==========================================================================
   // Byte placement
   // ==========================================================================
@@ -470,63 +506,195 @@ module lsu_part_pack #(
   // ==========================================================================
   // Gather
   // ==========================================================================
-  logic [PARTS-1:0] done;
-  logic [PARTS-1:0] pending;
-  logic [PARTS-1:0] pick;
-  logic [PARTS-1:0] take;
-  logic             single_sector;
-  logic [42:0]      take_sector;
-  logic [255:0]     take_data;
-  logic [31:0]      take_mask;
-  logic             gather_valid;
-  logic [42:0]      gather_sector;
-  logic [255:0]     gather_data;
-  logic [31:0]      gather_mask;
+  // Up to OPEN writes stay open at once, one per sector. A part merges into
+  // the open write of its sector, and one new sector is opened a cycle.
+  // Every open write is sent when the operation ends.
+  localparam int OPEN = (NS <= 2) ? NS + 1 : NS + 2;
+
+  logic             open_valid  [OPEN];
+  logic             open_sticky [OPEN];
+  logic [42:0]      open_sector [OPEN];
+  logic [255:0]     open_data   [OPEN];
+  logic [31:0]      open_mask   [OPEN];
+
+  logic [PARTS-1:0] done, pending, hit_part, miss, pick, take_new;
+  logic [OPEN-1:0]  hit_open, keep_open, free_open;
+  logic [42:0]      new_sector;
   logic             flush_pending;
-  logic             conflict;
   logic             out_free;
-  logic             gather_step;
-  logic             emit;
 
-  assign pending = part_valid & ~done;
-  assign pick    = pending & (~pending + PARTS'(1));
+  assign pending  = part_valid & ~done;
+  assign out_free = ~write_valid | write_take;
 
-  // A row whose parts all fall in one sector is taken in one cycle.
+  // hits on the open writes
   always_comb begin
-    single_sector = (done == '0);
-    take_sector   = '0;
-    for (int p = PARTS - 1; p >= 0; p--) begin
-      if (pick[p]) begin
-        take_sector = part_sector[p];
-      end
-    end
-    for (int p = 0; p < PARTS; p++) begin
-      if (pending[p] && (part_sector[p] != take_sector)) begin
-        single_sector = 1'b0;
-      end
-    end
-    take = single_sector ? pending : pick;
-
-    take_data = '0;
-    take_mask = '0;
-    for (int p = 0; p < PARTS; p++) begin
-      if (take[p]) begin
-        for (int b = 0; b < 32; b++) begin
-          if (part_mask[p][b]) begin
-            take_data[8*b +: 8] = part_data[p][8*b +: 8];
+    hit_part  = '0;
+    hit_open  = '0;
+    keep_open = '0;
+    for (int j = 0; j < OPEN; j++) begin
+      for (int p = 0; p < PARTS; p++) begin
+        if (open_valid[j] && (part_sector[p] == open_sector[j])) begin
+          if (pending[p]) begin
+            hit_part[p] = 1'b1;
+            hit_open[j] = 1'b1;
+          end
+          if (p1_keep[p]) begin
+            keep_open[j] = 1'b1;
           end
         end
-        take_mask = take_mask | part_mask[p];
+      end
+      free_open[j] = ~open_valid[j];
+    end
+    miss = pending & ~hit_part;
+    pick = miss & (~miss + PARTS'(1));
+
+    new_sector = '0;
+    take_new   = '0;
+    for (int p = 0; p < PARTS; p++) begin
+      if (pick[p]) begin
+        new_sector = part_sector[p];
+        take_new   = miss & p1_same[p];
       end
     end
   end
 
-  assign conflict    = gather_valid & (gather_sector != take_sector);
-  assign out_free    = ~write_valid | write_take;
-  assign gather_step = p1_valid & ~flush_pending & ((pending == '0) | ~conflict | out_free);
-  assign p1_advance  = gather_step & ((pending & ~take) == '0);
-  assign emit        = flush_pending ? (gather_valid & out_free)
-                                     : (gather_step & (pending != '0) & conflict);
+  // The victim is a free entry, else one that no lane of the group still
+  // needs. Only a gather over more sectors than OPEN falls back to any entry
+  // not hit in this cycle.
+  logic [OPEN-1:0]  victim;
+  logic             victim_found, victim_busy;
+
+  always_comb begin
+    logic [OPEN-1:0] spare;
+    logic [OPEN-1:0] idle_open;
+
+    spare     = '0;
+    idle_open = '0;
+    for (int j = 0; j < OPEN; j++) begin
+      spare[j]     = open_valid[j] & ~hit_open[j] & ~keep_open[j] & ~open_sticky[j];
+      idle_open[j] = open_valid[j] & ~hit_open[j];
+    end
+    if (free_open != '0) begin
+      victim = free_open & (~free_open + OPEN'(1));
+    end else if (spare != '0) begin
+      victim = spare & (~spare + OPEN'(1));
+    end else begin
+      victim = idle_open & (~idle_open + OPEN'(1));
+    end
+    victim_found = victim != '0;
+    victim_busy  = (victim & ~free_open) != '0;
+  end
+
+  logic             gather_step, opening;
+  logic [OPEN-1:0]  alloc;
+  logic [PARTS-1:0] to_open [OPEN];
+
+  assign gather_step = p1_valid & ~flush_pending;
+  assign opening     = gather_step & (miss != '0) & victim_found & (~victim_busy | out_free);
+  assign p1_advance  = gather_step & ((miss & ~(opening ? take_new : '0)) == '0);
+
+  always_comb begin
+    for (int j = 0; j < OPEN; j++) begin
+      alloc[j] = opening & victim[j];
+      for (int p = 0; p < PARTS; p++) begin
+        to_open[j][p] = gather_step & ((pending[p] & open_valid[j] & (part_sector[p] == open_sector[j])) |
+                                       (alloc[j] & take_new[p]));
+      end
+    end
+  end
+
+  // flush in entry order at the end of the operation
+  logic [OPEN-1:0]  send;
+  logic             any_open, emit;
+
+  always_comb begin
+    logic [OPEN-1:0] full;
+
+    for (int j = 0; j < OPEN; j++) begin
+      full[j] = open_valid[j];
+    end
+    any_open = full != '0;
+    if (flush_pending) begin
+      send = full & (~full + OPEN'(1));
+    end else begin
+      send = (opening && victim_busy) ? victim : '0;
+    end
+  end
+
+  assign emit = flush_pending ? (any_open & out_free) : (send != '0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      done          <= '0;
+      flush_pending <= 1'b0;
+      for (int j = 0; j < OPEN; j++) begin
+        open_valid[j]  <= 1'b0;
+        open_sticky[j] <= 1'b0;
+      end
+    end else if (flush_pending) begin
+      for (int j = 0; j < OPEN; j++) begin
+        if (send[j] && out_free) begin
+          open_valid[j] <= 1'b0;
+        end
+        open_sticky[j] <= 1'b0;
+      end
+      if (!any_open) begin
+        flush_pending <= 1'b0;
+      end
+    end else if (gather_step) begin
+      done <= p1_advance ? '0 : (done | hit_part | (opening ? take_new : '0));
+      if (p1_advance && p1_last_op) begin
+        flush_pending <= 1'b1;
+      end
+      // The group's last active lane keeps its sectors open to the end of
+      // the group, because the next group's first lane can meet them again.
+      for (int j = 0; j < OPEN; j++) begin
+        logic last_lane;
+
+        last_lane = 1'b0;
+        for (int k = 0; k < NS; k++) begin
+          if (p1_last_slot[k] && (to_open[j][2*k] || to_open[j][2*k+1])) begin
+            last_lane = 1'b1;
+          end
+        end
+        if (alloc[j]) begin
+          open_valid[j] <= 1'b1;
+        end
+        if (p1_advance && p1_group_end) begin
+          open_sticky[j] <= 1'b0;
+        end else if (alloc[j]) begin
+          open_sticky[j] <= last_lane;
+        end else if (last_lane) begin
+          open_sticky[j] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  for (genvar j = 0; j < OPEN; j++) begin : g_open
+    always_ff @(posedge clk) begin
+      if (alloc[j]) begin
+        open_sector[j] <= new_sector;
+      end
+      if (alloc[j] || (to_open[j] != '0)) begin
+        for (int b = 0; b < 32; b++) begin
+          logic       written;
+          logic [7:0] value;
+
+          written = 1'b0;
+          value   = open_data[j][8*b +: 8];
+          for (int p = 0; p < PARTS; p++) begin
+            if (to_open[j][p] && part_mask[p][b]) begin
+              written = 1'b1;
+              value   = part_data[p][8*b +: 8];
+            end
+          end
+          open_data[j][8*b +: 8] <= (written || !alloc[j]) ? value : 8'd0;
+          open_mask[j][b]        <= written | (open_mask[j][b] & ~alloc[j]);
+        end
+      end
+    end
+  end
 
   // write register towards the request queue
   always_ff @(posedge clk) begin
@@ -541,46 +709,13 @@ module lsu_part_pack #(
 
   always_ff @(posedge clk) begin
     if (emit) begin
-      write_sector <= gather_sector;
-      write_data   <= gather_data;
-      write_mask   <= gather_mask;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      done          <= '0;
-      gather_valid  <= 1'b0;
-      flush_pending <= 1'b0;
-    end else begin
-      if (flush_pending) begin
-        if (!gather_valid || out_free) begin
-          gather_valid  <= 1'b0;
-          flush_pending <= 1'b0;
-        end
-      end else if (gather_step) begin
-        done <= p1_advance ? '0 : (done | take);
-        if (pending != '0) begin
-          gather_valid <= 1'b1;
-        end
-        if (p1_advance && p1_last_op) begin
-          flush_pending <= 1'b1;
+      for (int j = 0; j < OPEN; j++) begin
+        if (send[j]) begin
+          write_sector <= open_sector[j];
+          write_data   <= open_data[j];
+          write_mask   <= open_mask[j];
         end
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!flush_pending && gather_step && (pending != '0)) begin
-      gather_sector <= take_sector;
-      for (int b = 0; b < 32; b++) begin
-        if (take_mask[b]) begin
-          gather_data[8*b +: 8] <= take_data[8*b +: 8];
-        end else if (conflict || !gather_valid) begin
-          gather_data[8*b +: 8] <= 8'd0;
-        end
-      end
-      gather_mask <= (conflict || !gather_valid) ? take_mask : (gather_mask | take_mask);
     end
   end
 
@@ -589,7 +724,7 @@ module lsu_part_pack #(
   // and it stays high for one cycle after pack drains.
   logic working;
 
-  assign working = (row_count != 2'd0) | sel_valid | cv_valid | p1_valid | gather_valid | flush_pending |
+  assign working = (row_count != 2'd0) | sel_valid | cv_valid | p1_valid | any_open | flush_pending |
                    write_valid;
 
   always_ff @(posedge clk) begin
