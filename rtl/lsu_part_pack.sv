@@ -506,9 +506,10 @@ module lsu_part_pack #(
   // ==========================================================================
   // Gather
   // ==========================================================================
-  // Up to OPEN writes stay open at once, one per sector. A part merges into
-  // the open write of its sector, and one new sector is opened a cycle.
-  // Every open write is sent when the operation ends.
+  // Up to OPEN writes stay open at once, one per sector. Each cycle the first
+  // pending part and every other part of its sector merge into the open
+  // write of that sector, or open a new one. Every open write is sent when
+  // the operation ends.
   localparam int OPEN = (NS <= 2) ? NS + 1 : NS + 2;
 
   logic             open_valid  [OPEN];
@@ -517,111 +518,91 @@ module lsu_part_pack #(
   logic [255:0]     open_data   [OPEN];
   logic [31:0]      open_mask   [OPEN];
 
-  logic [PARTS-1:0] done, pending, hit_part, miss, pick, take_new;
-  logic [OPEN-1:0]  hit_open, keep_open, free_open;
-  logic [42:0]      new_sector;
-  logic             flush_pending;
-  logic             out_free;
+  logic [PARTS-1:0] done, pending, pick, take;
+  logic [OPEN-1:0]  hit_open, keep_open, full;
+  logic [42:0]      take_sector;
+  logic [255:0]     take_data;
+  logic [31:0]      take_mask;
+  logic             take_last_lane;
 
-  assign pending  = part_valid & ~done;
-  assign out_free = ~write_valid | write_take;
+  assign pending = part_valid & ~done;
+  assign pick    = pending & (~pending + PARTS'(1));
 
-  // hits on the open writes
   always_comb begin
-    hit_part  = '0;
     hit_open  = '0;
     keep_open = '0;
     for (int j = 0; j < OPEN; j++) begin
+      full[j] = open_valid[j];
       for (int p = 0; p < PARTS; p++) begin
         if (open_valid[j] && (part_sector[p] == open_sector[j])) begin
-          if (pending[p]) begin
-            hit_part[p] = 1'b1;
-            hit_open[j] = 1'b1;
-          end
-          if (p1_keep[p]) begin
-            keep_open[j] = 1'b1;
-          end
+          hit_open[j]  = hit_open[j] | pick[p];
+          keep_open[j] = keep_open[j] | p1_keep[p] | pending[p];
         end
       end
-      free_open[j] = ~open_valid[j];
     end
-    miss = pending & ~hit_part;
-    pick = miss & (~miss + PARTS'(1));
 
-    new_sector = '0;
-    take_new   = '0;
+    take_sector = '0;
+    take        = '0;
     for (int p = 0; p < PARTS; p++) begin
       if (pick[p]) begin
-        new_sector = part_sector[p];
-        take_new   = miss & p1_same[p];
+        take_sector = part_sector[p];
+        take        = pending & p1_same[p];
+      end
+    end
+
+    take_data      = '0;
+    take_mask      = '0;
+    take_last_lane = 1'b0;
+    for (int p = 0; p < PARTS; p++) begin
+      if (take[p]) begin
+        for (int b = 0; b < 32; b++) begin
+          if (part_mask[p][b]) begin
+            take_data[8*b +: 8] = part_data[p][8*b +: 8];
+          end
+        end
+        take_mask      = take_mask | part_mask[p];
+        take_last_lane = take_last_lane | p1_last_slot[p/2];
       end
     end
   end
 
-  // The victim is a free entry, else one that no lane of the group still
-  // needs. Only a gather over more sectors than OPEN falls back to any entry
-  // not hit in this cycle.
+  // A new sector takes a free entry, else one that neither the rest of the
+  // row nor a later dword of the group still needs. Only a gather over more
+  // sectors than OPEN falls back to entry 0.
   logic [OPEN-1:0]  victim;
-  logic             victim_found, victim_busy;
 
   always_comb begin
     logic [OPEN-1:0] spare;
-    logic [OPEN-1:0] idle_open;
 
-    spare     = '0;
-    idle_open = '0;
+    spare = full & ~keep_open;
     for (int j = 0; j < OPEN; j++) begin
-      spare[j]     = open_valid[j] & ~hit_open[j] & ~keep_open[j] & ~open_sticky[j];
-      idle_open[j] = open_valid[j] & ~hit_open[j];
+      spare[j] = spare[j] & ~open_sticky[j];
     end
-    if (free_open != '0) begin
-      victim = free_open & (~free_open + OPEN'(1));
+    if (full != '1) begin
+      victim = ~full & (full + OPEN'(1));
     end else if (spare != '0) begin
       victim = spare & (~spare + OPEN'(1));
     end else begin
-      victim = idle_open & (~idle_open + OPEN'(1));
+      victim = OPEN'(1);
     end
-    victim_found = victim != '0;
-    victim_busy  = (victim & ~free_open) != '0;
   end
 
-  logic             gather_step, opening;
-  logic [OPEN-1:0]  alloc;
-  logic [PARTS-1:0] to_open [OPEN];
+  logic             flush_pending;
+  logic             out_free;
+  logic             gather_step, opening, taking;
+  logic [OPEN-1:0]  target, send;
+  logic             emit;
 
+  assign out_free    = ~write_valid | write_take;
   assign gather_step = p1_valid & ~flush_pending;
-  assign opening     = gather_step & (miss != '0) & victim_found & (~victim_busy | out_free);
-  assign p1_advance  = gather_step & ((miss & ~(opening ? take_new : '0)) == '0);
+  assign opening     = gather_step & (pending != '0) & (hit_open == '0) & ((full != '1) | out_free);
+  assign taking      = opening | (gather_step & (hit_open != '0));
+  assign target      = opening ? victim : hit_open;
+  assign p1_advance  = gather_step & ((pending & ~(taking ? take : '0)) == '0);
 
-  always_comb begin
-    for (int j = 0; j < OPEN; j++) begin
-      alloc[j] = opening & victim[j];
-      for (int p = 0; p < PARTS; p++) begin
-        to_open[j][p] = gather_step & ((pending[p] & open_valid[j] & (part_sector[p] == open_sector[j])) |
-                                       (alloc[j] & take_new[p]));
-      end
-    end
-  end
-
-  // flush in entry order at the end of the operation
-  logic [OPEN-1:0]  send;
-  logic             any_open, emit;
-
-  always_comb begin
-    logic [OPEN-1:0] full;
-
-    for (int j = 0; j < OPEN; j++) begin
-      full[j] = open_valid[j];
-    end
-    any_open = full != '0;
-    if (flush_pending) begin
-      send = full & (~full + OPEN'(1));
-    end else begin
-      send = (opening && victim_busy) ? victim : '0;
-    end
-  end
-
-  assign emit = flush_pending ? (any_open & out_free) : (send != '0);
+  // evict the victim, or flush in entry order at the end of the operation
+  assign send = flush_pending ? (full & (~full + OPEN'(1))) : ((opening && (full == '1)) ? victim : '0);
+  assign emit = flush_pending ? ((full != '0) & out_free) : (send != '0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -638,33 +619,25 @@ module lsu_part_pack #(
         end
         open_sticky[j] <= 1'b0;
       end
-      if (!any_open) begin
+      if (full == '0) begin
         flush_pending <= 1'b0;
       end
     end else if (gather_step) begin
-      done <= p1_advance ? '0 : (done | hit_part | (opening ? take_new : '0));
+      done <= p1_advance ? '0 : (done | (taking ? take : '0));
       if (p1_advance && p1_last_op) begin
         flush_pending <= 1'b1;
       end
       // The group's last active lane keeps its sectors open to the end of
       // the group, because the next group's first lane can meet them again.
       for (int j = 0; j < OPEN; j++) begin
-        logic last_lane;
-
-        last_lane = 1'b0;
-        for (int k = 0; k < NS; k++) begin
-          if (p1_last_slot[k] && (to_open[j][2*k] || to_open[j][2*k+1])) begin
-            last_lane = 1'b1;
-          end
-        end
-        if (alloc[j]) begin
+        if (opening && victim[j]) begin
           open_valid[j] <= 1'b1;
         end
         if (p1_advance && p1_group_end) begin
           open_sticky[j] <= 1'b0;
-        end else if (alloc[j]) begin
-          open_sticky[j] <= last_lane;
-        end else if (last_lane) begin
+        end else if (opening && victim[j]) begin
+          open_sticky[j] <= take_last_lane;
+        end else if (taking && target[j] && take_last_lane) begin
           open_sticky[j] <= 1'b1;
         end
       end
@@ -672,26 +645,23 @@ module lsu_part_pack #(
   end
 
   for (genvar j = 0; j < OPEN; j++) begin : g_open
-    always_ff @(posedge clk) begin
-      if (alloc[j]) begin
-        open_sector[j] <= new_sector;
-      end
-      if (alloc[j] || (to_open[j] != '0)) begin
-        for (int b = 0; b < 32; b++) begin
-          logic       written;
-          logic [7:0] value;
+    logic fresh;
 
-          written = 1'b0;
-          value   = open_data[j][8*b +: 8];
-          for (int p = 0; p < PARTS; p++) begin
-            if (to_open[j][p] && part_mask[p][b]) begin
-              written = 1'b1;
-              value   = part_data[p][8*b +: 8];
-            end
+    assign fresh = opening & victim[j];
+
+    always_ff @(posedge clk) begin
+      if (fresh) begin
+        open_sector[j] <= take_sector;
+      end
+      if (taking && target[j]) begin
+        for (int b = 0; b < 32; b++) begin
+          if (take_mask[b]) begin
+            open_data[j][8*b +: 8] <= take_data[8*b +: 8];
+          end else if (fresh) begin
+            open_data[j][8*b +: 8] <= 8'd0;
           end
-          open_data[j][8*b +: 8] <= (written || !alloc[j]) ? value : 8'd0;
-          open_mask[j][b]        <= written | (open_mask[j][b] & ~alloc[j]);
         end
+        open_mask[j] <= fresh ? take_mask : (open_mask[j] | take_mask);
       end
     end
   end
@@ -724,7 +694,7 @@ module lsu_part_pack #(
   // and it stays high for one cycle after pack drains.
   logic working;
 
-  assign working = (row_count != 2'd0) | sel_valid | cv_valid | p1_valid | any_open | flush_pending |
+  assign working = (row_count != 2'd0) | sel_valid | cv_valid | p1_valid | (full != '0) | flush_pending |
                    write_valid;
 
   always_ff @(posedge clk) begin
