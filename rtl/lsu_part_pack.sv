@@ -273,6 +273,7 @@ module lsu_part_pack #(
   logic [1:0]        sel_part;
   logic [1:0]        sel_cwidth;
   logic [ROW_W-1:0]  sel_row;
+  logic [4:0]        sel_rest;
   logic [31:0]       sel_value  [NS];
   logic [1:0]        sel_width  [NS];
   logic [2:0]        sel_format [NS];
@@ -315,6 +316,7 @@ module lsu_part_pack #(
     sel_part   <= step;
     sel_cwidth <= cwidth;
     sel_row    <= head_word;
+    sel_rest   <= lsu_pkg::dfmt_bytes(cur_dfmt) - {1'b0, head_dword, 2'b00};
   end
 
   // Each slot's converter gets its own copy of the format, which keeps the
@@ -339,6 +341,7 @@ module lsu_part_pack #(
   logic [1:0]        cv_part;
   logic [1:0]        cv_cwidth;
   logic [ROW_W-1:0]  cv_row;
+  logic [4:0]        cv_rest;
   logic [NS-1:0]     cv_lane_ok;
 
   assign cv_move = cv_valid & (~p1_valid | p1_advance);
@@ -361,6 +364,7 @@ module lsu_part_pack #(
     end
     if (sel_move && sel_last) begin
       cv_row     <= sel_row;
+      cv_rest    <= sel_rest;
       cv_lane_ok <= sel_lane_ok;
     end
   end
@@ -440,6 +444,38 @@ module lsu_part_pack #(
     end
   end
 
+  // sector use of the lane group, for the gather
+  logic [PARTS-1:0]  p1_keep;
+  logic [NS-1:0]     p1_last_slot;
+  logic              p1_group_end;
+  logic [PARTS-1:0]  p1_same [PARTS];
+
+  always_ff @(posedge clk) begin
+    if (cv_move && cv_last) begin
+      logic [NS-1:0] valid;
+      logic [42:0]   sector [PARTS];
+      logic [5:0]    offset;
+
+      for (int k = 0; k < NS; k++) begin
+        valid[k]      = cv_row[93*k + 92] & cv_lane_ok[k];
+        sector[2*k]   = cv_row[93*k + 49 +: 43];
+        sector[2*k+1] = cv_row[93*k + 6 +: 43];
+        offset        = {1'b0, cv_row[93*k + 1 +: 5]};
+        p1_keep[2*k]   <= valid[k] & (cv_rest > 5'd4) & (offset < 6'd28);
+        p1_keep[2*k+1] <= valid[k] & ((offset + {1'b0, cv_rest}) > 6'd32);
+      end
+      for (int k = 0; k < NS; k++) begin
+        p1_last_slot[k] <= valid[k] & ((valid >> (k + 1)) == '0);
+      end
+      for (int p = 0; p < PARTS; p++) begin
+        for (int q = 0; q < PARTS; q++) begin
+          p1_same[p][q] <= sector[p] == sector[q];
+        end
+      end
+      p1_group_end <= cv_rest <= 5'd4;
+    end
+  end
+
   // ==========================================================================
   // Byte placement
   // ==========================================================================
@@ -470,45 +506,53 @@ module lsu_part_pack #(
   // ==========================================================================
   // Gather
   // ==========================================================================
-  logic [PARTS-1:0] done;
-  logic [PARTS-1:0] pending;
-  logic [PARTS-1:0] pick;
-  logic [PARTS-1:0] take;
-  logic             single_sector;
+  // Up to OPEN writes stay open at once, one per sector. Each cycle the first
+  // pending part and every other part of its sector merge into the open
+  // write of that sector, or open a new one. Every open write is sent when
+  // the operation ends.
+  localparam int OPEN = (NS <= 2) ? NS + 1 : NS + 2;
+
+  logic             open_valid  [OPEN];
+  logic             open_sticky [OPEN];
+  logic [42:0]      open_sector [OPEN];
+  logic [255:0]     open_data   [OPEN];
+  logic [31:0]      open_mask   [OPEN];
+
+  logic [PARTS-1:0] done, pending, pick, take;
+  logic [OPEN-1:0]  hit_open, keep_open, full;
   logic [42:0]      take_sector;
   logic [255:0]     take_data;
   logic [31:0]      take_mask;
-  logic             gather_valid;
-  logic [42:0]      gather_sector;
-  logic [255:0]     gather_data;
-  logic [31:0]      gather_mask;
-  logic             flush_pending;
-  logic             conflict;
-  logic             out_free;
-  logic             gather_step;
-  logic             emit;
+  logic             take_last_lane;
 
   assign pending = part_valid & ~done;
   assign pick    = pending & (~pending + PARTS'(1));
 
-  // A row whose parts all fall in one sector is taken in one cycle.
   always_comb begin
-    single_sector = (done == '0);
-    take_sector   = '0;
-    for (int p = PARTS - 1; p >= 0; p--) begin
+    hit_open  = '0;
+    keep_open = '0;
+    for (int j = 0; j < OPEN; j++) begin
+      full[j] = open_valid[j];
+      for (int p = 0; p < PARTS; p++) begin
+        if (open_valid[j] && (part_sector[p] == open_sector[j])) begin
+          hit_open[j]  = hit_open[j] | pick[p];
+          keep_open[j] = keep_open[j] | p1_keep[p] | pending[p];
+        end
+      end
+    end
+
+    take_sector = '0;
+    take        = '0;
+    for (int p = 0; p < PARTS; p++) begin
       if (pick[p]) begin
         take_sector = part_sector[p];
+        take        = pending & p1_same[p];
       end
     end
-    for (int p = 0; p < PARTS; p++) begin
-      if (pending[p] && (part_sector[p] != take_sector)) begin
-        single_sector = 1'b0;
-      end
-    end
-    take = single_sector ? pending : pick;
 
-    take_data = '0;
-    take_mask = '0;
+    take_data      = '0;
+    take_mask      = '0;
+    take_last_lane = 1'b0;
     for (int p = 0; p < PARTS; p++) begin
       if (take[p]) begin
         for (int b = 0; b < 32; b++) begin
@@ -516,17 +560,111 @@ module lsu_part_pack #(
             take_data[8*b +: 8] = part_data[p][8*b +: 8];
           end
         end
-        take_mask = take_mask | part_mask[p];
+        take_mask      = take_mask | part_mask[p];
+        take_last_lane = take_last_lane | p1_last_slot[p/2];
       end
     end
   end
 
-  assign conflict    = gather_valid & (gather_sector != take_sector);
+  // A new sector takes a free entry, else one that neither the rest of the
+  // row nor a later dword of the group still needs. Only a gather over more
+  // sectors than OPEN falls back to entry 0.
+  logic [OPEN-1:0]  victim;
+
+  always_comb begin
+    logic [OPEN-1:0] spare;
+
+    spare = full & ~keep_open;
+    for (int j = 0; j < OPEN; j++) begin
+      spare[j] = spare[j] & ~open_sticky[j];
+    end
+    if (full != '1) begin
+      victim = ~full & (full + OPEN'(1));
+    end else if (spare != '0) begin
+      victim = spare & (~spare + OPEN'(1));
+    end else begin
+      victim = OPEN'(1);
+    end
+  end
+
+  logic             flush_pending;
+  logic             out_free;
+  logic             gather_step, opening, taking;
+  logic [OPEN-1:0]  target, send;
+  logic             emit;
+
   assign out_free    = ~write_valid | write_take;
-  assign gather_step = p1_valid & ~flush_pending & ((pending == '0) | ~conflict | out_free);
-  assign p1_advance  = gather_step & ((pending & ~take) == '0);
-  assign emit        = flush_pending ? (gather_valid & out_free)
-                                     : (gather_step & (pending != '0) & conflict);
+  assign gather_step = p1_valid & ~flush_pending;
+  assign opening     = gather_step & (pending != '0) & (hit_open == '0) & ((full != '1) | out_free);
+  assign taking      = opening | (gather_step & (hit_open != '0));
+  assign target      = opening ? victim : hit_open;
+  assign p1_advance  = gather_step & ((pending & ~(taking ? take : '0)) == '0);
+
+  // evict the victim, or flush in entry order at the end of the operation
+  assign send = flush_pending ? (full & (~full + OPEN'(1))) : ((opening && (full == '1)) ? victim : '0);
+  assign emit = flush_pending ? ((full != '0) & out_free) : (send != '0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      done          <= '0;
+      flush_pending <= 1'b0;
+      for (int j = 0; j < OPEN; j++) begin
+        open_valid[j]  <= 1'b0;
+        open_sticky[j] <= 1'b0;
+      end
+    end else if (flush_pending) begin
+      for (int j = 0; j < OPEN; j++) begin
+        if (send[j] && out_free) begin
+          open_valid[j] <= 1'b0;
+        end
+        open_sticky[j] <= 1'b0;
+      end
+      if (full == '0) begin
+        flush_pending <= 1'b0;
+      end
+    end else if (gather_step) begin
+      done <= p1_advance ? '0 : (done | (taking ? take : '0));
+      if (p1_advance && p1_last_op) begin
+        flush_pending <= 1'b1;
+      end
+      // The group's last active lane keeps its sectors open to the end of
+      // the group, because the next group's first lane can meet them again.
+      for (int j = 0; j < OPEN; j++) begin
+        if (opening && victim[j]) begin
+          open_valid[j] <= 1'b1;
+        end
+        if (p1_advance && p1_group_end) begin
+          open_sticky[j] <= 1'b0;
+        end else if (opening && victim[j]) begin
+          open_sticky[j] <= take_last_lane;
+        end else if (taking && target[j] && take_last_lane) begin
+          open_sticky[j] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  for (genvar j = 0; j < OPEN; j++) begin : g_open
+    logic fresh;
+
+    assign fresh = opening & victim[j];
+
+    always_ff @(posedge clk) begin
+      if (fresh) begin
+        open_sector[j] <= take_sector;
+      end
+      if (taking && target[j]) begin
+        for (int b = 0; b < 32; b++) begin
+          if (take_mask[b]) begin
+            open_data[j][8*b +: 8] <= take_data[8*b +: 8];
+          end else if (fresh) begin
+            open_data[j][8*b +: 8] <= 8'd0;
+          end
+        end
+        open_mask[j] <= fresh ? take_mask : (open_mask[j] | take_mask);
+      end
+    end
+  end
 
   // write register towards the request queue
   always_ff @(posedge clk) begin
@@ -541,46 +679,13 @@ module lsu_part_pack #(
 
   always_ff @(posedge clk) begin
     if (emit) begin
-      write_sector <= gather_sector;
-      write_data   <= gather_data;
-      write_mask   <= gather_mask;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      done          <= '0;
-      gather_valid  <= 1'b0;
-      flush_pending <= 1'b0;
-    end else begin
-      if (flush_pending) begin
-        if (!gather_valid || out_free) begin
-          gather_valid  <= 1'b0;
-          flush_pending <= 1'b0;
-        end
-      end else if (gather_step) begin
-        done <= p1_advance ? '0 : (done | take);
-        if (pending != '0) begin
-          gather_valid <= 1'b1;
-        end
-        if (p1_advance && p1_last_op) begin
-          flush_pending <= 1'b1;
+      for (int j = 0; j < OPEN; j++) begin
+        if (send[j]) begin
+          write_sector <= open_sector[j];
+          write_data   <= open_data[j];
+          write_mask   <= open_mask[j];
         end
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!flush_pending && gather_step && (pending != '0)) begin
-      gather_sector <= take_sector;
-      for (int b = 0; b < 32; b++) begin
-        if (take_mask[b]) begin
-          gather_data[8*b +: 8] <= take_data[8*b +: 8];
-        end else if (conflict || !gather_valid) begin
-          gather_data[8*b +: 8] <= 8'd0;
-        end
-      end
-      gather_mask <= (conflict || !gather_valid) ? take_mask : (gather_mask | take_mask);
     end
   end
 
@@ -589,7 +694,7 @@ module lsu_part_pack #(
   // and it stays high for one cycle after pack drains.
   logic working;
 
-  assign working = (row_count != 2'd0) | sel_valid | cv_valid | p1_valid | gather_valid | flush_pending |
+  assign working = (row_count != 2'd0) | sel_valid | cv_valid | p1_valid | (full != '0) | flush_pending |
                    write_valid;
 
   always_ff @(posedge clk) begin
