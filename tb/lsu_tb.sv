@@ -159,10 +159,17 @@ module lsu_tb;
 
   bit tck_run = 1'b1;
 
+  // core_skew stretches one half period, to set the phase against clk_fabric
+  real core_skew = 0.0;
+
   initial begin
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 0.892;
     clk_core = 1'b0;
-    forever #(core_period / 2.0) clk_core = ~clk_core;
+    forever begin
+      #(core_period / 2.0 + core_skew);
+      core_skew = 0.0;
+      clk_core  = ~clk_core;
+    end
   end
 
   initial begin
@@ -183,6 +190,11 @@ module lsu_tb;
   // core edge count, read by every process at the same edge before it moves
   longint cycle = 0;
   always @(posedge clk_core) cycle <= cycle + 1;
+
+  realtime core_edge_time   = 0;
+  realtime fabric_edge_time = 0;
+  always @(posedge clk_core) core_edge_time = $realtime;
+  always @(posedge clk_fabric) fabric_edge_time = $realtime;
 
   // ==========================================================================
   // Result reporting
@@ -511,6 +523,7 @@ module lsu_tb;
   int           beat_index  = 0;
   bit           issuing     = 1'b0;
   int           opi_bubble_pct = 0;
+  int           opi_hold_beat  = -1;
   longint       opi_wait_run   = 0;
   longint       opi_wait_max   = 0;
 
@@ -598,7 +611,9 @@ module lsu_tb;
         end
       end
       // a beat may pause only once the previous one has been taken
-      if (issuing && (!opi_valid || accepted) && beat_index != 0 && opi_bubble_pct != 0 &&
+      if (issuing && beat_index == opi_hold_beat) begin
+        opi_valid = 1'b0;
+      end else if (issuing && (!opi_valid || accepted) && beat_index != 0 && opi_bubble_pct != 0 &&
           $urandom_range(99) < opi_bubble_pct) begin
         opi_valid = 1'b0;
       end else if (issuing) begin
@@ -2757,6 +2772,77 @@ module lsu_tb;
     bist_power_window(1);
   endtask
 
+  // The collector stops after taken beats of one operation, BIST_CTRL
+  // starts group 1, and about 50 cycles later the rest of the train is
+  // offered. The operation must take its whole train and finish before the
+  // march, and issue must resume after it. A unit that hangs is brought
+  // back by a core reset so that the next case still runs.
+  task automatic bist_between_beats(input bit store, input int taken);
+    lsu_op       op;
+    logic [51:0] status;
+    string       when;
+    int          waited;
+    int          quiet;
+
+    if (store) when = $sformatf("a start after beat %0d of a 20-beat store", taken);
+    else when = $sformatf("a start after beat %0d of a 4-beat load", taken);
+    op = new_op(store, store ? 8 : 1);
+    for (int l = 0; l < 32; l++) op.value[l] = 32'(32 * (60 + taken) + l);
+    opi_hold_beat = taken;
+    push_op(op);
+    for (int c = 0; c < 400 && (!issuing || beat_index != taken); c++) @(posedge clk_core);
+    if (!issuing || beat_index != taken)
+      fail($sformatf("BIST with %s: the collector is at beat %0d, not at the pause", when, beat_index));
+
+    bist_start(5'b00010, 1);
+    core_cycles(50);
+    opi_hold_beat = -1;
+
+    // Rest of the train, writes and writeback. The bound is shorter than the
+    // march of group 1, so an operation that finishes only after it fails.
+    waited = 0;
+    quiet  = 0;
+    while (quiet < 8) begin
+      @(posedge clk_core);
+      quiet = traffic_idle() ? quiet + 1 : 0;
+      waited++;
+      if (waited > 800) begin
+        fail($sformatf("BIST with %s: operation not finished %0d cycles after the rest of its train was offered (%0d beats taken, opi_ready %0d)",
+                       when, waited, beat_index, opi_ready));
+        bist_recover();
+        return;
+      end
+    end
+
+    // march
+    waited = 0;
+    while (!opi_ready) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > 4000) begin
+        fail($sformatf("BIST with %s: issue still blocked %0d cycles after the operation finished", when, waited));
+        bist_recover();
+        return;
+      end
+    end
+    bist_poll(status);
+    check_group(1, status, -1, 0, {"after ", when});
+
+    // issue resumes
+    push_op(unit_load(1, 70 + taken, 16));
+    wait_idle(2000);
+  endtask
+
+  task automatic bist_recover();
+    @(posedge clk_core);
+    #0.02;
+    rst_core_n = 1'b0;
+    opi_hold_beat = -1;
+    core_cycles(20);
+    rst_core_n = 1'b1;
+    wait_opi_ready(2000);
+  endtask
+
   task automatic test_bist();
     logic [51:0] status;
     int          fills;
@@ -2767,6 +2853,7 @@ module lsu_tb;
     put_desc(TABLE_A, 1, make_desc(BUFFER_LOAD, 4, 32'h0010_0000, 4, 2, SEL_XYZW));
     put_desc(TABLE_A, 5, make_desc(BUFFER_LOAD, 16, 32'h0010_0000, 10, 3, SEL_XYZW));
     put_desc(TABLE_A, 6, make_desc(BUFFER_STORE, 4, 32'h0010_0000, 4, 4, SEL_XYZW));
+    put_desc(TABLE_A, 8, make_desc(BUFFER_STORE, 16, 32'h0010_0000, 10, 2, SEL_XYZW));
     push_op(unit_load(5, 0, 0));
     push_op(unit_load(1, 0, 8));
     wait_idle();
@@ -2900,6 +2987,13 @@ module lsu_tb;
     if (status[51]) fail("BIST reran after a core reset with start held high");
     if (status[50] || status[9]) fail("BIST results survived a core reset");
     bist_control(5'b00000, 1'b0, 0);
+
+    // starts between two beats of one operation
+    bist_between_beats(1'b1, 1);
+    bist_between_beats(1'b1, 4);
+    bist_between_beats(1'b1, 10);
+    bist_between_beats(1'b1, 19);
+    bist_between_beats(1'b0, 3);
     check_counters();
   endtask
 
