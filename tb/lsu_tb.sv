@@ -1696,6 +1696,7 @@ module lsu_tb;
   localparam logic [47:0] BUFFER_STORE = 48'h0000_5000_0000;
   localparam logic [47:0] BUFFER_MIXED = 48'h0000_6000_0000;
   localparam logic [47:0] BUFFER_CASES = 48'h0000_7000_0000;
+  localparam logic [47:0] BUFFER_SECTORS = 48'h0000_5004_0000;
   localparam int          REGION       = 8192;
 
   function automatic logic [31:0] random_float();
@@ -2223,6 +2224,60 @@ module lsu_tb;
   // Test: stores
   // ==========================================================================
 
+  // distinct sectors that the active dwords of each partition touch, summed
+  function automatic int store_sectors(input lsu_op op);
+    desc_t       desc;
+    logic [47:0] address;
+    logic [47:0] first;
+    logic [47:0] last;
+    logic [3:0]  oob;
+    bit          seen [logic [42:0]];
+    int          size;
+    int          lane;
+    int          count;
+    desc  = op_desc(op);
+    size  = element_bytes(desc.dfmt);
+    count = 0;
+    for (int p = 0; p < 4; p++) begin
+      seen.delete();
+      for (int i = 0; i < 8; i++) begin
+        lane = 8 * p + i;
+        if (!op.mask[lane]) continue;
+        lane_address(desc, op.idxen, op.offset, op.value[lane], bound_en_bench, address, oob);
+        for (int d = 0; d < dword_count(desc.dfmt); d++) begin
+          if (oob[d]) continue;
+          first = address + 48'(4 * d);
+          last  = first + 48'(((size - 4 * d > 4) ? 4 : size - 4 * d) - 1);
+          seen[first[47:5]] = 1'b1;
+          seen[last[47:5]]  = 1'b1;
+        end
+      end
+      count += seen.size();
+    end
+    return count;
+  endfunction
+
+  // A store of 32 lanes at a constant byte stride, UINT, in offset mode,
+  // must make exactly one write per sector that each partition touches.
+  task automatic store_stride(input int index, input int dfmt, input int stride, input int start);
+    lsu_op  op;
+    longint writes_before;
+    int     expected;
+    op = new_op(1'b1, index);
+    op.use_desc = 1'b1;
+    op.desc     = make_desc(BUFFER_SECTORS, 4, 32'h0100_0000, dfmt, 2, SEL_XYZW);
+    op.idxen    = 1'b0;
+    for (int l = 0; l < 32; l++) op.value[l] = 32'(start + stride * l);
+    install_op_desc(op);
+    expected      = store_sectors(op);
+    writes_before = l1_write_count;
+    push_op(op);
+    wait_idle();
+    if (l1_write_count - writes_before != longint'(expected))
+      fail($sformatf("store of format %0d at stride %0d from byte %0d: %0d writes, expected %0d", dfmt, stride, start,
+                     l1_write_count - writes_before, expected));
+  endtask
+
   task automatic test_stores();
     lsu_op op;
     int    first_id;
@@ -2291,6 +2346,20 @@ module lsu_tb;
     core_cycles(400);
     l1q_block = 1'b0;
     wait_idle(4000);
+
+    // one write per sector: each element in a sector of its own, then unit
+    // stride, then other strides with straddles, overlaps and descending lanes
+    store_stride(130, 7, 32, 4096);
+    store_stride(131, 9, 32, 4096);
+    store_stride(132, 10, 32, 4096);
+    store_stride(133, 9, 12, 0);
+    store_stride(134, 10, 0, 8200);
+    store_stride(135, 9, 8, 20);
+    store_stride(136, 7, 24, 4);
+    store_stride(137, 10, 36, 12);
+    store_stride(138, 7, 64, 28);
+    store_stride(139, 9, -12, 8192);
+    store_stride(140, 10, -36, 8212);
     check_counters();
   endtask
 
