@@ -2579,6 +2579,62 @@ module lsu_tb;
     fill_bases      = {TABLE_ZERO};
   endtask
 
+  // An INVAL write while the core is in reset must complete at once and be
+  // dropped. Kind 0 invalidates all, kind 1 one index, and kind 2 writes
+  // MODE with DCACHE_EN clear first, which the snapshot after the reset
+  // must carry.
+  task automatic core_reset_inval(input int kind);
+    logic [31:0] value;
+    bit          error;
+    int          waits;
+    int          fills;
+    string       what;
+
+    if (kind == 1) what = "index 5";
+    else if (kind == 2) what = "ALL after a MODE write";
+    else what = "ALL";
+    @(posedge clk_core);
+    #0.02;
+    rst_core_n = 1'b0;
+    for (int polls = 0; polls < 20; polls++) begin
+      reg_read(REG_STATUS, value);
+      if (value[0]) break;
+    end
+    if (!value[0]) fail("STATUS.CORE_RESET still 0 twenty reads into a core reset");
+    if (kind == 2) begin
+      ahb_transfer(1'b1, REG_MODE, 32'd1, 3'd2, 1'b1, value, error, waits);
+      if (error || waits > 4)
+        fail($sformatf("MODE write during a core reset: %0d wait states, error %0d", waits, error));
+    end
+
+    // the core reset lasts 400 cycles from here, whatever the write does
+    fork
+      begin
+        core_cycles(400);
+        #0.02;
+        rst_core_n = 1'b1;
+      end
+    join_none
+    ahb_transfer(1'b1, REG_INVAL, (kind == 1) ? 32'd5 : 32'h8000_0000, 3'd2, 1'b1, value, error, waits);
+    if (error || waits > 4)
+      fail($sformatf("INVAL write (%s) during a core reset: %0d wait states, error %0d, expected at most 4 and OKAY",
+                     what, waits, error));
+    reg_read(REG_STATUS, value);
+    if (value[0] && value[2]) fail($sformatf("INVAL write (%s) still busy in a core reset, not dropped", what));
+    wait (rst_core_n);
+    wait_opi_ready(2000);
+
+    // the unit works after the release, with the cache off after kind 2
+    fills = fill_count[1];
+    push_op(unit_load(1, 60 + 2 * kind, 0));
+    push_op(unit_load(1, 61 + 2 * kind, 8));
+    wait_idle();
+    if (fill_count[1] != fills + ((kind == 2) ? 2 : 1))
+      fail($sformatf("descriptor 1 fetched %0d times by two loads after a core reset with an INVAL write (%s)",
+                     fill_count[1] - fills, what));
+    if (kind == 2) set_mode(1'b1, 1'b1);
+  endtask
+
   task automatic test_resets();
     int          fills;
     logic [63:0] out;
@@ -2658,6 +2714,9 @@ module lsu_tb;
     tap_expect_bypass("from the first TCK edge after trst_n");
     tap_instruction(IR_IDCODE);
     tap_expect_idcode("after trst_n with TCK stopped");
+
+    // INVAL writes during a core reset
+    for (int kind = 0; kind < 3; kind++) core_reset_inval(kind);
     check_counters();
   endtask
 
