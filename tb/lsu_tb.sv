@@ -2367,6 +2367,141 @@ module lsu_tb;
   // Test: races (returns out of order, L1 errors, descriptor races)
   // ==========================================================================
 
+  // ==========================================================================
+  // Snapshot against a busy descriptor unit
+  // ==========================================================================
+
+  bit stall_timer   = 1'b0;
+  bit stall_expired = 1'b0;
+
+  function automatic void release_stalls();
+    hold_fills.delete();
+    wb_block  = 1'b0;
+    l1q_block = 1'b0;
+  endfunction
+
+  task automatic snapshot_clears(input string when);
+    logic [31:0] status;
+    for (int polls = 0; polls < 16; polls++) begin
+      reg_read(REG_STATUS, status);
+      if (!status[1]) return;
+    end
+    fail($sformatf("%s: SNAPSHOT_BUSY still set after 16 STATUS reads", when));
+  endtask
+
+  // A register write, a STATUS poll and a MODE write while the descriptor
+  // unit is held up. The snapshots must be applied between two lookups, so
+  // SNAPSHOT_BUSY clears and the second write waits for the handshake only.
+  // If it still waits after 300 cycles, the stall is released so that the
+  // run goes on.
+  task automatic snapshot_in_stall(input logic [11:0] address, input logic [31:0] first, input logic [31:0] mode,
+                                   input string when);
+    logic [31:0] value;
+    bit          error;
+    int          waits;
+
+    reg_write(address, first);
+    snapshot_clears(when);
+    stall_timer   = 1'b1;
+    stall_expired = 1'b0;
+    fork
+      begin
+        for (int c = 0; c < 300 && stall_timer; c++) @(posedge clk_core);
+        if (stall_timer) begin
+          stall_expired = 1'b1;
+          release_stalls();
+        end
+      end
+    join_none
+    ahb_transfer(1'b1, REG_MODE, mode, 3'd2, 1'b1, value, error, waits);
+    stall_timer = 1'b0;
+    if (error || waits > 8 || stall_expired)
+      fail($sformatf("%s: second MODE write took %0d wait states, error %0d, expected at most 8", when, waits, error));
+    snapshot_clears(when);
+    release_stalls();
+    wait_idle();
+  endtask
+
+  // A load of 32-bit elements whose lane 31 is out of bounds under BOUND_EN.
+  function automatic lsu_op bound_load(input int index);
+    lsu_op op;
+    op = new_op(1'b0, index);
+    op.idxen = 1'b0;
+    for (int l = 0; l < 32; l++) op.value[l] = 32'(4 * l);
+    return op;
+  endfunction
+
+  // the load must fetch its descriptor once, because no valid entry holds it
+  task automatic expect_fetch(input lsu_op op, input string message);
+    int fills;
+    fills = fill_count[op.desc_index];
+    push_op(op);
+    wait_idle();
+    if (fill_count[op.desc_index] != fills + 1) fail(message);
+  endtask
+
+  task automatic wait_fill(input int index, input int fills);
+    for (int c = 0; c < 400 && fill_count[index] == fills; c++) @(posedge clk_core);
+    if (fill_count[index] == fills) fail($sformatf("descriptor %0d not fetched", index));
+  endtask
+
+  // The lookup is made with MODE 3, and MODE 0 then MODE 2 are applied while
+  // the miss is held up. The operation keeps BOUND_EN 1 of its lookup, the
+  // fill is not installed because DCACHE_EN was 0 meanwhile, and the next
+  // load, accepted after SNAPSHOT_BUSY read 0, fetches again with BOUND_EN 0.
+  task automatic held_miss(input int index, input bit at_port);
+    int    fills;
+    string when;
+    if (at_port) when = $sformatf("descriptor %0d fill request held at the L1 port", index);
+    else when = $sformatf("descriptor %0d fill answer held by the L1", index);
+    put_desc(TABLE_A, index, make_desc(BUFFER_LOAD, 4, 32'd124, 4, 2, SEL_XYZW));
+    fills = fill_count[index];
+    if (at_port) l1q_block = 1'b1;
+    else hold_fills[index] = 1'b1;
+    push_op(bound_load(index));
+    if (at_port) core_cycles(60);
+    else wait_fill(index, fills);
+    snapshot_in_stall(REG_MODE, 32'd0, 32'd2, when);
+    bound_en_bench = 1'b0;
+    expect_fetch(bound_load(index), $sformatf("%s: the fill was installed although DCACHE_EN was 0 before it returned",
+                                              when));
+    set_mode(1'b1, 1'b1);
+  endtask
+
+  task automatic snapshot_while_busy();
+    logic [47:0] table_new;
+    int          fills;
+    int          low_run;
+
+    held_miss(11, 1'b0);
+    held_miss(13, 1'b1);
+
+    // a changed DESC_BASE keeps the held fill from being installed
+    table_new = TABLE_A + 48'h2000;
+    put_desc(TABLE_A, 12, make_desc(BUFFER_LOAD, 4, 32'h0010_0000, 4, 2, SEL_XYZW));
+    put_desc(table_new, 12, make_desc(BUFFER_LOAD + 48'h4000, 8, 32'h0010_0000, 7, 2, SEL_XYZW));
+    fills = fill_count[12];
+    hold_fills[12] = 1'b1;
+    push_op(unit_load(12, 1, 0));
+    wait_fill(12, fills);
+    snapshot_in_stall(REG_DESC_BASE_LO, table_new[31:0], 32'd3, "descriptor 12 fill held across a DESC_BASE write");
+    desc_base_bench = table_new;
+    fill_bases      = {table_new};
+    expect_fetch(unit_load(12, 2, 8), "descriptor 12 installed from the table before a DESC_BASE write");
+    set_desc_base(TABLE_A);
+
+    // forty loads behind a held writeback port, MODE toggling DCACHE_EN
+    wb_block = 1'b1;
+    for (int k = 0; k < 40; k++) push_op(unit_load(1, 100 + k, 4 * k));
+    low_run = 0;
+    for (int c = 0; c < 3000 && low_run < 200; c++) begin
+      @(posedge clk_core);
+      low_run = opi_ready ? 0 : low_run + 1;
+    end
+    if (low_run < 200) fail("forty loads behind a held writeback port did not stall issue");
+    snapshot_in_stall(REG_MODE, 32'd1, 32'd3, "writeback port held");
+  endtask
+
   task automatic test_races();
     lsu_op op;
     desc_t old_desc;
@@ -2463,6 +2598,8 @@ module lsu_tb;
     push_op(unit_load(7, 5, 0));
     wait_idle();
     if (fill_count[7] != fills) fail("descriptor 7 fetched again while valid");
+
+    snapshot_while_busy();
     check_counters();
   endtask
 
