@@ -159,16 +159,19 @@ module lsu_tb;
 
   bit tck_run = 1'b1;
 
-  // core_skew stretches one half period, to set the phase against clk_fabric
+  // core_skew stretches the next half period once, to set the phase
+  // against clk_fabric
   real core_skew = 0.0;
 
   initial begin
+    real half;
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 0.892;
     clk_core = 1'b0;
     forever begin
-      #(core_period / 2.0 + core_skew);
+      half      = core_period / 2.0 + core_skew;
       core_skew = 0.0;
-      clk_core  = ~clk_core;
+      #(half);
+      clk_core = ~clk_core;
     end
   end
 
@@ -191,9 +194,7 @@ module lsu_tb;
   longint cycle = 0;
   always @(posedge clk_core) cycle <= cycle + 1;
 
-  realtime core_edge_time   = 0;
   realtime fabric_edge_time = 0;
-  always @(posedge clk_core) core_edge_time = $realtime;
   always @(posedge clk_fabric) fabric_edge_time = $realtime;
 
   // ==========================================================================
@@ -2772,6 +2773,81 @@ module lsu_tb;
     if (kind == 2) set_mode(1'b1, 1'b1);
   endtask
 
+  // The next core rising edge after the one awaited here comes delay ns
+  // after a fabric rising edge.
+  task automatic align_core(input real delay);
+    real shift;
+    @(posedge clk_core);
+    shift     = delay - ($realtime - fabric_edge_time) - core_period;
+    core_skew = shift - FABRIC_PERIOD * $floor(shift / FABRIC_PERIOD);
+  endtask
+
+  // One point of the fabric reset sweep. A DESC_BASE_LO write moves the
+  // table from TABLE_A to table_new, and rst_fabric_n falls delay ns after
+  // the edge that completes it. A load accepted in the reset must be looked
+  // up with the last snapshot before the reset, either table and MODE 0,
+  // never the reset values. MODE 0 makes the load fetch its descriptor,
+  // which shows the table, and reads its lane 31 only with BOUND_EN 0.
+  task automatic fabric_reset_point(input real phase, input real delay, input logic [47:0] table_new);
+    logic [31:0] value;
+    bit          error;
+    int          waits;
+    int          fills;
+    int          errors;
+
+    set_desc_base(TABLE_A);
+    set_mode(1'b0, 1'b0);
+    errors = error_count;
+    fills  = fill_count[20];
+    align_core(phase);
+    ahb_transfer(1'b1, REG_DESC_BASE_LO, table_new[31:0], 3'd2, 1'b1, value, error, waits);
+    #(delay);
+    rst_fabric_n = 1'b0;
+    fill_bases = {TABLE_A, table_new};
+    push_op(bound_load(20));
+    for (int c = 0; c < 400 && fill_count[20] == fills; c++) @(posedge clk_core);
+    if (fill_count[20] == fills) fail("descriptor 20 not fetched during a fabric reset");
+    @(posedge clk_fabric);
+    #0.02;
+    rst_fabric_n = 1'b1;
+    wait_idle();
+    desc_base_bench = TABLE_ZERO;
+    bound_en_bench  = 1'b1;
+    fill_bases      = {TABLE_ZERO};
+    if (error_count != errors)
+      fail($sformatf("fabric reset %0.2f ns after a DESC_BASE write, core period %0.3f ns, phase %0.2f ns: a load in the reset did not use the last snapshot",
+                     delay, core_period, phase));
+  endtask
+
+  // The core keeps its last snapshot through a fabric reset. The sweep moves
+  // rst_fabric_n against the write and both clocks, with the core clock at
+  // the fabric clock's period, then slower.
+  task automatic fabric_reset_sweep();
+    logic [47:0] table_new;
+    desc_t       desc;
+    real         plusarg_period;
+
+    table_new = TABLE_A + 48'h1000;
+    desc      = make_desc(BUFFER_LOAD, 4, 32'd124, 4, 2, SEL_XYZW);
+    put_desc(TABLE_A, 20, desc);
+    put_desc(table_new, 20, desc);
+    put_desc(TABLE_ZERO, 20, desc);
+    plusarg_period = core_period;
+
+    // The phases give wide windows: 0.2 ns at equal periods, and 0.96 ns
+    // with the core slower, where an apply at the first core edge of the
+    // reset can already see the reset values.
+    core_period = FABRIC_PERIOD;
+    for (int k = 0; k < 9; k++) fabric_reset_point(0.2, 1.55 + 0.25 * k, table_new);
+    core_period = 2.5;
+    for (int k = 0; k < 16; k++) fabric_reset_point(0.96, 1.55 + 0.25 * k, table_new);
+
+    core_period = plusarg_period;
+    core_cycles(4);
+    set_desc_base(TABLE_A);
+    set_mode(1'b1, 1'b1);
+  endtask
+
   task automatic test_resets();
     int          fills;
     logic [63:0] out;
@@ -2786,6 +2862,9 @@ module lsu_tb;
     end
     put_desc(TABLE_A, 5, make_desc(BUFFER_LOAD + 48'h1000, 4, 32'h0010_0000, 4, 2, SEL_XYZW));
     put_desc(TABLE_ZERO, 5, make_desc(BUFFER_LOAD + 48'h3000, 8, 32'h0010_0000, 7, 2, SEL_XYZW));
+
+    // fabric reset against a snapshot in flight
+    fabric_reset_sweep();
 
     // core reset after an odd and an even number of register writes
     reg_write(REG_MODE, 32'd3);
