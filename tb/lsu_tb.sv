@@ -2368,10 +2368,7 @@ module lsu_tb;
   // Test: races (returns out of order, L1 errors, descriptor races)
   // ==========================================================================
 
-  // ==========================================================================
-  // Snapshot against a busy descriptor unit
-  // ==========================================================================
-
+  // snapshot against a busy descriptor unit
   bit stall_timer   = 1'b0;
   bit stall_expired = 1'b0;
 
@@ -2390,11 +2387,9 @@ module lsu_tb;
     fail($sformatf("%s: SNAPSHOT_BUSY still set after 16 STATUS reads", when));
   endtask
 
-  // A register write, a STATUS poll and a MODE write while the descriptor
-  // unit is held up. The snapshots must be applied between two lookups, so
-  // SNAPSHOT_BUSY clears and the second write waits for the handshake only.
-  // If it still waits after 300 cycles, the stall is released so that the
-  // run goes on.
+  // Write, poll STATUS and write MODE again while the descriptor unit is held
+  // up. A second write still waiting after 300 cycles releases the stall, so
+  // that the run goes on.
   task automatic snapshot_in_stall(input logic [11:0] address, input logic [31:0] first, input logic [31:0] mode,
                                    input string when);
     logic [31:0] value;
@@ -2423,7 +2418,7 @@ module lsu_tb;
     wait_idle();
   endtask
 
-  // A load of 32-bit elements whose lane 31 is out of bounds under BOUND_EN.
+  // lane 31 out of bounds under BOUND_EN
   function automatic lsu_op bound_load(input int index);
     lsu_op op;
     op = new_op(1'b0, index);
@@ -2446,10 +2441,9 @@ module lsu_tb;
     if (fill_count[index] == fills) fail($sformatf("descriptor %0d not fetched", index));
   endtask
 
-  // The lookup is made with MODE 3, and MODE 0 then MODE 2 are applied while
-  // the miss is held up. The operation keeps BOUND_EN 1 of its lookup, the
-  // fill is not installed because DCACHE_EN was 0 meanwhile, and the next
-  // load, accepted after SNAPSHOT_BUSY read 0, fetches again with BOUND_EN 0.
+  // Lookup with MODE 3, then MODE 0 and MODE 2 while the miss is held up.
+  // The load keeps BOUND_EN 1 of its lookup, and its fill, outstanding while
+  // DCACHE_EN was 0, must not be installed.
   task automatic held_miss(input int index, input bit at_port);
     int    fills;
     string when;
@@ -2717,10 +2711,8 @@ module lsu_tb;
     fill_bases      = {TABLE_ZERO};
   endtask
 
-  // An INVAL write while the core is in reset must complete at once and be
-  // dropped. Kind 0 invalidates all, kind 1 one index, and kind 2 writes
-  // MODE with DCACHE_EN clear first, which the snapshot after the reset
-  // must carry.
+  // INVAL write in a core reset: kind 0 ALL, kind 1 one index, kind 2 ALL
+  // after a MODE write that turns the cache off
   task automatic core_reset_inval(input int kind);
     logic [31:0] value;
     bit          error;
@@ -2782,12 +2774,11 @@ module lsu_tb;
     core_skew = shift - FABRIC_PERIOD * $floor(shift / FABRIC_PERIOD);
   endtask
 
-  // One point of the fabric reset sweep. A DESC_BASE_LO write moves the
-  // table from TABLE_A to table_new, and rst_fabric_n falls delay ns after
-  // the edge that completes it. A load accepted in the reset must be looked
-  // up with the last snapshot before the reset, either table and MODE 0,
-  // never the reset values. MODE 0 makes the load fetch its descriptor,
-  // which shows the table, and reads its lane 31 only with BOUND_EN 0.
+  // One point of the sweep. rst_fabric_n falls delay ns after the edge that
+  // completes a DESC_BASE_LO write, and a load accepted in the reset must
+  // use either table with MODE 0. MODE 0 makes the load fetch its
+  // descriptor, which shows the table, and read lane 31, which shows
+  // BOUND_EN.
   task automatic fabric_reset_point(input real phase, input real delay, input logic [47:0] table_new);
     logic [31:0] value;
     bit          error;
