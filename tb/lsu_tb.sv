@@ -159,10 +159,20 @@ module lsu_tb;
 
   bit tck_run = 1'b1;
 
+  // core_skew stretches the next half period once, to set the phase
+  // against clk_fabric
+  real core_skew = 0.0;
+
   initial begin
+    real half;
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 0.892;
     clk_core = 1'b0;
-    forever #(core_period / 2.0) clk_core = ~clk_core;
+    forever begin
+      half      = core_period / 2.0 + core_skew;
+      core_skew = 0.0;
+      #(half);
+      clk_core = ~clk_core;
+    end
   end
 
   initial begin
@@ -183,6 +193,9 @@ module lsu_tb;
   // core edge count, read by every process at the same edge before it moves
   longint cycle = 0;
   always @(posedge clk_core) cycle <= cycle + 1;
+
+  realtime fabric_edge_time = 0;
+  always @(posedge clk_fabric) fabric_edge_time = $realtime;
 
   // ==========================================================================
   // Result reporting
@@ -511,6 +524,7 @@ module lsu_tb;
   int           beat_index  = 0;
   bit           issuing     = 1'b0;
   int           opi_bubble_pct = 0;
+  int           opi_hold_beat  = -1;
   longint       opi_wait_run   = 0;
   longint       opi_wait_max   = 0;
 
@@ -598,7 +612,9 @@ module lsu_tb;
         end
       end
       // a beat may pause only once the previous one has been taken
-      if (issuing && (!opi_valid || accepted) && beat_index != 0 && opi_bubble_pct != 0 &&
+      if (issuing && beat_index == opi_hold_beat) begin
+        opi_valid = 1'b0;
+      end else if (issuing && (!opi_valid || accepted) && beat_index != 0 && opi_bubble_pct != 0 &&
           $urandom_range(99) < opi_bubble_pct) begin
         opi_valid = 1'b0;
       end else if (issuing) begin
@@ -1681,6 +1697,7 @@ module lsu_tb;
   localparam logic [47:0] BUFFER_STORE = 48'h0000_5000_0000;
   localparam logic [47:0] BUFFER_MIXED = 48'h0000_6000_0000;
   localparam logic [47:0] BUFFER_CASES = 48'h0000_7000_0000;
+  localparam logic [47:0] BUFFER_SECTORS = 48'h0000_5004_0000;
   localparam int          REGION       = 8192;
 
   function automatic logic [31:0] random_float();
@@ -2208,6 +2225,60 @@ module lsu_tb;
   // Test: stores
   // ==========================================================================
 
+  // distinct sectors that the active dwords of each partition touch, summed
+  function automatic int store_sectors(input lsu_op op);
+    desc_t       desc;
+    logic [47:0] address;
+    logic [47:0] first;
+    logic [47:0] last;
+    logic [3:0]  oob;
+    bit          seen [logic [42:0]];
+    int          size;
+    int          lane;
+    int          count;
+    desc  = op_desc(op);
+    size  = element_bytes(desc.dfmt);
+    count = 0;
+    for (int p = 0; p < 4; p++) begin
+      seen.delete();
+      for (int i = 0; i < 8; i++) begin
+        lane = 8 * p + i;
+        if (!op.mask[lane]) continue;
+        lane_address(desc, op.idxen, op.offset, op.value[lane], bound_en_bench, address, oob);
+        for (int d = 0; d < dword_count(desc.dfmt); d++) begin
+          if (oob[d]) continue;
+          first = address + 48'(4 * d);
+          last  = first + 48'(((size - 4 * d > 4) ? 4 : size - 4 * d) - 1);
+          seen[first[47:5]] = 1'b1;
+          seen[last[47:5]]  = 1'b1;
+        end
+      end
+      count += seen.size();
+    end
+    return count;
+  endfunction
+
+  // A store of 32 lanes at a constant byte stride, UINT, in offset mode,
+  // must make exactly one write per sector that each partition touches.
+  task automatic store_stride(input int index, input int dfmt, input int stride, input int start);
+    lsu_op  op;
+    longint writes_before;
+    int     expected;
+    op = new_op(1'b1, index);
+    op.use_desc = 1'b1;
+    op.desc     = make_desc(BUFFER_SECTORS, 4, 32'h0100_0000, dfmt, 2, SEL_XYZW);
+    op.idxen    = 1'b0;
+    for (int l = 0; l < 32; l++) op.value[l] = 32'(start + stride * l);
+    install_op_desc(op);
+    expected      = store_sectors(op);
+    writes_before = l1_write_count;
+    push_op(op);
+    wait_idle();
+    if (l1_write_count - writes_before != longint'(expected))
+      fail($sformatf("store of format %0d at stride %0d from byte %0d: %0d writes, expected %0d", dfmt, stride, start,
+                     l1_write_count - writes_before, expected));
+  endtask
+
   task automatic test_stores();
     lsu_op op;
     int    first_id;
@@ -2276,12 +2347,155 @@ module lsu_tb;
     core_cycles(400);
     l1q_block = 1'b0;
     wait_idle(4000);
+
+    // one write per sector: each element in a sector of its own, then unit
+    // stride, then other strides with straddles, overlaps and descending lanes
+    store_stride(130, 7, 32, 4096);
+    store_stride(131, 9, 32, 4096);
+    store_stride(132, 10, 32, 4096);
+    store_stride(133, 9, 12, 0);
+    store_stride(134, 10, 0, 8200);
+    store_stride(135, 9, 8, 20);
+    store_stride(136, 7, 24, 4);
+    store_stride(137, 10, 36, 12);
+    store_stride(138, 7, 64, 28);
+    store_stride(139, 9, -12, 8192);
+    store_stride(140, 10, -36, 8212);
     check_counters();
   endtask
 
   // ==========================================================================
   // Test: races (returns out of order, L1 errors, descriptor races)
   // ==========================================================================
+
+  // snapshot against a busy descriptor unit
+  bit stall_timer   = 1'b0;
+  bit stall_expired = 1'b0;
+
+  function automatic void release_stalls();
+    hold_fills.delete();
+    wb_block  = 1'b0;
+    l1q_block = 1'b0;
+  endfunction
+
+  task automatic snapshot_clears(input string when);
+    logic [31:0] status;
+    for (int polls = 0; polls < 16; polls++) begin
+      reg_read(REG_STATUS, status);
+      if (!status[1]) return;
+    end
+    fail($sformatf("%s: SNAPSHOT_BUSY still set after 16 STATUS reads", when));
+  endtask
+
+  // Write, poll STATUS and write MODE again while the descriptor unit is held
+  // up. A second write still waiting after 300 cycles releases the stall, so
+  // that the run goes on.
+  task automatic snapshot_in_stall(input logic [11:0] address, input logic [31:0] first, input logic [31:0] mode,
+                                   input string when);
+    logic [31:0] value;
+    bit          error;
+    int          waits;
+
+    reg_write(address, first);
+    snapshot_clears(when);
+    stall_timer   = 1'b1;
+    stall_expired = 1'b0;
+    fork
+      begin
+        for (int c = 0; c < 300 && stall_timer; c++) @(posedge clk_core);
+        if (stall_timer) begin
+          stall_expired = 1'b1;
+          release_stalls();
+        end
+      end
+    join_none
+    ahb_transfer(1'b1, REG_MODE, mode, 3'd2, 1'b1, value, error, waits);
+    stall_timer = 1'b0;
+    if (error || waits > 8 || stall_expired)
+      fail($sformatf("%s: second MODE write took %0d wait states, error %0d, expected at most 8", when, waits, error));
+    snapshot_clears(when);
+    release_stalls();
+    wait_idle();
+  endtask
+
+  // lane 31 out of bounds under BOUND_EN
+  function automatic lsu_op bound_load(input int index);
+    lsu_op op;
+    op = new_op(1'b0, index);
+    op.idxen = 1'b0;
+    for (int l = 0; l < 32; l++) op.value[l] = 32'(4 * l);
+    return op;
+  endfunction
+
+  // the load must fetch its descriptor once, because no valid entry holds it
+  task automatic expect_fetch(input lsu_op op, input string message);
+    int fills;
+    fills = fill_count[op.desc_index];
+    push_op(op);
+    wait_idle();
+    if (fill_count[op.desc_index] != fills + 1) fail(message);
+  endtask
+
+  task automatic wait_fill(input int index, input int fills);
+    for (int c = 0; c < 400 && fill_count[index] == fills; c++) @(posedge clk_core);
+    if (fill_count[index] == fills) fail($sformatf("descriptor %0d not fetched", index));
+  endtask
+
+  // Lookup with MODE 3, then MODE 0 and MODE 2 while the miss is held up.
+  // The load keeps BOUND_EN 1 of its lookup, and its fill, outstanding while
+  // DCACHE_EN was 0, must not be installed.
+  task automatic held_miss(input int index, input bit at_port);
+    int    fills;
+    string when;
+    if (at_port) when = $sformatf("descriptor %0d fill request held at the L1 port", index);
+    else when = $sformatf("descriptor %0d fill answer held by the L1", index);
+    put_desc(TABLE_A, index, make_desc(BUFFER_LOAD, 4, 32'd124, 4, 2, SEL_XYZW));
+    fills = fill_count[index];
+    if (at_port) l1q_block = 1'b1;
+    else hold_fills[index] = 1'b1;
+    push_op(bound_load(index));
+    if (at_port) core_cycles(60);
+    else wait_fill(index, fills);
+    snapshot_in_stall(REG_MODE, 32'd0, 32'd2, when);
+    bound_en_bench = 1'b0;
+    expect_fetch(bound_load(index), $sformatf("%s: the fill was installed although DCACHE_EN was 0 before it returned",
+                                              when));
+    set_mode(1'b1, 1'b1);
+  endtask
+
+  task automatic snapshot_while_busy();
+    logic [47:0] table_new;
+    int          fills;
+    int          low_run;
+
+    held_miss(11, 1'b0);
+    held_miss(13, 1'b1);
+
+    // a changed DESC_BASE keeps the held fill from being installed
+    table_new = TABLE_A + 48'h2000;
+    put_desc(TABLE_A, 12, make_desc(BUFFER_LOAD, 4, 32'h0010_0000, 4, 2, SEL_XYZW));
+    put_desc(table_new, 12, make_desc(BUFFER_LOAD + 48'h4000, 8, 32'h0010_0000, 7, 2, SEL_XYZW));
+    fills = fill_count[12];
+    hold_fills[12] = 1'b1;
+    push_op(unit_load(12, 1, 0));
+    wait_fill(12, fills);
+    snapshot_in_stall(REG_DESC_BASE_LO, table_new[31:0], 32'd3, "descriptor 12 fill held across a DESC_BASE write");
+    desc_base_bench = table_new;
+    fill_bases      = {table_new};
+    expect_fetch(unit_load(12, 2, 8), "descriptor 12 installed from the table before a DESC_BASE write");
+    set_desc_base(TABLE_A);
+
+    // forty loads behind a held writeback port, MODE toggling DCACHE_EN
+    wb_block = 1'b1;
+    for (int k = 0; k < 40; k++) push_op(unit_load(1, 100 + k, 4 * k));
+    low_run = 0;
+    for (int c = 0; c < 3000 && low_run < 200; c++) begin
+      @(posedge clk_core);
+      low_run = opi_ready ? 0 : low_run + 1;
+    end
+    if (low_run < 200) fail("forty loads behind a held writeback port did not stall issue");
+    snapshot_in_stall(REG_MODE, 32'd1, 32'd3, "writeback port held");
+  endtask
 
   task automatic test_races();
     lsu_op op;
@@ -2379,6 +2593,8 @@ module lsu_tb;
     push_op(unit_load(7, 5, 0));
     wait_idle();
     if (fill_count[7] != fills) fail("descriptor 7 fetched again while valid");
+
+    snapshot_while_busy();
     check_counters();
   endtask
 
@@ -2495,6 +2711,134 @@ module lsu_tb;
     fill_bases      = {TABLE_ZERO};
   endtask
 
+  // INVAL write in a core reset: kind 0 ALL, kind 1 one index, kind 2 ALL
+  // after a MODE write that turns the cache off
+  task automatic core_reset_inval(input int kind);
+    logic [31:0] value;
+    bit          error;
+    int          waits;
+    int          fills;
+    string       what;
+
+    if (kind == 1) what = "index 5";
+    else if (kind == 2) what = "ALL after a MODE write";
+    else what = "ALL";
+    @(posedge clk_core);
+    #0.02;
+    rst_core_n = 1'b0;
+    for (int polls = 0; polls < 20; polls++) begin
+      reg_read(REG_STATUS, value);
+      if (value[0]) break;
+    end
+    if (!value[0]) fail("STATUS.CORE_RESET still 0 twenty reads into a core reset");
+    if (kind == 2) begin
+      ahb_transfer(1'b1, REG_MODE, 32'd1, 3'd2, 1'b1, value, error, waits);
+      if (error || waits > 4)
+        fail($sformatf("MODE write during a core reset: %0d wait states, error %0d", waits, error));
+    end
+
+    // the core reset lasts 400 cycles from here, whatever the write does
+    fork
+      begin
+        core_cycles(400);
+        #0.02;
+        rst_core_n = 1'b1;
+      end
+    join_none
+    ahb_transfer(1'b1, REG_INVAL, (kind == 1) ? 32'd5 : 32'h8000_0000, 3'd2, 1'b1, value, error, waits);
+    if (error || waits > 4)
+      fail($sformatf("INVAL write (%s) during a core reset: %0d wait states, error %0d, expected at most 4 and OKAY",
+                     what, waits, error));
+    reg_read(REG_STATUS, value);
+    if (value[0] && value[2]) fail($sformatf("INVAL write (%s) still busy in a core reset, not dropped", what));
+    wait (rst_core_n);
+    wait_opi_ready(2000);
+
+    // the unit works after the release, with the cache off after kind 2
+    fills = fill_count[1];
+    push_op(unit_load(1, 60 + 2 * kind, 0));
+    push_op(unit_load(1, 61 + 2 * kind, 8));
+    wait_idle();
+    if (fill_count[1] != fills + ((kind == 2) ? 2 : 1))
+      fail($sformatf("descriptor 1 fetched %0d times by two loads after a core reset with an INVAL write (%s)",
+                     fill_count[1] - fills, what));
+    if (kind == 2) set_mode(1'b1, 1'b1);
+  endtask
+
+  // The next core rising edge after the one awaited here comes delay ns
+  // after a fabric rising edge.
+  task automatic align_core(input real delay);
+    real shift;
+    @(posedge clk_core);
+    shift     = delay - ($realtime - fabric_edge_time) - core_period;
+    core_skew = shift - FABRIC_PERIOD * $floor(shift / FABRIC_PERIOD);
+  endtask
+
+  // One point of the sweep. rst_fabric_n falls delay ns after the edge that
+  // completes a DESC_BASE_LO write, and a load accepted in the reset must
+  // use either table with MODE 0. MODE 0 makes the load fetch its
+  // descriptor, which shows the table, and read lane 31, which shows
+  // BOUND_EN.
+  task automatic fabric_reset_point(input real phase, input real delay, input logic [47:0] table_new);
+    logic [31:0] value;
+    bit          error;
+    int          waits;
+    int          fills;
+    int          errors;
+
+    set_desc_base(TABLE_A);
+    set_mode(1'b0, 1'b0);
+    errors = error_count;
+    fills  = fill_count[20];
+    align_core(phase);
+    ahb_transfer(1'b1, REG_DESC_BASE_LO, table_new[31:0], 3'd2, 1'b1, value, error, waits);
+    #(delay);
+    rst_fabric_n = 1'b0;
+    fill_bases = {TABLE_A, table_new};
+    push_op(bound_load(20));
+    for (int c = 0; c < 400 && fill_count[20] == fills; c++) @(posedge clk_core);
+    if (fill_count[20] == fills) fail("descriptor 20 not fetched during a fabric reset");
+    @(posedge clk_fabric);
+    #0.02;
+    rst_fabric_n = 1'b1;
+    wait_idle();
+    desc_base_bench = TABLE_ZERO;
+    bound_en_bench  = 1'b1;
+    fill_bases      = {TABLE_ZERO};
+    if (error_count != errors)
+      fail($sformatf("fabric reset %0.2f ns after a DESC_BASE write, core period %0.3f ns, phase %0.2f ns: a load in the reset did not use the last snapshot",
+                     delay, core_period, phase));
+  endtask
+
+  // The core keeps its last snapshot through a fabric reset. The sweep moves
+  // rst_fabric_n against the write and both clocks, with the core clock at
+  // the fabric clock's period, then slower.
+  task automatic fabric_reset_sweep();
+    logic [47:0] table_new;
+    desc_t       desc;
+    real         plusarg_period;
+
+    table_new = TABLE_A + 48'h1000;
+    desc      = make_desc(BUFFER_LOAD, 4, 32'd124, 4, 2, SEL_XYZW);
+    put_desc(TABLE_A, 20, desc);
+    put_desc(table_new, 20, desc);
+    put_desc(TABLE_ZERO, 20, desc);
+    plusarg_period = core_period;
+
+    // The phases give wide windows: 0.2 ns at equal periods, and 0.96 ns
+    // with the core slower, where an apply at the first core edge of the
+    // reset can already see the reset values.
+    core_period = FABRIC_PERIOD;
+    for (int k = 0; k < 9; k++) fabric_reset_point(0.2, 1.55 + 0.25 * k, table_new);
+    core_period = 2.5;
+    for (int k = 0; k < 16; k++) fabric_reset_point(0.96, 1.55 + 0.25 * k, table_new);
+
+    core_period = plusarg_period;
+    core_cycles(4);
+    set_desc_base(TABLE_A);
+    set_mode(1'b1, 1'b1);
+  endtask
+
   task automatic test_resets();
     int          fills;
     logic [63:0] out;
@@ -2509,6 +2853,9 @@ module lsu_tb;
     end
     put_desc(TABLE_A, 5, make_desc(BUFFER_LOAD + 48'h1000, 4, 32'h0010_0000, 4, 2, SEL_XYZW));
     put_desc(TABLE_ZERO, 5, make_desc(BUFFER_LOAD + 48'h3000, 8, 32'h0010_0000, 7, 2, SEL_XYZW));
+
+    // fabric reset against a snapshot in flight
+    fabric_reset_sweep();
 
     // core reset after an odd and an even number of register writes
     reg_write(REG_MODE, 32'd3);
@@ -2574,6 +2921,9 @@ module lsu_tb;
     tap_expect_bypass("from the first TCK edge after trst_n");
     tap_instruction(IR_IDCODE);
     tap_expect_idcode("after trst_n with TCK stopped");
+
+    // INVAL writes during a core reset
+    for (int kind = 0; kind < 3; kind++) core_reset_inval(kind);
     check_counters();
   endtask
 
@@ -2757,6 +3107,77 @@ module lsu_tb;
     bist_power_window(1);
   endtask
 
+  // The collector stops after taken beats of one operation, BIST_CTRL
+  // starts group 1, and about 50 cycles later the rest of the train is
+  // offered. The operation must take its whole train and finish before the
+  // march, and issue must resume after it. A unit that hangs is brought
+  // back by a core reset so that the next case still runs.
+  task automatic bist_between_beats(input bit store, input int taken);
+    lsu_op       op;
+    logic [51:0] status;
+    string       when;
+    int          waited;
+    int          quiet;
+
+    if (store) when = $sformatf("a start after beat %0d of a 20-beat store", taken);
+    else when = $sformatf("a start after beat %0d of a 4-beat load", taken);
+    op = new_op(store, store ? 8 : 1);
+    for (int l = 0; l < 32; l++) op.value[l] = 32'(32 * (60 + taken) + l);
+    opi_hold_beat = taken;
+    push_op(op);
+    for (int c = 0; c < 400 && (!issuing || beat_index != taken); c++) @(posedge clk_core);
+    if (!issuing || beat_index != taken)
+      fail($sformatf("BIST with %s: the collector is at beat %0d, not at the pause", when, beat_index));
+
+    bist_start(5'b00010, 1);
+    core_cycles(50);
+    opi_hold_beat = -1;
+
+    // Rest of the train, writes and writeback. The bound is shorter than the
+    // march of group 1, so an operation that finishes only after it fails.
+    waited = 0;
+    quiet  = 0;
+    while (quiet < 8) begin
+      @(posedge clk_core);
+      quiet = traffic_idle() ? quiet + 1 : 0;
+      waited++;
+      if (waited > 800) begin
+        fail($sformatf("BIST with %s: operation not finished %0d cycles after the rest of its train was offered (%0d beats taken, opi_ready %0d)",
+                       when, waited, beat_index, opi_ready));
+        bist_recover();
+        return;
+      end
+    end
+
+    // march
+    waited = 0;
+    while (!opi_ready) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > 4000) begin
+        fail($sformatf("BIST with %s: issue still blocked %0d cycles after the operation finished", when, waited));
+        bist_recover();
+        return;
+      end
+    end
+    bist_poll(status);
+    check_group(1, status, -1, 0, {"after ", when});
+
+    // issue resumes
+    push_op(unit_load(1, 70 + taken, 16));
+    wait_idle(2000);
+  endtask
+
+  task automatic bist_recover();
+    @(posedge clk_core);
+    #0.02;
+    rst_core_n = 1'b0;
+    opi_hold_beat = -1;
+    core_cycles(20);
+    rst_core_n = 1'b1;
+    wait_opi_ready(2000);
+  endtask
+
   task automatic test_bist();
     logic [51:0] status;
     int          fills;
@@ -2767,6 +3188,7 @@ module lsu_tb;
     put_desc(TABLE_A, 1, make_desc(BUFFER_LOAD, 4, 32'h0010_0000, 4, 2, SEL_XYZW));
     put_desc(TABLE_A, 5, make_desc(BUFFER_LOAD, 16, 32'h0010_0000, 10, 3, SEL_XYZW));
     put_desc(TABLE_A, 6, make_desc(BUFFER_STORE, 4, 32'h0010_0000, 4, 4, SEL_XYZW));
+    put_desc(TABLE_A, 8, make_desc(BUFFER_STORE, 16, 32'h0010_0000, 10, 2, SEL_XYZW));
     push_op(unit_load(5, 0, 0));
     push_op(unit_load(1, 0, 8));
     wait_idle();
@@ -2900,6 +3322,13 @@ module lsu_tb;
     if (status[51]) fail("BIST reran after a core reset with start held high");
     if (status[50] || status[9]) fail("BIST results survived a core reset");
     bist_control(5'b00000, 1'b0, 0);
+
+    // starts between two beats of one operation
+    bist_between_beats(1'b1, 1);
+    bist_between_beats(1'b1, 4);
+    bist_between_beats(1'b1, 10);
+    bist_between_beats(1'b1, 19);
+    bist_between_beats(1'b0, 3);
     check_counters();
   endtask
 
