@@ -375,10 +375,25 @@ buffer. The link therefore never stalls, and an address beat can never block
 store data. The credit rule is stated in the interface specification.
 
 Pack converts each component, places its bytes by address offset and
-gathers every component that falls in one sector into a single write with
-its byte mask. A straddling element gives two writes. The FP32-to-RGBA8
-stream therefore issues one write for each sector that eight lanes cover.
-Writes are posted, and the L1 sends no return for them.
+gathers the parts (a dword, or the second piece of a straddling dword) into
+open writes, each holding one sector with its byte mask. It keeps
+NUM_SLOTS + 1 open writes at one and two slots and NUM_SLOTS + 2 at three
+and four. In each cycle the first pending part of the row, with every other
+part of the row in the same sector, merges into the open write of that
+sector or opens a new one. A later part's bytes overwrite an earlier one's.
+A new write takes a free place, else the place of a sector that neither the
+rest of the row, nor a later dword of a lane in the group, nor the group's
+last active lane uses. Every open write is sent at the end of the
+operation, before any request of the next.
+
+For every constant lane stride, base offset and format, a store therefore
+makes exactly one write for each sector that its active components touch in
+each partition, and a straddling element gives two writes, one in each
+sector. The FP32-to-RGBA8 stream issues one write for each sector that eight
+lanes cover. A gather with irregular offsets can need more open writes than
+there are. It then sends one early and can write a sector more than once,
+but it never makes more writes than it has parts. Writes are posted, and
+the L1 sends no return for them.
 
 Order
 -----
