@@ -306,7 +306,7 @@ module lsu_top (
   // Operand intake
   // ==========================================================================
 
-  assign allow = snap_seen & ~block_issue & (&part_beat_ready);
+  assign allow = snap_seen & (&part_beat_ready);
 
   lsu_top_intake u_intake (
     .clk_core      (clk_core),
