@@ -308,7 +308,9 @@ module lsu_top_regs (
   // the next cycle, and a write decided now is still allowed then.
   assign links_idle_next = ~snap_req_next & ~snap_ack_sync & ~inval_req_next & ~inval_ack_sync;
 
-  // ERROR takes two cycles, the first with hreadyout low.
+  // ERROR takes two cycles, the first with hreadyout low. The link reset
+  // holds a snapshot pending for the whole of a core reset, so an INVAL
+  // write then completes at once and the link reset drops its request.
   always_comb begin
     ready_next = 1'b1;
     error_next = 1'b0;
@@ -323,7 +325,7 @@ module lsu_top_regs (
       end else if (write_next && next_snapshot) begin
         ready_next = links_idle_next;
       end else if (write_next && next_inval) begin
-        ready_next = links_idle_next & ~snap_pending_next;
+        ready_next = links_idle_next & (~snap_pending_next | core_in_reset);
       end else if (!write_next && next_count) begin
         ready_next = count_done_next;
       end
