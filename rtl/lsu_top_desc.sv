@@ -127,6 +127,7 @@ module lsu_top_desc
   logic         op_idxen;
   logic [11:0]  op_offset;
   logic [6:0]   op_sbase;
+  logic         op_bound_en;
   logic         decode_clk;
   logic [47:0]  dec_base;
   logic [13:0]  dec_stride;
@@ -134,7 +135,6 @@ module lsu_top_desc
   logic [3:0]   dec_dfmt;
   logic [2:0]   dec_nfmt;
   logic [11:0]  dec_dst_sel;
-  logic         dec_bound_en;
   logic         issue;
   logic         issue_clk;
 
@@ -142,10 +142,14 @@ module lsu_top_desc
   // Register snapshot
   // ==========================================================================
 
-  // A snapshot is applied only between operations. The first one after any
-  // reset and every change of DESC_BASE clear the cache, and so does turning
-  // the cache off, so that no entry survives a period without fills.
-  assign apply       = (state == STATE_IDLE) & snap_valid;
+  // A snapshot is applied in the cycle it arrives, whatever the lookup in
+  // progress waits for, and only pop gives way to it. An operation reads
+  // MODE and DESC_BASE in its pop cycle and the one after, and keeps what
+  // it read in hit, fill_addr, fill_stale and op_bound_en. The first
+  // snapshot after any reset and every change of DESC_BASE clear the cache,
+  // and so does turning the cache off, so that no entry survives a period
+  // without fills.
+  assign apply       = snap_valid;
   assign apply_clear = apply & (snap_first | (snap_base != base) | ~snap_mode[1]);
   assign snap_take   = apply;
 
@@ -192,9 +196,10 @@ module lsu_top_desc
   assign hdr_ready  = pop;
   assign fill_match = (state == STATE_WAIT) & fill_ret_valid & (fill_ret_index == fill_index);
 
-  // A fill is installed only when no invalidation has been applied since it
-  // was requested. An invalidation in the cycle of the return also wins.
-  assign install = fill_match & ~fill_ret_error & mode[1] & ~fill_stale & ~inval_valid & ~clear_desc;
+  // A fill is installed only when its lookup had the cache on and no
+  // invalidation or clearing snapshot has come since. One in the cycle of
+  // the return also wins, a snapshot through the priority of clear_all.
+  assign install = fill_match & ~fill_ret_error & ~fill_stale & ~inval_valid & ~clear_desc;
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
@@ -214,10 +219,10 @@ module lsu_top_desc
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       fill_stale <= 1'b0;
-    end else if (inval_valid | clear_desc) begin
+    end else if (inval_valid | clear_desc | apply_clear) begin
       fill_stale <= 1'b1;
     end else if (state == STATE_READ) begin
-      fill_stale <= 1'b0;
+      fill_stale <= ~mode[1];
     end
   end
 
@@ -290,13 +295,14 @@ module lsu_top_desc
   );
 
   always_ff @(posedge header_clk) begin
-    op_store   <= hdr_store;
-    op_dst     <= hdr_dst;
-    op_mask    <= hdr_mask;
-    op_idxen   <= hdr_idxen;
-    op_offset  <= hdr_offset;
-    op_sbase   <= hdr_sbase;
-    fill_index <= hdr_desc;
+    op_store    <= hdr_store;
+    op_dst      <= hdr_dst;
+    op_mask     <= hdr_mask;
+    op_idxen    <= hdr_idxen;
+    op_offset   <= hdr_offset;
+    op_sbase    <= hdr_sbase;
+    op_bound_en <= mode[0];
+    fill_index  <= hdr_desc;
   end
 
   // copies of fill_index[0], one per 32 bits of the half-sector mux
@@ -398,7 +404,6 @@ module lsu_top_desc
     dec_dfmt        <= dfmt;
     dec_nfmt        <= descriptor[102:100];
     dec_dst_sel     <= descriptor[115:104];
-    dec_bound_en    <= mode[0];
   end
 
   always_ff @(posedge clk_core) begin
@@ -456,7 +461,7 @@ module lsu_top_desc
       cmd_dfmt[p]        <= dec_dfmt;
       cmd_nfmt[p]        <= dec_nfmt;
       cmd_dst_sel[p]     <= dec_dst_sel;
-      cmd_bound_en[p]    <= dec_bound_en;
+      cmd_bound_en[p]    <= op_bound_en;
     end
   end
 
