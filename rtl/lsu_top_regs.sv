@@ -76,6 +76,8 @@ module lsu_top_regs (
   logic        next_count;
 
   logic        snap_pending;
+  logic        reset_last;
+  logic        reset_release;
   logic        count_done;
   logic [31:0] count_value;
 
@@ -176,8 +178,19 @@ module lsu_top_regs (
   // ==========================================================================
 
   // A write takes effect at the edge that completes it, when hwdata is valid.
-  assign write_go       = complete & data_write & ~hresp;
+  assign write_go       = complete & data_write & ~hresp & rst_n;
   assign snapshot_write = write_go & sel_snapshot;
+
+  // MODE and DESC_BASE hold their values through a fabric reset and load
+  // the reset values in the first cycle after it, when no access can
+  // complete. The core can apply a request from before the reset until its
+  // own copy of the reset clears the handshake, which the minimum reset
+  // width brings well before the release at any clock ratio.
+  always_ff @(posedge clk_fabric) begin
+    reset_last <= ~rst_n;
+  end
+
+  assign reset_release = rst_n & reset_last;
 
   always_comb begin
     snap_mode_next = snap_mode;
@@ -191,7 +204,7 @@ module lsu_top_regs (
     if (write_go & sel_base_hi) begin
       snap_base_next[42:27] = hwdata[15:0];
     end
-    if (!rst_n) begin
+    if (reset_release) begin
       snap_mode_next = 2'b11;
       snap_base_next = '0;
     end
@@ -207,13 +220,15 @@ module lsu_top_regs (
   // ==========================================================================
 
   // MODE and DESC_BASE are the held data, so a write to them waits while a
-  // request is up. A snapshot is pending after every reset of either side.
+  // request is up. A snapshot is pending after every reset of either side,
+  // and its request rises a cycle after the reset values are loaded, as it
+  // does after a write.
   always_comb begin
     snap_pending_next = snap_pending;
     snap_req_next     = snap_req;
     if (snapshot_write) begin
       snap_pending_next = 1'b1;
-    end else if (snap_pending & ~snap_req & ~snap_ack_sync) begin
+    end else if (snap_pending & ~snap_req & ~snap_ack_sync & ~reset_release) begin
       snap_pending_next = 1'b0;
       snap_req_next     = 1'b1;
     end

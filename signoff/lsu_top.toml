@@ -29,7 +29,7 @@ reason = "request and acknowledge levels, each into a two-flop lsu_sync (u_regs_
 [[crossing]]
 scheme = "qualified"
 from   = ["u_regs.snap_mode", "u_regs.snap_base"]
-reason = "MODE and DESC_BASE wait while snap_req is up, and u_desc loads mode, base and base_high_next and clears valid only on apply, which needs snap_valid from u_snap_req_sync"
+reason = "u_desc loads mode, base and base_high_next and clears valid only on apply, which needs snap_valid from u_snap_req_sync. MODE and DESC_BASE change only by a write, which waits while snap_req or its acknowledge is up, or at the end of a fabric reset. They hold through the reset, load their reset values in the first fabric cycle after u_fabric_rst_sync releases, and snap_req rises a cycle later. A request from before a fabric reset can still be applied until u_fabric_rst_core_sync has cleared u_snap_req_sync, by the third core edge after rst_fabric_n falls. rst_fabric_n is held low for at least four cycles of the slower clock, so the data are still held then, whatever the ratio of the clocks. In a core reset a write can change them while such a request is still applied, but u_desc is reset at the next core edge, with every operation that could use them"
 
 [[crossing]]
 scheme = "qualified"
