@@ -91,9 +91,12 @@ The following rules apply to the beat train:
 * Lane values and store data of lanes outside opi_mask are ignored.
 
 opi_ready is low while the core domain is in reset, after a core reset until
-the first register snapshot has been applied, from the start of a BIST run
-until it ends, and whenever the intake, the store beat buffer or the address
-beat credits of a partition are full.
+the first register snapshot has been applied, and whenever the intake, the
+store beat buffer or the address beat credits of a partition are full. For a
+BIST run it is low for the first beat of every operation from one core cycle
+after the synchronized start until the run ends. An operation whose first
+beat was accepted before then takes the rest of its train, idle cycles
+included.
 
 L1 request and return
 ---------------------
@@ -343,19 +346,21 @@ The fields behave as follows:
   returned sectors with l1r_error, partition sectors and descriptor fills
   alike.
 
-The core uses a snapshot of MODE and DESC_BASE. It applies the snapshot
-between two descriptor lookups, so each operation uses the values in force at
-its lookup. When several writes come while a snapshot is in flight, the core
-applies the last values and may skip the ones between. An operation accepted
-after software has read SNAPSHOT_BUSY at 0 uses the new values.
+The core uses a snapshot of MODE and DESC_BASE. It applies the snapshot in the
+cycle it arrives, and only the start of the next lookup waits for it, so each
+operation uses the values in force at its lookup. Neither a miss waiting for
+its fill nor an operation waiting for the L1 port or the partitions holds a
+snapshot back. When several writes come while a snapshot is in flight, the
+core applies the last values and may skip the ones between. An operation
+accepted after software has read SNAPSHOT_BUSY at 0 uses the new values.
 
 The register port answers as follows. ahb_hreadyout, ahb_hresp and ahb_hrdata
 are driven from flip-flops, which are loaded in the cycle before each
 data-phase cycle.
 
 * Accesses complete without wait states, except in the cases below.
-* Wait states are inserted for an INVAL write while a snapshot is pending,
-  for a MODE or DESC_BASE write while an invalidation is pending, for a MODE
+* Wait states are inserted for an INVAL write while a snapshot is pending
+  outside a core reset, for a MODE or DESC_BASE write while an invalidation is pending, for a MODE
   or DESC_BASE write while an earlier one's snapshot is in flight, for an
   INVAL write while an earlier invalidation is in flight, for an ERR_OOB or
   ERR_L1 read while the core answers, and for an access whose address phase
@@ -565,9 +570,10 @@ issued before a core reset arrives after it.
        valid bit and advances the epoch. The first operation then uses the
        DESC_BASE that software had written.
    * - rst_fabric_n
-     - Returns MODE and DESC_BASE to their reset values and drops a pending
-       invalidation. The core keeps working with its last snapshot until
-       the new one arrives after the release. The core applies that snapshot
+     - MODE and DESC_BASE keep their values during the reset and take
+       their reset values in the first fabric cycle after its release, and
+       a pending invalidation is dropped. The core keeps working with its
+       last snapshot until the new one arrives after the release. The core applies that snapshot
        between two lookups, clearing every valid bit and advancing the epoch.
        Core-domain state, ERR_OOB and ERR_L1 are kept.
      - ahb_hreadyout high and ahb_hresp OKAY, as AHB-Lite requires. The
@@ -647,8 +653,9 @@ fixed, or the order is stated to be free, as the following table gives.
      - No access is made while HRESETn is low. An access in the first cycles
        after its release gets wait states and is then performed.
    * - BIST against functional traffic
-     - They never overlap. From the synchronized start opi_ready is low.
-       Operations already accepted finish, with all their writes issued and
+     - They never overlap. From the synchronized start opi_ready is low for
+       the first beat of the next operation, and an operation already begun
+       takes the rest of its train. Operations already accepted finish, with all their writes issued and
        beats written back, before the march begins. Every descriptor valid
        bit is then cleared and the epoch advanced, so no descriptor read
        before the run is used after it. Issue resumes when the run ends.

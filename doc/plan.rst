@@ -90,18 +90,19 @@ in the interface specification (section Descriptors).
 
 An invalidation through the register port clears one valid bit or all of
 them. A fill that was requested before an invalidation still serves the
-operation that waits for it, but it is not installed. Each fill carries the
-invalidation epoch for that reason. The core applies the register values
-(MODE, DESC_BASE) from a snapshot that the fabric domain sends. It applies a
-snapshot between two descriptor lookups, so each operation uses the values in
-force at its own lookup, and a miss that is waiting for its fill does not
-hold the snapshot back. Whenever an applied snapshot changes DESC_BASE, and
-for the first snapshot after a reset of either domain, the core clears every
-valid bit and advances the epoch in the same cycle. The epoch counter is
-narrow, so an invalidation is held back while its advance would bring the
-epoch back to that of a fill still outstanding, which would otherwise be
-installed. With MODE.DCACHE_EN at 0 every operation fetches its descriptor and
-nothing is installed.
+operation that waits for it, but it is not installed. The core applies the
+register values (MODE, DESC_BASE) from a snapshot that the fabric domain
+sends. It applies a snapshot in the cycle it arrives, and only the start of
+the next lookup waits for it. Neither a miss waiting for its fill nor an
+operation waiting for the L1 port or the partitions holds a snapshot back.
+Each operation keeps the MODE and DESC_BASE in force at its own lookup,
+BOUND_EN included. Whenever an applied snapshot changes DESC_BASE or sets
+DCACHE_EN to 0, and for the first snapshot after a reset of either domain,
+the core clears every valid bit in the same cycle. A fill outstanding at an
+invalidation or at such a snapshot is marked stale and is not installed, and
+neither is a fill whose lookup was made with DCACHE_EN at 0. A fill across a
+change of BOUND_EN alone is installed. With MODE.DCACHE_EN at 0 every
+operation fetches its descriptor and nothing is installed.
 
 A fill returned with an L1 error is not installed, and the operation waiting
 for it is treated as having an invalid data format.
@@ -503,7 +504,11 @@ Pin      TCK      trst_n                           Asynchronous reset, released 
 The fabric domain sends the core a snapshot of every core-visible register
 after each write and again after a reset of either side. Both ends of each
 handshake are reset by both domains' resets, each synchronized into its own
-domain, so a reset of one side neither loses nor replays a transfer. An
+domain, so a reset of one side neither loses nor replays a transfer. The
+held MODE and DESC_BASE keep their values while the fabric side's reset is
+asserted and take their reset values in the first fabric cycle after its
+release, with the snapshot request a cycle later, so a request from before
+the reset is applied with its own data at any clock ratio. An
 invalidation write waits until any pending snapshot has been acknowledged,
 and a MODE or DESC_BASE write waits until any pending invalidation has been
 acknowledged, so the core applies them in the order software wrote them.
