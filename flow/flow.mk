@@ -340,9 +340,13 @@ scan-trace-cases:
 # up to 54 ps against their own reading. Earlier rounds on part-route-3
 # also moved late port registers' clock gates up the tree (LIFT_CLOCK,
 # clock_gate_lift.tcl), which the tree stage's port-register balance now
-# makes unneeded.
+# makes unneeded. The incremental global route may end with congestion,
+# which the detailed router settles: with the pack stage's open writes the
+# placed partition is fuller, and on make-signoff-3's first build the
+# round's 283 changed cells and 83 hold buffers stopped global routing with
+# GRT-0116 where the base build had routed with no overflow.
 PART_ECO_SETTINGS = SETUP_SLACK_MARGIN=10 SKIP_PIN_SWAP=1 SKIP_GATE_CLONING=1 SKIP_BUFFER_REMOVAL=1 \
-                    ECO_SETUP_ARGS=-skip_buffering
+                    ECO_SETUP_ARGS=-skip_buffering ECO_GRT_ARGS=-allow_congestion
 
 part-eco: part-final
 	$(STAGE_KEYS) stage lsu_part eco --run '$(ORFS_PART) FLOW_VARIANT=eco run \
