@@ -278,8 +278,9 @@ for the plan as it then stood.
        Operations were not stopped during the run either. A core reset does
        not clear the start level held in the TAP, so a start still at 1
        reran BIST under live traffic after the reset.
-     - Before a run the core holds opi_ready low, waits until the top and
-       the partitions are idle, clears every valid bit and advances the
+     - Before a run the core holds opi_ready low for the next operation's
+       first beat, lets an operation already begun take the rest of its
+       train, waits until the top and the partitions are idle, clears every valid bit and advances the
        epoch. Issue stays blocked until the run ends. A run starts only on a
        rising edge of the synchronized start, and the core's previous-start
        register resets to 1.

@@ -643,9 +643,10 @@ without a host action, so every macro finishes. A macro shallower than the
 engine's address range (the store beat buffer macros under the top's
 256-address march) ignores the addresses beyond its depth.
 
-Before a run the core holds opi_ready low, waits until the top and all four
-partitions are idle, clears every descriptor valid bit and advances the
-epoch. Issue stays blocked until the run ends. The march overwrites the
+Before a run the core holds opi_ready low for the first beat of the next
+operation, lets an operation already begun take the rest of its train,
+waits until the top and all four partitions are idle, clears every
+descriptor valid bit and advances the epoch. Issue stays blocked until the run ends. The march overwrites the
 descriptor cache, so no descriptor survives a run.
 
 BIST groups

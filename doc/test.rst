@@ -455,9 +455,10 @@ Group  Macros m0 to m4                                                         W
 4      u_part3, as group 1                                                     64 x 64
 =====  ======================================================================  ====================
 
-Before a run the core holds opi_ready low, waits until the top and all
-four partitions are idle, clears every descriptor valid bit and advances
-the epoch. Issue resumes when the run ends. The march overwrites every
+Before a run the core holds opi_ready low for the first beat of the next
+operation, lets an operation already begun take the rest of its train,
+waits until the top and all four partitions are idle, clears every
+descriptor valid bit and advances the epoch. Issue resumes when the run ends. The march overwrites every
 macro of the groups in the mask, so no content survives a run.
 
 Run time
