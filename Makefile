@@ -98,7 +98,7 @@ bench:
 # stage-times.tsv under SIGNOFF_LOGS, and the run ends with that table.
 SIGNOFF_LOGS        = build/signoff-logs
 SIGNOFF_PART_CORES  = 12
-SIGNOFF_TOP_CORES   = 11
+SIGNOFF_TOP_CORES   = 14
 SIGNOFF_PART_JOBS   = 4
 SIGNOFF_TOP_JOBS    = 8
 SIGNOFF_PART_LANE   = signoff-part power-part.store power-part.bist ir-budget-part part-scan-trace \
