@@ -329,24 +329,21 @@ scan-trace-cases:
 
 .PHONY: part-eco part-eco-final
 
-# The round on the routed base variant (run part-eco-7 on part-route-4):
-# setup mended by sizing and Vt swaps alone, with a 10 ps margin, and hold
-# by buffers, with the flow's margin. Pin swaps, clones and buffer removal
-# change nets on cells that keep their place and master, which the round
-# would not route again, so they are left out. Only the changed cells'
-# nets and their neighbours' are routed again, so that the extraction
-# that the repair read still holds for every other net: rounds that routed
-# every net again (ECO_REROUTE_ALL, runs part-eco-5 and 6) moved slack by
-# up to 54 ps against their own reading. Earlier rounds on part-route-3
-# also moved late port registers' clock gates up the tree (LIFT_CLOCK,
-# clock_gate_lift.tcl), which the tree stage's port-register balance now
-# makes unneeded. The incremental global route may end with congestion,
-# which the detailed router settles: with the pack stage's open writes the
-# placed partition is fuller, and on make-signoff-3's first build the
-# round's 283 changed cells and 83 hold buffers stopped global routing with
-# GRT-0116 where the base build had routed with no overflow.
+# The round on the routed base variant: setup mended by sizing and Vt swaps
+# alone, with a 10 ps margin, and hold by buffers, with the flow's margin.
+# Pin swaps, clones and buffer removal are left out, and no buffer is put on
+# a setup path, so the nets that the repair read keep their drivers and
+# loads. Every signal net is routed again from its guide. Routing only the
+# changed cells' nets and their neighbours' (run part-eco-7) kept the
+# extraction of every other net, but on make-signoff-3's fuller partition
+# it first stopped the incremental global route with GRT-0116 and then, with
+# the congestion left to the detailed router, stopped that on a pin without
+# an access point (DRT-1231 on an untouched flip-flop's SI). Rounds that
+# rerouted every net after adding buffers on setup paths (runs part-eco-5
+# and 6) moved slack by up to 54 ps against their own reading, and the Vt
+# round after this one reads the new extraction.
 PART_ECO_SETTINGS = SETUP_SLACK_MARGIN=10 SKIP_PIN_SWAP=1 SKIP_GATE_CLONING=1 SKIP_BUFFER_REMOVAL=1 \
-                    ECO_SETUP_ARGS=-skip_buffering ECO_GRT_ARGS=-allow_congestion
+                    ECO_SETUP_ARGS=-skip_buffering ECO_GRT_ARGS=-allow_congestion ECO_REROUTE_ALL=1
 
 part-eco: part-final
 	$(STAGE_KEYS) stage lsu_part eco --run '$(ORFS_PART) FLOW_VARIANT=eco run \
