@@ -20,6 +20,7 @@ import tomllib
 PLATFORM = "asap7"
 CHAIN = ["synth", "floorplan", "gp", "place", "cts", "grt", "route", "finish"]
 LEVEL_ORDER = CHAIN + ["eco", "vt", "final", "views", "bumps"]
+LEVEL_PRODUCTS = ("views", "bumps")
 LEVELS = ["lsu_part", "lsu_top"]
 THREAD_VARIABLES = re.compile(r"^(NUM_CORES|FLOW_CORES|\w+_JOBS)$")
 ASSIGNMENT = re.compile(r"^([A-Za-z_][A-Za-z0-9_]*)=(.*)$", re.S)
@@ -540,16 +541,20 @@ def chain_successors(table, identity):
     return [stage_id(level, variant, name) for name, spec in table.stages.items() if stage in spec.get("after", [])]
 
 
+# Another variant's stages count only through their stored upstream: the
+# eco variant's final stage ranks after vt but is what vt reads.
 def later_stages(manifests, identity):
-    level, _, stage = identity.split("/")
+    level, variant, stage = identity.split("/")
     rank = LEVEL_ORDER.index(stage)
     return sorted(other for other in manifests
-                  if other.startswith(level + "/") and LEVEL_ORDER.index(other.split("/")[2]) > rank)
+                  if other.startswith(level + "/") and LEVEL_ORDER.index(other.split("/")[2]) > rank
+                  and (other.split("/")[1] == variant or other.split("/")[2] in LEVEL_PRODUCTS))
 
 
 # A stage and every stage or step built on it: the flow stages after it in
-# its variant, the keyed stages of its level in later places of the flow,
-# and whatever lists one of these as upstream in its stored key.
+# its variant, its variant's keyed stages in later places of the flow and
+# the level's views and bumps, and whatever lists one of these as upstream
+# in its stored key.
 def built_on(table, manifests, identity):
     users = {}
     for other, manifest in manifests.items():
