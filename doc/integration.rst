@@ -151,13 +151,13 @@ signoff/lsu_top_bumps.toml).
 =====  =====  ======================  ====================  ============  ============
 Rail   Bumps  Columns, x (um)         Rows, y (um)          Sites         Strap feeds
 =====  =====  ======================  ====================  ============  ============
-VDD    36     12, at 19.57 + 50i      6, at 22.42 + 50j     i + j even    72
-VSS    36     12, at 19.57 + 50i      6, at 22.42 + 50j     i + j odd     72
+VDD    36     12, at 25.54 + 50i      6, at 25.39 + 50j     i + j even    72
+VSS    36     12, at 25.54 + 50i      6, at 25.39 + 50j     i + j odd     72
 =====  =====  ======================  ====================  ============  ============
 
 Neighbouring bumps stand 50 um apart and bumps of one rail 70.7 um apart.
 The array is centred on the die, so the chip places the block with its
-origin 19.57 um and 22.42 um off its bump grid, modulo 50 um. The chip must
+origin 25.54 um and 25.39 um off its bump grid, modulo 50 um. The chip must
 deliver VDD and VSS at these points at the full rail voltage, because
 sign-off takes every feed point as an ideal source. Any drop in the bumps,
 the package and the chip's grid above M9 lies outside the block's budget.

@@ -810,53 +810,58 @@ Die and partition outlines
 --------------------------
 
 The partition is sized from its scanned netlist at the specification's 53%
-utilization. Synthesis in make-signoff-2 gives 73,840 standard cells, and
-with every flip-flop swapped to a scan flip-flop they take about 10,450 um2.
-With the five macros (1,170.4 um2) they need a core of 21,929 um2 at 53%.
-The core keeps the aspect ratio of the first estimate, 1.457 (118 by 81 um),
-which makes it 122.7 x 178.7 um, and a margin of 2.16 um on each side brings
-the outline to 127.016 x 183.088 um.
+utilization. Synthesis in make-signoff-3 gives 77,415 cells, and with every
+flip-flop swapped to a scan flip-flop the standard cells and the five
+macros (1,170.4 um2) take 12,197.6 um2, which needs a core of 23,003 um2 at
+53%. The core keeps the aspect ratio of the first estimate, 1.457 (118 by
+81 um), which makes it 125.7 x 183.1 um, and a margin of 2.16 um on each
+side brings the outline to 130.001 x 187.437 um.
 
 The top's width follows from the partition row and the macro column, and its
 height from the 2:1 ratio:
 
-* W = 2 x 2.16 um (margins) + 4 x 127.016 um (partitions) + 4 x 12 um (three
-  channels and the gap to the column) + 28.72 um (column) = 589.104 um, which
-  is 589.140 um on the site grid. The column holds two store buffer macros
+* W = 2 x 2.16 um (margins) + 4 x 130.001 um (partitions) + 4 x 12 um (three
+  channels and the gap to the column) + 28.72 um (column) = 601.044 um, which
+  is 601.074 um on the site grid. The column holds two store buffer macros
   side by side, 8.36 um wide with a 6 um pin channel each, which is wider
   than the descriptor cache (16.72 um) with its channel.
-* H = W / 2, rounded up to a pair of rows (0.54 um), which is 294.840 um.
+* H = W / 2, rounded up to a pair of rows (0.54 um), which is 300.780 um.
 
 The band takes the height that the partitions leave, H - 2 x 2.16 um -
-183.088 um = 107.4 um. That is above its minimum of 75 um (section Band), so
+187.437 um = 109.0 um. That is above its minimum of 75 um (section Band), so
 the 2:1 ratio and not the band sets the height. The partitions stand at the
 north edge of the core with their south edges on a row boundary at
-y = 109.350 um, which leaves 107.19 um of band above the core margin. Their
+y = 110.970 um, which leaves 108.81 um of band above the core margin. Their
 west edges are snapped down to the 0.432 um grid, which makes the channels
-11.656 um wide, within the specification's 12 um.
+11.695 um wide, within the specification's 12 um.
 
-The outlines as built are given in the following table, read from
-make-signoff-2's top database with lower left corners from the die's origin.
+The outlines are given in the following table, read from make-signoff-3's
+placed top database with lower left corners from the die's origin.
 
 =========================  ====================  ===============================================
 Item                       Size (um)             Lower left corner (um)
 =========================  ====================  ===============================================
-Die                        589.140 x 294.840     0, 0
-Core                       584.820 x 290.520     2.160, 2.160
-Partitions P0 to P3        127.016 x 183.088     x = 2.160, 140.832, 279.504, 418.176,
-                                                 y = 109.350
-Channels                   11.656 x 183.088      x = 129.176, 267.848, 406.520, and 545.192
+Die                        601.074 x 300.780     0, 0
+Core                       596.754 x 296.460     2.160, 2.160
+Partitions P0 to P3        130.001 x 187.437     x = 2.160, 143.856, 285.552, 427.248,
+                                                 y = 110.970
+Channels                   11.695 x 187.437      x = 132.161, 273.857, 415.553, and 557.249
                                                  to the macro column
-Band                       589.140 x 109.350     0, 0
-Descriptor cache           16.720 x 84.000       556.848, 208.656
-Store buffer macros 0, 1   8.360 x 33.600        x = 564.192, 578.448, y = 63.936
-Store buffer macros 2, 3   8.360 x 33.600        x = 564.192, 578.448, y = 24.624
+Band                       601.074 x 110.970     0, 0
+Descriptor cache           16.720 x 84.000       568.944, 214.272
+Store buffer macros 0, 1   8.360 x 33.600        x = 576.288, 590.544, y = 65.232
+Store buffer macros 2, 3   8.360 x 33.600        x = 576.288, 590.544, y = 25.920
 =========================  ====================  ===============================================
 
-The die areas, 23,255 um2 for the partition and 173,702 um2 for the top, lie
-within the goals set at the RTL freeze (23,400 and 174,500 um2). The macro
-footprints are those of the platform's abstract memories, so every outline
-that includes them is an estimate for the final memories.
+The die areas, 24,367 um2 for the partition and 180,791 um2 for the top,
+exceed the goals set at the RTL freeze (23,400 and 174,500 um2) by 4.1% and
+3.6%. The pack stage's open writes, which a store needs to make one write
+per sector, added 3,575 cells and about 1,110 um2 to the partition's
+outline, and the top's width follows the partition's. Both misses stand in
+signoff/pending. The outlines of make-signoff-2, before that change, were
+127.016 x 183.088 um and 589.140 x 294.840 um (23,255 and 173,702 um2). The
+macro footprints are those of the platform's abstract memories, so every
+outline that includes them is an estimate for the final memories.
 
 The utilization of both levels is given in the following table. It counts
 the standard cells with tap cells and without fill, and the macros and
@@ -866,15 +871,15 @@ is the floorplan's own figure, taken before the tap cells are inserted.
 =========  ============  =========  ======  ===============================================
 Level      Core (um2)    Floorplan  Placed  Source
 =========  ============  =========  ======  ===============================================
-Partition  21,929        53.0%      56.3%   make-signoff-2, floorplan log and final database
-Top        169,902       60.0%      61.6%   make-signoff-2, floorplan log and final database
+Partition  23,003        53.0%      56.0%   make-signoff-3, floorplan log and final database
+Top        176,914       60.2%      61.6%   make-signoff-3 floorplan log; placed figure of
+                                            make-signoff-2
 =========  ============  =========  ======  ===============================================
 
 Tap cells, repair, hold cells and the clock tree raise the partition from
-53% to 56.3%
-(12,337 um2 of cells and macros). The top's figures count its partitions and
-macros. Its standard cells (9,065 um2) take 12.2% of the core area outside
-them, because the band is sized by the 2:1 ratio and by its wires, not by
+53% to 56.0% (12,886 um2 of cells and macros). The top's figures count its
+partitions and macros. Its standard cells (9,065 um2 in make-signoff-2) take
+12.2% of the core area outside them, because the band is sized by the 2:1 ratio and by its wires, not by
 its cells.
 
 Band
@@ -966,7 +971,7 @@ Top        M9      North-south  1.6         8.0              145 straps, fed fro
 The top is fed from one bump array at a 50 um pitch that VDD and VSS share,
 each site carrying one rail. A bump is a 16 um pad that feeds every M9 strap
 of its rail beneath it. make top-bumps centres an array of 12 columns at
-x = 19.57 + 50i um and 6 rows at y = 22.42 + 50j um on the die, with VDD
+x = 25.54 + 50i um and 6 rows at y = 25.39 + 50j um on the die, with VDD
 where i + j is even and VSS where it is odd. Each rail has 36 bumps, each
 over two straps of its rail, which gives 72 strap feeds a rail. Neighbouring
 bumps stand 50 um apart, and bumps of one rail 70.7 um apart on the
