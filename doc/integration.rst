@@ -39,19 +39,20 @@ stand in one row along the north side with their ports on their south
 edges, above a band of top logic that runs along the whole south edge.
 The descriptor cache stands in a column east of u_part3, and the store
 buffer macros at the east end of the band. The sizes and places are given
-in the following table, with lower left corners from the die's origin.
+in the following table, with lower left corners from the die's origin, as
+make-signoff-3's top floorplan places them.
 
 =========================  ====================  ===================================
 Item                       Size (um)             Lower left corner (um)
 =========================  ====================  ===================================
-Die                        589.140 x 294.840     0, 0
-u_part0 to u_part3         127.016 x 183.088     x = 2.160, 140.832, 279.504, 418.176
-                                                 at y = 109.350, all in orientation N
-Channels between them      11.656 wide
-Band beneath them          109.350 high          0, 0
-Descriptor cache           16.720 x 84.000       556.848, 208.656
-Store buffer macros 0, 1   8.360 x 33.600        564.192 and 578.448, 63.936
-Store buffer macros 2, 3   8.360 x 33.600        564.192 and 578.448, 24.624
+Die                        601.074 x 300.780     0, 0
+u_part0 to u_part3         130.001 x 187.437     x = 2.160, 143.856, 285.552, 427.248
+                                                 at y = 110.970, all in orientation N
+Channels between them      11.695 wide
+Band beneath them          110.970 high          0, 0
+Descriptor cache           16.720 x 84.000       568.944, 214.272
+Store buffer macros 0, 1   8.360 x 33.600        576.288 and 590.544, 65.232
+Store buffer macros 2, 3   8.360 x 33.600        576.288 and 590.544, 25.920
 =========================  ====================  ===================================
 
 Pin sides

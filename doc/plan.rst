@@ -926,9 +926,9 @@ The top's south pins alternate between M5 and M7. On each layer they stand
 0.960 to 1.024 um apart, which is 20 or 21 M5 tracks and 15 or 16 M7 tracks
 (make-signoff-2's top database).
 
-A partition has 1,371 ports, every one on its 127.016 um south edge. They
-are spread evenly between the core margins, one every 89.5 nm over
-122.7 um, and alternate between M3 (36 nm pitch) and M5 (48 nm pitch), so
+A partition has 1,371 ports, every one on its south edge. On
+make-signoff-2's 127.016 um edge they were spread evenly between the core
+margins, one every 89.5 nm over 122.7 um, and alternate between M3 (36 nm pitch) and M5 (48 nm pitch), so
 each layer holds a pin every 179 nm. Snapped to their tracks, the pins of one
 layer stand 4 or 5 M3 tracks or 3 or 4 M5 tracks apart, which leaves free
 tracks between them for the routes to escape. The pins as built are given in
