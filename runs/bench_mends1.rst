@@ -99,5 +99,6 @@ Not checked
 * The INVAL case checks that the write completes and that the unit works
   after the reset. A late invalidation would not show, since the core
   reset clears every valid bit anyway.
-* The partition's larger outline misses its die-area goal. The top's die,
-  which follows the partition's width, has not been built.
+* The partition's larger outline misses its die-area goal, and so does
+  the top's floorplan, whose width follows the partition's
+  (runs/make_signoff3.rst).

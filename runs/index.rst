@@ -88,4 +88,8 @@ No.  Run                   Level       Stage reached   WNS (ps)    TNS (ns)     
 71   top-route-8           lsu_top     grt, stopped    +0.6 cts    --            +10.0       3,675     --     173,702 die   top_route8.rst
 72   top-route-9           lsu_top     grt, stopped    -13.2 grt   --            +10.0       0         --     173,702 die   top_route8.rst
 73   views-1               both        hand-off views  --          --            --          --        --     173,702 die   views1.rst
+74   bench-mends-1         both        bench           --          --            --          --        --     --            bench_mends1.rst
+75   make-signoff-3        lsu_part    GDS             +6.5        0.0           +5.3        0         0      24,367 die    make_signoff3.rst
+76   make-signoff-3        lsu_part    sign-off        +6.5        0.0           +5.3        --        0      24,367 die    make_signoff3.rst
+77   make-signoff-3        lsu_top     grt, stopped    +0.1 cts    --            +10.0       0         --     180,791 die   make_signoff3.rst
 ===  ====================  ==========  ==============  ==========  ============  ==========  ========  =====  ============  ================================

@@ -16,36 +16,46 @@ The routed top of make-signoff-2 (commit 933399c): the four partitions in a
 row with empty channels between them, the band of top logic beneath and the
 macro column to the east.
 
-**The design is not signed off.** The partition is: **SIGNOFF PASS
-lsu_part** in every mode and corner, again in the last full `make signoff`
-run (make-signoff-2, runs/make_signoff2.rst). The top reads SIGNOFF FAIL:
-setup, hold, slew, clock slew and flat timing miss, each with its row in
-signoff/pending. Release 1.0 has not been cut, since no `make signoff` run of
-one commit has yet passed at both levels.
+**The design is not signed off.** The RTL now carries five mends (a BIST
+start between two beats, an INVAL write during a core reset, a snapshot
+while the descriptor unit waits, one store write per sector, a fabric reset
+against a snapshot in flight), each with a bench case that fails before it
+(runs/bench_mends1.rst), and the top's IR check reads one shared 50 um bump
+array. The partition was laid out again on this RTL in make-signoff-3
+(commit ea52906, runs/make_signoff3.rst) and meets timing, but reads
+SIGNOFF FAIL on its die-area goal, its record and the rtl check, each with
+its row in signoff/pending. The top of the mended RTL has been placed and
+clock-tree built but not routed or signed off. Its last sign-off is
+make-signoff-2's (commit 933399c), on the RTL before the mends and the
+earlier bump pattern, which read SIGNOFF FAIL. Release 1.0 has not been
+cut.
 
 ## Status
 
 The following table holds the specification's targets against the measured
-results. Runs are listed in runs/index.rst.
+results. Partition figures come from make-signoff-3 (commit ea52906, mended
+RTL), top figures from make-signoff-2 (commit 933399c, RTL before the
+mends) unless the row says otherwise. Runs are listed in runs/index.rst.
 
-| Target | Specification | Measured | Commit, run |
+| Target | Specification | Partition, make-signoff-3 | Top, make-signoff-2 |
 |---|---|---|---|
-| Load issue rate, 32, 64 and 128-bit waves | 4, 8, 16 cycles | 4, 8, 16 | 933399c, make-signoff-2 (sign-off bench, both levels) |
-| Sector to lane data | 10 cycles | 10 | 933399c, make-signoff-2 |
-| Bench, gate-level bench, coverage, mutants | pass | pass at both levels (coverage 99.77% and 99.49% at the top); mutants in make ci at every landing | 933399c, make-signoff-2; make ci |
-| Setup, all modes, SS with OCV | 0 | partition +2.7 ps; top **-122.9 ps** (735 endpoints) | 933399c, make-signoff-2 |
-| Hold, all modes, SS, TT and FF | 0 | partition +8.6 ps; top **-10.6 ps** at FF (5 endpoints) | 933399c, make-signoff-2 |
-| Slew 0.32 ns, capacitance | no violation | partition clean; top slew at **167 pins**, capacitance clean | 933399c, make-signoff-2 |
-| Clock slew at TT, port clock skew | 60 ps, 5% of the period | partition 52.7 ps, 38.2 ps; top **67.1 ps** at one pin, port skew passes | 933399c, make-signoff-2 |
-| Static IR drop, each level's share | partition 1.0%, top 2.0% (3% in all) | partition 0.484% and 0.925% restated; top 1.867% and 1.001% restated (1.312% and 0.758% drop) | 933399c, make-signoff-2 (ir-budget) |
-| Flat timing across the hierarchy | 0 | setup **-210.4 ps**, hold **-51.5 ps** | 933399c, make-signoff-2 |
-| Outline | 2:1, long side south, goals 174,500 and 23,400 um2 | top 589.14 x 294.84 um (173,702 um2); partition 127.016 x 183.088 um (23,255 um2) | 933399c, as-built-1 |
-| Partition utilization, channels | 53%, 12 um at most | 53.0% at the floorplan; 11.656 um | 933399c, as-built-1 |
-| Scan | 32 chains within 5% of the mean | 32 of 1,947 to 1,948 flip-flops; shift simulation passes at both levels | 933399c, make-signoff-2 |
-| SLVT share | 25% at most | partition 18.9%, top 12.8% (top cells only) | 933399c, make-signoff-2 |
-| Final-netlist BIST, four-state reset | pass | pass | 933399c, make-signoff-2 |
-| DRC, LVS | clean | clean at both levels | 933399c, make-signoff-2 |
-| Cells (estimate) | 26,000 and 16,000 | 73,840 and 37,632 synthesized (2.8 and 2.4 times) | runs/sizing.rst, doc/plan.rst |
+| Load issue rate, 32, 64 and 128-bit waves | 4, 8, 16 cycles | 4, 8, 16 (sign-off bench, mended RTL) | 4, 8, 16 |
+| Sector to lane data | 10 cycles | 10 | 10 |
+| Bench, gate-level bench, coverage, mutants | pass | pass (coverage, mutants 100% and 85% control) | pass; bench and mutants on the mended RTL in make ci |
+| Setup, all modes, SS with OCV | 0 | +6.5 ps | **-122.9 ps** (735 endpoints) |
+| Hold, all modes, SS, TT and FF | 0 | +5.3 ps at FF | **-10.6 ps** at FF (5 endpoints) |
+| Slew 0.32 ns, capacitance | no violation | clean | slew at **167 pins**, capacitance clean |
+| Clock slew at TT, port clock skew | 60 ps, 5% of the period | 59.7 ps, 38.9 ps | **67.1 ps** at one pin, port skew passes |
+| Static IR drop, each level's share | partition 1.0%, top 2.0% (3% in all) | 0.548% drop in the store window | 1.312% drop, fed from the earlier bump pattern of twice the specified density; not measured from the shared array |
+| Flat timing across the hierarchy | 0 | -- | setup **-210.4 ps**, hold **-51.5 ps** |
+| Outline | 2:1, long side south, goals 23,400 and 174,500 um2 | 130.001 x 187.437 um, **24,367 um2** | make-signoff-3's floorplan: 601.074 x 300.780 um, **180,791 um2** |
+| Partition utilization, channels | 53%, 12 um at most | 53.0% at the floorplan, 56.0% placed | channels 11.695 um (make-signoff-3's floorplan) |
+| Scan | 32 chains within 5% of the mean | see runs/make_signoff3.rst | 32 of 1,947 to 1,948 flip-flops, shift passes |
+| SLVT share | 25% at most | see runs/make_signoff3.rst | 12.8% (top cells only) |
+| Final-netlist BIST, four-state reset | pass | -- | pass |
+| DRC, LVS | clean | clean | clean |
+| RTL against final netlist (rtl check) | pass | **fails** (signoff/pending) | pass |
+| Cells (estimate) | 26,000 and 16,000 | 77,410 synthesized (3.0 times) | 38,174 synthesized in make-signoff-3 (2.4 times) |
 
 ## Building and testing
 
@@ -99,21 +109,21 @@ doc/integration.rst).
 
 Each miss stands in signoff/pending with its figure and cause:
 
-- Top setup at SS: the store buffer's read address and read data across the
-  band, and wb_ready into u_wbm's skid registers (runs/top_clock_paths1.rst).
-- Top hold on four input ports into u_intake at FF, slew at 167 pins, and
-  clock slew at one pin.
-- Flat timing: long single nets into the partitions (u_desc/cmd_valid[0]),
-  which the partition's Liberty view reads up to 179 ps better than flat
-  timing does.
-- The record check of the top, whose figures moved beyond runs/signoff.csv.
-- The top's next flow (store buffer read request beside its macros, wires
-  cut at 200 um, gate copies clustered within 50 um; commit c5540d2) has
-  reached global routing with 0 overflow in run top-route-9, where the
-  flow's estimate reads setup -13.2 ps at 9 endpoints after repair; it has
-  not been routed in detail or signed off (runs/top_route8.rst).
+- The top of the mended RTL must be routed and signed off, with its IR
+  check on the shared bump array and flat timing. make-signoff-3 built it
+  through the tree (setup +0.1 ps, hold +10.0 ps on the flow's reading) and
+  global routing (0 overflow, 1,759,694 um); the run ended there
+  (runs/make_signoff3.rst).
+- Both die-area goals: the pack stage's open writes grow the partition to
+  24,367 um2 at 53% utilization and the top's floorplan to 180,791 um2.
+- The partition's rtl check on signoff 1.6d (cause not found) and its
+  record figures, which runs/signoff.csv renews on the next sign-off.
+- make-signoff-2's top misses, on the RTL before the mends: setup at SS
+  (the store buffer's read address and data across the band, wb_ready into
+  u_wbm's skid registers), hold on input ports into u_intake at FF, slew at
+  167 pins, clock slew at one pin, flat timing (long nets into the
+  partitions), and its record.
 - No ECO round has completed on the top.
-- make signoff needs about six hours from an empty build folder. Content
-  keys let a later call reuse what has not changed, but no full keyed run
-  has been made yet, so neither the reuse of every stage nor the stage-time
-  table has been seen on a whole build.
+- No make signoff has run to its end on the mended RTL. make-signoff-3's
+  partition took about 1 h 50 min to its views, and its keyed stages were
+  reused after two fixes of the partition's ECO round and one of the keys.
