@@ -142,6 +142,26 @@ repair_design after global routing                 still running when the run wa
                                                    stopped
 =================================================  =================================
 
+The repair after global routing is the slow part of the top's global-route
+stage (about 50 minutes in make-signoff-2 and top-route-9, cause unknown
+until now). Four stack samples of its process, taken with gdb 90 s apart
+from 05:16, 15 minutes into the repair (1,000 nets repaired every 90 s or
+so, about 950 buffers by then), show the same call chain each time::
+
+   rsz::RepairDesign::makeRepeater
+   rsz::Resizer::resizeToTargetSlew
+   est::EstimateParasitics::ensureWireParasitic
+   grt::GlobalRouter::updateDirtyRoutes
+   grt::FastRouteCore::run
+   grt::FastRouteCore::check2DEdgesUsage   (from getOverflow2D, getOverflow2Dmaze)
+
+Every repeater that repair_design inserts makes the global router route
+the dirty nets again, and each such route scans the usage of every 2D edge
+of the top's grid, so the repair's time grows with its buffers times the
+grid. Fewer buffers after global routing (repairing more before it), or a
+repair on placement estimates there, would shorten the stage. Neither has
+been tried.
+
 Not run
 =======
 
