@@ -168,5 +168,8 @@ Not run
 * The top's detailed route, its sign-off, power runs, flat timing and
   scripts, so the shared bump array's IR drop is not measured and the top
   of the mended RTL is not signed off.
-* The partition lane's power runs and scripts had not all given their
-  verdicts when this record was written; section 3 gives the sign-off.
+* The partition lane's power runs passed (store window 21.685 mW, drop
+  0.548%; BIST window 35.914 mW, drop 0.682%), and make ir-budget restated
+  them at 0.759% and 0.842% of the partition's 1.0% share (pass). Its scan
+  trace, balance, shift, SLVT share and xcheck steps had not given their
+  verdicts when this record was written.

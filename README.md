@@ -46,7 +46,7 @@ mends) unless the row says otherwise. Runs are listed in runs/index.rst.
 | Hold, all modes, SS, TT and FF | 0 | +5.3 ps at FF | **-10.6 ps** at FF (5 endpoints) |
 | Slew 0.32 ns, capacitance | no violation | clean | slew at **167 pins**, capacitance clean |
 | Clock slew at TT, port clock skew | 60 ps, 5% of the period | 59.7 ps, 38.9 ps | **67.1 ps** at one pin, port skew passes |
-| Static IR drop, each level's share | partition 1.0%, top 2.0% (3% in all) | 0.548% drop in the store window | 1.312% drop, fed from the earlier bump pattern of twice the specified density; not measured from the shared array |
+| Static IR drop, each level's share | partition 1.0%, top 2.0% (3% in all) | 0.759% and 0.842% restated (0.548% and 0.682% drop) | 1.312% drop, fed from the earlier bump pattern of twice the specified density; not measured from the shared array |
 | Flat timing across the hierarchy | 0 | -- | setup **-210.4 ps**, hold **-51.5 ps** |
 | Outline | 2:1, long side south, goals 23,400 and 174,500 um2 | 130.001 x 187.437 um, **24,367 um2** | make-signoff-3's floorplan: 601.074 x 300.780 um, **180,791 um2** |
 | Partition utilization, channels | 53%, 12 um at most | 53.0% at the floorplan, 56.0% placed | channels 11.695 um (make-signoff-3's floorplan) |
