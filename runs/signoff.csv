@@ -1,7 +1,7 @@
 name,figure,value
-lsu_part,bench_bist_group0_end_ns,4889.5
+lsu_part,bench_bist_group0_end_ns,4888.6
 lsu_part,bench_bist_group0_start_ns,1213.6
-lsu_part,bench_bist_group1_end_ns,9091.7
+lsu_part,bench_bist_group1_end_ns,9090.8
 lsu_part,bench_bist_group1_start_ns,8153.3
 lsu_part,bench_cycles,3860
 lsu_part,bench_load_b128_cycles_per_wave,16
@@ -11,18 +11,18 @@ lsu_part,bench_load_latency_cycles,10
 lsu_part,bench_store_cycles_per_wave,35.6
 lsu_part,bench_store_window_end_ns,3436.4
 lsu_part,bench_store_window_start_ns,1912
-lsu_part,cell_area_um2,11062.8
-lsu_part,core_area_um2,21929.3
-lsu_part,die_area_um2,23255.1
+lsu_part,cell_area_um2,11602.2
+lsu_part,core_area_um2,23003
+lsu_part,die_area_um2,24367
 lsu_part,excepted_endpoints,0
 lsu_part,exceptions,5
-lsu_part,hold_slack_ns,0.00857
+lsu_part,hold_slack_ns,0.005322
 lsu_part,period_ns,0.892
-lsu_part,power_mw,20.3949
-lsu_part,setup_slack_ns,0.002687
-lsu_part,synth_cells,73840
-lsu_part,timed_endpoints,122615
-lsu_part,wire_length_um,510119
+lsu_part,power_mw,21.6852
+lsu_part,setup_slack_ns,0.006479
+lsu_part,synth_cells,77410
+lsu_part,timed_endpoints,128821
+lsu_part,wire_length_um,542409
 lsu_top,bench_bist_group0_end_ns,4889.5
 lsu_top,bench_bist_group0_start_ns,1213.6
 lsu_top,bench_bist_group1_end_ns,9091.7
