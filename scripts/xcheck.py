@@ -33,7 +33,9 @@ compile error, a crash or a time-out is a failure.
 """
 
 import argparse
+import os
 import re
+import signal
 import subprocess
 import sys
 from pathlib import Path
@@ -41,6 +43,10 @@ from pathlib import Path
 BENCH = Path("tests/xcheck/xcheck_tb.sv")
 KIT_CELL = re.compile(r"\w+_ASAP7_75t_(R|L|SL)")
 TIMEOUT_S = 300
+# Icarus compiles the Yosys-elaborated RTL (22 MB of Verilog since the pack
+# stage's open writes) in about 14 minutes on a loaded machine, and the
+# final netlists take longer still.
+ELABORATED_TIMEOUT_S = 3600
 NETLIST_TIMEOUT_S = 3600
 
 
@@ -74,14 +80,21 @@ def port_headers(paths):
 
 
 def run(command, log, timeout=TIMEOUT_S):
+    # in a session of its own, so that a time-out also stops the programs
+    # that the command starts (iverilog's compiler goes on without it)
     try:
-        step = subprocess.run(command, capture_output=True, text=True, timeout=timeout)
+        process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.PIPE, text=True,
+                                   start_new_session=True)
     except FileNotFoundError:
         return None, f"{command[0]} is not installed"
+    try:
+        stdout, stderr = process.communicate(timeout=timeout)
     except subprocess.TimeoutExpired:
+        os.killpg(process.pid, signal.SIGKILL)
+        process.communicate()
         return None, f"{command[0]} ran past {timeout} s"
-    log.write_text(step.stdout + step.stderr)
-    return step, step.stdout + step.stderr
+    log.write_text(stdout + stderr)
+    return subprocess.CompletedProcess(command, process.returncode, stdout, stderr), stdout + stderr
 
 
 def main():
@@ -98,7 +111,7 @@ def main():
 
     rtl = args.netlists or args.sources or design_sources()
     models = args.models or ([] if args.sources else model_sources())
-    timeout = NETLIST_TIMEOUT_S if args.netlists else TIMEOUT_S
+    timeout = NETLIST_TIMEOUT_S if args.netlists else ELABORATED_TIMEOUT_S if args.elaborate else TIMEOUT_S
     missing = [str(path) for path in [*rtl, *models, BENCH] if not path.is_file()]
     if missing:
         return fail("missing " + " ".join(missing))
