@@ -500,10 +500,20 @@ module lsu_part_extract #(
 
   // Every slot that a pass serves must take its bytes of macro m from the
   // one entry that macro reads in the pass.
+  // The checks judge only once the reset has been seen: a simulation from a
+  // random start fills every register, rst_n among them, before the reset
+  // acts. The flag starts at 0 and feeds only the checks, which synthesis
+  // and the sign-off command's reading drop, so no cell is built for it.
+  logic checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) checks_on <= 1'b1;
+  end
+
   for (genvar k = 0; k < NS; k++) begin : g_read_check
     for (genvar m = 0; m < 4; m++) begin : g_macro
       always @(posedge clk) begin
-        if (rst_n && mg_complete && mg_served[k] && mg_use[k][m]) begin
+        if (checks_on && rst_n && mg_complete && mg_served[k] && mg_use[k][m]) begin
           single_read_entry: assert ((mg_high[k][m] ? mg_entry1[k] : mg_entry[k]) == mg_chosen[m])
             else $error("staging macro %0d read at two entries in one pass", m);
         end

@@ -212,12 +212,22 @@ module lsu_part_intake (
   // ==========================================================================
   // The beat link never stalls, and an address beat always finds a free
   // buffer entry behind the top's credit.
+  // The checks judge only once the reset has been seen: a simulation from a
+  // random start fills every register, rst_n among them, before the reset
+  // acts. The flag starts at 0 and feeds only the checks, which synthesis
+  // and the sign-off command's reading drop, so no cell is built for it.
+  logic checks_on = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n && beat_valid) begin
+    if (!rst_n) checks_on <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (checks_on && rst_n && beat_valid) begin
       beat_link_ready: assert (beat_ready)
         else $error("beat offered while beat_ready is low");
     end
-    if (rst_n && buf_push && !lanes_pop) begin
+    if (checks_on && rst_n && buf_push && !lanes_pop) begin
       beat_buffer_credit: assert (buf_count < 4'(BUF_DEPTH))
         else $error("address beat with the address beat buffer full");
     end
