@@ -41,6 +41,11 @@ proc restitch_next {block net} {
 # Reorder
 # ============================================================================
 
+# the first stage of a synchronizer, named as top_scan_stitch.tcl names it
+proc restitch_first {element} {
+  regexp {sync[^/.]*[/.]stage1(\M|_)} [[lindex $element 1] getName]
+}
+
 proc restitch_run {run first_net} {
   # group by leaf, leaves by mean x, each leaf west to east
   set leaves [dict create]
@@ -59,6 +64,27 @@ proc restitch_run {run first_net} {
     set members [lindex $item 1]
     set keyed [lmap element $members {list [lindex [[lindex $element 1] getLocation] 0] $element}]
     foreach pair [lsort -integer -index 0 $keyed] { lappend order [lindex $pair 1] }
+  }
+  # A synchronizer's first stage may not end the run: the fixed element
+  # after it is a lockup latch or another flip-flop's scan input, which
+  # would give the first stage a second load beside its second stage
+  # (top_scan_stitch.tcl keeps the same rule when it builds the segments).
+  # It trades places with the nearest earlier cell that is not one.
+  if {[restitch_first [lindex $order end]]} {
+    set end [expr {[llength $order] - 1}]
+    set swapped 0
+    for {set i [expr {$end - 1}]} {$i >= 0} {incr i -1} {
+      if {![restitch_first [lindex $order $i]]} {
+        set cell [lindex $order $i]
+        set order [lreplace $order $i $i [lindex $order end]]
+        set order [lreplace $order $end $end $cell]
+        set swapped 1
+        break
+      }
+    }
+    if {!$swapped} {
+      utl::error FLW 996 "top_scan_restitch: a run of [llength $order] cells can only end on a synchronizer's first stage"
+    }
   }
   set net $first_net
   foreach element $order {

@@ -239,23 +239,28 @@ foreach start $starts {
     lappend path {*}$part
   }
 
-  # No chain may end on the first stage of a synchronizer, so such a cell
-  # trades places with the nearest earlier cell of its clock.
-  if {[dict get [lindex $path end] first]} {
-    set end [expr {[llength $path] - 1}]
+  # No run of one clock may end on the first stage of a synchronizer: the
+  # lockup latch or the segment's last flip-flop after it would give the
+  # first stage a second load beside its second stage. Such a cell trades
+  # places with the nearest earlier cell of its run.
+  for {set end 0} {$end < [llength $path]} {incr end} {
+    set cell [lindex $path $end]
+    if {![dict get $cell first]} continue
+    if {$end + 1 < [llength $path] &&
+        [dict get [lindex $path [expr {$end + 1}]] root] eq [dict get $cell root]} continue
     set swapped 0
     for {set i [expr {$end - 1}]} {$i >= 0} {incr i -1} {
-      set cell [lindex $path $i]
-      if {[dict get $cell root] ne [dict get [lindex $path end] root]} break
-      if {![dict get $cell first]} {
-        set path [lreplace $path $i $i [lindex $path end]]
-        set path [lreplace $path $end $end $cell]
+      set other [lindex $path $i]
+      if {[dict get $other root] ne [dict get $cell root]} break
+      if {![dict get $other first]} {
+        set path [lreplace $path $i $i $cell]
+        set path [lreplace $path $end $end $other]
         set swapped 1
         break
       }
     }
     if {!$swapped} {
-      utl::error FLW 987 "top_scan_stitch: segment $chain can only end on a synchronizer's first stage"
+      utl::error FLW 987 "top_scan_stitch: a [dict get $cell root] run of segment $chain can only end on a synchronizer's first stage"
     }
   }
   lappend path [dict get $ends $chain]
