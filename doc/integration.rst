@@ -172,27 +172,27 @@ store stream) and the BIST schedule. The drops of the top and the
 partition add, so the 3% is shared as the following table gives.
 Sign-off computes each drop at its run's own power, so its limit is the
 share divided by 1.25, and make ir-budget restates each drop at the
-specified load. The figures come from make-signoff-2's power runs (make
-power-runs and make ir-budget in its lanes) at the typical corner. That
-run fed the top from an earlier pattern with a full 50 um array for each
-rail (72 VDD and 60 VSS bumps), twice the specified density, so the top's
-figures are low. The top's drop from the shared array has not been
-measured.
+specified load. The top's figures come from make-signoff-4's power runs
+(make power-runs and make ir-budget in its lanes), with the top fed from
+the shared 50 um bump array, and the partition's from make-signoff-3's, at
+the typical corner. The top's store stream misses its share.
 
 =========  =====  ==============  ==========================  =============================
 Level      Share  Sign-off limit  Drop in sign-off, worse     Restated against the share
                                   rail
 =========  =====  ==============  ==========================  =============================
-Top        2.0%   1.6%            1.312% store stream,        1.867% store stream, 1.001%
-                                  0.758% BIST group 0         group 0, 0.966% partition
-                                                              group
-Partition  1.0%   0.8%            0.347% store stream,        0.484% store stream, 0.925%
-                                  0.749% BIST group 1         BIST group
+Top        2.0%   1.6%            1.519% store stream,        **2.153%** store stream,
+                                  0.910% BIST group 0         1.199% group 0, 1.161%
+                                                              partition group
+Partition  1.0%   0.8%            0.548% store stream,        0.759% store stream, 0.842%
+                                  0.682% BIST group 1         BIST group
 =========  =====  ==============  ==========================  =============================
 
-The top's worst point is the store buffer macro u_sbuf/g_macro[3] in the
-store stream (9.18 mV of 700 mV at the typical corner), and the
-partition's is its pending-element table in its BIST group.
+The place of the top's worst point in make-signoff-4 was not noted before
+that run's build was lost. In make-signoff-2, fed from an earlier pattern
+at twice the specified density (1.312%, restated 1.867%), it was the store
+buffer macro u_sbuf/g_macro[3] in the store stream. The partition's worst
+point is its pending-element table in its BIST group.
 
 Power of the 64 instances
 -------------------------
@@ -382,10 +382,12 @@ Open items and estimates
 
 The following items are not signed off, or rest on estimates:
 
-* The top is not signed off. Its sign-off on make-signoff-2 gives
-  SIGNOFF FAIL with setup -122.9 ps at SS, hold -10.6 ps at FF, slew over
-  0.32 ns at 167 pins and clock slew of 67.1 ps at one pin; its IR drop
-  passes (signoff/pending, runs/make_signoff2.rst).
+* The top is not signed off. Its sign-off on make-signoff-4 (commit
+  85d48be) gives setup -127.8 ps at SS, hold -15.0 ps at FF, slew over
+  0.32 ns at 117 pins, a scan lockup latch behind a synchronizer's first
+  stage and a gate-level bench failure since mended, and its store window
+  restates to 2.153% of its 2.0% IR share (signoff/pending,
+  runs/make_signoff4.rst).
 * Flat timing across the hierarchy fails. On make-signoff-2's databases
   make flat-timing reads setup -210.4 ps at SS in the func, capture and
   bist modes, and hold -51.5 ps at SS and -31.6 ps at FF. The partition's

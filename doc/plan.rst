@@ -981,8 +981,9 @@ The M8 and M9 straps stood a pair every 50 um until commit 0716bd0, and the
 top's static drop in the store window read 7.97% in make-signoff-1. At a pair
 every 8 um it read 1.312% in make-signoff-2 (both estimates, section IR
 drop). Both runs fed the grid from an earlier bump pattern with a full
-50 um array for each rail, twice the specified density, and no run has yet
-measured the drop from the shared array. M8 and M9 carry no signal, so the
+50 um array for each rail, twice the specified density. From the shared
+array it read 1.519% in make-signoff-4, restated 2.153%, beyond the top's
+2.0% share (signoff/pending). M8 and M9 carry no signal, so the
 denser straps cost signal routing only through their vias. Their only
 vias below M8 are the 3,924 arrays (M7 to M8) where they cross the M7
 straps, and every one of them lies within the width of its M7 strap. The

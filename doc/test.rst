@@ -508,6 +508,13 @@ Group           Power                        Drop in sign-off            Restate
 2 to 4          No run                       No run                      As group 1
 ==============  ===========================  ==========================  ==========================
 
+The table's top figures rest on an earlier bump pattern at twice the
+specified density. Fed from the shared 50 um array, make-signoff-4 read
+0.910% for group 0 at the top (restated 1.199% of its 2.0%), and the
+partition's BIST run of make-signoff-3 read 35.914 mW and 0.682% (restated
+0.842% of the partition's 1.0% and 1.161% of the top's); the top's power
+in that run was not kept.
+
 Every figure of the table is an estimate. The macros' power comes from
 their typical-only abstract Liberty views, and the activity from a
 simulation without cell delays. No top run marches a partition group, so

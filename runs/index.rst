@@ -92,4 +92,7 @@ No.  Run                   Level       Stage reached   WNS (ps)    TNS (ns)     
 75   make-signoff-3        lsu_part    GDS             +6.5        0.0           +5.3        0         0      24,367 die    make_signoff3.rst
 76   make-signoff-3        lsu_part    sign-off        +6.5        0.0           +5.3        --        0      24,367 die    make_signoff3.rst
 77   make-signoff-3        lsu_top     grt, stopped    +0.1 cts    --            +10.0       0         --     180,791 die   make_signoff3.rst
+78   make-signoff-4        lsu_part    sign-off        +6.5        0.0           +5.3        --        0      24,367 die    make_signoff4.rst
+79   make-signoff-4        lsu_top     GDS             -31.1 grt   --            --          0         0      180,791 die   make_signoff4.rst
+80   make-signoff-4        lsu_top     sign-off        -127.8      -11.260       -15.0       --        --     180,791 die   make_signoff4.rst
 ===  ====================  ==========  ==============  ==========  ============  ==========  ========  =====  ============  ================================

@@ -12,50 +12,55 @@ normalized formats, and writes lane data back to the register file. It has
 
 ![Top after detailed routing](runs/pictures/lsu_top_route.png)
 
-The routed top of make-signoff-2 (commit 933399c): the four partitions in a
-row with empty channels between them, the band of top logic beneath and the
-macro column to the east.
+The routed top of make-signoff-4 (commit 85d48be, the mended RTL): the four
+partitions in a row with empty channels between them, the band of top
+logic beneath and the macro column to the east.
 
-**The design is not signed off.** The RTL now carries five mends (a BIST
-start between two beats, an INVAL write during a core reset, a snapshot
-while the descriptor unit waits, one store write per sector, a fabric reset
-against a snapshot in flight), each with a bench case that fails before it
+**The design is not signed off.** The RTL carries five mends (a BIST start
+between two beats, an INVAL write during a core reset, a snapshot while the
+descriptor unit waits, one store write per sector, a fabric reset against a
+snapshot in flight), each with a bench case that fails before it
 (runs/bench_mends1.rst), and the top's IR check reads one shared 50 um bump
-array. The partition was laid out again on this RTL in make-signoff-3
-(commit ea52906, runs/make_signoff3.rst) and meets timing, but reads
-SIGNOFF FAIL on its die-area goal, its record and the rtl check, each with
-its row in signoff/pending. The top of the mended RTL has been placed and
-clock-tree built but not routed or signed off. Its last sign-off is
-make-signoff-2's (commit 933399c), on the RTL before the mends and the
-earlier bump pattern, which read SIGNOFF FAIL. Release 1.0 has not been
+array. make-signoff-4 (commit 85d48be, runs/make_signoff4.rst) laid out the
+top of this RTL on make-signoff-3's partition layout and signed both off.
+The partition reads SIGNOFF OPEN: it meets timing, and its die-area goal and
+rtl check stand in signoff/pending. The top misses setup, hold, slew and its
+IR share, and its crossings and gate-level bench checks failed; those two
+are mended in later commits (7fb23ac, 60eb0af), the bench shown on that
+run's netlists, the crossing not yet laid out. Release 1.0 has not been
 cut.
 
 ## Status
 
 The following table holds the specification's targets against the measured
-results. Partition figures come from make-signoff-3 (commit ea52906, mended
-RTL), top figures from make-signoff-2 (commit 933399c, RTL before the
-mends) unless the row says otherwise. Runs are listed in runs/index.rst.
+results, from make-signoff-4 (commit 85d48be) unless the row says
+otherwise. The partition's layout there is make-signoff-3's (commit
+ea52906), reused by its keys. Runs are listed in runs/index.rst.
 
-| Target | Specification | Partition, make-signoff-3 | Top, make-signoff-2 |
+| Target | Specification | Partition | Top |
 |---|---|---|---|
-| Load issue rate, 32, 64 and 128-bit waves | 4, 8, 16 cycles | 4, 8, 16 (sign-off bench, mended RTL) | 4, 8, 16 |
+| Load issue rate, 32, 64 and 128-bit waves | 4, 8, 16 cycles | 4, 8, 16 (sign-off bench) | 4, 8, 16 |
 | Sector to lane data | 10 cycles | 10 | 10 |
-| Bench, gate-level bench, coverage, mutants | pass | pass (coverage, mutants 100% and 85% control) | pass; bench and mutants on the mended RTL in make ci |
-| Setup, all modes, SS with OCV | 0 | +6.5 ps | **-122.9 ps** (735 endpoints) |
-| Hold, all modes, SS, TT and FF | 0 | +5.3 ps at FF | **-10.6 ps** at FF (5 endpoints) |
-| Slew 0.32 ns, capacitance | no violation | clean | slew at **167 pins**, capacitance clean |
-| Clock slew at TT, port clock skew | 60 ps, 5% of the period | 59.7 ps, 38.9 ps | **67.1 ps** at one pin, port skew passes |
-| Static IR drop, each level's share | partition 1.0%, top 2.0% (3% in all) | 0.759% and 0.842% restated (0.548% and 0.682% drop) | 1.312% drop, fed from the earlier bump pattern of twice the specified density; not measured from the shared array |
-| Flat timing across the hierarchy | 0 | -- | setup **-210.4 ps**, hold **-51.5 ps** |
-| Outline | 2:1, long side south, goals 23,400 and 174,500 um2 | 130.001 x 187.437 um, **24,367 um2** | make-signoff-3's floorplan: 601.074 x 300.780 um, **180,791 um2** |
-| Partition utilization, channels | 53%, 12 um at most | 53.0% at the floorplan, 56.0% placed | channels 11.695 um (make-signoff-3's floorplan) |
-| Scan | 32 chains within 5% of the mean | see runs/make_signoff3.rst | 32 of 1,947 to 1,948 flip-flops, shift passes |
-| SLVT share | 25% at most | see runs/make_signoff3.rst | 12.8% (top cells only) |
-| Final-netlist BIST, four-state reset | pass | -- | pass |
-| DRC, LVS | clean | clean | clean |
-| RTL against final netlist (rtl check) | pass | **fails** (signoff/pending) | pass |
+| Bench, coverage, mutants | pass | pass (coverage, mutants 100% and 85% control, make-signoff-3) | bench 16 of 16 and coverage pass; mutants not read in make-signoff-4, pass in make ci |
+| Gate-level bench | pass | 22 of 22 | **0 of 22** in the run; 22 of 22 on the same netlists with commit 60eb0af |
+| Setup, all modes, SS with OCV | 0 | +6.5 ps | **-127.8 ps** (435 endpoints) |
+| Hold, all modes, SS, TT and FF | 0 | +5.3 ps at FF | **-15.0 ps** at FF (52 endpoints), -4.6 ps at TT |
+| Slew 0.32 ns, capacitance | no violation | clean | slew at **117 pins**, capacitance clean |
+| Clock slew at TT, port clock skew | 60 ps, 5% of the period | 59.7 ps, 38.9 ps | pass |
+| Clock domain crossings | pass | pass | **19 of 20** (a scan lockup latch behind a synchronizer's first stage; mended in 7fb23ac, not laid out) |
+| Static IR drop, each level's share | partition 1.0%, top 2.0% (3% in all) | 0.759% and 0.842% restated (0.548% and 0.682% drop) | store stream **2.153%** restated (1.519% drop), BIST 1.199% and 1.161%, on the shared array |
+| Flat timing across the hierarchy | 0 | -- | not read in make-signoff-4; make-signoff-2 read setup **-210.4 ps**, hold **-51.5 ps** |
+| Outline | 2:1, long side south, goals 23,400 and 174,500 um2 | 130.001 x 187.437 um, **24,367 um2** | 601.074 x 300.780 um, **180,791 um2** |
+| Partition utilization, channels | 53%, 12 um at most | 53.0% at the floorplan, 56.0% placed | channels 11.695 um |
+| Scan | 32 chains within 5% of the mean | trace, balance and shift pass | trace, balance and shift pass |
+| SLVT share | 25% at most | pass | pass |
+| Four-state reset of lsu_top, final-netlist BIST | pass | -- | RTL and elaborated RTL pass, final netlists **fail** (l1q_valid[0], l1q_write[0] unknown); BIST not read |
+| DRC, LVS | clean | clean | detailed route 0 violations, LVS clean; drc check not read |
+| RTL against final netlist (rtl check) | pass | **fails** (signoff/pending) | pass, 6 of 6 |
 | Cells (estimate) | 26,000 and 16,000 | 77,410 synthesized (3.0 times) | 38,174 synthesized in make-signoff-3 (2.4 times) |
+
+'Not read' marks a step of make-signoff-4 that had not given its verdict
+when that run's build was lost with its machine.
 
 ## Building and testing
 
@@ -109,21 +114,21 @@ doc/integration.rst).
 
 Each miss stands in signoff/pending with its figure and cause:
 
-- The top of the mended RTL must be routed and signed off, with its IR
-  check on the shared bump array and flat timing. make-signoff-3 built it
-  through the tree (setup +0.1 ps, hold +10.0 ps on the flow's reading) and
-  global routing (0 overflow, 1,759,694 um); the run ended there
-  (runs/make_signoff3.rst).
+- The top's setup (-127.8 ps at SS, worst inside the store buffer's
+  request logic), hold at input ports (-15.0 ps at FF) and slew at the
+  store buffer's read data nets (117 pins); no ECO round has completed on
+  the top.
+- The top's store-stream IR drop, restated 2.153% against its 2.0% share,
+  on the shared 50 um bump array.
+- The crossing check's scan lockup latch behind a synchronizer's first
+  stage, mended in the scan scripts (commit 7fb23ac) and not yet laid out.
+- The four-state reset check on the final netlists (l1q_valid[0] and
+  l1q_write[0] unknown), cause not traced.
+- Flat timing, the final-netlist BIST run and the top's record were not
+  read in make-signoff-4; runs/signoff.csv holds make-signoff-1's top.
 - Both die-area goals: the pack stage's open writes grow the partition to
-  24,367 um2 at 53% utilization and the top's floorplan to 180,791 um2.
-- The partition's rtl check on signoff 1.6d (cause not found) and its
-  record figures, which runs/signoff.csv renews on the next sign-off.
-- make-signoff-2's top misses, on the RTL before the mends: setup at SS
-  (the store buffer's read address and data across the band, wb_ready into
-  u_wbm's skid registers), hold on input ports into u_intake at FF, slew at
-  167 pins, clock slew at one pin, flat timing (long nets into the
-  partitions), and its record.
-- No ECO round has completed on the top.
-- No make signoff has run to its end on the mended RTL. make-signoff-3's
-  partition took about 1 h 50 min to its views, and its keyed stages were
-  reused after two fixes of the partition's ECO round and one of the keys.
+  24,367 um2 at 53% utilization and the top to 180,791 um2.
+- The partition's rtl check on signoff 1.6d, cause not found.
+- make signoff from an empty build takes about 6 hours; the top's repair
+  after global routing takes about an hour of it
+  (runs/make_signoff3.rst gives the cause).
