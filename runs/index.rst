@@ -95,4 +95,6 @@ No.  Run                   Level       Stage reached   WNS (ps)    TNS (ns)     
 78   make-signoff-4        lsu_part    sign-off        +6.5        0.0           +5.3        --        0      24,367 die    make_signoff4.rst
 79   make-signoff-4        lsu_top     GDS             -31.1 grt   --            --          0         0      180,791 die   make_signoff4.rst
 80   make-signoff-4        lsu_top     sign-off        -127.8      -11.260       -15.0       --        --     180,791 die   make_signoff4.rst
+81   part-rebuild-1        lsu_part    GDS             +3.4 eco    0.0           +8.5        0         0      24,349 die    part_rebuild1.rst
+82   part-rebuild-1        lsu_part    sign-off        +2.8        0.0           +8.5        --        0      24,349 die    part_rebuild1.rst
 ===  ====================  ==========  ==============  ==========  ============  ==========  ========  =====  ============  ================================

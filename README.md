@@ -23,8 +23,10 @@ snapshot in flight), each with a bench case that fails before it
 (runs/bench_mends1.rst), and the top's IR check reads one shared 50 um bump
 array. make-signoff-4 (commit 85d48be, runs/make_signoff4.rst) laid out the
 top of this RTL on make-signoff-3's partition layout and signed both off.
-The partition reads SIGNOFF OPEN: it meets timing, and its die-area goal and
-rtl check stand in signoff/pending. The top misses setup, hold, slew and its
+The partition, rebuilt from an empty folder on the current RTL and signed
+off again (part-rebuild-1, runs/part_rebuild1.rst), reads SIGNOFF OPEN: it
+meets timing, and its die-area goal and rtl check stand in
+signoff/pending. The top misses setup, hold, slew and its
 IR share, and its crossings and gate-level bench checks failed; those two
 are mended in later commits (7fb23ac, 60eb0af), the bench shown on that
 run's netlists, the crossing not yet laid out. Release 1.0 has not been
@@ -33,31 +35,32 @@ cut.
 ## Status
 
 The following table holds the specification's targets against the measured
-results, from make-signoff-4 (commit 85d48be) unless the row says
-otherwise. The partition's layout there is make-signoff-3's (commit
-ea52906), reused by its keys. Runs are listed in runs/index.rst.
+results. Partition figures come from part-rebuild-1 (commit 1c603a2, whose
+partition inputs are those of the current commit), top figures from
+make-signoff-4 (commit 85d48be) unless the row says otherwise. Runs are
+listed in runs/index.rst.
 
 | Target | Specification | Partition | Top |
 |---|---|---|---|
 | Load issue rate, 32, 64 and 128-bit waves | 4, 8, 16 cycles | 4, 8, 16 (sign-off bench) | 4, 8, 16 |
 | Sector to lane data | 10 cycles | 10 | 10 |
-| Bench, coverage, mutants | pass | pass (coverage, mutants 100% and 85% control, make-signoff-3) | bench 16 of 16 and coverage pass; mutants not read in make-signoff-4, pass in make ci |
+| Bench, coverage, mutants | pass | pass (mutants 100% and 85% control) | bench 16 of 16 and coverage pass; mutants not read in make-signoff-4, pass in make ci |
 | Gate-level bench | pass | 22 of 22 | **0 of 22** in the run; 22 of 22 on the same netlists with commit 60eb0af |
-| Setup, all modes, SS with OCV | 0 | +6.5 ps | **-127.8 ps** (435 endpoints) |
-| Hold, all modes, SS, TT and FF | 0 | +5.3 ps at FF | **-15.0 ps** at FF (52 endpoints), -4.6 ps at TT |
+| Setup, all modes, SS with OCV | 0 | +2.8 ps | **-127.8 ps** (435 endpoints) |
+| Hold, all modes, SS, TT and FF | 0 | +8.5 ps at FF | **-15.0 ps** at FF (52 endpoints), -4.6 ps at TT |
 | Slew 0.32 ns, capacitance | no violation | clean | slew at **117 pins**, capacitance clean |
-| Clock slew at TT, port clock skew | 60 ps, 5% of the period | 59.7 ps, 38.9 ps | pass |
+| Clock slew at TT, port clock skew | 60 ps, 5% of the period | 57.1 ps, 38.5 ps | pass |
 | Clock domain crossings | pass | pass | **19 of 20** (a scan lockup latch behind a synchronizer's first stage; mended in 7fb23ac, not laid out) |
-| Static IR drop, each level's share | partition 1.0%, top 2.0% (3% in all) | 0.759% and 0.842% restated (0.548% and 0.682% drop) | store stream **2.153%** restated (1.519% drop), BIST 1.199% and 1.161%, on the shared array |
+| Static IR drop, each level's share | partition 1.0%, top 2.0% (3% in all) | 0.412% drop in sign-off; restated 0.759% and 0.842% in make-signoff-3 | store stream **2.153%** restated (1.519% drop), BIST 1.199% and 1.161%, on the shared array |
 | Flat timing across the hierarchy | 0 | -- | not read in make-signoff-4; make-signoff-2 read setup **-210.4 ps**, hold **-51.5 ps** |
-| Outline | 2:1, long side south, goals 23,400 and 174,500 um2 | 130.001 x 187.437 um, **24,367 um2** | 601.074 x 300.780 um, **180,791 um2** |
-| Partition utilization, channels | 53%, 12 um at most | 53.0% at the floorplan, 56.0% placed | channels 11.695 um |
-| Scan | 32 chains within 5% of the mean | trace, balance and shift pass | trace, balance and shift pass |
-| SLVT share | 25% at most | pass | pass |
+| Outline | 2:1, long side south, goals 23,400 and 174,500 um2 | 129.952 x 187.366 um, **24,349 um2** | 601.074 x 300.780 um, **180,791 um2** |
+| Partition utilization, channels | 53%, 12 um at most | 56.4% placed | channels 11.695 um |
+| Scan | 32 chains within 5% of the mean | pass in make-signoff-4 | trace, balance and shift pass |
+| SLVT share | 25% at most | pass in make-signoff-4 | pass |
 | Four-state reset of lsu_top, final-netlist BIST | pass | -- | RTL and elaborated RTL pass, final netlists **fail** (l1q_valid[0], l1q_write[0] unknown); BIST not read |
 | DRC, LVS | clean | clean | detailed route 0 violations, LVS clean; drc check not read |
 | RTL against final netlist (rtl check) | pass | **fails** (signoff/pending) | pass, 6 of 6 |
-| Cells (estimate) | 26,000 and 16,000 | 77,410 synthesized (3.0 times) | 38,174 synthesized in make-signoff-3 (2.4 times) |
+| Cells (estimate) | 26,000 and 16,000 | 77,423 synthesized (3.0 times) | 38,174 synthesized in make-signoff-3 (2.4 times) |
 
 'Not read' marks a step of make-signoff-4 that had not given its verdict
 when that run's build was lost with its machine.
@@ -127,7 +130,7 @@ Each miss stands in signoff/pending with its figure and cause:
 - Flat timing, the final-netlist BIST run and the top's record were not
   read in make-signoff-4; runs/signoff.csv holds make-signoff-1's top.
 - Both die-area goals: the pack stage's open writes grow the partition to
-  24,367 um2 at 53% utilization and the top to 180,791 um2.
+  24,349 um2 at 53% utilization and the top to 180,791 um2.
 - The partition's rtl check on signoff 1.6d, cause not found.
 - make signoff from an empty build takes about 6 hours; the top's repair
   after global routing takes about an hour of it
