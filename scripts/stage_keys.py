@@ -502,7 +502,7 @@ def output_owners(paths, manifests):
     owners = {}
     for identity, manifest in manifests.items():
         for output in manifest.get("outputs", []):
-            owners[paths.absolute(output)] = (identity, manifest["key"])
+            owners[os.path.realpath(paths.absolute(output))] = (identity, manifest["key"])
     return owners
 
 
@@ -647,11 +647,14 @@ class Keyer:
                 continue
             path = self.paths.absolute(word)
             name = self.paths.relative(path)
+            # Outputs and owners are held by their real paths, and a word may
+            # reach them through a link such as build/.
+            real = os.path.realpath(path)
             # scripts are keyed by the stages that list them, so their paths stand alone here
-            if path in self.own_outputs or under_scripts(self.paths, path):
+            if real in self.own_outputs or path in self.own_outputs or under_scripts(self.paths, path):
                 words.append(name)
-            elif path in self.owners:
-                owner, key = self.owners[path]
+            elif real in self.owners:
+                owner, key = self.owners[real]
                 self.upstream.add(owner)
                 words.append(f"{name}@{owner}:{key}")
             elif os.path.isfile(path):
