@@ -225,8 +225,7 @@ for the plan as it then stood.
        writes to a wrong address, and the wrong descriptor stays installed
        after the snapshot arrives.
      - After a core reset opi_ready stays low until the first snapshot has
-       been applied, and that snapshot clears every valid bit and advances
-       the epoch.
+       been applied, and that snapshot clears every valid bit.
      - +test=resets, a core reset with a nonzero DESC_BASE and an operation
        offered in the first cycle after release, with the fill address
        checked.
@@ -235,13 +234,13 @@ for the plan as it then stood.
      - A MODE write, a DESC_BASE write and an invalidate-all, back to back.
        The DESC_BASE snapshot waits behind the MODE snapshot, and the idle
        invalidation handshake overtakes it. An operation on descriptor 7
-       then fetches from the old table in the current epoch and installs it,
+       then fetches from the old table and installs it,
        and it keeps hitting after the new DESC_BASE arrives. A fabric reset
        during traffic likewise leaves entries from the reset base valid after
        software restores DESC_BASE.
      - Applying a changed DESC_BASE, or the first snapshot after a reset of
-       either domain, clears every valid bit and advances the epoch in the
-       same cycle. An INVAL write waits until a pending snapshot has been
+       either domain, clears every valid bit in the same cycle and keeps
+       an outstanding fill from being installed. An INVAL write waits until a pending snapshot has been
        applied, and a MODE or DESC_BASE write waits until a pending
        invalidation has been performed.
      - +test=races, a MODE write, a new DESC_BASE and an invalidate-all back
@@ -280,8 +279,7 @@ for the plan as it then stood.
        reran BIST under live traffic after the reset.
      - Before a run the core holds opi_ready low for the next operation's
        first beat, lets an operation already begun take the rest of its
-       train, waits until the top and the partitions are idle, clears every valid bit and advances the
-       epoch. Issue stays blocked until the run ends. A run starts only on a
+       train, waits until the top and the partitions are idle, clears every valid bit. Issue stays blocked until the run ends. A run starts only on a
        rising edge of the synchronized start, and the core's previous-start
        register resets to 1.
      - +test=bist, cached descriptors fetched again after a run, a run

@@ -155,7 +155,7 @@ wb_ready    in    1      Beat accepted
 wb_reg      out   8      Destination register, opi_dst + j (modulo 256) for output component j
 wb_group    out   2      Lane group g, which is lanes 8g to 8g+7 and partition g
 wb_mask     out   8      Lanes written, the execution mask of the group
-wb_error    out   1      A lane's component in the beat comes from a sector returned with l1r_error
+wb_error    out   1      A lane's dword behind the beat was read from a sector returned with l1r_error
 wb_data     out   256    Lane j of the group in bits 32j+31 to 32j
 ==========  ====  =====  =====================================================================
 
@@ -163,9 +163,14 @@ A load writes NCOMP beats for each lane group. The following rules apply to
 the beats:
 
 * Lanes outside wb_mask carry zero.
-* A lane whose component in the beat comes from a sector returned with
-  l1r_error carries no defined value, and the beat has wb_error set.
-  Components from other sectors, and ZERO and ONE, are correct.
+* A beat has wb_error set when, for some lane, the dword that the beat's
+  component is taken from was read from a sector returned with l1r_error,
+  or from either of the two sectors of a dword that straddles them. For
+  ZERO, ONE and a component that the format lacks, that is the element's
+  dword in the component's position: dword j for 32-bit components, j / 2
+  for 16-bit and dword 0 for 8-bit, for output component j. A component
+  whose bytes come from such a sector carries no defined value. Every
+  other component, ZERO and ONE included, is correct.
 * A group whose execution mask is zero still sends its beats, with wb_mask
   at zero.
 * Each group sends its beats in operation order. The order of the beats
@@ -365,8 +370,11 @@ data-phase cycle.
   INVAL write while an earlier invalidation is in flight, for an ERR_OOB or
   ERR_L1 read while the core answers, and for an access whose address phase
   comes before the fabric side's synchronized reset releases. At the rated
-  clocks a write 1 to 8 fabric cycles behind the earlier one waits 8 down to
-  1 cycles, and one 0 cycles or 9 and more cycles behind it waits none.
+  clocks, with n transfers between the earlier write's data phase and the
+  later write's address phase, a MODE or DESC_BASE write behind an earlier
+  one waits 9 - n cycles for n from 1 to 8 and none otherwise, and an INVAL
+  write behind an earlier INVAL waits 8 - n cycles for n from 0 to 7 and
+  none otherwise.
 * A two-cycle ERROR response is given for an ahb_hsize other than 2, and such
   a write is not performed. ERROR is also given for an ERR_OOB or ERR_L1 read
   while the core domain is in reset.
@@ -490,7 +498,7 @@ wb_valid          out   1      Beat valid
 wb_ready          in    1      Beat accepted
 wb_reg            out   8      Destination register
 wb_mask           out   8      Lanes written
-wb_error          out   1      A lane's component in the beat comes from an errored sector
+wb_error          out   1      A lane's dword behind the beat was read from a sector returned with ret_error
 wb_data           out   256    Lane data
 err_oob           out   3      Out-of-bounds dwords found in this cycle
 err_l1            out   1      Pulse for each returned sector with ret_error
@@ -557,7 +565,7 @@ issued before a core reset arrives after it.
      - First access after release
    * - rst_core_n
      - Drops every operation in the top and the partitions. Clears the
-       descriptor valid bits, the epoch, the store beat buffer, the credits
+       descriptor valid bits, the store beat buffer, the credits
        (back to 8), ERR_OOB, ERR_L1, the BIST run state and results, and the
        core's register snapshot. A pending invalidation is dropped, which
        loses nothing because every valid bit is clear. A BIST start left high
@@ -567,14 +575,14 @@ issued before a core reset arrives after it.
        complete normally.
      - l1r_ready rises once the core logic is out of reset. opi_ready stays
        low until the first snapshot has been applied, which clears every
-       valid bit and advances the epoch. The first operation then uses the
+       valid bit. The first operation then uses the
        DESC_BASE that software had written.
    * - rst_fabric_n
      - MODE and DESC_BASE keep their values during the reset and take
        their reset values in the first fabric cycle after its release, and
        a pending invalidation is dropped. The core keeps working with its
        last snapshot until the new one arrives after the release. The core applies that snapshot
-       between two lookups, clearing every valid bit and advancing the epoch.
+       between two lookups, clearing every valid bit.
        Core-domain state, ERR_OOB and ERR_L1 are kept.
      - ahb_hreadyout high and ahb_hresp OKAY, as AHB-Lite requires. The
        operand, L1 and writeback ports keep working.
@@ -631,8 +639,9 @@ fixed, or the order is stated to be free, as the following table gives.
        unless an invalidation or a changed DESC_BASE came between.
    * - DESC_BASE write followed by invalidate-all
      - The INVAL write waits until the DESC_BASE snapshot has been applied.
-       Applying the changed DESC_BASE clears every valid bit and advances the
-       epoch, and the invalidation then does the same. No entry read from the
+       Applying the changed DESC_BASE clears every valid bit and keeps an
+       outstanding fill from being installed, and the invalidation then
+       does the same. No entry read from the
        old table stays valid. A MODE or DESC_BASE write after an INVAL write
        likewise waits until the invalidation has been performed.
    * - Register write against operations in flight
@@ -657,7 +666,7 @@ fixed, or the order is stated to be free, as the following table gives.
        the first beat of the next operation, and an operation already begun
        takes the rest of its train. Operations already accepted finish, with all their writes issued and
        beats written back, before the march begins. Every descriptor valid
-       bit is then cleared and the epoch advanced, so no descriptor read
+       bit is then cleared, so no descriptor read
        before the run is used after it. Issue resumes when the run ends.
        Register accesses go on during the run.
    * - Core reset during a BIST run

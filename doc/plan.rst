@@ -426,8 +426,10 @@ are recorded under runs/. They are summarized in the following table.
      - Checks
    * - Descriptor cache
      - Lookup, miss fill over the L1 port, invalidation of one entry and of
-       all with the epoch, the snapshot and invalidation handshakes, and a
-       reset of either domain. Two indices, two table bases, two epochs.
+       all, the stale mark of a fill outstanding at an invalidation or a
+       clearing snapshot (a two-valued fill epoch in the model), the
+       snapshot and invalidation handshakes, and a reset of either domain.
+       Two indices and two table bases.
      - MODE and its effects, the ERR_OOB and ERR_L1 read handshake, AHB
        responses and wait-state timing, the TAP domain and the partitions.
      - No operation uses a descriptor from another table or older than its
@@ -646,7 +648,7 @@ engine's address range (the store beat buffer macros under the top's
 Before a run the core holds opi_ready low for the first beat of the next
 operation, lets an operation already begun take the rest of its train,
 waits until the top and all four partitions are idle, clears every
-descriptor valid bit and advances the epoch. Issue stays blocked until the run ends. The march overwrites the
+descriptor valid bit. Issue stays blocked until the run ends. The march overwrites the
 descriptor cache, so no descriptor survives a run.
 
 BIST groups

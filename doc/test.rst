@@ -458,7 +458,7 @@ Group  Macros m0 to m4                                                         W
 Before a run the core holds opi_ready low for the first beat of the next
 operation, lets an operation already begun take the rest of its train,
 waits until the top and all four partitions are idle, clears every
-descriptor valid bit and advances the epoch. Issue resumes when the run ends. The march overwrites every
+descriptor valid bit. Issue resumes when the run ends. The march overwrites every
 macro of the groups in the mask, so no content survives a run.
 
 Run time
