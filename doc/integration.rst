@@ -129,7 +129,7 @@ Partition  Rails on M1 and M2 and straps on M5 and M6 every 5.4 um, with the
            supply pins on the M6 straps. The M5 straps join the macros' M4 rails.
 Top        Rails on M1 and M2, straps on M5 and M6 every 5.4 um, and M7 straps
            every 10.8 um that cross the partitions' M6 straps. Above them an M8
-           and M9 mesh of 1.6 um straps, a VDD and VSS pair every 8 um on each
+           and M9 mesh of 1.8 um straps, a VDD and VSS pair every 6 um on each
            layer, covers the whole die.
 =========  =========================================================================
 

@@ -953,8 +953,8 @@ Layers and power grid
 
 The partitions route on M2 to M6 and the top on M2 to M7. M8 and M9 carry
 power only. The power grid of each level is given in the following table,
-with each strap row a VDD and VSS pair and the strap counts of
-make-signoff-2's top database.
+with each strap row a VDD and VSS pair and the strap counts of the top's
+floorplan (both rails together).
 
 =========  ======  ===========  ==========  ===============  ================================================
 Level      Layer   Direction    Width (um)  Pair pitch (um)  Role
@@ -965,9 +965,9 @@ Partition  M6      East-west    0.288       5.4              Mesh, supply pins f
 Top        M1, M2  East-west    0.018       0.54             Rails along the rows
 Top        M5      North-south  0.120       5.4              Band mesh, joins the macros' M4 rails
 Top        M6      East-west    0.288       5.4              Band mesh
-Top        M7      North-south  0.544       10.8             109 straps, cross the partitions' M6 supply pins
-Top        M8      East-west    1.6         8.0              72 straps
-Top        M9      North-south  1.6         8.0              145 straps, fed from the bumps
+Top        M7      North-south  0.544       10.8             112 straps, cross the partitions' M6 supply pins
+Top        M8      East-west    1.8         6.0              98 straps
+Top        M9      North-south  1.8         6.0              198 straps, fed from the bumps
 =========  ======  ===========  ==========  ===============  ================================================
 
 The top is fed from one bump array at a 50 um pitch that VDD and VSS share,
@@ -975,7 +975,7 @@ each site carrying one rail. A bump is a 16 um pad that feeds every M9 strap
 of its rail beneath it. make top-bumps centres an array of 12 columns at
 x = 25.54 + 50i um and 6 rows at y = 25.39 + 50j um on the die, with VDD
 where i + j is even and VSS where it is odd. Each rail has 36 bumps, each
-over two straps of its rail, which gives 72 strap feeds a rail. Neighbouring
+over two or three straps of its rail, which gives 96 strap feeds a rail. Neighbouring
 bumps stand 50 um apart, and bumps of one rail 70.7 um apart on the
 diagonal.
 
@@ -985,9 +985,12 @@ every 8 um it read 1.312% in make-signoff-2 (both estimates, section IR
 drop). Both runs fed the grid from an earlier bump pattern with a full
 50 um array for each rail, twice the specified density. From the shared
 array it read 1.519% in make-signoff-4, restated 2.153%, beyond the top's
-2.0% share (signoff/pending). M8 and M9 carry no signal, so the
+2.0% share. The straps are now 1.8 um wide, a pair every 6 um. On the top's
+floorplan with only the partitions and memory macros as loads,
+scripts/ir_probe.tcl read 1.33% with the 8 um mesh and 1.11% with this one;
+no layout has been signed off with it yet. M8 and M9 carry no signal, so the
 denser straps cost signal routing only through their vias. Their only
-vias below M8 are the 3,924 arrays (M7 to M8) where they cross the M7
+vias below M8 are the 5,488 arrays (M7 to M8, 4,088 with the 8 um mesh) where they cross the M7
 straps, and every one of them lies within the width of its M7 strap. The
 denser straps therefore block no M7 track beyond those of the M7 straps, and
 no track below M7.
