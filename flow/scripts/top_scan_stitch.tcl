@@ -216,7 +216,8 @@ foreach start $starts {
 }
 set total [llength $rising]
 
-set segments [dict create]
+set paths [dict create]
+set exits [dict create]
 set slot 0
 foreach start $starts {
   lassign $start chain exit_pin x y
@@ -238,11 +239,18 @@ foreach start $starts {
     }
     lappend path {*}$part
   }
+  dict set paths $chain $path
+  dict set exits $chain $exit_pin
+}
 
-  # No run of one clock may end on the first stage of a synchronizer: the
-  # lockup latch or the segment's last flip-flop after it would give the
-  # first stage a second load beside its second stage. Such a cell trades
-  # places with the nearest earlier cell of its run.
+# No run of one clock may end on the first stage of a synchronizer: the
+# lockup latch or the segment's last flip-flop after it would give the
+# first stage a second load beside its second stage. Such a cell trades
+# places with the nearest earlier cell of its run. scan_fix_ends does that
+# in one path and returns the index of a run end that it could not mend (a
+# run of first stages alone), or -1.
+proc scan_fix_ends {path_name} {
+  upvar $path_name path
   for {set end 0} {$end < [llength $path]} {incr end} {
     set cell [lindex $path $end]
     if {![dict get $cell first]} continue
@@ -260,11 +268,63 @@ foreach start $starts {
       }
     }
     if {!$swapped} {
-      utl::error FLW 987 "top_scan_stitch: a [dict get $cell root] run of segment $chain can only end on a synchronizer's first stage"
+      return $end
     }
   }
+  return -1
+}
+
+# A run of first stages alone takes a cell of the same clock that is no
+# first stage from the nearest segment whose run of that clock keeps
+# another such cell, and gives it the first stage in exchange, so that the
+# segment lengths stay as they were. Both segments are then mended again.
+set chain_order [dict keys $paths]
+for {set index 0} {$index < [llength $chain_order]} {incr index} {
+  set chain [lindex $chain_order $index]
+  set path [dict get $paths $chain]
+  set tries 0
+  while {[set end [scan_fix_ends path]] >= 0} {
+    set cell [lindex $path $end]
+    set root [dict get $cell root]
+    set donor ""
+    for {set step 1} {$step < [llength $chain_order] && $donor eq ""} {incr step} {
+      foreach other_index [list [expr {$index - $step}] [expr {$index + $step}]] {
+        if {$other_index < 0 || $other_index >= [llength $chain_order]} continue
+        set other_chain [lindex $chain_order $other_index]
+        set free {}
+        set other_path [dict get $paths $other_chain]
+        for {set i 0} {$i < [llength $other_path]} {incr i} {
+          set other [lindex $other_path $i]
+          if {[dict get $other root] eq $root && ![dict get $other first]} { lappend free $i }
+        }
+        if {[llength $free] >= 2} {
+          set donor $other_chain
+          set donor_index [lindex $free 0]
+          break
+        }
+      }
+    }
+    if {$donor eq "" || [incr tries] > 4} {
+      utl::error FLW 987 "top_scan_stitch: a $root run of segment $chain can only end on a synchronizer's first stage"
+    }
+    set donor_path [dict get $paths $donor]
+    set given [lindex $donor_path $donor_index]
+    set path [lreplace $path $end $end $given]
+    set donor_path [lreplace $donor_path $donor_index $donor_index $cell]
+    if {[scan_fix_ends donor_path] >= 0} {
+      utl::error FLW 987 "top_scan_stitch: segment $donor cannot take a first stage of $root from segment $chain"
+    }
+    dict set paths $donor $donor_path
+    utl::info FLW 997 "top_scan_stitch: [[dict get $cell inst] getName] of segment $chain trades places with [[dict get $given inst] getName] of segment $donor"
+  }
+  dict set paths $chain $path
+}
+
+set segments [dict create]
+foreach chain $chain_order {
+  set path [dict get $paths $chain]
   lappend path [dict get $ends $chain]
-  dict set segments $chain [list $exit_pin $path]
+  dict set segments $chain [list [dict get $exits $chain] $path]
 }
 
 # A falling-edge flop right behind a lockup latch would race with it, and
