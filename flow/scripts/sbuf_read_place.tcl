@@ -123,3 +123,52 @@ foreach name [lsort [dict keys $cone]] {
 }
 utl::info FLW 1102 [format "sbuf_read_place: %d cells (%d registers) of the read request moved beside %d macros" \
   $count $registers [llength $macros]]
+
+# ============================================================================
+# Ready registers beside their partitions
+# ============================================================================
+# A partition's ready register (sdq_ready) drives the partition's input pin
+# and, with the partition's sdq_valid, the load enable of its request and
+# entry registers beside the macros. Timing-driven placement put the four
+# registers near x = 415 um, between the partitions and the macros, so on
+# the tree of make-signoff-5 the path from u_sbuf/sdq_ready[0] ran west to
+# the enable gate at partition 0's pins (x = 121 um) and back east to
+# g_request[0].entry_q beside the macros (x = 561 um): 1459 ps of arrival
+# with 11 ps to spare at SS on placement estimates, and -127.8 ps once routed
+# in make-signoff-4. Each register and the inverters and buffers on its
+# output go beneath its partition's sdq_ready pin, so the enable leaves for
+# the macros once; the register's own input from the grant then crosses the
+# band once the other way.
+set moved_ready 0
+foreach inst [$block getInsts] {
+  if {![regexp {^u_sbuf/sdq_ready\\?\[([0-3])\\?\]} [$inst getName] -> part]} continue
+  if {![[$inst getMaster] isSequential]} continue
+  set partition [$block findInst u_part$part]
+  if {$partition eq "NULL"} {
+    utl::error FLW 1103 "sbuf_read_place: no partition u_part$part for [$inst getName]"
+  }
+  set pin [$partition findITerm sdq_ready]
+  if {$pin eq "NULL"} {
+    utl::error FLW 1103 "sbuf_read_place: u_part$part has no sdq_ready pin"
+  }
+  set pin_box [$pin getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set y [expr {[[$partition getBBox] yMin] - round(3 * $dbu)}]
+  set group [list $inst]
+  set output [$inst findITerm QN]
+  if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+    foreach load [[$output getNet] getITerms] {
+      set cell [$load getInst]
+      if {$cell eq $inst || ![$load isInputSignal]} continue
+      if {[regexp {^(INV|BUF)} [[$cell getMaster] getName]]} { lappend group $cell }
+    }
+  }
+  foreach cell $group {
+    $cell setLocation $x $y
+  }
+  incr moved_ready
+}
+if {$moved_ready != 4} {
+  utl::error FLW 1103 "sbuf_read_place: found $moved_ready of the four sdq_ready registers"
+}
+utl::info FLW 1104 "sbuf_read_place: the four sdq_ready registers moved beneath their partitions' pins"
