@@ -97,4 +97,9 @@ No.  Run                   Level       Stage reached   WNS (ps)    TNS (ns)     
 80   make-signoff-4        lsu_top     sign-off        -127.8      -11.260       -15.0       --        --     180,791 die   make_signoff4.rst
 81   part-rebuild-1        lsu_part    GDS             +3.4 eco    0.0           +8.5        0         0      24,349 die    part_rebuild1.rst
 82   part-rebuild-1        lsu_part    sign-off        +2.8        0.0           +8.5        --        0      24,349 die    part_rebuild1.rst
+83   make-signoff-5        lsu_part    GDS             +3.4 eco    0.0           +8.5        0         0      24,349 die    make_signoff5.rst
+84   make-signoff-5        lsu_part    sign-off        +2.8        0.0           +8.5        --        0      24,349 die    make_signoff5.rst
+85   top-grid-probe-2      lsu_top     IR probe        --          --            --          --        --     180,791 die   make_signoff5.rst
+86   make-signoff-5a       lsu_top     grt, stopped    -5.7 cts    -0.006        --          --        --     180,791 die   make_signoff5.rst
+87   make-signoff-5b       lsu_top     grt probe       -54.1 grt   -2.795        --          0         --     180,791 die   make_signoff5.rst
 ===  ====================  ==========  ==============  ==========  ============  ==========  ========  =====  ============  ================================
