@@ -102,4 +102,5 @@ No.  Run                   Level       Stage reached   WNS (ps)    TNS (ns)     
 85   top-grid-probe-2      lsu_top     IR probe        --          --            --          --        --     180,791 die   make_signoff5.rst
 86   make-signoff-5a       lsu_top     grt, stopped    -5.7 cts    -0.006        --          --        --     180,791 die   make_signoff5.rst
 87   make-signoff-5b       lsu_top     grt probe       -54.1 grt   -2.795        --          0         --     180,791 die   make_signoff5.rst
+88   make-signoff-5b       lsu_top     global route    -9.8 grt    --            +10.0       0         --     180,791 die   make_signoff5.rst
 ===  ====================  ==========  ==============  ==========  ============  ==========  ========  =====  ============  ================================

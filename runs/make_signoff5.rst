@@ -156,9 +156,12 @@ far branch, so the path still runs east to x = 259 um and back. The move
 does not give what it was made for.
 
 Global routing of this build ended with 0 overflow and 1,766,030 um of
-wire. The flow's repair after it was still running when this record was
-written (44,000 of 50,761 nets checked by 20:25 UTC, 1,982 buffers), so
-its figures are not in this record.
+wire. The stage ended at 21:04 UTC after 6,538 s: repair_design inserted
+3,503 buffers in 2,708 nets (about 74 minutes), and repair_timing then read
+293 setup endpoints and left 13, at -9.8 ps on the flow's reading, with
+hold at +10.0 ps after 194 hold buffers. Its database is kept under its
+key; detailed routing had just started when the session ended and is not
+part of this record.
 
 A global route of the same tree outside the flow (commit 016fef5's tree,
 the flow's global-route options, GRT parasitics, flow mode, SS, before any
