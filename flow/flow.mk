@@ -22,8 +22,8 @@ ORFS_TOP  = $(MAKE) -C $(FLOW_HOME) WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORE
 PART_RESULTS = $(FLOW_WORK)/results/asap7/lsu_part/base
 TOP_RESULTS  = $(FLOW_WORK)/results/asap7/lsu_top/base
 # the top's final database: its routed base variant; TOP_FINAL_VARIANT=eco
-# selects that of its ECO round (make top-eco-final), and
-# signoff/lsu_top.toml must then name its files
+# selects that of its ECO round (make top-eco-final), and the top_variant
+# entry of signoff/lsu_top.toml's [vars] must then name it too
 TOP_FINAL_VARIANT ?= base
 TOP_FINAL_TARGET   = $(if $(filter base,$(TOP_FINAL_VARIANT)),top-final,top-eco-final)
 TOP_FINAL          = $(FLOW_WORK)/results/asap7/lsu_top/$(TOP_FINAL_VARIANT)
@@ -431,27 +431,33 @@ part-vt-bad:
 	test ! -f $(PART_VT_BAD_DIR)/6_1_fill.odb
 	@echo "part-vt-bad: both checks stopped the round, on a size change and on a lost wire, as they should"
 
-# The same round on the routed top, against the partition's final views:
-# the partition's abstract replaces the one that the top was built with,
-# the scan outputs get a buffer each, and slew is repaired to 70% of the
-# limit, since nets that the round adds read as wire-free until extracted.
-# Sign-off run 1 found 642 clock pins over the 60 ps limit at TT: 641 behind
-# ICGx2 gate copies with 11 or 12 registers each (up to 209.9 ps), so gates
-# over 80 ps at SS (about 55 ps at TT) take a stronger cell, and u_part0's
-# clock pin at the end of a 144 um wire (125.6 ps), which takes a buffer.
-# Only changed nets and their neighbours are routed again.
+# The same round on the routed top. It reads the extraction that sign-off
+# makes of the routed top (signoff --only parasitics, written into the
+# round's own results), since sign-off's extraction gives the vias their
+# resistance and the flow's final report does not; the round then reads the
+# paths as sign-off will, new nets aside. Every signal net is routed again
+# from its global route (ECO_REROUTE_ALL), as in the partition's rounds:
+# run top-eco-1's incremental route of 16,427 destroyed nets had not ended
+# after two hours. The port buffers give the scan outputs the buffer that
+# sign-off's electrical check asks of every port. Slew is repaired to 70% of
+# the limit, since nets that the round adds read as wire-free until
+# extracted. Clock gates and clock pins are left as built: make-signoff-4's
+# clocks check passed, and a stronger gate would move its registers' clock.
+TOP_ECO_DIR      = $(FLOW_WORK)/results/asap7/lsu_top/eco
 TOP_ECO_SETTINGS = ECO_MASTER_LEF=$(PART_VIEWS)/lsu_part.lef \
                    ECO_PORT_BUFFERS="scan_out*" ECO_PORT_BUFFER_CELL=BUFx2_ASAP7_75t_R \
-                   ECO_CLOCK_GATE_SLEW_PS=80 ECO_CLOCK_GATE_CELL="ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx8DC_ASAP7_75t_L" \
-                   ECO_CLOCK_PIN_BUFFERS=u_part0/clk_core ECO_CLOCK_PIN_BUFFER_CELL=BUFx16f_ASAP7_75t_SL \
-                   SLEW_MARGIN=30 SETUP_SLACK_MARGIN=10
+                   SLEW_MARGIN=30 SETUP_SLACK_MARGIN=10 \
+                   ECO_GRT_ARGS=-allow_congestion ECO_REROUTE_ALL=1
 
 .PHONY: top-eco top-eco-final
 
 top-eco: top-final
-	$(STAGE_KEYS) stage lsu_top eco --run '$(ORFS_TOP) FLOW_VARIANT=eco run \
+	$(STAGE_KEYS) stage lsu_top eco \
+	  --run 'FLOW_VARIANT=eco signoff run signoff/lsu_top.toml --only parasitics -D top_variant=base \
+	    --out $(TOP_ECO_DIR)/signoff' \
+	  --run '$(ORFS_TOP) FLOW_VARIANT=eco run \
 	  RUN_SCRIPT=$(LSU_ROOT)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	  ECO_FROM=$(TOP_RESULTS)/6_1_fill.odb ECO_SPEF=$(TOP_RESULTS)/6_final.spef $(TOP_ECO_SETTINGS)'
+	  ECO_FROM=$(TOP_RESULTS)/6_1_fill.odb ECO_SPEF=$(TOP_ECO_DIR)/signoff/parasitics/SS.spef $(TOP_ECO_SETTINGS)'
 
 top-eco-final: top-eco
 	$(STAGE_KEYS) stage lsu_top final --run '$(ORFS_TOP) FLOW_VARIANT=eco do-6_report do-gds'

@@ -637,6 +637,7 @@ class Keyer:
         self.commands = commands
         self.owners = output_owners(paths, stored_manifests(paths))
         self.own_outputs = set()
+        self.own_dirs = []
         self.upstream = set()
 
     def value(self, text):
@@ -657,6 +658,12 @@ class Keyer:
                 owner, key = self.owners[real]
                 self.upstream.add(owner)
                 words.append(f"{name}@{owner}:{key}")
+            elif any(real.startswith(folder + os.sep) for folder in self.own_dirs):
+                # a file that an earlier command of the stage writes in the
+                # stage's own results folder, such as an extraction that the
+                # stage makes for itself, is keyed by its name: its content
+                # follows from the stage's inputs
+                words.append(name)
             elif os.path.isfile(path):
                 words.append(f"{name}@{file_digest(path)}")
             else:
@@ -764,6 +771,7 @@ def flow_stage(args, paths, table):
     keyer = Keyer(paths, table, identity, args.run)
     outputs = [paths.expand(pattern, args.level, variant) for pattern in spec.get("outputs", [])]
     keyer.own_outputs = set(outputs)
+    keyer.own_dirs = [os.path.realpath(paths.level_dir("results", args.level, variant))]
 
     inputs = {"stage": f"{args.level}/{args.stage}"}
     after = [name for name in spec.get("after", [])

@@ -93,11 +93,14 @@ part_report    = "build/signoff/lsu_part/report.json"
 # the partition's views: those of its final database, the third ECO
 # round's (flow variant vt, make part-abstract-final)
 part_views     = "build/flow/results/asap7/lsu_part/vt"
+# the top's final flow variant, as TOP_FINAL_VARIANT in flow/flow.mk: base,
+# or eco for its ECO round, whose extraction step names base
+top_variant    = "base"
 
 [files]
 synth = "build/flow/results/asap7/lsu_top/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/lsu_top/base/6_final.odb"
-gds   = "build/flow/results/asap7/lsu_top/base/6_final.gds"
+odb   = "build/flow/results/asap7/lsu_top/$top_variant/6_final.odb"
+gds   = "build/flow/results/asap7/lsu_top/$top_variant/6_final.gds"
 
 # ============================================================================
 # Modes
