@@ -21,7 +21,7 @@ ORFS_TOP  = $(MAKE) -C $(FLOW_HOME) WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORE
 
 PART_RESULTS = $(FLOW_WORK)/results/asap7/lsu_part/base
 TOP_RESULTS  = $(FLOW_WORK)/results/asap7/lsu_top/base
-# the top's final database: its routed base variant; TOP_FINAL_VARIANT=eco
+# the top's final database: its routed base variant; TOP_FINAL_VARIANT=eco2
 # selects that of its ECO round (make top-eco-final), and the top_variant
 # entry of signoff/lsu_top.toml's [vars] must then name it too
 TOP_FINAL_VARIANT ?= base
@@ -435,15 +435,18 @@ part-vt-bad:
 # makes of the routed top (signoff --only parasitics, written into the
 # round's own results), since sign-off's extraction gives the vias their
 # resistance and the flow's final report does not; the round then reads the
-# paths as sign-off will, new nets aside. Every signal net is routed again
-# from its global route (ECO_REROUTE_ALL), as in the partition's rounds:
-# run top-eco-1's incremental route of 16,427 destroyed nets had not ended
-# after two hours. The port buffers give the scan outputs the buffer that
+# paths as sign-off will, new nets aside. Every signal net is routed again,
+# globally with the flow's settings and then in detail
+# (top_eco_route.tcl): run top-eco-1's incremental route of 16,427 destroyed
+# nets had not ended after two hours, and run top-eco-3's incremental global
+# route of 1,780 changed cells was still in FastRoute's maze routing after
+# 35 minutes. The port buffers give the scan outputs the buffer that
 # sign-off's electrical check asks of every port. Slew is repaired to 70% of
 # the limit, since nets that the round adds read as wire-free until
 # extracted. Clock gates and clock pins are left as built: make-signoff-4's
 # clocks check passed, and a stronger gate would move its registers' clock.
-TOP_ECO_DIR      = $(FLOW_WORK)/results/asap7/lsu_top/eco
+TOP_ECO_VARIANT  = eco2
+TOP_ECO_DIR      = $(FLOW_WORK)/results/asap7/lsu_top/$(TOP_ECO_VARIANT)
 TOP_ECO_SETTINGS = ECO_MASTER_LEF=$(PART_VIEWS)/lsu_part.lef \
                    ECO_PORT_BUFFERS="scan_out*" ECO_PORT_BUFFER_CELL=BUFx2_ASAP7_75t_R \
                    SLEW_MARGIN=30 SETUP_SLACK_MARGIN=10 \
@@ -453,14 +456,14 @@ TOP_ECO_SETTINGS = ECO_MASTER_LEF=$(PART_VIEWS)/lsu_part.lef \
 
 top-eco: top-final
 	$(STAGE_KEYS) stage lsu_top eco \
-	  --run 'FLOW_VARIANT=eco signoff run signoff/lsu_top.toml --only parasitics -D top_variant=base \
+	  --run 'FLOW_VARIANT=$(TOP_ECO_VARIANT) signoff run signoff/lsu_top.toml --only parasitics -D top_variant=base \
 	    --out $(TOP_ECO_DIR)/signoff' \
-	  --run '$(ORFS_TOP) FLOW_VARIANT=eco run \
-	  RUN_SCRIPT=$(LSU_ROOT)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  --run '$(ORFS_TOP) FLOW_VARIANT=$(TOP_ECO_VARIANT) run \
+	  RUN_SCRIPT=$(LSU_ROOT)/flow/scripts/top_eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_FROM=$(TOP_RESULTS)/6_1_fill.odb ECO_SPEF=$(TOP_ECO_DIR)/signoff/parasitics/SS.spef $(TOP_ECO_SETTINGS)'
 
 top-eco-final: top-eco
-	$(STAGE_KEYS) stage lsu_top final --run '$(ORFS_TOP) FLOW_VARIANT=eco do-6_report do-gds'
+	$(STAGE_KEYS) stage lsu_top final --run '$(ORFS_TOP) FLOW_VARIANT=$(TOP_ECO_VARIANT) do-6_report do-gds'
 
 # ============================================================================
 # Clock arrival at every sink

@@ -94,7 +94,7 @@ part_report    = "build/signoff/lsu_part/report.json"
 # round's (flow variant vt, make part-abstract-final)
 part_views     = "build/flow/results/asap7/lsu_part/vt"
 # the top's final flow variant, as TOP_FINAL_VARIANT in flow/flow.mk: base,
-# or eco for its ECO round, whose extraction step names base
+# or eco2 for its ECO round, whose extraction step names base
 top_variant    = "base"
 
 [files]
