@@ -443,13 +443,19 @@ part-vt-bad:
 # 35 minutes. The port buffers give the scan outputs the buffer that
 # sign-off's electrical check asks of every port. Slew is repaired to 70% of
 # the limit, since nets that the round adds read as wire-free until
-# extracted. Clock gates and clock pins are left as built: make-signoff-4's
-# clocks check passed, and a stronger gate would move its registers' clock.
+# extracted. Clock gates whose port registers stand more than 30 ps after
+# the mean arrival take their clock one or more buffers up the tree
+# (clock_gate_lift.tcl): sign-off of the routed base top (run signoff-top-3)
+# found 22 of 1,985 port registers beyond the 44.6 ps port skew, worst
+# u_ret/in_data[244] 50.6 ps late, behind the late leaves of u_ret's input
+# gate copies that port_clock_balance.tcl reports and leaves. Gate cells
+# stay as built, since a stronger gate would move its registers' clock too.
 TOP_ECO_VARIANT  = eco2
 TOP_ECO_DIR      = $(FLOW_WORK)/results/asap7/lsu_top/$(TOP_ECO_VARIANT)
 TOP_ECO_SETTINGS = ECO_MASTER_LEF=$(PART_VIEWS)/lsu_part.lef \
                    ECO_PORT_BUFFERS="scan_out*" ECO_PORT_BUFFER_CELL=BUFx2_ASAP7_75t_R \
                    SLEW_MARGIN=30 SETUP_SLACK_MARGIN=10 \
+                   LIFT_CLOCK=clk_core LIFT_TOLERANCE_PS=30 LIFT_SKIP_PORTS="scan_en test_mode" \
                    ECO_GRT_ARGS=-allow_congestion ECO_REROUTE_ALL=1
 
 .PHONY: top-eco top-eco-final
