@@ -468,8 +468,12 @@ top-eco: top-final
 	  RUN_SCRIPT=$(LSU_ROOT)/flow/scripts/top_eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_FROM=$(TOP_RESULTS)/6_1_fill.odb ECO_SPEF=$(TOP_ECO_DIR)/signoff/parasitics/SS.spef $(TOP_ECO_SETTINGS)'
 
+# The round's copy of the partition abstract leaves its results first:
+# the GDS merge reads every LEF beside the DEF and stops on the second
+# lsu_part macro, while the database already holds the master.
 top-eco-final: top-eco
-	$(STAGE_KEYS) stage lsu_top final --run '$(ORFS_TOP) FLOW_VARIANT=$(TOP_ECO_VARIANT) do-6_report do-gds'
+	$(STAGE_KEYS) stage lsu_top final --run 'FLOW_VARIANT=$(TOP_ECO_VARIANT) rm -f $(TOP_ECO_DIR)/lsu_part_eco.lef' \
+	  --run '$(ORFS_TOP) FLOW_VARIANT=$(TOP_ECO_VARIANT) do-6_report do-gds'
 
 # ============================================================================
 # Clock arrival at every sink
