@@ -172,27 +172,26 @@ store stream) and the BIST schedule. The drops of the top and the
 partition add, so the 3% is shared as the following table gives.
 Sign-off computes each drop at its run's own power, so its limit is the
 share divided by 1.25, and make ir-budget restates each drop at the
-specified load. The top's figures come from make-signoff-4's power runs
-(make power-runs and make ir-budget in its lanes), with the top fed from
-the shared 50 um bump array, and the partition's from make-signoff-3's, at
-the typical corner. The top's store stream misses its share.
+specified load. The top's figures come from the power runs of
+make-signoff-5b's routed base top (make power-top.store, power-top.bist
+and ir-budget, runs/top_eco3.rst), fed from the shared 50 um bump array
+through the 6 um M8 and M9 mesh, and the partition's from make-signoff-5's,
+at the typical corner. Both levels meet their shares.
 
 =========  =====  ==============  ==========================  =============================
 Level      Share  Sign-off limit  Drop in sign-off, worse     Restated against the share
                                   rail
 =========  =====  ==============  ==========================  =============================
-Top        2.0%   1.6%            1.519% store stream,        **2.153%** store stream,
-                                  0.910% BIST group 0         1.199% group 0, 1.161%
-                                                              partition group
-Partition  1.0%   0.8%            0.548% store stream,        0.759% store stream, 0.842%
+Top        2.0%   1.6%            1.111% store stream,        1.574% store stream, 1.057%
+                                  0.802% BIST group 0         group 0, 1.023% partition
+                                                              group
+Partition  1.0%   0.8%            0.412% store stream,        0.570% store stream, 0.841%
                                   0.682% BIST group 1         BIST group
 =========  =====  ==============  ==========================  =============================
 
-The place of the top's worst point in make-signoff-4 was not noted before
-that run's build was lost. In make-signoff-2, fed from an earlier pattern
-at twice the specified density (1.312%, restated 1.867%), it was the store
-buffer macro u_sbuf/g_macro[3] in the store stream. The partition's worst
-point is its pending-element table in its BIST group.
+The top's worst point in the store stream is the store buffer macro
+u_sbuf/g_macro[0] on VSS (g_macro[2] on VDD), at the east edge. The
+partition's worst point is its pending-element table in its BIST group.
 
 Power of the 64 instances
 -------------------------
@@ -382,12 +381,12 @@ Open items and estimates
 
 The following items are not signed off, or rest on estimates:
 
-* The top is not signed off. Its sign-off on make-signoff-4 (commit
-  85d48be) gives setup -127.8 ps at SS, hold -15.0 ps at FF, slew over
-  0.32 ns at 117 pins, a scan lockup latch behind a synchronizer's first
-  stage and a gate-level bench failure since mended, and its store window
-  restates to 2.153% of its 2.0% IR share (signoff/pending,
-  runs/make_signoff4.rst).
+* The top is not signed off. Its sign-off on make-signoff-5b's routed
+  base top (signoff-top-3) gives setup -145.5 ps at SS, hold -3.9 ps at FF,
+  slew over 0.32 ns at 99 pins and port clock skew of 50.6 ps against
+  44.6 ps (signoff/pending, runs/top_eco3.rst). Its one completed ECO
+  round (top-eco-4) routed every net again and read worse at sign-off, so
+  the final top is the base variant.
 * Flat timing across the hierarchy fails. On make-signoff-2's databases
   make flat-timing reads setup -210.4 ps at SS in the func, capture and
   bist modes, and hold -51.5 ps at SS and -31.6 ps at FF. The partition's
@@ -403,4 +402,4 @@ The following items are not signed off, or rest on estimates:
 * The clock arrivals are tree-stage estimates. The fabric and TCK
   arrivals at FF are not reported.
 * No run gives the power of an instance while a partition group marches.
-* No ECO round has completed on the top.
+* No ECO round that keeps the routed wires has completed on the top.

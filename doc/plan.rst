@@ -987,9 +987,9 @@ drop). Both runs fed the grid from an earlier bump pattern with a full
 array it read 1.519% in make-signoff-4, restated 2.153%, beyond the top's
 2.0% share. The straps are now 1.8 um wide, a pair every 6 um. On the top's
 floorplan with only the partitions and memory macros as loads,
-scripts/ir_probe.tcl read 1.33% with the 8 um mesh and 1.11% with this one;
-no layout has been signed off with it yet. M8 and M9 carry no signal, so the
-denser straps cost signal routing only through their vias. Their only
+scripts/ir_probe.tcl read 1.33% with the 8 um mesh and 1.11% with this one,
+and sign-off of make-signoff-5b's routed top read 1.111%, restated 1.574%.
+M8 and M9 carry no signal, so the denser straps cost signal routing only through their vias. Their only
 vias below M8 are the 5,488 arrays (M7 to M8, 4,088 with the 8 um mesh) where they cross the M7
 straps, and every one of them lies within the width of its M7 strap. The
 denser straps therefore block no M7 track beyond those of the M7 straps, and

@@ -103,4 +103,9 @@ No.  Run                   Level       Stage reached   WNS (ps)    TNS (ns)     
 86   make-signoff-5a       lsu_top     grt, stopped    -5.7 cts    -0.006        --          --        --     180,791 die   make_signoff5.rst
 87   make-signoff-5b       lsu_top     grt probe       -54.1 grt   -2.795        --          0         --     180,791 die   make_signoff5.rst
 88   make-signoff-5b       lsu_top     global route    -9.8 grt    --            +10.0       0         --     180,791 die   make_signoff5.rst
+89   make-signoff-5b       lsu_top     GDS             --          --            --          0         0      180,726 die   top_eco3.rst
+90   signoff-top-3         lsu_top     sign-off        -145.5      -10.370       -3.9        --        0      180,726 die   top_eco3.rst
+91   top-eco-3             lsu_top     ECO, stopped    -10.6 eco   --            +10.0       --        --     180,726 die   top_eco3.rst
+92   top-eco-4             lsu_top     GDS             -11.4 eco   -0.021        +10.0       0         0      180,726 die   top_eco3.rst
+93   signoff-top-4         lsu_top     timing only     -164.3      -11.860       -3.9        --        --     180,726 die   top_eco3.rst
 ===  ====================  ==========  ==============  ==========  ============  ==========  ========  =====  ============  ================================

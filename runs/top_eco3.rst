@@ -105,6 +105,12 @@ round with two changes:
   u_desc/u_decode_gate/u_icg_copy9); u_ret/u_in_gate/u_icg_copy6 stayed,
   since one level would have put its registers too early.
 
+Its first final stage stopped in the GDS merge (``Duplicate MACRO name:
+lsu_part``): the round's copy of the partition abstract, which it reads
+as a library of its own, lay beside the DEF, and the merge reads every LEF
+there. The final stage now removes that copy first (commit 00decc5);
+the round itself was reused under its key.
+
 =================================================  ===========================
 Step                                               Result
 =================================================  ===========================
@@ -119,10 +125,47 @@ After repair (the round's reading)                 setup -11.4 ps (TNS -20.5 ps)
                                                    hold +10.0 ps
 Cells changed, and their neighbours                1,907 and 5,578
 Global route                                       18 min 29 s, 0 overflow
-TOPECOROUTE
+Detailed route                                     75 min 5 s at 12 threads, 0
+                                                   violations, 1,616,794 um,
+                                                   888,564 vias, peak 29.7 GB
+Stage in all                                       110 min 5 s, with the
+                                                   extraction
+Final report and GDS                               3 min 27 s
 =================================================  ===========================
 
-TOPECOSIGNOFF
+Sign-off of the round's result
+==============================
+
+signoff-top-4 ran ``signoff run signoff/lsu_top.toml -D top_variant=eco2
+--only timing,placement,routing,structure,crossings,equiv,lvs -j 12`` on
+the round's final database. Placement, structure, crossings (20 of 20),
+equiv, parasitics, corners, lvs, sdc, constrained, exceptions and clocks
+(44 of 44: the port skew is met with the five gate copies moved up) pass;
+slack and electrical are open. The routing check had not given its verdict when this record was written.
+
+==========================  ========================  ==========================
+Item                        Base (signoff-top-3)      ECO (signoff-top-4)
+==========================  ========================  ==========================
+Setup at SS                 -145.5 ps, 505            **-164.3 ps**, 353
+                            endpoints, TNS -10.37 ns  endpoints, TNS -11.86 ns
+Worst setup path            sdq_ready[1] to           sdq_ready[0] to its own D
+                            g_request[1].entry_q[5]
+Hold at FF                  -3.9 ps, 10 endpoints     -3.9 ps, 3 endpoints (a
+                                                      u_wbm scan path)
+Hold at SS                  -1.0 ps, 3 endpoints      met
+Slew over 0.32 ns at SS     99 pins                   **242 pins**, worst
+                                                      0.527 ns at the SE pins
+                                                      of u_arb/g_held[0].u_gate
+Port buffers                32 scan outputs bare      met
+==========================  ========================  ==========================
+
+The round read its repair at -11.4 ps with the base top's extraction. That
+reading held only while every wire stood as it was extracted: the round
+then routed every net again, globally and in detail, and each net's wire,
+not only the new nets', came out different. Sign-off read the result
+worse than the base top it started from, so the top's final variant stays
+base (TOP_FINAL_VARIANT in flow/flow.mk, top_variant in
+signoff/lsu_top.toml).
 
 Findings
 ========
@@ -134,4 +177,16 @@ Findings
   was again the worst in sign-off of the routed base top (-145.5 ps), so
   moving the ready registers beneath the partitions (commit 016fef5) did
   not mend it; the ECO round's repair does.
-- TOPFINDINGS
+- A round that routes every net again cannot be judged by its own reading
+  of the repair. On the top, the round that keeps the wires cannot end its
+  incremental global route, so the next round should keep every wire and
+  change only what keeps each cell's footprint (Vt swaps, as the
+  partition's Vt round does), or repair again from a
+  second extraction of the round's own result.
+- make ir-budget on the base top (power runs of this top's store and BIST
+  windows) passed: the store window drops 1.111% and restates to 1.574%
+  of the top's 2.0% share, against 2.153% on make-signoff-4's narrower
+  mesh. Its pending row is removed.
+- The top's script lanes (scan trace, balance and shift, SLVT share,
+  four-state reset, final-netlist BIST) and flat timing were not run on
+  either variant.

@@ -12,63 +12,62 @@ normalized formats, and writes lane data back to the register file. It has
 
 ![Top after detailed routing](runs/pictures/lsu_top_route.png)
 
-The routed top of make-signoff-4 (commit 85d48be, the mended RTL): the four
-partitions in a row with empty channels between them, the band of top
-logic beneath and the macro column to the east.
+The routed base top of make-signoff-5b (top inputs of commit 016fef5),
+signed off as signoff-top-3: the four partitions in a row with empty
+channels between them, the band of top logic beneath and the macro column
+to the east, under the M8 and M9 mesh.
 
 **The design is not signed off.** The RTL carries five mends (a BIST start
 between two beats, an INVAL write during a core reset, a snapshot while the
 descriptor unit waits, one store write per sector, a fabric reset against a
 snapshot in flight), each with a bench case that fails before it
-(runs/bench_mends1.rst), and the top's IR check reads one shared 50 um bump
-array. make-signoff-4 (commit 85d48be, runs/make_signoff4.rst) laid out the
-top of this RTL on make-signoff-3's partition layout and signed both off.
-The partition, rebuilt from an empty folder on the current RTL and signed
-off again (part-rebuild-1, runs/part_rebuild1.rst), reads SIGNOFF OPEN: it
+(runs/bench_mends1.rst). The partition, rebuilt on this RTL and signed off
+again in make-signoff-5 (runs/make_signoff5.rst), reads SIGNOFF OPEN: it
 meets timing, and its die-area goal and rtl check stand in
-signoff/pending. The top misses setup, hold, slew and its
-IR share, and its crossings and gate-level bench checks failed; those two
-are mended in later commits (7fb23ac and 1a6b2d5, 60eb0af), the bench
-shown on that run's netlists, the crossing not yet laid out.
-make-signoff-5 (runs/make_signoff5.rst) signed the partition off again with
-the same figures, widened the top's M8 and M9 mesh for its IR share
-(commit 1e262eb, measured so far only by a probe) and built the top to
-global routing; that top has not been routed or signed off. Release 1.0
-has not been cut.
+signoff/pending. The top of this RTL was routed from make-signoff-5b's
+global route and signed off as signoff-top-3 (runs/top_eco3.rst): it
+passes drc, lvs, crossings, gate-level bench and the IR share of the wider
+mesh (commit 1e262eb), and misses setup (-145.5 ps), hold (-3.9 ps), slew
+(99 pins) and port clock skew (50.6 ps against 44.6 ps). Its ECO round
+(top-eco-4) met the port skew and hold at SS, but it routed every net
+again, and sign-off's timing checks then read setup -164.3 ps and slew at
+242 pins, so the top's final variant stays base. Release 1.0 has not been cut.
 
 ## Status
 
 The following table holds the specification's targets against the measured
 results. Partition figures come from part-rebuild-1 (commit 1c603a2, whose
 partition inputs are those of the current commit; make-signoff-5 read the
-same figures on commit cb3d655), top figures from
-make-signoff-4 (commit 85d48be) unless the row says otherwise. Runs are
+same figures on commit cb3d655), top figures from signoff-top-3, the full
+sign-off of make-signoff-5b's routed base top (top inputs of commit
+016fef5, runs/top_eco3.rst), unless the row says otherwise. Runs are
 listed in runs/index.rst.
 
 | Target | Specification | Partition | Top |
 |---|---|---|---|
 | Load issue rate, 32, 64 and 128-bit waves | 4, 8, 16 cycles | 4, 8, 16 (sign-off bench) | 4, 8, 16 |
 | Sector to lane data | 10 cycles | 10 | 10 |
-| Bench, coverage, mutants | pass | pass (mutants 100% and 85% control) | bench 16 of 16 and coverage pass; mutants not read in make-signoff-4, pass in make ci |
-| Gate-level bench | pass | 22 of 22 | **0 of 22** in the run; 22 of 22 on the same netlists with commit 60eb0af |
-| Setup, all modes, SS with OCV | 0 | +2.8 ps | **-127.8 ps** (435 endpoints) |
-| Hold, all modes, SS, TT and FF | 0 | +8.5 ps at FF | **-15.0 ps** at FF (52 endpoints), -4.6 ps at TT |
-| Slew 0.32 ns, capacitance | no violation | clean | slew at **117 pins**, capacitance clean |
-| Clock slew at TT, port clock skew | 60 ps, 5% of the period | 57.1 ps, 38.5 ps | pass |
-| Clock domain crossings | pass | pass | **19 of 20** (a scan lockup latch behind a synchronizer's first stage; mended in 7fb23ac and 1a6b2d5, not laid out) |
-| Static IR drop, each level's share | partition 1.0%, top 2.0% (3% in all) | 0.412% drop in sign-off; restated 0.570% and 0.841% in make-signoff-5 | store stream **2.153%** restated (1.519% drop), BIST 1.199% and 1.161%, on the shared array with the old mesh; the new mesh (commit 1e262eb) read 1.11% against 1.33% in a probe, not yet signed off |
-| Flat timing across the hierarchy | 0 | -- | not read in make-signoff-4; make-signoff-2 read setup **-210.4 ps**, hold **-51.5 ps** |
-| Outline | 2:1, long side south, goals 23,400 and 174,500 um2 | 129.952 x 187.366 um, **24,349 um2** | 601.074 x 300.780 um, **180,791 um2** |
+| Bench, coverage, mutants | pass | pass (mutants 100% and 85% control) | bench 16 of 16, coverage and mutants pass |
+| Gate-level bench | pass | 22 of 22 | 22 of 22 |
+| Setup, all modes, SS with OCV | 0 | +2.8 ps | **-145.5 ps** (505 endpoints); **-164.3 ps** after ECO round top-eco-4 |
+| Hold, all modes, SS, TT and FF | 0 | +8.5 ps at FF | **-3.9 ps** at FF (10 endpoints), **-1.0 ps** at SS, +1.6 ps at TT |
+| Slew 0.32 ns, capacitance | no violation | clean | slew at **99 pins**, capacitance clean |
+| Clock slew at TT, port clock skew | 60 ps, 5% of the period | 57.1 ps, 38.5 ps | 51.2 ps, **50.6 ps** (22 port registers over 44.6 ps) |
+| Clock domain crossings | pass | pass | pass |
+| Static IR drop, each level's share | partition 1.0%, top 2.0% (3% in all) | 0.412% drop in sign-off; restated 0.570% and 0.841% in make-signoff-5 | 1.111% drop in the store stream, restated 1.574%; BIST 1.057% and 1.023% (make ir-budget on this top) |
+| Flat timing across the hierarchy | 0 | -- | not run on this top; make-signoff-2 read setup **-210.4 ps**, hold **-51.5 ps** |
+| Outline | 2:1, long side south, goals 23,400 and 174,500 um2 | 129.952 x 187.366 um, **24,349 um2** | 601.074 x 300.780 um, **180,726 um2** |
 | Partition utilization, channels | 53%, 12 um at most | 56.4% placed | channels 11.695 um |
-| Scan | 32 chains within 5% of the mean | pass in make-signoff-4 | trace, balance and shift pass |
-| SLVT share | 25% at most | pass in make-signoff-4 | pass |
-| Four-state reset of lsu_top, final-netlist BIST | pass | -- | RTL and elaborated RTL pass, final netlists **fail** (l1q_valid[0], l1q_write[0] unknown; traced to four-state pessimism over the partition's unreset row-queue bits, signoff/pending); BIST not read |
-| DRC, LVS | clean | clean | detailed route 0 violations, LVS clean; drc check not read |
+| Scan | 32 chains within 5% of the mean | pass in make-signoff-5 | not run on this top; trace, balance and shift pass in make-signoff-4 |
+| SLVT share | 25% at most | pass in make-signoff-5 | not run on this top; pass in make-signoff-4 |
+| Four-state reset of lsu_top, final-netlist BIST | pass | -- | RTL and elaborated RTL pass; on make-signoff-4's final netlists **fail** (l1q_valid[0], l1q_write[0] unknown; traced to four-state pessimism over the partition's unreset row-queue bits, signoff/pending); not run on this top |
+| DRC, LVS | clean | clean | drc passes (379 of 1,891 windows, the command's draw), LVS clean, detailed route 0 violations |
 | RTL against final netlist (rtl check) | pass | **fails** (signoff/pending) | pass, 6 of 6 |
-| Cells (estimate) | 26,000 and 16,000 | 77,423 synthesized (3.0 times) | 38,174 synthesized in make-signoff-3 (2.4 times) |
+| Cells (estimate) | 26,000 and 16,000 | 77,423 synthesized (3.0 times) | 38,165 synthesized (2.4 times) |
 
-'Not read' marks a step of make-signoff-4 that had not given its verdict
-when that run's build was lost with its machine.
+The top's script lanes (scan, SLVT share, four-state reset, final-netlist
+BIST) and flat timing were not run on this top for lack of time in the
+session; `make signoff` runs them.
 
 ## Building and testing
 
@@ -122,29 +121,27 @@ doc/integration.rst).
 
 Each miss stands in signoff/pending with its figure and cause:
 
-- The top's setup (-127.8 ps at SS, worst inside the store buffer's
-  request logic), hold at input ports (-15.0 ps at FF) and slew at the
-  store buffer's read data nets (117 pins); no ECO round has completed on
-  the top. make-signoff-5 moved the store buffer's ready registers
-  (commit 016fef5); a global route of its tree read the store buffer's
-  paths at +56.3 and -11.4 ps and its worst paths at input ports (-54.1 ps,
-  a capture clock 81 ps early behind a clock gate copy), and whether the
-  move helps once routed is not yet shown.
-- The top's store-stream IR drop, restated 2.153% against its 2.0% share,
-  on the shared 50 um bump array, with the old M8 and M9 mesh; the wider
-  mesh of commit 1e262eb is measured only by a probe.
-- The crossing check's scan lockup latch behind a synchronizer's first
-  stage, mended in the scan scripts (commits 7fb23ac and 1a6b2d5) and not
-  yet routed.
+- The top's setup (-145.5 ps at SS, worst inside the store buffer's
+  request logic), hold at input ports (-3.9 ps at FF), slew at the store
+  buffer's read data nets (99 pins) and port clock skew (50.6 ps). The ECO
+  round (make top-eco-final, flow variant eco2, commit 00decc5) reads the
+  routed top with sign-off's extraction and moves late clock gates up the
+  tree, which met the port skew, but it routes every net again, and
+  sign-off then read its setup and slew worse (-164.3 ps, 242 pins), so
+  the final top is the base variant; no round that keeps the wires has
+  completed on the top, because its incremental global route does not end.
 - The four-state reset check on the final netlists (l1q_valid[0] and
   l1q_write[0] unknown): four-state pessimism of the gates over the
   partition's unreset row-queue bits, which the RTL masks; not mended.
 - Flat timing, the final-netlist BIST run and the top's record were not
-  read in make-signoff-4; runs/signoff.csv holds make-signoff-1's top.
+  run on this top; runs/signoff.csv holds make-signoff-1's top.
 - Both die-area goals: the pack stage's open writes grow the partition to
-  24,349 um2 at 53% utilization and the top to 180,791 um2.
-- The partition's rtl check on signoff 1.6d, cause not found; a trial
-  showed that the register names that synthesis changes are not it.
+  24,349 um2 at 53% utilization and the top to 180,726 um2.
+- The partition's rtl check: synthesis merges registers that are equal in
+  every state (the BIST engine's pattern bits and busy flag, a duplicated
+  valid register in the extract stage), which the check leaves unmatched;
+  module proofs found the synthesized logic equal to the RTL. The
+  unmatched u_pack and u_extract registers are not explained.
 - make signoff from an empty build takes about 6 hours; the top's repair
   after global routing takes about an hour of it
-  (runs/make_signoff3.rst gives the cause).
+  (runs/make_signoff3.rst gives the cause), and its drc check two.
