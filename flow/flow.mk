@@ -440,7 +440,7 @@ part-vt-bad:
 # (top_eco_route.tcl): run top-eco-1's incremental route of 16,427 destroyed
 # nets had not ended after two hours, and run top-eco-3's incremental global
 # route of 1,780 changed cells was still in FastRoute's maze routing after
-# 35 minutes. The port buffers give the scan outputs the buffer that
+# 34 minutes. The port buffers give the scan outputs the buffer that
 # sign-off's electrical check asks of every port. Slew is repaired to 70% of
 # the limit, since nets that the round adds read as wire-free until
 # extracted. Clock gates whose port registers stand more than 30 ps after

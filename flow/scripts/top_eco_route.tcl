@@ -6,7 +6,7 @@
 # again with the flow's settings, and the detailed route then takes every
 # net (ECO_REROUTE_ALL). On the top, FastRoute's incremental maze routing of
 # the dirty nets ran for more than two hours in run top-eco-1 and for more
-# than 35 minutes in run top-eco-3 before it was stopped, where the whole
+# than 34 minutes in run top-eco-3 before it was stopped, where the whole
 # top routes globally in about 22 minutes.
 
 if {![info exists ::env(ECO_REROUTE_ALL)] || !$::env(ECO_REROUTE_ALL)} {
