@@ -139,9 +139,9 @@ Sign-off of the round's result
 signoff-top-4 ran ``signoff run signoff/lsu_top.toml -D top_variant=eco2
 --only timing,placement,routing,structure,crossings,equiv,lvs -j 12`` on
 the round's final database. Placement, structure, crossings (20 of 20),
-equiv, parasitics, corners, lvs, sdc, constrained, exceptions and clocks
-(44 of 44: the port skew is met with the five gate copies moved up) pass;
-slack and electrical are open. The routing check had not given its verdict when this record was written.
+equiv, parasitics, corners, lvs, routing, sdc, constrained, exceptions and
+clocks (44 of 44: the port skew is met with the five gate copies moved up)
+pass; slack and electrical are open (SIGNOFF PARTIAL, 12 passed).
 
 ==========================  ========================  ==========================
 Item                        Base (signoff-top-3)      ECO (signoff-top-4)
