@@ -25,7 +25,7 @@ TOP_RESULTS  = $(FLOW_WORK)/results/asap7/lsu_top/base
 # selects that of its ECO round (make top-eco-final), and the top_variant
 # entry of signoff/lsu_top.toml's [vars] must then name it too
 TOP_FINAL_VARIANT ?= base
-TOP_FINAL_TARGET   = $(if $(filter base,$(TOP_FINAL_VARIANT)),top-final,top-eco-final)
+TOP_FINAL_TARGET   = $(if $(filter base,$(TOP_FINAL_VARIANT)),top-final,$(if $(filter vt,$(TOP_FINAL_VARIANT)),top-vt-final,top-eco-final))
 TOP_FINAL          = $(FLOW_WORK)/results/asap7/lsu_top/$(TOP_FINAL_VARIANT)
 
 # The partition's final database is that of its threshold-voltage round
@@ -478,6 +478,30 @@ top-eco: top-final
 top-eco-final: top-eco
 	$(STAGE_KEYS) stage lsu_top final --run 'FLOW_VARIANT=$(TOP_ECO_VARIANT) rm -f $(TOP_ECO_DIR)/lsu_part_eco.lef' \
 	  --run '$(ORFS_TOP) FLOW_VARIANT=$(TOP_ECO_VARIANT) do-6_report do-gds'
+
+# The threshold-voltage round on the routed top (flow/scripts/top_vt_swap.tcl,
+# flow variant vt): eco_vt_swap.tcl's pick and apply sessions, with clock
+# gate swaps for the port clock skew and hold swaps to slower flavours after
+# the setup swaps. Every change keeps its cell's footprint, so no wire is
+# touched and the round's reading of sign-off's extraction of the base top
+# is what sign-off reads of the result.
+TOP_VT_DIR = $(FLOW_WORK)/results/asap7/lsu_top/vt
+TOP_VT     = $(ORFS_TOP) FLOW_VARIANT=vt run RUN_SCRIPT=$(LSU_ROOT)/flow/scripts/top_vt_swap.tcl \
+             ECO_FROM=$(TOP_RESULTS)/6_1_fill.odb ECO_SPEF=$(TOP_VT_DIR)/signoff/parasitics/SS.spef \
+             SETUP_SLACK_MARGIN=10 VT_CLOCK=clk_core VT_SKEW_TOLERANCE_PS=40 VT_SKEW_MAX_FANOUT=16 \
+             VT_SKIP_PORTS="scan_en test_mode" VT_HOLD_MARGIN_PS=3 VT_HOLD_SETUP_FLOOR_PS=40 VT_HOLD_PASSES=8
+
+.PHONY: top-vt top-vt-final
+
+top-vt: top-final
+	$(STAGE_KEYS) stage lsu_top vt \
+	  --run 'FLOW_VARIANT=vt signoff run signoff/lsu_top.toml --only parasitics -D top_variant=base \
+	    --out $(TOP_VT_DIR)/signoff' \
+	  --run '$(TOP_VT) ECO_VT_PHASE=pick RUN_LOG_NAME_STEM=5_6_vt_pick' \
+	  --run '$(TOP_VT) ECO_VT_PHASE=apply RUN_LOG_NAME_STEM=5_6_vt_apply'
+
+top-vt-final: top-vt
+	$(STAGE_KEYS) stage lsu_top final --run '$(ORFS_TOP) FLOW_VARIANT=vt do-6_report do-gds'
 
 # ============================================================================
 # Clock arrival at every sink
