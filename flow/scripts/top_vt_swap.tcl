@@ -9,10 +9,20 @@
 # not end in runs top-eco-1 and top-eco-3, and routing every net afresh
 # (run top-eco-4) lost the ECO round's gains.
 #
-# In the pick session, after repair_timing's setup swaps, two more kinds of
-# swap follow, in this order:
+# In the pick session, after repair_timing's setup swaps, four more kinds
+# of swap follow, in this order:
 #
-# 1. Port clock skew. Sign-off holds every register on a port path within
+# 0. Registers. The launching and capturing registers of every path still
+#    under SETUP_SLACK_MARGIN take the next faster flavour, for a shorter
+#    clock-to-output and setup time: repair_timing's swaps change only the
+#    cells that drive a path.
+#
+# 1. Slew. The driver of each pin over its slew limit, worst over the
+#    loaded corners, takes the next faster flavour, in up to two passes
+#    (regular to low, low to super-low threshold); clock nets and clock
+#    gates are left alone.
+#
+# 2. Port clock skew. Sign-off holds every register on a port path within
 #    5% of the period (44.6 ps) of the mean register clock arrival. For each
 #    port register later than the mean by more than VT_SKEW_TOLERANCE_PS
 #    behind a clock gate, the gate takes a faster flavour; a gate already in
@@ -21,7 +31,7 @@
 #    VT_SKEW_MAX_FANOUT loads). VT_CLOCK names the clock and VT_SKIP_PORTS
 #    the ports that are not port paths here.
 #
-# 2. Hold. Each endpoint whose hold slack, worst over the loaded corners, is
+# 3. Hold. Each endpoint whose hold slack, worst over the loaded corners, is
 #    under VT_HOLD_MARGIN_PS has one cell of its data path swapped for the
 #    next slower flavour in each pass: the cell whose output has the most
 #    setup slack, and only if that slack is at least VT_HOLD_SETUP_FLOOR_PS.
@@ -77,6 +87,91 @@ proc vt_is_clock_net {pin} {
     return 0
   }
   return [expr {[[$iterm getNet] getSigType] eq "CLOCK"}]
+}
+
+proc vt_register_swaps {} {
+  set margin 0
+  if {[info exists ::env(SETUP_SLACK_MARGIN)] && $::env(SETUP_SLACK_MARGIN) ne ""} {
+    set margin $::env(SETUP_SLACK_MARGIN)
+  }
+  # names first: a swap leaves the path ends found before it stale
+  set names [dict create]
+  set ends [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin]
+  foreach end $ends {
+    foreach pin [list [get_property $end startpoint] [get_property $end endpoint]] {
+      if {[string first / [get_full_name $pin]] >= 0} {
+        dict set names [get_full_name [get_cells -of_objects $pin]] 1
+      }
+    }
+  }
+  set swapped 0
+  foreach name [dict keys $names] {
+    set inst [get_cells $name]
+    set master [get_property $inst ref_name]
+    if {![regexp {^(SDF|DFF|DHL|DLL)} $master]} {
+      continue
+    }
+    set faster [vt_neighbour $master faster]
+    if {$faster ne ""} {
+      vt_swap $inst $faster
+      incr swapped
+    }
+  }
+  utl::info FLW 1087 "top_vt_swap: [llength $ends] endpoints under $margin ps, $swapped of their [dict size $names] start and end cells to a faster flavour"
+  return $swapped
+}
+
+# pins over their slew limit, from the checks' report
+proc vt_slew_pins {label} {
+  set file $::env(RESULTS_DIR)/vt_slew_$label.rpt
+  report_check_types -max_slew -violators > $file
+  set names {}
+  set in [open $file]
+  while {[gets $in line] >= 0} {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      lappend names $name
+    }
+  }
+  close $in
+  return [lsort -unique $names]
+}
+
+proc vt_slew_swaps {} {
+  set total 0
+  for {set pass 1} {$pass <= 2} {incr pass} {
+    set names [vt_slew_pins before$pass]
+    set swapped 0
+    set unfound 0
+    set done [dict create]
+    foreach name $names {
+      set pin [get_pins -quiet $name]
+      if {[llength $pin] != 1} {
+        incr unfound
+        continue
+      }
+      if {[vt_is_clock_net $pin]} {
+        continue
+      }
+      set cell [vt_driver $pin]
+      if {$cell eq "" || [string match ICG* [get_property $cell ref_name]] || [dict exists $done [get_full_name $cell]]} {
+        continue
+      }
+      set faster [vt_neighbour [get_property $cell ref_name] faster]
+      if {$faster eq ""} {
+        continue
+      }
+      vt_swap $cell $faster
+      dict set done [get_full_name $cell] 1
+      incr swapped
+    }
+    utl::info FLW 1085 "top_vt_swap: slew pass $pass, [llength $names] pins over the limit ($unfound not found by name), $swapped drivers to a faster flavour"
+    incr total $swapped
+    if {$swapped == 0} {
+      break
+    }
+  }
+  utl::info FLW 1086 "top_vt_swap: [llength [vt_slew_pins after]] pins over the slew limit after the slew swaps"
+  return $total
 }
 
 proc vt_port_skew {label} {
@@ -150,21 +245,32 @@ proc vt_hold_swaps {} {
     if {[llength $ends] == 0} {
       break
     }
-    set swapped 0
-    set done [dict create]
+    # the paths' output pins first: a swap rebuilds the timing graph, and
+    # the path ends found before it are then stale
+    set paths {}
     foreach end $ends {
-      set best ""
-      set best_slack -1e9
-      set end_inst [get_cells -quiet -of_objects [get_property $end endpoint]]
+      set end_name [get_full_name [get_cells -quiet -of_objects [get_property $end endpoint]]]
+      set outputs {}
       foreach point [get_property $end points] {
         set pin [get_property $point pin]
-        if {[get_property $pin direction] ne "output" || [string first / [get_full_name $pin]] < 0} {
-          continue
+        if {[get_property $pin direction] eq "output" && [string first / [get_full_name $pin]] >= 0} {
+          lappend outputs [get_full_name $pin]
         }
+      }
+      lappend paths [list $end_name $outputs]
+    }
+    set swapped 0
+    set done [dict create]
+    foreach path $paths {
+      lassign $path end_name outputs
+      set best ""
+      set best_slack -1e9
+      foreach name $outputs {
+        set pin [get_pins $name]
         set inst [get_cells -of_objects $pin]
         set master [get_property $inst ref_name]
         if {[string match ICG* $master] || [vt_is_clock_net $pin] || [dict exists $done [get_full_name $inst]]
-            || ($end_inst ne "" && [get_full_name $inst] eq [get_full_name $end_inst])} {
+            || [get_full_name $inst] eq $end_name} {
           continue
         }
         if {[vt_neighbour $master slower] eq ""} {
@@ -211,17 +317,75 @@ proc vt_top_extras {} {
   }
   set vt_registers [clock_register_pins $::env(VT_CLOCK)]
   set vt_port_pins [port_path_registers $vt_registers $skip]
+  set regs  [vt_register_swaps]
+  set slews [vt_slew_swaps]
   set gates [vt_skew_swaps]
   set holds [vt_hold_swaps]
-  utl::info FLW 1084 "top_vt_swap: $gates clock swaps for port skew, $holds hold swaps ($released fastest-flavour cells released after the setup swaps)"
+  utl::info FLW 1084 "top_vt_swap: $regs register swaps, $slews slew swaps, $gates clock swaps for port skew, $holds hold swaps ($released fastest-flavour cells released after the setup swaps)"
 }
 
 source $::env(LSU_FLOW)/scripts/port_registers.tcl
 
 # the pick session's repair_timing is followed by the top's own swaps
+# The resizer's swap move leaves the footprint in two cases, both seen in
+# trials that the footprint check stopped: HB4xp67_ASAP7_75t_R, whose other
+# flavours the platform bars, went to BUFx4_ASAP7_75t_SL, and
+# BUFx5_ASAP7_75t_L went to BUFx6f_ASAP7_75t_SL although BUFx5 has a
+# super-low flavour. Cells without an allowed faster flavour of their own
+# are therefore held against it (the barred masters of DONT_USE_CELLS,
+# registers and clock gates among them, which the swaps below handle, and
+# those with no faster flavour in the kit), and any other change of
+# footprint that it makes is turned into the same flavour of the old cell.
 rename repair_timing vt_repair_timing
 proc repair_timing {args} {
+  global vt_barred
+  set vt_barred {}
+  set decided [dict create]
+  foreach inst [get_cells -hierarchical *] {
+    set master [get_property $inst ref_name]
+    if {![dict exists $decided $master]} {
+      set hold [expr {[vt_neighbour $master faster] eq ""}]
+      foreach pattern $::env(DONT_USE_CELLS) {
+        if {[string match $pattern $master]} {
+          set hold 1
+        }
+      }
+      dict set decided $master $hold
+    }
+    if {[dict get $decided $master]} {
+      set_dont_touch $inst
+      lappend vt_barred $inst
+    }
+  }
+  utl::info FLW 1088 "top_vt_swap: [llength $vt_barred] cells held: barred or without a faster flavour"
+  set masters [dict create]
+  foreach inst [get_cells -hierarchical *] {
+    dict set masters [get_full_name $inst] [get_property $inst ref_name]
+  }
   vt_repair_timing {*}$args
+  # a change of footprint takes the new flavour of the old cell instead,
+  # or the old cell back
+  set db [ord::get_db]
+  set mended 0
+  foreach inst [get_cells -hierarchical *] {
+    set old [dict get $masters [get_full_name $inst]]
+    set new [get_property $inst ref_name]
+    if {$old eq $new || [footprint [$db findMaster $old]] eq [footprint [$db findMaster $new]]} {
+      continue
+    }
+    set target $old
+    if {[regexp {_(R|L|SL)$} $new -> flavour] && [regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $old -> stem]
+        && [llength [get_lib_cells -quiet */$stem$flavour]] > 0} {
+      set target $stem$flavour
+    }
+    vt_swap $inst $target
+    incr mended
+    utl::info FLW 1089 "top_vt_swap: [get_full_name $inst] $old went to $new, another footprint; $target instead"
+  }
+  utl::info FLW 1090 "top_vt_swap: $mended changes of footprint turned into swaps"
+  foreach inst $vt_barred {
+    unset_dont_touch $inst
+  }
   vt_top_extras
 }
 
