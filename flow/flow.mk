@@ -21,10 +21,13 @@ ORFS_TOP  = $(MAKE) -C $(FLOW_HOME) WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORE
 
 PART_RESULTS = $(FLOW_WORK)/results/asap7/lsu_part/base
 TOP_RESULTS  = $(FLOW_WORK)/results/asap7/lsu_top/base
-# the top's final database: its routed base variant; TOP_FINAL_VARIANT=eco2
-# selects that of its ECO round (make top-eco-final), and the top_variant
-# entry of signoff/lsu_top.toml's [vars] must then name it too
-TOP_FINAL_VARIANT ?= base
+# the top's final database: that of its threshold-voltage round (flow
+# variant vt, make top-vt-final), the routed base variant with cells in
+# other flavours of the same footprint (745 in run top-vt-1);
+# TOP_FINAL_VARIANT=base or eco2
+# selects the routed base or its ECO round (make top-eco-final), and the
+# top_variant entry of signoff/lsu_top.toml's [vars] must then name it too
+TOP_FINAL_VARIANT ?= vt
 TOP_FINAL_TARGET   = $(if $(filter base,$(TOP_FINAL_VARIANT)),top-final,$(if $(filter vt,$(TOP_FINAL_VARIANT)),top-vt-final,top-eco-final))
 TOP_FINAL          = $(FLOW_WORK)/results/asap7/lsu_top/$(TOP_FINAL_VARIANT)
 

@@ -93,9 +93,10 @@ part_report    = "build/signoff/lsu_part/report.json"
 # the partition's views: those of its final database, the third ECO
 # round's (flow variant vt, make part-abstract-final)
 part_views     = "build/flow/results/asap7/lsu_part/vt"
-# the top's final flow variant, as TOP_FINAL_VARIANT in flow/flow.mk: base,
-# or eco2 for its ECO round, whose extraction step names base
-top_variant    = "base"
+# the top's final flow variant, as TOP_FINAL_VARIANT in flow/flow.mk: vt
+# for its threshold-voltage round, or base, or eco2 for its ECO round (the
+# rounds' extraction steps name base)
+top_variant    = "vt"
 
 [files]
 synth = "build/flow/results/asap7/lsu_top/base/1_2_yosys.v"
