@@ -23,7 +23,8 @@ and typical-only timing and power views.
 Unless a row names another run, the figures of this document are read
 from the final databases of make-signoff-2, the second full make signoff
 run (commit 933399c's flow, RTL of commit f46329c): the partition's
-threshold-voltage variant (vt) and the top's base variant. The top is not
+threshold-voltage variant (vt) and the top's base variant; the top's
+final database is now its threshold-voltage variant (vt). The top is not
 signed off (section Open items and estimates). The ports, registers and
 protocols are specified in the Ontario-LSU Interface Specification, and
 the scan, TAP and BIST in the Ontario-LSU Test Description.
@@ -172,9 +173,10 @@ store stream) and the BIST schedule. The drops of the top and the
 partition add, so the 3% is shared as the following table gives.
 Sign-off computes each drop at its run's own power, so its limit is the
 share divided by 1.25, and make ir-budget restates each drop at the
-specified load. The top's figures come from the power runs of
-make-signoff-5b's routed base top (make power-top.store, power-top.bist
-and ir-budget, runs/top_eco3.rst), fed from the shared 50 um bump array
+specified load. The top's figures come from the power runs of the top's
+final database, make-signoff-5b's routed top after its threshold-voltage
+round (run top-vt-1; make power-top.store, power-top.bist and ir-budget,
+runs/top_vt1.rst), fed from the shared 50 um bump array
 through the 6 um M8 and M9 mesh, and the partition's from make-signoff-5's,
 at the typical corner. Both levels meet their shares.
 
@@ -381,12 +383,11 @@ Open items and estimates
 
 The following items are not signed off, or rest on estimates:
 
-* The top is not signed off. Its sign-off on make-signoff-5b's routed
-  base top (signoff-top-3) gives setup -145.5 ps at SS, hold -3.9 ps at FF,
-  slew over 0.32 ns at 99 pins and port clock skew of 50.6 ps against
-  44.6 ps (signoff/pending, runs/top_eco3.rst). Its one completed ECO
-  round (top-eco-4) routed every net again and read worse at sign-off, so
-  the final top is the base variant.
+* The top is not signed off. Sign-off of its final database
+  (signoff-top-5: make-signoff-5b's routed top after the threshold-voltage
+  round top-vt-1) gives setup -39.7 ps at SS, hold -1.5 ps at FF at two
+  input-port endpoints, slew over 0.32 ns at 57 pins and 32 scan outputs
+  without a port buffer (signoff/pending, runs/top_vt1.rst).
 * Flat timing across the hierarchy fails. On make-signoff-2's databases
   make flat-timing reads setup -210.4 ps at SS in the func, capture and
   bist modes, and hold -51.5 ps at SS and -31.6 ps at FF. The partition's

@@ -513,8 +513,10 @@ specified density. Fed from the shared 50 um array, make-signoff-4 read
 0.910% for group 0 at the top (restated 1.199% of its 2.0%), and the
 partition's BIST run of make-signoff-3 read 35.914 mW and 0.682% (restated
 0.842% of the partition's 1.0% and 1.161% of the top's); the top's power
-in that run was not kept. With the 6 um M8 and M9 mesh, make-signoff-5b's
-routed top read 0.802% for group 0 (restated 1.057%) and 106.707 mW.
+in that run was not kept. With the 6 um M8 and M9 mesh, the top's final
+database (make-signoff-5b's routed top after its threshold-voltage round,
+runs/top_vt1.rst) reads 0.802% for group 0 (restated 1.057%) and
+106.730 mW.
 
 Every figure of the table is an estimate. The macros' power comes from
 their typical-only abstract Liberty views, and the activity from a

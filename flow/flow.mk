@@ -455,8 +455,8 @@ part-vt-bad:
 # stay as built, since a stronger gate would move its registers' clock too.
 # On make-signoff-5b's top the round read -11.4 ps after its repair, and
 # sign-off then read its result at -164.3 ps against the base's -145.5 ps
-# (run top-eco-4, runs/top_eco3.rst), since every wire came out new: the
-# top's final variant stays base.
+# (run top-eco-4, runs/top_eco3.rst), since every wire came out new, so
+# its result is not the top's final variant.
 TOP_ECO_VARIANT  = eco2
 TOP_ECO_DIR      = $(FLOW_WORK)/results/asap7/lsu_top/$(TOP_ECO_VARIANT)
 TOP_ECO_SETTINGS = ECO_MASTER_LEF=$(PART_VIEWS)/lsu_part.lef \

@@ -10,7 +10,10 @@ Every run that decided something is listed in the following table, with a
 record of its own. WNS and TNS are setup slack at SS with OCV and the clock
 uncertainty of the mode named, hold is the worst hold slack, and overflow is
 the global router's total. A dash marks a figure that the run's stage does
-not give.
+not give. A word after a figure names its reading when it is not
+sign-off's: cts, grt and eco for the flow's reading at that stage or in an
+ECO round, vt for the threshold-voltage round's apply session, flat for
+make flat-timing's.
 
 ===  ====================  ==========  ==============  ==========  ============  ==========  ========  =====  ============  ================================
 No.  Run                   Level       Stage reached   WNS (ps)    TNS (ns)      Hold (ps)   Overflow  DRC    Area (um2)    Record
@@ -108,4 +111,7 @@ No.  Run                   Level       Stage reached   WNS (ps)    TNS (ns)     
 91   top-eco-3             lsu_top     ECO, stopped    -10.6 eco   --            +10.0       --        --     180,726 die   top_eco3.rst
 92   top-eco-4             lsu_top     GDS             -11.4 eco   -0.021        +10.0       0         0      180,726 die   top_eco3.rst
 93   signoff-top-4         lsu_top     timing only     -164.3      -11.860       -3.9        --        --     180,726 die   top_eco3.rst
+94   top-vt-1              lsu_top     GDS             -39.7 vt    -2.463        -1.3        --        --     180,726 die   top_vt1.rst
+95   signoff-top-5         lsu_top     sign-off        -39.7       -2.453        -1.5        --        0      180,726 die   top_vt1.rst
+96   top-lanes-1           lsu_top     script lanes    -39.7 flat  --            -39.6 flat  --        --     180,726 die   top_vt1.rst
 ===  ====================  ==========  ==============  ==========  ============  ==========  ========  =====  ============  ================================
