@@ -196,13 +196,17 @@ Findings
 - The slew left is at the ends of long read-data nets into u_intake's bus
   registers, where the driver's flavour no longer decides the slew.
 - A global route of make-signoff-5b's 5_1_grt.odb outside the flow, read
-  with the global-route estimates in this session, gave the ready path
-  sdq_ready[1] to g_request[1].entry_q[5] -113.1 ps (sign-off -145.5 ps on
-  the routed top), where the flow's own global-route stage had ended at
-  -9.8 ps worst after its repair (runs/make_signoff5.rst). The probe's
-  route did not take the flow's layer adjustments or its pre-route hook
-  (pin_strap_cut.tcl), so the two readings are not of one route; why the stage's repair did not see the
-  path is not traced.
+  with the global-route estimates in this session, failed the same paths
+  as sign-off (worst -346.9 ps at u_sbuf/g_request[0].entry_q[2], then
+  the ready loop, u_intake's bus registers and u_arb's gate enables;
+  sdq_ready[1] to g_request[1].entry_q[5] at -113.1 ps, sign-off -145.5
+  ps), where the flow's own global-route stage had ended at -9.8 ps
+  worst in the resizer's reading after its repair (runs/make_signoff5.rst).
+  The probe's route did not take the flow's layer adjustments or its
+  pre-route hook (pin_strap_cut.tcl), so it is not the stage's route, but
+  it shows that the stage's final figure is not a reading of its own
+  result: the repair's changed nets are not routed again before that
+  figure, which is a likely cause, not a traced one.
 - The next layout should keep each partition's request, ready and
   next-state logic together beneath its pins with only the grant crossing
   the band, and place u_arb's l1q registers compactly at the l1q ports;
